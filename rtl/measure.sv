@@ -79,13 +79,17 @@ module measure (
   logic [2:0]     drain_count;
   logic           take;
   logic           sums_clear;
+  logic           abort;
 
   assign filled = (fill_count == 3'd7);
   assign take = decision_seen
              && !start
              && (remaining != '0)
              && ((state == ACTIVE) || ((state == FILL) && filled && !line_label[3]));
-  assign sums_clear = clear || start;
+  // A data-path clear only aborts a measurement in progress, so finished sums stay
+  // readable while the data path is stopped or realigning.
+  assign abort = clear && (state != IDLE);
+  assign sums_clear = abort || start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +98,7 @@ module measure (
       remaining <= '0;
       drain_count <= '0;
       done <= 1'b0;
-    end else if (clear) begin
+    end else if (abort) begin
       state <= IDLE;
       fill_count <= '0;
       remaining <= '0;
@@ -107,7 +111,6 @@ module measure (
       drain_count <= '0;
       done <= 1'b0;
     end else begin
-      done <= 1'b0;
       if (take) begin
         remaining <= remaining - 17'd1;
       end
