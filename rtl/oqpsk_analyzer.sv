@@ -1,6 +1,6 @@
 // Offset-QPSK modulation analyzer: lane receive, demodulation, measurement and storage.
 module oqpsk_analyzer #(
-  parameter int          MF_MACS      = 4,
+  parameter int          MF_MACS      = 3,
   parameter logic [3:0]  RING_NODE_ID = 4'h1
 ) (
   input  logic                                core_clk,
@@ -224,6 +224,7 @@ module oqpsk_analyzer #(
   logic               interp_label;
   logic               timing_locked;
   logic               label_flip;
+  logic               timing_label_flip;
   logic               farrow_valid;
   logic               farrow_valid_q;
   logic               farrow_label;
@@ -287,7 +288,6 @@ module oqpsk_analyzer #(
   // An odd quarter turn also exchanges the rails' on-time and mid instants, so the host's
   // rotation flips the timing labels in the same way as the despreader's correction.
   logic       host_rotation_odd;
-  logic       timing_label_flip;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
