@@ -3,10 +3,11 @@ Design review
 =============
 
 Each row is a fault found by working a concrete case through the
-architecture plan. R1 to R12 were found in the plan as first written, and
-R13 to R18 in the plan with those fixes. Every fix is in the specification,
-and no target was relaxed. A run marked planned does not exist yet in the
-testbench or the flow.
+architecture plan. R1 to R12 were found in the plan as first written, R13 to
+R18 in the plan with those fixes, and R19 to R28 in the plan as changed after
+R13 to R18. Every fix is in the specification, and no target was relaxed. A run
+marked planned is not yet in the testbench or the flow, and a unit test not
+in the repository is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +25,10 @@ testbench or the flow.
        full.
      - high
      - Each buffer starts by itself at 8 words and never holds (5 to 11).
-       The skew goes into a core delay of 0 to 12 words per lane.
+       The skew goes into a core delay of 0 to 12 words per lane. The start
+       level is now 7 words (R24).
      - ``+test=deskew`` with 8 words of skew and full wander, reporting each
-       buffer's occupancy records (planned)
+       buffer's occupancy records
    * - R2
      - Gardner detectors ahead of the derotator see I cos(p) - Q sin(p). Their
        gain goes as cos(2p), is zero at 45 degrees and averages to zero under
@@ -35,8 +37,8 @@ testbench or the flow.
      - Derotate the time-aligned pairs (I on-time, Q mid) and (I mid, Q
        on-time) and feed detectors, slicer, store and measurement from the
        derotator.
-     - ``+test=carrier_phase`` at 45 degrees and with a frequency offset
-       (planned)
+     - ``+test=carrier`` at 45 degrees, and at 100 degrees with a 1 kHz
+       offset
    * - R3
      - At 10 Msym/s the filter gives exactly 20 Msps. A transmitter 50 ppm
        fast needs two interpolants from one window every 20,000 outputs, and
@@ -44,7 +46,7 @@ testbench or the flow.
      - high
      - Every unit after the matched filter takes one sample per two core
        cycles, with valid strobes.
-     - ``+test=rate_offset`` at +200 and -200 ppm with no slip (planned)
+     - ``+test=ppm`` at +200 and -200 ppm with no slip
    * - R4
      - Lane 2 reset with write pointer 20 and read pointer 12. The core can
        capture Gray 10000 while 11110 falls to 0, and then computes 20
@@ -63,7 +65,7 @@ testbench or the flow.
      - high
      - Each side's reset reaches the other domain and clears both toggles. A
        core ready level makes the ring node answer "not accepted" during a
-       core reset.
+       core reset. The toggles are replaced by a level handshake (R20).
      - ``+test=ring_reset`` and ``+test=core_reset`` in mid-access, with an
        access in the first ring cycle after each (planned)
    * - R6
@@ -73,8 +75,7 @@ testbench or the flow.
      - high
      - Markers only in the alignment sequence (32-word multiframes, marker
        last), a 12-word search window, and 32 more than twice the window.
-     - ``+test=search_offset``, search restarted at every offset in the
-       window (planned)
+     - ``+test=deskew``, search restarted at every offset in a multiframe
    * - R7
      - In ``test_mode`` the lane flops took their reset from the lane pins,
        which a PHY slice without lock holds low, freezing about 190 flops of
@@ -105,8 +106,8 @@ testbench or the flow.
      - medium
      - Power-of-two gains, loop registers advancing every core cycle with
        valid tags.
-     - assertion in the carrier loop counting core cycles, every run
-       (planned)
+     - assertions in the carrier loop on the phase and lookup latency, every
+       run
    * - R11
      - In the 32x512 LEF ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` are
        met3 pins on the west edge, not facing north, and after MX the
@@ -123,18 +124,22 @@ testbench or the flow.
      - medium
      - Replaced by R13. The skew is taken from the transition sums of each
        rail's mid samples, with one shared timing instant.
-     - ``+test=skew_fit``, 5 ns of injected skew recovered by the host solve
-       in the testbench (planned)
+     - ``+test=skew``, 5 ns of injected skew recovered by the host solve in
+       the testbench
    * - R13
      - Two per-rail timing loops at carrier phase p. The derotated I error is
        cos^2(p) tI + sin^2(p) tQ, so the difference between the rails'
        instants grows while p lies between 45 and 135 degrees, by about e^16
-       over 2,500 symbols at a loop gain of 0.01.
+       over 2,500 symbols at a loop gain of 0.01. This case rests on a wrong
+       sign (R19). The cross term enters with its S-curve reversed, so with
+       per-rail loops the difference mode has gain 1 at every phase, and the
+       loops do not drift apart.
      - high
      - One timing loop on the mean of both errors, driving both Farrow
-       interpolators at one instant. The strobe-offset term is dropped.
-     - ``+test=carrier_phase`` with a frequency offset, and
-       ``+test=skew_fit`` (planned)
+       interpolators at one instant. The strobe-offset term is dropped. The
+       change is kept for another reason. One instant keeps each derotated
+       pair time-aligned and leaves the offset skew visible to the sums.
+     - ``+test=carrier`` with a frequency offset, and ``+test=skew``
    * - R14
      - A core reset alone clears the deskew, but the transmitter sends
        markers only after link start or a lane reset, so alignment never
@@ -152,7 +157,8 @@ testbench or the flow.
      - The despreader resolves the rotation from the preamble and flips the
        labels for 90 and 270 degrees. For telemetry the host sets the
        rotation.
-     - ``+test=rotation`` at 0, 90, 180 and 270 degrees (planned)
+     - ``+test=zigbee`` at 0 and 180 degrees and ``+test=zigbee_quarter``
+       at 90 and 270 degrees
    * - R16
      - A foreign reset asserted asynchronously clears a synchronizer and its
        stored copy at different times, and their XOR makes a false write
@@ -176,6 +182,115 @@ testbench or the flow.
      - medium
      - A ring-domain flop set by ``core_rst_n`` low holds the event until the
        ring side sees the core ready again, and the access ends "not
-       accepted".
+       accepted". The clearing rule and its bound are corrected in R21.
      - ``+test=ring_core_reset``, core resets of one core cycle during an
        access (planned)
+   * - R19
+     - With one instant for both rails, the I detector sees the Q rail's
+       samples with on-time and mid swapped, so the Q part of its S-curve is
+       -S(tau). Each detector, and their mean, gives cos(2p) S(tau) at
+       residual carrier phase p, so timing lock does depend on the carrier
+       phase, against what the specification said. The review's model of the
+       detectors gives a mean error at tau = 0.1 T of -0.101 at 0 degrees,
+       -0.050 at 30, +0.001 at 45, +0.052 at 60 and +0.102 at 90. The same
+       sign makes R13's case wrong.
+     - high
+     - The shared loop is kept, because it keeps each derotated pair at one
+       instant and leaves the offset skew visible to the sums. The
+       specification now states that timing and carrier acquire jointly,
+       with stable points at the four O-QPSK ambiguities (0, 0),
+       (90 degrees, T/2), (180 degrees, 0) and (270 degrees, T/2). A Gardner
+       detector per rail with one loop filter and NCO is recorded as a
+       deviation from a Gardner loop per rail.
+     - ``+test=carrier`` starts at 45 degrees, and at 100 degrees with a
+       1 kHz offset. Starts from 60 to 135 degrees with a frequency offset
+       are planned.
+   * - R20
+     - The toggle handshake replays an access after a reset of one side. A
+       core reset while an access waits, a core reset after an odd number of
+       accesses, and a ring reset alone each leave the toggles unequal, so an
+       access is repeated or one that the master never sent is started.
+     - high
+     - A four-phase level handshake whose reset value is idle on both sides.
+       A request that the core finds raised after its reset is answered "not
+       accepted" and not performed. The request address and data flops have
+       no reset.
+     - testbench runs for a core reset and for a ring reset during an access,
+       each with an access in the first cycle after release (planned)
+   * - R21
+     - The sticky core-reset event can stay set, or clear late, so the
+       stated bound of 5 ring cycles after ``core_rst_n`` rises is wrong.
+     - high
+     - The event is cleared only when its own synchronized copy and the
+       synchronized core ready level are both high. A frame whose byte 0 is
+       sampled at ring edge 1 to 4 after ``core_rst_n`` rises is answered
+       "not accepted", at edge 5 either outcome can happen, and from edge 6
+       it is performed.
+     - unit test (not in the repository) for the edge bound. A testbench run
+       with core resets during ring traffic is planned.
+   * - R22
+     - An asynchronous clear of one side's pointer is a multi-bit Gray jump.
+       A core reset takes the read pointer from 21 (Gray 11111) to 0, and the
+       lane side may decode 31 and see a false full. A lane reset is the
+       mirror case, a false empty in the core.
+     - medium
+     - The false full only restarts a buffer whose core side is in reset
+       anyway. Each lane-to-core synchronizer feeds one more register, so
+       the lane-reset level is seen no later than a half-changed pointer.
+       The remaining outcome, that the lane fault bits in EVENTS may be set
+       after a core reset, is stated in the specification.
+     - testbench runs for a core reset and for a lane reset in mid-traffic
+       (planned)
+   * - R23
+     - Three crossings had no defined structure: the restart of a buffer
+       after it ran full or empty, the write side's occupancy record, and the
+       clear of that record.
+     - medium
+     - The restart is a flush, acknowledge and stopped level handshake
+       through ``sync_bits``. The record crosses as a Gray code that moves one
+       step per lane clock, and the clear as a toggle. All are listed under
+       Crossings in the specification.
+     - ``+test=deskew`` reads and clears the records. The sign-off crossing
+       check is planned, because it needs the final netlist.
+   * - R24
+     - The occupancy budget left out the start latency of one side. With the
+       read side starting at 8 words the true level at the start is 8 to 10
+       words and its maximum 12, and the write side sees up to 15, one entry
+       short of full.
+     - medium
+     - The read side starts at 7 words. In unit simulation over 48 runs with
+       8 words of skew and 2 words of wander the records stayed within 5 to
+       12, against 6 to 13 when starting at 8.
+     - ``+test=deskew``, each record within 2 to 14
+   * - R25
+     - A host quarter turn for telemetry also exchanges the rails' on-time
+       and mid instants. Unless the timing labels flip with it, the timing
+       loop is not stable at that rotation.
+     - medium
+     - An odd change of CONTROL.rotation flips the timing labels in the same
+       way as the despreader's correction for 90 and 270 degrees.
+     - ``+test=carrier`` at 90 degrees with a host rotation of one quarter
+       turn
+   * - R26
+     - The alignment window is one word short. Delays of 0 to 12 are 13
+       positions, and a 12-word window cannot reach the last.
+     - low to medium
+     - The window covers its opening slot and the 12 after it. 12 words of
+       skew at the deskew input align, and 13 never do.
+     - unit test (not in the repository) at 12 and 13 words, and
+       ``+test=deskew`` at 8 words of pin skew
+   * - R27
+     - The decisions record cannot move at one word per cycle, because the
+       8-bit memory gives one byte per cycle.
+     - low
+     - The rate is stated per record in the interface specification. The
+       decisions record moves at one word per four cycles.
+     - ``+test=workload`` reads the decisions record
+   * - R28
+     - A word with valid low and its control flag set fell under two rules,
+       as flagged data and as a control word.
+     - low
+     - A word with valid low is data whatever its control flag. It is never a
+       marker, never drops alignment, and sets the sample-flagged bit in
+       EVENTS.
+     - testbench run for words with valid low (planned)

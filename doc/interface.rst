@@ -59,8 +59,10 @@ carry I[15:8] and I[7:0], lanes 2 and 3 carry Q[15:8] and Q[7:0], in two's
 complement. The lanes carry exactly the sample rate, so every lane word in
 data is one byte of a sample.
 
-A word with ``laneN_valid`` low is stored like any other. It is never taken as
-a marker, and a sample that contains it is passed on and sets EVENTS[8].
+A word is a control word when ``laneN_valid`` and ``laneN_ctrl`` are both 1.
+A word with ``laneN_valid`` low is stored like any other and is data whatever
+its ``laneN_ctrl``. It is never taken as a marker and never drops alignment,
+and the sample that contains it is passed on and sets EVENTS[8].
 
 The skew between lanes at the pins may be up to 8 words. Each lane clock may
 wander by up to 2 words from its phase at the moment its buffer started.
@@ -86,16 +88,19 @@ Words                       ctrl    data         Meaning
 after the last multiframe   0       sample byte  samples, without gaps
 ==========================  ======  ===========  =============
 
-Once samples have started, the transmitter must not send a control character
-until the next alignment sequence. The block is aligned (STATUS[0]) within
-two multiframes after the buffers have started.
+Once samples have started, the transmitter must not send a control word
+until the next alignment sequence. The markers of one multiframe set the
+delays and those of the next confirm them, and STATUS[0] (aligned) rises at
+the confirmation. This happens within three multiframes after all four
+buffers have started, so four multiframes leave none spare.
 
 Register ring
 =============
 
 A frame is 7 bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid``
-high, and ``ring_in_valid`` must be low for at least one cycle between frames.
-The ring master has at most one frame in flight on the ring.
+high. A frame starts at the first valid byte after a cycle with
+``ring_in_valid`` low, so frames must be separated by at least one such
+cycle. The ring master has at most one frame in flight on the ring.
 
 =======  ==========================================================
 Byte     Content
@@ -106,122 +111,159 @@ Byte     Content
 6        status, sent as ``8'h00`` by the master
 =======  ==========================================================
 
-* A frame for another node is forwarded unchanged, 2 ring cycles later.
-* A frame for this node with command 1 or 2 is held, performed in the core
-  and then sent on with its status. It leaves at most 8 ring cycles after
-  its last byte arrived, so an access takes at most 22 ring cycles (2.2 us).
-  A read returns the register in the data bytes. A write returns its data
-  unchanged.
-* A frame for this node with any other command is sent on with status
-  ``8'h03`` and nothing is done.
-* A burst of other than 7 bytes is dropped and not forwarded.
+* A frame for another node passes unchanged, whatever its length and
+  fragments included. Each byte leaves two ring cycles after it arrived, so a
+  byte sampled at ring edge k is sampled by the next node at edge k + 2.
+* A frame for this node with a command other than 1 or 2 passes in the same
+  way, and nothing is done.
+* A read or write for this node is held until the core answers and then sent
+  on as seven consecutive bytes. Bytes 0 and 1 are as received. The data
+  bytes are the register value for a read that is done, and otherwise as
+  received. Byte 6 is the status. The answer's byte 0 is driven at the fifth
+  ring edge after the edge that samples byte 6, or at the sixth at some
+  phases between ``ring_clk`` and ``core_clk``. An access takes at most 22
+  ring cycles (2.2 us) from byte 0 in to the last byte out.
+* A frame for this node with a gap before byte 6 is dropped and not answered.
+  Bytes that arrive from its byte 0 until the last byte of its answer has left
+  are dropped, and the node then waits for a gap.
+* A frame for this node is refused at the start when the core is or was in
+  reset, or when the previous handshake is still finishing as byte 0 arrives.
+  It then passes with the two-cycle delay, and its status byte is replaced by
+  ``8'h02``.
 
-==========  ============  ==============================================
+==========  ============  ====================================================
 Status      Name          Meaning
-==========  ============  ==============================================
+==========  ============  ====================================================
 ``8'h01``   done          performed. A write to a read-only register is
-                          ignored and returns done. A read of COEF_DATA
-                          returns 0.
-``8'h02``   not accepted  the core was in reset, or was reset while the
-                          access waited. No register keeps a value from
-                          the access.
-``8'h03``   unknown       address not in the map, or unknown command. A
-                          read returns 0.
-==========  ============  ==============================================
+                          ignored and returns done, and so is a write to
+                          OCCUPANCY, which restarts the records.
+``8'h02``   not accepted  the core was in reset, was reset while the access
+                          waited, or had not finished the previous handshake.
+                          No register keeps a value from the access.
+``8'h03``   unknown       address not in the map. Nothing is done, and a read
+                          returns the data bytes as received.
+==========  ============  ====================================================
 
 Register map
 ============
 
 Registers are 32 bits in the core domain. Unlisted bits read 0 and ignore
-writes. A self-clearing bit reads 0 and acts once for each write of 1. Every
-read-write field resets to 0.
+writes. A self-clearing bit reads 0 and acts once for each write of 1. Its
+command acts one core cycle after the write, together with the fields written
+by the same access.
 
-======  ==========  ======  ======================================================
-Addr    Name        Access  Fields
-======  ==========  ======  ======================================================
-0x00    ID          RO      ``32'h0A5B_0100``
-0x01    CONTROL     RW      [0] run, [1] standard (1 = 802.15.4, 0 = telemetry),
-                            [3:2] rotation in quarter turns, [8] realign
-                            (self-clearing)
-0x02    STATUS      RO      [0] aligned, [1] timing locked, [2] carrier locked,
-                            [3] despreader synced, [5:4] rotation found,
-                            [6] capture busy, [7] capture done, [8] measure busy,
-                            [9] measure done, [10] store busy, [11] store done,
-                            [12] readout busy, [19:16] lanes in reset
-0x03    EVENTS      R/W1C   [0] realign needed, [7:4] lane fault per lane,
-                            [8] sample flagged invalid, [9] result record dropped
-0x04    CIC         RW      [4:0] decimation, [12:8] shift
-0x05    TIMING      RW      [15:0] step in Q2.14, [19:16] kp shift, [23:20] ki shift
-0x06    CARRIER     RW      [3:0] kp shift, [7:4] ki shift
-0x07    COEF_ADDR   RW      [4:0] tap index
-0x08    COEF_DATA   WO      [15:0] coefficient in Q1.15
-0x09    CAPTURE     RW      [10:0] pre-trigger samples, [16] arm (self-clearing),
-                            [17] soft trigger (self-clearing)
-0x0A    MEASURE     RW      [15:0] symbols, [16] start (self-clearing)
-0x0B    REF_TAPS0   RW      [15:0] c0, [31:16] c1, both Q1.15
-0x0C    REF_TAPS1   RW      [15:0] c3 in Q1.15
-0x0D    STORE       RW      [16] start (self-clearing)
-0x0E    READOUT     RW      [1:0] record, [16] request (self-clearing)
-0x10    SAMPLES     RO      samples accepted by the data path since core reset,
-                            wrapping at 2^32
-0x11    OCCUPANCY   RO, W   lane 0 minimum [4:0] and maximum [12:8], lane 1
-                            minimum [20:16] and maximum [28:24]. Any write
-                            restarts the records of all four lanes.
-0x12    OCCUPANCY2  RO      the same for lanes 2 and 3
-0x13    LANE_DELAY  RO      delay in words, lane 0 in [3:0] to lane 3 in [15:12],
-                            0 while not aligned
-======  ==========  ======  ======================================================
+======  ==========  ======  ==============  ======================================================
+Addr    Name        Access  Reset           Fields
+======  ==========  ======  ==============  ======================================================
+0x00    ID          RO      ``0x0A5B0100``  identity
+0x01    CONTROL     RW      ``0x00000000``  [0] run, [1] standard (1 = 802.15.4, 0 = telemetry),
+                                            [3:2] rotation in quarter turns, [8] realign
+                                            (self-clearing)
+0x02    STATUS      RO                      [0] aligned, [1] timing locked, [2] carrier locked,
+                                            [3] despreader synced, [5:4] rotation found,
+                                            [6] capture busy, [7] capture done, [8] measure busy,
+                                            [9] measure done, [10] store busy, [11] store done,
+                                            [12] readout busy, [19:16] lanes in reset
+0x03    EVENTS      R/W1C   ``0x00000000``  [0] realign needed, [7:4] lane fault per lane,
+                                            [8] sample flagged invalid, [9] result record dropped
+0x04    CIC         RW      ``0x00000001``  [4:0] decimation, [12:8] shift
+0x05    TIMING      RW      ``0x00A44000``  [15:0] step in Q2.14, [19:16] kp shift, [23:20] ki shift
+0x06    CARRIER     RW      ``0x00000083``  [3:0] kp shift, [7:4] ki shift
+0x07    COEF_ADDR   RW      ``0x00000000``  [4:0] tap index
+0x08    COEF_DATA   WO                      [15:0] coefficient in Q1.15, reads 0
+0x09    CAPTURE     RW      ``0x00000400``  [10:0] pre-trigger samples, [16] arm (self-clearing),
+                                            [17] soft trigger (self-clearing)
+0x0A    MEASURE     RW      ``0x00000100``  [15:0] symbols, [16] start (self-clearing)
+0x0B    REF_TAPS0   RW      ``0x00004000``  [15:0] c0, [31:16] c1, both Q1.15
+0x0C    REF_TAPS1   RW      ``0x00000000``  [15:0] c3 in Q1.15
+0x0D    STORE       RW      ``0x00000000``  [16] start (self-clearing)
+0x0E    READOUT     RW      ``0x00000000``  [1:0] record, [16] request (self-clearing)
+0x10    SAMPLES     RO      ``0x00000000``  samples that entered the CIC since core reset,
+                                            wrapping at 2^32
+0x11    OCCUPANCY   RO, W   ``0x001F001F``  lane 0 minimum [4:0] and maximum [12:8], lane 1
+                                            minimum [20:16] and maximum [28:24]. Any write
+                                            restarts the records of all four lanes.
+0x12    OCCUPANCY2  RO      ``0x001F001F``  the same for lanes 2 and 3
+0x13    LANE_DELAY  RO      ``0x00000000``  delay in words, lane 0 in [3:0] to lane 3 in [15:12]
+======  ==========  ======  ==============  ======================================================
 
 Fields
 ------
 
-* ``run`` at 0 holds the CIC, matched filter, timing, carrier loop and
-  despreader clear. Capture takes raw samples from the deskew whatever
-  ``run`` is.
+* ``run`` at 0 holds the CIC, matched filter, timing, carrier loop,
+  despreader and measurement clear, and so does a block that is not aligned.
+  Capture takes raw samples from the deskew whatever ``run`` is. SAMPLES
+  counts only while ``run`` is 1 and the block is aligned.
 * ``rotation`` adds r quarter turns to the carrier phase theta, where the
-  derotator gives (I + jQ) exp(-j theta). The despreader's correction adds to
-  it.
+  derotator gives (I + jQ) exp(-j theta). The despreader's correction, read in
+  STATUS[5:4], adds to it and is cleared with the data path. An odd change of
+  ``rotation`` also flips the timing labels.
 * ``realign`` returns the deskew to search without restarting the buffers
   and without setting EVENTS[0]. The host then asks the transmitter for the
   alignment sequence.
-* CIC decimation 0 and 1 both bypass the CIC. Decimation above 16 and shift
-  above 16 are reserved and must not be written.
-* Each shift field sets a loop gain of 2^-shift.
+* CIC decimation 0 and 1 both bypass the CIC, which then ignores the shift.
+  Decimation above 16 and shift above 16 act as 16.
+* A TIMING shift s gives a gain of 2^(20 - s) NCO steps of 2^-30 filter
+  sample per error LSB. A CARRIER kp shift gives a proportional gain of
+  A 2 pi 2^-(16 + kp) and a ki shift an integral gain of
+  A 2 pi 2^-(24 + ki) per sample, for an on-time amplitude A. The TIMING step
+  is held to 0.5 to 2.0 (``0x2000`` to ``0x8000``), and a new step takes
+  effect after a 44-cycle division.
 * COEF_ADDR increments by one, modulo 32, after each write to COEF_DATA. A
-  write to a tap index at or above 4 x ``MF_MACS`` is ignored. Tap 0 weights
-  the newest input sample. The bank resets to 0, so the host loads it after
-  every core reset.
-* The occupancy records are each side's own view of its buffer (see the
-  specification, section Lane receive and alignment), and they restart from
-  the next occupancy seen after a write to OCCUPANCY.
-* The done bits stay set until the unit starts again or the core is reset.
+  write to a tap index at or above 4 x ``MF_MACS`` is not stored, and the
+  index still advances. Tap 0 weights the newest input sample. The bank
+  resets to ``0x7FFF`` in tap 2 x ``MF_MACS`` - 1 and 0 in every other tap,
+  so the host loads it after every core reset.
+* REF_TAPS0[15:0] holds c0 for the host, and the block does not use it.
+* An occupancy minimum is the read side's level before each read, and reads
+  31 when there has been no read since the buffer restarted or the records
+  were restarted. A maximum is the write side's level before each write and
+  settles within about 16 lane clocks of a change. A write to OCCUPANCY
+  restarts the minima at once and the maxima when the request has crossed to
+  each lane. The specification, section Lane receive and alignment, gives the
+  expected ranges.
+* LANE_DELAY holds the delays of the last lock. It is 0 after a core reset
+  and is not cleared when alignment drops.
+* Capture done stays set until the next arm and store done until the next
+  start. Measure done falls at the next start and also when the readout next
+  sends any record, because the measurement unit's clock runs then.
 
 Units started by the host
 =========================
 
 Capture
-  Arm clears ``done``, sets ``busy`` and writes every sample from the deskew
-  into the banks in a circle. The pre-trigger count is taken at arm. A
-  trigger is either a rising edge on ``trigger`` or a soft trigger, and
-  triggers are ignored until the pre-trigger count of samples has been
-  written. The trigger sample is the first sample written after the trigger
-  is seen. The record holds exactly the pre-trigger count of samples before
-  it and 2,048 in all, and then ``busy`` falls and ``done`` rises.
-  ``trigger`` is sampled on every core cycle, so it must stay low for at least
-  one cycle and then high for at least one cycle to make an edge.
+  Arm clears ``done``, sets ``busy``, takes the pre-trigger count P and writes
+  every sample from the deskew into the banks in a circle from address 0. The
+  first sample written is the one presented in the arm cycle. A trigger is a
+  soft trigger or a rising edge on ``trigger``. An edge in the arm cycle is
+  ignored, so a level already high at arm does not count. A trigger that
+  comes before P samples have been written is held until they have, and so is
+  a soft trigger written together with arm. The trigger sample is the first
+  sample presented in or after the cycle in which the trigger is accepted. It
+  sits at word P of the record, which is complete after 2,048 - P more
+  writes, and then ``busy`` falls and ``done`` rises. ``trigger`` must stay
+  low for at least one core cycle and then high for at least one to make an
+  edge.
 
 Measurement
-  Start clears the sums, takes the symbol count and sets ``busy``. The sums
-  then take the next that many symbols and ``done`` rises. A count of 0 ends
-  at once with every sum 0.
+  Start clears the sums, takes the symbol count and sets ``busy``. After 8
+  decisions the sums take the next pair with label 0 and 2 x symbols pairs in
+  all, so each rail gets exactly that many on-time samples, and then ``done``
+  rises. A count of 0 ends at once with every sum 0. A start while ``run`` is
+  0 or the block is not aligned does nothing, and the sums read 0.
 
 Symbol store
-  Start sets ``busy``. The store writes the 512 symbols that begin with the
-  next label-0 pair, with their 1,024 decisions, and ``done`` rises.
+  Start sets ``busy``. The store takes the 512 symbols that begin with the
+  first label-0 pair after the start, the start cycle included, with their
+  decisions and despread symbols. ``done`` rises once all 512 rail symbols and
+  all 1,024 decision entries are written. A label-1 pair with no I on-time
+  sample waiting is ignored.
 
 Readout
   A request sends the chosen record on the result stream and sets the
-  readout busy until its last word is taken.
+  readout busy until its last word is taken. A request while the readout is
+  busy, or while the unit that produces the record is busy, is dropped and
+  sets EVENTS[9].
 
 Result stream
 =============
@@ -229,8 +271,11 @@ Result stream
 A word moves on a rising edge of ``core_clk`` at which ``result_valid`` and
 ``result_ready`` are both high. Once ``result_valid`` is high it stays high,
 with ``result_data`` and ``result_last`` steady, until the word moves. Only a
-core reset takes it low earlier. ``result_valid`` never waits for
-``result_ready``, and a record can move at one word per cycle.
+core reset takes it low earlier, and it does so at once. ``result_valid``
+never waits for ``result_ready``. The capture and symbol records can move at
+one word per cycle, the sums record at one word per two cycles and the
+decisions record at one word per four cycles, because the decisions memory
+gives one byte per cycle.
 
 Every record begins with a header word and ends with ``result_last`` on its
 last payload word. The length counts the payload words after the header.
@@ -239,65 +284,84 @@ last payload word. The length counts the payload words after the header.
 Bits       Header word
 =========  ===================
 [31:24]    ``8'hA5``
-[23:16]    record type, 0 to 3
-[15:0]     length in words
+[17:16]    record type, 0 to 3
+[11:0]     length in words
 =========  ===================
+
+The other header bits are 0.
 
 =====  =========  ======  ====================================================
 Type   Record     Length  Payload
 =====  =========  ======  ====================================================
-0      sums       46      the 23 sums below in index order, each as bits [31:0]
-                          then [63:32]
+0      sums       34      the 17 sums below in index order, each as bits
+                          [63:32] then [31:0]
 1      capture    2,048   samples from the oldest, I in [31:16], Q in [15:0]
 2      symbols    1,024   for symbol k, word 2k is the I rail entry and word
                           2k+1 the Q rail entry, each with the on-time sample
                           in [31:16] and the mid sample in [15:0]
-3      decisions  256     four decision bytes per word, the first in [7:0].
-                          Byte 2k is symbol k's I decision and byte 2k+1 its
-                          Q decision.
+3      decisions  256     the 1,024 bytes of the decisions memory in order,
+                          four per word, the first in [7:0]
 =====  =========  ======  ====================================================
 
-The Q rail's on-time sample of symbol k lies half a symbol after I's, and its
-mid sample one symbol after I's on-time sample.
+The I rail entry of symbol k holds a label-0 on-time sample and the label-1
+mid sample that follows it. The Q rail entry holds the label-1 on-time sample
+(half a symbol after I's) and the label-0 mid sample that follows it (one
+symbol after I's on-time sample).
 
-=======  ======================================================
-Bits     Decision byte
-=======  ======================================================
-[0]      decision, 1 for a positive sample
-[1]      rail, 0 for I and 1 for Q
-[2]      a despread symbol ended with this chip (802.15.4 only)
-[6:3]    that despread symbol (802.15.4 only)
-[7]      0
-=======  ======================================================
+If the unit that produces a record is started again while the record is
+being sent, the record keeps its length and ``result_last``. The SRAM records
+then send 0 for the words that follow, and the sums record sends the sums as
+the new measurement leaves them.
+
+=============  =======  ======================================================
+Byte           Bits     Decisions memory, for symbol k from 0 to 511
+=============  =======  ======================================================
+k              [0]      symbol k's I decision, 1 when its on-time sample is
+                        not negative
+k              [1]      symbol k's Q decision, by the same rule
+k              [7:2]    0
+512 + k        [3:0]    the despread symbol filed with symbol k (802.15.4)
+512 + k        [4]      1 when a despread symbol arrived after symbol k-1's
+                        Q decision and no later than symbol k's
+512 + k        [7:5]    0
+=============  =======  ======================================================
+
+Without a despread symbol for symbol k, byte 512 + k is 0. In telemetry the
+despreader is off and bytes 512 to 1,023 are 0.
 
 Sums
 ----
 
-For symbol k, Ion, Imid, Qon and Qmid are the derotated samples, and a and b
-are the I and Q decisions (+1 or -1). The I references are PIon = c0 a(k),
-PImid = c1 (a(k) + a(k+1)) + c3 (a(k-1) + a(k+2)) and the transition
-SI = a(k+1) - a(k). PQon, PQmid and SQ are the same with b. Every sum is a
-signed 64-bit integer over the symbols of the measurement.
+For each pair taken, o is the rail whose on-time sample the pair holds (I for
+label 0, Q for label 1) and m is the other rail. y_o is the on-time sample,
+y_m the mid sample and a the rail-o decision of the pair, as +1 or -1. d(n-3),
+d(n-1), d(n+1) and d(n+3) are the rail-m decisions of the pairs one and three
+before and after it.
 
-=====  ===================  =====  ===================
-Index  Sum                  Index  Sum
-=====  ===================  =====  ===================
-0      number of symbols    12     PQmid x SQ
-1      Ion x PIon           13     SI x SI
-2      Qon x PQon           14     SQ x SQ
-3      PIon x PIon          15     Qon x PImid
-4      PQon x PQon          16     Qmid x PIon
-5      Imid x PImid         17     Ion x Ion
-6      Qmid x PQmid         18     Qon x Qon
-7      PImid x PImid        19     Imid x Imid
-8      PQmid x PQmid        20     Qmid x Qmid
-9      Imid x SI            21     Ion
-10     Qmid x SQ            22     Qon
-11     PImid x SI
-=====  ===================  =====  ===================
+* r = sat16(c1 (d(n-1) + d(n+1)) + c3 (d(n-3) + d(n+3))) is rail m's
+  reference at the pair.
+* e = (d(n+1) - d(n-1)) / 2 is rail m's transition there (-1, 0 or +1).
 
-Sums 15 and 16 correlate each Q sample with the I reference at the same
-instant, which gives the phase imbalance.
+Sum 0 counts the pairs taken, 2 x symbols. Each pair also adds to two banks.
+Rail o's bank takes the five on-time sums and rail m's bank the three mid
+sums. Indices 1 to 8 are rail I's bank and 9 to 16 rail Q's.
+
+=====  =====  ======  ======================  ======
+I      Q      Name    Term                    Bits
+=====  =====  ======  ======================  ======
+1      9      Sya     y_o x a                 32
+2      10     Syr     y_o x r                 48
+3      11     Sar     a x r                   32
+4      12     Srr     r x r                   48
+5      13     Syy     y_o x y_o               48
+6      14     Sye     y_m x e                 32
+7      15     Sre     r x e                   32
+8      16     See     e x e, the transitions  18
+=====  =====  ======  ======================  ======
+
+Sum 0 is held in 18 bits. Every sum is a signed integer, sign-extended to 64
+bits on the stream, and none can overflow for 65,535 symbols. The host solve
+is given in the specification (section Measurement).
 
 Resets
 ======
@@ -315,35 +379,43 @@ reset.
      - After release
      - First access after release
    * - Lane N alone
-     - Words on lane N are dropped and STATUS[16+N] is set. Alignment drops,
-       EVENTS[0] is set and no samples reach the data path. The other lanes'
-       buffers keep running. Capture, measurement and store pause and keep
-       their state. The ring and result stream are not affected.
-     - Lane N's buffer restarts. The block aligns on the alignment sequence
-       and samples flow again. A measurement that spanned the gap is flagged
-       only by EVENTS[0], and the host repeats it.
-     - Words at the first two ``laneN_clk`` edges are dropped. The word at
-       the third edge is the first written.
+     - Lane N's write side holds and its words are dropped, and STATUS[16+N]
+       is set. If the deskew had found the markers, alignment drops and
+       EVENTS[0] is set. The data path is cleared, which ends a measurement
+       in progress without ``done``. Capture and the symbol store receive no
+       samples and keep their state. The other lanes' buffers keep running.
+       The ring and result stream are not affected.
+     - Lane N's buffer restarts through its handshake with the core. The
+       block aligns on the alignment sequence and samples flow again. The
+       host repeats a measurement that was running.
+     - Words are dropped until the restart handshake has completed, and the
+       alignment sequence covers them. A pulse narrower than one core period
+       can be missed, and lane N then reports a fault (EVENTS[4+N]) and
+       recovers in full. A pulse of 15 ns or more is seen as a reset.
    * - Core alone
      - Every core register, the coefficient bank, the sums and the unit
-       states return to reset values. ``result_valid`` falls, and a record
-       in progress ends without ``result_last``. ``trigger`` is ignored.
-       Every lane's write side holds and drops its words. Ring accesses to
-       this node end ``8'h02``, including one waiting, and frames for other
-       nodes pass.
+       states return to their reset values. ``result_valid`` falls at once,
+       and a record in progress ends without ``result_last``. ``trigger`` is
+       ignored. Every lane's write side holds and drops its words. A frame
+       for this node is passed on with status ``8'h02``. An access that was
+       waiting also ends ``8'h02``, from the core after its reset, or from the
+       node once it sees core ready low two or more ring cycles after raising
+       its request. Frames for other nodes pass.
      - The buffers restart and the transmitter sends the alignment sequence.
        SRAM contents are kept, and the capture record starts from address 0
-       until the next capture.
-     - A ring access whose frame ends in the first ring cycle after
-       ``core_rst_n`` rises ends ``8'h02``. One that ends 5 or more ring
-       cycles after it is performed and sees reset values, and in between
-       either can happen. ``trigger`` edges in the first two core cycles
-       are ignored.
+       until the next capture. The lane fault bits in EVENTS may be set by
+       the buffers' restart.
+     - A frame whose byte 0 is sampled at ring edge 1 to 4 after
+       ``core_rst_n`` rises ends ``8'h02``. At edge 5 either outcome can
+       happen. From edge 6 on the access is performed and sees reset values.
    * - Ring alone
      - The frame in flight is dropped and ``ring_out_valid`` is low. Core
-       registers keep their values. Both handshake toggles clear.
-     - Frames are taken from the third ``ring_clk`` edge on.
-     - A frame starting in the first two cycles is cut short and dropped.
+       registers keep their values. The core drops its acknowledge and any
+       request it has not yet performed.
+     - The node ignores the bytes sampled at the first three ``ring_clk``
+       edges and then waits for a gap.
+     - The first frame whose byte 0 is sampled at edge 4 or later, after a
+       gap, is served. A frame already under way is dropped.
 
 After a core reset the next record on the result stream starts with its
 header, so the processor finds the record boundary again from the
@@ -365,41 +437,56 @@ Requests that meet
    * - OCCUPANCY write in the cycle a record changes
      - the records restart, the change is lost
    * - Realign written in the cycle a fault drops alignment
-     - one return to search, EVENTS[0] set by the fault
-   * - CIC, TIMING, CARRIER or REF_TAPS written while running
+     - one return to search. The fault sets EVENTS[4+N], and EVENTS[0] is not
+       set because the realign takes precedence.
+   * - CIC, CARRIER or REF_TAPS written while running
      - takes effect on the next core cycle. Outputs in between are not
        guarded, so the host changes them with ``run`` low.
+   * - TIMING written while running
+     - the gains take effect on the next core cycle, and a new step after the
+       44-cycle division, with the old spacing used meanwhile
    * - Coefficient write while the filter runs
      - the tap changes at once. An output whose four cycles span the write
        may mix old and new taps, and outputs started after the last write use
        the new bank.
    * - Arm while capture is busy
-     - ignored
+     - the capture restarts with the new pre-trigger count
    * - Arm while the readout sends the capture record
+     - the capture restarts, and the rest of the record is 0
+   * - Trigger or soft trigger while not armed
      - ignored
-   * - Trigger or soft trigger while not armed, or before the pre-trigger
-       count is written
-     - ignored
+   * - Trigger or soft trigger before the pre-trigger count is written
+     - held, and accepted once the count is written
    * - Trigger pin and soft trigger in the same cycle
      - one trigger
-   * - CAPTURE or MEASURE count written while the unit is busy
+   * - CAPTURE or MEASURE count written while the unit is busy, without a
+       start
      - the running unit keeps the count it took at its start
-   * - Measurement start while busy, or while the readout sends the sums
-     - ignored
-   * - Store start while busy, or while the readout sends symbols or
-       decisions
-     - ignored
+   * - Measurement start while busy
+     - the measurement restarts with cleared sums
+   * - Measurement start while the readout sends the sums
+     - the measurement restarts, and the rest of the record carries the new
+       sums
+   * - Store start while busy
+     - the store restarts
+   * - Store start while the readout sends symbols or decisions
+     - the store restarts, and the rest of the record is 0
    * - Readout request while the readout is busy
      - dropped, EVENTS[9] set, nothing sent
    * - Readout request for a record whose unit is busy (measurement for the
        sums, capture for the capture record, store for symbols or decisions)
      - dropped, EVENTS[9] set, nothing sent
+   * - Readout of the sums while ``run`` is 0 or the block is not aligned
+     - sent in full with every sum 0, because the data path clear reaches the
+       measurement unit while the readout runs
    * - Readout request for a record not produced since core reset
      - sent in full. The sums are 0. SRAM records hold whatever the
        memories hold.
    * - Ring frame arriving while the node holds a frame for itself or is
-       sending it on
+       sending its answer
      - the arriving frame is dropped and not forwarded
+   * - Frame for this node while the previous handshake is still finishing
+     - passed on with status ``8'h02``, nothing done
    * - Ring access meeting a core reset
      - ends ``8'h02``, registers at reset values afterwards
    * - Ring access meeting a ring reset

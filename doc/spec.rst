@@ -14,10 +14,10 @@ Two signals are supported. IEEE 802.15.4 O-QPSK runs at 2 Mchip/s with
 half-sine pulses and 32-chip spreading. Satellite telemetry OQPSK uses
 root-raised-cosine pulses at up to 10 Msym/s.
 
-The block is one flat level in sky130hd (sky130A) with seven kit SRAMs and
-about 39,000 standard cells, and the core runs at 80 MHz. Ports, registers,
-ring frames, result records and the behaviour seen at the ports are given in
-the interface specification.
+The block is one flat level in sky130hd (sky130A) with seven kit SRAMs and a
+planned size of about 39,000 standard cells, and the core runs at 80 MHz.
+Ports, registers, ring frames, result records and the behaviour seen at the
+ports are given in the interface specification.
 
 Data path
 =========
@@ -41,8 +41,8 @@ Matched filter  ``u_mf_i``, ``u_mf_q``      core         polyphase FIR, 4 x
 Farrow          ``u_farrow_i``,             core         cubic interpolator
                 ``u_farrow_q``
 Timing control  ``u_timing``                core         one loop filter and NCO
-Gardner         ``u_gardner_i``,            core         timing error detectors
-                ``u_gardner_q``
+Gardner         ``u_gardner_i``,            core         timing error detector
+                ``u_gardner_q``                          per rail
 Carrier loop    ``u_carrier``               core         derotator to sine/cosine
                                                          lookup
 Despreader      ``u_despread``              core         32-chip correlation
@@ -52,18 +52,18 @@ Symbol store    ``u_symbols``               core         timed rail samples and
                                                          decisions
 Readout         ``u_readout``               core         result-stream records
 Register ring   ``u_ring``, ``u_regs``      ring, core   frames, registers and
-                                                         toggle handshake
+                                                         four-phase handshake
 ==============  ==========================  ===========  =========================
 
 The lane buffers hold {valid, control flag, byte} and their read sides start by
-themselves at 8 words. The CIC works with 32 bits inside and rounds and
+themselves at 7 words. The CIC works with 32 bits inside and rounds and
 saturates to 16 bits. The matched filter decimates by two and takes its Q1.15
 coefficients from one bank shared by both rails. The Farrow interpolators are
 cubic Lagrange on the last four filter outputs, with the interval mu in Q0.16.
 
 The RTL reaches kit cells only through six wrappers: ``sram_512x32``,
 ``sram_1024x8``, ``clock_gate`` (sky130_fd_sc_hd__sdlclkp_4),
-``clock_mux``, ``sync_bits`` and ``reset_sync``.
+``clock_mux`` (sky130_fd_sc_hd__mux2_4), ``sync_bits`` and ``reset_sync``.
 
 Rates
 -----
@@ -98,14 +98,66 @@ exactly what the lanes deliver. No unit exerts back-pressure on the lanes.
 The workload run (``+test=workload``) prints ``FIGURE cycles_per_sample``,
 which must not exceed 2.0.
 
+Units after the deskew
+----------------------
+
+The units after the deskew are cleared while ``run`` is 0 or the block is not
+aligned. The clear (``datapath_clear``) is a registered copy of
+not (``run`` and aligned). It reaches the CIC, matched filters, timing
+control, Farrow interpolators, carrier loop, Gardner detectors, despreader and
+measurement, and the rotation found by the despreader. The capture takes the
+deskewed samples whatever ``run`` is, and the symbol store is not cleared but
+sees no samples while the clear holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Unit
+     - Rule
+     - Latency
+   * - CIC
+     - Decimation 0 or 1 bypasses the CIC and ignores the shift. Decimation
+       and shift above 16 act as 16. The comb result is shifted right by the
+       shift, rounded half up and saturated to 16 bits.
+     - 1 cycle in bypass, otherwise 9 cycles after the D-th input
+   * - Matched filter
+     - Samples pair up from the clear. The output for the pair whose second
+       sample is x[n] is the sum of coef[k] x[n-k] over the taps, divided by
+       2^15 with rounding and saturated. Tap 0 weights the newest sample.
+     - 11 cycles after the second sample of a pair (12 at ``MF_MACS`` 5
+       and 6)
+   * - Farrow
+     - A request uses the four filter outputs that arrived before its own
+       cycle. mu runs from x[n-2] toward x[n-1]. The result is within
+       0.81 LSB of exact cubic Lagrange interpolation (unit simulation).
+     - 10 cycles after the request
+   * - Gardner detector
+     - The error is mid x (previous on-time - current on-time) / 65536,
+       rounded and saturated. A positive error means the strobes are early.
+     - 4 cycles after the on-time sample
+   * - Timing control
+     - Requests leave 2 and 4 cycles after a filter output, at most one per
+       two core cycles.
+     -
+   * - Carrier loop
+     - The derotated pair leaves with its decision in the same cycle.
+     - 3 cycles after its input
+
+Each unit asserts the spacing of its inputs, so every run checks it. CIC comb
+inputs come at least 4 cycles apart, Farrow samples at least 3 and requests at
+least 2, and the samples of the carrier loop, the Gardner detectors and the
+measurement at least 2.
+
 Timing recovery
 ---------------
 
-Both rails share one timing instant. The timing control averages the two
-Gardner errors, filters them with a PI loop of power-of-two gains, and runs one
-NCO that issues a request with its interval mu to both Farrow interpolators at
-the same time, at most one request per two core cycles. Each request carries a
-label that alternates 0, 1, 0, 1.
+Both rails share one timing instant. Each rail has its own Farrow
+interpolator and Gardner detector. The timing control averages the two
+detector errors, filters the mean with a PI loop of power-of-two gains, and
+runs one NCO that issues a request with its interval mu to both
+interpolators at the same time. Each request carries a label that alternates
+0, 1, 0, 1.
 
 * Label 0 yields the pair (I on-time, Q mid).
 * Label 1 yields the pair (I mid, Q on-time).
@@ -113,29 +165,64 @@ label that alternates 0, 1, 0, 1.
 In offset QPSK the Q rail's on-time instant is the I rail's mid instant, so
 these pairs are time-aligned complex samples, two per symbol. The derotator
 works on them directly, and the Gardner detectors, slicer, symbol store and
-measurement all take derotated samples. Timing lock therefore does not depend
-on the carrier phase.
+measurement all take derotated samples.
+
+The requirements ask for a Gardner timing loop per rail. We keep a detector
+and an interpolator per rail but share the loop filter and NCO, and record
+this as a deviation. One instant keeps each derotated pair time-aligned, and a
+real offset skew between the rails stays in the timed samples, where the
+least-squares sums measure it. A loop per rail would settle each rail at its
+own best instant and hide the skew from the sums.
+
+Timing lock depends on the carrier phase until the carrier loop has locked.
+With one instant for both rails, the I detector sees the Q rail's samples
+with on-time and mid swapped, so the Q part of its S-curve is -S(tau). At a
+residual carrier phase p each detector, and so their mean, gives
+cos(2p) S(tau). The timing gain is full at 0 and 180 degrees, zero at 45 and
+135 degrees and reversed in between. Loops per rail would not avoid this,
+because their common mode carries the same cos(2p) factor and only their
+difference mode has gain 1 at every phase. Timing and carrier therefore
+acquire jointly. Their stable points, as (carrier phase, timing offset), are
+the four O-QPSK ambiguities (0, 0), (90 degrees, T/2), (180 degrees, 0) and
+(270 degrees, T/2), with T the rail symbol period.
 
 The NCO step is the nominal number of interpolants per filter output, in
-Q2.14. At 10 Msym/s the filter gives 20 Msps and we need 20 M interpolants
-per second, a step of 1.0 (``0x4000``). For 802.15.4 with D = 5 the filter
-gives 4 Msps and we need 2 M per second, a step of 0.5 (``0x2000``).
+Q2.14, which is 4 D divided by the ADC samples per symbol. At 10 Msym/s the
+filter gives 20 Msps and we need 20 M interpolants per second, a step of 1.0
+(``0x4000``). For 802.15.4 with D = 5 the filter gives 4 Msps and we need 2 M
+per second, a step of 0.5 (``0x2000``). The step is held to 0.5 to 2.0. The
+NCO counts in filter samples per interpolant, the reciprocal of the step,
+which a 44-cycle divider forms after reset, after a clear and whenever the
+step changes. The NCO keeps the previous spacing while the divider runs.
 
-We share the instant because two independent loops diverge. At carrier phase
-p the derotated I error is cos^2(p) tI + sin^2(p) tQ and the Q error is
-sin^2(p) tI + cos^2(p) tQ. Their difference is cos(2p) (tI - tQ), which
-pushes the two instants apart whenever p lies between 45 and 135 degrees. The
-shared loop sees only the mean (tI + tQ) / 2 at every phase. A real offset
-skew between the rails stays in the timed samples, and the least-squares sums
-measure it.
+* The timing control averages an I error with the Q error that follows it. A
+  second I error with no Q error between them is used alone.
+* Each gain is 2^(20 - shift) NCO steps of 2^-30 filter sample per error LSB,
+  so a shift of 0 is the largest gain.
+* Timing lock follows the magnitude of the averaged error through a filter of
+  weight 1/16. It is set after 256 updates in a row below 512 and cleared at
+  the first update at or above 1,024. These limits suit on-time amplitudes of
+  about 5,000 to 10,000 at the filter output.
+
+In unit simulation of the timing loop, with the derotator passing samples
+unchanged, the loop locked between symbols 260 and 376 at 0, +200 and
+-200 ppm, with no decision errors.
 
 Carrier loop
 ------------
 
-The slicer decides the rail whose on-time sample is in the pair. The detector
-gives sign(I) x Q on label 0 and -sign(Q) x I on label 1. The loop gains are
-power-of-two shifts. Every loop register advances on every core cycle with a
-valid tag, never on the sample strobe, so the latency counts in core cycles.
+The slicer decides the rail whose on-time sample is in the pair, and a
+decision is 1 when that sample is not negative. The detector gives
+sign(I) x Q on label 0 and -sign(Q) x I on label 1, with a zero sample counted
+as positive. The loop gains are power-of-two shifts. Every loop register
+advances on every core cycle with a valid tag, never on the sample strobe, so
+the latency counts in core cycles.
+
+The derotator gives (I + jQ) exp(-j theta), scaled by 2047/2048. The phase
+accumulator has 24 bits, one turn being 2^24 steps, and its top 10 bits
+address the lookup with the quarter turns of the rotation added to the top
+two. The lookup is a quarter-wave table of 12-bit amplitude, entry k being
+round(2047 sin((k + 0.5) 2 pi / 1024)), so no entry of 1.0 is needed.
 
 The requirements bound the loop, from derotator input to the phase that the
 next derotation uses, to 9 core cycles. At 10 Msym/s pairs arrive every 4
@@ -150,68 +237,182 @@ such levels.
 ===================  =======  ================================================
 Step                 Stages   Logic per stage
 ===================  =======  ================================================
-Derotator multiply   2        16 x 12 signed products. Radix-4 Booth recoding
-                              of the 12-bit sine or cosine gives six partial
-                              products, reduced to two by three carry-save
-                              levels in the first stage. The second stage is
-                              the 28-bit carry-propagate add.
-Derotator add        1        I cos - Q sin (and I sin + Q cos), rounded to 16
-                              bits
+Derotator multiply   2        16 x 12 signed products. Each 12-bit sine or
+                              cosine is split into a signed upper nibble and
+                              two unsigned nibbles, so the first stage forms
+                              16 x 5 partial products. The second stage joins
+                              them into the 28-bit product.
+Derotator add        1        I cos + Q sin and Q cos - I sin, rounded and
+                              saturated to 16 bits
 Slicer and detector  1        sign, conditional negation and label select
-Loop filter          2        integrator add, then proportional plus integral
-                              sum (shifts are wiring)
+Loop filter          2        gain shifts, then integrator add and
+                              proportional plus integral sum
 Phase accumulator    1        phase plus filter output
-Sine/cosine lookup   2        quadrant fold and quarter-wave table, then
-                              select and sign
+Sine/cosine lookup   2        table read at the address and its complement,
+                              then quadrant select and sign
 Total                9
 ===================  =======  ================================================
 
 No stage is spare. A programmable gain would add a multiplier stage, and
 registers enabled by the sample strobe would stretch the nine stages to 36
-cycles. An assertion in the carrier loop counts the cycles in every run.
+cycles. Assertions in the carrier loop check in every run that the phase
+register changes only 7 cycles after a sample entered the derotator, and the
+lookup output only 2 cycles after the phase used changed. A sample in cycle t
+is therefore first used by a derotation in cycle t + 9. In unit simulation
+the assertions fired when one register was added after the loop filter or
+inside the lookup.
+
+With on-time amplitude A, the proportional gain is A 2 pi 2^-(16 + kp) and
+the integral gain A 2 pi 2^-(24 + ki) per sample, where kp and ki are the
+CARRIER shifts. Carrier lock uses three averages over about 256 samples: the
+phase error e, the on-time magnitude and the deviation of that magnitude from
+its mean.
+
+* Lock is set after 512 samples in a row with the magnitude of the mean e
+  below 1/8 of the mean magnitude (about 7 degrees) and a mean deviation below
+  3/8 of it.
+* Lock is cleared at the first sample with the magnitude of the mean e above
+  1/4 of the mean magnitude or the mean deviation above 1/2 of it.
+
+The deviation test is needed because the detector's mean output with
+root-raised-cosine pulses falls to a few percent near 45 degrees, where the
+phase error alone would pass. In unit simulation the capture range was about
+1% of the pair rate (200 kHz at 10 Msym/s). A loop started at 90 degrees with
+the labels held fixed settled at 0 or 180 degrees, because 90 degrees is not
+stable unless the labels flip.
 
 A decision-directed loop locks at any of four phases. At 180 degrees every
 chip is inverted. At 90 degrees, together with a timing shift of half a rail
 period, the rails swap and 802.15.4 symbol k is read as symbol k + 8 (whose
 sequence is that of k with its odd chips inverted). For 802.15.4 the
-despreader resolves the rotation from the preamble, eight repeats of symbol 0,
-by matching sequence 0 (0 degrees), inverted sequence 0 (180 degrees),
-sequence 8 (90 degrees) or inverted sequence 8 (270 degrees). It then adds the
-quarter turns to the carrier phase and, for 90 and 270 degrees, flips the
-timing labels. For telemetry the host sets the quarter turns, and the
-remaining ambiguity is resolved by the host from its frame sync.
+despreader resolves the rotation from the preamble, eight repeats of symbol 0.
+
+* On every chip the last 32 chips are scored against sequences 0 and 8, one
+  point per agreeing chip.
+* A score of 28 or more is a hit at 0 degrees for sequence 0 and at 90 degrees
+  for sequence 8. A score of 4 or less is a hit at 180 degrees for sequence 0
+  and at 270 degrees for sequence 8. The 0 and 180 degree hits need chip c0 on
+  rail 0 (I), the 90 and 270 degree hits need it on rail 1.
+* The same class must hit again 32 and 64 chips later, three preamble symbols
+  in all. A miss returns to the search.
+* On the third hit the despreader adds its quarter turns to the rotation that
+  the carrier loop uses, flips the timing labels for 90 and 270 degrees and
+  sets ``synced``.
+* From then on it emits one symbol every 32 chips, the best of the 16 scores,
+  with ties going to the lower number. Sync drops after two symbols in a row
+  that score below 24.
+
+The rotation found is kept until the data path is cleared. For telemetry the
+host sets the quarter turns in CONTROL and resolves the remaining ambiguity
+from its frame sync. A quarter turn also exchanges the rails' on-time and mid
+instants, so an odd change of the host's rotation flips the timing labels in
+the same way as the despreader's correction.
 
 Measurement
 -----------
 
-The measurement rebuilds the reference from the decisions with taps set by
-the host (c0, c1, c3 in Q1.15). For a rail with decisions d(k) the reference
-is c0 d(k) at the on-time instant and c1 (d(k) + d(k+1)) + c3 (d(k-1) + d(k+2))
-at the mid instant. The taps are the pulse sampled at 0, 1 and 3 half-symbols
-from its centre. The tap at two half-symbols is zero for the Nyquist pulse
-after matched filtering. For 802.15.4 the half-sine pulse after its matched
-filter spans two rail periods, so c3 = 0.
+The measurement rebuilds the reference from the decisions and accumulates 17
+sums, which the host reads from the result stream and solves. The on-time
+reference of a rail is c0 times its decision. The block never multiplies by
+c0, so the host applies it in the solve, and REF_TAPS0 only holds c0 for the
+host.
+
+Each derotated pair holds the on-time sample of one rail (o) and the mid
+sample of the other (m). The mid reference of rail m is
+c1 (d(k) + d(k+1)) + c3 (d(k-1) + d(k+2)) for its decisions d around the mid
+instant, saturated to 16 bits. The taps are the pulse after matched filtering
+sampled at 0, 1 and 3 half-symbols from its centre. The tap at two
+half-symbols is zero for a Nyquist pulse. For 802.15.4 the half-sine pulse
+after its matched filter spans two rail periods, so c3 = 0.
 
 A rail whose instant lies tau from the shared one shows, at its mid instant,
-its reference plus tau times the slope there, and the slope is proportional to
-d(k+1) - d(k). The sums therefore correlate each mid sample with that
-transition, which gives each rail's tau and, as their difference, the offset
-skew. Gain imbalance comes from the on-time correlations, phase imbalance from
-the correlation of each Q sample with the I reference at the same instant, and
-EVM from the power sums. The sums are listed in the interface specification
-(section Result stream).
+its reference plus tau times the slope there, and the slope is proportional
+to the transition e = (d(k+1) - d(k)) / 2. Rail m's bank therefore fits
+y_m = G r + beta e, and beta gives that rail's timing offset. Rail o's bank
+fits its on-time sample y_o = u a + C r, where a is its decision and r the
+other rail's reference at the same instant. u gives the gain, and C the
+leakage of the other rail, which gives the phase imbalance. The exact sums,
+their indices and the pairs they cover are given in the interface
+specification (section Sums).
 
-Accumulation runs over the number of symbols set by the host, at most 65,535.
-The largest product is 2^15 x 2^17 = 2^32, so a 64-bit sum never overflows.
-The reference needs two decisions ahead, so each symbol enters the sums two
-symbols after its samples.
+A pair enters the sums once the decision three pairs after it has arrived.
+Each sum is held in 18 to 48 bits, which is enough for 65,535 symbols, and is
+read sign-extended to 64 bits.
+
+The data path clear reaches the measurement unit only while its clock runs,
+which is during a start, a measurement and any readout. Note that a clear
+then ends a running measurement without ``done`` and sets every sum to 0, so
+the host reads the sums record while ``run`` is 1 and the block is aligned.
+Once the unit is idle its ``done`` is held only by the closed clock gate, so
+the next readout of any record clears it.
+
+The host solves each rail X from its own bank, with N the number of symbols
+(half of sum 0) and T the rail symbol period.
+
+* det = N Srr - Sar^2
+* u = (Sya Srr - Sar Syr) / det, and C_X = (N Syr - Sar Sya) / det
+* G_X = u / c0, and E_X = Syy - u Sya - C_X Syr
+* beta_X = (Sye - G_X Sre) / See, and delta_X = beta_X T / (u s)
+
+With M_II = G_I, M_IQ = C_I, M_QQ = G_Q and M_QI = C_Q, and
+g_I = hypot(M_II, M_QI) and g_Q = hypot(M_IQ, M_QQ), the results follow.
+
+* Gain imbalance is 20 log10(g_Q / g_I) dB.
+* Quadrature skew is atan2(M_QI, M_II) + atan2(M_IQ, M_QQ).
+* Offset skew is delta_I - delta_Q, positive when Q is late.
+* EVM is sqrt((E_I + E_Q) / N / (c0^2 (g_I^2 + g_Q^2))).
+
+Here s = -2 T p'(T/2) / p(0) for the pulse p after matched filtering. We also
+give kappa2, the sum over j other than 0 of (T p'(jT) / p(0))^2. A timing
+offset tau adds to a rail's on-time samples a disturbance of (tau / T)^2
+kappa2 times the signal power, which is zero for the half-sine pulse.
+
+=====================================  =====  =====  =====  ======  ======
+Pulse                                  c0     c1     c3     s       kappa2
+=====================================  =====  =====  =====  ======  ======
+Half-sine (802.15.4)                   16384  5215   0      pi      0
+Root-raised-cosine, roll-off 0.35      16384  10135  -2661  2.6171  1.7917
+=====================================  =====  =====  =====  ======  ======
+
+The host keeps 2 (abs(c1) + abs(c3)) below 32,768, so the reference never
+saturates. We recommend 20,000 symbols or more per measurement. At 10 Msym/s
+the skew errors seen in unit simulation were -0.04 to +0.03 ns, and the
+standard deviation at 20,000 symbols is expected to be about 0.05 ns.
+
+Settings
+--------
+
+The host loads the coefficient bank and the reference taps after every core
+reset. The register reset values are given in the interface specification,
+and we recommend the following settings.
+
+=======================  ========================================================
+Setting                  Value
+=======================  ========================================================
+CIC decimation D         1 (bypass) at 10 Msym/s, 5 for 802.15.4
+CIC shift                4 log2 D, rounded up where D is not a power of two, so
+                         that the CIC gain D^4 / 2^shift is at most 1
+TIMING step              16384 at 10 Msym/s with the CIC bypassed, 8192 for
+                         802.15.4 at D = 5
+TIMING kp, ki            6, 12 at 10 Msym/s
+CARRIER kp, ki           5, 4 to acquire, then 9, 12 to track. 4, 2 for carrier
+                         offsets of 200 to 400 kHz at 10 Msym/s
+MEASURE symbols          20,000 or more
+Reference taps           as in the table above
+=======================  ========================================================
+
+For root-raised-cosine signals at 4 samples per symbol with roll-off 0.35,
+the 16 taps of the bank at ``MF_MACS`` = 4 are, tap 0 first: 211, -653,
+-1450, -1321, 329, 3313, 6584, 8722, 8722, 6584, 3313, 329, -1321, -1450,
+-653, 211.
 
 Memories
 ========
 
 Only port 0 (read/write) of each 1rw1r macro is used. Port 1 is tied off
 (``csb1`` high, ``clk1`` and ``addr1`` low) and its outputs are left open.
-The SRAM clock pins take ``core_clk`` ungated.
+The capture banks are clocked by the capture unit's gated clock, and the
+symbol store's macros by ``core_clk`` ungated.
 
 =============  ==========================  ======  ===============================
 Unit           Instances                   Macro   Contents
@@ -221,8 +422,9 @@ Capture        ``bank0`` to ``bank3``      32x512  2,048 raw samples, I in [31:1
                                                    address bits [10:9]
 Symbol store   ``rail_i``, ``rail_q``      32x512  512 symbols of one rail, on-time
                                                    in [31:16], mid in [15:0]
-Symbol store   ``decisions``               8x1024  1,024 decisions with the
-                                                   despread symbols
+Symbol store   ``decisions``               8x1024  both decisions of each of the
+                                                   512 symbols, then the despread
+                                                   symbols
 =============  ==========================  ======  ===============================
 
 The instances sit in ``u_capture`` and ``u_symbols``.
@@ -283,31 +485,48 @@ The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1 and
 each lane clock and ``ring_clk`` is replaced by ``core_clk`` in its
 ``clock_mux``, placed at its pins, so every flop shifts from the ``core_clk``
 pin at 50 ns. ``scan_en`` is 1 in ``shift`` and 0 in ``func``, and it opens
-every ``clock_gate`` through its test enable. In ``func`` the gates in front of
-capture and measurement are enabled while those units are busy or being read.
+every ``clock_gate`` through its test enable.
+
+In ``func`` the measurement unit's gate is enabled by a measurement start,
+while the unit is busy and while the readout is busy. The capture unit's gate
+is enabled by arm, by a soft trigger, while the unit is busy and while the
+readout is busy. The ``trigger`` pin is registered once on ``core_clk``
+before the capture sees it.
 
 Crossings
 ---------
 
-Every crossing has a ``set_max_delay`` of 8.0 ns with
+Every crossing between clock domains leaves its domain straight from a flop,
+and every crossing has a ``set_max_delay`` of 8.0 ns with
 ``-ignore_clock_latency`` and its hold cut.
 
-* Lane to core: the 5-bit Gray write pointer to ``sync_bits`` in the core,
-  and the buffer words, which are qualified by that pointer.
-* Core to lane: the 5-bit Gray read pointer to ``sync_bits`` in the lane
-  domain.
-* Ring and core: request and acknowledge toggles through ``sync_bits``, with
-  address, data and status held stable while a toggle crosses, and the core
-  ready level.
+* Lane to core: the 5-bit Gray write pointer, and the buffer words, which are
+  qualified by that pointer. The 5-bit Gray occupancy record, which moves one
+  step per lane clock toward the write side's record, so only one bit changes
+  at a time even after a clear. The acknowledge and stopped levels of the
+  restart handshake.
+* Core to lane: the 5-bit Gray read pointer, the flush level of the restart
+  handshake and the occupancy-clear toggle.
+* Ring to core: the request level of the four-phase handshake. Direction,
+  address and data stand still from before it rises until it falls.
+* Core to ring: the acknowledge level, with status and read data, which change
+  on the same edge and then stand still until the request falls, and the core
+  ready level. The ring node takes them only once the synchronized acknowledge
+  is high.
 * Resets: each pin through its own ``reset_sync``, and each neighbour's reset
-  as a level through ``sync_bits``. ``test_mode`` and ``scan_en`` are static.
+  as a level through ``sync_bits``. The core reset pin also sets the ring
+  node's core-reset event flop asynchronously, and that flop feeds only its
+  own synchronizer. ``test_mode`` and ``scan_en`` are static.
+
+In the core, every lane-to-core synchronizer feeds one more register before
+its value is used (see Resets).
 
 The buffer words need no more than the 8.0 ns. A word is written on the same
 lane edge that advances the write pointer. The read side uses it no earlier
-than two core cycles after the first synchronizer flop could capture the new
-pointer, 25 ns after that edge, so a word that arrives within 8.0 ns has
-17 ns to spare. Only one bit of a Gray pointer changes per write, and writes
-are 25 ns apart, so the 1.0 ns spread is far inside the safe range. The
+than three core cycles after the first synchronizer flop could capture the new
+pointer, 37.5 ns after that edge, so a word that arrives within 8.0 ns has
+29.5 ns to spare. Only one bit of a Gray bus changes per lane clock, and lane
+clocks are 25 ns apart, so the 1.0 ns spread is far inside the safe range. The
 placement keeps each pointer pair local to its lane, so the buses run under
 100 um.
 
@@ -320,32 +539,60 @@ asynchronously and released through a ``reset_sync`` in its domain after two
 edges of that domain's clock.
 
 A structure that spans two domains is reset from both sides, because a pointer
-pair or a toggle pair reset on one side only goes out of step. A neighbour's
+pair or a handshake reset on one side only goes out of step. A neighbour's
 reset is carried into a running domain as a level through ``sync_bits``
 (reset by the receiving domain's own reset) and used there as a synchronous
 clear or hold, never as an asynchronous reset. An asynchronous foreign reset
 would clear a synchronizer and its stored copy at different times, and the
-edge detector behind them would see a false toggle.
+logic behind them would see a false change.
 
 * A lane reset clears that lane's write side at once. Its level, synchronized
-  into the core, clears the lane's read side, its synchronizers and its deskew
-  state.
+  into the core, clears the lane's read side and returns the deskew to search.
 * The core reset clears the core. Its level, synchronized into each lane
   domain, holds the write side there (pointers at 0, incoming words dropped).
-  A buffer restarts only when both of its sides are out of reset.
-* The ring and core resets each reach the other domain as a level, and both
-  handshake toggles are cleared together.
-* A ring-domain flop is set asynchronously by ``core_rst_n`` low and cleared
-  by the ring side once the core ready level is seen high again. It feeds only
-  the ring node's synchronizer. While it or the synchronized core ready level
-  shows a core reset, the ring node answers every access to a core register
-  "not accepted", including an access that was waiting for its acknowledge.
-  A reset shorter than a ring cycle is still seen.
+  A buffer restarts only through its restart handshake, which needs both of
+  its sides out of reset.
+* The ring handshake is a four-phase level handshake (``req``, ``ack``) whose
+  reset value is idle on both sides, so a reset of either side alone leaves no
+  half-finished cycle to replay.
+* The core registers the request fields before decoding them. For two cycles
+  after its reset it refills the request synchronizer and does not trust it.
+  Any request it then finds raised is answered "not accepted" and never
+  performed, because it may be a request from before the reset.
+* If the ring node sees core ready low two or more ring cycles after it raised
+  ``req``, that level was sampled after the request reached the core, so the
+  node answers "not accepted" at once. It keeps ``req`` high until the core's
+  own answer arrives, so both sides return to idle together.
+* ``req_write``, ``req_addr`` and ``req_wdata`` have no reset. A reset value
+  appearing on them while the core takes them would become an access that the
+  master never sent.
+* A ring-domain flop (``u_ring.core_reset_event``) is set asynchronously by
+  ``core_rst_n`` low, so a reset shorter than a ring cycle is still seen. It
+  is cleared only when its own synchronized copy and the synchronized core
+  ready level are both high. While it or the ready level shows a core reset,
+  a new frame for this node is passed on "not accepted".
+
+An asynchronous reset of one side clears that side's Gray pointer in one step,
+which can change several bits at once. A core reset taking the read pointer
+from 21 (Gray 11111) to 0 can be decoded in the lane as 31 and seen as a false
+full. That only stops a buffer whose core side is in reset anyway. A lane
+reset is the mirror case, a false empty in the core. Because each lane-to-core
+synchronizer feeds one more register, the synchronized lane-reset level
+arrives no later than a half-changed pointer, and the core drops the lane as a
+reset, not as a fault. Note that after a core reset the lane fault bits in
+EVENTS may still be set by the buffers' restart, so the host clears EVENTS
+once the block is aligned.
+
+A lane reset pulse narrower than one core period can be missed by the level
+synchronizer. The lane then reports a fault on that lane only and recovers in
+full. A pulse of 15 ns or more is seen as a reset.
 
 In ``test_mode`` every ``reset_sync`` passes ``core_rst_n`` straight through
 and the foreign levels are forced inactive, so shift depends only on pins that
 the tester drives. The lane reset pins, which a PHY slice without lock holds
-low, then have no effect.
+low, then have no effect. Because the lane sides run on ``core_clk`` in
+``test_mode``, at twice the lane rate, their buffers fault there, which is
+expected.
 
 What a reset of one domain alone does at the ports, in mid-traffic, and what
 the first access after it returns, is given in the interface specification
@@ -354,13 +601,32 @@ the first access after it returns, is given in the interface specification
 Lane receive and alignment
 ==========================
 
-Once both of its sides are out of reset, a lane's write side writes a word
-on every lane clock, with the PHY's valid flag as the tenth bit. Valid is
-never used as a write enable, because a single skipped write would shift that
-lane by one byte from then on. The read side starts by itself once it sees at
-least 8 words and then reads one word in every sample slot. An empty buffer
-seen by the read side, or a full one seen by the write side, restarts both
-sides and drops alignment.
+Once a buffer has restarted, its write side writes a word on every lane
+clock, with the PHY's valid flag as the tenth bit. Valid is never used as a
+write enable, because a single skipped write would shift that lane by one
+byte from then on.
+
+A buffer restarts through a level handshake with the core.
+
+#. The core raises flush, which it holds from its reset and raises whenever it
+   drops the buffer.
+#. The lane holds its write pointer at 0, clears stopped and raises
+   acknowledge.
+#. The core drops flush once it sees acknowledge with stopped clear.
+#. The lane drops acknowledge and writes from the next lane clock. The core
+   waits for acknowledge to fall and then fills.
+
+The read side starts once it sees at least 7 words and then reads one word in
+every sample slot. The core drops the buffer and restarts it when the read
+side finds it empty in a slot, when the lane shows stopped, on a lane reset,
+or when the deskew restarts a lane after a fault. The lane sets stopped by
+itself when its write side finds the buffer full, and holds it from a lane
+reset, which forces a new handshake.
+
+A control word has valid and ctrl both 1, and a marker is a control word
+carrying K28.3. A word with valid low is data whatever its ctrl flag. It is
+never a marker and never drops alignment, and the sample that contains it is
+passed on with EVENTS sample flagged set.
 
 Buffer occupancy
 ----------------
@@ -368,17 +634,27 @@ Buffer occupancy
 The lanes carry exactly the sample rate, so after its start a buffer's
 occupancy moves only with the wander of its lane clock.
 
-* Nominal occupancy is 8, the start level.
-* Wander moves it by up to 2 words either way from its value at the start.
-* Synchronizer latency and the phase between write and read add 1 word
-  either way.
+* The read side starts when its own view of the level reaches 7. That view
+  lags the true level by the synchronizer and the register behind it, so the
+  true level at the start is 7 to 9 words.
+* Wander moves it by up to 2 words either way from its value at the start,
+  to a true 5 to 11.
+* The read side sees the write pointer up to 2 words late and the write side
+  sees the read pointer up to 3 words late.
 
-The true occupancy stays within 5 to 11 of 16, which leaves 5 entries at each
-end, 3 more than the 2 required. Each side records its own view. The read
-side sees the write pointer up to 1.5 words late, and the write side sees the
-read pointer up to 3 words late, so the recorded minimum can read as low as 3
-and the recorded maximum as high as 14. The deskew run fails if a record
-leaves 2 to 14.
+The recorded minimum can therefore read as low as 3 and the recorded maximum
+as high as 14, which keeps 2 entries spare at each end. In unit simulation,
+over 48 runs with 8 words of skew and 2 words of wander, the records stayed
+within 5 to 12 (6 to 13 with the read side starting at 8). The deskew run
+fails if a record leaves 2 to 14.
+
+Each side records its own view. The minimum is the read side's level just
+before each read, and it reads 31 when there has been no read since the
+buffer restarted or the records were cleared. The maximum is the write side's
+level before each write. The lane keeps it exactly in binary and sends a Gray
+copy that moves one step per lane clock toward it, so the value in the core
+settles within about 16 lane clocks. A clear restarts the minimum in the core
+at once and the maximum when the clear has crossed to the lane.
 
 If the wander were taken as 2 words either side of a mean rather than of the
 start phase, a buffer started at one extreme could swing by 4 words, to a true
@@ -396,14 +672,16 @@ pins when the buffers started.
 * Up to 8 words of skew at the pins.
 * Up to 2 words of wander present at the start.
 * Up to 2 words from the start itself, 1 at the write side's release and 1
-  at the read side's detection of 8 words.
+  at the read side's detection of 7 words.
 
 That gives 12 words, the range of the delay lines.
 
-The search takes the first lane whose marker arrives and opens a window of 12
-words. Each lane's delay is set from its marker's position once all four have
-shown one inside the window. A lane whose marker falls outside it sends the
-search back to the start.
+The search starts once all four buffers run. It takes the first lane whose
+marker arrives and opens a window of that slot and the 12 after it, the 13
+positions of delays 0 to 12. Each lane's delay is set from its marker's
+position once all four have shown one inside the window. A lane whose marker
+falls outside it sends the search back to the start. In unit simulation of the
+deskew, 12 words of skew at its input aligned and 13 never did.
 
 The window never pairs markers of different multiframes. The four markers
 of one multiframe arrive within 12 words of each other, and each lane's next
@@ -414,13 +692,27 @@ group of markers may see only part of it, so it times out and aligns on the
 next group. The multiframe must be longer than twice the window, and
 32 > 24.
 
-Four multiframes are enough. One covers the buffers' start (about 10 words
-from the first word written), one may be lost to a search started inside a
-group, one aligns the lanes and one is spare.
+The block is declared aligned only when the markers of the next multiframe
+leave all four delay lines in the same slot. This check continues until data
+starts, and a slot in which some but not all delayed lanes carry a marker
+returns the deskew to search. Data that arrives before the confirmation also
+returns it to search.
 
-After alignment, samples flow once all four delayed lanes carry ctrl 0 in the
-same slot. A control word on any lane after data has started, a lane fault or
-a lane reset drops alignment and returns the deskew to search.
+Four multiframes are just enough, with none spare. One covers the buffers'
+restart and fill, one may be lost to a search started inside a group, one sets
+the delays and one confirms them.
+
+After the confirmation, samples flow from the first slot in which no delayed
+lane carries a control word. A control word on any lane after data has
+started, a lane fault, a lane reset or a buffer that stops running drops
+alignment and returns the deskew to search. The lanes that faulted or were
+reset are restarted, and the others keep running. The delays of the last lock
+are kept for LANE_DELAY.
+
+Realign needed (EVENTS[0]) is pulsed whenever the deskew returns to search
+from a lock, a confirmed alignment or data, and when a lane faults during the
+search. The host's realign only returns the deskew to search. It restarts no
+buffer and does not pulse realign needed.
 
 Floorplan
 =========
@@ -602,31 +894,51 @@ stage. The RTL ties ``scan_out`` low, and the layout stitches the chains.
 Size
 ====
 
-``MF_MACS`` sets the size: planned 4, accepted 3 to 6, and each step moves
-the total by about 2,200 cells (two filters at about 1,100 per unit). The
-estimate below is the architecture plan's.
+The planned size is about 39,000 standard cells. The locked sign-off limits
+give 78,000 cells, twice the planned figure, and the plan keeps 39,000.
 
-===========================================  ==================================
-Unit                                         Cells (estimate)
-===========================================  ==================================
-Lane receive, 4 copies                       3,200
-Deskew and sample assembly                   2,100
-CIC, 2 copies                                3,000
-Matched filter, 2 copies at ``MF_MACS`` = 4  10,000
-Farrow and Gardner, 2 copies                 8,500
-Carrier loop and despreader                  7,000
-Measurement                                  5,500
-Capture, symbol store, readout               1,800
-Ring node and register file                  1,500
-Total                                        42,600
-===========================================  ==================================
+The matched filter's ``MF_MACS`` sets the size. It is planned at 4 and
+accepted from 3 to 6. One multiply-accumulate unit costs about 1,300 cells per
+rail, so each step of ``MF_MACS`` moves the total by about 2,600 cells, not
+the 2,200 of the architecture plan.
 
-At ``MF_MACS`` = 4 the estimate is 9% above the 39,000 cells of the
-requirements, and ``MF_MACS`` = 3 would give about 40,400. The shared timing
-loop removes one loop filter and NCO, and the tenth bit adds 112 flops (one per
-buffer entry and per delay-line word), so the estimate moves by a few hundred cells. The first synthesis
-decides, and ``MF_MACS`` is then set to the value that comes nearest 39,000
-cells. This section is updated with the measured count.
+The figures marked per-unit synthesis come from synthesizing each unit alone
+at ss_100C_1v60. They are estimates for the flat design, and the rest are the
+architecture plan's estimates.
+
+==============================  ======  ==========  =======  ====================
+Unit                            Copies  Each        Cells    Source
+==============================  ======  ==========  =======  ====================
+Lane receive                    4       877         3,508    per-unit synthesis
+Deskew and sample assembly      1       1,719       1,719    per-unit synthesis
+CIC                             2       1,935       3,870    per-unit synthesis
+Matched filter, ``MF_MACS`` 4   2       5,124       10,248   per-unit synthesis
+Farrow                          2       3,767       7,534    per-unit synthesis
+Gardner detector                2       973         1,946    per-unit synthesis
+Timing control                  1       1,783       1,783    per-unit synthesis
+Carrier loop                    1       5,364       5,364    per-unit synthesis
+Despreader                      1       1,146       1,146    per-unit synthesis
+Measurement                     1       5,430       5,430    per-unit synthesis
+Capture, symbol store, readout                      1,800    architecture plan
+Ring node and register file                         1,500    architecture plan
+==============================  ======  ==========  =======  ====================
+
+==============  =========================================
+``MF_MACS``     Matched filter, one copy (per-unit
+                synthesis)
+==============  =========================================
+3               3,891
+4               5,124
+5               6,517
+6               7,786
+==============  =========================================
+
+Added up, these figures give about 45,800 cells at ``MF_MACS`` = 4 and 43,400
+at 3, both above the planned 39,000. The sum leaves out the top level and any
+optimization across units, so it is not a count of the whole design. The
+full-design count is set by the first full synthesis, and ``MF_MACS`` is then
+chosen as the value from 3 to 6 that comes nearest 39,000 cells. This section
+is updated with the measured count.
 
 Targets
 =======
@@ -667,17 +979,25 @@ Floorplan and scan  45% starting utilization, 5:1   floorplan check in CI
                     to met4
 ==================  ==============================  ==========================
 
+The Gray occupancy record of each lane is held to the same 8.0 ns bound as the
+pointers.
+
 Changes from the architecture plan
 ==================================
 
 A second review of the plan found six more failing cases, listed in the
-design review as R13 to R18. The architecture changed as follows.
+design review as R13 to R18, and a review of the changed plan found ten more,
+R19 to R28. The architecture changed as follows.
 
 * One timing loop for both rails (Architecture plan, section Data path). The
-  plan had a Gardner loop per rail. Between 45 and 135 degrees of carrier phase
-  the two loops push apart, so we share one instant driven by the mean error.
-  The plan's strobe-offset term is dropped, because with one instant there is
-  no offset between strobes to accumulate. The skew is taken from the
+  plan had a Gardner loop per rail. We share one instant driven by the mean
+  error, because it keeps each derotated pair at one instant and leaves the
+  offset skew in the least-squares sums. The reason first given for it, that
+  per-rail loops push apart between 45 and 135 degrees of carrier phase, rests
+  on a wrong sign (R19). Each rail keeps its detector and interpolator, and
+  the shared loop filter and NCO are a recorded deviation from a loop per
+  rail. The plan's strobe-offset term is dropped, because with one instant
+  there is no offset between strobes to accumulate. The skew is taken from the
   least-squares sums instead, which replaces the fix the plan gave for R12.
 * The transmitter also sends the alignment sequence after every core reset,
   once both sides of every buffer are released, and when the host asks after
@@ -685,7 +1005,8 @@ design review as R13 to R18. The architecture changed as follows.
   alone clears the deskew, and without markers it would wait indefinitely.
 * The despreader resolves the lock rotation from the 802.15.4 preamble, and
   the host sets it for telemetry (Architecture plan, section Data path). A
-  decision-directed loop can lock at four phases.
+  decision-directed loop can lock at four phases. An odd change of the host's
+  rotation flips the timing labels as the despreader's correction does (R25).
 * A neighbour's reset enters a running domain as a synchronized level used as
   a synchronous clear (Architecture plan, section Clocks, modes and resets).
   The plan released it through a ``reset_sync`` with asynchronous assertion,
@@ -693,11 +1014,29 @@ design review as R13 to R18. The architecture changed as follows.
 * Each lane's write side writes every lane clock and carries valid as a tenth
   bit, so the buffers and delay lines are 10 bits wide, not 9 (Architecture
   plan, section Data path). An empty or full buffer or an unexpected marker
-  drops alignment and reports "realign needed".
-* A sticky core-reset event in the ring domain ends a waiting or new access
-  "not accepted" (Architecture plan, section Clocks, modes and resets). A short
-  core reset could otherwise leave an access reported done though lost, or
-  waiting indefinitely.
+  drops alignment and reports "realign needed". A word with valid low is data
+  whatever its ctrl flag (R28).
+* The register ring's handshake is a four-phase level handshake instead of
+  request and acknowledge toggles (Architecture plan, section Clocks, modes
+  and resets). Its reset value is idle on both sides, so a reset of one side
+  cannot replay an access or start a phantom one (R20).
+* A sticky core-reset event in the ring domain makes the node refuse new
+  accesses "not accepted" during and just after a core reset, and the core
+  answers "not accepted" to a request it finds raised after its reset
+  (Architecture plan, section Clocks, modes and resets). A short core reset
+  could otherwise leave an access reported done though lost, or waiting
+  indefinitely. The event is cleared only by its own synchronized copy
+  together with the synchronized core ready level (R21).
+* Each buffer restarts through a flush and acknowledge handshake, and its
+  occupancy record crosses as a Gray code that moves one step per lane clock
+  (R23). Each lane-to-core synchronizer feeds one more register, so a lane
+  reset is seen no later than a half-changed pointer and is not taken as a
+  fault (R22).
+* The read side starts at 7 words, not 8, to keep 2 entries spare at the top
+  of the buffer (R24).
+* The alignment window covers its opening slot and the 12 after it (R26), and
+  alignment is confirmed on the markers of the next multiframe before data may
+  start.
 
 Two statements of the plan are corrected (Architecture plan, section
 Floorplan). The kit LEFs put ``csb1`` and the upper port-1 address pins on the
