@@ -1,0 +1,20 @@
+# SYNTHESIS
+SYNTH_VERSION = $(shell gatesyn --version)
+run_synth = gatesyn --run-record $(2).record tools/synth.tcl > $(2) 2>&1
+
+# PLACE AND ROUTE
+PNR_VERSION = $(shell laypnr -version)
+run_pnr = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# LAYOUT PICTURES
+# The router's own database is not readable by the picture tool, so pictures start from a DEF.
+IMAGE_VERSION = $(shell openroad -version)
+run_image = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# SIMULATOR
+SIM_VERSION = $(shell poppy --version)
+run_sim = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# EQUIVALENCE
+EQ_VERSION = $(shell eqcheck --version)
+run_eq = eqcheck --config $(1)
