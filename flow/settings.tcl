@@ -1,0 +1,101 @@
+# DESIGN AND KIT
+set design $::env(DESIGN)
+set platform_dir $::env(PLATFORM_DIR)
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set power_net VPWR
+set ground_net VGND
+
+# FLOORPLAN
+set floorplan_utilization 45.0          ;# percent, scan-ready cells and SRAMs over the core
+set die_aspect 5.0                      ;# width over height
+set core_margin 10.0
+set macro_pitch_y 6.9                   ;# SRAM top edges sit this far apart on a routable grid
+set macro_top_offset 0.8
+set macro_band 15.0                     ;# rows between the SRAM row and the south core edge
+set macro_channel_max 60.0
+set macro_channel_min 30.0                 ;# a met4 strap pitch and more, so both supplies reach each channel
+set macro_centre_min 120.0
+set macro_halo 2.0
+set macro_west_group {u_capture.bank0 u_capture.bank1 u_capture.bank2 u_capture.bank3}
+set macro_east_group {u_symbols.rail_i u_symbols.rail_q u_symbols.decisions}
+set macro_orient MX
+set tap_distance 14.0
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set lane_pin_span 60.0
+set lane_region_width 240.0
+set lane_region_density 0.5
+
+# POWER GRID
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.6
+set strap4_offset 13.8
+set strap5_width 16.0
+set strap5_pitch 180.0                  ;# the chip grid's pitch
+set strap5_offset 45.0
+set sram_power 0.006                    ;# W, the specification's figure per SRAM
+set supply_volts 1.60                   ;# slow corner
+
+# PLACEMENT
+set place_density 0.55
+set tie_padding 1                       ;# sites beside conb_1, against npc.2
+
+# SCAN
+set scan_chains 16
+set scan_chain_limit 1000
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_core_clock core_clk
+
+# PICTURES
+set picture_width 2400
+
+# SHARED STEPS
+proc read_kit {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_liberty $::env(SLOW_LIB)
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_stage_db {} {
+  read_kit
+  read_db $::env(STAGE_INPUT)
+}
+
+proc set_layout_rules {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc write_stage {} {
+  write_db $::env(STAGE_DIR)/$::design.odb.new
+  file rename -force $::env(STAGE_DIR)/$::design.odb.new $::env(STAGE_DIR)/$::design.odb
+}
+
+proc um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {um} {
+  expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc scan_twin {name} {
+  if {[regsub {^sky130_fd_sc_hd__df} $name {sky130_fd_sc_hd__sdf} twin]} {
+    return $twin
+  }
+  return ""
+}
