@@ -1,0 +1,78 @@
+# TOOLS OF THE CHECKS
+CHECK_TOOLS := gatesyn laypnr poppy eqcheck openroad signoff
+
+check-tools:
+	@for tool in $(CHECK_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "synthesis: $(SYNTH_VERSION)"
+	@echo "place and route: $(PNR_VERSION)"
+	@echo "simulator: $(SIM_VERSION)"
+	@echo "equivalence: $(EQ_VERSION)"
+
+# FLOORPLAN CHECK
+# The check is an OpenROAD script, run in the place-and-route tool on the placed DEF.
+run_floorplan_check = laypnr -exit -no_splash -threads 4 -log $(2) $(1) > /dev/null
+
+# EQUIVALENCE
+# The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the
+# real folder with its inputs one level down.
+EQ_DIR = $(BUILD)/eqcheck
+EQ_CLOCKS := core_clk lane0_clk lane1_clk lane2_clk lane3_clk ring_clk
+EQ_WALL_S := 900
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Takes scan_out off a copy of the netlist: the port leaves the header and its declaration becomes a wire.
+define drop_scan_outputs
+import re, sys
+text = open(sys.argv[1]).read()
+head = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in head.group(1).split(",")]
+if "scan_out" not in ports:
+    sys.exit("no scan_out port in " + sys.argv[1])
+ports.remove("scan_out")
+text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
+text, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text, count=1)
+if count != 1:
+    sys.exit("no scan_out declaration in " + sys.argv[1])
+open(sys.argv[2], "w").write(text)
+endef
+export drop_scan_outputs
+
+# $(1): the netlist, $(2): a name for its folder
+define run_equivalence
+	rm -rf $(EQ_DIR)/$(2)
+	mkdir -p $(EQ_DIR)/$(2)/in
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQ_DIR)/$(2)/in/ref.v --findings $(EQ_DIR)/$(2)/findings.txt $(RTL) > $(EQ_DIR)/$(2)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/$(2)/ref.log; exit 1; }
+	@if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/$(2)/findings.txt; then \
+	  echo "note: the RTL leaves values open ($$(grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/$(2)/findings.txt | cut -d' ' -f1 | sort -u | paste -sd ' ')), and any netlist value passes there"; \
+	  echo dont_care > $(EQ_DIR)/$(2)/golden_x; else echo free > $(EQ_DIR)/$(2)/golden_x; fi
+	python3 -c "$$drop_scan_outputs" $(1) $(EQ_DIR)/$(2)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),'$(realpath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$(cat $(EQ_DIR)/$(2)/golden_x)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(EQ_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  if [ -d $(BUILD)/synth/stages ]; then echo "hints: ['$(realpath $(BUILD))/synth/stages']"; fi; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQ_DIR)/$(2)/job.yaml
+	cd "$$(realpath $(EQ_DIR)/$(2))" && eqcheck --config job.yaml > run.out 2>&1; status=$$?; \
+	  tail -15 run.out; \
+	  if [ $$status -eq 0 ]; then echo "PASS equivalence: $(1) equals the RTL"; \
+	  else echo "FAIL equivalence: $(1), exit $$status (0 equal, 1 not equal, 2 no answer, 3 and up refused or not run)"; fi; \
+	  exit $$status
+endef
