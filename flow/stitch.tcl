@@ -88,10 +88,15 @@ proc by_location {flops band} {
   lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }
 }
 
+# Lane and ring chains take the lowest numbers, in the order of their clock muxes' names
+# (lane 0 to 3, then the ring), so that each scan port pair keeps one clock from run to run.
 set chains {}
-dict for {domain flops} $domains {
+foreach domain [lsort [dict keys $domains]] {
   if {$domain ne $core_domain} {
-    lappend chains $flops
+    if {![string match "cell *_clock_mux*" $domain]} {
+      error "stitch: flops clocked from $domain, which is neither the core clock nor a clock mux"
+    }
+    lappend chains [dict get $domains $domain]
   }
 }
 set core_flops [dict get $domains $core_domain]
@@ -101,12 +106,13 @@ if {$core_chains < 1 || $per_chain > $scan_chain_limit} {
   error "stitch: [llength $core_flops] core flops do not fit $core_chains chains of $scan_chain_limit"
 }
 set sorted [lmap item [lsort -integer -index 0 [lmap flop $core_flops { list [lindex [$flop getLocation] 0] $flop }]] { lindex $item 1 }]
+set core_list {}
 for {set i 0} {$i < $core_chains} {incr i} {
-  lappend chains [lrange $sorted [expr {$i * $per_chain}] [expr {($i + 1) * $per_chain - 1}]]
+  lappend core_list [lrange $sorted [expr {$i * $per_chain}] [expr {($i + 1) * $per_chain - 1}]]
 }
 
 # STITCHING
-# Chains are numbered west to east, and each is ordered in bands of rows, turning at each band.
+# Core chains follow, numbered west to east, and each chain is ordered in bands of rows, turning at each band.
 proc centre_x {flops} {
   set sum 0
   foreach flop $flops {
@@ -114,7 +120,7 @@ proc centre_x {flops} {
   }
   expr {$sum / max(1, [llength $flops])}
 }
-set chains [lsort -command {apply {{a b} { expr {[centre_x $a] - [centre_x $b]} }}} $chains]
+set chains [concat $chains [lsort -command {apply {{a b} { expr {[centre_x $a] - [centre_x $b]} }}} $core_list]]
 
 proc q_net {flop} {
   set q [$flop findITerm Q]
