@@ -30,7 +30,7 @@ flops, without the SRAMs.
      - n/a
      - 49,423
      - 0.519 (before scan)
-     - :doc:`r001_first_synthesis`
+     - r001_first_synthesis.rst
    * - 2
      - 39e9dc3
      - placement
@@ -41,7 +41,7 @@ flops, without the SRAMs.
      - n/a
      - 46,819
      - 0.546
-     - :doc:`r002_first_placement`
+     - r002_first_placement.rst
    * - 3
      - b64ab0f
      - placement
@@ -52,4 +52,4 @@ flops, without the SRAMs.
      - n/a
      - 46,819
      - 0.546
-     - :doc:`r002_first_placement`
+     - r002_first_placement.rst
