@@ -76,3 +76,14 @@ define run_equivalence
 	  else echo "FAIL equivalence: $(1), exit $$status (0 equal, 1 not equal, 2 no answer, 3 and up refused or not run)"; fi; \
 	  exit $$status
 endef
+
+# SIMULATION CHECKS
+# The kit's cell models are read where they lie, functional and without delays, and the SRAM
+# models are found by module name. $(1): sources, $(2): top, $(3): plusargs, $(4): log
+run_check_sim = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_DIR)/verilog/primitives.v \
+  -v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v -y $(SRAM_DIR)/verilog +libext+.v \
+  --top $(2) --seed 1 --threads 4 $(1) $(3) > $(4) 2>&1
+
+# TIMING CHECKS
+# OpenROAD scripts, run in the place-and-route tool on the database of a stage.
+run_check_pnr = laypnr -exit -no_splash -threads 4 -log $(2) $(1) > /dev/null
