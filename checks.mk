@@ -13,6 +13,8 @@ FUNCTION_CHECKS := lock,design,bench
 include tools/checks-tools.mk
 
 .PHONY: ci check-tools signoff-function signoff-early signoff check-floorplan check-floorplan-fault equivalence-place
+.PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault
+.PHONY: check-gray check-gray-fault check-deskew check-deskew-fault own-check-faults
 
 # CI
 # Every step runs even after one fails, so that a landing shows all of its faults at once.
@@ -37,9 +39,13 @@ signoff-early:
 	@test -s $(PLACED_DEF) || { echo "signoff-early: no placed layout at $(PLACED_DEF)"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
+# The project's own checks run on the final layout after the command, whatever its verdict.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory check-floorplan
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FINAL_NETLIST) TIMING_DB=$(final_timing_db) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 # FLOORPLAN
 check-floorplan: $(MACRO_LEFS)
@@ -75,3 +81,162 @@ check-floorplan-fault: $(MACRO_LEFS)
 equivalence-place: $(MACRO_LIBS)
 	@test -s $(PLACED_NETLIST) || { echo "equivalence-place: no placed netlist at $(PLACED_NETLIST)"; exit 1; }
 	$(call run_equivalence,$(PLACED_NETLIST),place)
+
+# OWN CHECKS
+# Each check prints its figures and one PASS or FAIL line. It passes only on exit status 0 with a
+# PASS line and no FAIL line in its log. $(1): log, $(2): the check's name, $(3): its figure lines
+define verdict
+status=$$?; \
+grep -E '^(PASS|FAIL) |$(3)' $(1) 2>/dev/null; \
+if ! grep -q -E '^(PASS|FAIL) ' $(1) 2>/dev/null; then echo "FAIL $(2): no verdict in $(1)"; exit 1; fi; \
+if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(1); then echo "FAIL $(2): exit status $$status"; exit 1; fi; \
+test $$status -eq 0 && ! grep -q '^FAIL ' $(1)
+endef
+
+# A fault run must make the check fail with the given line. $(1): make words, $(2): output,
+# $(3): the line expected, $(4): the fault
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(MAKE) --no-print-directory $(1) > $(2) 2>&1; then \
+	  echo "FAIL $(4): the check passed"; exit 1; \
+	fi; \
+	grep -q -E '$(3)' $(2) || { echo "FAIL $(4): no '$(3)' in $(2)"; exit 1; }; \
+	echo "PASS $(4): the check fails"
+endef
+
+OWN_CHECKS := check-scan check-fourstate check-clocks check-gray check-deskew
+
+own-checks:
+	@failed=""; passed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed="$$failed $$check"; fi; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; fi; \
+	echo "own checks: $$passed passed, $$count failed"; \
+	test -z "$$failed"
+
+# Each check is seen to fail on a bad input.
+own-check-faults: check-scan-fault check-fourstate-fault check-clocks-fault check-gray-fault check-deskew-fault
+
+# SCAN SHIFT
+# Every chain shifts two patterns in shift mode, with the lane and ring reset pins held low. Chain
+# lengths come from the stitch lines of the placement log.
+FINAL_NETLIST := $(BUILD)/finish/$(DESIGN).v
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+STITCH_LOG ?= $(BUILD)/place/place.log
+SCAN_LOG ?= $(CHECK_DIR)/scan/scan.log
+
+check-scan:
+	@mkdir -p $(dir $(SCAN_LOG))
+	@rm -f $(SCAN_LOG)
+	@lengths=$$(tclsh scripts/scan_lengths.tcl $(STITCH_LOG) $(SCAN_NETLIST)) || exit 1; \
+	  $(call run_check_sim,$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,$$lengths,$(SCAN_LOG)); \
+	  $(call verdict,$(SCAN_LOG),scan shift,^(scan|chain [0-9]+):)
+
+# Chain 7 cut at its input, chain 6 one flop short, and no netlist at all.
+check-scan-fault:
+	tclsh tests/scan/cut_chain.tcl cut 7 $(SCAN_NETLIST) $(CHECK_DIR)/faults/cut_chain.v
+	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/faults/cut_chain.v SCAN_LOG=$(CHECK_DIR)/faults/cut_chain.log,$(CHECK_DIR)/faults/cut_chain.out,^chain 7: .* wrong,scan fault with chain 7 cut)
+	tclsh tests/scan/cut_chain.tcl short 6 $(SCAN_NETLIST) $(CHECK_DIR)/faults/short_chain.v
+	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/faults/short_chain.v SCAN_LOG=$(CHECK_DIR)/faults/short_chain.log,$(CHECK_DIR)/faults/short_chain.out,^chain 6: .* the pattern leaves after [0-9]+ cycles,scan fault with chain 6 one flop short)
+	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/faults/missing.v SCAN_LOG=$(CHECK_DIR)/faults/missing_netlist.log,$(CHECK_DIR)/faults/missing_netlist.out,^FAIL scan shift: no netlist,scan fault without a netlist)
+
+# FOUR-STATE RESET
+FOURSTATE_RTL ?= $(RTL)
+FOURSTATE_LOG ?= $(CHECK_DIR)/fourstate/fourstate.log
+
+check-fourstate:
+	@mkdir -p $(dir $(FOURSTATE_LOG))
+	@rm -f $(FOURSTATE_LOG)
+	@$(call run_check_sim,$(FOURSTATE_RTL) tests/fourstate/fourstate_tb.sv,fourstate_tb,,$(FOURSTATE_LOG)); \
+	  $(call verdict,$(FOURSTATE_LOG),four-state reset,^fourstate: [0-9])
+
+# The readout's valid register loses its reset in a copy of its RTL.
+check-fourstate-fault:
+	@mkdir -p $(CHECK_DIR)/faults
+	sed "/^      out_valid <= 1'b0;$$/d" rtl/readout.sv > $(CHECK_DIR)/faults/readout.sv
+	@! cmp -s rtl/readout.sv $(CHECK_DIR)/faults/readout.sv || { echo "FAIL four-state fault: the reset of out_valid was not found"; exit 1; }
+	$(call expect_failure,check-fourstate FOURSTATE_RTL="$(filter-out rtl/readout.sv,$(RTL)) $(CHECK_DIR)/faults/readout.sv" FOURSTATE_LOG=$(CHECK_DIR)/faults/readout.log,$(CHECK_DIR)/faults/readout.out,^FAIL four-state reset: [0-9]+ unknown,four-state fault with result_valid unreset)
+
+# CLOCK AND GRAY REPORTS
+# The latest database of the back end, at the slow corner. Extracted parasitics of a routed database
+# are kept beside the reports and reused while the database is unchanged.
+FINAL_DB := $(BUILD)/finish/$(DESIGN).odb
+FINAL_DEF := $(BUILD)/finish/$(DESIGN).def
+final_timing_db = $(firstword $(wildcard $(FINAL_DB) $(FINAL_DEF)) $(FINAL_DB))
+TIMING_DB ?= $(firstword $(wildcard $(FINAL_DB) $(FINAL_DEF) $(BUILD)/route/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).odb) $(FINAL_DB))
+TIMING_SPEF ?= $(CHECK_DIR)/timing/$(notdir $(patsubst %/,%,$(dir $(TIMING_DB)))).spef
+CLOCK_DIR ?= $(CHECK_DIR)/clocks
+GRAY_LOG ?= $(CHECK_DIR)/gray/gray.log
+# name:skew:insertion in ns, from the specification's targets
+CLOCK_TARGETS := core_clk:0.6:3.5 lane*_clk:0.5:3.0
+GRAY_MAX_NS := 8.0
+GRAY_SPREAD_NS := 1.0
+timing_environment = TIMING_DB=$(TIMING_DB) TIMING_SPEF=$(TIMING_SPEF) CLOCK_TARGETS="$(CLOCK_TARGETS)" \
+  GRAY_MAX_NS=$(GRAY_MAX_NS) GRAY_SPREAD_NS=$(GRAY_SPREAD_NS)
+
+check-clocks: $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  rm -f $(CLOCK_DIR)/$$mode.log; \
+	  ( $(timing_environment) TIMING_MODE=$$mode TIMING_SDC=$$sdc $(call run_check_pnr,scripts/check_clocks.tcl,$(CLOCK_DIR)/$$mode.log); \
+	    $(call verdict,$(CLOCK_DIR)/$$mode.log,clocks $$mode,^(timing|clocks):) ) || failed=1; \
+	done; \
+	exit $$failed
+
+check-gray: $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(dir $(GRAY_LOG))
+	@rm -f $(GRAY_LOG)
+	@$(timing_environment) TIMING_MODE=func TIMING_SDC=$(FUNC_SDC) $(call run_check_pnr,scripts/check_gray.tcl,$(GRAY_LOG)); \
+	  $(call verdict,$(GRAY_LOG),gray,^(timing|gray):)
+
+# A bit of lane 0's Gray write pointer moved to the far end of the core: its lane clock leaf and
+# its wire to the synchronizer then run the length of the block.
+MOVED_FLOP := u_lane0.write_gray[2]$$_DFFE_PP0P_
+FAULT_DB := $(CHECK_DIR)/faults/moved_flop.odb
+
+# The database is read as it stands: naming it as a prerequisite would rerun its stage.
+$(FAULT_DB): scripts/fault_moved_flop.tcl FORCE
+	@mkdir -p $(@D)
+	@test -s $(TIMING_DB) || { echo "FAIL fault database: no database at $(TIMING_DB)"; exit 1; }
+	FAULT_DB_IN=$(TIMING_DB) FAULT_DB_OUT=$@ FAULT_INSTANCE='$(MOVED_FLOP)' \
+	  $(call run_check_pnr,scripts/fault_moved_flop.tcl,$(CHECK_DIR)/faults/moved_flop.log) || { tail -5 $(CHECK_DIR)/faults/moved_flop.log; exit 1; }
+
+check-clocks-fault: $(FAULT_DB)
+	$(call expect_failure,check-clocks TIMING_DB=$(FAULT_DB) TIMING_SPEF=$(CHECK_DIR)/faults/moved_flop.spef CLOCK_DIR=$(CHECK_DIR)/faults/clocks,$(CHECK_DIR)/faults/clocks.out,^clocks: lane0_clk func.*FAIL,clock fault with a lane 0 flop at the far end)
+	$(call expect_failure,check-clocks TIMING_DB=$(CHECK_DIR)/faults/missing.odb CLOCK_DIR=$(CHECK_DIR)/faults/clocks_missing,$(CHECK_DIR)/faults/clocks_missing.out,^FAIL clocks: no database,clock fault without a database)
+
+check-gray-fault: $(FAULT_DB)
+	$(call expect_failure,check-gray TIMING_DB=$(FAULT_DB) TIMING_SPEF=$(CHECK_DIR)/faults/moved_flop.spef GRAY_LOG=$(CHECK_DIR)/faults/gray.log,$(CHECK_DIR)/faults/gray.out,^gray: u_lane0.write_gray .*FAIL,Gray fault with a pointer flop at the far end)
+	$(call expect_failure,check-gray TIMING_DB=$(CHECK_DIR)/faults/missing.odb GRAY_LOG=$(CHECK_DIR)/faults/gray_missing.log,$(CHECK_DIR)/faults/gray_missing.out,^FAIL gray: no database,Gray fault without a database)
+
+# DESKEW MARGINS
+# The testbench's deskew run on the RTL, or the log named by DESKEW_LOG on the command line. Each
+# buffer of 16 entries must keep 2 spare at each end.
+BENCH_FILES ?= tb/oqpsk_model.sv tb/oqpsk_pins.sv tb/oqpsk_host.sv tb/oqpsk_analyzer_tb.sv
+DESKEW_LOG ?= $(CHECK_DIR)/deskew/deskew.log
+DESKEW_SPARE := 2
+DESKEW_DEPTH := 16
+
+check-deskew:
+ifneq ($(origin DESKEW_LOG),command line)
+	@mkdir -p $(dir $(DESKEW_LOG))
+	@rm -f $(DESKEW_LOG)
+	@$(call run_check_sim,$(RTL) $(BENCH_FILES),oqpsk_analyzer_tb,+test=deskew,$(DESKEW_LOG)) || true
+endif
+	@tclsh scripts/check_deskew.tcl $(DESKEW_LOG) $(DESKEW_SPARE) $(DESKEW_DEPTH)
+
+# A log with lane 3 one entry over, and a log of a run that printed no occupancy.
+check-deskew-fault:
+	@mkdir -p $(CHECK_DIR)/faults
+	@printf '%s\n' '[0.000 us] test deskew, seed 1, core period 12.500 ns' \
+	  '[80.000 us] since the start: lane 0 occupancy 6 to 11' '[80.000 us] since the start: lane 1 occupancy 5 to 12' \
+	  '[80.000 us] since the start: lane 2 occupancy 7 to 10' '[80.000 us] since the start: lane 3 occupancy 6 to 15' \
+	  'BENCH FAIL: 1 checks failed in test deskew' > $(CHECK_DIR)/faults/deskew_over.log
+	$(call expect_failure,check-deskew DESKEW_LOG=$(CHECK_DIR)/faults/deskew_over.log,$(CHECK_DIR)/faults/deskew_over.out,^FAIL deskew: lane 3 at 6 to 15,deskew fault with lane 3 at 15 of 16)
+	@printf '%s\n' '[0.000 us] test deskew, seed 1, core period 12.500 ns' 'BENCH PASS' > $(CHECK_DIR)/faults/deskew_silent.log
+	$(call expect_failure,check-deskew DESKEW_LOG=$(CHECK_DIR)/faults/deskew_silent.log,$(CHECK_DIR)/faults/deskew_silent.out,^FAIL deskew: no occupancy lines,deskew fault with no occupancy lines)
