@@ -46,11 +46,11 @@
   ],
   "bench": {
     "top": "oqpsk_analyzer_tb",
-    "files": ["tb/oqpsk_model.sv", "tb/oqpsk_analyzer_tb.sv"],
+    "files": ["tb/oqpsk_model.sv", "tb/oqpsk_pins.sv", "tb/oqpsk_host.sv", "tb/oqpsk_analyzer_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=registers", "+test=zigbee", "+test=zigbee_quarter", "+test=lowrate", "+test=ppm", "+test=carrier", "+test=skew", "+test=deskew"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=zigbee", "+test=zigbee_quarter", "+test=lowrate", "+test=ppm", "+test=carrier", "+test=skew", "+test=deskew", "+test=resets", "+test=stream"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/oqpsk_model.sv",

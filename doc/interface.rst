@@ -249,8 +249,12 @@ Measurement
   Start clears the sums, takes the symbol count and sets ``busy``. After 8
   decisions the sums take the next pair with label 0 and 2 x symbols pairs in
   all, so each rail gets exactly that many on-time samples, and then ``done``
-  rises. A count of 0 ends at once with every sum 0. A start while ``run`` is
-  0 or the block is not aligned does nothing, and the sums read 0.
+  rises. A count of 0 ends at once with every sum 0. A data-path clear
+  (``run`` 0 or the block not aligned) ends a measurement in progress with
+  its sums cleared and ``done`` low. Finished sums and ``done`` are kept
+  through a data-path clear, so they can be read after ``run`` is taken
+  low. A start while ``run`` is 0 or the block is not aligned clears the
+  sums, and the measurement ends in the next cycle with ``done`` low.
 
 Symbol store
   Start sets ``busy``. The store takes the 512 symbols that begin with the
@@ -477,8 +481,8 @@ Requests that meet
        sums, capture for the capture record, store for symbols or decisions)
      - dropped, EVENTS[9] set, nothing sent
    * - Readout of the sums while ``run`` is 0 or the block is not aligned
-     - sent in full with every sum 0, because the data path clear reaches the
-       measurement unit while the readout runs
+     - sent in full with the sums of the last finished measurement, or every
+       sum 0 where a measurement was ended by the clear or started since
    * - Readout request for a record not produced since core reset
      - sent in full. The sums are 0. SRAM records hold whatever the
        memories hold.

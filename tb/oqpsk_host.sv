@@ -1,0 +1,2439 @@
+`timescale 1ns/1ps
+package oqpsk_host;
+  import oqpsk_model::*;
+
+  // REGISTER FIELD MASKS
+  localparam logic [31:0] MASK_CONTROL  = 32'h0000_000F;
+  localparam logic [31:0] MASK_CIC      = 32'h0000_1F1F;
+  localparam logic [31:0] MASK_TIMING   = 32'h00FF_FFFF;
+  localparam logic [31:0] MASK_CARRIER  = 32'h0000_00FF;
+  localparam logic [31:0] MASK_COEF_ADR = 32'h0000_001F;
+  localparam logic [31:0] MASK_CAPTURE  = 32'h0000_07FF;
+  localparam logic [31:0] MASK_MEASURE  = 32'h0000_FFFF;
+  localparam logic [31:0] MASK_TAPS0    = 32'hFFFF_FFFF;
+  localparam logic [31:0] MASK_TAPS1    = 32'h0000_FFFF;
+  localparam logic [31:0] MASK_READOUT  = 32'h0000_0003;
+  localparam int          RING_WAIT     = 60;
+  localparam real         EVM_LIMIT     = 0.20;   // clean signals measure 13 to 16% in the telemetry runs
+
+  typedef logic [8:0] burst_t [$];
+  typedef logic [7:0] byte_list_t [$];
+
+  class analyzer_host;
+    virtual oqpsk_pins pins;
+
+    // LOOP SETTINGS
+    // Timing gains, carrier gains for acquisition and then for tracking.
+    int timing_kp_shift  = 6;
+    int timing_ki_shift  = 12;
+    int carrier_kp_shift = 5;
+    int carrier_ki_shift = 4;
+    int track_kp_shift   = 9;
+    int track_ki_shift   = 12;
+
+    // PIN LEVELS
+    // The bench module applies these to the pins on every falling core clock edge, so the
+    // class never writes a pin itself.
+    logic       core_rst_level;
+    logic       ring_rst_level;
+    logic [3:0] lane_rst_level;
+    logic       test_mode_level;
+    logic       trigger_level;
+
+    // RUN CONTROL
+    string  test_name;
+    int     seed;
+    bit     keep_going;
+    bit     verbose;
+    real    core_period;
+    int     failures;
+    longint core_cycle;
+    longint ring_cycle;
+
+    function new(virtual oqpsk_pins pin_set);
+      pins = pin_set;
+      failures = 0;
+      core_cycle = 0;
+      ring_cycle = 0;
+      seed = 1;
+      core_period = 12.5;
+      ready_rng = new(32'h5EED_0001);
+      ring_rng = new(32'h5EED_0002);
+      lane_start = '{1.7, 9.3, 14.1, 21.9};
+      wander_span = 0.0;
+      wander_step = 0.2;
+      host_rotation = 0;
+      register_accesses = 0;
+      ring_access_cycles = 0;
+      ring_multi = 1'b0;
+      own_delay_max = 0;
+      own_delay_min = 99;
+      capture_latency_known = 1'b0;
+      ready_mode = 0;
+      records_requested = 0;
+      records_received = 0;
+      stall_left = 0;
+      stalled_cycles = 0;
+      stream_checks = 1'b0;
+      ring_checks = 1'b0;
+      ring_in_flight = 1'b0;
+      ring_reset_seen = 1'b0;
+      held = 1'b0;
+      frame_go = 1'b0;
+      frame_done = 1'b0;
+      master_state = 0;
+      for (int k = 0; k < 4; k++) begin
+        lane_phase[k] = 0.0;
+        lane_dir[k] = (k % 2 == 0) ? 1 : -1;
+        lane_drift[k] = 0.0;
+        lane_period_min[k] = 25.0;
+        lane_period_max[k] = 25.0;
+        lane_word[k] = 0;
+        lane_edges[k] = 0;
+        lane_skew[k] = 0;
+        drop_valid[k] = 1'b0;
+      end
+      clear_shadow();
+    endfunction
+
+    // FAILURES
+    function void finish_run();
+      if (failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d checks failed in test %s", failures, test_name);
+      $finish;
+    endfunction
+
+    function void fail(string message);
+      failures++;
+      $display("BENCH FAIL: %s (%0.3f us, core cycle %0d)", message, $realtime / 1000.0, core_cycle);
+      if (!keep_going || failures >= 40)
+        finish_run();
+    endfunction
+
+    function void note(string message);
+      $display("[%0.3f us] %s", $realtime / 1000.0, message);
+    endfunction
+
+    // LANE CLOCKS
+    // Each lane's phase walks at 0.2 ns a word (periods of 24.8 and 25.2 ns) between the
+    // limits +/- wander_span around its phase when its buffer started, so the lanes stay
+    // locked to half the core clock on average. lane_drift forces a lasting offset.
+    real lane_start [4];
+    real lane_phase [4];
+    int  lane_dir   [4];
+    real lane_drift [4];
+    real wander_span;
+    real wander_step;
+    real lane_period_min [4];
+    real lane_period_max [4];
+
+    function real lane_period(int k);
+      real period = 25.0;
+      if (lane_drift[k] != 0.0) begin
+        period = 25.0 * (1.0 - lane_drift[k]);
+      end else if (wander_span > 0.0) begin
+        if (lane_dir[k] > 0 && lane_phase[k] + wander_step > wander_span + 1e-6)
+          lane_dir[k] = -1;
+        else if (lane_dir[k] < 0 && lane_phase[k] - wander_step < -wander_span - 1e-6)
+          lane_dir[k] = 1;
+        lane_phase[k] += lane_dir[k] * wander_step;
+        period = 25.0 - lane_dir[k] * wander_step;
+      end
+      if (period < lane_period_min[k])
+        lane_period_min[k] = period;
+      if (period > lane_period_max[k])
+        lane_period_max[k] = period;
+      return period;
+    endfunction
+
+    function void restart_wander(real span);
+      wander_span = span;
+      for (int k = 0; k < 4; k++)
+        lane_phase[k] = 0.0;
+    endfunction
+
+    // LANE TRANSMITTER
+    // Lane k sends stream word (its word count - lane_skew[k]) on each of its clock edges,
+    // returned as {valid, ctrl, data}.
+    oqpsk_source     source;
+    lane_transmitter tx;
+    int     lane_skew [4];
+    bit     drop_valid [4];
+    longint lane_word [4];
+    longint lane_edges [4];
+
+    function logic [9:0] lane_tick(int k);
+      stream_word_t word;
+      logic [9:0] out;
+      lane_edges[k]++;
+      if (tx == null)
+        return {1'b0, 1'b1, 8'h00};
+      word = tx.word(lane_word[k] - lane_skew[k]);
+      out = {!drop_valid[k], word.ctrl[k] | drop_valid[k], tx.lane_byte(word, k)};
+      drop_valid[k] = 1'b0;
+      lane_word[k]++;
+      return out;
+    endfunction
+
+    // RESULT STREAM SINK
+    // Once valid is up it must hold with the same word until taken. A word outside a
+    // requested record, or any valid during core reset, is an error. Returns the next
+    // result_ready.
+    int          ready_mode;          // 0 always ready, 1 random, 2 long stalls
+    prng         ready_rng;
+    int          records_requested;
+    int          records_received;
+    logic [31:0] record_words [$];
+    logic [31:0] last_record [$];
+    bit          stream_checks;
+    bit          held;
+    logic [31:0] held_data;
+    logic        held_last;
+    int          stall_left;
+    longint      stalled_cycles;
+    longint      record_first_cycle;
+    longint      record_cycles;       // from the header to the last word
+
+    // Called on each falling edge of core_clk: chooses result_ready for the coming rising
+    // edge, then checks and takes the word that moves at that edge.
+    function logic core_tick();
+      logic ready;
+      core_cycle++;
+      case (ready_mode)
+        1: ready = ready_rng.next_bit();
+        2: begin
+          if (stall_left > 0) begin
+            stall_left--;
+            ready = 1'b0;
+          end else begin
+            ready = 1'b1;
+            if (ready_rng.below(48) == 0)
+              stall_left = 1 + ready_rng.below(60);
+          end
+        end
+        default: ready = 1'b1;
+      endcase
+
+      if (stream_checks) begin
+        if (pins.core_rst_n !== 1'b1) begin
+          if (pins.result_valid !== 1'b0)
+            fail("result_valid not low during core reset");
+          held = 1'b0;
+          record_words.delete();
+          records_requested = records_received;
+        end else begin
+          if (pins.result_valid !== 1'b0 && pins.result_valid !== 1'b1)
+            fail("result_valid unknown");
+          if (held && (pins.result_valid !== 1'b1 || pins.result_data !== held_data || pins.result_last !== held_last))
+            fail($sformatf("result word changed under back-pressure: %h/%0b -> %b %h/%0b",
+                           held_data, held_last, pins.result_valid, pins.result_data, pins.result_last));
+          if (pins.result_valid === 1'b1 && records_received >= records_requested)
+            fail($sformatf("result word %h with no record requested", pins.result_data));
+          if (pins.result_valid === 1'b1 && !ready)
+            stalled_cycles++;
+          if (pins.result_valid === 1'b1 && ready) begin
+            if (record_words.size() == 0)
+              record_first_cycle = core_cycle;
+            record_words.push_back(pins.result_data);
+            if (pins.result_last === 1'b1) begin
+              last_record = record_words;
+              record_cycles = core_cycle - record_first_cycle + 1;
+              record_words.delete();
+              records_received++;
+            end
+          end
+          held = (pins.result_valid === 1'b1) && !ready;
+          held_data = pins.result_data;
+          held_last = pins.result_last;
+        end
+      end
+      return ready;
+    endfunction
+
+    // RING MONITOR AND MASTER
+    // Bytes must leave in one burst of seven, and only while a frame is in flight. The
+    // master sends one burst at a time and, for a frame, waits for it to come round.
+    // Between bursts the data pins carry noise with valid low, which the node must ignore.
+    logic [7:0] ring_received [$];
+    longint     ring_received_cycle [$];
+    bit         ring_multi;           // several frames may come back, with gaps
+    longint     ring_first_out;
+    longint     ring_last_out;
+    bit         ring_in_flight;
+    bit         ring_reset_seen;
+    bit         ring_checks;
+    prng        ring_rng;
+    int         ring_access_cycles;   // longest access seen, first byte in to last byte out
+    int         own_delay_max;        // ring cycles from the last byte in to the first byte out
+    int         own_delay_min;
+
+    burst_t     burst;                // {valid, byte} per ring cycle
+    bit         burst_answered;       // wait for a frame to come round
+    logic [7:0] frame_back [FRAME_BYTES];
+    bit         frame_go;
+    bit         frame_done;
+    bit         frame_hung;
+    bit         frame_aborted;
+    int         frame_first_delay;
+    int         frame_last_delay;
+    longint     frame_start_cycle;    // core cycle at which byte 0 was driven
+    int         master_state;         // 0 idle, 1 send, 2 wait, 3 finish
+    int         master_index;
+    int         master_waited;
+    longint     master_first_in;
+
+    function logic [8:0] ring_tick();
+      logic [8:0] drive;
+      ring_cycle++;
+      if (ring_checks) begin
+        if (pins.ring_rst_n !== 1'b1) begin
+          if (pins.ring_out_valid !== 1'b0)
+            fail("ring_out_valid not low during ring reset");
+          ring_reset_seen = 1'b1;
+        end else if (pins.ring_out_valid === 1'b1) begin
+          if (!ring_in_flight)
+            fail($sformatf("ring byte %h with no frame in flight", pins.ring_out_data));
+          if (!ring_multi && ring_received.size() > 0 && ring_last_out != ring_cycle - 1)
+            fail("ring output frame not on consecutive cycles");
+          if (ring_received.size() == 0)
+            ring_first_out = ring_cycle;
+          ring_last_out = ring_cycle;
+          ring_received.push_back(pins.ring_out_data);
+          ring_received_cycle.push_back(ring_cycle);
+        end else if (pins.ring_out_valid !== 1'b0) begin
+          fail("ring_out_valid unknown");
+        end
+      end
+
+      drive = {1'b0, 8'(ring_rng.next())};
+      case (master_state)
+        0: if (frame_go) begin
+          frame_go = 1'b0;
+          ring_received.delete();
+          ring_received_cycle.delete();
+          ring_reset_seen = 1'b0;
+          ring_in_flight = 1'b1;
+          frame_hung = 1'b0;
+          frame_aborted = 1'b0;
+          master_first_in = ring_cycle;
+          frame_start_cycle = core_cycle;
+          master_index = 0;
+          master_state = 1;
+        end
+        1: ;
+        2: begin
+          if (ring_reset_seen) begin
+            frame_aborted = 1'b1;
+            master_state = 3;
+          end else if (ring_received.size() >= FRAME_BYTES) begin
+            for (int n = 0; n < FRAME_BYTES; n++)
+              frame_back[n] = ring_received[n];
+            frame_first_delay = int'(ring_first_out - master_first_in);
+            frame_last_delay = int'(ring_first_out - (master_first_in + FRAME_BYTES - 1));
+            if (int'(ring_last_out - master_first_in) > ring_access_cycles)
+              ring_access_cycles = int'(ring_last_out - master_first_in);
+            master_state = 3;
+          end else if (master_waited >= RING_WAIT) begin
+            frame_hung = 1'b1;
+            master_state = 3;
+          end else begin
+            master_waited++;
+          end
+        end
+        default: begin
+          if (ring_received.size() > FRAME_BYTES && !ring_reset_seen)
+            fail($sformatf("ring returned %0d bytes for one frame", ring_received.size()));
+          ring_in_flight = 1'b0;
+          frame_done = 1'b1;
+          master_state = 0;
+        end
+      endcase
+      if (master_state == 1) begin
+        if (master_index < burst.size()) begin
+          drive = burst[master_index];
+          master_index++;
+        end else if (burst_answered) begin
+          master_waited = 0;
+          master_state = 2;
+        end else begin
+          frame_done = 1'b1;
+          master_state = 0;
+        end
+      end
+      return drive;
+    endfunction
+
+    task wait_frame();
+      while (!frame_done)
+        #(4.0 * core_period);
+    endtask
+
+    task ring_frame(input logic [7:0] frame [FRAME_BYTES], output logic [7:0] answer [FRAME_BYTES],
+                    output bit hung, output bit aborted, output int first_delay, output int last_delay);
+      burst.delete();
+      for (int n = 0; n < FRAME_BYTES; n++)
+        burst.push_back({1'b1, frame[n]});
+      burst_answered = 1'b1;
+      frame_done = 1'b0;
+      frame_go = 1'b1;
+      wait_frame();
+      answer = frame_back;
+      hung = frame_hung;
+      aborted = frame_aborted;
+      first_delay = frame_first_delay;
+      last_delay = frame_last_delay;
+    endtask
+
+    // Bursts of any length, with gaps where valid is 0, and no wait for an answer.
+    task ring_burst(input burst_t entries);
+      burst = entries;
+      burst_answered = 1'b0;
+      frame_done = 1'b0;
+      frame_go = 1'b1;
+      wait_frame();
+    endtask
+
+    task ring_access(input logic [3:0] command, input logic [7:0] address, input logic [31:0] wdata,
+                               output logic [31:0] rdata, output logic [7:0] status, output bit hung,
+                               output bit aborted);
+      logic [7:0] frame [FRAME_BYTES];
+      logic [7:0] answer [FRAME_BYTES];
+      int first_delay;
+      int last_delay;
+      frame = '{{4'h1, command}, address, wdata[31:24], wdata[23:16], wdata[15:8], wdata[7:0], 8'h00};
+      ring_frame(frame, answer, hung, aborted, first_delay, last_delay);
+      rdata = 32'hx;
+      status = 8'hx;
+      if (hung || aborted)
+        return;
+      if (answer[0] !== frame[0] || answer[1] !== frame[1])
+        fail($sformatf("ring answer header %h %h for %h %h", answer[0], answer[1], frame[0], frame[1]));
+      rdata = {answer[2], answer[3], answer[4], answer[5]};
+      status = answer[6];
+      if (last_delay > own_delay_max)
+        own_delay_max = last_delay;
+      if (last_delay < own_delay_min)
+        own_delay_min = last_delay;
+      if (status != RING_NOT_ACCEPTED && (last_delay < 6 || last_delay > 7))
+        fail($sformatf("access to %h answered %0d ring cycles after its last byte", address, last_delay));
+      if (command == CMD_WRITE && rdata !== wdata)
+        fail($sformatf("write to %h came back with data %h, sent %h", address, rdata, wdata));
+    endtask
+
+    // A frame for another node passes unchanged two ring cycles later.
+    task ring_passthrough(input logic [3:0] node);
+      logic [7:0] frame [FRAME_BYTES];
+      logic [7:0] answer [FRAME_BYTES];
+      bit hung;
+      bit aborted;
+      int first_delay;
+      int last_delay;
+      for (int n = 0; n < FRAME_BYTES; n++)
+        frame[n] = 8'(ring_rng.next());
+      frame[0][7:4] = node;
+      ring_frame(frame, answer, hung, aborted, first_delay, last_delay);
+      if (hung || aborted) begin
+        fail($sformatf("frame for node %h did not pass", node));
+        return;
+      end
+      for (int n = 0; n < FRAME_BYTES; n++)
+        if (answer[n] !== frame[n])
+          fail($sformatf("frame for node %h byte %0d changed: %h -> %h", node, n, frame[n], answer[n]));
+      if (first_delay != 2)
+        fail($sformatf("frame for node %h forwarded after %0d ring cycles", node, first_delay));
+    endtask
+
+    function burst_t valid_bytes(byte_list_t bytes);
+      burst_t entries;
+      foreach (bytes[n])
+        entries.push_back({1'b1, bytes[n]});
+      return entries;
+    endfunction
+
+    // A burst that must come back as nothing at all.
+    task ring_expect_silence(input burst_t entries, input string what);
+      ring_received.delete();
+      ring_reset_seen = 1'b0;
+      ring_in_flight = 1'b1;
+      ring_burst(entries);
+      repeat (RING_WAIT) @(posedge pins.ring_clk);
+      if (ring_received.size() != 0)
+        fail($sformatf("%s: %0d bytes came back", what, ring_received.size()));
+      ring_in_flight = 1'b0;
+    endtask
+
+    // REGISTER ACCESS
+    int register_accesses;
+
+    task reg_read(input logic [7:0] address, output logic [31:0] data);
+      logic [7:0] status;
+      bit hung;
+      bit aborted;
+      ring_access(CMD_READ, address, 32'h0, data, status, hung, aborted);
+      register_accesses++;
+      if (hung)
+        fail($sformatf("read of %h hung", address));
+      else if (aborted)
+        fail($sformatf("read of %h cut by a ring reset", address));
+      else if (status !== RING_DONE)
+        fail($sformatf("read of %h ended with status %h", address, status));
+    endtask
+
+    task reg_write(input logic [7:0] address, input logic [31:0] data);
+      logic [31:0] echo;
+      logic [7:0]  status;
+      bit hung;
+      bit aborted;
+      ring_access(CMD_WRITE, address, data, echo, status, hung, aborted);
+      register_accesses++;
+      if (hung)
+        fail($sformatf("write of %h hung", address));
+      else if (aborted)
+        fail($sformatf("write of %h cut by a ring reset", address));
+      else if (status !== RING_DONE)
+        fail($sformatf("write of %h ended with status %h", address, status));
+    endtask
+
+    task reg_expect(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] value,
+                              input string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+    endtask
+
+    // Unlisted bits read 0, so a read-back must equal the written value under the field mask
+    // in all 32 bits.
+    task reg_check_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] mask);
+      reg_write(address, data);
+      reg_expect(address, 32'hFFFF_FFFF, data & mask, "read-back");
+    endtask
+
+    // REGISTER SHADOW
+
+    logic [31:0] shadow_control;
+    logic [31:0] shadow_cic;
+    logic [31:0] shadow_timing;
+    logic [31:0] shadow_carrier;
+    logic [31:0] shadow_capture;
+    logic [31:0] shadow_measure;
+    logic [31:0] shadow_taps0;
+    logic [31:0] shadow_taps1;
+    logic [31:0] shadow_readout;
+
+    function void clear_shadow();
+      shadow_control = 32'h0000_0000;
+      shadow_cic = 32'h0000_0001;
+      shadow_timing = 32'h00A4_4000;
+      shadow_carrier = 32'h0000_0083;
+      shadow_capture = 32'h0000_0400;
+      shadow_measure = 32'h0000_0100;
+      shadow_taps0 = 32'h0000_4000;
+      shadow_taps1 = 32'h0000_0000;
+      shadow_readout = 32'h0000_0000;
+    endfunction
+
+    task audit_registers(input string what);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, what);
+      reg_expect(REG_CONTROL, 32'hFFFF_FFFF, shadow_control & MASK_CONTROL, what);
+      reg_expect(REG_CIC, 32'hFFFF_FFFF, shadow_cic & MASK_CIC, what);
+      reg_expect(REG_TIMING, 32'hFFFF_FFFF, shadow_timing & MASK_TIMING, what);
+      reg_expect(REG_CARRIER, 32'hFFFF_FFFF, shadow_carrier & MASK_CARRIER, what);
+      reg_expect(REG_CAPTURE, 32'hFFFF_FFFF, shadow_capture & MASK_CAPTURE, what);
+      reg_expect(REG_MEASURE, 32'hFFFF_FFFF, shadow_measure & MASK_MEASURE, what);
+      reg_expect(REG_REF_TAPS0, 32'hFFFF_FFFF, shadow_taps0 & MASK_TAPS0, what);
+      reg_expect(REG_REF_TAPS1, 32'hFFFF_FFFF, shadow_taps1 & MASK_TAPS1, what);
+      reg_expect(REG_STORE, 32'hFFFF_FFFF, 32'h0, what);
+      reg_expect(REG_READOUT, 32'hFFFF_FFFF, shadow_readout & MASK_READOUT, what);
+      reg_expect(REG_COEF_DATA, 32'hFFFF_FFFF, 32'h0, what);
+    endtask
+
+    // Reset values of every register, and no busy or done in STATUS. LANE_DELAY and
+    // EVENTS are 0 until the transmitter has sent its alignment sequence.
+    task check_reset_values(input string what);
+      clear_shadow();
+      audit_registers(what);
+      reg_expect(REG_COEF_ADDR, 32'hFFFF_FFFF, 32'h0, what);
+      reg_expect(REG_STATUS, 32'hFFF0_FFFE, 32'h0, what);
+      reg_expect(REG_EVENTS, 32'hFFFF_FF0F, 32'h0, what);
+      reg_expect(REG_LANE_DELAY, 32'hFFFF_FFFF, 32'h0, what);
+      reg_expect(REG_SAMPLES, 32'hFFFF_FFFF, 32'h0, what);
+    endtask
+
+    // RESETS
+    // The transmitter starts the alignment sequence once every lane has seen four edges
+    // after the release, the earliest the interface allows after a core reset.
+    task alignment_after_core_release();
+      longint start [4];
+      for (int k = 0; k < 4; k++)
+        start[k] = lane_edges[k];
+      for (int k = 0; k < 4; k++)
+        while (lane_edges[k] < start[k] + 4)
+          @(posedge pins.lane_clk[k]);
+      tx.request_alignment();
+    endtask
+
+    task link_start();
+      core_rst_level = 1'b0;
+      lane_rst_level = 4'h0;
+      ring_rst_level = 1'b0;
+      test_mode_level = 1'b0;
+      #300;
+      stream_checks = 1'b1;
+      ring_checks = 1'b1;
+      @(negedge pins.ring_clk);
+      #0.1;
+      ring_rst_level = 1'b1;
+      @(negedge pins.lane_clk[2]);
+      #0.1;
+      lane_rst_level = 4'hF;
+      @(posedge pins.core_clk);
+      core_rst_level = 1'b1;
+      clear_shadow();
+      restart_wander(wander_span);
+      repeat (6) @(posedge pins.ring_clk);
+    endtask
+
+    // The node serves frames from the sixth ring edge after the releases; the transmitter
+    // sends its alignment sequence only after the reset values have been read.
+    task link_up(input string what);
+      link_start();
+      check_reset_values({what, ": after link start"});
+      alignment_after_core_release();
+    endtask
+
+    // Acquisition gains until lock, then the tracking gains, written while running.
+    task bring_up(input string what);
+      configure(1'b1);
+      wait_aligned(40.0, what);
+      wait_locked(200.0, what);
+      track(what);
+    endtask
+
+    task acquire();
+      shadow_carrier = {24'h0, 4'(carrier_ki_shift), 4'(carrier_kp_shift)};
+      reg_check_write(REG_CARRIER, shadow_carrier, MASK_CARRIER);
+    endtask
+
+    task track(input string what);
+      shadow_carrier = {24'h0, 4'(track_ki_shift), 4'(track_kp_shift)};
+      reg_check_write(REG_CARRIER, shadow_carrier, MASK_CARRIER);
+      wait_locked(20.0, {what, ", tracking"});
+    endtask
+
+    // SIGNAL SET-UP
+    int  cic_decimation;
+    int  cic_shift;
+    real mf_per_symbol;            // filter input samples per rail symbol
+    logic signed [15:0] coef [];
+    bit  zigbee_mode;
+    int  host_rotation;
+    chain_response chain;
+    logic signed [15:0] ref_c0;
+    logic signed [15:0] ref_c1;
+    logic signed [15:0] ref_c3;
+
+    function void make_source(bit zigbee, real symbol_rate, int unsigned source_seed);
+      zigbee_mode = zigbee;
+      source = new(zigbee, source_seed);
+      source.symbol_rate = symbol_rate;
+      tx = new(source);
+    endfunction
+
+    // CIC decimation and shift, taps for the filter, and the reference taps from the
+    // resulting chain. The CIC shift brings its gain D^4 down to at most 1.
+    function void plan_rates(int decimation);
+      real per_symbol = 40.0e6 / source.symbol_rate;
+      real gain = 1.0;
+      cic_decimation = decimation;
+      for (int n = 0; n < 4; n++)
+        gain = gain * decimation;
+      cic_shift = (decimation <= 1) ? 0 : int'($ceil($ln(gain) / $ln(2.0) - 1e-9));
+      mf_per_symbol = per_symbol / decimation;
+      matched_taps(zigbee_mode, mf_per_symbol, 16, 1.0, 0.35, coef);
+      chain = new(zigbee_mode, per_symbol, decimation, cic_shift, coef);
+      ref_c0 = chain.tap(0.0);
+      ref_c1 = chain.tap(0.5);
+      ref_c3 = zigbee_mode ? 16'sd0 : chain.tap(1.5);
+    endfunction
+
+    function logic [15:0] timing_step();
+      return 16'(round_real(16384.0 * 4.0 / mf_per_symbol));
+    endfunction
+
+    task set_control(input bit run, input bit realign = 1'b0);
+      shadow_control = {28'h0, 2'(host_rotation), zigbee_mode, run};
+      if (realign)
+        reg_write(REG_CONTROL, shadow_control | 32'h100);
+      else
+        reg_check_write(REG_CONTROL, shadow_control, MASK_CONTROL);
+    endtask
+
+    task load_coefficients();
+      reg_check_write(REG_COEF_ADDR, 32'h0, MASK_COEF_ADR);
+      foreach (coef[n])
+        reg_write(REG_COEF_DATA, {16'h0, coef[n]});
+      reg_expect(REG_COEF_ADDR, 32'hFFFF_FFFF, 32'(coef.size() % 32), "coefficient address after load");
+    endtask
+
+    task configure(input bit run);
+      shadow_cic = {19'h0, 5'(cic_shift), 3'h0, 5'(cic_decimation)};
+      shadow_timing = {8'h0, 4'(timing_ki_shift), 4'(timing_kp_shift), timing_step()};
+      shadow_carrier = {24'h0, 4'(carrier_ki_shift), 4'(carrier_kp_shift)};
+      shadow_taps0 = {ref_c1, ref_c0};
+      shadow_taps1 = {16'h0, ref_c3};
+      reg_check_write(REG_CIC, shadow_cic, MASK_CIC);
+      reg_check_write(REG_TIMING, shadow_timing, MASK_TIMING);
+      reg_check_write(REG_CARRIER, shadow_carrier, MASK_CARRIER);
+      reg_check_write(REG_REF_TAPS0, shadow_taps0, MASK_TAPS0);
+      reg_check_write(REG_REF_TAPS1, shadow_taps1, MASK_TAPS1);
+      load_coefficients();
+      set_control(run);
+    endtask
+
+    // STATUS AND EVENTS
+    task wait_status(input logic [31:0] mask, input logic [31:0] value, input real timeout_us,
+                               input string what, output logic [31:0] status);
+      realtime limit = $realtime + timeout_us * 1000.0;
+      reg_read(REG_STATUS, status);
+      while ((status & mask) !== (value & mask)) begin
+        if ($realtime > limit) begin
+          fail($sformatf("%s: STATUS %h after %0.1f us", what, status, timeout_us));
+          return;
+        end
+        reg_read(REG_STATUS, status);
+      end
+    endtask
+
+    task wait_aligned(input real timeout_us, input string what);
+      logic [31:0] status;
+      wait_status(32'h1 << ST_ALIGNED, 32'h1 << ST_ALIGNED, timeout_us, {what, ": alignment"}, status);
+    endtask
+
+    // The timeout is at least 2,000 symbols, for the lower rates.
+    task wait_locked(input real timeout_us, input string what);
+      logic [31:0] status;
+      logic [31:0] mask = (32'h1 << ST_ALIGNED) | (32'h1 << ST_TIMING_LOCKED) | (32'h1 << ST_CARRIER_LOCKED);
+      real symbols_us = 2000.0 * source.period_ns() / 1000.0;
+      wait_status(mask, mask, (timeout_us > symbols_us) ? timeout_us : symbols_us, {what, ": lock"}, status);
+    endtask
+
+    // W1C: a write of 0 leaves every bit, a write of 1 clears it.
+    task clear_events(input logic [31:0] expected_mask, input logic [31:0] expected, input string what);
+      logic [31:0] events;
+      logic [31:0] after;
+      reg_read(REG_EVENTS, events);
+      if ((events & expected_mask) !== (expected & expected_mask))
+        fail($sformatf("%s: EVENTS %h, expected %h under mask %h", what, events, expected, expected_mask));
+      if ((events & ~32'h0000_03F1) != 0)
+        fail($sformatf("%s: EVENTS %h has unlisted bits", what, events));
+      reg_write(REG_EVENTS, 32'h0);
+      reg_read(REG_EVENTS, after);
+      if ((after & events) !== events)
+        fail($sformatf("%s: EVENTS write of 0 cleared bits, %h -> %h", what, events, after));
+      reg_write(REG_EVENTS, 32'h0000_03F1);
+    endtask
+
+    // Host reaction to "realign needed": clear it and ask the transmitter for alignment.
+    task host_recover(input string what);
+      logic [31:0] events;
+      reg_read(REG_EVENTS, events);
+      if (!events[EV_REALIGN])
+        fail($sformatf("%s: EVENTS %h without realign needed", what, events));
+      reg_write(REG_EVENTS, events);
+      tx.request_alignment();
+    endtask
+
+    // RECORDS
+    task request_record(input int record, output bit ok, input real timeout_us = 300.0);
+      realtime limit;
+      int received = records_received;
+      records_requested++;
+      shadow_readout = 32'(record);
+      reg_write(REG_READOUT, {15'h0, 1'b1, 14'h0, 2'(record)});
+      limit = $realtime + timeout_us * 1000.0;
+      while (records_received == received && $realtime < limit)
+        #(8.0 * core_period);
+      ok = (records_received != received);
+      if (!ok) begin
+        fail($sformatf("record %0d did not arrive within %0.1f us", record, timeout_us));
+        records_requested = records_received;
+      end else if (ready_mode == 0) begin
+        // with result_ready held high a record moves at its stated rate
+        int per_word = (record == RECORD_SUMS) ? 2 : (record == RECORD_DECISIONS) ? 4 : 1;
+        if (record_cycles > per_word * last_record.size() + 4)
+          fail($sformatf("record %0d of %0d words took %0d cycles", record, last_record.size(), record_cycles));
+      end
+    endtask
+
+    function bit check_header(int record, int expected_length);
+      logic [31:0] header;
+      if (last_record.size() == 0) begin
+        fail($sformatf("record %0d empty", record));
+        return 0;
+      end
+      header = last_record[0];
+      if (header !== record_header(record, expected_length)) begin
+        fail($sformatf("record %0d header %h, expected %h", record, header, record_header(record, expected_length)));
+        return 0;
+      end
+      if (last_record.size() != expected_length + 1) begin
+        fail($sformatf("record %0d has %0d words after its header", record, last_record.size() - 1));
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // A request that must be refused: EVENTS[9] rises and nothing is sent.
+    task request_dropped(input int record, input string what);
+      logic [31:0] events;
+      int received = records_received;
+      reg_write(REG_EVENTS, 32'h1 << EV_DROPPED);
+      reg_write(REG_READOUT, {15'h0, 1'b1, 14'h0, 2'(record)});
+      shadow_readout = 32'(record);
+      reg_read(REG_EVENTS, events);
+      if (!events[EV_DROPPED])
+        fail($sformatf("%s: refused request did not set EVENTS[9] (%h)", what, events));
+      reg_write(REG_EVENTS, 32'h1 << EV_DROPPED);
+      if (records_received != received)
+        fail($sformatf("%s: a refused request sent a record", what));
+    endtask
+
+    // Once done, the sums change only at the next start, so a second read gives the same.
+    task check_sums_steady(input longint sums [SUM_COUNT], input string what);
+      longint again [SUM_COUNT];
+      bit ok;
+      read_sums(again, ok);
+      if (ok)
+        for (int n = 0; n < SUM_COUNT; n++)
+          if (again[n] != sums[n])
+            fail($sformatf("%s: sum %0d read %0d, then %0d", what, n, sums[n], again[n]));
+    endtask
+
+    task read_sums(output longint sums [SUM_COUNT], output bit ok);
+      request_record(RECORD_SUMS, ok);
+      if (!ok)
+        return;
+      ok = check_header(RECORD_SUMS, 2 * SUM_COUNT);
+      if (!ok)
+        return;
+      for (int n = 0; n < SUM_COUNT; n++)
+        sums[n] = {last_record[2 * n + 1], last_record[2 * n + 2]};
+    endtask
+
+    // CAPTURE
+    // The record must equal 2,048 consecutive transmitted samples, and the pins.trigger sample
+    // must sit at index pretrigger with a constant latency from the pin while aligned.
+    int capture_latency;           // source samples from the pins.trigger pin to the pins.trigger sample
+    bit capture_latency_known;
+
+    int capture_start;             // source sample of the record's first word
+
+    // With zero_tail, the record may end in zeros from the point where a new arm restarted
+    // the capture; at least one sample and at least one zero are then required.
+    task capture_read_check(input int pretrigger, input longint trigger_sample, input string what,
+                            input bit zero_tail = 1'b0);
+      bit ok;
+      request_record(RECORD_CAPTURE, ok);
+      if (ok)
+        check_capture_words(pretrigger, trigger_sample, what, zero_tail);
+    endtask
+
+    function void check_capture_words(int pretrigger, longint trigger_sample, string what, bit zero_tail);
+      int start;
+      int length = CAPTURE_WORDS;
+      logic [31:0] first;
+      if (!check_header(RECORD_CAPTURE, CAPTURE_WORDS))
+        return;
+      if (zero_tail) begin
+        while (length > 0 && last_record[length] == 32'h0)
+          length--;
+        if (length == 0 || length == CAPTURE_WORDS)
+          fail($sformatf("%s: %0d samples before the zero tail", what, length));
+      end
+      // The preamble repeats every 16 us, so a record can match the sent samples at several
+      // places. With a pin trigger only the places within the latency window are tried;
+      // otherwise the place with the longest matching run is taken.
+      first = last_record[1];
+      start = -1;
+      begin
+        int best = -1;
+        int low = 0;
+        int high = tx.sent_i.size() - length;
+        if (trigger_sample >= 0) begin
+          low = int'(trigger_sample) - pretrigger - 48;
+          high = int'(trigger_sample) - pretrigger - 4;
+          if (low < 0)
+            low = 0;
+          if (high > tx.sent_i.size() - length)
+            high = tx.sent_i.size() - length;
+        end
+        for (int m = high; m >= low && best < length; m--) begin
+          int run = 0;
+          while (run < length && {tx.sent_i[m + run], tx.sent_q[m + run]} === last_record[run + 1])
+            run++;
+          if (run > best) begin
+            best = run;
+            start = m;
+          end
+        end
+        if (best <= 0)
+          start = -1;
+      end
+      capture_start = start;
+      if (start < 0) begin
+        fail($sformatf("%s: first captured sample %h was not among those sent", what, first));
+        return;
+      end
+      for (int n = 0; n < length; n++) begin
+        logic [31:0] expected = {tx.sent_i[start + n], tx.sent_q[start + n]};
+        if (last_record[n + 1] !== expected) begin
+          fail($sformatf("%s: captured sample %0d is %h, sent %h (record starts at sample %0d)",
+                         what, n, last_record[n + 1], expected, start));
+          return;
+        end
+      end
+      if (trigger_sample >= 0) begin
+        int latency = int'(trigger_sample - (start + pretrigger));
+        if (latency < 4 || latency > 48)
+          fail($sformatf("%s: trigger sample %0d samples before the pin's", what, latency));
+        else if (capture_latency_known && (latency < capture_latency - 1 || latency > capture_latency + 1))
+          fail($sformatf("%s: trigger latency %0d samples, earlier %0d", what, latency, capture_latency));
+        if (!capture_latency_known) begin
+          capture_latency = latency;
+          capture_latency_known = 1'b1;
+        end
+        if (verbose)
+          note($sformatf("%s: trigger sample %0d samples before the pin's", what, latency));
+      end
+    endfunction
+
+    task wait_capture_done(input real timeout_us, input string what);
+      logic [31:0] status;
+      wait_status((32'h1 << ST_CAPTURE_BUSY) | (32'h1 << ST_CAPTURE_DONE), 32'h1 << ST_CAPTURE_DONE, timeout_us,
+                  {what, ": capture done"}, status);
+    endtask
+
+    task capture_arm(input int pretrigger);
+      shadow_capture = 32'(pretrigger);
+      reg_write(REG_CAPTURE, {15'h0, 1'b1, 5'h0, 11'(pretrigger)});
+    endtask
+
+    task pulse_trigger(output longint trigger_sample);
+      @(posedge pins.core_clk);
+      trigger_level = 1'b1;
+      trigger_sample = tx.source.count;
+      repeat (4) @(posedge pins.core_clk);
+      trigger_level = 1'b0;
+      repeat (2) @(posedge pins.core_clk);
+    endtask
+
+    task capture_check(input int pretrigger, input bit pin_trigger, input string what);
+      logic [31:0] status;
+      longint trigger_sample = -1;
+      capture_arm(pretrigger);
+      reg_expect(REG_CAPTURE, 32'hFFFF_FFFF, 32'(pretrigger), {what, ": capture count"});
+      reg_expect(REG_STATUS, (32'h1 << ST_CAPTURE_BUSY) | (32'h1 << ST_CAPTURE_DONE),
+                 32'h1 << ST_CAPTURE_BUSY, {what, ": capture armed"});
+      #((2 * pretrigger + 16) * core_period);
+      if (pin_trigger)
+        pulse_trigger(trigger_sample);
+      else
+        reg_write(REG_CAPTURE, {14'h0, 1'b1, 1'b0, 5'h0, 11'(pretrigger)});
+      wait_status((32'h1 << ST_CAPTURE_BUSY) | (32'h1 << ST_CAPTURE_DONE), 32'h1 << ST_CAPTURE_DONE, 150.0,
+                  {what, ": capture done"}, status);
+      capture_read_check(pretrigger, trigger_sample, what);
+    endtask
+
+    // THROUGHPUT
+    // The ring clock is eight core cycles, so both SAMPLES reads sample the counter at the
+    // same latency after their first byte, and the core cycles between the first bytes are
+    // those between the two samples.
+    task measure_throughput(input real window_us);
+      logic [31:0] first;
+      logic [31:0] last;
+      longint cycles;
+      longint start_cycle;
+      reg_read(REG_SAMPLES, first);
+      start_cycle = frame_start_cycle;
+      #(window_us * 1000.0);
+      reg_read(REG_SAMPLES, last);
+      cycles = frame_start_cycle - start_cycle;
+      if (last == first) begin
+        fail("SAMPLES did not advance");
+        return;
+      end
+      $display("FIGURE cycles_per_sample %0.4f", real'(cycles) / real'(last - first));
+      note($sformatf("throughput window of %0d core cycles, %0d samples", cycles, last - first));
+    endtask
+
+    // SYMBOL BLOCK
+    // Stored decisions must match the transmitted bits through one of the four lock
+    // rotations, with one symbol offset over the whole block. Rotations 1 and 3 swap the
+    // rails and move the instants by half a symbol.
+    symbol_block block;
+    int  block_offset;
+    int  block_rotation;             // decision mapping, see tx_bit
+    longint store_sample;          // source samples sent when the store start returned
+
+    // Mapping m: bit 2 swaps the rails (Q of symbol k on I, I of symbol k+1 on Q, instants
+    // half a symbol later), bit 1 inverts the I decisions and bit 0 the Q decisions.
+    // Rotations by 0, 90, 180 and 270 degrees are mappings 0, 6, 3 and 5; the others come
+    // with a label slip of half a symbol.
+    function int tx_bit(int mapping, bit q_rail, int index);
+      int position = index;
+      bit value;
+      if (mapping[2] && q_rail)
+        position++;
+      if (position < 0 || position >= source.i_bits.size())
+        return -1;
+      value = (q_rail ^ mapping[2]) ? source.q_bits[position] : source.i_bits[position];
+      return value ^ (q_rail ? mapping[0] : mapping[1]);
+    endfunction
+
+    // Quarter turns the host adds to take a rotation mapping back to 0, -1 for the others.
+    function int quarter_turns(int mapping);
+      case (mapping)
+        0: return 0;
+        6: return 1;
+        3: return 2;
+        5: return 3;
+        default: return -1;
+      endcase
+    endfunction
+
+    function bit align_block(int skip, bit any_rotation, string what);
+      int best_errors = STORE_SYMBOLS * 2 + 1;
+      int best_offset = 0;
+      int best_mapping = 0;
+      int last_symbol = source.i_bits.size() - 2;
+      for (int mapping = 0; mapping < 8; mapping++) begin
+        if (!any_rotation && mapping != 0)
+          continue;
+        for (int offset = last_symbol - STORE_SYMBOLS; offset > last_symbol - STORE_SYMBOLS - 6000 && offset > -skip;
+             offset--) begin
+          int errors = 0;
+          for (int k = skip; k < STORE_SYMBOLS && errors < best_errors && errors < 40; k++) begin
+            if (tx_bit(mapping, 0, k + offset) != int'(block.decision[k][0]))
+              errors++;
+            if (tx_bit(mapping, 1, k + offset) != int'(block.decision[k][1]))
+              errors++;
+          end
+          if (errors < best_errors) begin
+            best_errors = errors;
+            best_offset = offset;
+            best_mapping = mapping;
+          end
+          if (best_errors == 0)
+            break;
+        end
+        if (best_errors == 0)
+          break;
+      end
+      block_offset = best_offset;
+      block_rotation = best_mapping;
+      if (best_errors != 0) begin
+        fail($sformatf("%s: decisions match no transmitted stretch (best %0d errors at symbol %0d, mapping %0d)",
+                       what, best_errors, best_offset, best_mapping));
+        return 0;
+      end
+      if (verbose)
+        note($sformatf("%s: block starts at transmitted symbol %0d, mapping %0d", what, best_offset, best_mapping));
+      return 1;
+    endfunction
+
+    task store_start();
+      reg_write(REG_STORE, 32'h1 << 16);
+      store_sample = tx.source.count;
+    endtask
+
+    task store_read(output bit ok, input string what);
+      logic [31:0] status;
+      wait_status((32'h1 << ST_STORE_BUSY) | (32'h1 << ST_STORE_DONE), 32'h1 << ST_STORE_DONE,
+                  STORE_SYMBOLS * source.period_ns() / 1000.0 + 60.0, {what, ": store done"}, status);
+      request_record(RECORD_SYMBOLS, ok);
+      if (!ok || !check_header(RECORD_SYMBOLS, 2 * STORE_SYMBOLS)) begin
+        ok = 0;
+        return;
+      end
+      block = new();
+      for (int k = 0; k < STORE_SYMBOLS; k++) begin
+        {block.i_on[k], block.i_mid[k]} = last_record[2 * k + 1];
+        {block.q_on[k], block.q_mid[k]} = last_record[2 * k + 2];
+      end
+      request_record(RECORD_DECISIONS, ok);
+      if (!ok || !check_header(RECORD_DECISIONS, STORE_SYMBOLS / 2)) begin
+        ok = 0;
+        return;
+      end
+      for (int k = 0; k < STORE_SYMBOLS; k++) begin
+        block.decision[k] = last_record[k / 4 + 1][8 * (k % 4) +: 8];
+        block.despread[k] = last_record[(k + STORE_SYMBOLS) / 4 + 1][8 * (k % 4) +: 8];
+      end
+    endtask
+
+    // Decision bytes: bit 0 is the sign of the I on-time sample and bit 1 that of Q, the
+    // other bits are 0. In telemetry the despread bytes are all 0.
+    function void check_decision_bytes(string what);
+      int errors = 0;
+      for (int k = 0; k < STORE_SYMBOLS && errors < 4; k++) begin
+        logic [7:0] expected = {6'h0, !block.q_on[k][15], !block.i_on[k][15]};
+        if (block.decision[k] !== expected) begin
+          fail($sformatf("%s: symbol %0d decision byte %h, on-time samples %0d and %0d", what, k,
+                         block.decision[k], block.i_on[k], block.q_on[k]));
+          errors++;
+        end
+        if ((zigbee_mode && block.despread[k][7:5] !== 3'h0) || (!zigbee_mode && block.despread[k] !== 8'h0)) begin
+          fail($sformatf("%s: symbol %0d despread byte %h", what, k, block.despread[k]));
+          errors++;
+        end
+      end
+    endfunction
+
+    // The store begins with the next label-0 pair after its start, so the first stored
+    // symbol is one that was in flight when the start arrived.
+    function void check_block_position(string what);
+      real sent_symbol = (store_sample * 1.0e9 / source.sample_rate - source.start_ns) / source.period_ns();
+      real lag = sent_symbol - block_offset;
+      real limit = 16.0 + 48.0 / (40.0e6 / source.symbol_rate);
+      if (lag < -1.0 || lag > limit)
+        fail($sformatf("%s: block starts %0.1f symbols behind the transmitter at the store start", what, lag));
+      if (verbose)
+        note($sformatf("%s: block starts %0.1f symbols behind the transmitter", what, lag));
+    endfunction
+
+    // SAMPLE MODEL
+    // Expected rail samples from the transmitted samples through the bit-accurate CIC and
+    // filter models, then cubic Lagrange interpolation at the transmitted symbol instants.
+    // Decimation phases are unknown at the ports, so every phase is tried with a common
+    // timing offset, and the complex gain (or its conjugate) is fitted. The loops' own
+    // jitter is not modelled, and at two samples a symbol an on-time sample moves by about
+    // 20% for half a sample of timing error, so the limits are on the rms residual and on
+    // four times it for the worst sample.
+    real model_residual;           // worst residual over the peak
+    real model_rms;
+
+    function real lagrange(real y0, real y1, real y2, real y3, real mu);
+      return y0 * (-mu * (mu - 1.0) * (mu - 2.0) / 6.0)
+           + y1 * ((mu + 1.0) * (mu - 1.0) * (mu - 2.0) / 2.0)
+           + y2 * (-(mu + 1.0) * mu * (mu - 2.0) / 2.0)
+           + y3 * ((mu + 1.0) * mu * (mu - 1.0) / 6.0);
+    endfunction
+
+    // Filter outputs for one pair of decimation phases; out_time is in source samples.
+    function void model_chain(bit q_rail, int first_sample, int last_sample, int cic_phase,
+                                        int mf_phase, output real values [$], output real times [$]);
+      cic_model cic = new(cic_decimation, cic_shift);
+      fir_model fir = new(coef);
+      int cic_count = 0;
+      real delay = 2.0 * (cic_decimation - 1) + (coef.size() - 1) / 2.0 * cic_decimation;
+      values.delete();
+      times.delete();
+      if (cic_decimation > 1)
+        cic.phase = (cic_decimation - cic_phase) % cic_decimation;
+      fir.phase = mf_phase;
+      for (int m = first_sample; m <= last_sample; m++) begin
+        logic signed [15:0] c;
+        logic signed [15:0] z;
+        if (cic.push(q_rail ? tx.sent_q[m] : tx.sent_i[m], c)) begin
+          if (fir.push(c, z)) begin
+            values.push_back(real'(z));
+            times.push_back(real'(m) - delay);
+          end
+        end
+      end
+    endfunction
+
+    real model_value [2][$];       // filter outputs of the model, I and Q
+    real model_time [2][$];        // their times in source samples
+
+    function real interpolate(int rail, real t);
+      real step;
+      int  n;
+      real mu;
+      if (model_time[rail].size() < 8)
+        return 0.0;
+      step = model_time[rail][1] - model_time[rail][0];
+      n = int'($floor((t - model_time[rail][0]) / step));
+      mu = (t - model_time[rail][0]) / step - n;
+      if (n < 1 || n + 2 >= model_value[rail].size())
+        return 0.0;
+      return lagrange(model_value[rail][n - 1], model_value[rail][n], model_value[rail][n + 1],
+                      model_value[rail][n + 2], mu);
+    endfunction
+
+    // The model is built from the sent samples, which carry the carrier offset; the loop
+    // takes that out, so the model is turned back by the offset's phase at each instant.
+    function void add_model_point(real t, inout real mi [$], inout real mq [$]);
+      real i_value = interpolate(0, t);
+      real q_value = interpolate(1, t);
+      real angle = -2.0 * 3.14159265358979 * source.freq_hz * t / source.sample_rate;
+      mi.push_back(i_value * $cos(angle) - q_value * $sin(angle));
+      mq.push_back(i_value * $sin(angle) + q_value * $cos(angle));
+    endfunction
+
+    // Fits the model at one timing offset, keeping the best fit so far.
+    function void fit_block(real half, real shift, real period, int cic_phase, int mf_phase, inout real best_error,
+                            inout real best_shift, inout real best_residual, inout real best_rms,
+                            inout int best_worst_index, inout real best_gain, inout int best_cic, inout int best_mf);
+      real mi [$];
+      real mq [$];
+      real si [$];
+      real sq [$];
+      for (int k = 0; k < STORE_SYMBOLS; k++) begin
+        real t0 = source.symbol_sample(block_offset + k) + (half + shift * cic_decimation / period) * period;
+        real t1 = t0 + 0.5 * period;
+        if (k > 0) begin
+          add_model_point(t0, mi, mq);
+          si.push_back(real'(block.i_on[k]));
+          sq.push_back(real'(block.q_mid[k - 1]));
+        end
+        add_model_point(t1, mi, mq);
+        si.push_back(real'(block.i_mid[k]));
+        sq.push_back(real'(block.q_on[k]));
+      end
+      for (int conjugate = 0; conjugate < 2; conjugate++) begin
+        real sign = conjugate ? -1.0 : 1.0;
+        real num_re = 0.0;
+        real num_im = 0.0;
+        real power = 0.0;
+        real error = 0.0;
+        real worst = 0.0;
+        int  worst_index = 0;
+        real w_re;
+        real w_im;
+        foreach (mi[n]) begin
+          num_re += si[n] * mi[n] + sq[n] * sign * mq[n];
+          num_im += sq[n] * mi[n] - si[n] * sign * mq[n];
+          power += mi[n] * mi[n] + mq[n] * mq[n];
+        end
+        w_re = num_re / power;
+        w_im = num_im / power;
+        foreach (mi[n]) begin
+          real e_re = si[n] - (w_re * mi[n] - w_im * sign * mq[n]);
+          real e_im = sq[n] - (w_re * sign * mq[n] + w_im * mi[n]);
+          error += e_re * e_re + e_im * e_im;
+          if (magnitude(e_re) > worst || magnitude(e_im) > worst) begin
+            worst = (magnitude(e_re) > magnitude(e_im)) ? magnitude(e_re) : magnitude(e_im);
+            worst_index = n;
+          end
+        end
+        if (error < best_error) begin
+          best_error = error;
+          best_shift = shift;
+          best_residual = worst;
+          best_rms = $sqrt(error / (2 * mi.size()));
+          best_worst_index = worst_index;
+          best_gain = $sqrt(w_re * w_re + w_im * w_im);
+          best_cic = cic_phase;
+          best_mf = mf_phase;
+        end
+      end
+    endfunction
+
+    task check_block_samples(input real tolerance, input string what);
+      real best_error = 1.0e30;
+      real best_shift = 0.0;
+      real best_residual = 0.0;
+      real best_rms = 0.0;
+      int  best_worst_index = 0;
+      real best_gain = 0.0;
+      int  best_cic = 0;
+      int  best_mf = 0;
+      int  first_sample;
+      int  last_sample;
+      real half = block_rotation[2] ? 0.5 : 0.0;
+      real period = 40.0e6 / source.symbol_rate / (1.0 + source.rate_ppm * 1.0e-6);
+      first_sample = int'(source.symbol_sample(block_offset) + half * period) - 200 - 40 * cic_decimation;
+      if (first_sample < 0)
+        first_sample = 0;
+      last_sample = int'(source.symbol_sample(block_offset + STORE_SYMBOLS + 4)) + 200;
+      if (first_sample < 0 || last_sample >= tx.sent_i.size()) begin
+        fail($sformatf("%s: block lies outside the sent samples", what));
+        return;
+      end
+      // coarse timing grid at one pair of decimation phases, then every pair on a fine grid
+      // around the best
+      for (int pass = 0; pass < 2; pass++) begin
+        real low = (pass == 0) ? -3.0 : best_shift - 0.25;
+        real high = (pass == 0) ? 3.0 : best_shift + 0.25;
+        real step = (pass == 0) ? 0.25 : 0.05;
+        for (int cic_phase = 0; cic_phase < cic_decimation; cic_phase++) begin
+          for (int mf_phase = 0; mf_phase < 2; mf_phase++) begin
+            if (pass == 0 && (cic_phase != 0 || mf_phase != 0))
+              continue;
+            model_chain(0, first_sample, last_sample, cic_phase, mf_phase, model_value[0], model_time[0]);
+            model_chain(1, first_sample, last_sample, cic_phase, mf_phase, model_value[1], model_time[1]);
+            for (real shift = low; shift <= high + 1e-9; shift += step)
+              fit_block(half, shift, period, cic_phase, mf_phase, best_error, best_shift, best_residual, best_rms,
+                        best_worst_index, best_gain, best_cic, best_mf);
+          end
+        end
+      end
+      model_residual = best_residual / (best_gain * source.amplitude * chain.peak);
+      model_rms = best_rms / (best_gain * source.amplitude * chain.peak);
+      note($sformatf("%s: samples against the model: gain %0.4f, residual %0.2f%% rms, worst %0.2f%% of the peak at symbol %0d (phases %0d/%0d, shift %0.2f)",
+                     what, best_gain, 100.0 * best_rms / (best_gain * source.amplitude * chain.peak), 100.0 * model_residual,
+                     1 + best_worst_index / 2, best_cic, best_mf, best_shift));
+      if (model_rms > tolerance || model_residual > 4.0 * tolerance)
+        fail($sformatf("%s: rail samples %0.2f%% rms and at worst %0.2f%% of the peak from the model, limits %0.2f%% and %0.2f%%",
+                       what, 100.0 * model_rms, 100.0 * model_residual, 100.0 * tolerance, 400.0 * tolerance));
+      if (best_gain < 0.85 || best_gain > 1.05)
+        fail($sformatf("%s: rail sample gain %0.4f against the model", what, best_gain));
+    endtask
+
+    // SUMS
+    // With the measurement inside a stored block, all 23 sums follow exactly from the
+    // stored samples and decisions. The window's first symbol is found by search.
+    int sums_first;
+
+    function bit check_sums_exact(longint sums [SUM_COUNT], int count, string what);
+      longint expected [SUM_COUNT];
+      int best_mismatch = SUM_COUNT + 1;
+      int best_first = -1;
+      for (int first = 2; first + count + 2 < STORE_SYMBOLS; first++) begin
+        int mismatch = 0;
+        block_sums(block, first, count, ref_c1, ref_c3, expected);
+        for (int n = 0; n < SUM_COUNT; n++)
+          if (expected[n] != sums[n])
+            mismatch++;
+        if (mismatch < best_mismatch) begin
+          best_mismatch = mismatch;
+          best_first = first;
+        end
+        if (mismatch == 0)
+          break;
+      end
+      sums_first = best_first;
+      if (best_mismatch != 0) begin
+        block_sums(block, best_first, count, ref_c1, ref_c3, expected);
+        for (int n = 0; n < SUM_COUNT; n++)
+          if (expected[n] != sums[n])
+            $display("  sum %0d: record %0d, from the block %0d", n, sums[n], expected[n]);
+        fail($sformatf("%s: %0d of the %0d sums differ from the stored block (closest from symbol %0d)",
+                       what, best_mismatch, SUM_COUNT, best_first));
+        return 0;
+      end
+      if (verbose)
+        note($sformatf("%s: sums equal the stored block from symbol %0d", what, best_first));
+      return 1;
+    endfunction
+
+    task measure_start(input int count);
+      shadow_measure = 32'(count);
+      reg_write(REG_MEASURE, {15'h0, 1'b1, 16'(count)});
+    endtask
+
+    task measure_wait(input real timeout_us, input string what);
+      logic [31:0] status;
+      wait_status((32'h1 << ST_MEASURE_BUSY) | (32'h1 << ST_MEASURE_DONE), 32'h1 << ST_MEASURE_DONE, timeout_us,
+                  {what, ": measure done"}, status);
+    endtask
+
+    // The pulse's slope s comes from the chain model, the rail symbol period in ns.
+    function solution_t host_solve(longint sums [SUM_COUNT], string what);
+      solution_t answer;
+      real period = source.period_ns();
+      real slope = -2.0 * period * chain.slope_per_ns(0.5, period);
+      answer = solve_sums(sums, real'(ref_c0), slope, period);
+      note($sformatf("%s: offset skew %0.3f ns, gain imbalance %0.3f dB, quadrature skew %0.3f deg, EVM %0.2f%% (s %0.4f)",
+                     what, answer.offset_skew_ns, answer.gain_imbalance_db, answer.quadrature_rad * 180.0 / 3.14159265358979,
+                     100.0 * answer.evm, slope));
+      return answer;
+    endfunction
+
+    // One stored block with a measurement inside it: decisions, samples and exact sums.
+    task block_and_sums(input int count, input bit any_rotation, input real tolerance,
+                        input string what, output longint sums [SUM_COUNT], output bit ok);
+      bit sums_ok;
+      store_start();
+      measure_start(count);
+      measure_wait(count * source.period_ns() / 1000.0 + 80.0, what);
+      read_sums(sums, sums_ok);
+      if (sums_ok && sums[0] != 2 * count)
+        fail($sformatf("%s: sums count %0d pairs, started with %0d symbols", what, sums[0], count));
+      if (sums_ok)
+        check_sums_steady(sums, what);
+      store_read(ok, what);
+      if (!ok)
+        return;
+      check_decision_bytes(what);
+      ok = align_block(0, any_rotation, what);
+      if (!ok)
+        return;
+      check_block_position(what);
+      if (tolerance > 0.0)
+        check_block_samples(tolerance, what);
+      ok = sums_ok && check_sums_exact(sums, count, what);
+    endtask
+
+    task block_only(input bit any_rotation, input real tolerance, input string what, output bit ok);
+      store_start();
+      store_read(ok, what);
+      if (!ok)
+        return;
+      check_decision_bytes(what);
+      ok = align_block(0, any_rotation, what);
+      if (!ok)
+        return;
+      check_block_position(what);
+      if (tolerance > 0.0)
+        check_block_samples(tolerance, what);
+    endtask
+
+    // TELEMETRY START
+    task start_telemetry(input real symbol_rate, input int decimation, input string what);
+      make_source(0, symbol_rate, seed);
+      plan_rates(decimation);
+      link_up(what);
+      bring_up(what);
+      clear_events(32'h0000_03F0, 32'h0, {what, ": after lock"});
+    endtask
+
+    // TESTS
+    // A burst that must come back as one answer of seven bytes, the first seven performed.
+    task ring_expect_answer(input burst_t entries, input logic [7:0] status, input string what);
+      ring_received.delete();
+      ring_reset_seen = 1'b0;
+      ring_in_flight = 1'b1;
+      ring_burst(entries);
+      repeat (RING_WAIT) @(posedge pins.ring_clk);
+      if (ring_received.size() != FRAME_BYTES)
+        fail($sformatf("%s: %0d bytes came back", what, ring_received.size()));
+      else if (ring_received[0] !== entries[0][7:0] || ring_received[1] !== entries[1][7:0] || ring_received[6] !== status)
+        fail($sformatf("%s: answer %h %h .. %h", what, ring_received[0], ring_received[1], ring_received[6]));
+      ring_in_flight = 1'b0;
+    endtask
+
+    // A burst that must pass unchanged, two ring cycles later.
+    task ring_expect_passed(input burst_t entries, input string what);
+      ring_received.delete();
+      ring_reset_seen = 1'b0;
+      ring_in_flight = 1'b1;
+      ring_burst(entries);
+      repeat (RING_WAIT) @(posedge pins.ring_clk);
+      if (ring_received.size() != entries.size())
+        fail($sformatf("%s: %0d of %0d bytes came back", what, ring_received.size(), entries.size()));
+      else
+        foreach (ring_received[n])
+          if (ring_received[n] !== entries[n][7:0])
+            fail($sformatf("%s: byte %0d changed from %h to %h", what, n, entries[n][7:0], ring_received[n]));
+      ring_in_flight = 1'b0;
+    endtask
+
+    // Two frames for this node, the second sent a given number of idle cycles after the
+    // first's last byte. The second is dropped while the node holds or answers the first,
+    // then refused with 8'h02 and passed on with two cycles of delay while the handshake
+    // finishes, and then performed; each outcome is checked in full, including what it
+    // left in the register.
+    task back_to_back(input int gap, inout int outcome);
+      burst_t entries;
+      logic [31:0] first_value = 32'h0000_0050 + 32'(gap);
+      logic [31:0] second_value = 32'h0000_00A0 + 32'(gap);
+      logic [7:0] second [FRAME_BYTES];
+      int answers [$];
+      int this_outcome;
+      second = '{{4'h1, CMD_WRITE}, REG_CARRIER, 8'h00, 8'h00, 8'h00, second_value[7:0], 8'h00};
+      entries = valid_bytes('{{4'h1, CMD_WRITE}, REG_CARRIER, 8'h00, 8'h00, 8'h00, first_value[7:0], 8'h00});
+      repeat (gap)
+        entries.push_back({1'b0, 8'(ring_rng.next())});
+      foreach (second[n])
+        entries.push_back({1'b1, second[n]});
+      ring_multi = 1'b1;
+      ring_received.delete();
+      ring_received_cycle.delete();
+      ring_reset_seen = 1'b0;
+      ring_in_flight = 1'b1;
+      ring_burst(entries);
+      repeat (RING_WAIT) @(posedge pins.ring_clk);
+      ring_in_flight = 1'b0;
+      ring_multi = 1'b0;
+
+      // split what came back into bursts
+      foreach (ring_received[n])
+        if (n == 0 || ring_received_cycle[n] != ring_received_cycle[n - 1] + 1)
+          answers.push_back(n);
+      if (answers.size() < 1 || answers.size() > 2 || ring_received.size() != FRAME_BYTES * answers.size()) begin
+        fail($sformatf("frames %0d idle cycles apart: %0d bytes in %0d bursts came back", gap, ring_received.size(),
+                       answers.size()));
+        return;
+      end
+      if (ring_received[0] !== {4'h1, CMD_WRITE} || ring_received[5] !== first_value[7:0] || ring_received[6] !== RING_DONE)
+        fail($sformatf("frames %0d idle cycles apart: first answer %h .. %h %h", gap, ring_received[0], ring_received[5],
+                       ring_received[6]));
+      if (answers.size() == 1) begin
+        this_outcome = 0;
+      end else if (ring_received[FRAME_BYTES + 6] === RING_NOT_ACCEPTED) begin
+        this_outcome = 1;
+        for (int n = 0; n < FRAME_BYTES - 1; n++)
+          if (ring_received[FRAME_BYTES + n] !== second[n])
+            fail($sformatf("frames %0d idle cycles apart: refused frame byte %0d changed", gap, n));
+      end else if (ring_received[FRAME_BYTES + 6] === RING_DONE) begin
+        this_outcome = 2;
+      end else begin
+        fail($sformatf("frames %0d idle cycles apart: second answer status %h", gap, ring_received[FRAME_BYTES + 6]));
+        return;
+      end
+      if (this_outcome < outcome)
+        fail($sformatf("frames %0d idle cycles apart: outcome %0d after %0d with a shorter gap", gap, this_outcome, outcome));
+      outcome = this_outcome;
+      shadow_carrier = (this_outcome == 2) ? second_value : first_value;
+      reg_expect(REG_CARRIER, 32'hFFFF_FFFF, shadow_carrier, $sformatf("frames %0d idle cycles apart", gap));
+      if (verbose)
+        note($sformatf("frames %0d idle cycles apart: outcome %0d", gap, this_outcome));
+    endtask
+
+    task test_registers();
+      logic [31:0] data;
+      logic [31:0] echo;
+      logic [7:0] status;
+      logic [7:0] frame [FRAME_BYTES];
+      logic [7:0] answer [FRAME_BYTES];
+      burst_t entries;
+      bit hung;
+      bit aborted;
+      int first_delay;
+      int last_delay;
+
+      make_source(0, 10.0e6, seed);
+      plan_rates(1);
+      link_up("registers");
+
+      // unknown addresses return their data bytes as received, and do nothing
+      ring_access(CMD_READ, 8'h3F, 32'h5A5A_1234, data, status, hung, aborted);
+      if (hung || status !== RING_BAD_ADDRESS || data !== 32'h5A5A_1234)
+        fail($sformatf("read of unknown address: status %h data %h", status, data));
+      ring_access(CMD_WRITE, 8'hF0, 32'h1234_5678, data, status, hung, aborted);
+      if (hung || status !== RING_BAD_ADDRESS)
+        fail($sformatf("write to unknown address ended %h", status));
+      for (int address = 8'h14; address < 8'h20; address += 5) begin
+        ring_access(CMD_READ, 8'(address), 32'h0, data, status, hung, aborted);
+        if (hung || status !== RING_BAD_ADDRESS)
+          fail($sformatf("read of unknown address %h ended %h", address, status));
+      end
+      ring_access(CMD_READ, 8'h0F, 32'h0, data, status, hung, aborted);
+      if (hung || status !== RING_BAD_ADDRESS)
+        fail($sformatf("read of unknown address 0f ended %h", status));
+
+      // other commands for this node pass unchanged and do nothing
+      for (int command = 0; command < 16; command += 3) begin
+        frame = '{{4'h1, 4'(command)}, REG_CIC, 8'h00, 8'h00, 8'h05, 8'h05, 8'h00};
+        ring_frame(frame, answer, hung, aborted, first_delay, last_delay);
+        if (hung || answer != frame || first_delay != 2)
+          fail($sformatf("command %0d for this node: answer status %h after %0d cycles (hung %0b)", command,
+                         answer[6], first_delay, hung));
+      end
+      reg_expect(REG_CIC, 32'hFFFF_FFFF, shadow_cic, "other commands wrote");
+
+      // read-only registers ignore writes
+      reg_write(REG_ID, 32'hFFFF_FFFF);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after write");
+      reg_write(REG_SAMPLES, 32'hFFFF_0000);
+      reg_expect(REG_SAMPLES, 32'hFFFF_FFFF, 32'h0, "SAMPLES after write, run low");
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_LANE_DELAY, 32'hFFFF_FFFF);
+      reg_write(REG_OCCUPANCY2, 32'hFFFF_FFFF);
+      reg_write(REG_OCCUPANCY, 32'hFFFF_FFFF);
+      reg_expect(REG_STATUS, 32'h0000_FFFE, 32'h0, "STATUS after write");
+
+      // frames for other nodes pass whatever their length; short ones for this node drop
+      for (int n = 0; n < 4; n++)
+        ring_passthrough(4'(2 + n * 4));
+      entries = valid_bytes('{8'h22, REG_CIC, 8'h00, 8'h00, 8'h03, 8'h03, 8'h00, 8'h9C});
+      ring_expect_passed(entries, "eight-byte burst for another node");
+      entries = valid_bytes('{8'h32, REG_CIC, 8'h00});
+      ring_expect_passed(entries, "three-byte burst for another node");
+      entries = valid_bytes('{8'h12, REG_CIC, 8'h00, 8'h00, 8'h02, 8'h02});
+      ring_expect_silence(entries, "six-byte burst");
+      reg_expect(REG_CIC, 32'hFFFF_FFFF, shadow_cic, "six-byte burst wrote");
+      entries = valid_bytes('{8'h12, REG_CIC, 8'h00, 8'h00, 8'h03, 8'h03, 8'h00, 8'h00});
+      ring_expect_answer(entries, RING_DONE, "eight-byte burst");
+      shadow_cic = 32'h0000_0303;
+      reg_expect(REG_CIC, 32'hFFFF_FFFF, shadow_cic, "eight-byte burst");
+
+      // a frame arriving while the node holds one for itself is dropped
+      ring_received.delete();
+      ring_in_flight = 1'b1;
+      entries = valid_bytes('{{4'h1, CMD_WRITE}, REG_CARRIER, 8'h00, 8'h00, 8'h00, 8'h21, 8'h00});
+      entries.push_back(9'h0);
+      entries = {entries, valid_bytes('{{4'h2, CMD_WRITE}, REG_CARRIER, 8'h00, 8'h00, 8'h00, 8'h43, 8'h00})};
+      ring_burst(entries);
+      repeat (RING_WAIT) @(posedge pins.ring_clk);
+      if (ring_received.size() != FRAME_BYTES || ring_received[0] !== {4'h1, CMD_WRITE} || ring_received[6] !== RING_DONE)
+        fail($sformatf("two frames in flight: %0d bytes came back", ring_received.size()));
+      ring_in_flight = 1'b0;
+      shadow_carrier = 32'h21;
+      reg_expect(REG_CARRIER, 32'hFFFF_FFFF, 32'h21, "first of two frames");
+
+      // frames back to back, from overlapping the first answer to well after it
+      begin
+        int outcome = 0;
+        for (int gap = 8; gap <= 20; gap++)
+          back_to_back(gap, outcome);
+        if (outcome != 2)
+          fail("frames 20 idle cycles apart: the second was not performed");
+      end
+
+      // every read-write field, several random values
+      for (int n = 0; n < 6; n++) begin
+        shadow_cic = ring_rng.next();
+        reg_check_write(REG_CIC, shadow_cic, MASK_CIC);
+        shadow_timing = ring_rng.next();
+        reg_check_write(REG_TIMING, shadow_timing, MASK_TIMING);
+        shadow_carrier = ring_rng.next();
+        reg_check_write(REG_CARRIER, shadow_carrier, MASK_CARRIER);
+        shadow_taps0 = ring_rng.next();
+        reg_check_write(REG_REF_TAPS0, shadow_taps0, MASK_TAPS0);
+        shadow_taps1 = ring_rng.next();
+        reg_check_write(REG_REF_TAPS1, shadow_taps1, MASK_TAPS1);
+        shadow_control = ring_rng.next() & 32'hFFFF_FEFE;
+        reg_check_write(REG_CONTROL, shadow_control, MASK_CONTROL);
+        shadow_capture = ring_rng.next() & 32'hFFFC_FFFF;
+        reg_check_write(REG_CAPTURE, shadow_capture, MASK_CAPTURE);
+        shadow_measure = ring_rng.next() & 32'hFFFE_FFFF;
+        reg_check_write(REG_MEASURE, shadow_measure, MASK_MEASURE);
+        shadow_readout = ring_rng.next() & 32'hFFFE_FFFF;
+        reg_check_write(REG_READOUT, shadow_readout, MASK_READOUT);
+        reg_check_write(REG_COEF_ADDR, ring_rng.next(), MASK_COEF_ADR);
+        reg_check_write(REG_STORE, ring_rng.next() & 32'hFFFE_FFFF, 32'h0);
+      end
+      shadow_control = 0;
+      reg_check_write(REG_CONTROL, 0, MASK_CONTROL);
+
+      // coefficient address wraps at 32, and COEF_DATA reads 0
+      reg_check_write(REG_COEF_ADDR, 32'd30, MASK_COEF_ADR);
+      for (int n = 0; n < 3; n++)
+        reg_write(REG_COEF_DATA, 32'h0000_1111 * (n + 1));
+      reg_expect(REG_COEF_ADDR, 32'hFFFF_FFFF, 32'd1, "coefficient address after wrap");
+      reg_expect(REG_COEF_DATA, 32'hFFFF_FFFF, 32'h0, "COEF_DATA read");
+
+      // events clear only with ones, and unlisted bits stay 0
+      reg_write(REG_EVENTS, 32'hFFFF_FFFF);
+      reg_expect(REG_EVENTS, 32'hFFFF_FC0E, 32'h0, "EVENTS unlisted bits");
+      audit_registers("registers");
+      note($sformatf("longest access %0d ring cycles, answers left %0d to %0d cycles after the last byte",
+                     ring_access_cycles, own_delay_min, own_delay_max));
+      if (ring_access_cycles > 22)
+        fail($sformatf("an access took %0d ring cycles", ring_access_cycles));
+    endtask
+
+    task test_workload();
+      longint sums [SUM_COUNT];
+      bit ok;
+      bit sums_ok;
+      solution_t fit;
+      longint trigger_sample;
+      logic [31:0] status;
+
+      start_telemetry(10.0e6, 1, "workload");
+
+      // every unit busy through the window
+      store_start();
+      measure_start(400);
+      capture_arm(1000);
+      measure_throughput(40.0);
+      pulse_trigger(trigger_sample);
+      measure_wait(80.0, "workload");
+      read_sums(sums, sums_ok);
+      store_read(ok, "workload");
+      if (ok) begin
+        check_decision_bytes("workload");
+        ok = align_block(0, 1'b1, "workload");
+      end
+      if (ok) begin
+        check_block_position("workload");
+        check_block_samples(0.12, "workload");
+        if (sums_ok && check_sums_exact(sums, 400, "workload")) begin
+          fit = host_solve(sums, "workload");
+          if (magnitude(fit.offset_skew_ns) > 1.0)
+            fail($sformatf("workload: offset skew %0.3f ns with none sent", fit.offset_skew_ns));
+          if (fit.evm > EVM_LIMIT)
+            fail($sformatf("workload: EVM %0.2f%%", 100.0 * fit.evm));
+        end
+      end
+      wait_status((32'h1 << ST_CAPTURE_BUSY) | (32'h1 << ST_CAPTURE_DONE), 32'h1 << ST_CAPTURE_DONE, 100.0,
+                  "workload: capture done", status);
+      capture_read_check(1000, trigger_sample, "workload capture");
+      audit_registers("workload");
+    endtask
+
+    // 802.15.4
+    // Chips alternate I and Q from c0 on I, so a despread symbol ends with the Q chip of
+    // every sixteenth rail symbol. It is filed with the first rail symbol whose Q decision
+    // follows its arrival, a fixed number of rail symbols after its last chip.
+    task check_despread(input string what);
+      int flags = 0;
+      int errors = 0;
+      int lag = -1;
+      for (int k = 0; k < STORE_SYMBOLS && errors < 4; k++) begin
+        int rail_symbol = k + block_offset;
+        if (block.despread[k][4] === 1'b1) begin
+          int ended = rail_symbol - ((rail_symbol + 1) % 16);
+          int this_lag = rail_symbol - ended;
+          flags++;
+          if (lag < 0)
+            lag = this_lag;
+          if (this_lag != lag || lag > 2) begin
+            fail($sformatf("%s: despread symbol filed %0d rail symbols after its last chip, earlier %0d", what,
+                           this_lag, lag));
+            errors++;
+          end else if (block.despread[k][3:0] !== 4'(source.packet_symbols[ended / 16])) begin
+            fail($sformatf("%s: despread symbol %h, sent %h (symbol %0d of the stream)", what, block.despread[k][3:0],
+                           source.packet_symbols[ended / 16], ended / 16));
+            errors++;
+          end
+        end else if (block.despread[k] !== 8'h0) begin
+          fail($sformatf("%s: rail symbol %0d despread byte %h without a symbol", what, k, block.despread[k]));
+          errors++;
+        end else if (lag >= 0 && (rail_symbol - lag) % 16 == 15) begin
+          fail($sformatf("%s: no despread symbol filed with rail symbol %0d", what, k));
+          errors++;
+        end
+      end
+      if (flags < STORE_SYMBOLS / 16 - 2)
+        fail($sformatf("%s: only %0d despread symbols in a block of %0d rail symbols", what, flags, STORE_SYMBOLS));
+      note($sformatf("%s: %0d despread symbols checked, filed %0d rail symbols after their last chip", what, flags, lag));
+    endtask
+
+    task zigbee_phase(input real phase, input int rotation, input bit first, input string what);
+      logic [31:0] status;
+      longint sums [SUM_COUNT];
+      bit ok;
+      host_rotation = rotation;
+      if (first) begin
+        make_source(1, 1.0e6, seed);
+        source.set_phase(phase);
+        lane_skew = (phase == 0.0) ? '{1, 5, 8, 0} : '{7, 0, 2, 8};
+        plan_rates(5);
+        link_up(what);
+        configure(1'b1);
+        wait_aligned(40.0, what);
+        capture_check((phase == 0.0) ? 12'h1E1 : 12'h61E, 1'b1, {what, " capture"});
+      end else begin
+        set_control(1'b0);
+        source.set_phase(phase);
+        acquire();
+        set_control(1'b1);
+      end
+      // The loop may lock at any quarter turn, so the rotation found is not known beforehand;
+      // the chips must come out true after it, which the block checks.
+      wait_status(32'h1 << ST_SYNCED, 32'h1 << ST_SYNCED, 800.0, {what, ": despreader sync"}, status);
+      wait_locked(400.0, what);
+      #(50.0 * source.period_ns());
+      reg_read(REG_STATUS, status);
+      note($sformatf("%s: rotation found %0d", what, status[5:4]));
+      block_and_sums(200, 1'b0, 0.12, what, sums, ok);
+      if (ok)
+        check_despread(what);
+    endtask
+
+    task test_zigbee(input real first_phase, input real second_phase, input int second_rotation);
+      zigbee_phase(first_phase, 0, 1'b1, $sformatf("802.15.4 at %0.0f degrees", first_phase));
+      zigbee_phase(second_phase, second_rotation, 1'b0,
+                   $sformatf("802.15.4 at %0.0f degrees, host rotation %0d", second_phase, second_rotation));
+    endtask
+
+    // LOW RATE
+    task test_lowrate();
+      longint sums [SUM_COUNT];
+      bit ok;
+      solution_t fit;
+      lane_skew = '{3, 7, 0, 8};
+      start_telemetry(2.5e6, 4, "2.5 Msym/s");
+      capture_check(12'h2AA, 1'b1, "2.5 Msym/s capture");
+      block_and_sums(300, 1'b1, 0.12, "2.5 Msym/s", sums, ok);
+      if (ok) begin
+        fit = host_solve(sums, "2.5 Msym/s");
+        if (fit.evm > EVM_LIMIT)
+          fail($sformatf("2.5 Msym/s: EVM %0.2f%%", 100.0 * fit.evm));
+      end
+    endtask
+
+    // SYMBOL RATE ERROR
+    // An extra or missing interpolant falls where the symbol instants cross a filter output
+    // instant, once every 1 / (4 ppm) symbols at 4 samples a symbol. The filter's decimation
+    // phase is unknown, so both candidate crossings, half that apart, get a stored block.
+    task ppm_run(input real ppm);
+      string what = $sformatf("%0.0f ppm", ppm);
+      real period;
+      real delay = (16 - 1) / 2.0;
+      int crossings [2];
+      bit ok;
+      make_source(0, 10.0e6, seed + 7);
+      source.rate_ppm = ppm;
+      lane_skew = (ppm > 0) ? '{8, 4, 0, 6} : '{0, 6, 8, 3};
+      plan_rates(1);
+      link_up(what);
+      bring_up(what);
+      capture_check((ppm > 0) ? 12'h30F : 12'h4C3, 1'b1, {what, " capture"});
+      period = 4.0 / (1.0 + ppm * 1.0e-6);
+      for (int phase = 0; phase < 2; phase++) begin
+        int j = int'(source.count / period) + 300;
+        real position = (source.symbol_sample(j) + delay - phase) / 2.0;
+        real frac = position - $floor(position);
+        while (1) begin
+          real next = (source.symbol_sample(j + 1) + delay - phase) / 2.0;
+          real next_frac = next - $floor(next);
+          if ((ppm > 0 && next_frac > frac) || (ppm < 0 && next_frac < frac))
+            break;
+          frac = next_frac;
+          j++;
+        end
+        crossings[phase] = j + 1;
+      end
+      if (crossings[1] < crossings[0]) begin
+        int swap = crossings[0];
+        crossings[0] = crossings[1];
+        crossings[1] = swap;
+      end
+      for (int n = 0; n < 2; n++) begin
+        longint target = longint'(source.symbol_sample(crossings[n] - 240));
+        while (source.count < target)
+          #(8.0 * core_period);
+        block_only(1'b1, 0.12, $sformatf("%s, block around symbol %0d", what, crossings[n]), ok);
+        if (ok && (crossings[n] < block_offset + 20 || crossings[n] > block_offset + STORE_SYMBOLS - 20))
+          fail($sformatf("%s: block %0d..%0d misses the crossing at symbol %0d", what, block_offset,
+                         block_offset + STORE_SYMBOLS - 1, crossings[n]));
+      end
+    endtask
+
+    task test_ppm();
+      ppm_run(200.0);
+      ppm_run(-200.0);
+    endtask
+
+    // CARRIER PHASE AND FREQUENCY
+    task carrier_restart(input real phase, input real frequency, input int rotation, input string what);
+      set_control(1'b0);
+      source.set_phase(phase);
+      source.freq_hz = frequency;
+      host_rotation = rotation;
+      acquire();
+      set_control(1'b1);
+      wait_locked(200.0, what);
+      track(what);
+    endtask
+
+    task test_carrier();
+      longint sums [SUM_COUNT];
+      bit ok;
+      int rotation;
+      make_source(0, 10.0e6, seed + 3);
+      source.set_phase(45.0);
+      lane_skew = '{2, 8, 5, 0};
+      plan_rates(1);
+      link_up("45 degrees");
+      bring_up("45 degrees");
+      capture_check(12'h0F0, 1'b1, "45 degrees capture");
+      block_and_sums(400, 1'b1, 0.12, "45 degrees", sums, ok);
+
+      carrier_restart(90.0, 0.0, 1, "90 degrees, host rotation 1");
+      block_only(1'b1, 0.12, "90 degrees, host rotation 1", ok);
+
+      carrier_restart(100.0, 1000.0, 0, "1 kHz from 100 degrees");
+      rotation = -1;
+      for (int n = 0; n < 3; n++) begin
+        string what = $sformatf("1 kHz, block %0d at %0.0f degrees", n, source.carrier * 180.0 / 3.14159265358979);
+        block_only(1'b1, 0.12, what, ok);
+        if (ok && rotation >= 0 && block_rotation != rotation)
+          fail($sformatf("%s: lock rotation moved from %0d to %0d", what, rotation, block_rotation));
+        rotation = block_rotation;
+        #(40000);
+      end
+
+      carrier_restart(20.0, 20000.0, 0, "20 kHz");
+      block_only(1'b1, 0.12, "20 kHz", ok);
+    endtask
+
+    // OFFSET SKEW
+    // Q is sent 5 ns late with gain and quadrature errors. From the sums of 8,000 symbols
+    // the host solve must return the skew within 0.5 ns, the gain imbalance within 0.1 dB
+    // and the quadrature skew within 0.5 degrees.
+    task test_skew();
+      longint sums [SUM_COUNT];
+      bit ok;
+      solution_t fit;
+      real imbalance;
+      make_source(0, 10.0e6, seed + 5);
+      source.q_delay_ns = 5.0;
+      source.gain_i = 1.03;
+      source.gain_q = 0.97;
+      source.quadrature_deg = 1.0;
+      imbalance = 20.0 * $log10(source.gain_q / source.gain_i);
+      lane_skew = '{8, 1, 6, 0};
+      plan_rates(1);
+      link_up("skew");
+      bring_up("skew");
+      capture_check(12'h555, 1'b1, "skew capture");
+      block_and_sums(480, 1'b1, 0.12, "skew", sums, ok);
+      if (!ok)
+        return;
+
+      // the host takes the lock's quarter turns out with CONTROL, as it would from its frame
+      // sync; an odd change also flips the timing labels, and the decisions must then be true
+      if (quarter_turns(block_rotation) < 0) begin
+        fail($sformatf("skew: lock with decision mapping %0d, not a rotation", block_rotation));
+        return;
+      end
+      if (quarter_turns(block_rotation) != 0) begin
+        host_rotation = (host_rotation + quarter_turns(block_rotation)) % 4;
+        set_control(1'b1);
+        wait_locked(100.0, "skew, rotation set by the host");
+        block_only(1'b0, 0.12, "skew, rotation set by the host", ok);
+        if (!ok)
+          return;
+      end
+      measure_start(8000);
+      measure_wait(900.0, "skew, 8000 symbols");
+      read_sums(sums, ok);
+      if (!ok)
+        return;
+      if (sums[0] != 16000)
+        fail($sformatf("skew: sums count %0d pairs for 8000 symbols", sums[0]));
+      fit = host_solve(sums, "skew, 8000 symbols");
+      if (magnitude(fit.offset_skew_ns - source.q_delay_ns) > 0.5)
+        fail($sformatf("skew: solved offset skew %0.3f ns, sent %0.3f ns", fit.offset_skew_ns, source.q_delay_ns));
+      if (magnitude(fit.gain_imbalance_db - imbalance) > 0.1)
+        fail($sformatf("skew: solved gain imbalance %0.3f dB, sent %0.3f dB", fit.gain_imbalance_db, imbalance));
+      if (magnitude(fit.quadrature_rad * 180.0 / 3.14159265358979 - source.quadrature_deg) > 0.5)
+        fail($sformatf("skew: solved quadrature skew %0.3f deg, sent %0.3f deg",
+                       fit.quadrature_rad * 180.0 / 3.14159265358979, source.quadrature_deg));
+    endtask
+
+    // DESKEW
+    // 8 words of skew at the pins and full wander. Each buffer's occupancy records must
+    // leave 2 entries spare at each end. Then the search is restarted at every offset of a
+    // multiframe inside a long alignment sequence, and must find the same delays.
+    task read_occupancy(output int low [4], output int high [4]);
+      logic [31:0] first;
+      logic [31:0] second;
+      reg_read(REG_OCCUPANCY, first);
+      reg_read(REG_OCCUPANCY2, second);
+      low = '{int'(first[4:0]), int'(first[20:16]), int'(second[4:0]), int'(second[20:16])};
+      high = '{int'(first[12:8]), int'(first[28:24]), int'(second[12:8]), int'(second[28:24])};
+      if ((first & 32'hE0E0_E0E0) != 0 || (second & 32'hE0E0_E0E0) != 0)
+        fail($sformatf("OCCUPANCY %h %h has unlisted bits", first, second));
+    endtask
+
+    // With full wander the records must also spread by at least min_spread.
+    task check_occupancy(input string what, input int min_spread = 0);
+      int low [4];
+      int high [4];
+      read_occupancy(low, high);
+      for (int k = 0; k < 4; k++) begin
+        note($sformatf("%s: lane %0d occupancy %0d to %0d", what, k, low[k], high[k]));
+        if (low[k] < 2 || high[k] > 14)
+          fail($sformatf("%s: lane %0d occupancy %0d to %0d leaves less than 2 spare", what, k, low[k], high[k]));
+        if (low[k] > 9 || high[k] < 7 || high[k] - low[k] < min_spread)
+          fail($sformatf("%s: lane %0d occupancy records %0d to %0d around a start at 8", what, k, low[k], high[k]));
+      end
+    endtask
+
+    task read_delays(output logic [15:0] delays);
+      logic [31:0] data;
+      reg_read(REG_LANE_DELAY, data);
+      delays = data[15:0];
+      if (data[31:16] != 0)
+        fail($sformatf("LANE_DELAY %h has unlisted bits", data));
+    endtask
+
+    task test_deskew();
+      logic [15:0] delays;
+      logic [15:0] again;
+      logic [31:0] status;
+      lane_skew = '{0, 8, 3, 5};
+      wander_span = 48.0;
+      start_telemetry(10.0e6, 1, "deskew");
+      check_occupancy("since the start");
+      reg_write(REG_OCCUPANCY, 32'h0);
+      #(60000);
+      check_occupancy("over two wander periods", 3);
+
+      // The wander stops and every lane is slowed for two words, then the records restart.
+      // Each maximum must drop by the two words, and each side sees the other's pointer up
+      // to 3 words late, so at most 4 words of spread remain.
+      begin
+        int low [4];
+        int high [4];
+        int old_low [4];
+        int old_high [4];
+        read_occupancy(old_low, old_high);
+        wander_span = 0.0;
+        for (int k = 0; k < 4; k++)
+          lane_drift[k] = -0.008;
+        #(6250.0);
+        for (int k = 0; k < 4; k++)
+          lane_drift[k] = 0.0;
+        reg_write(REG_OCCUPANCY, 32'h0);
+        #(3000.0);
+        read_occupancy(low, high);
+        for (int k = 0; k < 4; k++)
+          if (high[k] - low[k] > 4 || high[k] > old_high[k] - 2 || low[k] > high[k])
+            fail($sformatf("lane %0d occupancy records %0d to %0d after a restart two words lower, %0d to %0d before",
+                           k, low[k], high[k], old_low[k], old_high[k]));
+        for (int k = 0; k < 4; k++)
+          lane_drift[k] = 0.008;
+        #(6250.0);
+        for (int k = 0; k < 4; k++)
+          lane_drift[k] = 0.0;
+        wander_span = 48.0;
+      end
+      read_delays(delays);
+      for (int k = 0; k < 4; k++) begin
+        int value = delays[4 * k +: 4];
+        note($sformatf("lane %0d: %0d words of skew at the pins, delay %0d", k, lane_skew[k], value));
+        if (value > 12)
+          fail($sformatf("lane %0d delay %0d", k, value));
+        for (int j = 0; j < 4; j++) begin
+          int spread = (value + lane_skew[k]) - (int'(delays[4 * j +: 4]) + lane_skew[j]);
+          if (spread < -2 || spread > 2)
+            fail($sformatf("lanes %0d and %0d: delays %0d and %0d for pin skews %0d and %0d", k, j, value,
+                           delays[4 * j +: 4], lane_skew[k], lane_skew[j]));
+        end
+      end
+      capture_check(300, 1'b1, "deskew capture");
+
+      tx.multiframes = 6;
+      for (int offset = 0; offset < MULTIFRAME; offset++) begin
+        string what = $sformatf("search restarted, offset %0d", offset);
+        @(posedge pins.ring_clk);
+        fork
+          begin
+            repeat (offset) @(posedge pins.lane_clk[0]);
+            tx.request_alignment();
+          end
+          begin
+            repeat (8) @(posedge pins.ring_clk);
+            set_control(1'b1, 1'b1);
+          end
+        join
+        #(6 * MULTIFRAME * 25.0);
+        wait_aligned(10.0, what);
+        read_delays(again);
+        if (again !== delays)
+          fail($sformatf("%s: delays %h, first alignment %h", what, again, delays));
+        clear_events(32'h0000_03F1, 32'h1, what);
+        if (offset % 11 == 5)
+          capture_check(0, 1'b0, what);
+      end
+      tx.multiframes = 4;
+      check_occupancy("after the restarts");
+    endtask
+
+
+    // RESETS
+    // Each reset alone in mid-traffic, with an access in the first cycles after it ends.
+    task wait_lane_edges(input int lane, input int count);
+      longint start = lane_edges[lane];
+      while (lane_edges[lane] < start + count)
+        @(posedge pins.lane_clk[lane]);
+    endtask
+
+    // A lane reset also clears the data path, which ends a running measurement without done.
+    task lane_reset(input int lane);
+      string what = $sformatf("lane %0d reset", lane);
+      logic [31:0] status;
+      logic [31:0] first;
+      logic [31:0] second;
+      measure_start(20000);
+      #(real'(ring_rng.below(25)));
+      lane_rst_level[lane] = 1'b0;
+      reg_read(REG_STATUS, status);
+      if (status[16 + lane] !== 1'b1 || status[19:16] != (4'h1 << lane))
+        fail($sformatf("%s: STATUS %h does not show the lane in reset", what, status));
+      if (status[ST_ALIGNED] !== 1'b0)
+        fail($sformatf("%s: STATUS %h still aligned", what, status));
+      reg_read(REG_SAMPLES, first);
+      reg_read(REG_SAMPLES, second);
+      if (second != first)
+        fail($sformatf("%s: SAMPLES moved from %0d to %0d while the lane was in reset", what, first, second));
+      @(negedge pins.lane_clk[lane]);
+      #0.1;
+      lane_rst_level[lane] = 1'b1;
+      lane_phase[lane] = 0.0;
+      wait_lane_edges(lane, 4);
+      tx.request_alignment();
+      wait_aligned(20.0, what);
+      reg_read(REG_STATUS, status);
+      if (status[19:16] != 4'h0 || status[ST_MEASURE_BUSY] !== 1'b0 || status[ST_MEASURE_DONE] !== 1'b0)
+        fail($sformatf("%s: STATUS %h after release", what, status));
+      clear_events(32'h0000_03F1, 32'h1, what);
+      reg_read(REG_SAMPLES, first);
+      if (first == second)
+        fail($sformatf("%s: SAMPLES did not move after alignment", what));
+    endtask
+
+    // Starts a frame so that its byte 0 is sampled at the given rising ring edge after
+    // the call, which is made just after a rising edge. Bytes are driven on falling edges.
+    task frame_at_edge(input int edge_number, input logic [7:0] frame [FRAME_BYTES],
+                       output logic [7:0] answer [FRAME_BYTES], output bit hung, output bit aborted);
+      int first_delay;
+      int last_delay;
+      repeat (edge_number - 1) @(posedge pins.ring_clk);
+      #1.0;
+      ring_frame(frame, answer, hung, aborted, first_delay, last_delay);
+    endtask
+
+    task ring_reset_alone();
+      string what = "ring reset";
+      logic [31:0] data;
+      logic [31:0] echo;
+      logic [7:0] status;
+      logic [7:0] frame [FRAME_BYTES];
+      logic [7:0] answer [FRAME_BYTES];
+      bit hung;
+      bit aborted;
+      logic [31:0] samples;
+      burst_t entries;
+      shadow_taps1 = 32'h0000_1357;
+      reg_check_write(REG_REF_TAPS1, shadow_taps1, MASK_TAPS1);
+      reg_read(REG_SAMPLES, samples);
+
+      // a write cut by the ring reset while it waits for its answer
+      fork
+        ring_access(CMD_WRITE, REG_REF_TAPS1, 32'h0000_2468, echo, status, hung, aborted);
+        begin
+          #(9 * 8 * core_period);
+          ring_rst_level = 1'b0;
+        end
+      join
+      if (!aborted)
+        fail($sformatf("%s: the cut access ended with status %h", what, status));
+      #(3 * 8 * core_period);
+      @(posedge pins.ring_clk);
+      #10.0;
+      ring_rst_level = 1'b1;
+
+      // bytes at the first three edges after the release are ignored, so this frame drops
+      entries = valid_bytes('{{4'h1, CMD_WRITE}, REG_REF_TAPS0, 8'h11, 8'h22, 8'h33, 8'h44, 8'h00});
+      ring_expect_silence(entries, {what, ": frame from the first edge after release"});
+      reg_read(REG_REF_TAPS1, data);
+      if (data !== 32'h0000_1357 && data !== 32'h0000_2468)
+        fail($sformatf("%s: REF_TAPS1 %h after a cut write", what, data));
+      shadow_taps1 = data;
+      audit_registers(what);
+      reg_read(REG_SAMPLES, data);
+      if (data == samples)
+        fail($sformatf("%s: SAMPLES stopped", what));
+      reg_expect(REG_STATUS, 32'h1 << ST_ALIGNED, 32'h1 << ST_ALIGNED, {what, ": alignment kept"});
+
+      // a second ring reset alone: the first frame with byte 0 at edge 4 is served
+      ring_rst_level = 1'b0;
+      #(4 * 8 * core_period);
+      @(posedge pins.ring_clk);
+      #10.0;
+      ring_rst_level = 1'b1;
+      frame = '{{4'h1, CMD_READ}, REG_REF_TAPS1, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      frame_at_edge(4, frame, answer, hung, aborted);
+      if (hung || aborted || answer[6] !== RING_DONE || {answer[2], answer[3], answer[4], answer[5]} !== shadow_taps1)
+        fail($sformatf("%s: frame with byte 0 at edge 4 ended %h, data %h (hung %0b)", what, answer[6],
+                       {answer[2], answer[3], answer[4], answer[5]}, hung));
+    endtask
+
+    // A core reset in the middle of a record and of a ring access. Accesses end "not
+    // accepted" while it lasts, frames for other nodes pass, and after the release an
+    // access whose byte 0 is sampled at ring edge 1 to 4 ends "not accepted" and one from
+    // edge 6 on is performed with reset values.
+    task core_reset_alone(input int first_edge);
+      string what = $sformatf("core reset, first access at ring edge %0d", first_edge);
+      logic [31:0] data;
+      logic [7:0] status;
+      logic [7:0] frame [FRAME_BYTES];
+      logic [7:0] answer [FRAME_BYTES];
+      bit hung;
+      bit aborted;
+      bit ok;
+      longint sums [SUM_COUNT];
+      ready_mode = 2;
+      records_requested++;
+      reg_write(REG_READOUT, {15'h0, 1'b1, 14'h0, 2'(RECORD_CAPTURE)});
+      #(2000.0);
+      fork
+        ring_access(CMD_READ, REG_CIC, 32'h0, data, status, hung, aborted);
+        begin
+          #(7 * 8 * core_period + 2.0);
+          core_rst_level = 1'b0;
+        end
+      join
+      if (hung || aborted || status !== RING_NOT_ACCEPTED)
+        fail($sformatf("%s: access meeting the reset ended %h (hung %0b)", what, status, hung));
+      begin
+        int first_delay;
+        int last_delay;
+        frame = '{{4'h1, CMD_WRITE}, REG_CIC, 8'h00, 8'h00, 8'h01, 8'h01, 8'h00};
+        ring_frame(frame, answer, hung, aborted, first_delay, last_delay);
+        if (hung || aborted || answer[6] !== RING_NOT_ACCEPTED || first_delay != 2 || answer[0:5] != frame[0:5])
+          fail($sformatf("%s: access during the reset ended %h after %0d cycles (hung %0b)", what, answer[6],
+                         first_delay, hung));
+      end
+      ring_passthrough(4'h7);
+      ready_mode = 0;
+
+      @(posedge pins.ring_clk);
+      #10.0;
+      core_rst_level = 1'b1;
+      frame = '{{4'h1, CMD_READ}, REG_TIMING, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      frame_at_edge(first_edge, frame, answer, hung, aborted);
+      if (first_edge <= 4 && (hung || aborted || answer[6] !== RING_NOT_ACCEPTED))
+        fail($sformatf("%s: ended %h (hung %0b)", what, answer[6], hung));
+      if (first_edge >= 6 && (hung || aborted || answer[6] !== RING_DONE ||
+                              {answer[2], answer[3], answer[4], answer[5]} !== 32'h00A4_4000))
+        fail($sformatf("%s: ended %h with TIMING %h (hung %0b)", what, answer[6],
+                       {answer[2], answer[3], answer[4], answer[5]}, hung));
+      check_reset_values(what);
+      read_sums(sums, ok);
+      if (ok)
+        for (int n = 0; n < SUM_COUNT; n++)
+          if (sums[n] != 0)
+            fail($sformatf("%s: sum %0d is %0d before any measurement", what, n, sums[n]));
+      alignment_after_core_release();
+    endtask
+
+    // Test mode alone for a while, with the lane resets held, then functional again.
+    task test_mode_pass();
+      wait_aligned(20.0, "before test mode");
+      core_rst_level = 1'b0;
+      #(200.0);
+      test_mode_level = 1'b1;
+      lane_rst_level = 4'h0;
+      #(1000.0);
+      lane_rst_level = 4'hF;
+      test_mode_level = 1'b0;
+      #(200.0);
+      @(posedge pins.core_clk);
+      core_rst_level = 1'b1;
+      repeat (6) @(posedge pins.ring_clk);
+      check_reset_values("after test mode");
+      alignment_after_core_release();
+    endtask
+
+    task test_resets();
+      longint sums [SUM_COUNT];
+      bit ok;
+      lane_skew = '{0, 2, 1, 3};
+      wander_span = 48.0;
+      start_telemetry(10.0e6, 1, "resets");
+      for (int lane = 0; lane < 4; lane++)
+        lane_reset(lane);
+      capture_check(100, 1'b1, "after lane resets");
+      ring_reset_alone();
+      core_reset_alone(2);
+      core_reset_alone(6);
+      test_mode_pass();
+      configure(1'b1);
+      wait_aligned(40.0, "after core resets");
+      wait_locked(200.0, "after core resets");
+      block_and_sums(300, 1'b1, 0.12, "after core resets", sums, ok);
+      capture_check(2047, 1'b0, "after core resets");
+    endtask
+
+    // RESULT STREAM, CAPTURE AND HOST REQUESTS
+    task test_stream();
+      longint sums [SUM_COUNT];
+      longint trigger_sample;
+      longint arm_sample;
+      logic [31:0] status;
+      logic [31:0] events;
+      bit ok;
+      int received;
+      lane_skew = '{6, 0, 8, 2};
+      start_telemetry(10.0e6, 1, "stream");
+      ready_mode = 1;
+
+      // both ends of the pre-trigger range and counts with alternating bits, each against the
+      // latency from the pin found first; a trigger before the count is written is held
+      capture_check(0, 1'b1, "pre-trigger 0");
+      capture_check(12'h555, 1'b1, "pre-trigger 0x555");
+      capture_check(12'h2AA, 1'b1, "pre-trigger 0x2aa");
+      arm_sample = tx.source.count;
+      capture_arm(2047);
+      pulse_trigger(trigger_sample);
+      #(20000.0);
+      reg_expect(REG_STATUS, (32'h1 << ST_CAPTURE_BUSY) | (32'h1 << ST_CAPTURE_DONE), 32'h1 << ST_CAPTURE_BUSY,
+                 "early trigger held");
+      wait_capture_done(60.0, "early trigger held");
+      capture_read_check(2047, -1, "pre-trigger 2047, trigger held");
+      if (capture_start < arm_sample - capture_latency - 4 || capture_start > tx.source.count)
+        fail($sformatf("pre-trigger 2047: record starts at sample %0d, arm written at sample %0d", capture_start, arm_sample));
+
+      // a level already high at arm is not an edge
+      @(posedge pins.core_clk);
+      trigger_level = 1'b1;
+      capture_arm(0);
+      #(20000.0);
+      reg_expect(REG_STATUS, (32'h1 << ST_CAPTURE_BUSY) | (32'h1 << ST_CAPTURE_DONE), 32'h1 << ST_CAPTURE_BUSY,
+                 "high level at arm");
+      @(posedge pins.core_clk);
+      trigger_level = 1'b0;
+      repeat (3) @(posedge pins.core_clk);
+      pulse_trigger(trigger_sample);
+      wait_capture_done(60.0, "edge after a high level");
+      capture_read_check(0, trigger_sample, "edge after a high level");
+
+      // an arm while busy restarts with its count, a count written alone does not, and a
+      // capture record request while busy is refused
+      capture_arm(100);
+      capture_arm(500);
+      reg_write(REG_CAPTURE, 32'd700);
+      shadow_capture = 32'd700;
+      reg_expect(REG_CAPTURE, 32'hFFFF_FFFF, 32'd700, "count written while busy");
+      request_dropped(RECORD_CAPTURE, "capture record while capture busy");
+      #(15000.0);
+      pulse_trigger(trigger_sample);
+      wait_capture_done(60.0, "re-armed capture");
+      capture_read_check(500, trigger_sample, "re-armed with 500");
+
+      // a request while the readout is busy is refused; an arm while the capture record
+      // is sent restarts the capture and zeros the rest of the record
+      ready_mode = 2;
+      received = records_received;
+      records_requested++;
+      shadow_readout = RECORD_CAPTURE;
+      reg_write(REG_READOUT, {15'h0, 1'b1, 14'h0, 2'(RECORD_CAPTURE)});
+      request_dropped(RECORD_SUMS, "sums while the readout is busy");
+      capture_arm(10);
+      while (records_received == received)
+        #(100.0);
+      ready_mode = 1;
+      check_capture_words(0, -1, "arm during the capture record", 1'b1);
+      reg_expect(REG_STATUS, 32'h1 << ST_CAPTURE_BUSY, 32'h1 << ST_CAPTURE_BUSY, "capture restarted by the arm");
+      reg_write(REG_CAPTURE, {14'h0, 1'b1, 1'b0, 5'h0, 11'd10});
+      wait_capture_done(60.0, "soft trigger");
+      capture_read_check(10, -1, "soft trigger");
+      note($sformatf("%0d cycles of back-pressure so far", stalled_cycles));
+
+      // a measurement start while busy restarts it, a count of 0 ends at once, and a start
+      // with run low does nothing
+      measure_start(3000);
+      #(5000.0);
+      measure_start(5);
+      measure_wait(20.0, "restarted measurement");
+      read_sums(sums, ok);
+      if (ok && sums[0] != 10)
+        fail($sformatf("measurement restarted with 5 symbols counts %0d pairs", sums[0]));
+      measure_start(0);
+      measure_wait(10.0, "measurement of 0");
+      read_sums(sums, ok);
+      if (ok)
+        for (int n = 0; n < SUM_COUNT; n++)
+          if (sums[n] != 0)
+            fail($sformatf("measurement of 0 symbols: sum %0d is %0d", n, sums[n]));
+      measure_start(5);
+      measure_wait(20.0, "measurement before run low");
+      read_sums(sums, ok);
+      set_control(1'b0);
+      if (ok)
+        check_sums_steady(sums, "finished sums read with run low");
+      measure_start(50);
+      reg_expect(REG_STATUS, 32'h1 << ST_MEASURE_BUSY, 32'h0, "measurement start with run low");
+      read_sums(sums, ok);
+      if (ok)
+        for (int n = 0; n < SUM_COUNT; n++)
+          if (sums[n] != 0)
+            fail($sformatf("sums with run low: sum %0d is %0d", n, sums[n]));
+
+      // loop settings changed with run low, reference taps changed while running, and a
+      // store restarted by a second start
+      timing_ki_shift = timing_ki_shift + 1;
+      shadow_timing = {8'h0, 4'(timing_ki_shift), 4'(timing_kp_shift), timing_step()};
+      reg_check_write(REG_TIMING, shadow_timing, MASK_TIMING);
+      acquire();
+      set_control(1'b1);
+      wait_locked(200.0, "new loop settings");
+      track("new loop settings");
+      ref_c1 = 16'sd9000;
+      ref_c3 = -16'sd3500;
+      shadow_taps0 = {ref_c1, ref_c0};
+      shadow_taps1 = {16'h0, ref_c3};
+      reg_check_write(REG_REF_TAPS0, shadow_taps0, MASK_TAPS0);
+      reg_check_write(REG_REF_TAPS1, shadow_taps1, MASK_TAPS1);
+      store_start();
+      #(10000.0);
+      ready_mode = 2;
+      block_and_sums(300, 1'b1, 0.12, "store restarted, new reference taps", sums, ok);
+      ready_mode = 1;
+
+      // a lane word with valid low (and ctrl high) is data: kept, flagged, alignment held
+      clear_events(32'h0000_03F1, 32'h0, "before valid low");
+      capture_arm(1000);
+      #(30000.0);
+      drop_valid[2] = 1'b1;
+      #(2000.0);
+      reg_write(REG_CAPTURE, {14'h0, 1'b1, 1'b0, 5'h0, 11'd1000});
+      wait_capture_done(100.0, "valid low");
+      capture_read_check(1000, -1, "valid low");
+      clear_events(32'h0000_03F1, 32'h1 << EV_FLAGGED, "valid low");
+      reg_expect(REG_STATUS, 32'h1 << ST_ALIGNED, 32'h1 << ST_ALIGNED, "valid low: alignment kept");
+
+      // buffers forced full and then empty by a lasting 1% frequency offset on lane 2, the
+      // latest lane, so that the skew stays within 8 words
+      for (int direction = 0; direction < 2; direction++) begin
+        string what = direction ? "lane 2 empty" : "lane 2 full";
+        realtime limit = $realtime + 80000.0;
+        lane_drift[2] = direction ? -0.0099 : 0.0099;
+        events = 0;
+        while (!events[6] && $realtime < limit)
+          reg_read(REG_EVENTS, events);
+        lane_drift[2] = 0.0;
+        if (!events[6]) begin
+          fail($sformatf("%s: no lane fault after 80 us (EVENTS %h)", what, events));
+          continue;
+        end
+        if (events[EV_REALIGN] !== 1'b1 || (events & 32'h0000_00F0) != 32'h0000_0040)
+          fail($sformatf("%s: EVENTS %h", what, events));
+        reg_expect(REG_STATUS, 32'h1 << ST_ALIGNED, 32'h0, {what, ": alignment dropped"});
+        host_recover(what);
+        wait_aligned(30.0, what);
+        reg_write(REG_EVENTS, 32'h0000_03F1);
+        capture_check(500, 1'b0, {what, ": after recovery"});
+      end
+      ready_mode = 0;
+      audit_registers("stream");
+    endtask
+
+    // RUN
+    task run();
+      core_rst_level = 1'b0;
+      lane_rst_level = 4'h0;
+      ring_rst_level = 1'b0;
+      test_mode_level = 1'b0;
+      trigger_level = 1'b0;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("period_ns=%f", core_period));
+      void'($value$plusargs("timing_kp=%d", timing_kp_shift));
+      void'($value$plusargs("timing_ki=%d", timing_ki_shift));
+      void'($value$plusargs("carrier_kp=%d", carrier_kp_shift));
+      void'($value$plusargs("carrier_ki=%d", carrier_ki_shift));
+      void'($value$plusargs("track_kp=%d", track_kp_shift));
+      void'($value$plusargs("track_ki=%d", track_ki_shift));
+      keep_going = $test$plusargs("keep_going");
+      verbose = $test$plusargs("verbose");
+      if (chip_table_errors() != 0)
+        fail("802.15.4 chip table is not self-consistent");
+      note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+      case (test_name)
+        "registers":      test_registers();
+        "workload":       test_workload();
+        "zigbee":         test_zigbee(0.0, 180.0, 0);
+        "zigbee_quarter": test_zigbee(90.0, 270.0, 1);
+        "resets":         test_resets();
+        "stream":         test_stream();
+        "lowrate":        test_lowrate();
+        "ppm":            test_ppm();
+        "carrier":        test_carrier();
+        "skew":           test_skew();
+        "deskew":         test_deskew();
+        default:          fail($sformatf("unknown test %s", test_name));
+      endcase
+      note($sformatf("%0d register accesses, %0d records", register_accesses, records_received));
+      for (int k = 0; k < 4; k++)
+        note($sformatf("lane %0d clock periods %0.2f to %0.2f ns", k, lane_period_min[k], lane_period_max[k]));
+      finish_run();
+    endtask
+  endclass
+
+endpackage

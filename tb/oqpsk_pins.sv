@@ -1,0 +1,24 @@
+interface oqpsk_pins;
+  logic            core_clk;
+  logic            core_rst_n;
+  logic [3:0]      lane_clk;
+  logic [3:0]      lane_rst_n;
+  logic [3:0][7:0] lane_data;
+  logic [3:0]      lane_ctrl;
+  logic [3:0]      lane_valid;
+  logic [31:0]     result_data;
+  logic            result_valid;
+  logic            result_last;
+  logic            result_ready;
+  logic            trigger;
+  logic            ring_clk;
+  logic            ring_rst_n;
+  logic [7:0]      ring_in_data;
+  logic            ring_in_valid;
+  logic [7:0]      ring_out_data;
+  logic            ring_out_valid;
+  logic            test_mode;
+  logic            scan_en;
+  logic [15:0]     scan_in;
+  logic [15:0]     scan_out;
+endinterface
