@@ -18,3 +18,7 @@ run_sim = poppy sim -f $(1) --top $(2) --seed $(3)
 # EQUIVALENCE
 EQ_VERSION = $(shell eqcheck --version)
 run_eq = eqcheck --config $(1)
+
+# GDS MERGE
+# KLayout's Python module, with the DEF, LEFs, cell layouts and technology file passed in the environment.
+run_gds = DESIGN=$(DESIGN) $(PYTHON_EXE) $(1) > $(2) 2>&1
