@@ -7,6 +7,7 @@ BUILD := build
 # SOURCES
 RTL ?= rtl/oqpsk_pkg.sv $(filter-out rtl/oqpsk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 SIGNOFF_DIR := /opt/signoff
 
 # KIT
@@ -26,7 +27,7 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_s
 # Scan flops come from the scan stage only, and enable flops have no scan twin as fast as a plain flop and a gate.
 SYNTH_DONT_USE_CELLS := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
 
-export DESIGN THREADS RTL FUNC_SDC SIGNOFF_DIR PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB
+export DESIGN THREADS RTL FUNC_SDC SHIFT_SDC SIGNOFF_DIR PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB
 export MACRO_LEFS MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE_CELLS
 
 include tools/tools.mk
@@ -45,7 +46,7 @@ SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB)
 FLOW_COMMON := flow/settings.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 
-.PHONY: FORCE synth floorplan pdn scan place picture cts route finish views clean-flow
+.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views final-picture clean-flow
 FORCE:
 
 # SRAM VIEWS
@@ -91,20 +92,79 @@ $(eval $(call stage,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,scan,$(BUILD)/pdn/$(DESIGN).odb))
 $(eval $(call stage,place,$(BUILD)/scan/$(DESIGN).odb,flow/stitch.tcl))
 
+# From the clock tree on, every stage times both corners and both modes.
+SCENE_FILES := flow/scenes.tcl $(FAST_LIB)
+$(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,$(SCENE_FILES)))
+$(eval $(call stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(SCENE_FILES)))
+$(eval $(call stage,route,$(BUILD)/global_route/$(DESIGN).odb,$(SCENE_FILES)))
+$(eval $(call stage,finish,$(BUILD)/route/$(DESIGN).odb,$(SCENE_FILES)))
+
+# GDS
+# The finished DEF with the kit's cell and SRAM layouts. The technology file is the flow's own.
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+GDS_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+FINAL_GDS := $(BUILD)/finish/$(DESIGN).gds
+
+finish: $(FINAL_GDS)
+
+$(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/gds.py $(MACRO_LEFS)
+	rm -f $@
+	GDS_DEF=$(BUILD)/finish/$(DESIGN).def GDS_OUT=$@ GDS_TECH=$(GDS_TECH) GDS_CELLS="$(CELL_GDS)" \
+	  GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" $(call run_gds,flow/gds.py,$(@D)/gds.log) || { tail -20 $(@D)/gds.log; exit 1; }
+	@test -s $@
+
 # PICTURES
 picture: $(BUILD)/picture/$(DESIGN)_place.png
+final-picture: $(BUILD)/picture/$(DESIGN)_final.png
 
 $(BUILD)/picture/$(DESIGN)_place.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$@ $(call run_image,flow/picture.tcl,$(@D)/picture.log) || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@
 
-# LATER STAGES
-cts route finish views:
-	@echo "$@: this stage has no script yet" >&2
-	@exit 1
+# The routed layout at README size.
+$(BUILD)/picture/$(DESIGN)_final.png: $(BUILD)/finish/$(DESIGN).odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/finish/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  $(call run_image,flow/picture.tcl,$(@D)/final.log) || { tail -20 $(@D)/final.log; exit 1; }
+	@test -s $@
+
+# HAND-OFF VIEWS
+# The abstract, netlist, constraints and pin order come from one session, and the timing model of each
+# corner from a session of its own, with that corner's parasitics.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+FINAL_DB := $(BUILD)/finish/$(DESIGN).odb
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl flow/scenes.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	rm -f $@
+	STAGE=views STAGE_INPUT=$(FINAL_DB) STAGE_DIR=$(@D) $(call run_pnr,flow/abstract.tcl,$(@D)/abstract.log) || { tail -30 $(@D)/abstract.log; exit 1; }
+	@test -s $@
+
+define view_corner
+$(VIEWS)/$(DESIGN)_$(1).spef: $(BUILD)/finish/$(DESIGN)_$(2).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(DESIGN)_$(1).lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_$(1).spef flow/timing_model.tcl $(FLOW_COMMON) $(3)
+	@mkdir -p $$(@D)
+	rm -f $$@
+	STAGE=views STAGE_INPUT=$(FINAL_DB) STAGE_DIR=$$(@D) VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(1).spef \
+	  $$(call run_pnr,flow/timing_model.tcl,$$(@D)/timing_model_$(1).log) || { tail -30 $$(@D)/timing_model_$(1).log; exit 1; }
+	@test -s $$@
+endef
+$(eval $(call view_corner,ss_100C_1v60,slow,$(SLOW_LIB)))
+$(eval $(call view_corner,ff_n40C_1v95,fast,$(FAST_LIB)))
+
+$(BUILD)/finish/$(DESIGN)_slow.spef $(BUILD)/finish/$(DESIGN)_fast.spef: $(FINAL_DB)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/picture $(STAMPS) $(BUILD)/kit
+	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route $(BUILD)/finish $(VIEWS)
 
 -include checks.mk

@@ -7,7 +7,10 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, SRAMs, blockages and pins. Taps and the supply grid would cover the placement.
+# Cells, SRAMs, blockages, pins and signal wires. Taps, fill and the supply grid would cover the rest.
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set picture_width $::env(PICTURE_WIDTH)
+}
 save_image -width $picture_width \
   -display_option {Instances/Physical/* false} \
   -display_option {Nets/Power false} \

@@ -1,0 +1,96 @@
+source flow/settings.tcl
+source flow/scenes.tcl
+
+read_stage_scenes
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_modes
+
+# LAYER CAPACITY
+# met1 carries the rails and most pin access, so it keeps the most room in reserve for the detailed
+# router. met2 keeps less: the vertical wires into the centre gap of the SRAM row and down to the
+# SRAM data pins beside it need its tracks (1,366 tracks of overflow with 0.35 in reserve, 99 with 0.10).
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3-met4 0.10
+
+# GLOBAL ROUTE
+proc route_and_count {args} {
+  with_output_to_variable text { global_route -allow_congestion -verbose {*}$args }
+  puts -nonewline $text
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
+    error "$::env(STAGE): no overflow total in the congestion report"
+  }
+  return $overflow
+}
+
+set overflow [route_and_count -congestion_report_file $::env(STAGE_DIR)/congestion.rpt]
+puts "global_route: first route, overflow $overflow"
+estimate_parasitics -global_routing
+report_scenes routed
+
+# REPAIR ON GLOBAL ROUTES
+# Both corners and both modes, with the hold margin of the clock tree stage. Register paths that met
+# here by less than 0.2 ns missed by up to 0.19 ns on extracted wires, hence the setup margin.
+# Slew and load keep a tenth of their limits in hand: a scan input at 0.74 ns here ended at 0.76 ns,
+# over the 0.75 ns limit, on extracted wires.
+set hold_margin 0.15
+set setup_margin 0.20
+set limit_margin 10                     ;# percent
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# BUFFER CHAINS
+# A failing path that is nothing but buffers from a port was buffered after placement for short
+# wires, at a buffer every 150 um or so. Its buffers go, and repair buffers it again on the global
+# routes (7.5 ns from core_rst_n to the lane 3 synchronizer before, 5.1 ns after).
+set chains {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  set cells {}
+  set only_buffers 1
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {__(clk)?buf_\d+$} [get_property [get_lib_cells -of_objects $cell] name]]} {
+      set only_buffers 0
+      break
+    }
+    lappend cells [get_full_name $cell]
+  }
+  if {$only_buffers && [llength $cells] && [get_property [get_property [lindex [get_property $path points] 0] pin] is_port]} {
+    lappend chains {*}$cells
+  }
+}
+set chains [lsort -unique $chains]
+puts "global_route: [llength $chains] buffers of failing port paths rebuilt"
+global_route -start_incremental
+if {[llength $chains]} {
+  remove_buffers {*}$chains
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+}
+legalize
+set overflow [route_and_count -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt]
+puts "global_route: after repair, overflow $overflow"
+
+# ANTENNAS
+# A ratio margin of 30 % leaves room for what the detailed routes add to the global ones.
+set antenna_diode sky130_fd_sc_hd__diode_2
+repair_antennas $antenna_diode -ratio_margin 30
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $::env(STAGE_DIR)/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $::env(STAGE_DIR)/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/electrical.rpt
+report_scenes repaired
+report_clock_trees repaired
+report_area repaired
+# Overflow here is counted against the capacity left after the reserve above. The route stage
+# judges the result by the detailed router's violation count.
+puts "global_route: final overflow $overflow tracks"
+
+write_stage
