@@ -22,8 +22,9 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 MACRO_LEFS := $(SRAMS:%=$(BUILD)/kit/%.lef)
 MACRO_LIBS := $(SRAMS:%=$(BUILD)/kit/%.lib)
 
+# and2_0 abutting o21ai, buf_1, clkbuf_1 or decap_12 breaks the npc.2 spacing rule (12 places in the first GDS).
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
-  sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__and2_0
 # Scan flops come from the scan stage only, and enable flops have no scan twin as fast as a plain flop and a gate.
 SYNTH_DONT_USE_CELLS := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
 

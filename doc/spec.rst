@@ -15,7 +15,8 @@ half-sine pulses and 32-chip spreading. Satellite telemetry OQPSK uses
 root-raised-cosine pulses at up to 10 Msym/s.
 
 The block is one flat level in sky130hd (sky130A) with seven kit SRAMs and a
-planned size of about 39,000 standard cells, and the core runs at 80 MHz.
+size of about 47,000 standard cells (planned at 39,000, see Size), and the
+core runs at 80 MHz.
 Ports, registers, ring frames, result records and the behaviour seen at the
 ports are given in the interface specification.
 
@@ -894,8 +895,8 @@ stage. The RTL ties ``scan_out`` low, and the layout stitches the chains.
 Size
 ====
 
-The planned size is about 39,000 standard cells. The locked sign-off limits
-give 78,000 cells, twice the planned figure, and the plan keeps 39,000.
+The requirements estimate about 39,000 standard cells. The locked sign-off
+limits give 78,000 cells, twice that estimate.
 
 The matched filter's ``MF_MACS`` sets the size. It is planned at 4 and
 accepted from 3 to 6. One multiply-accumulate unit costs about 1,300 cells per
@@ -937,8 +938,19 @@ Added up, these figures give about 45,800 cells at ``MF_MACS`` = 4 and 43,400
 at 3, both above the planned 39,000. The sum leaves out the top level and any
 optimization across units, so it is not a count of the whole design. The
 full-design count is set by the first full synthesis, and ``MF_MACS`` is then
-chosen as the value from 3 to 6 that comes nearest 39,000 cells. This section
-is updated with the measured count.
+chosen as the value from 3 to 6 that comes nearest 39,000 cells.
+
+The first full synthesis counted 49,423 cells at ``MF_MACS`` = 4 (run 1).
+``MF_MACS`` is set to 3, the accepted value nearest 39,000, and the design
+then synthesizes to about 46,700 cells with 9,024 registers (run 5). The
+design is about 20% over the planned 39,000 with ``MF_MACS`` at the lowest
+accepted value, so the plan is corrected to about 47,000 cells. The
+difference lies in the units' own logic (the per-unit figures above, which
+the architecture plan's estimates for the carrier loop, Farrow and
+measurement units did not foresee), not in padding or in the top level.
+Taps, scan, the clock trees and repair take the laid-out design to about
+60,700 cells. The 45% starting utilization and the 5:1 outline are derived
+from the measured count.
 
 Targets
 =======

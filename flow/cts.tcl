@@ -129,7 +129,9 @@ legalize
 # The tree is built from strong cells alone. With the library's small buffers and inverters in it,
 # routing slowed their stages unevenly (0.05 to 0.47 ns, 0.57 ns of skew without derates after
 # routing against 0.25 ns before), and the tree came out 0.7 ns deeper.
-set clock_max_skew 0.3
+# At a limit of 0.3 ns the registers spread over 0.37 ns without derates once routed, and the 5%
+# derates add 0.22 ns at this insertion, which left nothing of the 0.6 ns skew budget for the SRAMs.
+set clock_max_skew 0.15
 set clock_cells {}
 foreach size {4 6 8 12 16} {
   lappend clock_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
@@ -138,27 +140,6 @@ lappend clock_cells sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_
 clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_cells
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 estimate_parasitics -placement
-
-# SRAM BRANCHES
-# Each SRAM is hung from the upright core_clk tree net near it that brings its clock pin closest to
-# the registers' mean arrival, at both edges. Nets up to 2 ns ahead of the registers are tried, since a gate copy
-# or a repeater adds its own delay. A far SRAM gets a chain of repeaters along its way: hung straight
-# on a net, the first bank's clock pin saw a 0.99 ns edge. A candidate that would slow the edges at
-# the SRAM or at its own loads past the tree's own is passed over, and a net takes one SRAM at most.
-set candidate_count 40                  ;# nearest tree nets tried for each SRAM
-set sram_reach [dbu 300.0]              ;# longest way without a repeater
-set sram_slew 0.30                      ;# ns at the slow corner, about the tree's own at its registers
-set repeater_cell sky130_fd_sc_hd__clkbuf_16
-
-set register_times {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-  set time [get_property $pin arrival_max_rise]
-  if {$time > -1e6 && $time < 1e6} {
-    lappend register_times $time
-  }
-}
-set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 
 # Nets that carry core_clk upright, from the pin through the tree's buffers and inverters.
 proc upright_tree_nets {port} {
@@ -183,11 +164,36 @@ proc upright_tree_nets {port} {
   return $found
 }
 
+# SRAM BRANCHES
+# Each SRAM is hung from the upright core_clk tree net near it that brings its clock pin closest to
+# the registers' mean arrival, at both edges. Nets up to 2 ns ahead of the registers are tried, since a gate copy
+# or a repeater adds its own delay. A far SRAM gets a chain of repeaters along its way: hung straight
+# on a net, the first bank's clock pin saw a 0.99 ns edge. A candidate that would slow the edges at
+# the SRAM or at its own loads past the tree's own is passed over, and a net takes one SRAM at most.
+set band_width 0.25                     ;# ns of driver arrival in one band of candidates
+set band_count 8                        ;# nearest tree nets tried in each band
+set sram_reach [dbu 300.0]              ;# longest way without a repeater
+set sram_slew 0.30                      ;# ns at the slow corner, about the tree's own at its registers
+set repeater_cell sky130_fd_sc_hd__clkbuf_16
+
+set register_times {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  set time [get_property $pin arrival_max_rise]
+  if {$time > -1e6 && $time < 1e6} {
+    lappend register_times $time
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
 set candidates {}
 foreach net [upright_tree_nets core_clk] {
   set driver [driver_of $net]
-  if {$driver ne "" && [arrival $driver] >= $target - 2.0} {
-    lappend candidates $net
+  if {$driver ne ""} {
+    set time [arrival $driver]
+    if {$time >= $target - 2.0} {
+      lappend candidates [list $net $time]
+    }
   }
 }
 
@@ -215,28 +221,52 @@ proc add_repeater {head sram_clock index} {
   return $repeater
 }
 
-# Each candidate is tried with the fewest repeaters that the distance asks for and with one or two
-# more, which keep the edges sharp and delay an SRAM that would come early.
+# The chain between a branch pin and its tree net is grown or cut at its head.
+proc set_chain_length {length} {
+  global chain head
+  while {[llength $chain] < $length} {
+    set repeater [add_repeater $head [lindex $::branch 1] [llength $chain]]
+    set head [$repeater findITerm A]
+    set chain [linsert $chain 0 $repeater]
+  }
+  while {[llength $chain] > $length} {
+    set chain [lassign $chain repeater]
+    set way [[$repeater findITerm X] getNet]
+    odb::dbInst_destroy $repeater
+    set head [lindex [$way getITerms] 0]
+    $head disconnect
+    odb::dbNet_destroy $way
+  }
+}
+
+# The nearest nets were all late leaves for the far capture banks (0.63 ns off the mean), so the
+# candidates are taken by depth: the nearest few in each band of arrival, so that an early net
+# further off, with more repeaters, is tried as well. Each is tried with the fewest repeaters that
+# its distance asks for and with one or two more, which keep the edges sharp and delay an SRAM that
+# would come early.
 set used_nets {}
 foreach branch $sram_branches {
   lassign $branch pin sram_clock
   lassign [term_xy $pin] px py
-  set ranked [lsort -integer -index 0 [lmap net $candidates {
-    expr {$net in $used_nets ? [continue] : [list [lindex [nearest_term $net $px $py] 0] $net]}
-  }]]
+  set bands [dict create]
+  foreach item $candidates {
+    lassign $item net time
+    if {$net in $used_nets} continue
+    dict lappend bands [expr {int(floor($time / $band_width))}] [list [lindex [nearest_term $net $px $py] 0] $net]
+  }
+  set tried {}
+  dict for {band items} $bands {
+    lappend tried {*}[lrange [lsort -integer -index 0 $items] 0 $band_count-1]
+  }
   set chain {}
   set head $pin
-  set fewest [expr {int(ceil(double([lindex $ranked 0 0]) / $sram_reach)) - 1}]
   set best {}
   set sharpest {}
-  for {set links $fewest} {$links <= $fewest + 2} {incr links} {
-    while {[llength $chain] < $links} {
-      set repeater [add_repeater $head $sram_clock [llength $chain]]
-      set head [$repeater findITerm A]
-      set chain [linsert $chain 0 $repeater]
-    }
-    foreach item [lrange $ranked 0 $candidate_count-1] {
-      set net [lindex $item 1]
+  foreach item $tried {
+    lassign $item distance net
+    set fewest [expr {max(0, int(ceil(double($distance) / $sram_reach)) - 1)}]
+    for {set links $fewest} {$links <= $fewest + 2} {incr links} {
+      set_chain_length $links
       hang_branch $head $chain $pin $net
       estimate_parasitics -placement
       set miss [sram_miss $sram_clock $target]
@@ -253,18 +283,11 @@ foreach branch $sram_branches {
   if {$best eq {}} {
     error "cts: no tree net near [pin_name $sram_clock] keeps its edges within $sram_slew ns (best $sharpest ns)"
   }
-  while {[llength $chain] > [lindex $best 2]} {
-    set chain [lassign $chain repeater]
-    set way [[$repeater findITerm X] getNet]
-    odb::dbInst_destroy $repeater
-    set head [lindex [$way getITerms] 0]
-    $head disconnect
-    odb::dbNet_destroy $way
-  }
+  set_chain_length [lindex $best 2]
   hang_branch $head $chain $pin [lindex $best 0]
   lappend used_nets [lindex $best 0]
-  puts [format "cts: %s hangs from %s through %d repeaters, %.3f ns from the registers' mean of %.3f ns" \
-    [pin_name $sram_clock] [[lindex $best 0] getName] [llength $chain] [lindex $best 1] $target]
+  puts [format "cts: %s hangs from %s through %d repeaters, %.3f ns from the registers' mean of %.3f ns, %d nets tried" \
+    [pin_name $sram_clock] [[lindex $best 0] getName] [llength $chain] [lindex $best 1] $target [llength $tried]]
 }
 global_connect
 legalize
