@@ -7,8 +7,8 @@ PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 FLOORPLAN_LOG ?= $(CHECK_DIR)/floorplan.log
 SIGNOFF_CORES := 4
 
-# Checks that need only the sources. Mutants join once the bench passes on the RTL.
-FUNCTION_CHECKS := lock,design,bench
+# Checks that need only the sources.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 include tools/checks-tools.mk
 
