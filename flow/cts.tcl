@@ -308,16 +308,8 @@ report_clock_trees tree
 # REPAIR
 # Hold is repaired with a margin at both corners, since the fast corner's hold moves most between
 # placement estimates and extracted wires.
-# The capture gate's copies hang four far loads on scan_en, and repair leaves a port under case
-# analysis whole (2.7 ns of slew at the copies in run 5), so scan_en loses its case in both modes
-# for the design repair.
 set hold_margin 0.15
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports $scan_enable_port]
-}
 repair_design
-read_modes
 repair_timing -hold_margin $hold_margin
 legalize
 estimate_parasitics -placement
