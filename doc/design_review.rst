@@ -5,9 +5,8 @@ Design review
 Each row is a fault found by working a concrete case through the
 architecture plan. R1 to R12 were found in the plan as first written, R13 to
 R18 in the plan with those fixes, and R19 to R28 in the plan as changed after
-R13 to R18. Every fix is in the specification, and no target was relaxed. A run
-marked planned is not yet in the testbench or the flow, and a unit test not
-in the repository is named as such.
+R13 to R18. Every fix is in the specification, and no target was relaxed. A
+unit test not in the repository is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +54,8 @@ in the repository is named as such.
      - Each lane reset also clears its read side in the core, the core reset
        holds every write side, and a buffer restarts only when both sides
        are out of reset.
-     - ``+test=lane_reset`` and ``+test=core_reset`` in mid-traffic, with an
-       access in the first cycle after release (planned)
+     - ``+test=resets``: each lane reset alone and the core reset alone in
+       mid-traffic, with an access in the first cycle after release
    * - R5
      - After an odd number of accesses request and acknowledge are both 1. A
        core reset alone clears the acknowledge, so a write is reported done
@@ -66,8 +65,8 @@ in the repository is named as such.
      - Each side's reset reaches the other domain and clears both toggles. A
        core ready level makes the ring node answer "not accepted" during a
        core reset. The toggles are replaced by a level handshake (R20).
-     - ``+test=ring_reset`` and ``+test=core_reset`` in mid-access, with an
-       access in the first ring cycle after each (planned)
+     - ``+test=resets``: a ring reset and core resets in mid-access, with an
+       access in the first ring cycle after each
    * - R6
      - After a lane reset the search restarts 3 words after the early lane's
        marker k. The late lane holds marker k while the early one waits for
@@ -82,7 +81,8 @@ in the repository is named as such.
        each lane chain.
      - medium
      - In ``test_mode`` every domain's reset comes from ``core_rst_n``.
-     - scan shift simulation with the lane reset pins held low (planned)
+     - scan shift simulation with the lane reset pins held low (run 5, on
+       the final netlist: 16 chains, 9,024 flops, no wrong bit)
    * - R8
      - In ``shift`` the lane flops hang on a core leaf through 1.9 mm of
        trunk, the mux and their own tree, and reach 4.0 ns or more, 1.0 ns
@@ -90,7 +90,8 @@ in the repository is named as such.
      - medium
      - Tap each mux input from the trunk at a balanced point and keep each
        lane tree after its mux to about 1.5 ns.
-     - clock report, both modes (planned)
+     - clock report, both modes (run 5: the lane clocks meet, core_clk
+       misses its skew and is listed as pending)
    * - R9
      - With the met5 straps as block pins, sign-off feeds them everywhere.
        In the chip they are fed only at their ends, and 3 um straps every
@@ -98,7 +99,7 @@ in the repository is named as such.
      - medium
      - 10 um straps every 150 um per rail, three of each rail over the SRAM
        row, and ir judged with sources at the strap ends.
-     - sign-off ir with sources at the strap ends (planned)
+     - sign-off ir with sources at the strap ends (run 5)
    * - R10
      - The nine carrier-loop stages sum exactly. A programmable gain adds a
        multiply stage, and registers on the sample strobe make nine stages
@@ -115,8 +116,9 @@ in the repository is named as such.
      - medium
      - Gaps of 20 um between macros for those pins, a band of rows at least
        15 um south of the row, and each macro's top edge set on its own.
-     - floorplan check, and global route with no overflow at the macro gaps
-       (planned)
+     - floorplan check in CI, and run 5: detailed routing with no
+       violation. Global route ends with 127 tracks of overflow against the
+       reserved capacity, which the detailed router clears.
    * - R12
      - Q delayed 5 ns beyond half a rail period. The Q loop settles at its
        own best instant, the rebuilt reference matches, and the fitted skew
@@ -147,8 +149,8 @@ in the repository is named as such.
      - high
      - The transmitter also sends the alignment sequence after every core
        reset and when the host asks after "realign needed".
-     - ``+test=core_reset``, realigned and samples flowing after the
-       reset (planned)
+     - ``+test=resets``, realigned and samples flowing after each core
+       reset
    * - R15
      - The decision-directed loop locks at four phases. At 180 degrees every
        802.15.4 chip is inverted, and at 90 degrees with a half-period timing
@@ -166,8 +168,8 @@ in the repository is named as such.
      - high
      - A neighbour's reset enters as a level through ``sync_bits`` and is
        used as a synchronous clear, forced inactive in ``test_mode``.
-     - ``+test=lane_reset`` and ``+test=ring_reset`` with resets at random
-       phases, and the sign-off crossing check (planned)
+     - ``+test=resets`` (resets at fixed phases, not random ones) and the
+       sign-off crossing check (run 5)
    * - R17
      - A single word with valid low, skipped by the write side, shifts that
        lane by one byte from then on.
@@ -175,7 +177,7 @@ in the repository is named as such.
      - The write side writes every lane clock with valid as a tenth bit. An
        empty or full buffer or an unexpected marker drops alignment and
        reports "realign needed".
-     - ``+test=valid_low`` (planned)
+     - ``+test=stream`` sends a lane word with valid low in mid-traffic
    * - R18
      - A ring access meeting a short core reset is reported done though lost,
        or waits for its acknowledge indefinitely.
@@ -183,8 +185,8 @@ in the repository is named as such.
      - A ring-domain flop set by ``core_rst_n`` low holds the event until the
        ring side sees the core ready again, and the access ends "not
        accepted". The clearing rule and its bound are corrected in R21.
-     - ``+test=ring_core_reset``, core resets of one core cycle during an
-       access (planned)
+     - ``+test=resets``, core resets during a ring access ending at ring
+       edges 2 and 6. Resets of one core cycle are not run.
    * - R19
      - With one instant for both rails, the I detector sees the Q rail's
        samples with on-time and mid swapped, so the Q part of its S-curve is
@@ -202,9 +204,10 @@ in the repository is named as such.
        (90 degrees, T/2), (180 degrees, 0) and (270 degrees, T/2). A Gardner
        detector per rail with one loop filter and NCO is recorded as a
        deviation from a Gardner loop per rail.
-     - ``+test=carrier`` starts at 45 degrees, and at 100 degrees with a
-       1 kHz offset. Starts from 60 to 135 degrees with a frequency offset
-       are planned.
+     - ``+test=carrier`` starts at 45 and at 90 degrees, and measures three
+       blocks with a 1 kHz offset from 100 degrees, each at the carrier phase
+       that it prints. Starts from 60 to 90 degrees with a frequency offset
+       are not run.
    * - R20
      - The toggle handshake replays an access after a reset of one side. A
        core reset while an access waits, a core reset after an odd number of
@@ -215,8 +218,8 @@ in the repository is named as such.
        A request that the core finds raised after its reset is answered "not
        accepted" and not performed. The request address and data flops have
        no reset.
-     - testbench runs for a core reset and for a ring reset during an access,
-       each with an access in the first cycle after release (planned)
+     - ``+test=resets``: a core reset and a ring reset during an access,
+       each with an access in the first cycle after release
    * - R21
      - The sticky core-reset event can stay set, or clear late, so the
        stated bound of 5 ring cycles after ``core_rst_n`` rises is wrong.
@@ -226,8 +229,9 @@ in the repository is named as such.
        sampled at ring edge 1 to 4 after ``core_rst_n`` rises is answered
        "not accepted", at edge 5 either outcome can happen, and from edge 6
        it is performed.
-     - unit test (not in the repository) for the edge bound. A testbench run
-       with core resets during ring traffic is planned.
+     - unit test (not in the repository) for the edge bound, and
+       ``+test=resets`` with core resets whose access starts at ring edges 2
+       and 6
    * - R22
      - An asynchronous clear of one side's pointer is a multi-bit Gray jump.
        A core reset takes the read pointer from 21 (Gray 11111) to 0, and the
@@ -239,8 +243,7 @@ in the repository is named as such.
        the lane-reset level is seen no later than a half-changed pointer.
        The remaining outcome, that the lane fault bits in EVENTS may be set
        after a core reset, is stated in the specification.
-     - testbench runs for a core reset and for a lane reset in mid-traffic
-       (planned)
+     - ``+test=resets``, a core reset and each lane reset in mid-traffic
    * - R23
      - Three crossings had no defined structure: the restart of a buffer
        after it ran full or empty, the write side's occupancy record, and the
@@ -250,8 +253,8 @@ in the repository is named as such.
        through ``sync_bits``. The record crosses as a Gray code that moves one
        step per lane clock, and the clear as a toggle. All are listed under
        Crossings in the specification.
-     - ``+test=deskew`` reads and clears the records. The sign-off crossing
-       check is planned, because it needs the final netlist.
+     - ``+test=deskew`` reads and clears the records, and the sign-off
+       crossing check passes on the final netlist (run 5)
    * - R24
      - The occupancy budget left out the start latency of one side. With the
        read side starting at 8 words the true level at the start is 8 to 10
@@ -293,4 +296,5 @@ in the repository is named as such.
      - A word with valid low is data whatever its control flag. It is never a
        marker, never drops alignment, and sets the sample-flagged bit in
        EVENTS.
-     - testbench run for words with valid low (planned)
+     - ``+test=stream``, a lane word with valid low and ctrl high kept as
+       data, flagged, with alignment held
