@@ -30,19 +30,19 @@ Pins
 Every signal pin lies on the die edge, 0.40 um deep into the die. The full
 list, edge by edge in order, is the pin order file among the views.
 
-======  =====  ===========================================  ===================
-Edge    Layer  Pins                                         Position (um)
-======  =====  ===========================================  ===================
-North   met2   ``lane0_*``: clock, reset, ctrl, valid, data  x 680.6 to 690.7
-North   met2   ``lane1_*``                                  x 1957.5 to 1967.7
-North   met2   ``core_clk``                                 x 2641.1
-North   met2   ``lane2_*``                                  x 3276.8 to 3286.9
-North   met2   ``lane3_*``                                  x 4599.8 to 4609.9
-South   met2   ``result_*``, ``trigger``                    x 3001.7 to 3033.9
-West    met3   ``scan_out[15:0]``, ``scan_in[15:0]``        y 507.6 to 549.8
-West    met3   ``ring_*``                                   y 786.4 to 812.3
-West    met3   ``scan_en``, ``test_mode``, ``core_rst_n``   y 921.1 to 923.8
-======  =====  ===========================================  ===================
+======  =====  =============================================  ===================
+Edge    Layer  Pins                                           Position (um)
+======  =====  =============================================  ===================
+North   met2   ``lane0_*``: clock, reset, ctrl, valid, data    x 680.6 to 690.7
+North   met2   ``lane1_*``                                    x 1957.5 to 1967.7
+North   met2   ``core_clk``                                   x 2641.1
+North   met2   ``lane2_*``                                    x 3276.8 to 3286.9
+North   met2   ``lane3_*``                                    x 4599.8 to 4609.9
+South   met2   ``result_*``, ``trigger``                      x 3001.7 to 3033.9
+West    met3   ``scan_out[15:0]``, ``scan_in[15:0]``          y 507.6 to 549.8
+West    met3   ``ring_*``                                     y 786.4 to 812.3
+West    met3   ``scan_en``, ``test_mode``, ``core_rst_n``     y 921.1 to 923.8
+======  =====  =============================================  ===================
 
 Each lane's pins face its PHY slice, 1,318.6 um apart, and the lane's
 receive buffer stands under them. The lane clock enters beside its own data,
@@ -66,8 +66,8 @@ VPWR     met5        16.0 um    145.88 + 180 k, k = 0 to 5      6
 The 180 um pitch is the chip grid's. Below the straps, met4 straps of 1.6 um
 every 27.6 um and the met1 rails carry the current to the cells, and the
 SRAMs' rings meet the met5 straps that cross them. The static drop inside the
-block, with ideal supplies at the strap ends and 6 mW per SRAM, is given in
-the README with its run. The chip's own drop up to the strap ends adds to it,
+block, with ideal supplies at the strap ends and 6 mW per SRAM, is 0.73% on
+VPWR and 0.61% on VGND (run 5 sign-off). The chip's own drop up to the strap ends adds to it,
 and the two together must stay within 2% per rail.
 
 Clocks
@@ -75,15 +75,15 @@ Clocks
 
 Every clock pin drives the block's own tree, and the chip delivers each clock
 at its pin. Latencies are from the pin to the clock pins of the registers and
-SRAMs at ss_100C_1v60 with 5% derates, on the extracted layout of run 6.
+SRAMs at ss_100C_1v60 with 5% derates, on the extracted layout of run 5.
 
 =============  ================  ==========================================
 Clock          Period            Latency, slow corner (derated)
 =============  ================  ==========================================
-``core_clk``   12.5 ns (func),   CORE_LATENCY
+``core_clk``   12.5 ns (func),   2.575 to 3.396 ns (skew 0.821 ns)
                50 ns (shift)
-``laneN_clk``  25 ns             LANE_LATENCY
-``ring_clk``   100 ns            RING_LATENCY
+``laneN_clk``  25 ns             0.852 to 0.987 ns, each lane within 0.107 ns
+``ring_clk``   100 ns            1.242 to 1.382 ns
 =============  ================  ==========================================
 
 The port budgets of the interface specification count from the registers'
