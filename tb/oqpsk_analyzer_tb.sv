@@ -48,6 +48,9 @@ module oqpsk_analyzer_tb;
 
   // CLOCKS
   // The ring clock is exactly eight core periods, and its edges fall 3.1 ns after core edges.
+  // The ring clock is asynchronous to the core, so the host can ask for one low phase to
+  // last a core period longer, which moves every later ring edge by an odd number of core
+  // cycles.
   real core_period = 12.5;
 
   initial begin
@@ -70,6 +73,10 @@ module oqpsk_analyzer_tb;
     #3.6;
     forever begin
       #(core_period * 4.0);
+      if (pins.ring_clk === 1'b0 && host.ring_slip) begin
+        #(core_period);
+        host.ring_slip = 1'b0;
+      end
       pins.ring_clk = ~pins.ring_clk;
     end
   end
@@ -141,9 +148,20 @@ module oqpsk_analyzer_tb;
     apply_levels();
   end
 
+  // A lane reset glitch asked for by the host starts 1.5 ns after the falling edge and
+  // ends before the next rising edge, so no core clock edge can sample it.
   always @(negedge pins.core_clk) begin
     #1.0;
     apply_levels();
+    for (int k = 0; k < 4; k++) begin
+      if (host.lane_glitch_ns[k] > 0.0) begin
+        #0.5;
+        pins.lane_rst_n[k] = 1'b0;
+        #(host.lane_glitch_ns[k]);
+        pins.lane_rst_n[k] = host.lane_rst_level[k];
+        host.lane_glitch_ns[k] = 0.0;
+      end
+    end
   end
 
   // TEST

@@ -14,7 +14,17 @@ package oqpsk_host;
   localparam logic [31:0] MASK_TAPS1    = 32'h0000_FFFF;
   localparam logic [31:0] MASK_READOUT  = 32'h0000_0003;
   localparam int          RING_WAIT     = 60;
-  localparam real         EVM_LIMIT     = 0.20;   // clean signals measure 13 to 16% in the telemetry runs
+  localparam real         EVM_LIMIT     = 0.12;   // clean signals measure 6 to 8% in the telemetry runs
+  // The bank has 4 x MF_MACS taps, 12 to 24 over the parameter's range, and a write at or
+  // above that index is not stored. The bench designs 12 taps and writes 0 to the other 20
+  // indices, so the filter is the same whatever MF_MACS the design was built with.
+  localparam int          BANK_TAPS     = 12;
+  localparam int          COEF_INDICES  = 32;
+  // Rms distance of a stored block from the model, over the peak; the worst sample may be
+  // four times as far. With the bank modelled exactly, telemetry blocks measure 0.5 to 2.4%
+  // and 802.15.4 blocks, tracked with the acquisition gains, 1.4 to 5.9%.
+  localparam real         MODEL_LIMIT        = 0.06;
+  localparam real         MODEL_LIMIT_ZIGBEE = 0.12;
 
   typedef logic [8:0] burst_t [$];
   typedef logic [7:0] byte_list_t [$];
@@ -39,6 +49,8 @@ package oqpsk_host;
     logic [3:0] lane_rst_level;
     logic       test_mode_level;
     logic       trigger_level;
+    real        lane_glitch_ns [4];    // a lane reset pulse of this width, once
+    bit         ring_slip;             // one ring low phase a core period longer, once
 
     // RUN CONTROL
     string  test_name;
@@ -66,6 +78,7 @@ package oqpsk_host;
       register_accesses = 0;
       ring_access_cycles = 0;
       ring_multi = 1'b0;
+      ring_slip = 1'b0;
       own_delay_max = 0;
       own_delay_min = 99;
       capture_latency_known = 1'b0;
@@ -92,6 +105,7 @@ package oqpsk_host;
         lane_edges[k] = 0;
         lane_skew[k] = 0;
         drop_valid[k] = 1'b0;
+        lane_glitch_ns[k] = 0.0;
       end
       clear_shadow();
     endfunction
@@ -364,6 +378,13 @@ package oqpsk_host;
       end
       return drive;
     endfunction
+
+    // Moves the ring clock by one core period against the core clock, between frames.
+    task slip_ring_clock();
+      ring_slip = 1'b1;
+      while (ring_slip)
+        @(posedge pins.ring_clk);
+    endtask
 
     task wait_frame();
       while (!frame_done)
@@ -644,15 +665,19 @@ package oqpsk_host;
 
     // CIC decimation and shift, taps for the filter, and the reference taps from the
     // resulting chain. The CIC shift brings its gain D^4 down to at most 1.
-    function void plan_rates(int decimation);
+    // A shift or tap count given here replaces the recommended one, and the filter's peak
+    // response is filter_gain.
+    function void plan_rates(int decimation, int shift = -1, int taps = BANK_TAPS, real filter_gain = 1.0);
       real per_symbol = 40.0e6 / source.symbol_rate;
       real gain = 1.0;
       cic_decimation = decimation;
       for (int n = 0; n < 4; n++)
         gain = gain * decimation;
       cic_shift = (decimation <= 1) ? 0 : int'($ceil($ln(gain) / $ln(2.0) - 1e-9));
+      if (shift >= 0)
+        cic_shift = shift;
       mf_per_symbol = per_symbol / decimation;
-      matched_taps(zigbee_mode, mf_per_symbol, 16, 1.0, 0.35, coef);
+      matched_taps(zigbee_mode, mf_per_symbol, taps, filter_gain, 0.35, coef);
       chain = new(zigbee_mode, per_symbol, decimation, cic_shift, coef);
       ref_c0 = chain.tap(0.0);
       ref_c1 = chain.tap(0.5);
@@ -673,9 +698,9 @@ package oqpsk_host;
 
     task load_coefficients();
       reg_check_write(REG_COEF_ADDR, 32'h0, MASK_COEF_ADR);
-      foreach (coef[n])
-        reg_write(REG_COEF_DATA, {16'h0, coef[n]});
-      reg_expect(REG_COEF_ADDR, 32'hFFFF_FFFF, 32'(coef.size() % 32), "coefficient address after load");
+      for (int n = 0; n < COEF_INDICES; n++)
+        reg_write(REG_COEF_DATA, {16'h0, (n < coef.size()) ? coef[n] : 16'h0});
+      reg_expect(REG_COEF_ADDR, 32'hFFFF_FFFF, 32'(COEF_INDICES % 32), "coefficient address after load");
     endtask
 
     task configure(input bit run);
@@ -1108,12 +1133,20 @@ package oqpsk_host;
     // Expected rail samples from the transmitted samples through the bit-accurate CIC and
     // filter models, then cubic Lagrange interpolation at the transmitted symbol instants.
     // Decimation phases are unknown at the ports, so every phase is tried with a common
-    // timing offset, and the complex gain (or its conjugate) is fitted. The loops' own
-    // jitter is not modelled, and at two samples a symbol an on-time sample moves by about
-    // 20% for half a sample of timing error, so the limits are on the rms residual and on
-    // four times it for the worst sample.
+    // timing offset, and the complex gain (or its conjugate) and a complex constant are
+    // fitted. The loops' own jitter is not modelled, and at two samples a symbol an on-time
+    // sample moves by about 20% for half a sample of timing error, so the limits are on the
+    // rms residual and on four times it for the worst sample, on the worst eighth of the
+    // block fitted alone, and on the constant, which the chain's rounding keeps near 0.
     real model_residual;           // worst residual over the peak
     real model_rms;
+    real model_offset;             // complex offset of the block, LSBs
+    real segment_rms;              // worst rms residual of the eighths of the block, over the peak
+    // Limits on the worst eighth and on the offset, over the peak. The loops' own jitter sets
+    // them: 0.5 to 2.3% and up to 0.11% in telemetry, up to 6.4% and 0.22% in 802.15.4 with
+    // its acquisition gains. The weak-signal block tightens them.
+    real eighth_limit = 0.09;
+    real offset_limit = 0.005;
 
     function real lagrange(real y0, real y1, real y2, real y3, real mu);
       return y0 * (-mu * (mu - 1.0) * (mu - 2.0) / 6.0)
@@ -1174,15 +1207,32 @@ package oqpsk_host;
       mq.push_back(i_value * $sin(angle) + q_value * $cos(angle));
     endfunction
 
-    // Fits the model at one timing offset, keeping the best fit so far.
-    function void fit_block(real half, real shift, real period, int cic_phase, int mf_phase, inout real best_error,
-                            inout real best_shift, inout real best_residual, inout real best_rms,
-                            inout int best_worst_index, inout real best_gain, inout int best_cic, inout int best_mf);
+    // One fit of the model to the stored block: the complex gain (or the gain of the
+    // conjugate) and a complex constant, at one timing offset and one pair of decimation
+    // phases. The constant is the block's offset in output LSBs, which the chain's rounding
+    // keeps near zero.
+    typedef struct {
+      real error;
+      real shift;
+      real residual;
+      real rms;
+      int  worst_index;
+      real gain;
+      real dc_re;
+      real dc_im;
+      int  cic;
+      int  mf;
+    } block_fit_t;
+
+    function block_fit_t fit_block(real half, real shift, real period, int cic_phase, int mf_phase,
+                                   int k_first = 0, int k_last = STORE_SYMBOLS);
+      block_fit_t best;
       real mi [$];
       real mq [$];
       real si [$];
       real sq [$];
-      for (int k = 0; k < STORE_SYMBOLS; k++) begin
+      best.error = 1.0e30;
+      for (int k = k_first; k < k_last; k++) begin
         real t0 = source.symbol_sample(block_offset + k) + (half + shift * cic_decimation / period) * period;
         real t1 = t0 + 0.5 * period;
         if (k > 0) begin
@@ -1196,6 +1246,10 @@ package oqpsk_host;
       end
       for (int conjugate = 0; conjugate < 2; conjugate++) begin
         real sign = conjugate ? -1.0 : 1.0;
+        real m_re = 0.0;
+        real m_im = 0.0;
+        real s_re = 0.0;
+        real s_im = 0.0;
         real num_re = 0.0;
         real num_im = 0.0;
         real power = 0.0;
@@ -1204,48 +1258,66 @@ package oqpsk_host;
         int  worst_index = 0;
         real w_re;
         real w_im;
+        real count = real'(mi.size());
         foreach (mi[n]) begin
-          num_re += si[n] * mi[n] + sq[n] * sign * mq[n];
-          num_im += sq[n] * mi[n] - si[n] * sign * mq[n];
-          power += mi[n] * mi[n] + mq[n] * mq[n];
+          m_re += mi[n];
+          m_im += sign * mq[n];
+          s_re += si[n];
+          s_im += sq[n];
+        end
+        m_re /= count;
+        m_im /= count;
+        s_re /= count;
+        s_im /= count;
+        foreach (mi[n]) begin
+          real x_re = mi[n] - m_re;
+          real x_im = sign * mq[n] - m_im;
+          real y_re = si[n] - s_re;
+          real y_im = sq[n] - s_im;
+          num_re += y_re * x_re + y_im * x_im;
+          num_im += y_im * x_re - y_re * x_im;
+          power += x_re * x_re + x_im * x_im;
         end
         w_re = num_re / power;
         w_im = num_im / power;
         foreach (mi[n]) begin
-          real e_re = si[n] - (w_re * mi[n] - w_im * sign * mq[n]);
-          real e_im = sq[n] - (w_re * sign * mq[n] + w_im * mi[n]);
+          real x_re = mi[n] - m_re;
+          real x_im = sign * mq[n] - m_im;
+          real e_re = (si[n] - s_re) - (w_re * x_re - w_im * x_im);
+          real e_im = (sq[n] - s_im) - (w_re * x_im + w_im * x_re);
           error += e_re * e_re + e_im * e_im;
           if (magnitude(e_re) > worst || magnitude(e_im) > worst) begin
             worst = (magnitude(e_re) > magnitude(e_im)) ? magnitude(e_re) : magnitude(e_im);
             worst_index = n;
           end
         end
-        if (error < best_error) begin
-          best_error = error;
-          best_shift = shift;
-          best_residual = worst;
-          best_rms = $sqrt(error / (2 * mi.size()));
-          best_worst_index = worst_index;
-          best_gain = $sqrt(w_re * w_re + w_im * w_im);
-          best_cic = cic_phase;
-          best_mf = mf_phase;
+        if (error < best.error) begin
+          best.error = error;
+          best.shift = shift;
+          best.residual = worst;
+          best.rms = $sqrt(error / (2 * mi.size()));
+          best.worst_index = worst_index;
+          best.gain = $sqrt(w_re * w_re + w_im * w_im);
+          best.dc_re = s_re - (w_re * m_re - w_im * m_im);
+          best.dc_im = s_im - (w_re * m_im + w_im * m_re);
+          best.cic = cic_phase;
+          best.mf = mf_phase;
         end
       end
+      return best;
     endfunction
 
+    // Decimation phases and the timing offset are searched on grids, and the offset is then
+    // refined by a golden-section search.
     task check_block_samples(input real tolerance, input string what);
-      real best_error = 1.0e30;
-      real best_shift = 0.0;
-      real best_residual = 0.0;
-      real best_rms = 0.0;
-      int  best_worst_index = 0;
-      real best_gain = 0.0;
-      int  best_cic = 0;
-      int  best_mf = 0;
+      block_fit_t best;
       int  first_sample;
       int  last_sample;
       real half = block_rotation[2] ? 0.5 : 0.0;
       real period = 40.0e6 / source.symbol_rate / (1.0 + source.rate_ppm * 1.0e-6);
+      real scale;
+      real offset;
+      best.error = 1.0e30;
       first_sample = int'(source.symbol_sample(block_offset) + half * period) - 200 - 40 * cic_decimation;
       if (first_sample < 0)
         first_sample = 0;
@@ -1254,34 +1326,120 @@ package oqpsk_host;
         fail($sformatf("%s: block lies outside the sent samples", what));
         return;
       end
-      // coarse timing grid at one pair of decimation phases, then every pair on a fine grid
-      // around the best
+      // the first pair of phases on the whole grid, then every pair on a grid of 1.5 either
+      // side of that best and a golden-section search around its own best grid point
       for (int pass = 0; pass < 2; pass++) begin
-        real low = (pass == 0) ? -3.0 : best_shift - 0.25;
-        real high = (pass == 0) ? 3.0 : best_shift + 0.25;
-        real step = (pass == 0) ? 0.25 : 0.05;
-        for (int cic_phase = 0; cic_phase < cic_decimation; cic_phase++) begin
+        real centre = best.shift;
+        for (int cic_phase = 0; cic_phase < ((cic_decimation > 1) ? cic_decimation : 1); cic_phase++) begin
           for (int mf_phase = 0; mf_phase < 2; mf_phase++) begin
+            block_fit_t pair;
+            real low;
+            real high;
+            real a;
+            real b;
+            block_fit_t fa;
+            block_fit_t fb;
             if (pass == 0 && (cic_phase != 0 || mf_phase != 0))
               continue;
+            pair.error = 1.0e30;
             model_chain(0, first_sample, last_sample, cic_phase, mf_phase, model_value[0], model_time[0]);
             model_chain(1, first_sample, last_sample, cic_phase, mf_phase, model_value[1], model_time[1]);
-            for (real shift = low; shift <= high + 1e-9; shift += step)
-              fit_block(half, shift, period, cic_phase, mf_phase, best_error, best_shift, best_residual, best_rms,
-                        best_worst_index, best_gain, best_cic, best_mf);
+            for (real shift = (pass == 0) ? -3.0 : centre - 1.5; shift <= ((pass == 0) ? 3.0 : centre + 1.5) + 1e-9;
+                 shift += 0.25) begin
+              block_fit_t f = fit_block(half, shift, period, cic_phase, mf_phase);
+              if (f.error < pair.error)
+                pair = f;
+            end
+            if (pass == 0) begin
+              best = pair;
+              continue;
+            end
+            low = pair.shift - 0.25;
+            high = pair.shift + 0.25;
+            a = high - 0.618034 * (high - low);
+            b = low + 0.618034 * (high - low);
+            fa = fit_block(half, a, period, cic_phase, mf_phase);
+            fb = fit_block(half, b, period, cic_phase, mf_phase);
+            for (int step = 0; step < 16; step++) begin
+              if (fa.error < fb.error) begin
+                high = b;
+                b = a;
+                fb = fa;
+                a = high - 0.618034 * (high - low);
+                fa = fit_block(half, a, period, cic_phase, mf_phase);
+              end else begin
+                low = a;
+                a = b;
+                fa = fb;
+                b = low + 0.618034 * (high - low);
+                fb = fit_block(half, b, period, cic_phase, mf_phase);
+              end
+            end
+            if (fa.error < pair.error)
+              pair = fa;
+            if (fb.error < pair.error)
+              pair = fb;
+            if (pass == 1 && (pair.error < best.error || (cic_phase == 0 && mf_phase == 0)))
+              best = pair;
           end
         end
       end
-      model_residual = best_residual / (best_gain * source.amplitude * chain.peak);
-      model_rms = best_rms / (best_gain * source.amplitude * chain.peak);
-      note($sformatf("%s: samples against the model: gain %0.4f, residual %0.2f%% rms, worst %0.2f%% of the peak at symbol %0d (phases %0d/%0d, shift %0.2f)",
-                     what, best_gain, 100.0 * best_rms / (best_gain * source.amplitude * chain.peak), 100.0 * model_residual,
-                     1 + best_worst_index / 2, best_cic, best_mf, best_shift));
+      model_chain(0, first_sample, last_sample, best.cic, best.mf, model_value[0], model_time[0]);
+      model_chain(1, first_sample, last_sample, best.cic, best.mf, model_value[1], model_time[1]);
+      scale = best.gain * source.amplitude * chain.peak;
+      // The loops wander slowly over a block, so each eighth of it is also fitted alone,
+      // with its own timing offset, gain and constant.
+      segment_rms = 0.0;
+      for (int segment = 0; segment < 8; segment++) begin
+        int k_first = segment * STORE_SYMBOLS / 8;
+        int k_last = k_first + STORE_SYMBOLS / 8;
+        real low = best.shift - 0.25;
+        real high = best.shift + 0.25;
+        real a = high - 0.618034 * (high - low);
+        real b = low + 0.618034 * (high - low);
+        block_fit_t fa = fit_block(half, a, period, best.cic, best.mf, k_first, k_last);
+        block_fit_t fb = fit_block(half, b, period, best.cic, best.mf, k_first, k_last);
+        block_fit_t fs;
+        for (int step = 0; step < 18; step++) begin
+          if (fa.error < fb.error) begin
+            high = b;
+            b = a;
+            fb = fa;
+            a = high - 0.618034 * (high - low);
+            fa = fit_block(half, a, period, best.cic, best.mf, k_first, k_last);
+          end else begin
+            low = a;
+            a = b;
+            fa = fb;
+            b = low + 0.618034 * (high - low);
+            fb = fit_block(half, b, period, best.cic, best.mf, k_first, k_last);
+          end
+        end
+        fs = (fa.error < fb.error) ? fa : fb;
+        if (fs.rms / scale > segment_rms)
+          segment_rms = fs.rms / scale;
+        if (verbose)
+          note($sformatf("  symbols %0d to %0d: shift %0.3f, residual %0.3f%% rms, gain %0.4f, offset %0.1f %0.1f",
+                         k_first, k_last - 1, fs.shift, 100.0 * fs.rms / scale, fs.gain, fs.dc_re, fs.dc_im));
+      end
+      model_residual = best.residual / scale;
+      model_rms = best.rms / scale;
+      offset = $sqrt(best.dc_re * best.dc_re + best.dc_im * best.dc_im);
+      model_offset = offset;
+      note($sformatf("%s: samples against the model: gain %0.4f, residual %0.3f%% rms, worst %0.2f%% of the peak at symbol %0d, offset %0.2f LSB = %0.3f%%, eighths at most %0.3f%% rms (phases %0d/%0d, shift %0.3f)",
+                     what, best.gain, 100.0 * model_rms, 100.0 * model_residual, 1 + best.worst_index / 2, offset,
+                     100.0 * offset / scale, 100.0 * segment_rms, best.cic, best.mf, best.shift));
       if (model_rms > tolerance || model_residual > 4.0 * tolerance)
         fail($sformatf("%s: rail samples %0.2f%% rms and at worst %0.2f%% of the peak from the model, limits %0.2f%% and %0.2f%%",
                        what, 100.0 * model_rms, 100.0 * model_residual, 100.0 * tolerance, 400.0 * tolerance));
-      if (best_gain < 0.85 || best_gain > 1.05)
-        fail($sformatf("%s: rail sample gain %0.4f against the model", what, best_gain));
+      if (segment_rms > eighth_limit)
+        fail($sformatf("%s: an eighth of the block is %0.2f%% rms from the model, limit %0.2f%%", what,
+                       100.0 * segment_rms, 100.0 * eighth_limit));
+      if (offset / scale > offset_limit)
+        fail($sformatf("%s: rail samples offset by %0.2f LSB (%0.2f, %0.2f), %0.3f%% of the peak, from the model, limit %0.3f%%",
+                       what, offset, best.dc_re, best.dc_im, 100.0 * offset / scale, 100.0 * offset_limit));
+      if (best.gain < 0.85 || best.gain > 1.05)
+        fail($sformatf("%s: rail sample gain %0.4f against the model", what, best.gain));
     endtask
 
     // SUMS
@@ -1644,7 +1802,7 @@ package oqpsk_host;
       end
       if (ok) begin
         check_block_position("workload");
-        check_block_samples(0.12, "workload");
+        check_block_samples(MODEL_LIMIT, "workload");
         if (sums_ok && check_sums_exact(sums, 400, "workload")) begin
           fit = host_solve(sums, "workload");
           if (magnitude(fit.offset_skew_ns) > 1.0)
@@ -1660,6 +1818,8 @@ package oqpsk_host;
     endtask
 
     // 802.15.4
+    // Three payload symbols in four are sent as chips that tie two sequences for the best
+    // score, which must go to the lower number (model, add_tie).
     // Chips alternate I and Q from c0 on I, so a despread symbol ends with the Q chip of
     // every sixteenth rail symbol. It is filed with the first rail symbol whose Q decision
     // follows its arrival, a fixed number of rail symbols after its last chip.
@@ -1704,6 +1864,7 @@ package oqpsk_host;
       host_rotation = rotation;
       if (first) begin
         make_source(1, 1.0e6, seed);
+        source.tie_symbols = 1'b1;
         source.set_phase(phase);
         lane_skew = (phase == 0.0) ? '{1, 5, 8, 0} : '{7, 0, 2, 8};
         plan_rates(5);
@@ -1724,7 +1885,7 @@ package oqpsk_host;
       #(50.0 * source.period_ns());
       reg_read(REG_STATUS, status);
       note($sformatf("%s: rotation found %0d", what, status[5:4]));
-      block_and_sums(200, 1'b0, 0.12, what, sums, ok);
+      block_and_sums(200, 1'b0, MODEL_LIMIT_ZIGBEE, what, sums, ok);
       if (ok)
         check_despread(what);
     endtask
@@ -1743,12 +1904,37 @@ package oqpsk_host;
       lane_skew = '{3, 7, 0, 8};
       start_telemetry(2.5e6, 4, "2.5 Msym/s");
       capture_check(12'h2AA, 1'b1, "2.5 Msym/s capture");
-      block_and_sums(300, 1'b1, 0.12, "2.5 Msym/s", sums, ok);
+      block_and_sums(300, 1'b1, MODEL_LIMIT, "2.5 Msym/s", sums, ok);
       if (ok) begin
         fit = host_solve(sums, "2.5 Msym/s");
         if (fit.evm > EVM_LIMIT)
           fail($sformatf("2.5 Msym/s: EVM %0.2f%%", 100.0 * fit.evm));
       end
+      weak_signal();
+    endtask
+
+    // WEAK SIGNAL
+    // The transmitter moves to 5 Msym/s at 1/64 of the amplitude, 36 dB down. The CIC
+    // decimates by 2 with a shift of 0, its full gain of 16, and a four-tap filter in taps 0
+    // to 3 with a peak response of 3 brings the on-time samples back to about 6,000.
+    task weak_signal();
+      string what = "5 Msym/s at 36 dB down";
+      bit ok;
+      set_control(1'b0);
+      source.symbol_rate = 5.0e6;
+      source.amplitude = 125.0;
+      plan_rates(2, 0, 4, 3.0);
+      note($sformatf("%s: taps %0d %0d %0d %0d", what, coef[0], coef[1], coef[2], coef[3]));
+      configure(1'b1);
+      wait_locked(200.0, what);
+      track(what);
+      // Tracking at 5 Msym/s leaves eighths within 0.8% of the model and an offset below
+      // 0.12% of the peak.
+      eighth_limit = 0.015;
+      offset_limit = 0.003;
+      block_only(1'b1, MODEL_LIMIT, what, ok);
+      eighth_limit = 0.09;
+      offset_limit = 0.005;
     endtask
 
     // SYMBOL RATE ERROR
@@ -1758,7 +1944,7 @@ package oqpsk_host;
     task ppm_run(input real ppm);
       string what = $sformatf("%0.0f ppm", ppm);
       real period;
-      real delay = (16 - 1) / 2.0;
+      real delay = (BANK_TAPS - 1) / 2.0;
       int crossings [2];
       bit ok;
       make_source(0, 10.0e6, seed + 7);
@@ -1792,7 +1978,7 @@ package oqpsk_host;
         longint target = longint'(source.symbol_sample(crossings[n] - 240));
         while (source.count < target)
           #(8.0 * core_period);
-        block_only(1'b1, 0.12, $sformatf("%s, block around symbol %0d", what, crossings[n]), ok);
+        block_only(1'b1, MODEL_LIMIT, $sformatf("%s, block around symbol %0d", what, crossings[n]), ok);
         if (ok && (crossings[n] < block_offset + 20 || crossings[n] > block_offset + STORE_SYMBOLS - 20))
           fail($sformatf("%s: block %0d..%0d misses the crossing at symbol %0d", what, block_offset,
                          block_offset + STORE_SYMBOLS - 1, crossings[n]));
@@ -1827,24 +2013,26 @@ package oqpsk_host;
       link_up("45 degrees");
       bring_up("45 degrees");
       capture_check(12'h0F0, 1'b1, "45 degrees capture");
-      block_and_sums(400, 1'b1, 0.12, "45 degrees", sums, ok);
+      block_and_sums(400, 1'b1, MODEL_LIMIT, "45 degrees", sums, ok);
 
       carrier_restart(90.0, 0.0, 1, "90 degrees, host rotation 1");
-      block_only(1'b1, 0.12, "90 degrees, host rotation 1", ok);
+      block_only(1'b1, MODEL_LIMIT, "90 degrees, host rotation 1", ok);
 
       carrier_restart(100.0, 1000.0, 0, "1 kHz from 100 degrees");
       rotation = -1;
       for (int n = 0; n < 3; n++) begin
         string what = $sformatf("1 kHz, block %0d at %0.0f degrees", n, source.carrier * 180.0 / 3.14159265358979);
-        block_only(1'b1, 0.12, what, ok);
+        block_only(1'b1, MODEL_LIMIT, what, ok);
         if (ok && rotation >= 0 && block_rotation != rotation)
           fail($sformatf("%s: lock rotation moved from %0d to %0d", what, rotation, block_rotation));
         rotation = block_rotation;
         #(40000);
+        // the next store start, and every ring access, an odd number of core cycles later
+        slip_ring_clock();
       end
 
       carrier_restart(20.0, 20000.0, 0, "20 kHz");
-      block_only(1'b1, 0.12, "20 kHz", ok);
+      block_only(1'b1, MODEL_LIMIT, "20 kHz", ok);
     endtask
 
     // OFFSET SKEW
@@ -1867,7 +2055,7 @@ package oqpsk_host;
       link_up("skew");
       bring_up("skew");
       capture_check(12'h555, 1'b1, "skew capture");
-      block_and_sums(480, 1'b1, 0.12, "skew", sums, ok);
+      block_and_sums(480, 1'b1, MODEL_LIMIT, "skew", sums, ok);
       if (!ok)
         return;
 
@@ -1881,7 +2069,7 @@ package oqpsk_host;
         host_rotation = (host_rotation + quarter_turns(block_rotation)) % 4;
         set_control(1'b1);
         wait_locked(100.0, "skew, rotation set by the host");
-        block_only(1'b0, 0.12, "skew, rotation set by the host", ok);
+        block_only(1'b0, MODEL_LIMIT, "skew, rotation set by the host", ok);
         if (!ok)
           return;
       end
@@ -2065,6 +2253,36 @@ package oqpsk_host;
         fail($sformatf("%s: SAMPLES did not move after alignment", what));
     endtask
 
+    // A lane reset pulse of 3 ns between two rising core edges cannot be seen by the
+    // core, but resets the lane's write side at once: the lane reports a fault, alignment
+    // drops with realign needed, and after the host's recovery samples flow again.
+    task lane_glitch(input int lane);
+      string what = $sformatf("lane %0d reset pulse of 3 ns", lane);
+      logic [31:0] events;
+      logic [31:0] status;
+      logic [31:0] first;
+      logic [31:0] second;
+      reg_write(REG_EVENTS, 32'h0000_03F1);
+      reg_expect(REG_STATUS, 32'h000F_0001, 32'h0000_0001, {what, ": aligned before"});
+      @(posedge pins.core_clk);
+      lane_glitch_ns[lane] = 3.0;
+      #(2000.0);
+      reg_read(REG_EVENTS, events);
+      if (events[4 + lane] !== 1'b1 || events[EV_REALIGN] !== 1'b1 || (events & 32'h0000_00F0) != (32'h10 << lane))
+        fail($sformatf("%s: EVENTS %h, expected the lane's fault and realign needed", what, events));
+      reg_read(REG_STATUS, status);
+      if (status[ST_ALIGNED] !== 1'b0 || status[19:16] != 4'h0)
+        fail($sformatf("%s: STATUS %h, expected alignment dropped and no lane in reset", what, status));
+      host_recover(what);
+      wait_aligned(20.0, what);
+      reg_write(REG_EVENTS, 32'h0000_03F1);
+      reg_read(REG_SAMPLES, first);
+      reg_read(REG_SAMPLES, second);
+      if (second == first)
+        fail($sformatf("%s: SAMPLES did not move after recovery", what));
+      clear_events(32'h0000_03F1, 32'h0, {what, ": after recovery"});
+    endtask
+
     // Starts a frame so that its byte 0 is sampled at the given rising ring edge after
     // the call, which is made just after a rising edge. Bytes are driven on falling edges.
     task frame_at_edge(input int edge_number, input logic [7:0] frame [FRAME_BYTES],
@@ -2217,6 +2435,8 @@ package oqpsk_host;
       start_telemetry(10.0e6, 1, "resets");
       for (int lane = 0; lane < 4; lane++)
         lane_reset(lane);
+      for (int lane = 0; lane < 4; lane++)
+        lane_glitch(lane);
       capture_check(100, 1'b1, "after lane resets");
       ring_reset_alone();
       core_reset_alone(2);
@@ -2225,8 +2445,36 @@ package oqpsk_host;
       configure(1'b1);
       wait_aligned(40.0, "after core resets");
       wait_locked(200.0, "after core resets");
-      block_and_sums(300, 1'b1, 0.12, "after core resets", sums, ok);
+      block_and_sums(300, 1'b1, MODEL_LIMIT, "after core resets", sums, ok);
       capture_check(2047, 1'b0, "after core resets");
+    endtask
+
+    // A buffer forced full and then empty by a lasting 1% frequency offset on one lane,
+    // which must be the latest lane by 8 words so that the skew stays within 8 words. Each
+    // time the lane faults, alignment drops with realign needed, and after the host's
+    // recovery the capture equals the sent samples.
+    task lane_overflow(input int lane);
+      logic [31:0] events;
+      for (int direction = 0; direction < 2; direction++) begin
+        string what = $sformatf("lane %0d %s", lane, direction ? "empty" : "full");
+        realtime limit = $realtime + 80000.0;
+        lane_drift[lane] = direction ? -0.0099 : 0.0099;
+        events = 0;
+        while (!events[4 + lane] && $realtime < limit)
+          reg_read(REG_EVENTS, events);
+        lane_drift[lane] = 0.0;
+        if (!events[4 + lane]) begin
+          fail($sformatf("%s: no lane fault after 80 us (EVENTS %h)", what, events));
+          continue;
+        end
+        if (events[EV_REALIGN] !== 1'b1 || (events & 32'h0000_00F0) != (32'h10 << lane))
+          fail($sformatf("%s: EVENTS %h", what, events));
+        reg_expect(REG_STATUS, 32'h1 << ST_ALIGNED, 32'h0, {what, ": alignment dropped"});
+        host_recover(what);
+        wait_aligned(30.0, what);
+        reg_write(REG_EVENTS, 32'h0000_03F1);
+        capture_check(500, 1'b0, {what, ": after recovery"});
+      end
     endtask
 
     // RESULT STREAM, CAPTURE AND HOST REQUESTS
@@ -2352,7 +2600,7 @@ package oqpsk_host;
       store_start();
       #(10000.0);
       ready_mode = 2;
-      block_and_sums(300, 1'b1, 0.12, "store restarted, new reference taps", sums, ok);
+      block_and_sums(300, 1'b1, MODEL_LIMIT, "store restarted, new reference taps", sums, ok);
       ready_mode = 1;
 
       // a lane word with valid low (and ctrl high) is data: kept, flagged, alignment held
@@ -2369,26 +2617,7 @@ package oqpsk_host;
 
       // buffers forced full and then empty by a lasting 1% frequency offset on lane 2, the
       // latest lane, so that the skew stays within 8 words
-      for (int direction = 0; direction < 2; direction++) begin
-        string what = direction ? "lane 2 empty" : "lane 2 full";
-        realtime limit = $realtime + 80000.0;
-        lane_drift[2] = direction ? -0.0099 : 0.0099;
-        events = 0;
-        while (!events[6] && $realtime < limit)
-          reg_read(REG_EVENTS, events);
-        lane_drift[2] = 0.0;
-        if (!events[6]) begin
-          fail($sformatf("%s: no lane fault after 80 us (EVENTS %h)", what, events));
-          continue;
-        end
-        if (events[EV_REALIGN] !== 1'b1 || (events & 32'h0000_00F0) != 32'h0000_0040)
-          fail($sformatf("%s: EVENTS %h", what, events));
-        reg_expect(REG_STATUS, 32'h1 << ST_ALIGNED, 32'h0, {what, ": alignment dropped"});
-        host_recover(what);
-        wait_aligned(30.0, what);
-        reg_write(REG_EVENTS, 32'h0000_03F1);
-        capture_check(500, 1'b0, {what, ": after recovery"});
-      end
+      lane_overflow(2);
       ready_mode = 0;
       audit_registers("stream");
     endtask

@@ -260,7 +260,9 @@ package oqpsk_model;
     prng        rng;
     bit         i_bits[$];
     bit         q_bits[$];
-    int         packet_symbols[$]; // 802.15.4 data symbols in order
+    int         packet_symbols[$]; // 802.15.4 data symbols in order, as the despreader must decide them
+    logic [31:0] packet_chips[$];  // the chips sent for each, c0 in bit 31
+    bit         tie_symbols;       // three payload symbols in four tie two sequences
     int         packet_starts[$];  // index into packet_symbols of each preamble
     longint     count;             // samples produced
     real        carrier;           // radians
@@ -269,6 +271,7 @@ package oqpsk_model;
       zigbee = zigbee_mode;
       shape = new(zigbee_mode, rolloff);
       rng = new(seed);
+      tie_symbols = 1'b0;
       count = 0;
       carrier = 0.0;
       if (zigbee_mode) begin
@@ -286,28 +289,90 @@ package oqpsk_model;
       return 1.0e9 / (symbol_rate * (1.0 + rate_ppm * 1.0e-6));
     endfunction
 
+    function void add_symbol(int symbol);
+      packet_symbols.push_back(symbol);
+      packet_chips.push_back(CHIPS[symbol]);
+    endfunction
+
+    // Chips that agree with sequences a and b (a < b) in the same number of places, more
+    // than with any other sequence, and in at least 24: the despreader must decide a, the
+    // lower number. The pairs 16 chips apart or less are taken in turn, and half of the
+    // chips where they differ, chosen at random, take b's value.
+    int tie_pairs [$];             // a * 16 + b
+    int tie_count;
+
+    function void add_tie();
+      if (tie_pairs.size() == 0) begin
+        for (int a = 0; a < 16; a++)
+          for (int b = a + 1; b < 16; b++)
+            if ($countones(CHIPS[a] ^ CHIPS[b]) <= 16)
+              tie_pairs.push_back(a * 16 + b);
+        tie_count = rng.below(tie_pairs.size());
+      end
+      forever begin
+        int a = tie_pairs[tie_count % tie_pairs.size()] / 16;
+        int b = tie_pairs[tie_count % tie_pairs.size()] % 16;
+        logic [31:0] differ = CHIPS[a] ^ CHIPS[b];
+        logic [31:0] chips = CHIPS[a];
+        int distance = $countones(differ);
+        int positions [$];
+        int best = 0;
+        int at_best = 0;
+        for (int c = 0; c < 32; c++)
+          if (differ[31 - c])
+            positions.push_back(c);
+        for (int n = positions.size() - 1; n > 0; n--) begin
+          int m = rng.below(n + 1);
+          int swap = positions[n];
+          positions[n] = positions[m];
+          positions[m] = swap;
+        end
+        for (int n = 0; n < distance / 2; n++)
+          chips[31 - positions[n]] = CHIPS[b][31 - positions[n]];
+        for (int k = 0; k < 16; k++) begin
+          int score = 32 - $countones(chips ^ CHIPS[k]);
+          if (score > best) begin
+            best = score;
+            at_best = 0;
+          end
+          if (score == best)
+            at_best++;
+        end
+        if (at_best != 2 || 32 - $countones(chips ^ CHIPS[a]) != best || 32 - $countones(chips ^ CHIPS[b]) != best)
+          continue;
+        tie_count++;
+        packet_symbols.push_back(a);
+        packet_chips.push_back(chips);
+        return;
+      end
+    endfunction
+
     function void add_packet();
       int first = packet_symbols.size();
       packet_starts.push_back(first);
       for (int n = 0; n < PREAMBLE_SYMBOLS; n++)
-        packet_symbols.push_back(0);
-      packet_symbols.push_back(SFD[3:0]);
-      packet_symbols.push_back(SFD[7:4]);
-      for (int n = 0; n < payload_symbols; n++)
-        packet_symbols.push_back(rng.below(16));
+        add_symbol(0);
+      add_symbol(SFD[3:0]);
+      add_symbol(SFD[7:4]);
+      for (int n = 0; n < payload_symbols; n++) begin
+        if (tie_symbols && n % 4 != 0)
+          add_tie();
+        else
+          add_symbol(rng.below(16));
+      end
     endfunction
 
     function void extend(int symbols);
       while (i_bits.size() < symbols) begin
         if (zigbee) begin
           int index = i_bits.size() / 16;
-          int symbol;
+          logic [31:0] chips;
           while (index >= packet_symbols.size())
             add_packet();
-          symbol = packet_symbols[index];
+          chips = packet_chips[index];
           for (int c = 0; c < 32; c += 2) begin
-            i_bits.push_back(chip_of(symbol, c));
-            q_bits.push_back(chip_of(symbol, c + 1));
+            i_bits.push_back(chips[31 - c]);
+            q_bits.push_back(chips[31 - (c + 1)]);
           end
         end else begin
           i_bits.push_back(rng.next_bit());
