@@ -10,7 +10,7 @@ test ports also are.
 Port budgets count from the mean clock arrival at the port's registers, and
 the minimum delays are 0. Every input is driven by sky130_fd_sc_hd__buf_4 and
 every output loads 10 fF. The block has two parameters, ``MF_MACS`` (default
-4, range 3 to 6) and ``RING_NODE_ID`` (default ``4'h1``).
+3, range 3 to 6) and ``RING_NODE_ID`` (default ``4'h1``).
 
 Ports
 =====

@@ -82,6 +82,7 @@ and delivers 20 Msps, one output every 80 / 20 = 4 core cycles. Each
 multiply-accumulate unit does one tap per core cycle, so it does 4 taps per
 output, and the filter has 4 x ``MF_MACS`` taps. At the planned
 ``MF_MACS`` = 4 that is 16 taps, which span 4 symbols at 4 samples per symbol.
+The design is built at ``MF_MACS`` = 3 (see Size), with 12 taps over 3 symbols.
 The bank has the same 4 x ``MF_MACS`` taps at every rate, so for root-raised-cosine
 signals we choose D for 4 samples per symbol where the rate allows it. The
 half-sine pulse lasts one rail period and needs at most 8 taps at 8 samples

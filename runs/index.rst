@@ -100,3 +100,14 @@ detailed router's violations. The sign-off command's own figures for the recorde
      - 61,233
      - 0.650
      - r005_clock_tree_and_signoff.rst
+   * - 8
+     - (this commit)
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r008_bench_mutants.rst
