@@ -101,7 +101,7 @@ detailed router's violations. The sign-off command's own figures for the recorde
      - 0.650
      - r005_clock_tree_and_signoff.rst
    * - 8
-     - (this commit)
+     - 798dcff
      - function checks
      - n/a
      - n/a
