@@ -118,6 +118,43 @@ foreach gate [list $capture_gate $measure_gate] {
   place_centred $gate $x $y
   puts [format "cts: %s moved to (%.1f, %.1f) among its %d clock pins" [$gate getName] [um $x] [um $y] [llength $loads]]
 }
+
+# SCAN ENABLE AT THE CAPTURE GATES
+# The capture gate and each of its copies take the test enable through a chain of buffers of their
+# own, which starts beside the rest of the gate's scan_en net. Hung on that net, the gates stretched
+# it over the die (2.7 ns edges at the slow corner), and repair passes it by because case analysis
+# holds it in both modes.
+set scan_reach [dbu 400.0]              ;# longest way without a buffer
+set scan_buffer_cell sky130_fd_sc_hd__buf_4
+set scan_net [[$capture_gate findITerm SCE] getNet]
+set capture_gates [list $capture_gate]
+foreach branch $sram_branches {
+  lassign $branch pin sram_clock
+  if {[$pin getInst] ne [$sram_clock getInst]} {
+    lappend capture_gates [$pin getInst]
+  }
+}
+foreach gate $capture_gates {
+  [$gate findITerm SCE] disconnect
+}
+foreach gate $capture_gates {
+  set head [$gate findITerm SCE]
+  lassign [term_xy $head] px py
+  lassign [nearest_term $scan_net $px $py] distance source
+  lassign [term_xy $source] x y
+  set count [expr {max(1, int(ceil(double($distance) / $scan_reach)))}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set name [$gate getName]_scan_enable$step
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_cell] $name]
+    set way [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm X] connect $way
+    $head connect $way
+    place_centred $buffer [expr {$x + ($px - $x) * ($step - 1) / $count}] [expr {$y + ($py - $y) * ($step - 1) / $count}]
+    set head [$buffer findITerm A]
+  }
+  $head connect $scan_net
+  puts [format "cts: %s test enable, %.1f um from the rest of its net, buffers %d" [$gate getName] [um $distance] $count]
+}
 global_connect
 legalize
 
@@ -309,7 +346,9 @@ report_clock_trees tree
 # Hold is repaired with a margin at both corners, since the fast corner's hold moves most between
 # placement estimates and extracted wires.
 set hold_margin 0.15
+keep_test_trees
 repair_design
+keep_test_trees
 repair_timing -hold_margin $hold_margin
 legalize
 estimate_parasitics -placement

@@ -37,7 +37,9 @@ report_scenes routed
 set hold_margin 0.15
 set setup_margin 0.20
 set limit_margin 10                     ;# percent
+keep_test_trees
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+keep_test_trees
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 # BUFFER CHAINS
@@ -69,6 +71,30 @@ if {[llength $chains]} {
   remove_buffers {*}$chains
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 }
+
+# SCAN ENABLE TREE
+# Case analysis keeps every repair after placement off the scan_en tree, whose nets came out at up
+# to 0.87 ns on extracted wires against 0.75 ns allowed. Here it is repaired alone on the global
+# routes, with its case lifted, a third of the slew limit in hand and every other net held. The
+# modes are read again afterwards, which puts the case back.
+set tree_nets [dict create]
+foreach net [lindex [test_tree $scan_enable_port] 1] {
+  dict set tree_nets [$net getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $tree_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 30 -max_wire_length 300
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+read_modes
+keep_test_trees
 legalize
 set overflow [route_and_count -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt]
 puts "global_route: after repair, overflow $overflow"

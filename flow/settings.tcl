@@ -93,6 +93,46 @@ proc dbu {um} {
   expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# TEST CONTROL TREES
+# Case analysis holds scan_en and test_mode in both modes, so no path is timed through their buffer
+# trees, and a repair that sizes every cell for area took those buffers down to the smallest size
+# (2.8 ns edges at the slow corner). The trees are kept as built.
+proc test_tree {port} {
+  set cells {}
+  set nets {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal] || ![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+      lappend cells $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  list $cells $nets
+}
+
+proc keep_test_trees {} {
+  set kept 0
+  set added 0
+  foreach port {scan_en test_mode} {
+    foreach inst [lindex [test_tree $port] 0] {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr added
+      }
+      incr kept
+    }
+  }
+  puts "$::env(STAGE): $kept buffers of the test control trees kept as built, $added of them new"
+}
+
 proc scan_twin {name} {
   if {[regsub {^sky130_fd_sc_hd__df} $name {sky130_fd_sc_hd__sdf} twin]} {
     return $twin
