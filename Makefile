@@ -98,7 +98,8 @@ SCENE_FILES := flow/scenes.tcl $(FAST_LIB)
 $(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,$(SCENE_FILES)))
 $(eval $(call stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(SCENE_FILES)))
 $(eval $(call stage,route,$(BUILD)/global_route/$(DESIGN).odb,$(SCENE_FILES)))
-$(eval $(call stage,finish,$(BUILD)/route/$(DESIGN).odb,$(SCENE_FILES)))
+$(eval $(call stage,balance,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call stage,finish,$(BUILD)/balance/$(DESIGN).odb,$(SCENE_FILES)))
 
 # GDS
 # The finished DEF with the kit's cell and SRAM layouts. The technology file is the flow's own.
@@ -166,6 +167,6 @@ $(BUILD)/finish/$(DESIGN)_slow.spef $(BUILD)/finish/$(DESIGN)_fast.spef: $(FINAL
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/picture $(STAMPS) $(BUILD)/kit
-	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route $(BUILD)/finish $(VIEWS)
+	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route $(BUILD)/balance $(BUILD)/finish $(VIEWS)
 
 -include checks.mk

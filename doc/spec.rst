@@ -820,8 +820,19 @@ Lane flops in ``shift``          2.9 ns          trunk tap 1.0 ns, mux 0.4 ns,
                                                  lane tree 1.5 ns
 ===============================  ==============  =============================
 
-The core leaves are balanced to 2.9 ns within 0.3 ns either way, which holds
-the skew to 0.6 ns and the insertion to 3.2 ns, under the 3.5 ns target.
+The clock report takes skew from the earliest sink under the 5% early derate
+to the latest under the 5% late derate, with no credit for the common path,
+and counts each SRAM clock pin at both edges, since the SRAMs launch their
+read data on the falling edge. At about 3.2 ns of insertion the derates alone
+take 0.32 ns of the 0.6 ns, so the leaves must lie within about 0.28 ns of each
+other without derates. The tree builder works on placement estimates, and its
+routed leaves spread over about 0.5 ns. The routed tree is therefore balanced
+on extracted wires. Every group of sinks that starts more than 0.55 ns ahead
+of the latest sink, derates included, gets a buffer ahead of its leaf driver
+or a weaker driver of the same footprint or less, and only the nets that
+changed are routed again. The edge at a register or SRAM clock pin is held to
+0.21 ns at the slow corner, which stays under the sign-off limit of 0.15 ns at
+the typical corner.
 
 In ``shift`` the lane and ring flops are ``core_clk`` sinks through their
 muxes. Hung on a core leaf they would reach 4.0 ns or more. Each mux's
