@@ -50,7 +50,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=registers", "+test=zigbee", "+test=zigbee_quarter", "+test=lowrate", "+test=ppm", "+test=carrier", "+test=skew", "+test=deskew", "+test=resets", "+test=stream"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=zigbee", "+test=zigbee_quarter", "+test=lowrate", "+test=ppm", "+test=carrier", "+test=skew", "+test=deskew", "+test=resets", "+test=stream", "+test=exact"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/oqpsk_model.sv",

@@ -88,10 +88,14 @@ module oqpsk_analyzer_tb;
       forever begin
         real period;
         period = host.lane_period(k);
-        #(period / 2.0);
-        pins.lane_clk[k] = 1'b1;
-        #(period / 2.0);
-        pins.lane_clk[k] = 1'b0;
+        if (host.lane_held(k)) begin
+          #(period);
+        end else begin
+          #(period / 2.0);
+          pins.lane_clk[k] = 1'b1;
+          #(period / 2.0);
+          pins.lane_clk[k] = 1'b0;
+        end
       end
     end
 

@@ -105,9 +105,11 @@ package oqpsk_host;
         lane_edges[k] = 0;
         lane_skew[k] = 0;
         drop_valid[k] = 1'b0;
+        lane_stop[k] = 1'b0;
         lane_glitch_ns[k] = 0.0;
       end
       clear_shadow();
+      build_sine_table();
     endfunction
 
     // FAILURES
@@ -160,6 +162,16 @@ package oqpsk_host;
       if (period > lane_period_max[k])
         lane_period_max[k] = period;
       return period;
+    endfunction
+
+    // A stopped lane clock misses whole periods while the transmitter goes on, so the
+    // words of those periods are lost and the lane keeps its place in the stream.
+    bit lane_stop [4];
+
+    function bit lane_held(int k);
+      if (lane_stop[k])
+        lane_word[k]++;
+      return lane_stop[k];
     endfunction
 
     function void restart_wander(real span);
@@ -2622,6 +2634,196 @@ package oqpsk_host;
       audit_registers("stream");
     endtask
 
+    // DEROTATED PAIRS
+    // The derotator gives round((I cos + Q sin) / 2048) and round((Q cos - I sin) / 2048),
+    // saturated, with the lookup's entries round(2047 sin((k + 0.5) 2 pi / 1024)). Its phase
+    // is the carrier loop's own, so each pair may take any address of the turn, searched
+    // outward from the address of the pair before.
+    longint sine_table [1024];
+
+    function void build_sine_table();
+      for (int address = 0; address < 1024; address++)
+        sine_table[address] = round_real(2047.0 * $sin((real'(address) + 0.5) * 2.0 * 3.14159265358979 / 1024.0));
+    endfunction
+
+    // Nearest rounding, with a tie allowed either way.
+    function bit rounds_to(logic signed [15:0] out, longint x);
+      longint nearest = (x + 1024) >>> 11;
+      if (x[10:0] == 11'd1024 && longint'(out) == nearest - 1)
+        return 1;
+      return out == saturate16(nearest);
+    endfunction
+
+    function bit derotates_to(logic signed [15:0] out_i, logic signed [15:0] out_q, longint in_i, longint in_q,
+                              int address);
+      longint c = sine_table[(address + 256) % 1024];
+      longint s = sine_table[address];
+      return rounds_to(out_i, in_i * c + in_q * s) && rounds_to(out_q, in_q * c - in_i * s);
+    endfunction
+
+    // Equal rails give the derotator a pair (y, y) for some whole y.
+    function bit derotates_equal(logic signed [15:0] out_i, logic signed [15:0] out_q, int address);
+      longint c = sine_table[(address + 256) % 1024];
+      longint s = sine_table[address];
+      longint plus = c + s;
+      longint minus = c - s;
+      longint estimate = round_real(2048.0 * real'(longint'(out_i) * plus + longint'(out_q) * minus)
+                                    / real'(plus * plus + minus * minus));
+      for (longint y = estimate - 1; y <= estimate + 1; y++)
+        if (rounds_to(out_i, y * plus) && rounds_to(out_q, y * minus))
+          return 1;
+      return 0;
+    endfunction
+
+    // Label 0 is the I on-time sample of symbol k with the Q mid sample filed with symbol
+    // k - 1, and label 1 is the I mid and Q on-time samples of symbol k.
+    function void block_pairs(output logic signed [15:0] pair_i [$], output logic signed [15:0] pair_q [$]);
+      pair_i.delete();
+      pair_q.delete();
+      for (int k = 0; k < STORE_SYMBOLS; k++) begin
+        if (k > 0) begin
+          pair_i.push_back(block.i_on[k]);
+          pair_q.push_back(block.q_mid[k - 1]);
+        end
+        pair_i.push_back(block.i_mid[k]);
+        pair_q.push_back(block.q_on[k]);
+      end
+    endfunction
+
+    // Every stored pair must be the exact derotation of (in_i, in_q), or with equal set, of
+    // (y, y) for some y.
+    function void check_pairs(bit equal, longint in_i, longint in_q, string what);
+      logic signed [15:0] pair_i [$];
+      logic signed [15:0] pair_q [$];
+      int address = 0;
+      int misses = 0;
+      block_pairs(pair_i, pair_q);
+      foreach (pair_i[n]) begin
+        bit found = 1'b0;
+        for (int step = 0; step < 1024 && !found; step++) begin
+          int candidate = (address + ((step % 2 == 1) ? (step + 1) / 2 : 1024 - step / 2)) % 1024;
+          if (equal ? derotates_equal(pair_i[n], pair_q[n], candidate)
+                    : derotates_to(pair_i[n], pair_q[n], in_i, in_q, candidate)) begin
+            found = 1'b1;
+            address = candidate;
+          end
+        end
+        if (!found) begin
+          misses++;
+          if (misses <= 4)
+            fail($sformatf("%s: pair %0d (%0d, %0d) is no derotation of %s", what, n, pair_i[n], pair_q[n],
+                           equal ? "equal rails" : $sformatf("(%0d, %0d)", in_i, in_q)));
+        end
+      end
+      note($sformatf("%s: %0d of %0d pairs are exact derotations", what, pair_i.size() - misses, pair_i.size()));
+    endfunction
+
+    // Filter output for a held input through the bit-accurate CIC and filter models.
+    function longint held_output(logic signed [15:0] value);
+      cic_model cic = new(cic_decimation, cic_shift);
+      fir_model fir = new(coef);
+      logic signed [15:0] c;
+      logic signed [15:0] z = 0;
+      for (int n = 0; n < 64 * (cic_decimation + 1) + 4 * coef.size(); n++)
+        if (cic.push(value, c))
+          void'(fir.push(c, z));
+      return longint'(z);
+    endfunction
+
+    // EXACT DATA PATH
+    // Equal rails pass the same units with the same requests, so the derotator must see equal
+    // samples. The NCO step is 0.8% fast, so the interval mu sweeps its whole range.
+    task equal_rails();
+      string what = "equal rails";
+      bit ok;
+      shadow_timing = {8'h0, 4'(timing_ki_shift), 4'(timing_kp_shift), timing_step() + 16'h0080};
+      reg_check_write(REG_TIMING, shadow_timing, MASK_TIMING);
+      #(20000.0);
+      store_start();
+      store_read(ok, what);
+      if (!ok)
+        return;
+      check_decision_bytes(what);
+      check_pairs(1'b1, 0, 0, what);
+    endtask
+
+    // Held samples that drive the CIC past full scale: with its shift of 0 at decimation 2
+    // and a single tap of 0x7FFF, each rail's filter output is fixed by the saturation.
+    task held_corner(input logic signed [15:0] in_i, input logic signed [15:0] in_q);
+      string what = $sformatf("held samples (%0d, %0d)", in_i, in_q);
+      bit ok;
+      set_control(1'b0);
+      source.held = 1'b1;
+      source.held_i = in_i;
+      source.held_q = in_q;
+      set_control(1'b1);
+      #(20000.0);
+      store_start();
+      store_read(ok, what);
+      if (!ok)
+        return;
+      check_decision_bytes(what);
+      check_pairs(1'b0, held_output(in_i), held_output(in_q), what);
+    endtask
+
+    // A lane clock that stops empties its buffer, and the lane reports one fault. The
+    // restart then waits for the lane's acknowledge, so a clear of EVENTS performed while
+    // the clock is still stopped must leave no new event. The clear's frame starts as the
+    // clock stops and is performed after its byte 6, at least 600 ns later, by which time
+    // a buffer of at most 16 words has run empty.
+    task lane_stop_check(input int lane);
+      string what = $sformatf("lane %0d clock stopped", lane);
+      logic [31:0] events;
+      logic [31:0] echo;
+      logic [7:0] status;
+      bit hung;
+      bit aborted;
+      reg_write(REG_EVENTS, 32'h0000_03F1);
+      reg_expect(REG_STATUS, 32'h000F_0001, 32'h0000_0001, {what, ": aligned before"});
+      lane_stop[lane] = 1'b1;
+      ring_access(CMD_WRITE, REG_EVENTS, 32'h0000_03F1, echo, status, hung, aborted);
+      if (hung || aborted || status !== RING_DONE)
+        fail($sformatf("%s: clear of EVENTS ended %h (hung %0b)", what, status, hung));
+      #(1000.0);
+      reg_read(REG_EVENTS, events);
+      if (events != 0)
+        fail($sformatf("%s: EVENTS %h after a clear performed once the buffer had run empty", what, events));
+      reg_expect(REG_STATUS, 32'h1 << ST_ALIGNED, 32'h0, {what, ": alignment dropped"});
+      lane_stop[lane] = 1'b0;
+      tx.request_alignment();
+      wait_aligned(30.0, what);
+      clear_events(32'h0000_03F1, 32'h0, {what, ": after recovery"});
+    endtask
+
+    task test_exact();
+      make_source(0, 10.0e6, seed + 11);
+      source.same_rails = 1'b1;
+      lane_skew = '{4, 0, 7, 2};
+      plan_rates(1);
+      link_up("exact");
+      configure(1'b1);
+      wait_aligned(40.0, "exact");
+      equal_rails();
+
+      for (int round = 0; round < 3; round++)
+        for (int lane = 0; lane < 4; lane++)
+          lane_stop_check(lane);
+
+      set_control(1'b0);
+      cic_decimation = 2;
+      cic_shift = 0;
+      coef = new[1];
+      coef[0] = 16'sh7FFF;
+      shadow_cic = {19'h0, 5'(cic_shift), 3'h0, 5'(cic_decimation)};
+      reg_check_write(REG_CIC, shadow_cic, MASK_CIC);
+      load_coefficients();
+      held_corner(0, -8000);
+      held_corner(8000, 0);
+      held_corner(-8000, 0);
+      held_corner(0, 8000);
+      audit_registers("exact");
+    endtask
+
     // RUN
     task run();
       core_rst_level = 1'b0;
@@ -2656,6 +2858,7 @@ package oqpsk_host;
         "carrier":        test_carrier();
         "skew":           test_skew();
         "deskew":         test_deskew();
+        "exact":          test_exact();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       note($sformatf("%0d register accesses, %0d records", register_accesses, records_received));

@@ -255,6 +255,10 @@ package oqpsk_model;
     real start_ns      = 400.0;    // first symbol's centre after the first sample
     real sample_rate   = 40.0e6;
     int  payload_symbols = 40;     // 802.15.4 payload per packet
+    bit  same_rails;               // Q carries the I rail's samples
+    bit  held;                     // every sample is held_i, held_q
+    logic signed [15:0] held_i;
+    logic signed [15:0] held_q;
 
     pulse_shape shape;
     prng        rng;
@@ -272,6 +276,8 @@ package oqpsk_model;
       shape = new(zigbee_mode, rolloff);
       rng = new(seed);
       tie_symbols = 1'b0;
+      same_rails = 1'b0;
+      held = 1'b0;
       count = 0;
       carrier = 0.0;
       if (zigbee_mode) begin
@@ -410,6 +416,12 @@ package oqpsk_model;
       tq = gain_q * (sq * $cos(psi) + si * $sin(psi));
       out_i = saturate16(round_real(ti * $cos(carrier) - tq * $sin(carrier)));
       out_q = saturate16(round_real(ti * $sin(carrier) + tq * $cos(carrier)));
+      if (same_rails)
+        out_q = out_i;
+      if (held) begin
+        out_i = held_i;
+        out_q = held_q;
+      end
       carrier += 2.0 * 3.14159265358979 * freq_hz / sample_rate;
       if (carrier > 3.14159265358979)
         carrier -= 2.0 * 3.14159265358979;
