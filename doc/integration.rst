@@ -66,8 +66,8 @@ VPWR     met5        16.0 um    145.88 + 180 k, k = 0 to 5      6
 The 180 um pitch is the chip grid's. Below the straps, met4 straps of 1.6 um
 every 27.6 um and the met1 rails carry the current to the cells, and the
 SRAMs' rings meet the met5 straps that cross them. The static drop inside the
-block, with ideal supplies at the strap ends and 6 mW per SRAM, is 0.73% on
-VPWR and 0.61% on VGND (run 5 sign-off). The chip's own drop up to the strap ends adds to it,
+block, with ideal supplies at the strap ends and 6 mW per SRAM, is 0.74% on
+VPWR and 0.63% on VGND (run 18 sign-off). The chip's own drop up to the strap ends adds to it,
 and the two together must stay within 2% per rail.
 
 Clocks
@@ -75,15 +75,15 @@ Clocks
 
 Every clock pin drives the block's own tree, and the chip delivers each clock
 at its pin. Latencies are from the pin to the clock pins of the registers and
-SRAMs at ss_100C_1v60 with 5% derates, on the extracted layout of run 5.
+SRAMs at ss_100C_1v60 with 5% derates, on the extracted layout of run 18.
 
 =============  ================  ==========================================
 Clock          Period            Latency, slow corner (derated)
 =============  ================  ==========================================
-``core_clk``   12.5 ns (func),   2.575 to 3.396 ns (skew 0.821 ns)
+``core_clk``   12.5 ns (func),   2.835 to 3.387 ns (skew 0.552 ns)
                50 ns (shift)
-``laneN_clk``  25 ns             0.852 to 0.987 ns, each lane within 0.107 ns
-``ring_clk``   100 ns            1.242 to 1.382 ns
+``laneN_clk``  25 ns             0.857 to 1.401 ns, each lane within 0.259 ns
+``ring_clk``   100 ns            1.393 to 1.548 ns
 =============  ================  ==========================================
 
 The port budgets of the interface specification count from the registers'

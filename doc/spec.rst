@@ -724,20 +724,24 @@ and south, facing the measurement processor. Starting utilization is 45%,
 taken as standard cells of the scan-ready synthesized netlist plus the SRAMs,
 over the core area.
 
-The SRAMs take 6 x 683.1 x 416.54 + 455.3 x 446.46 = 1.911 mm^2. The cell
-area is not measured yet, and we use the architecture plan's estimate of
-about 0.49 mm^2. The measured figure from the scan-ready netlist replaces it
-at RTL freeze, when the outline is fixed.
+The SRAMs take 6 x 683.1 x 416.54 + 455.3 x 446.46 = 1.911 mm^2. At RTL
+freeze the scan-ready netlist (46,707 cells) measures 0.546 mm^2, with each
+flop counted at the size of its scan twin, and the outline follows from that.
 
 ===========================  ==================================================
-Quantity                     Value (cell area estimated)
+Quantity                     Value (measured at RTL freeze)
 ===========================  ==================================================
-Cells plus SRAMs             0.49 + 1.911 = 2.40 mm^2
-Core area at 45%             2.40 / 0.45 = 5.33 mm^2
-Core width, sqrt(5 x area)   5,165 um
-Core height, sqrt(area / 5)  1,033 um
-SRAMs' share of the core     36%
+Cells plus SRAMs             0.546 + 1.911 = 2.456 mm^2
+Core area at 45%             2.456 / 0.45 = 5.458 mm^2
+Core                         5269.76 x 1036.32 um = 5.461 mm^2 (44.98%)
+Die                          5290.40 x 1058.08 um = 5.598 mm^2 (5.000:1)
+SRAMs' share of the core     35%
 ===========================  ==================================================
+
+The core is a whole number of rows and sites, which puts the starting
+utilization at 44.98%. The floorplan check reads the placed layout, whose
+cells include the buffers of the placement's repair (0.611 mm^2), and finds
+46.2%.
 
 The seven SRAMs sit in one row along the south edge, flipped about the
 horizontal axis (MX) so that their port-0 data pins face north into the

@@ -9,6 +9,11 @@ extracted parasitics, hold is the worst of both modes at ff_n40C_1v95, and DRC c
 detailed router's violations. The sign-off command's own figures for the recorded run are in
 ``signoff.csv``, which the command writes with ``--record``.
 
+The RTL is frozen at commit a45176b, from run 18 on. Its scan-ready netlist has 46,707 cells, and
+the floorplan fixes the die at 5290.40 x 1058.08 um (5.000:1, 5.598 mm2) around a core of 5269.76 x
+1036.32 um, at a starting utilization of 44.98% (46.2% on the placed layout). Runs 2 to 18 all
+build this RTL.
+
 .. list-table::
    :header-rows: 1
 
@@ -111,3 +116,113 @@ detailed router's violations. The sign-off command's own figures for the recorde
      - n/a
      - n/a
      - r008_bench_mutants.rst
+   * - 9
+     - 5606d3a
+     - GDS (rebuild of run 5)
+     - +0.274
+     - 0.000
+     - +0.136
+     - 127
+     - 0
+     - 61,191
+     - 0.650
+     - r010_test_enable_and_clock_balance.rst
+   * - 10
+     - (not committed)
+     - GDS, partial sign-off
+     - +0.279
+     - 0.000
+     - +0.100
+     - 71
+     - 0
+     - 60,315
+     - 0.662
+     - r010_test_enable_and_clock_balance.rst
+   * - 11
+     - (not committed)
+     - GDS, partial sign-off
+     - +0.130
+     - 0.000
+     - +0.116
+     - not kept
+     - 0
+     - 60,413
+     - 0.667
+     - r010_test_enable_and_clock_balance.rst
+   * - 12
+     - (not committed)
+     - GDS, partial sign-off
+     - +0.828
+     - 0.000
+     - +0.074
+     - 69
+     - 0
+     - 59,900
+     - 0.658
+     - r010_test_enable_and_clock_balance.rst
+   * - 13
+     - (not committed)
+     - GDS, partial sign-off
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - r010_test_enable_and_clock_balance.rst
+   * - 14
+     - (not committed)
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - r010_test_enable_and_clock_balance.rst
+   * - 15
+     - (not committed)
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - r010_test_enable_and_clock_balance.rst
+   * - 16
+     - (not committed)
+     - clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - r010_test_enable_and_clock_balance.rst
+   * - 17
+     - (not committed)
+     - GDS, partial sign-off
+     - not kept
+     - not kept
+     - not kept
+     - 71
+     - 0
+     - not kept
+     - not kept
+     - r010_test_enable_and_clock_balance.rst
+   * - 18
+     - b217649
+     - GDS, whole sign-off
+     - +0.807
+     - 0.000
+     - +0.089
+     - 71
+     - 0
+     - 59,925
+     - 0.658
+     - r010_test_enable_and_clock_balance.rst
