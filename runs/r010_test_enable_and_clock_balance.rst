@@ -9,26 +9,26 @@ slew of the ``scan_en`` branch to the capture clock gates, and the ``core_clk`` 
 Scan enable
 -----------
 
-The capture gate and its four copies at the banks hung on one ``scan_en`` net that crossed the
-die. Run 10 gave each gate a chain of ``buf_4`` every 400 um or less. The sign-off electrical check
-then failed worse, at 299 pins::
+The capture gate and its four copies at the banks hung on one ``scan_en`` net that crossed the die.
+Run 10 gave each copy a chain of ``buf_4`` every 400 um or less. The sign-off electrical check then
+failed worse, at 299 pins::
 
     fail slew/func/ss_100C_1v60: 299 pins over; worst rebuffer245/A 2.827 ns (at most 0.75)
 
 The tree's buffers had become ``inv_1`` and ``clkbuf_1``. When any endpoint fails before the
 clock-tree repair (three did in run 10), the repair sizes every cell for slack and area together,
-and cells that case analysis leaves untimed go to the smallest size. Run 9 kept its buffers at
-their sizes, but its log of that step was not kept, so whether the sizing ran there is not known.
-From run 11 on, the ``scan_en`` and ``test_mode`` trees are kept as
-built (don't-touch) ahead of each repair. Run 12 started each chain beside the rest of the gate's
-net and gave the central gate a chain as well (worst 1.52 ns in run 11, 0.83 ns in run 12). What
-remained were tree nets of 150 to 1,100 um whose slew on extracted wires came out 1.6 times that on
-placement estimates.
+and cells that case analysis leaves untimed go to the smallest size. Run 9 kept its buffers at their
+sizes, but its log of that step was not kept, so whether the sizing ran there is not known. From run
+11 on, the ``scan_en`` and ``test_mode`` trees are kept as built (don't-touch) ahead of each repair.
+Run 12 started each chain beside the rest of the gate's net and gave the central gate a chain as
+well (worst 1.52 ns in run 11, 0.83 ns in run 12). What remained were tree nets of 150 to 1,100 um
+whose slew on extracted wires came out 1.6 times that on placement estimates.
 
-Repairing the tree again at placement (runs 13 and 15) changed the placement, and with it the
-clock tree, which then missed its skew, and run 13 still had 0.85 ns on the tree. Run 17 repairs the tree on the global routes instead, with
-its case lifted, a third of the slew limit in hand and every other net held (99 buffers on 76
-nets). The electrical check passes::
+Repairing the tree again at placement (runs 13 and 15) changed the placement, and with it the clock
+tree, which then missed its skew, and run 13 still had 0.85 ns on the tree. Run 17 repairs the tree
+on the global routes instead, with its case lifted, a third of the slew limit in hand and every
+other net held (99 buffers on 76 nets). Every slew, capacitance and fanout item then passes, and the
+check's only failing item is the pending row, which no longer covers anything::
 
     FAIL  electrical   19 of 20 items passed, 115 s
             fail pending/*: nothing fails under the pending row oqpsk_analyzer:electrical: remove the row
@@ -118,6 +118,9 @@ static drop 0.74% on VPWR and 0.63% on VGND. The command's own clock figures, on
 are 3.236 ns of latency and 0.303 ns of skew. The project's own checks pass on the same layout:
 scan shift through 16 chains and 9,024 flops, four-state reset, the clock report, Gray buses
 (worst 1.427 ns, widest spread 0.264 ns) and deskew (occupancy 5 to 12 of 16).
+
+A clean build of commit d6a79f8 in a fresh clone (``make finish``, 6 min 45 s) wrote the same
+final DEF as run 18, byte for byte.
 
 Not settled
 -----------
