@@ -69,3 +69,8 @@ sky130_sram_1kbyte_1rw1r_8x1024_8 = 6.0
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 5590000
+max = 5600000
