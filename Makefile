@@ -47,7 +47,7 @@ SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB)
 FLOW_COMMON := flow/settings.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 
-.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views final-picture clean-flow
+.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views final-picture readme-picture clean-flow
 FORCE:
 
 # SRAM VIEWS
@@ -117,19 +117,25 @@ $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/gds.py $(MACRO_LEFS)
 
 # PICTURES
 picture: $(BUILD)/picture/$(DESIGN)_place.png
-final-picture: $(BUILD)/picture/$(DESIGN)_final.png
+final-picture: $(BUILD)/picture/$(DESIGN)_units.png
 
 $(BUILD)/picture/$(DESIGN)_place.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$@ $(call run_image,flow/picture.tcl,$(@D)/picture.log) || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@
 
-# The routed layout at README size.
-$(BUILD)/picture/$(DESIGN)_final.png: $(BUILD)/finish/$(DESIGN).odb flow/picture.tcl
+# The finished layout at README size, with the cells of each unit in a colour of their own, the SRAMs
+# named and the pins marked. readme-picture puts it where the README takes it from.
+README_PICTURE := runs/img/layout_units.png
+
+$(BUILD)/picture/$(DESIGN)_units.png: $(BUILD)/finish/$(DESIGN).odb flow/unit_picture.py $(MACRO_LEFS)
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(BUILD)/finish/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
-	  $(call run_image,flow/picture.tcl,$(@D)/final.log) || { tail -20 $(@D)/final.log; exit 1; }
-	@test -s $@
+	PICTURE_DEF=$(BUILD)/finish/$(DESIGN).def PICTURE_LEFS="$(CELL_LEF) $(MACRO_LEFS)" PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  $(PYTHON_EXE) flow/unit_picture.py > $(@D)/units.log 2>&1 || { tail -20 $(@D)/units.log; exit 1; }
+	@tail -1 $(@D)/units.log
+
+readme-picture: final-picture
+	cp $(BUILD)/picture/$(DESIGN)_units.png $(README_PICTURE)
 
 # HAND-OFF VIEWS
 # The abstract, netlist, constraints and pin order come from one session, and the timing model of each
