@@ -2,105 +2,291 @@
 Integration notes
 ==================
 
-The block is delivered as one flat hard macro, ``oqpsk_analyzer``, for the
-chip's top level in sky130hd. It sits between the PHY on its north side and
-the measurement processor on its south side, with the register ring entering
-from the west. These notes give what the chip team needs to place, supply,
-route and time it. Figures name the run that produced them (see runs/).
+``oqpsk_analyzer`` is delivered as one flat hard macro for the chip's top
+level in sky130hd. It sits between the PHY on its north side and the
+measurement processor on its south side, and the register ring and the test
+ports enter from the west. Every figure here comes from the finished layout
+of run 18 (commit b217649) and its whole sign-off, unless another run is
+named.
 
 Outline
 =======
 
-==================  ==========================================
+==================  ===============================================
 Die                 5290.40 x 1058.08 um (5.000:1), 5.598 mm2
-Core                5269.76 x 1036.32 um, 10.3 um inside the die
+Core                5269.76 x 1036.32 um, from (10.12, 10.88) um
 Origin              lower-left corner of the die at (0, 0)
-Orientation         north edge towards the PHY
-Routing layers      met1 to met4 inside the block
-met5                supply straps only (below)
-==================  ==========================================
+Orientation         N (unrotated), north edge towards the PHY
+Block layers        met1 to met4, blocked over the whole die
+met5                the block's supply straps, and the chip grid
+==================  ===============================================
 
-The outline was fixed at RTL freeze from the measured cell count at 45%
-starting utilization. The abstract blocks met1 to met4 over the whole die, so
-the chip routes over the block only on met5, between the straps.
+The outline was fixed at RTL freeze from the synthesized cell count at 45%
+starting utilization. The block must be placed in orientation N, because
+the pin sides and the strap positions below assume it.
 
 Pins
 ====
 
-Every signal pin lies on the die edge, 0.40 um deep into the die. The full
-list, edge by edge in order, is the pin order file among the views.
+Every signal pin is one shape on the die edge. North and south pins are met2
+shapes of 0.14 x 0.485 um, and west pins are met3 shapes of 0.80 x 0.30 um.
+Positions are pin centres along the edge, in um from the die's lower-left
+corner. The east edge has no signal pins.
 
-======  =====  =============================================  ===================
-Edge    Layer  Pins                                           Position (um)
-======  =====  =============================================  ===================
-North   met2   ``lane0_*``: clock, reset, ctrl, valid, data    x 680.6 to 690.7
-North   met2   ``lane1_*``                                    x 1957.5 to 1967.7
-North   met2   ``core_clk``                                   x 2641.1
-North   met2   ``lane2_*``                                    x 3276.8 to 3286.9
-North   met2   ``lane3_*``                                    x 4599.8 to 4609.9
-South   met2   ``result_*``, ``trigger``                      x 3001.7 to 3033.9
-West    met3   ``scan_out[15:0]``, ``scan_in[15:0]``          y 507.6 to 549.8
-West    met3   ``ring_*``                                     y 786.4 to 812.3
-West    met3   ``scan_en``, ``test_mode``, ``core_rst_n``     y 921.1 to 923.8
-======  =====  =============================================  ===================
+The table below is generated from the finished DEF by
+``tclsh scripts/pin_table.tcl build/finish/oqpsk_analyzer.def`` and lists
+the pins in the order of the pin order view (``views/oqpsk_analyzer.pins``),
+with the bits of a bus on one row.
 
-Each lane's pins face its PHY slice, 1,318.6 um apart, and the lane's
-receive buffer stands under them. The lane clock enters beside its own data,
-so the lane's clock tree and input paths stay local.
+======  =====  ======================  ==================  =====
+Edge    Layer  Pins                    Position (um)       Pitch
+======  =====  ======================  ==================  =====
+North   met2   ``lane0_clk``           680.57
+North   met2   ``lane0_rst_n``         681.49
+North   met2   ``lane0_ctrl``          682.41
+North   met2   ``lane0_valid``         683.33
+North   met2   ``lane0_data[7:0]``     684.25 to 690.69    0.92
+North   met2   ``lane1_clk``           1954.77
+North   met2   ``lane1_rst_n``         1955.69
+North   met2   ``lane1_ctrl``          1956.61
+North   met2   ``lane1_valid``         1957.53
+North   met2   ``lane1_data[7:0]``     1958.45 to 1964.89  0.92
+North   met2   ``core_clk``            2641.09
+North   met2   ``lane2_clk``           3276.81
+North   met2   ``lane2_rst_n``         3277.73
+North   met2   ``lane2_ctrl``          3278.65
+North   met2   ``lane2_valid``         3279.57
+North   met2   ``lane2_data[7:0]``     3280.49 to 3286.93  0.92
+North   met2   ``lane3_clk``           4599.77
+North   met2   ``lane3_rst_n``         4600.69
+North   met2   ``lane3_ctrl``          4601.61
+North   met2   ``lane3_valid``         4602.53
+North   met2   ``lane3_data[7:0]``     4603.45 to 4609.89  0.92
+South   met2   ``result_data[31:0]``   3000.81 to 3029.33  0.92
+South   met2   ``result_valid``        3030.25
+South   met2   ``result_last``         3031.17
+South   met2   ``result_ready``        3032.09
+South   met2   ``trigger``             3033.01
+West    met3   ``scan_out[0:15]``      511.70 to 532.10    1.36
+West    met3   ``scan_in[0:15]``       533.46 to 553.86    1.36
+West    met3   ``ring_out_data[0:7]``  805.46 to 814.98    1.36
+West    met3   ``ring_out_valid``      816.34
+West    met3   ``ring_in_data[0:7]``   817.70 to 827.22    1.36
+West    met3   ``ring_in_valid``       828.58
+West    met3   ``ring_rst_n``          829.94
+West    met3   ``ring_clk``            831.30
+West    met3   ``scan_en``             930.58
+West    met3   ``test_mode``           931.94
+West    met3   ``core_rst_n``          933.30
+======  =====  ======================  ==================  =====
+
+Each lane's twelve pins lie in a 60 um window centred at (2N + 1)/8 of the
+die width, facing its PHY slice, and the lane's receive buffer is placed
+under them. The lane clock enters beside its own data, so the lane's clock
+tree and input paths stay local. ``core_clk`` enters at the north centre.
 
 Power
 =====
 
-The block's supply pins are its met5 straps, which run the full width of the
-die and end on the west and east edges. The chip grid must feed each strap at
-both ends, where the sign-off drop analysis puts its sources.
+The block's supply pins are its met5 straps. They run the full width of the
+die, from the west edge to the east edge, and current enters them only at
+those two ends.
 
-=======  ==========  =========  ==============================  =====
-Net      Layer       Width      Centres (um, from the die's     Count
-                                lower edge)
-=======  ==========  =========  ==============================  =====
-VGND     met5        16.0 um    55.88 + 180 k, k = 0 to 5       6
-VPWR     met5        16.0 um    145.88 + 180 k, k = 0 to 5      6
-=======  ==========  =========  ==============================  =====
+=======  =====  =======  ==========================  =====
+Net      Layer  Width    Centres (um from the die's  Count
+                         lower edge)
+=======  =====  =======  ==========================  =====
+VGND     met5   16.0 um  55.88 + 180 k, k = 0 to 5   6
+VPWR     met5   16.0 um  145.88 + 180 k, k = 0 to 5  6
+=======  =====  =======  ==========================  =====
 
-The 180 um pitch is the chip grid's. Below the straps, met4 straps of 1.6 um
-every 27.6 um and the met1 rails carry the current to the cells, and the
-SRAMs' rings meet the met5 straps that cross them. The static drop inside the
-block, with ideal supplies at the strap ends and 6 mW per SRAM, is 0.74% on
-VPWR and 0.63% on VGND (run 18 sign-off). The chip's own drop up to the strap ends adds to it,
-and the two together must stay within 2% per rail.
+The chip's met5 grid must continue the straps at the same width, pitch and
+centres, so that each strap is fed at both its west and east ends. The flow
+sets the straps at 16.0 um width and the chip grid's 180 um pitch, with the
+first VGND strap 45.0 um above the core's lower edge. Below them, met4 straps
+of 1.6 um at a 27.6 um pitch (13.8 um offset) and 0.48 um met1 rails carry
+the current to the cells, and the SRAM rings join the met5 straps that cross
+them on their met4 west and east edges.
+
+The sign-off drop analysis of run 18 places ideal sources at both ends of
+every strap and takes 6 mW in each SRAM.
+
+=======  ==============  ==================  ======================
+Rail     Limit, chip     Block, strap ends   Left for the chip grid
+         and block       to cells (run 18)   up to the strap ends
+=======  ==============  ==================  ======================
+VPWR     2%              0.74%               1.26%
+VGND     2%              0.63%               1.37%
+=======  ==============  ==================  ======================
+
+The two drops add, so the chip grid's own static drop up to the strap ends
+must stay within the last column. The SRAM current in the block's figure
+rests on the specification's 6 mW per SRAM, not on an SRAM power view, and
+is an estimate.
 
 Clocks
 ======
 
-Every clock pin drives the block's own tree, and the chip delivers each clock
-at its pin. Latencies are from the pin to the clock pins of the registers and
-SRAMs at ss_100C_1v60 with 5% derates, on the extracted layout of run 18.
+Each clock pin drives the block's own tree, so the chip delivers each clock
+at its pin only. The clocks are asynchronous to one another, and no skew
+between them needs to be kept in the chip.
 
-=============  ================  ==========================================
-Clock          Period            Latency, slow corner (derated)
-=============  ================  ==========================================
-``core_clk``   12.5 ns (func),   2.835 to 3.387 ns (skew 0.552 ns)
-               50 ns (shift)
-``laneN_clk``  25 ns             0.857 to 1.401 ns, each lane within 0.259 ns
-``ring_clk``   100 ns            1.393 to 1.548 ns
-=============  ================  ==========================================
+=============  ==================  =======================  ===============
+Clock          Period              Setup uncertainty        Target
+=============  ==================  =======================  ===============
+``core_clk``   12.5 ns (func),     0.375 ns (func),         skew 0.6 ns,
+               50 ns (shift)       1.5 ns (shift)           insertion 3.5 ns
+``laneN_clk``  25 ns               0.75 ns                  skew 0.5 ns,
+                                                            insertion 3.0 ns
+``ring_clk``   100 ns              3.0 ns
+=============  ==================  =======================  ===============
 
-The port budgets of the interface specification count from the registers'
-mean clock arrival. The delivered SDC files are written after the clock
-tree, with propagated clocks, and already hold that reference. In ``shift``
-every domain is clocked from ``core_clk`` through the lane and ring clock
-muxes, and ``test_mode`` and ``scan_en`` are held by case analysis in each
-mode.
+Hold uncertainty is 50 ps on every clock. Latencies run from the clock pin to
+the clock pins of the registers and SRAMs, on the extracted layout of run
+18. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
+fast corner (ff_n40C_1v95) its minimum rules. Derated figures carry the 5%
+early and late derates, so their skew includes the derates' difference, and
+underated figures leave them out. In ``shift`` the lane and ring registers
+are ``core_clk`` sinks through the clock muxes.
+
+=============  =====  ======  ================  =====  ================  =====
+Clock          Mode   Corner  Latency, derated  Skew   Latency,          Skew
+                              (ns)                     underated (ns)
+=============  =====  ======  ================  =====  ================  =====
+``core_clk``   func   slow    2.932 to 3.517    0.585  3.086 to 3.349    0.263
+``core_clk``   func   fast    1.046 to 1.268    0.222  1.101 to 1.208    0.107
+``core_clk``   shift  slow    2.932 to 3.517    0.585  3.086 to 3.349    0.263
+``core_clk``   shift  fast    1.046 to 1.268    0.222  1.101 to 1.208    0.107
+``lane0_clk``  func   slow    1.007 to 1.139    0.132  1.060 to 1.085    0.024
+``lane0_clk``  func   fast    0.380 to 0.431    0.051  0.400 to 0.410    0.010
+``lane1_clk``  func   slow    0.867 to 0.970    0.103  0.912 to 0.924    0.011
+``lane1_clk``  func   fast    0.328 to 0.368    0.040  0.345 to 0.350    0.005
+``lane2_clk``  func   slow    1.032 to 1.166    0.134  1.087 to 1.111    0.024
+``lane2_clk``  func   fast    0.386 to 0.443    0.058  0.406 to 0.422    0.016
+``lane3_clk``  func   slow    1.155 to 1.416    0.260  1.216 to 1.348    0.132
+``lane3_clk``  func   fast    0.423 to 0.522    0.099  0.445 to 0.497    0.052
+``ring_clk``   func   slow    1.440 to 1.602    0.162  1.516 to 1.525    0.010
+``ring_clk``   func   fast    0.547 to 0.609    0.062  0.576 to 0.580    0.004
+=============  =====  ======  ================  =====  ================  =====
+
+These are the ``finish: extracted clock`` and ``finish: underated clock``
+lines of the finish stage's log. The project's clock report, which extracts
+with the platform's rules, reads ``core_clk`` at 2.835 to 3.387 ns (skew
+0.552 ns) on the same layout, and the sign-off clock check passes with
+3.236 ns of latency and 0.303 ns of skew on its own definition.
+
+Port budgets
+============
+
+External delays count from the clock edge at the port's registers, taken at
+the register nearest the mean arrival. On the chip side a budget therefore
+starts at the pin's clock edge plus the block's mean latency from the table
+above (about 3.2 ns for ``core_clk`` and 0.9 to 1.3 ns for the lane clocks
+at the slow corner). Every minimum delay is 0. Inputs are driven by
+sky130_fd_sc_hd__buf_4, outputs load 10 fF, and no transition may exceed
+0.75 ns.
+
+=========================================  ==============  ========  ======  =======
+Ports                                      Clock           Mode      Input   Output
+=========================================  ==============  ========  ======  =======
+``laneN_data``, ``laneN_ctrl``,            ``laneN_clk``   func      11.0
+``laneN_valid``
+``result_ready``, ``trigger``              ``core_clk``    func      5.0
+``result_data``, ``result_valid``,         ``core_clk``    func              5.0
+``result_last``
+``ring_in_data``, ``ring_in_valid``        ``ring_clk``    func      50.0
+``ring_out_data``, ``ring_out_valid``      ``ring_clk``    func              50.0
+``scan_in[n]``, ``scan_out[n]``            chain n's       func      5.0     5.0
+                                           clock
+every data, reset and scan port            ``core_clk``    shift     20.0    20.0
+=========================================  ==============  ========  ======  =======
+
+Delays are in ns. Chains 0 to 3 run on the lane clocks of lanes 0 to 3, chain
+4 on ``ring_clk`` and chains 5 to 15 on ``core_clk``. The reset pins have no
+clock. Only their paths from the pin to the synchronizers are bounded, at
+8.0 ns, and they have no hold relation. ``test_mode`` and ``scan_en`` are
+static in each mode.
 
 Resets
 ======
 
-``core_rst_n``, ``ring_rst_n`` and ``lane0_rst_n`` to ``lane3_rst_n`` are
-asserted asynchronously and released through two-flop synchronizers in each
-domain. The chip may drive them from any clock. After a core reset or a lane
-reset the transmitter must send the lane alignment sequence, as the
-interface specification sets out.
+``core_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n`` and ``ring_rst_n`` are
+active low. Each is asserted asynchronously and released through a two-flop
+reset synchronizer after two edges of its own domain's clock, so the chip may
+drive them from any clock. The interface specification gives what a reset of
+each domain alone does at the ports.
+
+The specification sets no order between the reset pins. A lane buffer
+restarts only once both of its sides are out of reset, so the order that
+matters is that of the resets and the alignment sequence.
+
+#. ``core_rst_n``, ``ring_rst_n`` and the four lane resets are released, in
+   any order.
+#. The transmitter sends the alignment sequence on all four lanes, starting
+   on the same word on every lane and no earlier than 4 lane clock cycles
+   after the last of ``core_rst_n`` and the lane resets rises. The sequence
+   is at least four multiframes of 32 words (31 K28.0 fillers, then the
+   K28.3 marker), followed by samples without gaps. No control word may
+   follow until the next sequence.
+#. The host loads the coefficient bank and the reference taps through the
+   ring after every core reset, and clears EVENTS once STATUS[0] (aligned)
+   is set.
+
+The transmitter sends the sequence again after every lane reset and every
+core reset, and whenever the host asks for it after EVENTS[0] (realign
+needed). A lane reset pulse of 15 ns or more is seen as a reset. A pulse
+shorter than one core period can be missed, and the lane then reports a fault
+(EVENTS[4+N]) and recovers in full.
+
+Test mode and scan
+==================
+
+``test_mode`` and ``scan_en`` must be held at 0 in functional use. In
+``shift`` both are 1, and the tester shifts every chain from ``core_clk`` at
+20 MHz. The lane and ring clock muxes then pass ``core_clk``, every
+``reset_sync`` passes ``core_rst_n`` straight through, and the lane reset pins
+have no effect. ``scan_en`` opens every clock gate.
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are the
+stitch lines of the placement log of run 18.
+
+=========  ===============  ===========
+Chains     Domain           Flops each
+=========  ===============  ===========
+0 to 3     lanes 0 to 3     212
+4          ring             93
+5 to 14    core             735
+15         core             733
+=========  ===============  ===========
+
+The chains hold all 9,024 flops, so a full load takes 735 shifts, 36.75 us
+at 50 ns. The RTL ties ``scan_out`` low and the layout stitches the chains.
+
+SRAM models
+===========
+
+The seven SRAMs are the kit's sky130_sram_2kbyte_1rw1r_32x512_8 (six) and
+sky130_sram_1kbyte_1rw1r_8x1024_8 (one). The block is built and signed off
+with run-time copies of their views, which differ from the kit's in three
+ways.
+
+* Timing is typical only (1.8 V, 25 C), because the kit has no other view.
+  Every path through an SRAM, in the block's sign-off and in the delivered
+  timing models, is an estimate. The SDC gives the SRAMs twice the cells'
+  derate, 10% early and late.
+* The Liberty copy drops the 0.04 ns transition limit on the address and mask
+  pins, which no cell of the kit meets and at which the setup and hold tables
+  stop. Those pins are held to the block's 0.75 ns instead, and the sign-off
+  lists them as a macro pin exception.
+* The LEF copy gives every SRAM input pin an antenna gate area of 0.06 um2,
+  where the kit's LEF gives none. Its basis is stated in the next
+  subsection.
+
+SRAM antenna gate area
+----------------------
+
+.. note:: This subsection will state the basis of the 0.06 um2 antenna gate
+   area. It has not been filled yet.
 
 Views
 =====
@@ -129,5 +315,24 @@ File (under build/)                           Content
 Each timing model is written in a session of its own, with only that
 corner's library and parasitics loaded, and from constraints without the
 input driving cells, so that no arc carries the driver that the block's own
-sign-off assumes. The SRAMs have typical timing views only, so every path
-through an SRAM in these models is an estimate.
+sign-off assumes.
+
+Open items
+==========
+
+The block is not signed off. The whole sign-off of run 18 gave SIGNOFF OPEN,
+and these items stand.
+
+* Mutants: the testbench catches 25 of 30 mutants over all modules, where 26
+  are needed, and 14 of 20 in control logic, which meets its 14. The
+  pending list gives the reason for each survivor.
+* ``core_clk`` insertion on the kit's maximum RC rules at the slow corner is
+  3.517 ns in the finish stage's report, 17 ps over the 3.5 ns target (skew
+  0.585 ns, within 0.6 ns). The clock report, on the platform's rules, reads
+  3.387 ns.
+* The clock balance follows the tree that the tree builder gives. Runs 13 to
+  15 gave trees that it could not bring under 0.6 ns of skew, so a change
+  ahead of the clock tree can lose the skew again.
+* Every figure that rests on an SRAM view (timing through the SRAMs, SRAM
+  power in the drop and power figures) is an estimate, as above.
+* The basis of the SRAM antenna gate area is not yet stated.
