@@ -14,7 +14,7 @@ include tools/checks-tools.mk
 
 .PHONY: ci check-tools signoff-function signoff-early signoff check-floorplan check-floorplan-fault equivalence-place
 .PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault
-.PHONY: check-gray check-gray-fault check-deskew check-deskew-fault own-check-faults
+.PHONY: check-gray check-gray-fault check-deskew check-deskew-fault check-carrier check-carrier-fault own-check-faults
 
 # CI
 # Every step runs even after one fails, so that a landing shows all of its faults at once.
@@ -104,7 +104,7 @@ define expect_failure
 	echo "PASS $(4): the check fails"
 endef
 
-OWN_CHECKS := check-scan check-fourstate check-clocks check-gray check-deskew
+OWN_CHECKS := check-scan check-fourstate check-clocks check-gray check-deskew check-carrier
 
 own-checks:
 	@failed=""; passed=0; \
@@ -118,7 +118,8 @@ own-checks:
 	test -z "$$failed"
 
 # Each check is seen to fail on a bad input.
-own-check-faults: check-scan-fault check-fourstate-fault check-clocks-fault check-gray-fault check-deskew-fault
+own-check-faults: check-scan-fault check-fourstate-fault check-clocks-fault check-gray-fault check-deskew-fault \
+  check-carrier-fault
 
 # SCAN SHIFT
 # Every chain shifts two patterns in shift mode, with the lane and ring reset pins held low. Chain
@@ -240,3 +241,29 @@ check-deskew-fault:
 	$(call expect_failure,check-deskew DESKEW_LOG=$(CHECK_DIR)/faults/deskew_over.log,$(CHECK_DIR)/faults/deskew_over.out,^FAIL deskew: lane 3 at 6 to 15,deskew fault with lane 3 at 15 of 16)
 	@printf '%s\n' '[0.000 us] test deskew, seed 1, core period 12.500 ns' 'BENCH PASS' > $(CHECK_DIR)/faults/deskew_silent.log
 	$(call expect_failure,check-deskew DESKEW_LOG=$(CHECK_DIR)/faults/deskew_silent.log,$(CHECK_DIR)/faults/deskew_silent.out,^FAIL deskew: no occupancy lines,deskew fault with no occupancy lines)
+
+# CARRIER LOOP LATENCY
+# The testbench's zigbee run on the RTL with a probe bound into the carrier loop. Its samples come
+# at least 20 cycles apart, so each step of the loop has one delay that fits every change.
+CARRIER_RTL ?= $(RTL)
+CARRIER_LOG ?= $(CHECK_DIR)/carrier/carrier.log
+CARRIER_MAX_CYCLES := 9
+
+check-carrier:
+	@mkdir -p $(dir $(CARRIER_LOG))
+	@rm -f $(CARRIER_LOG)
+	@$(call run_check_sim,$(CARRIER_RTL) $(BENCH_FILES) tests/carrier/loop_latency_probe.sv,oqpsk_analyzer_tb,+test=zigbee,$(CARRIER_LOG)); \
+	  status=$$?; \
+	  grep '^carrier latency:' $(CARRIER_LOG); \
+	  cycles=$$(sed -n 's/^carrier latency: derotator input to the phase that the derotator uses, \([0-9]*\) cycles$$/\1/p' $(CARRIER_LOG)); \
+	  if [ -z "$$cycles" ]; then echo "FAIL carrier latency: no settled figure in $(CARRIER_LOG)"; exit 1; fi; \
+	  if [ $$cycles -gt $(CARRIER_MAX_CYCLES) ]; then echo "FAIL carrier latency: $$cycles cycles, limit $(CARRIER_MAX_CYCLES)"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then echo "FAIL carrier latency: the run ended with status $$status"; exit 1; fi; \
+	  echo "PASS carrier latency: $$cycles cycles, limit $(CARRIER_MAX_CYCLES)"
+
+# A register between the phase and the lookup, in a copy of the carrier loop.
+check-carrier-fault:
+	@mkdir -p $(CHECK_DIR)/faults
+	sed 's/^  assign phase_used = /  always_ff @(posedge clk) phase_used <= /' rtl/carrier_loop.sv > $(CHECK_DIR)/faults/carrier_loop.sv
+	@! cmp -s rtl/carrier_loop.sv $(CHECK_DIR)/faults/carrier_loop.sv || { echo "FAIL carrier fault: the phase used assignment was not found"; exit 1; }
+	$(call expect_failure,check-carrier CARRIER_RTL="$(filter-out rtl/carrier_loop.sv,$(RTL)) $(CHECK_DIR)/faults/carrier_loop.sv" CARRIER_LOG=$(CHECK_DIR)/faults/carrier.log,$(CHECK_DIR)/faults/carrier.out,^FAIL carrier latency: 10 cycles,carrier fault with a register before the lookup)
