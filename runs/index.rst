@@ -226,3 +226,14 @@ build this RTL.
      - 59,925
      - 0.658
      - r010_test_enable_and_clock_balance.rst
+   * - 24
+     - 411374e
+     - testbench runs on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r024_deskew_carrier_throughput.rst
