@@ -105,8 +105,8 @@ with open(def_file) as layout_file:
                 nets.append(members)
         statement = []
 
-if die is None or not instances:
-    sys.exit(f"unit picture: no die area or no placed instances in {def_file}")
+if die is None or not instances or not nets:
+    sys.exit(f"unit picture: no die area, placed instances or signal nets in {def_file}")
 
 # UNIT OF EVERY CELL
 # Synthesis keeps hierarchical names on registers and macros only. Every other cell takes the unit
@@ -119,6 +119,8 @@ for name in instances:
         if unit is not None:
             labels[name] = unit
 registers = len(labels)
+if not registers:
+    sys.exit(f"unit picture: no instance of {def_file} matches a unit")
 
 neighbours = defaultdict(set)
 for members in nets:
