@@ -161,21 +161,26 @@ check-fourstate-fault:
 	$(call expect_failure,check-fourstate FOURSTATE_RTL="$(filter-out rtl/readout.sv,$(RTL)) $(CHECK_DIR)/faults/readout.sv" FOURSTATE_LOG=$(CHECK_DIR)/faults/readout.log,$(CHECK_DIR)/faults/readout.out,^FAIL four-state reset: [0-9]+ unknown,four-state fault with result_valid unreset)
 
 # CLOCK AND GRAY REPORTS
-# The latest database of the back end, at the slow corner. Extracted parasitics of a routed database
-# are kept beside the reports and reused while the database is unchanged.
+# The finished database with the parasitics that the finish stage wrote beside it: NAME_slow.spef from
+# the kit's maximum RC rules for ss_100C_1v60 and NAME_fast.spef from the minimum rules for
+# ff_n40C_1v95. Skew and insertion are judged at the slow corner in both modes, the Gray buses at
+# both corners in the functional mode.
 FINAL_DB := $(BUILD)/finish/$(DESIGN).odb
 FINAL_DEF := $(BUILD)/finish/$(DESIGN).def
 final_timing_db = $(firstword $(wildcard $(FINAL_DB) $(FINAL_DEF)) $(FINAL_DB))
-TIMING_DB ?= $(firstword $(wildcard $(FINAL_DB) $(FINAL_DEF) $(BUILD)/route/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).odb) $(FINAL_DB))
-TIMING_SPEF ?= $(CHECK_DIR)/timing/$(notdir $(patsubst %/,%,$(dir $(TIMING_DB)))).spef
+TIMING_DB ?= $(final_timing_db)
+TIMING_PARASITICS ?= $(basename $(TIMING_DB))
 CLOCK_DIR ?= $(CHECK_DIR)/clocks
-GRAY_LOG ?= $(CHECK_DIR)/gray/gray.log
+GRAY_DIR ?= $(CHECK_DIR)/gray
 # name:skew:insertion in ns, from the specification's targets
 CLOCK_TARGETS := core_clk:0.6:3.5 lane*_clk:0.5:3.0
 GRAY_MAX_NS := 8.0
 GRAY_SPREAD_NS := 1.0
-timing_environment = TIMING_DB=$(TIMING_DB) TIMING_SPEF=$(TIMING_SPEF) CLOCK_TARGETS="$(CLOCK_TARGETS)" \
-  GRAY_MAX_NS=$(GRAY_MAX_NS) GRAY_SPREAD_NS=$(GRAY_SPREAD_NS)
+timing_environment = TIMING_DB=$(TIMING_DB) CLOCK_TARGETS="$(CLOCK_TARGETS)" GRAY_MAX_NS=$(GRAY_MAX_NS) \
+  GRAY_SPREAD_NS=$(GRAY_SPREAD_NS)
+# $(1): corner, slow or fast
+corner_environment = TIMING_CORNER=$(1) TIMING_LIB=$$([ $(1) = slow ] && echo $(SLOW_LIB) || echo $(FAST_LIB)) \
+  TIMING_SPEF=$(TIMING_PARASITICS)_$(1).spef
 
 check-clocks: $(MACRO_LEFS) $(MACRO_LIBS)
 	@mkdir -p $(CLOCK_DIR)
@@ -183,36 +188,55 @@ check-clocks: $(MACRO_LEFS) $(MACRO_LIBS)
 	for mode in func shift; do \
 	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
 	  rm -f $(CLOCK_DIR)/$$mode.log; \
-	  ( $(timing_environment) TIMING_MODE=$$mode TIMING_SDC=$$sdc $(call run_check_pnr,scripts/check_clocks.tcl,$(CLOCK_DIR)/$$mode.log); \
+	  ( $(timing_environment) $(call corner_environment,slow) TIMING_MODE=$$mode TIMING_SDC=$$sdc \
+	      $(call run_check_pnr,scripts/check_clocks.tcl,$(CLOCK_DIR)/$$mode.log); \
 	    $(call verdict,$(CLOCK_DIR)/$$mode.log,clocks $$mode,^(timing|clocks):) ) || failed=1; \
 	done; \
 	exit $$failed
 
 check-gray: $(MACRO_LEFS) $(MACRO_LIBS)
-	@mkdir -p $(dir $(GRAY_LOG))
-	@rm -f $(GRAY_LOG)
-	@$(timing_environment) TIMING_MODE=func TIMING_SDC=$(FUNC_SDC) $(call run_check_pnr,scripts/check_gray.tcl,$(GRAY_LOG)); \
-	  $(call verdict,$(GRAY_LOG),gray,^(timing|gray):)
+	@mkdir -p $(GRAY_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  rm -f $(GRAY_DIR)/$$corner.log; \
+	  ( $(timing_environment) $(call corner_environment,$$corner) TIMING_MODE=func TIMING_SDC=$(FUNC_SDC) \
+	      $(call run_check_pnr,scripts/check_gray.tcl,$(GRAY_DIR)/$$corner.log); \
+	    $(call verdict,$(GRAY_DIR)/$$corner.log,gray $$corner,^(timing|gray):) ) || failed=1; \
+	done; \
+	exit $$failed
 
-# A bit of lane 0's Gray write pointer moved to the far end of the core: its lane clock leaf and
-# its wire to the synchronizer then run the length of the block.
+# A bit of lane 0's Gray write pointer moved to the far end of the core and its nets routed again:
+# its lane clock leaf and its wire to the synchronizer then run the length of the block. The fault
+# database gets its own parasitics, extracted with the finish stage's rules.
 MOVED_FLOP := u_lane0.write_gray[2]$$_DFFE_PP0P_
 FAULT_DB := $(CHECK_DIR)/faults/moved_flop.odb
+RC_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # The database is read as it stands: naming it as a prerequisite would rerun its stage.
 $(FAULT_DB): scripts/fault_moved_flop.tcl FORCE
 	@mkdir -p $(@D)
 	@test -s $(TIMING_DB) || { echo "FAIL fault database: no database at $(TIMING_DB)"; exit 1; }
+	rm -f $@ $(basename $@)_slow.spef $(basename $@)_fast.spef
 	FAULT_DB_IN=$(TIMING_DB) FAULT_DB_OUT=$@ FAULT_INSTANCE='$(MOVED_FLOP)' \
+	  FAULT_RULES_SLOW=$(RC_RULES_SLOW) FAULT_RULES_FAST=$(RC_RULES_FAST) \
 	  $(call run_check_pnr,scripts/fault_moved_flop.tcl,$(CHECK_DIR)/faults/moved_flop.log) || { tail -5 $(CHECK_DIR)/faults/moved_flop.log; exit 1; }
+	@grep '^fault:' $(CHECK_DIR)/faults/moved_flop.log
 
+# The moved flop, no database, no parasitics beside the database, the moved flop with the parasitics
+# of the finished layout, fast parasitics missing beside slow ones, and no fast Liberty.
 check-clocks-fault: $(FAULT_DB)
-	$(call expect_failure,check-clocks TIMING_DB=$(FAULT_DB) TIMING_SPEF=$(CHECK_DIR)/faults/moved_flop.spef CLOCK_DIR=$(CHECK_DIR)/faults/clocks,$(CHECK_DIR)/faults/clocks.out,^clocks: lane0_clk func.*FAIL,clock fault with a lane 0 flop at the far end)
+	$(call expect_failure,check-clocks TIMING_DB=$(FAULT_DB) CLOCK_DIR=$(CHECK_DIR)/faults/clocks,$(CHECK_DIR)/faults/clocks.out,^clocks: lane0_clk func.*FAIL,clock fault with a lane 0 flop at the far end)
 	$(call expect_failure,check-clocks TIMING_DB=$(CHECK_DIR)/faults/missing.odb CLOCK_DIR=$(CHECK_DIR)/faults/clocks_missing,$(CHECK_DIR)/faults/clocks_missing.out,^FAIL clocks: no database,clock fault without a database)
+	$(call expect_failure,check-clocks TIMING_PARASITICS=$(CHECK_DIR)/faults/missing CLOCK_DIR=$(CHECK_DIR)/faults/clocks_unextracted,$(CHECK_DIR)/faults/clocks_unextracted.out,^FAIL clocks: no slow parasitics,clock fault without parasitics)
+	$(call expect_failure,check-clocks TIMING_DB=$(FAULT_DB) TIMING_PARASITICS=$(TIMING_PARASITICS) CLOCK_DIR=$(CHECK_DIR)/faults/clocks_stale,$(CHECK_DIR)/faults/clocks_stale.out,^FAIL clocks: the slow parasitics .* are older than,clock fault with the parasitics of the unmoved layout)
 
 check-gray-fault: $(FAULT_DB)
-	$(call expect_failure,check-gray TIMING_DB=$(FAULT_DB) TIMING_SPEF=$(CHECK_DIR)/faults/moved_flop.spef GRAY_LOG=$(CHECK_DIR)/faults/gray.log,$(CHECK_DIR)/faults/gray.out,^gray: u_lane0.write_gray .*FAIL,Gray fault with a pointer flop at the far end)
-	$(call expect_failure,check-gray TIMING_DB=$(CHECK_DIR)/faults/missing.odb GRAY_LOG=$(CHECK_DIR)/faults/gray_missing.log,$(CHECK_DIR)/faults/gray_missing.out,^FAIL gray: no database,Gray fault without a database)
+	$(call expect_failure,check-gray TIMING_DB=$(FAULT_DB) GRAY_DIR=$(CHECK_DIR)/faults/gray,$(CHECK_DIR)/faults/gray.out,^gray: u_lane0.write_gray .*FAIL,Gray fault with a pointer flop at the far end)
+	$(call expect_failure,check-gray TIMING_DB=$(CHECK_DIR)/faults/missing.odb GRAY_DIR=$(CHECK_DIR)/faults/gray_missing,$(CHECK_DIR)/faults/gray_missing.out,^FAIL gray: no database,Gray fault without a database)
+	@ln -sf $(abspath $(TIMING_PARASITICS))_slow.spef $(CHECK_DIR)/faults/slow_only_slow.spef
+	$(call expect_failure,check-gray TIMING_PARASITICS=$(CHECK_DIR)/faults/slow_only GRAY_DIR=$(CHECK_DIR)/faults/gray_slow_only,$(CHECK_DIR)/faults/gray_slow_only.out,^FAIL gray: no fast parasitics,Gray fault without fast parasitics)
+	$(call expect_failure,check-gray FAST_LIB=$(CHECK_DIR)/faults/missing.lib GRAY_DIR=$(CHECK_DIR)/faults/gray_no_liberty,$(CHECK_DIR)/faults/gray_no_liberty.out,^FAIL gray: no fast Liberty,Gray fault without the fast Liberty)
 
 # DESKEW MARGINS
 # The testbench's deskew run on the RTL, or the log named by DESKEW_LOG on the command line. Each

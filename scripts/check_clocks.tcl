@@ -91,11 +91,11 @@ foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
   }
 
   if {[llength $unclocked] > 0} {
-    puts "clocks: $clock $timing_mode, [llength $unclocked] register clock pins have no arrival, the first [lindex $unclocked 0]: FAIL"
+    puts "clocks: $clock $timing_mode, $corner corner, [llength $unclocked] register clock pins have no arrival, the first [lindex $unclocked 0]: FAIL"
     incr failures
   }
   if {$sinks == 0} {
-    puts "clocks: $clock $timing_mode has no sinks: FAIL"
+    puts "clocks: $clock $timing_mode, $corner corner, no sinks: FAIL"
     incr failures
     continue
   }
@@ -114,8 +114,8 @@ foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
       incr failures
     }
   }
-  puts [format "clocks: %s %s, %d sinks, insertion %.3f to %.3f ns, skew %.3f ns, %s" \
-    $clock $timing_mode $sinks $earliest $latest $skew $verdict]
+  puts [format "clocks: %s %s, %s corner, %d sinks, insertion %.3f to %.3f ns, skew %.3f ns, %s" \
+    $clock $timing_mode $corner $sinks $earliest $latest $skew $verdict]
   puts [format "detail: %s %s earliest %s, latest %s, late arrivals alone %.3f to %.3f ns" \
     $clock $timing_mode $earliest_pin $latest_pin $late_min $late_max]
 }
@@ -123,7 +123,7 @@ foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
 # TREE
 # Without a tree, one net would feed every sink of a clock, and the figures would mean nothing.
 if {$widest_net > 200} {
-  puts "clocks: $timing_mode, net $widest_name drives $widest_net pins, so there is no clock tree: FAIL"
+  puts "clocks: $timing_mode, $corner corner, net $widest_name drives $widest_net pins, so there is no clock tree: FAIL"
   incr failures
 }
 

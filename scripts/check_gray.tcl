@@ -36,7 +36,7 @@ set failures 0
 foreach {source sync} $buses {
   set pins [lsort [lmap pin [get_pins -quiet "$sync.stage\\\[0\\\]*/D"] { get_full_name $pin }]]
   if {[llength $pins] != $width} {
-    puts "gray: $source -> $sync has [llength $pins] first-stage D pins, expected $width: FAIL"
+    puts "gray: $source -> $sync, $corner corner, [llength $pins] first-stage D pins, expected $width: FAIL"
     incr failures
     continue
   }
@@ -57,7 +57,7 @@ foreach {source sync} $buses {
     lappend bits $delay
   }
   if {[llength $faults] > 0} {
-    puts "gray: $source -> $sync, [join $faults {, }]: FAIL"
+    puts "gray: $source -> $sync, $corner corner, [join $faults {, }]: FAIL"
     incr failures
     continue
   }
@@ -67,12 +67,12 @@ foreach {source sync} $buses {
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  puts [format "gray: %-19s -> %-26s max %.3f ns, spread %.3f ns, limits %.1f and %.1f ns: %s" \
-    $source $sync $longest $spread $max_limit $spread_limit $verdict]
+  puts [format "gray: %-19s -> %-26s %-4s max %.3f ns, spread %.3f ns, limits %.1f and %.1f ns: %s" \
+    $source $sync $corner $longest $spread $max_limit $spread_limit $verdict]
 }
 
 if {$failures > 0} {
-  puts "FAIL gray: $failures of [expr {[llength $buses] / 2}] buses"
+  puts "FAIL gray $corner: $failures of [expr {[llength $buses] / 2}] buses"
   exit 1
 }
-puts "PASS gray: [expr {[llength $buses] / 2}] buses"
+puts "PASS gray $corner: [expr {[llength $buses] / 2}] buses"
