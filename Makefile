@@ -57,9 +57,20 @@ $(BUILD)/kit/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@.new && mv -f $@.new $@
 
+# The kit's LEFs give no gate area, and the antenna checks then pass any wire on an SRAM input.
+# Every input pin drives two gates, 0.600 um2 at the data, address, mask and select pins and 0.222 um2
+# at clk0 and clk1 (make sram-gate-area on the kit's layouts). A smaller area gives a larger antenna
+# ratio, so 0.06 um2 bounds every pin, with room for the SRAM's own metal on the same net.
+SRAM_GATE_AREA := 0.06
+
 $(BUILD)/kit/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.new && mv -f $@.new $@
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;" }' $< > $@.new && mv -f $@.new $@
+
+.PHONY: sram-gate-area
+sram-gate-area:
+	$(PYTHON_EXE) scripts/sram_gate_area.py $(TECH_LEF) $(SRAM_GATE_AREA) \
+	  $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds $(SRAM_DIR)/lef/$(sram).lef)
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(DESIGN).v
