@@ -14,7 +14,7 @@ include tools/checks-tools.mk
 
 .PHONY: ci check-tools signoff-function signoff-early signoff check-floorplan check-floorplan-fault equivalence-place
 .PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault
-.PHONY: check-gray check-gray-fault check-deskew check-deskew-fault own-check-faults
+.PHONY: check-gray check-gray-fault check-deskew check-deskew-fault own-check-faults cell-classes
 
 # CI
 # Every step runs even after one fails, so that a landing shows all of its faults at once.
@@ -237,6 +237,22 @@ check-gray-fault: $(FAULT_DB)
 	@ln -sf $(abspath $(TIMING_PARASITICS))_slow.spef $(CHECK_DIR)/faults/slow_only_slow.spef
 	$(call expect_failure,check-gray TIMING_PARASITICS=$(CHECK_DIR)/faults/slow_only GRAY_DIR=$(CHECK_DIR)/faults/gray_slow_only,$(CHECK_DIR)/faults/gray_slow_only.out,^FAIL gray: no fast parasitics,Gray fault without fast parasitics)
 	$(call expect_failure,check-gray FAST_LIB=$(CHECK_DIR)/faults/missing.lib GRAY_DIR=$(CHECK_DIR)/faults/gray_no_liberty,$(CHECK_DIR)/faults/gray_no_liberty.out,^FAIL gray: no fast Liberty,Gray fault without the fast Liberty)
+
+# CELL CLASSES
+# The cells of a stage's database by the step of the flow that made them, for the stages in
+# CLASS_STAGES.
+CLASS_STAGES ?= finish
+CLASS_DIR ?= $(CHECK_DIR)/cells
+
+cell-classes:
+	@mkdir -p $(CLASS_DIR)
+	@failed=0; \
+	for stage in $(CLASS_STAGES); do \
+	  rm -f $(CLASS_DIR)/$$stage.log; \
+	  ( CLASS_DB=$(BUILD)/$$stage/$(DESIGN).odb $(call run_check_pnr,scripts/cell_classes.tcl,$(CLASS_DIR)/$$stage.log); \
+	    $(call verdict,$(CLASS_DIR)/$$stage.log,cell classes $$stage,^cells:) ) || failed=1; \
+	done; \
+	exit $$failed
 
 # DESKEW MARGINS
 # The testbench's deskew run on the RTL, or the log named by DESKEW_LOG on the command line. Each
