@@ -90,9 +90,9 @@ unit test not in the repository is named as such.
      - medium
      - Tap each mux input from the trunk at a balanced point and keep each
        lane tree after its mux to about 1.5 ns.
-     - clock report, both modes (run 18: core_clk 0.552 ns of skew and
-       3.387 ns of insertion in both modes, every lane clock within 0.259 ns
-       and 1.401 ns)
+     - clock report, both modes (run 22 on the layout of run 18: core_clk
+       0.585 ns of skew and 3.517 ns of insertion in both modes, 17 ps over
+       the target, every lane clock within 0.260 ns and 1.416 ns)
    * - R9
      - With the met5 straps as block pins, sign-off feeds them everywhere.
        In the chip they are fed only at their ends, and 3 um straps every

@@ -75,16 +75,21 @@ Clocks
 
 Every clock pin drives the block's own tree, and the chip delivers each clock
 at its pin. Latencies are from the pin to the clock pins of the registers and
-SRAMs at ss_100C_1v60 with 5% derates, on the extracted layout of run 18.
+SRAMs at ss_100C_1v60 with 5% derates, on the layout of run 18 with the
+parasitics that the finish stage extracts with the kit's maximum RC rules
+(clock report of run 22).
 
 =============  ================  ==========================================
 Clock          Period            Latency, slow corner (derated)
 =============  ================  ==========================================
-``core_clk``   12.5 ns (func),   2.835 to 3.387 ns (skew 0.552 ns)
+``core_clk``   12.5 ns (func),   2.932 to 3.517 ns (skew 0.585 ns)
                50 ns (shift)
-``laneN_clk``  25 ns             0.857 to 1.401 ns, each lane within 0.259 ns
-``ring_clk``   100 ns            1.393 to 1.548 ns
+``laneN_clk``  25 ns             0.867 to 1.416 ns, each lane within 0.260 ns
+``ring_clk``   100 ns            1.440 to 1.602 ns
 =============  ================  ==========================================
+
+The ``core_clk`` insertion is 17 ps over the specification's 3.5 ns, and the
+block is not signed off on it.
 
 The port budgets of the interface specification count from the registers'
 mean clock arrival. The delivered SDC files are written after the clock
@@ -101,6 +106,50 @@ asserted asynchronously and released through two-flop synchronizers in each
 domain. The chip may drive them from any clock. After a core reset or a lane
 reset the transmitter must send the lane alignment sequence, as the
 interface specification sets out.
+
+SRAM views
+==========
+
+The layout and the sign-off read run-time copies of the kit's SRAM views,
+which the Makefile makes from the kit's files with two changes.
+
+- The Liberty loses the 0.04 ns transition limit on the address and mask
+  pins, which no cell of the kit meets. The SDC holds those pins to the
+  block's 0.75 ns slew limit instead.
+- The LEF gets an antenna gate area of 0.06 um2 on every input pin. The
+  kit's LEF gives none, and the antenna checks would then pass any wire on
+  an SRAM input.
+
+We measured the gate area behind each input pin on the kit's layouts of both
+macros with ``make sram-gate-area`` (run 22). The script extracts the nets of
+each layout with KLayout, traces each pin from its met3 or met4 label through
+the vias, li1 and poly, and sums poly over diffusion on the net. Every input
+pin drives two gates, the nfet and pfet of one inverter stage.
+
+===============================  =========  ========================================
+Input pins                       Gate area  Gates (W in um, L 0.15 um)
+===============================  =========  ========================================
+Data, address, mask and select   0.600 um2  D input of an input flop (nfet 1.0,
+                                            pfet 3.0)
+Clocks ``clk0`` and ``clk1``     0.222 um2  first inverter of the clock driver
+                                            (nfet 0.36, pfet 1.12)
+===============================  =========  ========================================
+
+The figures agree with the kit's SPICE netlists of the macros. The antenna
+ratio divides the wire's side area by the gate area, so a smaller assumed
+area gives a larger ratio, and a check that passes with 0.06 um2 also passes
+with the real 0.222 um2 or more. The SRAM's own metal on the same net counts
+in the real ratio as well, and the LEF does not give it. On each layer the
+router keeps the block's metal on a pin within 400 times 0.06 um2 of side
+area. With the SRAM's own metal added, the real ratio stays at most 340 of
+400 (``clk0`` of the 8x1024 macro, on met3). An assumed area above about
+0.093 um2 would no longer bound that pin. The script prints a line for each
+pin and fails when the assumed area does not bound every pin. Its summary::
+
+    macro: sky130_sram_2kbyte_1rw1r_32x512_8, 59 input pins, gate area 0.2220 to 0.6000 um2, least at clk0
+    macro: sky130_sram_1kbyte_1rw1r_8x1024_8, 34 input pins, gate area 0.2220 to 0.6000 um2, least at clk0
+    sram gate area: least 0.2220 um2 at sky130_sram_2kbyte_1rw1r_32x512_8 clk0, assumed 0.06 um2
+    sram antenna bound: worst sky130_sram_1kbyte_1rw1r_8x1024_8 clk0 on met3, ratio at most 340 of 400
 
 Views
 =====

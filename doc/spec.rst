@@ -824,7 +824,9 @@ Lane flops in ``shift``          2.9 ns          trunk tap 1.0 ns, mux 0.4 ns,
                                                  lane tree 1.5 ns
 ===============================  ==============  =============================
 
-The clock report takes skew from the earliest sink under the 5% early derate
+The clock report times the finished layout at ss_100C_1v60 on the parasitics
+that the finish stage extracts with the kit's maximum RC rules, as sign-off
+does. It takes skew from the earliest sink under the 5% early derate
 to the latest under the 5% late derate, with no credit for the common path,
 and counts each SRAM clock pin at both edges, since the SRAMs launch their
 read data on the falling edge. At about 3.2 ns of insertion the derates alone
@@ -983,8 +985,8 @@ Port budgets        as in the interface             sign-off timing
 ``core_clk``        skew 0.6 ns, insertion 3.5 ns,  clock report, both modes
                     both modes
 Each lane clock     skew 0.5 ns, insertion 3.0 ns   clock report
-Gray pointer buses  8.0 ns from launch to the       Gray report
-                    first synchronizer flop, 1.0
+Gray pointer buses  8.0 ns from launch to the       Gray report, at both
+                    first synchronizer flop, 1.0    corners
                     ns spread, per bus (eight
                     buses)
 Deskew              8 words of skew at the pins     ``+test=deskew``

@@ -226,3 +226,14 @@ build this RTL.
      - 59,925
      - 0.658
      - r010_test_enable_and_clock_balance.rst
+   * - 22
+     - 503013d
+     - own checks on the layout of run 18
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,925
+     - 0.658
+     - r022_checks_on_signoff_parasitics.rst
