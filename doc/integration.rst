@@ -170,10 +170,11 @@ Clock          Mode   Corner  Latency, derated  Skew   Latency,          Skew
 =============  =====  ======  ================  =====  ================  =====
 
 These are the ``finish: extracted clock`` and ``finish: underated clock``
-lines of the finish stage's log. The project's clock report, which extracts
-with the platform's rules, reads ``core_clk`` at 2.835 to 3.387 ns (skew
-0.552 ns) on the same layout, and the sign-off clock check passes with
-3.236 ns of latency and 0.303 ns of skew on its own definition.
+lines of the finish stage's log, and the project's clock report reads the
+same figures from the same parasitics (run 22). The ``core_clk`` insertion is
+17 ps over the specification's 3.5 ns, and the block is not signed off on it.
+The sign-off clock check passes with 3.236 ns of latency and 0.303 ns of skew
+on its own definition.
 
 Port budgets
 ============
@@ -279,14 +280,52 @@ ways.
   stop. Those pins are held to the block's 0.75 ns instead, and the sign-off
   lists them as a macro pin exception.
 * The LEF copy gives every SRAM input pin an antenna gate area of 0.06 um2,
-  where the kit's LEF gives none. Its basis is stated in the next
-  subsection.
+  where the kit's LEF gives none. Its basis is stated under SRAM views
+  below.
 
-SRAM antenna gate area
-----------------------
+SRAM views
+==========
 
-.. note:: This subsection will state the basis of the 0.06 um2 antenna gate
-   area. It has not been filled yet.
+The layout and the sign-off read run-time copies of the kit's SRAM views,
+which the Makefile makes from the kit's files with two changes.
+
+- The Liberty loses the 0.04 ns transition limit on the address and mask
+  pins, which no cell of the kit meets. The SDC holds those pins to the
+  block's 0.75 ns slew limit instead.
+- The LEF gets an antenna gate area of 0.06 um2 on every input pin. The
+  kit's LEF gives none, and the antenna checks would then pass any wire on
+  an SRAM input.
+
+We measured the gate area behind each input pin on the kit's layouts of both
+macros with ``make sram-gate-area`` (run 22). The script extracts the nets of
+each layout with KLayout, traces each pin from its met3 or met4 label through
+the vias, li1 and poly, and sums poly over diffusion on the net. Every input
+pin drives two gates, the nfet and pfet of one inverter stage.
+
+===============================  =========  ========================================
+Input pins                       Gate area  Gates (W in um, L 0.15 um)
+===============================  =========  ========================================
+Data, address, mask and select   0.600 um2  D input of an input flop (nfet 1.0,
+                                            pfet 3.0)
+Clocks ``clk0`` and ``clk1``     0.222 um2  first inverter of the clock driver
+                                            (nfet 0.36, pfet 1.12)
+===============================  =========  ========================================
+
+The figures agree with the kit's SPICE netlists of the macros. The antenna
+ratio divides the wire's side area by the gate area, so a smaller assumed
+area gives a larger ratio, and a check that passes with 0.06 um2 also passes
+with the real 0.222 um2 or more. The SRAM's own metal on the same net counts
+in the real ratio as well, and the LEF does not give it. On each layer the
+router keeps the block's metal on a pin within 400 times 0.06 um2 of side
+area. With the SRAM's own metal added, the real ratio stays at most 340 of
+400 (``clk0`` of the 8x1024 macro, on met3). An assumed area above about
+0.093 um2 would no longer bound that pin. The script prints a line for each
+pin and fails when the assumed area does not bound every pin. Its summary::
+
+    macro: sky130_sram_2kbyte_1rw1r_32x512_8, 59 input pins, gate area 0.2220 to 0.6000 um2, least at clk0
+    macro: sky130_sram_1kbyte_1rw1r_8x1024_8, 34 input pins, gate area 0.2220 to 0.6000 um2, least at clk0
+    sram gate area: least 0.2220 um2 at sky130_sram_2kbyte_1rw1r_32x512_8 clk0, assumed 0.06 um2
+    sram antenna bound: worst sky130_sram_1kbyte_1rw1r_8x1024_8 clk0 on met3, ratio at most 340 of 400
 
 Views
 =====
@@ -328,11 +367,9 @@ and these items stand.
   pending list gives the reason for each survivor.
 * ``core_clk`` insertion on the kit's maximum RC rules at the slow corner is
   3.517 ns in the finish stage's report, 17 ps over the 3.5 ns target (skew
-  0.585 ns, within 0.6 ns). The clock report, on the platform's rules, reads
-  3.387 ns.
+  0.585 ns, within 0.6 ns), and the clock report reads the same.
 * The clock balance follows the tree that the tree builder gives. Runs 13 to
   15 gave trees that it could not bring under 0.6 ns of skew, so a change
   ahead of the clock tree can lose the skew again.
 * Every figure that rests on an SRAM view (timing through the SRAMs, SRAM
   power in the drop and power figures) is an estimate, as above.
-* The basis of the SRAM antenna gate area is not yet stated.
