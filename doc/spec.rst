@@ -868,28 +868,25 @@ along 5.2 mm of met5 is then most of the total. For a strap of width w fed at
 both ends with its current I spread along it, the largest drop is
 I x R / 8, with R = 0.0285 ohm/sq x 5,165 um / w.
 
-The current is 37 mA per rail, an estimate. The seven SRAMs take 23.3 mA at
-6 mW each and 1.8 V, and the logic is estimated at 13.7 mA until the
-workload run gives its power. The SRAM current enters only the straps that
-cross the SRAM row, which makes those straps the worst.
+The plan estimated 37 mA per rail, of which the seven SRAMs take 23.3 mA at
+6 mW each and 1.8 V. We size the straps for more, about 100 mW of cells
+spread over the 540 um of logic height and 42 mW of SRAMs in their 440 um
+row. The whole sign-off of run 18 gives 115.4 mW for the block in all.
 
-====================================  ===================  =================
-Straps per rail                       Current per strap    Largest met5 drop
-                                      over the SRAMs
-====================================  ===================  =================
-3 um every 180 um (plan's example)    37 / 6 = 6.2 mA,     37.8 mV, 2.1%
-                                      spread evenly
-10 um every 150 um, 3 over the row    23.3 / 3 + 13.7 / 7  17.9 mV, 1.0%
-                                      = 9.7 mA
-====================================  ===================  =================
+====================================  ==================================
+Straps per rail                       Largest met5 drop, fed at the ends
+====================================  ==================================
+3 um every 180 um (plan's example)    37.8 mV, 2.1%, at the plan's 37 mA
+16 um every 180 um                    21 mV (1.2%) under the cells, 11 mV
+                                      under the SRAMs
+====================================  ==================================
 
-We use 10 um straps, VDD and VSS alternating 75 um apart, so that each rail
-has one strap every 150 um and three of each rail cross the SRAM row. Over
-the estimated 1,033 um height that is seven straps per rail. This leaves
-1.0% for the met4 straps, vias, met1 rails and the SRAM rings. The met4
-straps are 1.6 um wide every 100 um per rail, and with the logic's current
-spread over 3.4 mm^2 their drop and that of the met1 rails are below 0.1 mV.
-The integration notes give the strap width, pitch and offset.
+We use 16 um straps every 180 um per rail, the chip grid's pitch, with VGND
+at 55.88 um and VPWR at 145.88 um above the die's south edge, six of each.
+This leaves about 0.8% for the met4 straps, vias, met1 rails and the SRAM
+rings. The met4 straps are 1.6 um wide at a 27.6 um pitch. The whole sign-off
+of run 18 measured 0.74% on VPWR and 0.63% on VGND with the feeds at the strap
+ends. The integration notes give the strap width, pitch and offset.
 
 Static drop is judged by the sign-off ir check with its sources at the west and
 east ends of the met5 straps only, at 2% per rail with 6 mW in each SRAM.
