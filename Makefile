@@ -47,7 +47,7 @@ SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB)
 FLOW_COMMON := flow/settings.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 
-.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views final-picture clean-flow
+.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views copy-views final-picture clean-flow
 FORCE:
 
 # SRAM VIEWS
@@ -132,38 +132,73 @@ $(BUILD)/picture/$(DESIGN)_final.png: $(BUILD)/finish/$(DESIGN).odb flow/picture
 	@test -s $@
 
 # HAND-OFF VIEWS
-# The abstract, netlist, constraints and pin order come from one session, and the timing model of each
-# corner from a session of its own, with that corner's parasitics.
+# Every view comes from the finished database. Each corner's timing model and clock latencies come
+# from a session of its own, with only that corner's library and parasitics loaded. The abstract,
+# netlists, constraints and pin order come from one session after them, because the constraints hold
+# the latencies of every corner.
 VIEWS := $(BUILD)/views
-VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
-  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+TYPICAL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+TYPICAL_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 FINAL_DB := $(BUILD)/finish/$(DESIGN).odb
+VIEW_TEXT := $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN).pins
+VIEW_SESSION := $(DESIGN).lef $(DESIGN).v $(DESIGN)_power.v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN).pins
+VIEW_FILES := $(VIEW_TEXT:%=$(VIEWS)/%) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+
+# The stage digests hold the thread count, so a THREADS given for the views alone would rerun every
+# stage. The views take theirs from VIEW_THREADS instead.
+VIEW_THREADS ?= 4
+$(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS)/latency_%.txt): private THREADS = $(VIEW_THREADS)
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl flow/scenes.tcl $(FLOW_COMMON)
+$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_ss_100C_1v60.spef: $(BUILD)/finish/$(DESIGN)_slow.spef
+$(VIEWS)/$(DESIGN)_ff_n40C_1v95.spef: $(BUILD)/finish/$(DESIGN)_fast.spef
+$(VIEWS)/$(DESIGN)_ss_100C_1v60.spef $(VIEWS)/$(DESIGN)_ff_n40C_1v95.spef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_tt_025C_1v80.spef: $(FINAL_DB) flow/typical_rc.tcl flow/settings.tcl $(MACRO_LEFS) $(TYPICAL_RC_RULES)
 	@mkdir -p $(@D)
 	rm -f $@
-	STAGE=views STAGE_INPUT=$(FINAL_DB) STAGE_DIR=$(@D) $(call run_pnr,flow/abstract.tcl,$(@D)/abstract.log) || { tail -30 $(@D)/abstract.log; exit 1; }
+	STAGE=views STAGE_INPUT=$(FINAL_DB) STAGE_DIR=$(@D) VIEW_SPEF=$@ \
+	  $(call run_pnr,flow/typical_rc.tcl,$(@D)/typical_rc.log) || { tail -30 $(@D)/typical_rc.log; exit 1; }
 	@test -s $@
 
 define view_corner
-$(VIEWS)/$(DESIGN)_$(1).spef: $(BUILD)/finish/$(DESIGN)_$(2).spef
+$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/latency_$(1).txt &: $(FINAL_DB) $(VIEWS)/$(DESIGN)_$(1).spef flow/timing_model.tcl \
+  $(FLOW_COMMON) $(2)
 	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(VIEWS)/$(DESIGN)_$(1).lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_$(1).spef flow/timing_model.tcl $(FLOW_COMMON) $(3)
-	@mkdir -p $$(@D)
-	rm -f $$@
-	STAGE=views STAGE_INPUT=$(FINAL_DB) STAGE_DIR=$$(@D) VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(1).spef \
+	rm -f $(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/latency_$(1).txt
+	STAGE=views STAGE_INPUT=$(FINAL_DB) STAGE_DIR=$$(@D) VIEW_CORNER=$(1) VIEW_LIB=$(2) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(1).spef \
 	  $$(call run_pnr,flow/timing_model.tcl,$$(@D)/timing_model_$(1).log) || { tail -30 $$(@D)/timing_model_$(1).log; exit 1; }
-	@test -s $$@
+	@test -s $(VIEWS)/$(DESIGN)_$(1).lib && test -s $(VIEWS)/latency_$(1).txt
 endef
-$(eval $(call view_corner,ss_100C_1v60,slow,$(SLOW_LIB)))
-$(eval $(call view_corner,ff_n40C_1v95,fast,$(FAST_LIB)))
+$(eval $(call view_corner,ss_100C_1v60,$(SLOW_LIB)))
+$(eval $(call view_corner,tt_025C_1v80,$(TYPICAL_LIB)))
+$(eval $(call view_corner,ff_n40C_1v95,$(FAST_LIB)))
+
+$(VIEW_SESSION:%=$(VIEWS)/%) &: $(FINAL_DB) flow/abstract.tcl $(SCENE_FILES) $(FLOW_COMMON) \
+  $(VIEW_CORNERS:%=$(VIEWS)/latency_%.txt)
+	@mkdir -p $(@D)
+	rm -f $(VIEW_SESSION:%=$(VIEWS)/%)
+	STAGE=views STAGE_INPUT=$(FINAL_DB) STAGE_DIR=$(@D) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  $(call run_pnr,flow/abstract.tcl,$(@D)/abstract.log) || { tail -30 $(@D)/abstract.log; exit 1; }
+	@for view in $(VIEW_SESSION:%=$(VIEWS)/%); do test -s $$view || { echo "views: no $$view"; exit 1; }; done
 
 $(BUILD)/finish/$(DESIGN)_slow.spef $(BUILD)/finish/$(DESIGN)_fast.spef: $(FINAL_DB)
+
+# COMMITTED VIEWS
+# The text views that the chip team reads are kept in views/, and the sign-off proves them equal to
+# a rebuild. After a new layout, make views copy-views brings them up to date for a commit.
+copy-views: $(VIEW_TEXT:%=$(VIEWS)/%)
+	@mkdir -p views
+	cp $^ views/
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/picture $(STAMPS) $(BUILD)/kit
