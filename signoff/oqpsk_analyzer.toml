@@ -124,3 +124,21 @@ build = "tclsh tests/faults/turned_sram.tcl build/place/oqpsk_analyzer.def build
 command = "make check-floorplan"
 says = "FAIL macro orientation"
 needs = ["build/place/oqpsk_analyzer.def"]
+
+# HAND-OFF VIEWS
+# The text views in views/ are those that make views builds from the finished database.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.pins"
+built = "build/views/*.pins"
