@@ -106,10 +106,11 @@ write_verilog -remove_cells [list $tap_cell sky130_fd_sc_hd__decap_* sky130_fd_s
 write_verilog -include_pwr_gnd $views_dir/${design}_power.v
 
 # HAND-OFF CONSTRAINTS
-# Only what the chip can see: clocks, case analysis, port delays, drivers, loads and the exceptions
-# between ports. A port budget counts from the clock arrival at one of the block's registers, near the
-# mean, so each delay is written from the clock pin with that arrival added, at each corner. The
-# derates are left out because the timing model already carries them.
+# Only what the chip can see: clocks, case analysis, port delays, drivers, loads, derates and the
+# exceptions between ports. A port budget counts from the clock arrival at one of the block's
+# registers, near the mean, so each delay is written from the clock pin with that arrival added, at
+# each corner. The global derates stay in, because the timing model's delay arcs carry none (its
+# check arcs do), and those on the SRAMs are left to the model.
 set corners $::env(VIEW_CORNERS)
 set latency [dict create]
 foreach corner $corners {
@@ -172,6 +173,7 @@ proc write_constraints {mode path} {
   set drivers [dict create]
   set loads [dict create]
   set limits {}
+  set derates {}
   set exceptions {}
   set dropped [dict create]
   foreach line [split $text \n] {
@@ -201,7 +203,7 @@ proc write_constraints {mode path} {
           set arrival [dict get {set_input_delay,max late set_input_delay,min early set_output_delay,max early
             set_output_delay,min late} $command,$bound]
           set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
-          set value "\[expr {$value $sign \$${arrival}($clock)}\]"
+          set value "\[expr {$value $sign \$${arrival}_arrival($clock)}\]"
         }
         dict lappend delays [list $command $clock $bound $value] {*}[port_list $line]
       }
@@ -231,7 +233,14 @@ proc write_constraints {mode path} {
         dict incr dropped disabled_arcs
       }
       set_timing_derate {
-        dict incr dropped derates
+        if {[regexp {\[get_} $line]} {
+          dict incr dropped inner_derates
+        } elseif {[regexp {^set_timing_derate -(early|late) (\S+)$} $line -> side value]} {
+          lappend derates "set_timing_derate -$side [number $value] -cell_delay" \
+            "set_timing_derate -$side [number $value] -net_delay"
+        } else {
+          lappend derates $line
+        }
       }
       current_design {
       }
@@ -251,19 +260,17 @@ proc write_constraints {mode path} {
     "if \{!\[info exists view_corner\]\} \{" "  set view_corner [lindex $corners 0]" "\}" ""
   lappend out "# CLOCK LATENCY" \
     "# Early and late arrival in ns from each clock pin to the register that the port budgets count" \
-    "# from, on the finished layout with the drivers below." "set clock_latency \{"
+    "# from, on the finished layout with the drivers below." "switch -- \$view_corner \{"
   foreach corner $corners {
-    lappend out "  $corner \{"
+    set early {}
+    set late {}
     dict for {clock times} [dict get $latency $mode $corner] {
-      lappend out [format "    %-10s {%s %s}" $clock {*}$times]
+      lappend early $clock [lindex $times 0]
+      lappend late $clock [lindex $times 1]
     }
-    lappend out "  \}"
+    lappend out "  $corner \{" "    array set early_arrival \{$early\}" "    array set late_arrival \{$late\}" "  \}"
   }
-  lappend out "\}" \
-    "if \{!\[dict exists \$clock_latency \$view_corner\]\} \{" \
-    "  error \"no clock latency for corner \$view_corner\"" "\}" \
-    "dict for \{clock times\} \[dict get \$clock_latency \$view_corner\] \{" \
-    "  lassign \$times early(\$clock) late(\$clock)" "\}" ""
+  lappend out "  default \{" "    error \"no clock latency for corner \$view_corner\"" "  \}" "\}" ""
 
   lappend out "# CLOCKS" {*}$clocks ""
   lappend out "# MODE" {*}$cases ""
@@ -284,7 +291,8 @@ proc write_constraints {mode path} {
     set target [expr {[lsort $names] eq [lsort $outputs] ? {[all_outputs]} : [ports $names]}]
     lappend out "set_load $options $target"
   }
-  lappend out {*}$limits
+  lappend out {*}$limits "" "# DERATES" \
+    "# The timing model's delay arcs carry no derate of their own, so these apply to them too." {*}$derates
   if {[llength $exceptions]} {
     lappend out "" "# EXCEPTIONS BETWEEN PORTS" {*}$exceptions
   }

@@ -10,37 +10,22 @@ if {![info exists view_corner]} {
 # CLOCK LATENCY
 # Early and late arrival in ns from each clock pin to the register that the port budgets count
 # from, on the finished layout with the drivers below.
-set clock_latency {
+switch -- $view_corner {
   ss_100C_1v60 {
-    core_clk   {3.0316 3.3507}
-    lane0_clk  {1.0186 1.1258}
-    lane1_clk  {0.8729 0.9648}
-    lane2_clk  {1.0444 1.1543}
-    lane3_clk  {1.2148 1.3426}
-    ring_clk   {1.4448 1.5968}
+    array set early_arrival {core_clk 3.0316 lane0_clk 1.0186 lane1_clk 0.8729 lane2_clk 1.0444 lane3_clk 1.2148 ring_clk 1.4448}
+    array set late_arrival {core_clk 3.3507 lane0_clk 1.1258 lane1_clk 0.9648 lane2_clk 1.1543 lane3_clk 1.3426 ring_clk 1.5968}
   }
   tt_025C_1v80 {
-    core_clk   {1.6512 1.8250}
-    lane0_clk  {0.5674 0.6271}
-    lane1_clk  {0.4869 0.5382}
-    lane2_clk  {0.5790 0.6399}
-    lane3_clk  {0.6706 0.7412}
-    ring_clk   {0.8111 0.8964}
+    array set early_arrival {core_clk 1.6512 lane0_clk 0.5674 lane1_clk 0.4869 lane2_clk 0.5790 lane3_clk 0.6706 ring_clk 0.8111}
+    array set late_arrival {core_clk 1.8250 lane0_clk 0.6271 lane1_clk 0.5382 lane2_clk 0.6399 lane3_clk 0.7412 ring_clk 0.8964}
   }
   ff_n40C_1v95 {
-    core_clk   {1.0927 1.2077}
-    lane0_clk  {0.3849 0.4255}
-    lane1_clk  {0.3304 0.3652}
-    lane2_clk  {0.3919 0.4332}
-    lane3_clk  {0.4497 0.4970}
-    ring_clk   {0.5492 0.6070}
+    array set early_arrival {core_clk 1.0927 lane0_clk 0.3849 lane1_clk 0.3304 lane2_clk 0.3919 lane3_clk 0.4497 ring_clk 0.5492}
+    array set late_arrival {core_clk 1.2077 lane0_clk 0.4255 lane1_clk 0.3652 lane2_clk 0.4332 lane3_clk 0.4970 ring_clk 0.6070}
   }
-}
-if {![dict exists $clock_latency $view_corner]} {
-  error "no clock latency for corner $view_corner"
-}
-dict for {clock times} [dict get $clock_latency $view_corner] {
-  lassign $times early($clock) late($clock)
+  default {
+    error "no clock latency for corner $view_corner"
+  }
 }
 
 # CLOCKS
@@ -75,46 +60,53 @@ set_case_analysis 0 [get_ports {test_mode}]
 
 # PORT DELAYS
 set_input_delay 0.0 -clock [get_clocks {core_clk}] -add_delay [get_ports {core_rst_n}]
-set_input_delay [expr {0.0 + $early(lane0_clk)}] -clock [get_clocks {lane0_clk}] -min -add_delay [get_ports {lane0_ctrl lane0_data[*] lane0_valid scan_in[0]}]
-set_input_delay [expr {11.0 + $late(lane0_clk)}] -clock [get_clocks {lane0_clk}] -max -add_delay [get_ports {lane0_ctrl lane0_data[*] lane0_valid}]
+set_input_delay [expr {0.0 + $early_arrival(lane0_clk)}] -clock [get_clocks {lane0_clk}] -min -add_delay [get_ports {lane0_ctrl lane0_data[*] lane0_valid scan_in[0]}]
+set_input_delay [expr {11.0 + $late_arrival(lane0_clk)}] -clock [get_clocks {lane0_clk}] -max -add_delay [get_ports {lane0_ctrl lane0_data[*] lane0_valid}]
 set_input_delay 0.0 -clock [get_clocks {lane0_clk}] -add_delay [get_ports {lane0_rst_n}]
-set_input_delay [expr {0.0 + $early(lane1_clk)}] -clock [get_clocks {lane1_clk}] -min -add_delay [get_ports {lane1_ctrl lane1_data[*] lane1_valid scan_in[1]}]
-set_input_delay [expr {11.0 + $late(lane1_clk)}] -clock [get_clocks {lane1_clk}] -max -add_delay [get_ports {lane1_ctrl lane1_data[*] lane1_valid}]
+set_input_delay [expr {0.0 + $early_arrival(lane1_clk)}] -clock [get_clocks {lane1_clk}] -min -add_delay [get_ports {lane1_ctrl lane1_data[*] lane1_valid scan_in[1]}]
+set_input_delay [expr {11.0 + $late_arrival(lane1_clk)}] -clock [get_clocks {lane1_clk}] -max -add_delay [get_ports {lane1_ctrl lane1_data[*] lane1_valid}]
 set_input_delay 0.0 -clock [get_clocks {lane1_clk}] -add_delay [get_ports {lane1_rst_n}]
-set_input_delay [expr {0.0 + $early(lane2_clk)}] -clock [get_clocks {lane2_clk}] -min -add_delay [get_ports {lane2_ctrl lane2_data[*] lane2_valid scan_in[2]}]
-set_input_delay [expr {11.0 + $late(lane2_clk)}] -clock [get_clocks {lane2_clk}] -max -add_delay [get_ports {lane2_ctrl lane2_data[*] lane2_valid}]
+set_input_delay [expr {0.0 + $early_arrival(lane2_clk)}] -clock [get_clocks {lane2_clk}] -min -add_delay [get_ports {lane2_ctrl lane2_data[*] lane2_valid scan_in[2]}]
+set_input_delay [expr {11.0 + $late_arrival(lane2_clk)}] -clock [get_clocks {lane2_clk}] -max -add_delay [get_ports {lane2_ctrl lane2_data[*] lane2_valid}]
 set_input_delay 0.0 -clock [get_clocks {lane2_clk}] -add_delay [get_ports {lane2_rst_n}]
-set_input_delay [expr {0.0 + $early(lane3_clk)}] -clock [get_clocks {lane3_clk}] -min -add_delay [get_ports {lane3_ctrl lane3_data[*] lane3_valid scan_in[3]}]
-set_input_delay [expr {11.0 + $late(lane3_clk)}] -clock [get_clocks {lane3_clk}] -max -add_delay [get_ports {lane3_ctrl lane3_data[*] lane3_valid}]
+set_input_delay [expr {0.0 + $early_arrival(lane3_clk)}] -clock [get_clocks {lane3_clk}] -min -add_delay [get_ports {lane3_ctrl lane3_data[*] lane3_valid scan_in[3]}]
+set_input_delay [expr {11.0 + $late_arrival(lane3_clk)}] -clock [get_clocks {lane3_clk}] -max -add_delay [get_ports {lane3_ctrl lane3_data[*] lane3_valid}]
 set_input_delay 0.0 -clock [get_clocks {lane3_clk}] -add_delay [get_ports {lane3_rst_n}]
-set_input_delay [expr {0.0 + $early(core_clk)}] -clock [get_clocks {core_clk}] -min -add_delay [get_ports {result_ready scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] trigger}]
-set_input_delay [expr {5.0 + $late(core_clk)}] -clock [get_clocks {core_clk}] -max -add_delay [get_ports {result_ready scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] trigger}]
-set_input_delay [expr {0.0 + $early(ring_clk)}] -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_in_data[*] ring_in_valid scan_in[4]}]
-set_input_delay [expr {50.0 + $late(ring_clk)}] -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay [expr {0.0 + $early_arrival(core_clk)}] -clock [get_clocks {core_clk}] -min -add_delay [get_ports {result_ready scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] trigger}]
+set_input_delay [expr {5.0 + $late_arrival(core_clk)}] -clock [get_clocks {core_clk}] -max -add_delay [get_ports {result_ready scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] trigger}]
+set_input_delay [expr {0.0 + $early_arrival(ring_clk)}] -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_in_data[*] ring_in_valid scan_in[4]}]
+set_input_delay [expr {50.0 + $late_arrival(ring_clk)}] -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_in_data[*] ring_in_valid}]
 set_input_delay 0.0 -clock [get_clocks {ring_clk}] -add_delay [get_ports {ring_rst_n}]
-set_input_delay [expr {5.0 + $late(lane0_clk)}] -clock [get_clocks {lane0_clk}] -max -add_delay [get_ports {scan_in[0]}]
-set_input_delay [expr {5.0 + $late(lane1_clk)}] -clock [get_clocks {lane1_clk}] -max -add_delay [get_ports {scan_in[1]}]
-set_input_delay [expr {5.0 + $late(lane2_clk)}] -clock [get_clocks {lane2_clk}] -max -add_delay [get_ports {scan_in[2]}]
-set_input_delay [expr {5.0 + $late(lane3_clk)}] -clock [get_clocks {lane3_clk}] -max -add_delay [get_ports {scan_in[3]}]
-set_input_delay [expr {5.0 + $late(ring_clk)}] -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {scan_in[4]}]
-set_output_delay [expr {0.0 - $late(core_clk)}] -clock [get_clocks {core_clk}] -min -add_delay [get_ports {result_data[*] result_last result_valid scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay [expr {5.0 - $early(core_clk)}] -clock [get_clocks {core_clk}] -max -add_delay [get_ports {result_data[*] result_last result_valid scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay [expr {0.0 - $late(ring_clk)}] -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data[*] ring_out_valid scan_out[4]}]
-set_output_delay [expr {50.0 - $early(ring_clk)}] -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay [expr {0.0 - $late(lane0_clk)}] -clock [get_clocks {lane0_clk}] -min -add_delay [get_ports {scan_out[0]}]
-set_output_delay [expr {5.0 - $early(lane0_clk)}] -clock [get_clocks {lane0_clk}] -max -add_delay [get_ports {scan_out[0]}]
-set_output_delay [expr {0.0 - $late(lane1_clk)}] -clock [get_clocks {lane1_clk}] -min -add_delay [get_ports {scan_out[1]}]
-set_output_delay [expr {5.0 - $early(lane1_clk)}] -clock [get_clocks {lane1_clk}] -max -add_delay [get_ports {scan_out[1]}]
-set_output_delay [expr {0.0 - $late(lane2_clk)}] -clock [get_clocks {lane2_clk}] -min -add_delay [get_ports {scan_out[2]}]
-set_output_delay [expr {5.0 - $early(lane2_clk)}] -clock [get_clocks {lane2_clk}] -max -add_delay [get_ports {scan_out[2]}]
-set_output_delay [expr {0.0 - $late(lane3_clk)}] -clock [get_clocks {lane3_clk}] -min -add_delay [get_ports {scan_out[3]}]
-set_output_delay [expr {5.0 - $early(lane3_clk)}] -clock [get_clocks {lane3_clk}] -max -add_delay [get_ports {scan_out[3]}]
-set_output_delay [expr {5.0 - $early(ring_clk)}] -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {scan_out[4]}]
+set_input_delay [expr {5.0 + $late_arrival(lane0_clk)}] -clock [get_clocks {lane0_clk}] -max -add_delay [get_ports {scan_in[0]}]
+set_input_delay [expr {5.0 + $late_arrival(lane1_clk)}] -clock [get_clocks {lane1_clk}] -max -add_delay [get_ports {scan_in[1]}]
+set_input_delay [expr {5.0 + $late_arrival(lane2_clk)}] -clock [get_clocks {lane2_clk}] -max -add_delay [get_ports {scan_in[2]}]
+set_input_delay [expr {5.0 + $late_arrival(lane3_clk)}] -clock [get_clocks {lane3_clk}] -max -add_delay [get_ports {scan_in[3]}]
+set_input_delay [expr {5.0 + $late_arrival(ring_clk)}] -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {scan_in[4]}]
+set_output_delay [expr {0.0 - $late_arrival(core_clk)}] -clock [get_clocks {core_clk}] -min -add_delay [get_ports {result_data[*] result_last result_valid scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay [expr {5.0 - $early_arrival(core_clk)}] -clock [get_clocks {core_clk}] -max -add_delay [get_ports {result_data[*] result_last result_valid scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay [expr {0.0 - $late_arrival(ring_clk)}] -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data[*] ring_out_valid scan_out[4]}]
+set_output_delay [expr {50.0 - $early_arrival(ring_clk)}] -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay [expr {0.0 - $late_arrival(lane0_clk)}] -clock [get_clocks {lane0_clk}] -min -add_delay [get_ports {scan_out[0]}]
+set_output_delay [expr {5.0 - $early_arrival(lane0_clk)}] -clock [get_clocks {lane0_clk}] -max -add_delay [get_ports {scan_out[0]}]
+set_output_delay [expr {0.0 - $late_arrival(lane1_clk)}] -clock [get_clocks {lane1_clk}] -min -add_delay [get_ports {scan_out[1]}]
+set_output_delay [expr {5.0 - $early_arrival(lane1_clk)}] -clock [get_clocks {lane1_clk}] -max -add_delay [get_ports {scan_out[1]}]
+set_output_delay [expr {0.0 - $late_arrival(lane2_clk)}] -clock [get_clocks {lane2_clk}] -min -add_delay [get_ports {scan_out[2]}]
+set_output_delay [expr {5.0 - $early_arrival(lane2_clk)}] -clock [get_clocks {lane2_clk}] -max -add_delay [get_ports {scan_out[2]}]
+set_output_delay [expr {0.0 - $late_arrival(lane3_clk)}] -clock [get_clocks {lane3_clk}] -min -add_delay [get_ports {scan_out[3]}]
+set_output_delay [expr {5.0 - $early_arrival(lane3_clk)}] -clock [get_clocks {lane3_clk}] -max -add_delay [get_ports {scan_out[3]}]
+set_output_delay [expr {5.0 - $early_arrival(ring_clk)}] -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {scan_out[4]}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load -pin_load 0.0100 [all_outputs]
 set_max_transition 0.7500 [current_design]
+
+# DERATES
+# The timing model's delay arcs carry no derate of their own, so these apply to them too.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
 
 # EXCEPTIONS BETWEEN PORTS
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n ring_rst_n}] 8.0000

@@ -10,22 +10,22 @@ if {![info exists view_corner]} {
 # CLOCK LATENCY
 # Early and late arrival in ns from each clock pin to the register that the port budgets count
 # from, on the finished layout with the drivers below.
-set clock_latency {
+switch -- $view_corner {
   ss_100C_1v60 {
-    core_clk   {3.0324 3.3516}
+    array set early_arrival {core_clk 3.0324}
+    array set late_arrival {core_clk 3.3516}
   }
   tt_025C_1v80 {
-    core_clk   {1.6521 1.8260}
+    array set early_arrival {core_clk 1.6521}
+    array set late_arrival {core_clk 1.8260}
   }
   ff_n40C_1v95 {
-    core_clk   {1.0942 1.2094}
+    array set early_arrival {core_clk 1.0942}
+    array set late_arrival {core_clk 1.2094}
   }
-}
-if {![dict exists $clock_latency $view_corner]} {
-  error "no clock latency for corner $view_corner"
-}
-dict for {clock times} [dict get $clock_latency $view_corner] {
-  lassign $times early($clock) late($clock)
+  default {
+    error "no clock latency for corner $view_corner"
+  }
 }
 
 # CLOCKS
@@ -39,12 +39,19 @@ set_case_analysis 1 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {test_mode}]
 
 # PORT DELAYS
-set_input_delay [expr {0.0 + $early(core_clk)}] -clock [get_clocks {core_clk}] -min -add_delay [get_ports {core_rst_n lane0_clk lane0_ctrl lane0_data[*] lane0_rst_n lane0_valid lane1_clk lane1_ctrl lane1_data[*] lane1_rst_n lane1_valid lane2_clk lane2_ctrl lane2_data[*] lane2_rst_n lane2_valid lane3_clk lane3_ctrl lane3_data[*] lane3_rst_n lane3_valid result_ready ring_clk ring_in_data[*] ring_in_valid ring_rst_n scan_in[*] trigger}]
-set_input_delay [expr {20.0 + $late(core_clk)}] -clock [get_clocks {core_clk}] -max -add_delay [get_ports {core_rst_n lane0_clk lane0_ctrl lane0_data[*] lane0_rst_n lane0_valid lane1_clk lane1_ctrl lane1_data[*] lane1_rst_n lane1_valid lane2_clk lane2_ctrl lane2_data[*] lane2_rst_n lane2_valid lane3_clk lane3_ctrl lane3_data[*] lane3_rst_n lane3_valid result_ready ring_clk ring_in_data[*] ring_in_valid ring_rst_n scan_in[*] trigger}]
-set_output_delay [expr {0.0 - $late(core_clk)}] -clock [get_clocks {core_clk}] -min -add_delay [get_ports {result_data[*] result_last result_valid ring_out_data[*] ring_out_valid scan_out[*]}]
-set_output_delay [expr {20.0 - $early(core_clk)}] -clock [get_clocks {core_clk}] -max -add_delay [get_ports {result_data[*] result_last result_valid ring_out_data[*] ring_out_valid scan_out[*]}]
+set_input_delay [expr {0.0 + $early_arrival(core_clk)}] -clock [get_clocks {core_clk}] -min -add_delay [get_ports {core_rst_n lane0_clk lane0_ctrl lane0_data[*] lane0_rst_n lane0_valid lane1_clk lane1_ctrl lane1_data[*] lane1_rst_n lane1_valid lane2_clk lane2_ctrl lane2_data[*] lane2_rst_n lane2_valid lane3_clk lane3_ctrl lane3_data[*] lane3_rst_n lane3_valid result_ready ring_clk ring_in_data[*] ring_in_valid ring_rst_n scan_in[*] trigger}]
+set_input_delay [expr {20.0 + $late_arrival(core_clk)}] -clock [get_clocks {core_clk}] -max -add_delay [get_ports {core_rst_n lane0_clk lane0_ctrl lane0_data[*] lane0_rst_n lane0_valid lane1_clk lane1_ctrl lane1_data[*] lane1_rst_n lane1_valid lane2_clk lane2_ctrl lane2_data[*] lane2_rst_n lane2_valid lane3_clk lane3_ctrl lane3_data[*] lane3_rst_n lane3_valid result_ready ring_clk ring_in_data[*] ring_in_valid ring_rst_n scan_in[*] trigger}]
+set_output_delay [expr {0.0 - $late_arrival(core_clk)}] -clock [get_clocks {core_clk}] -min -add_delay [get_ports {result_data[*] result_last result_valid ring_out_data[*] ring_out_valid scan_out[*]}]
+set_output_delay [expr {20.0 - $early_arrival(core_clk)}] -clock [get_clocks {core_clk}] -max -add_delay [get_ports {result_data[*] result_last result_valid ring_out_data[*] ring_out_valid scan_out[*]}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load -pin_load 0.0100 [all_outputs]
 set_max_transition 0.7500 [current_design]
+
+# DERATES
+# The timing model's delay arcs carry no derate of their own, so these apply to them too.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
