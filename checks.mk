@@ -14,7 +14,7 @@ include tools/checks-tools.mk
 
 .PHONY: ci check-tools signoff-function signoff-early signoff check-floorplan check-floorplan-fault equivalence-place
 .PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault
-.PHONY: check-gray check-gray-fault check-deskew check-deskew-fault own-check-faults
+.PHONY: check-gray check-gray-fault check-deskew check-deskew-fault own-check-faults compare-views
 
 # CI
 # Every step runs even after one fails, so that a landing shows all of its faults at once.
@@ -240,3 +240,23 @@ check-deskew-fault:
 	$(call expect_failure,check-deskew DESKEW_LOG=$(CHECK_DIR)/faults/deskew_over.log,$(CHECK_DIR)/faults/deskew_over.out,^FAIL deskew: lane 3 at 6 to 15,deskew fault with lane 3 at 15 of 16)
 	@printf '%s\n' '[0.000 us] test deskew, seed 1, core period 12.500 ns' 'BENCH PASS' > $(CHECK_DIR)/faults/deskew_silent.log
 	$(call expect_failure,check-deskew DESKEW_LOG=$(CHECK_DIR)/faults/deskew_silent.log,$(CHECK_DIR)/faults/deskew_silent.out,^FAIL deskew: no occupancy lines,deskew fault with no occupancy lines)
+
+# TIMING MODEL AGAINST THE BLOCK
+# Port slack and clock latency of the timing model, with the hand-off constraints, beside those of
+# the finished database with its own constraints, at each corner. The table is a record for the run
+# notes: it passes or fails nothing on the figures.
+COMPARE_DIR := $(CHECK_DIR)/views
+
+compare-views: $(VIEW_FILES)
+	@mkdir -p $(COMPARE_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  lib=$$(case $$corner in ss_*) echo $(SLOW_LIB);; tt_*) echo $(TYPICAL_LIB);; *) echo $(FAST_LIB);; esac); \
+	  COMPARE_SIDE=block COMPARE_CORNER=$$corner COMPARE_LIB=$$lib COMPARE_DB=$(FINAL_DB) \
+	    COMPARE_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef COMPARE_OUT=$(COMPARE_DIR)/block_$$corner.txt \
+	    $(call run_check_pnr,scripts/compare_model.tcl,$(COMPARE_DIR)/block_$$corner.log) || { tail -5 $(COMPARE_DIR)/block_$$corner.log; exit 1; }; \
+	  COMPARE_SIDE=model COMPARE_CORNER=$$corner COMPARE_LIB=$$lib COMPARE_MODEL=$(VIEWS)/$(DESIGN)_$$corner.lib \
+	    COMPARE_LEF=$(VIEWS)/$(DESIGN).lef COMPARE_NETLIST=$(VIEWS)/$(DESIGN).v COMPARE_SDC=$(VIEWS)/$(DESIGN)_func.sdc \
+	    COMPARE_OUT=$(COMPARE_DIR)/model_$$corner.txt \
+	    $(call run_check_pnr,scripts/compare_model.tcl,$(COMPARE_DIR)/model_$$corner.log) || { tail -5 $(COMPARE_DIR)/model_$$corner.log; exit 1; }; \
+	done
+	tclsh scripts/compare_table.tcl $(COMPARE_DIR) $(VIEW_CORNERS) | tee $(COMPARE_DIR)/table.txt
