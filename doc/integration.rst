@@ -105,29 +105,36 @@ interface specification sets out.
 Views
 =====
 
-``make finish views`` builds every view from a clean checkout. All files are
-generated and none is committed.
+``make views`` builds every view from the finished database into
+``build/views/``. The text views are also kept in ``views/``, where the
+sign-off proves them equal to a rebuild, and ``make copy-views`` brings a new
+build into that folder.
 
-============================================  ======================================
-File (under build/)                           Content
-============================================  ======================================
-``finish/oqpsk_analyzer.gds``                 layout, with the kit's cell and SRAM
-                                              layouts merged in
-``views/oqpsk_analyzer.lef``                  abstract: outline, pins, met5 straps,
-                                              obstructions on met1 to met4
-``views/oqpsk_analyzer_ss_100C_1v60.lib``     timing model, slow corner
-``views/oqpsk_analyzer_ff_n40C_1v95.lib``     timing model, fast corner
-``views/oqpsk_analyzer.v``                    netlist, without fill, decap and taps
-``views/oqpsk_analyzer_ss_100C_1v60.spef``    parasitics, maximum rules
-``views/oqpsk_analyzer_ff_n40C_1v95.spef``    parasitics, minimum rules
-``views/oqpsk_analyzer_func.sdc``             constraints, functional mode
-``views/oqpsk_analyzer_shift.sdc``            constraints, scan shift mode
-``views/oqpsk_analyzer.pins``                 pin order by edge, with layer and
-                                              position
-============================================  ======================================
+==============================================  =====================================
+File                                            Content and source
+==============================================  =====================================
+``oqpsk_analyzer.gds``                          layout with the kit's cell and SRAM
+                                                layouts merged in, from the finish stage
+``oqpsk_analyzer.lef`` (committed)              abstract: outline, pins, met5 straps as
+                                                VPWR and VGND pins, obstructions on
+                                                li1 to met4
+``oqpsk_analyzer_CORNER.lib`` (committed)       timing model of ``func`` at
+                                                ss_100C_1v60, tt_025C_1v80 and
+                                                ff_n40C_1v95, one session per corner
+``oqpsk_analyzer_MODE.sdc`` (committed)         port constraints of ``func`` and
+                                                ``shift``, with the block's clock
+                                                arrival at each corner
+``oqpsk_analyzer.pins`` (committed)             pin order by edge, with layer and
+                                                position
+``oqpsk_analyzer.v``                            netlist without supplies, taps, decap
+                                                and fill
+``oqpsk_analyzer_power.v``                      netlist with supplies and every cell
+``oqpsk_analyzer_CORNER.spef``                  parasitics: maximum, nominal and minimum
+                                                rules for ss, tt and ff
+==============================================  =====================================
 
-Each timing model is written in a session of its own, with only that
-corner's library and parasitics loaded, and from constraints without the
-input driving cells, so that no arc carries the driver that the block's own
-sign-off assumes. The SRAMs have typical timing views only, so every path
-through an SRAM in these models is an estimate.
+The constraints name ports only. Set ``view_corner`` before reading them,
+because each port delay is the budget plus the block's clock arrival at that
+corner. The timing models carry no derate on their delay arcs, so the 5%
+derates in the constraints apply to them. The SRAMs have typical timing
+views only, so every path through an SRAM in these models is an estimate.
