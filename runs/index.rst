@@ -226,3 +226,14 @@ build this RTL.
      - 59,925
      - 0.658
      - r010_test_enable_and_clock_balance.rst
+   * - 23
+     - b6da87e
+     - hand-off views of run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - r023_handoff_views.rst
