@@ -116,12 +116,19 @@ clock-to-output arcs carry no derate: the result outputs then read 0.19 to 0.23 
 ``scan_out[15]`` 0.33 ns better in the model than in the block at ss, on both setup and hold.
 The global derates now stay in the hand-off constraints, which gave the figures above.
 
+There is no timing model for ``shift``. Its hand-off SDC was read instead on the finished database
+at ss_100C_1v60, with the SRAM derates added as the block's constraints set them, beside the
+block's own ``shift`` constraints. Input slack agreed within 1 ps on every port, and output slack
+read 0.043 to 0.319 ns lower with the hand-off SDC, again by the reconvergence credit that a port
+delay from the clock pin cannot take.
+
 Not checked
 -----------
 
-- The hand-off constraints and the abstract were read only by the comparison above. No chip-level
-  run read them with the netlist and SPEF, and no router read the abstract.
-- There is no timing model for ``shift``, and its constraints were not timed against one.
+- The hand-off constraints and the abstract were read only by the comparisons above. No
+  chip-level run read them, and no router read the abstract.
+- The ``shift`` comparison ran at ss_100C_1v60 only, by hand, and is not part of
+  ``make compare-views``.
 - The netlist with supplies was not compared with the GDS.
 - The GDS holds the kit's SRAM layouts (7 instances, both kinds) and decap and fill cells, but no
   metal fill. The platform has density fill rules, which would need a change of the finish stage
