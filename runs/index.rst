@@ -237,6 +237,17 @@ build this RTL.
      - 59,925
      - 0.658
      - r022_checks_on_signoff_parasitics.rst
+   * - 23
+     - b6da87e
+     - hand-off views of run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - r023_handoff_views.rst
    * - 24
      - 411374e
      - testbench runs on the RTL
