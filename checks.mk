@@ -40,7 +40,7 @@ signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
 # The project's own checks run on the final layout after the command, whatever its verdict.
-signoff: finish
+signoff: finish views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FINAL_NETLIST) TIMING_DB=$(final_timing_db) || status=1; \
