@@ -119,10 +119,22 @@ Byte     Content
 * A read or write for this node is held until the core answers and then sent
   on as seven consecutive bytes. Bytes 0 and 1 are as received. The data
   bytes are the register value for a read that is done, and otherwise as
-  received. Byte 6 is the status. The answer's byte 0 is driven at the fifth
-  ring edge after the edge that samples byte 6, or at the sixth at some
-  phases between ``ring_clk`` and ``core_clk``. An access takes at most 22
-  ring cycles (2.2 us) from byte 0 in to the last byte out.
+  received. Byte 6 is the status.
+* The node raises its request to the core at the ring edge after the one that
+  samples byte 6. The core performs the access at the fourth ``core_clk`` edge
+  after that ring edge: a read returns the register as it stood just before
+  that edge, and a write takes effect at it. The node's synchronizer takes the
+  answer at the next ring edge whatever the phase between the clocks, because
+  the four core cycles last at most 50 ns of the 100 ns ring period. The
+  answer's byte 0 is therefore driven at the fifth ring edge after the edge
+  that samples byte 6, and an answered access takes exactly 18 ring cycles
+  (1.8 us) from byte 0 in to the last byte out.
+* The request and its answer then return to idle in a four-phase handshake.
+  After an access that the core answered, this has finished before the
+  answer's last byte leaves, so the next frame is never refused for it. After
+  an access that the node answered itself with ``8'h02`` because the core was
+  in reset, the handshake finishes only once the core has answered the request
+  after its reset (see Resets).
 * A frame for this node with a gap before byte 6 is dropped and not answered.
   Bytes that arrive from its byte 0 until the last byte of its answer has left
   are dropped, and the node then waits for a gap.
@@ -192,6 +204,9 @@ Fields
 
 * ``run`` at 0 holds the CIC, matched filter, timing, carrier loop,
   despreader and measurement clear, and so does a block that is not aligned.
+* ``carrier locked`` follows the lock rule of the specification (section
+  Carrier loop), pair by pair. It changes in the fifth core cycle after the
+  one in which the pair that decides it leaves the carrier loop.
   Capture takes raw samples from the deskew whatever ``run`` is. SAMPLES
   counts only while ``run`` is 1 and the block is aligned.
 * ``rotation`` adds r quarter turns to the carrier phase theta, where the
@@ -260,8 +275,11 @@ Symbol store
   Start sets ``busy``. The store takes the 512 symbols that begin with the
   first label-0 pair after the start, the start cycle included, with their
   decisions and despread symbols. ``done`` rises once all 512 rail symbols and
-  all 1,024 decision entries are written. A label-1 pair with no I on-time
-  sample waiting is ignored.
+  all 1,024 decision entries are written, in the third core cycle after the
+  pair that completes the block (the label-0 pair after symbol 511's label-1
+  pair) leaves the carrier loop. A label-1 pair with no I on-time sample
+  waiting is ignored. A start while the data path is cleared takes the first
+  pair after the clear ends as the first pair of the block.
 
 Readout
   A request sends the chosen record on the result stream and sets the
@@ -409,9 +427,15 @@ reset.
        SRAM contents are kept, and the capture record starts from address 0
        until the next capture. The lane fault bits in EVENTS may be set by
        the buffers' restart.
-     - A frame whose byte 0 is sampled at ring edge 1 to 4 after
-       ``core_rst_n`` rises ends ``8'h02``. At edge 5 either outcome can
-       happen. From edge 6 on the access is performed and sees reset values.
+     - Core ready rises at the fifth ``core_clk`` edge after ``core_rst_n``
+       rises, and R is the first ring edge after that (edge 1 or 2 after the
+       release). A frame whose byte 0 is sampled before edge R + 4 ends
+       ``8'h02``, and one from edge R + 5 on is performed and sees reset
+       values. At edge R + 4 the frame is performed, unless an access was
+       waiting when the reset came. Its handshake must then finish first,
+       and the frame ends ``8'h02``. Where that ``core_clk`` edge falls
+       within a flop's setup and hold time of a ring edge, either ring edge
+       can be R.
    * - Ring alone
      - The frame in flight is dropped and ``ring_out_valid`` is low. Core
        registers keep their values. The core drops its acknowledge and any

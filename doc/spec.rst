@@ -159,7 +159,7 @@ interpolator and Gardner detector. The timing control averages the two
 detector errors, filters the mean with a PI loop of power-of-two gains, and
 runs one NCO that issues a request with its interval mu to both
 interpolators at the same time. Each request carries a label that alternates
-0, 1, 0, 1.
+0, 1, 0, 1, starting at 0 after a reset or a clear.
 
 * Label 0 yields the pair (I on-time, Q mid).
 * Label 1 yields the pair (I mid, Q on-time).
@@ -195,7 +195,9 @@ filter gives 20 Msps and we need 20 M interpolants per second, a step of 1.0
 per second, a step of 0.5 (``0x2000``). The step is held to 0.5 to 2.0. The
 NCO counts in filter samples per interpolant, the reciprocal of the step,
 which a 44-cycle divider forms after reset, after a clear and whenever the
-step changes. The NCO keeps the previous spacing while the divider runs.
+step changes. The NCO keeps the previous spacing while the divider runs. At a
+step of exactly 1.0 and with every timing error 0, each filter output gets one
+request, so with the CIC in bypass a pair leaves the derotator every 4 cycles.
 
 * The timing control averages an I error with the Q error that follows it. A
   second I error with no Q error between them is used alone.
@@ -268,13 +270,37 @@ With on-time amplitude A, the proportional gain is A 2 pi 2^-(16 + kp) and
 the integral gain A 2 pi 2^-(24 + ki) per sample, where kp and ki are the
 CARRIER shifts. Carrier lock uses three averages over about 256 samples: the
 phase error e, the on-time magnitude and the deviation of that magnitude from
-its mean.
+its mean. Lock is set after 512 samples with the magnitude of the mean e below
+1/8 of the mean magnitude (about 7 degrees) and a mean deviation below 3/8 of
+it, and cleared at the first sample with the magnitude of the mean e above 1/4
+of the mean magnitude or the mean deviation above 1/2 of it.
 
-* Lock is set after 512 samples in a row with the magnitude of the mean e
-  below 1/8 of the mean magnitude (about 7 degrees) and a mean deviation below
-  3/8 of it.
-* Lock is cleared at the first sample with the magnitude of the mean e above
-  1/4 of the mean magnitude or the mean deviation above 1/2 of it.
+The rule is exact to the pair. Every pair that leaves the derotator is one
+sample, whatever its label, and the averages are registers with 8 fraction
+bits that a reset or a clear sets to 0.
+
+==============  =======  ========  ============================================
+Average         Bits     Signed    Step added for each pair
+==============  =======  ========  ============================================
+E, error        25       yes       e - floor(E / 256), taken to 18 bits
+M, magnitude    24       no        m - floor(M / 256), taken to 17 bits
+D, deviation    24       no        d - floor(D / 256), taken to 17 bits
+==============  =======  ========  ============================================
+
+Here e is the detector output of the pair and m the magnitude of its on-time
+sample (32768 for -32768). The deviation is d = abs(m - floor(M / 256)), and
+d and every step are formed with the averages as they stood before the pair.
+Each sum wraps at the register's width. The pair is then judged with E and M
+after its own step and with D before it:
+
+* in the window when abs(E) < floor(M / 8) and D < floor(M / 4) + floor(M / 8);
+* out of the window when abs(E) > floor(M / 4) or D > floor(M / 2).
+
+A pair out of the window clears the lock and the count. A pair in the window
+sets the lock when the count is 511 and otherwise adds 1 to it. A pair in
+neither leaves both, so the 512 pairs need not be consecutive, only free of a
+pair out of the window. The interface specification gives the cycle in which
+STATUS[2] follows.
 
 The deviation test is needed because the detector's mean output with
 root-raised-cosine pulses falls to a few percent near 45 degrees, where the
