@@ -774,6 +774,80 @@ package oqpsk_model;
     end
   endfunction
 
+  // CARRIER LOCK DETECTOR
+  // The lock rule of the specification (section Carrier loop) on the derotated pairs in the
+  // order they leave the derotator. Each average holds 8 fraction bits and wraps at its own
+  // width. The window test of a pair sees the error and magnitude averages that include it
+  // and the deviation average that does not.
+  class carrier_lock_model;
+    logic signed [24:0] error_mean;
+    logic [23:0]        magnitude_mean;
+    logic [23:0]        deviation_mean;
+    int                 count;
+    bit                 locked;
+    int                 pairs;
+    int                 first_lock;     // pair that first set the lock, -1 before
+
+    function new();
+      error_mean = '0;
+      magnitude_mean = '0;
+      deviation_mean = '0;
+      count = 0;
+      locked = 1'b0;
+      pairs = 0;
+      first_lock = -1;
+    endfunction
+
+    // Label 0 carries the I on-time sample, label 1 the Q on-time sample.
+    function bit push(logic signed [15:0] pair_i, logic signed [15:0] pair_q, bit label);
+      logic signed [15:0] other = label ? pair_i : pair_q;
+      logic signed [15:0] ontime = label ? pair_q : pair_i;
+      bit                 negate = label ? (pair_q >= 0) : (pair_i < 0);
+      logic signed [16:0] error;
+      logic [15:0]        magnitude;
+      logic [16:0]        difference;
+      logic [15:0]        deviation;
+      logic signed [17:0] error_step;
+      logic signed [16:0] magnitude_step;
+      logic signed [16:0] deviation_step;
+      logic [23:0]        error_size;
+      logic [23:0]        old_deviation;
+      bit                 in_window;
+      bit                 out_of_window;
+
+      error = negate ? -17'(other) : 17'(other);
+      magnitude = (ontime < 0) ? 16'(-17'(ontime)) : 16'(ontime);
+      difference = 17'(magnitude) - 17'(magnitude_mean[23:8]);
+      deviation = difference[16] ? 16'(-difference) : 16'(difference);
+      error_step = 18'(error) - 18'(error_mean >>> 8);
+      magnitude_step = 17'(magnitude) - 17'(magnitude_mean >> 8);
+      deviation_step = 17'(deviation) - 17'(deviation_mean >> 8);
+
+      error_mean = error_mean + 25'(error_step);
+      magnitude_mean = magnitude_mean + 24'(magnitude_step);
+      old_deviation = deviation_mean;
+      deviation_mean = deviation_mean + 24'(deviation_step);
+
+      error_size = error_mean[24] ? 24'(-error_mean) : 24'(error_mean);
+      in_window = (error_size < (magnitude_mean >> 3))
+            && (old_deviation < (magnitude_mean >> 2) + (magnitude_mean >> 3));
+      out_of_window = (error_size > (magnitude_mean >> 2)) || (old_deviation > (magnitude_mean >> 1));
+      if (out_of_window) begin
+        count = 0;
+        locked = 1'b0;
+      end else if (in_window) begin
+        if (count == 511)
+          locked = 1'b1;
+        else
+          count++;
+      end
+      if (locked && first_lock < 0)
+        first_lock = pairs;
+      pairs++;
+      return locked;
+    endfunction
+  endclass
+
   // HOST SOLVE
   // The solve of the specification (section Measurement), with s the pulse's normalized
   // slope at half a symbol and the rail symbol period in ns.
