@@ -2795,6 +2795,163 @@ package oqpsk_host;
       clear_events(32'h0000_03F1, 32'h0, {what, ": after recovery"});
     endtask
 
+    // CARRIER LOCK INSTANT
+    // A held pair of (-3, 3) gives on-time samples of one magnitude and opposite signs, so
+    // a magnitude that depends on the sign shows as a deviation, which the lock window
+    // allows only up to 3/8 of the mean magnitude. With the CIC in bypass, one tap of
+    // 0x7FFF and the TIMING step at 1.0, a pair leaves the derotator every 4 cycles, and the
+    // largest CARRIER shifts keep the phase within one lookup step. Every trial starts the
+    // store while the data path is cleared and then sets run, so the lock detector and the
+    // block both begin at the first pair after the clear.
+    localparam int LOCK_SCAN_CYCLES = 16000;
+
+    longint run_tick;              // ring tick of the frame that set run
+
+    task control_write(input bit run);
+      shadow_control = {28'h0, 2'(host_rotation), zigbee_mode, run};
+      reg_write(REG_CONTROL, shadow_control);
+    endtask
+
+    // A read whose byte 0 is driven at the given ring tick. Accesses are performed a fixed
+    // number of core cycles after the ring edge that samples their byte 6, so a read
+    // started k ticks after the run write is performed 8k core cycles after it.
+    task status_at(input longint tick, output logic [31:0] status);
+      while (ring_cycle < tick - 1)
+        @(posedge pins.ring_clk);
+      if (ring_cycle != tick - 1)
+        fail($sformatf("lock instant: read for ring tick %0d asked at tick %0d", tick, ring_cycle));
+      reg_read(REG_STATUS, status);
+      if (master_first_in != tick)
+        fail($sformatf("lock instant: read started at ring tick %0d, not %0d", master_first_in, tick));
+    endtask
+
+    task lock_trial_start();
+      control_write(1'b0);
+      store_start();
+      control_write(1'b1);
+      run_tick = master_first_in;
+    endtask
+
+    // STATUS as read in the core cycle the given number of cycles after the run write was
+    // performed. Each slip of the ring clock moves the read one core cycle later; an odd
+    // count gets one more afterwards, so that later writes keep the cycle parity.
+    task lock_trial(input int offset, output logic [31:0] status);
+      lock_trial_start();
+      repeat (offset % 8)
+        slip_ring_clock();
+      status_at(run_tick + offset / 8, status);
+      if (offset % 2 == 1)
+        slip_ring_clock();
+    endtask
+
+    // The first offset in (low, high] at which the STATUS bit reads 1, where it reads 0 at
+    // low and 1 at high.
+    task lock_search(input int bit_index, input int low, input int high, output int first);
+      logic [31:0] status;
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        lock_trial(middle, status);
+        if (status[bit_index])
+          high = middle;
+        else
+          low = middle;
+      end
+      first = high;
+    endtask
+
+    task lock_instant();
+      string what = "carrier lock instant";
+      logic [31:0] status;
+      int done_low = -1;
+      int done_high = -1;
+      int lock_low = -1;
+      int lock_high = -1;
+      int done_first;
+      int offset;
+      int lock_pair;
+      int lock_expected;
+      bit ok;
+      carrier_lock_model lock = new();
+      logic signed [15:0] held_i;
+      logic signed [15:0] held_q;
+
+      set_control(1'b0);
+      cic_decimation = 1;
+      cic_shift = 0;
+      shadow_cic = 32'h0000_0001;
+      reg_check_write(REG_CIC, shadow_cic, MASK_CIC);
+      shadow_timing = {8'h0, 4'(timing_ki_shift), 4'(timing_kp_shift), 16'h4000};
+      reg_check_write(REG_TIMING, shadow_timing, MASK_TIMING);
+      shadow_carrier = 32'h0000_00FF;
+      reg_check_write(REG_CARRIER, shadow_carrier, MASK_CARRIER);
+      source.held_i = -16'sd3;
+      source.held_q = 16'sd3;
+
+      // reads back to back from the run write until store done and lock are both seen
+      lock_trial_start();
+      offset = 0;
+      while (offset < LOCK_SCAN_CYCLES && (done_high < 0 || lock_high < 0)) begin
+        reg_read(REG_STATUS, status);
+        offset = 8 * int'(master_first_in - run_tick);
+        if (status[ST_STORE_DONE] && done_high < 0)
+          done_high = offset;
+        else if (!status[ST_STORE_DONE])
+          done_low = offset;
+        if (status[ST_CARRIER_LOCKED] && lock_high < 0)
+          lock_high = offset;
+        else if (!status[ST_CARRIER_LOCKED])
+          lock_low = offset;
+      end
+      if (done_high < 0 || lock_high < 0 || done_low < 0 || lock_low < 0) begin
+        fail($sformatf("%s: within %0d cycles of the run write, store done %0s and carrier lock %0s", what,
+                       LOCK_SCAN_CYCLES, (done_high < 0) ? "never read 1" : "read 1",
+                       (lock_high < 0) ? "never read 1" : "read 1"));
+        return;
+      end
+
+      // the model runs on the stored pairs; pair 0's Q sample is not stored, and lies
+      // before the zero pair 1, so it is taken as 0
+      store_read(ok, what);
+      if (!ok)
+        return;
+      held_i = block.i_on[1];
+      held_q = block.q_mid[0];
+      for (int k = 0; k < STORE_SYMBOLS; k++) begin
+        void'(lock.push(block.i_on[k], (k == 0) ? 16'sd0 : block.q_mid[k - 1], 1'b0));
+        void'(lock.push(block.i_mid[k], block.q_on[k], 1'b1));
+        if (k > 0 && (block.i_on[k] !== held_i || block.q_mid[k - 1] !== held_q || block.i_mid[k] !== held_i
+                      || block.q_on[k] !== held_q))
+          fail($sformatf("%s: stored pairs (%0d, %0d) and (%0d, %0d) of symbol %0d are not the held pair (%0d, %0d)",
+                         what, block.i_on[k], block.q_mid[k - 1], block.i_mid[k], block.q_on[k], k, held_i, held_q));
+      end
+      while (lock.first_lock < 0 && lock.pairs < 4 * STORE_SYMBOLS)
+        void'(lock.push(held_i, held_q, lock.pairs % 2 == 1));
+      lock_pair = lock.first_lock;
+      if (lock_pair < 0) begin
+        fail($sformatf("%s: the model does not lock on the held pair (%0d, %0d)", what, held_i, held_q));
+        return;
+      end
+
+      // store done in the third cycle after pair 1024 leaves the derotator, lock in the fifth
+      // after its own pair
+      lock_search(ST_STORE_DONE, done_low, done_high, done_first);
+      lock_expected = done_first + 4 * (lock_pair - 2 * STORE_SYMBOLS) + 2;
+      note($sformatf("%s: held pair (%0d, %0d), store done %0d cycles after the run write, model locks at pair %0d, expected %0d cycles after the run write",
+                     what, held_i, held_q, done_first, lock_pair, lock_expected));
+      if (lock_expected <= lock_low || lock_expected > lock_high) begin
+        fail($sformatf("%s: lock read between %0d and %0d cycles after the run write, model %0d", what, lock_low,
+                       lock_high, lock_expected));
+        return;
+      end
+      lock_trial(lock_expected - 1, status);
+      if (status[ST_CARRIER_LOCKED] !== 1'b0)
+        fail($sformatf("%s: locked one cycle before the model's instant (%0d cycles)", what, lock_expected - 1));
+      lock_trial(lock_expected, status);
+      if (status[ST_CARRIER_LOCKED] !== 1'b1)
+        fail($sformatf("%s: not locked at the model's instant (%0d cycles)", what, lock_expected));
+      set_control(1'b0);
+    endtask
+
     task test_exact();
       make_source(0, 10.0e6, seed + 11);
       source.same_rails = 1'b1;
@@ -2821,6 +2978,7 @@ package oqpsk_host;
       held_corner(8000, 0);
       held_corner(-8000, 0);
       held_corner(0, 8000);
+      lock_instant();
       audit_registers("exact");
     endtask
 
