@@ -105,6 +105,7 @@ package oqpsk_host;
         lane_edges[k] = 0;
         lane_skew[k] = 0;
         drop_valid[k] = 1'b0;
+        lane_markers[k] = 0;
         lane_stop[k] = 1'b0;
         lane_glitch_ns[k] = 0.0;
       end
@@ -187,6 +188,7 @@ package oqpsk_host;
     lane_transmitter tx;
     int     lane_skew [4];
     bit     drop_valid [4];
+    int     lane_markers [4];         // markers to send in place of the next words
     longint lane_word [4];
     longint lane_edges [4];
 
@@ -198,6 +200,10 @@ package oqpsk_host;
         return {1'b0, 1'b1, 8'h00};
       word = tx.word(lane_word[k] - lane_skew[k]);
       out = {!drop_valid[k], word.ctrl[k] | drop_valid[k], tx.lane_byte(word, k)};
+      if (lane_markers[k] > 0) begin
+        out = {1'b1, 1'b1, K28_3};
+        lane_markers[k]--;
+      end
       drop_valid[k] = 1'b0;
       lane_word[k]++;
       return out;
@@ -449,7 +455,7 @@ package oqpsk_host;
         own_delay_max = last_delay;
       if (last_delay < own_delay_min)
         own_delay_min = last_delay;
-      if (status != RING_NOT_ACCEPTED && (last_delay < 6 || last_delay > 7))
+      if (status != RING_NOT_ACCEPTED && last_delay != 6)
         fail($sformatf("access to %h answered %0d ring cycles after its last byte", address, last_delay));
       if (command == CMD_WRITE && rdata !== wdata)
         fail($sformatf("write to %h came back with data %h, sent %h", address, rdata, wdata));
@@ -1785,8 +1791,8 @@ package oqpsk_host;
       audit_registers("registers");
       note($sformatf("longest access %0d ring cycles, answers left %0d to %0d cycles after the last byte",
                      ring_access_cycles, own_delay_min, own_delay_max));
-      if (ring_access_cycles > 22)
-        fail($sformatf("an access took %0d ring cycles", ring_access_cycles));
+      if (ring_access_cycles != 18)
+        fail($sformatf("the longest answered access took %0d ring cycles, not 18", ring_access_cycles));
     endtask
 
     task test_workload();
@@ -2232,6 +2238,8 @@ package oqpsk_host;
     endtask
 
     // A lane reset also clears the data path, which ends a running measurement without done.
+    // The lane sends markers on the three edges after its reset pin rises, the last of
+    // them in the first lane cycle after the reset ends, and they must be dropped.
     task lane_reset(input int lane);
       string what = $sformatf("lane %0d reset", lane);
       logic [31:0] status;
@@ -2249,9 +2257,10 @@ package oqpsk_host;
       reg_read(REG_SAMPLES, second);
       if (second != first)
         fail($sformatf("%s: SAMPLES moved from %0d to %0d while the lane was in reset", what, first, second));
-      @(negedge pins.lane_clk[lane]);
+      @(posedge pins.lane_clk[lane]);
       #0.1;
       lane_rst_level[lane] = 1'b1;
+      lane_markers[lane] = 3;
       lane_phase[lane] = 0.0;
       wait_lane_edges(lane, 4);
       tx.request_alignment();
@@ -2363,11 +2372,18 @@ package oqpsk_host;
     endtask
 
     // A core reset in the middle of a record and of a ring access. Accesses end "not
-    // accepted" while it lasts, frames for other nodes pass, and after the release an
-    // access whose byte 0 is sampled at ring edge 1 to 4 ends "not accepted" and one from
-    // edge 6 on is performed with reset values.
-    task core_reset_alone(input int first_edge);
-      string what = $sformatf("core reset, first access at ring edge %0d", first_edge);
+    // accepted" while it lasts, and frames for other nodes pass. The release comes release_ns
+    // after a rising ring edge, and the access after it is judged by the ring edge R that
+    // first samples core ready, which rises at the fifth core_clk edge after core_rst_n.
+    // Frames before edge R + 4 end "not accepted", one at R + 4 is performed only when no
+    // access was waiting through the reset, and every one from R + 5 on is performed with
+    // reset values.
+    task core_reset_alone(input int first_edge, input real release_ns, input bit waiting);
+      string what = $sformatf("core reset, %0s, release %0.0f ns after a ring edge, first access at ring edge %0d",
+                              waiting ? "access waiting" : "no access waiting", release_ns, first_edge);
+      int ring_edges;
+      int ready_edge;
+      logic [7:0] expected;
       logic [31:0] data;
       logic [7:0] status;
       logic [7:0] frame [FRAME_BYTES];
@@ -2380,15 +2396,19 @@ package oqpsk_host;
       records_requested++;
       reg_write(REG_READOUT, {15'h0, 1'b1, 14'h0, 2'(RECORD_CAPTURE)});
       #(2000.0);
-      fork
-        ring_access(CMD_READ, REG_CIC, 32'h0, data, status, hung, aborted);
-        begin
-          #(7 * 8 * core_period + 2.0);
-          core_rst_level = 1'b0;
-        end
-      join
-      if (hung || aborted || status !== RING_NOT_ACCEPTED)
-        fail($sformatf("%s: access meeting the reset ended %h (hung %0b)", what, status, hung));
+      if (waiting) begin
+        fork
+          ring_access(CMD_READ, REG_CIC, 32'h0, data, status, hung, aborted);
+          begin
+            #(7 * 8 * core_period + 2.0);
+            core_rst_level = 1'b0;
+          end
+        join
+        if (hung || aborted || status !== RING_NOT_ACCEPTED)
+          fail($sformatf("%s: access meeting the reset ended %h (hung %0b)", what, status, hung));
+      end else begin
+        core_rst_level = 1'b0;
+      end
       begin
         int first_delay;
         int last_delay;
@@ -2402,16 +2422,35 @@ package oqpsk_host;
       ready_mode = 0;
 
       @(posedge pins.ring_clk);
-      #10.0;
+      #(release_ns);
       core_rst_level = 1'b1;
+      ring_edges = 0;
+      ready_edge = 0;
+      fork
+        forever begin
+          @(posedge pins.ring_clk);
+          ring_edges++;
+        end
+        begin
+          @(posedge pins.core_rst_n);
+          repeat (5) @(posedge pins.core_clk);
+          @(posedge pins.ring_clk);
+          #0.1;
+          ready_edge = ring_edges;
+        end
+      join_none
       frame = '{{4'h1, CMD_READ}, REG_TIMING, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
       frame_at_edge(first_edge, frame, answer, hung, aborted);
-      if (first_edge <= 4 && (hung || aborted || answer[6] !== RING_NOT_ACCEPTED))
-        fail($sformatf("%s: ended %h (hung %0b)", what, answer[6], hung));
-      if (first_edge >= 6 && (hung || aborted || answer[6] !== RING_DONE ||
-                              {answer[2], answer[3], answer[4], answer[5]} !== 32'h00A4_4000))
-        fail($sformatf("%s: ended %h with TIMING %h (hung %0b)", what, answer[6],
-                       {answer[2], answer[3], answer[4], answer[5]}, hung));
+      disable fork;
+      expected = (first_edge > ready_edge + 4 || (first_edge == ready_edge + 4 && !waiting)) ? RING_DONE
+                                                                                           : RING_NOT_ACCEPTED;
+      if (ready_edge < 1 || hung || aborted || answer[6] !== expected)
+        fail($sformatf("%s: ended %h, expected %h with core ready first sampled at ring edge %0d (hung %0b)", what,
+                       answer[6], expected, ready_edge, hung));
+      else if (expected == RING_DONE && {answer[2], answer[3], answer[4], answer[5]} !== 32'h00A4_4000)
+        fail($sformatf("%s: read TIMING %h", what, {answer[2], answer[3], answer[4], answer[5]}));
+      if (verbose)
+        note($sformatf("%s: ended %h, core ready first sampled at ring edge %0d", what, answer[6], ready_edge));
       check_reset_values(what);
       read_sums(sums, ok);
       if (ok)
@@ -2451,8 +2490,10 @@ package oqpsk_host;
         lane_glitch(lane);
       capture_check(100, 1'b1, "after lane resets");
       ring_reset_alone();
-      core_reset_alone(2);
-      core_reset_alone(6);
+      core_reset_alone(1, 10.0, 1'b1);
+      core_reset_alone(5, 10.0, 1'b1);
+      core_reset_alone(5, 10.0, 1'b0);
+      core_reset_alone(7, 60.0, 1'b1);
       test_mode_pass();
       configure(1'b1);
       wait_aligned(40.0, "after core resets");
