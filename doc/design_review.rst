@@ -226,13 +226,15 @@ unit test not in the repository is named as such.
        stated bound of 5 ring cycles after ``core_rst_n`` rises is wrong.
      - high
      - The event is cleared only when its own synchronized copy and the
-       synchronized core ready level are both high. A frame whose byte 0 is
-       sampled at ring edge 1 to 4 after ``core_rst_n`` rises is answered
-       "not accepted", at edge 5 either outcome can happen, and from edge 6
-       it is performed.
+       synchronized core ready level are both high. With R the first ring
+       edge after core ready rises, a frame whose byte 0 is sampled before
+       edge R + 4 is answered "not accepted", one at R + 4 is performed
+       unless an access waited through the reset, and from R + 5 on it is
+       performed.
      - unit test (not in the repository) for the edge bound, and
-       ``+test=resets`` with core resets whose access starts at ring edges 2
-       and 6
+       ``+test=resets`` with core resets whose access starts at ring edge 1,
+       at R + 4 with and without a waiting access, and at R + 5 after a late
+       release
    * - R22
      - An asynchronous clear of one side's pointer is a multi-bit Gray jump.
        A core reset takes the read pointer from 21 (Gray 11111) to 0, and the
