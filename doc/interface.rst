@@ -204,11 +204,11 @@ Fields
 
 * ``run`` at 0 holds the CIC, matched filter, timing, carrier loop,
   despreader and measurement clear, and so does a block that is not aligned.
+  Capture takes raw samples from the deskew whatever ``run`` is. SAMPLES
+  counts only while ``run`` is 1 and the block is aligned.
 * ``carrier locked`` follows the lock rule of the specification (section
   Carrier loop), pair by pair. It changes in the fifth core cycle after the
   one in which the pair that decides it leaves the carrier loop.
-  Capture takes raw samples from the deskew whatever ``run`` is. SAMPLES
-  counts only while ``run`` is 1 and the block is aligned.
 * ``rotation`` adds r quarter turns to the carrier phase theta, where the
   derotator gives (I + jQ) exp(-j theta). The despreader's correction, read in
   STATUS[5:4], adds to it and is cleared with the data path. An odd change of

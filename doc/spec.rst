@@ -275,9 +275,9 @@ its mean. Lock is set after 512 samples with the magnitude of the mean e below
 it, and cleared at the first sample with the magnitude of the mean e above 1/4
 of the mean magnitude or the mean deviation above 1/2 of it.
 
-The rule is exact to the pair. Every pair that leaves the derotator is one
-sample, whatever its label, and the averages are registers with 8 fraction
-bits that a reset or a clear sets to 0.
+In detail, every pair that leaves the derotator is one sample, whatever its
+label, and the averages are registers with 8 fraction bits that a reset or a
+clear sets to 0.
 
 ==============  =======  ========  ============================================
 Average         Bits     Signed    Step added for each pair
