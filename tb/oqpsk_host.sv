@@ -105,6 +105,7 @@ package oqpsk_host;
         lane_edges[k] = 0;
         lane_skew[k] = 0;
         drop_valid[k] = 1'b0;
+        lane_markers[k] = 0;
         lane_stop[k] = 1'b0;
         lane_glitch_ns[k] = 0.0;
       end
@@ -187,6 +188,7 @@ package oqpsk_host;
     lane_transmitter tx;
     int     lane_skew [4];
     bit     drop_valid [4];
+    int     lane_markers [4];         // markers to send in place of the next words
     longint lane_word [4];
     longint lane_edges [4];
 
@@ -198,6 +200,10 @@ package oqpsk_host;
         return {1'b0, 1'b1, 8'h00};
       word = tx.word(lane_word[k] - lane_skew[k]);
       out = {!drop_valid[k], word.ctrl[k] | drop_valid[k], tx.lane_byte(word, k)};
+      if (lane_markers[k] > 0) begin
+        out = {1'b1, 1'b1, K28_3};
+        lane_markers[k]--;
+      end
       drop_valid[k] = 1'b0;
       lane_word[k]++;
       return out;
@@ -449,7 +455,7 @@ package oqpsk_host;
         own_delay_max = last_delay;
       if (last_delay < own_delay_min)
         own_delay_min = last_delay;
-      if (status != RING_NOT_ACCEPTED && (last_delay < 6 || last_delay > 7))
+      if (status != RING_NOT_ACCEPTED && last_delay != 6)
         fail($sformatf("access to %h answered %0d ring cycles after its last byte", address, last_delay));
       if (command == CMD_WRITE && rdata !== wdata)
         fail($sformatf("write to %h came back with data %h, sent %h", address, rdata, wdata));
@@ -1785,8 +1791,8 @@ package oqpsk_host;
       audit_registers("registers");
       note($sformatf("longest access %0d ring cycles, answers left %0d to %0d cycles after the last byte",
                      ring_access_cycles, own_delay_min, own_delay_max));
-      if (ring_access_cycles > 22)
-        fail($sformatf("an access took %0d ring cycles", ring_access_cycles));
+      if (ring_access_cycles != 18)
+        fail($sformatf("the longest answered access took %0d ring cycles, not 18", ring_access_cycles));
     endtask
 
     task test_workload();
@@ -2232,6 +2238,8 @@ package oqpsk_host;
     endtask
 
     // A lane reset also clears the data path, which ends a running measurement without done.
+    // The lane sends markers on the three edges after its reset pin rises, the last of
+    // them in the first lane cycle after the reset ends, and they must be dropped.
     task lane_reset(input int lane);
       string what = $sformatf("lane %0d reset", lane);
       logic [31:0] status;
@@ -2249,9 +2257,10 @@ package oqpsk_host;
       reg_read(REG_SAMPLES, second);
       if (second != first)
         fail($sformatf("%s: SAMPLES moved from %0d to %0d while the lane was in reset", what, first, second));
-      @(negedge pins.lane_clk[lane]);
+      @(posedge pins.lane_clk[lane]);
       #0.1;
       lane_rst_level[lane] = 1'b1;
+      lane_markers[lane] = 3;
       lane_phase[lane] = 0.0;
       wait_lane_edges(lane, 4);
       tx.request_alignment();
@@ -2363,11 +2372,18 @@ package oqpsk_host;
     endtask
 
     // A core reset in the middle of a record and of a ring access. Accesses end "not
-    // accepted" while it lasts, frames for other nodes pass, and after the release an
-    // access whose byte 0 is sampled at ring edge 1 to 4 ends "not accepted" and one from
-    // edge 6 on is performed with reset values.
-    task core_reset_alone(input int first_edge);
-      string what = $sformatf("core reset, first access at ring edge %0d", first_edge);
+    // accepted" while it lasts, and frames for other nodes pass. The release comes release_ns
+    // after a rising ring edge, and the access after it is judged by the ring edge R that
+    // first samples core ready, which rises at the fifth core_clk edge after core_rst_n.
+    // Frames before edge R + 4 end "not accepted", one at R + 4 is performed only when no
+    // access was waiting through the reset, and every one from R + 5 on is performed with
+    // reset values.
+    task core_reset_alone(input int first_edge, input real release_ns, input bit waiting);
+      string what = $sformatf("core reset, %0s, release %0.0f ns after a ring edge, first access at ring edge %0d",
+                              waiting ? "access waiting" : "no access waiting", release_ns, first_edge);
+      int ring_edges;
+      int ready_edge;
+      logic [7:0] expected;
       logic [31:0] data;
       logic [7:0] status;
       logic [7:0] frame [FRAME_BYTES];
@@ -2380,15 +2396,19 @@ package oqpsk_host;
       records_requested++;
       reg_write(REG_READOUT, {15'h0, 1'b1, 14'h0, 2'(RECORD_CAPTURE)});
       #(2000.0);
-      fork
-        ring_access(CMD_READ, REG_CIC, 32'h0, data, status, hung, aborted);
-        begin
-          #(7 * 8 * core_period + 2.0);
-          core_rst_level = 1'b0;
-        end
-      join
-      if (hung || aborted || status !== RING_NOT_ACCEPTED)
-        fail($sformatf("%s: access meeting the reset ended %h (hung %0b)", what, status, hung));
+      if (waiting) begin
+        fork
+          ring_access(CMD_READ, REG_CIC, 32'h0, data, status, hung, aborted);
+          begin
+            #(7 * 8 * core_period + 2.0);
+            core_rst_level = 1'b0;
+          end
+        join
+        if (hung || aborted || status !== RING_NOT_ACCEPTED)
+          fail($sformatf("%s: access meeting the reset ended %h (hung %0b)", what, status, hung));
+      end else begin
+        core_rst_level = 1'b0;
+      end
       begin
         int first_delay;
         int last_delay;
@@ -2402,16 +2422,35 @@ package oqpsk_host;
       ready_mode = 0;
 
       @(posedge pins.ring_clk);
-      #10.0;
+      #(release_ns);
       core_rst_level = 1'b1;
+      ring_edges = 0;
+      ready_edge = 0;
+      fork
+        forever begin
+          @(posedge pins.ring_clk);
+          ring_edges++;
+        end
+        begin
+          @(posedge pins.core_rst_n);
+          repeat (5) @(posedge pins.core_clk);
+          @(posedge pins.ring_clk);
+          #0.1;
+          ready_edge = ring_edges;
+        end
+      join_none
       frame = '{{4'h1, CMD_READ}, REG_TIMING, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
       frame_at_edge(first_edge, frame, answer, hung, aborted);
-      if (first_edge <= 4 && (hung || aborted || answer[6] !== RING_NOT_ACCEPTED))
-        fail($sformatf("%s: ended %h (hung %0b)", what, answer[6], hung));
-      if (first_edge >= 6 && (hung || aborted || answer[6] !== RING_DONE ||
-                              {answer[2], answer[3], answer[4], answer[5]} !== 32'h00A4_4000))
-        fail($sformatf("%s: ended %h with TIMING %h (hung %0b)", what, answer[6],
-                       {answer[2], answer[3], answer[4], answer[5]}, hung));
+      disable fork;
+      expected = (first_edge > ready_edge + 4 || (first_edge == ready_edge + 4 && !waiting)) ? RING_DONE
+                                                                                           : RING_NOT_ACCEPTED;
+      if (ready_edge < 1 || hung || aborted || answer[6] !== expected)
+        fail($sformatf("%s: ended %h, expected %h with core ready first sampled at ring edge %0d (hung %0b)", what,
+                       answer[6], expected, ready_edge, hung));
+      else if (expected == RING_DONE && {answer[2], answer[3], answer[4], answer[5]} !== 32'h00A4_4000)
+        fail($sformatf("%s: read TIMING %h", what, {answer[2], answer[3], answer[4], answer[5]}));
+      if (verbose)
+        note($sformatf("%s: ended %h, core ready first sampled at ring edge %0d", what, answer[6], ready_edge));
       check_reset_values(what);
       read_sums(sums, ok);
       if (ok)
@@ -2451,8 +2490,10 @@ package oqpsk_host;
         lane_glitch(lane);
       capture_check(100, 1'b1, "after lane resets");
       ring_reset_alone();
-      core_reset_alone(2);
-      core_reset_alone(6);
+      core_reset_alone(1, 10.0, 1'b1);
+      core_reset_alone(5, 10.0, 1'b1);
+      core_reset_alone(5, 10.0, 1'b0);
+      core_reset_alone(7, 60.0, 1'b1);
       test_mode_pass();
       configure(1'b1);
       wait_aligned(40.0, "after core resets");
@@ -2795,6 +2836,163 @@ package oqpsk_host;
       clear_events(32'h0000_03F1, 32'h0, {what, ": after recovery"});
     endtask
 
+    // CARRIER LOCK INSTANT
+    // A held pair of (-3, 3) gives on-time samples of one magnitude and opposite signs, so
+    // a magnitude that depends on the sign shows as a deviation, which the lock window
+    // allows only up to 3/8 of the mean magnitude. With the CIC in bypass, one tap of
+    // 0x7FFF and the TIMING step at 1.0, a pair leaves the derotator every 4 cycles, and the
+    // largest CARRIER shifts keep the phase within one lookup step. Every trial starts the
+    // store while the data path is cleared and then sets run, so the lock detector and the
+    // block both begin at the first pair after the clear.
+    localparam int LOCK_SCAN_CYCLES = 16000;
+
+    longint run_tick;              // ring tick of the frame that set run
+
+    task control_write(input bit run);
+      shadow_control = {28'h0, 2'(host_rotation), zigbee_mode, run};
+      reg_write(REG_CONTROL, shadow_control);
+    endtask
+
+    // A read whose byte 0 is driven at the given ring tick. Accesses are performed a fixed
+    // number of core cycles after the ring edge that samples their byte 6, so a read
+    // started k ticks after the run write is performed 8k core cycles after it.
+    task status_at(input longint tick, output logic [31:0] status);
+      while (ring_cycle < tick - 1)
+        @(posedge pins.ring_clk);
+      if (ring_cycle != tick - 1)
+        fail($sformatf("lock instant: read for ring tick %0d asked at tick %0d", tick, ring_cycle));
+      reg_read(REG_STATUS, status);
+      if (master_first_in != tick)
+        fail($sformatf("lock instant: read started at ring tick %0d, not %0d", master_first_in, tick));
+    endtask
+
+    task lock_trial_start();
+      control_write(1'b0);
+      store_start();
+      control_write(1'b1);
+      run_tick = master_first_in;
+    endtask
+
+    // STATUS as read in the core cycle the given number of cycles after the run write was
+    // performed. Each slip of the ring clock moves the read one core cycle later; an odd
+    // count gets one more afterwards, so that later writes keep the cycle parity.
+    task lock_trial(input int offset, output logic [31:0] status);
+      lock_trial_start();
+      repeat (offset % 8)
+        slip_ring_clock();
+      status_at(run_tick + offset / 8, status);
+      if (offset % 2 == 1)
+        slip_ring_clock();
+    endtask
+
+    // The first offset in (low, high] at which the STATUS bit reads 1, where it reads 0 at
+    // low and 1 at high.
+    task lock_search(input int bit_index, input int low, input int high, output int first);
+      logic [31:0] status;
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        lock_trial(middle, status);
+        if (status[bit_index])
+          high = middle;
+        else
+          low = middle;
+      end
+      first = high;
+    endtask
+
+    task lock_instant();
+      string what = "carrier lock instant";
+      logic [31:0] status;
+      int done_low = -1;
+      int done_high = -1;
+      int lock_low = -1;
+      int lock_high = -1;
+      int done_first;
+      int offset;
+      int lock_pair;
+      int lock_expected;
+      bit ok;
+      carrier_lock_model lock = new();
+      logic signed [15:0] held_i;
+      logic signed [15:0] held_q;
+
+      set_control(1'b0);
+      cic_decimation = 1;
+      cic_shift = 0;
+      shadow_cic = 32'h0000_0001;
+      reg_check_write(REG_CIC, shadow_cic, MASK_CIC);
+      shadow_timing = {8'h0, 4'(timing_ki_shift), 4'(timing_kp_shift), 16'h4000};
+      reg_check_write(REG_TIMING, shadow_timing, MASK_TIMING);
+      shadow_carrier = 32'h0000_00FF;
+      reg_check_write(REG_CARRIER, shadow_carrier, MASK_CARRIER);
+      source.held_i = -16'sd3;
+      source.held_q = 16'sd3;
+
+      // reads back to back from the run write until store done and lock are both seen
+      lock_trial_start();
+      offset = 0;
+      while (offset < LOCK_SCAN_CYCLES && (done_high < 0 || lock_high < 0)) begin
+        reg_read(REG_STATUS, status);
+        offset = 8 * int'(master_first_in - run_tick);
+        if (status[ST_STORE_DONE] && done_high < 0)
+          done_high = offset;
+        else if (!status[ST_STORE_DONE])
+          done_low = offset;
+        if (status[ST_CARRIER_LOCKED] && lock_high < 0)
+          lock_high = offset;
+        else if (!status[ST_CARRIER_LOCKED])
+          lock_low = offset;
+      end
+      if (done_high < 0 || lock_high < 0 || done_low < 0 || lock_low < 0) begin
+        fail($sformatf("%s: within %0d cycles of the run write, store done %0s and carrier lock %0s", what,
+                       LOCK_SCAN_CYCLES, (done_high < 0) ? "never read 1" : "read 1",
+                       (lock_high < 0) ? "never read 1" : "read 1"));
+        return;
+      end
+
+      // the model runs on the stored pairs; pair 0's Q sample is not stored, and lies
+      // before the zero pair 1, so it is taken as 0
+      store_read(ok, what);
+      if (!ok)
+        return;
+      held_i = block.i_on[1];
+      held_q = block.q_mid[0];
+      for (int k = 0; k < STORE_SYMBOLS; k++) begin
+        void'(lock.push(block.i_on[k], (k == 0) ? 16'sd0 : block.q_mid[k - 1], 1'b0));
+        void'(lock.push(block.i_mid[k], block.q_on[k], 1'b1));
+        if (k > 0 && (block.i_on[k] !== held_i || block.q_mid[k - 1] !== held_q || block.i_mid[k] !== held_i
+                      || block.q_on[k] !== held_q))
+          fail($sformatf("%s: stored pairs (%0d, %0d) and (%0d, %0d) of symbol %0d are not the held pair (%0d, %0d)",
+                         what, block.i_on[k], block.q_mid[k - 1], block.i_mid[k], block.q_on[k], k, held_i, held_q));
+      end
+      while (lock.first_lock < 0 && lock.pairs < 4 * STORE_SYMBOLS)
+        void'(lock.push(held_i, held_q, lock.pairs % 2 == 1));
+      lock_pair = lock.first_lock;
+      if (lock_pair < 0) begin
+        fail($sformatf("%s: the model does not lock on the held pair (%0d, %0d)", what, held_i, held_q));
+        return;
+      end
+
+      // store done in the third cycle after pair 1024 leaves the derotator, lock in the fifth
+      // after its own pair
+      lock_search(ST_STORE_DONE, done_low, done_high, done_first);
+      lock_expected = done_first + 4 * (lock_pair - 2 * STORE_SYMBOLS) + 2;
+      note($sformatf("%s: held pair (%0d, %0d), store done %0d cycles after the run write, model locks at pair %0d, expected %0d cycles after the run write",
+                     what, held_i, held_q, done_first, lock_pair, lock_expected));
+      if (lock_expected <= lock_low || lock_expected > lock_high) begin
+        fail($sformatf("%s: lock read between %0d and %0d cycles after the run write, model %0d", what, lock_low,
+                       lock_high, lock_expected));
+        return;
+      end
+      lock_trial(lock_expected - 1, status);
+      if (status[ST_CARRIER_LOCKED] !== 1'b0)
+        fail($sformatf("%s: locked one cycle before the model's instant (%0d cycles)", what, lock_expected - 1));
+      lock_trial(lock_expected, status);
+      if (status[ST_CARRIER_LOCKED] !== 1'b1)
+        fail($sformatf("%s: not locked at the model's instant (%0d cycles)", what, lock_expected));
+      set_control(1'b0);
+    endtask
+
     task test_exact();
       make_source(0, 10.0e6, seed + 11);
       source.same_rails = 1'b1;
@@ -2821,6 +3019,7 @@ package oqpsk_host;
       held_corner(8000, 0);
       held_corner(-8000, 0);
       held_corner(0, 8000);
+      lock_instant();
       audit_registers("exact");
     endtask
 
