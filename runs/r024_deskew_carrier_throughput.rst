@@ -92,11 +92,22 @@ Throughput
 The sign-off's bench check passed 20 of 20 items and gave ``bench_cycles_per_sample=2`` (2.0 in
 the smallest and largest of its runs).
 
+Full wander
+-----------
+
+The runs above walked each lane clock 48 ns either side of its starting phase, 1.92 words, where
+the specification allows 2 words. The deskew and resets runs now walk 50 ns, the full 2 words. The
+deskew run on the RTL (``make check-deskew``, seed 1) then gave::
+
+    deskew: lane 0 at 5 to 12, lane 1 at 6 to 12, lane 2 at 5 to 12, lane 3 at 5 to 12 entries over 12 records, limits 2 to 14 of 16
+    PASS deskew
+
+so every buffer keeps 5 entries spare at the empty end and 4 at the full end. The sign-off's bench
+check passed 20 of 20 items with the wider walk (``--only bench``).
+
 Not covered
 -----------
 
-- The deskew run walks each lane clock 48 ns either side of its starting phase, 1.92 words, where
-  the specification allows 2 words. The records at a full 2 words were not measured.
 - One skew pattern and one seed were run. The records rest on the RTL, not on the routed netlist.
 - The loop latency is measured in RTL simulation only. The carrier loop's assertions still miss
   a register between the phase and the lookup, which only ``check-carrier`` catches.

@@ -2150,7 +2150,7 @@ package oqpsk_host;
       logic [15:0] again;
       logic [31:0] status;
       lane_skew = '{0, 8, 3, 5};
-      wander_span = 48.0;
+      wander_span = 50.0;
       start_telemetry(10.0e6, 1, "deskew");
       check_occupancy("since the start");
       reg_write(REG_OCCUPANCY, 32'h0);
@@ -2184,7 +2184,7 @@ package oqpsk_host;
         #(6250.0);
         for (int k = 0; k < 4; k++)
           lane_drift[k] = 0.0;
-        wander_span = 48.0;
+        wander_span = 50.0;
       end
       read_delays(delays);
       for (int k = 0; k < 4; k++) begin
@@ -2482,7 +2482,7 @@ package oqpsk_host;
       longint sums [SUM_COUNT];
       bit ok;
       lane_skew = '{0, 2, 1, 3};
-      wander_span = 48.0;
+      wander_span = 50.0;
       start_telemetry(10.0e6, 1, "resets");
       for (int lane = 0; lane < 4; lane++)
         lane_reset(lane);
