@@ -726,7 +726,8 @@ over the core area.
 
 The SRAMs take 6 x 683.1 x 416.54 + 455.3 x 446.46 = 1.911 mm^2. At RTL
 freeze the scan-ready netlist (46,707 cells) measures 0.546 mm^2, with each
-flop counted at the size of its scan twin, and the outline follows from that.
+flop counted at the size of its scan twin, and the outline was derived from
+that once.
 
 ===========================  ==================================================
 Quantity                     Value (measured at RTL freeze)
@@ -738,10 +739,18 @@ Die                          5290.40 x 1058.08 um = 5.598 mm^2 (5.000:1)
 SRAMs' share of the core     35%
 ===========================  ==================================================
 
-The core is a whole number of rows and sites, which puts the starting
-utilization at 44.98%. The floorplan check reads the placed layout, whose
-cells include the buffers of the placement's repair (0.611 mm^2), and finds
-46.2%.
+The core is a whole number of rows and sites (381 rows of 11,456 sites, from
+(10.12, 10.88) um), which puts the starting utilization at 44.98%. The
+floorplan check reads the placed layout, whose cells include the buffers of
+the placement's repair (0.611 mm^2), and finds 46.2%.
+
+The outline is frozen with the RTL. The flow takes the die and core above as
+fixed figures, so a new netlist moves neither them nor the supply feed points
+at the strap ends. The floorplan stage still computes the starting
+utilization of each netlist, and it stops when that is more than one point
+from 45%. Such a netlist no longer fits the plan, and the floorplan check
+would otherwise find it only after placement, where the repair adds about a
+point more.
 
 The seven SRAMs sit in one row along the south edge, flipped about the
 horizontal axis (MX) so that their port-0 data pins face north into the

@@ -6,7 +6,7 @@ link_design $design
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# CORE SIZE
+# CELL AREA
 # Flops count at the area of their scan twins, which the scan stage swaps in.
 set cell_area 0.0
 set macro_area 0.0
@@ -25,38 +25,47 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_target [expr {($cell_area + $macro_area) / ($floorplan_utilization / 100.0)}]
 
-# The die is 5:1 with the core margin on every side: 5 H^2 - 12 m H + 4 m^2 - A = 0. Margins are
-# whole rows and sites, so that the core keeps the size asked for.
+# OUTLINE
+# A mistyped outline stops here: the core must be whole rows and sites, and the die keep its aspect.
 foreach lib [$db getLibs] {
   set site_master [$lib findSite $site]
   if {$site_master ne "NULL"} break
 }
 set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
-set m $core_margin
-set die_height [expr {(12.0 * $m + sqrt(144.0 * $m * $m - 20.0 * (4.0 * $m * $m - $core_target))) / 10.0}]
-set core_y0 [expr {ceil($m / $row_height) * $row_height}]
-set core_x0 [expr {ceil($m / $site_width) * $site_width}]
-set rows [expr {round(($die_height - 2.0 * $core_y0) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_y0}]
-set die_width [expr {$die_aspect * $die_height}]
-set sites [expr {int(($die_width - 2.0 * $core_x0) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set rows [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  error [format "floorplan: core of %.3f rows and %.3f sites" $rows $sites]
+}
+if {abs($die_width / $die_height / $die_aspect - 1.0) > 0.01} {
+  error [format "floorplan: die %.2f x %.2f um is not %.1f:1" $die_width $die_height $die_aspect]
+}
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform_dir/make_tracks.tcl
 set_layout_rules
 
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+# STARTING UTILIZATION
+# A netlist whose area has moved this far from the one the outline was frozen for is a change of
+# plan, so the run stops here rather than at the floorplan check after placement, where the repair
+# buffers add about a point more.
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f), %d rows of %d sites" \
+  $die_width $die_height $core_width $core_height $core_x0 $core_y0 [expr {round($rows)}] [expr {round($sites)}]]
 puts [format "floorplan: cells %.0f um2 (scan-ready), SRAMs %.0f um2, utilization %.2f %%" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $cell_area $macro_area $utilization]
+if {abs($utilization - $floorplan_utilization) > $utilization_tolerance} {
+  error [format "floorplan: starting utilization %.2f %% is more than %.1f points from %.1f %%" \
+    $utilization $utilization_tolerance $floorplan_utilization]
+}
 
 # SRAM ROW
 proc find_macro {name} {

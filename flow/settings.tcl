@@ -8,9 +8,13 @@ set power_net VPWR
 set ground_net VGND
 
 # FLOORPLAN
-set floorplan_utilization 45.0          ;# percent, scan-ready cells and SRAMs over the core
+# The outline was frozen with the RTL, so a new netlist changes the utilization, never the die. The
+# core is 381 rows of 11,456 sites.
+set die_area {0.0 0.0 5290.40 1058.08}  ;# um
+set core_area {10.12 10.88 5279.88 1047.20}
 set die_aspect 5.0                      ;# width over height
-set core_margin 10.0
+set floorplan_utilization 45.0          ;# percent, scan-ready cells and SRAMs over the core
+set utilization_tolerance 1.0           ;# percentage points either way
 set macro_pitch_y 6.9                   ;# SRAM top edges sit this far apart on a routable grid
 set macro_top_offset 0.8
 set macro_band 15.0                     ;# rows between the SRAM row and the south core edge
