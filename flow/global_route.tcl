@@ -6,13 +6,14 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_modes
 
+# The router writes no congestion report for a route without overflow, so the last run's report and
+# overflowing database go first.
+file delete -force $::env(STAGE_DIR)/congestion.rpt $::env(STAGE_DIR)/$design.overflow.odb
+
 # LAYER CAPACITY
-# met1 carries the rails and most pin access, so it keeps the most room in reserve for the detailed
-# router. met2 keeps less: the vertical wires into the centre gap of the SRAM row and down to the
-# SRAM data pins beside it need its tracks (1,366 tracks of overflow with 0.35 in reserve, 99 with 0.10).
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.10
-set_global_routing_layer_adjustment met3-met4 0.10
+foreach {layer share} $layer_reserve {
+  set_global_routing_layer_adjustment $layer $share
+}
 
 # GLOBAL ROUTE
 proc route_and_count {args} {
@@ -21,6 +22,14 @@ proc route_and_count {args} {
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
     error "$::env(STAGE): no overflow total in the congestion report"
   }
+  set layers {}
+  foreach {layer share} $::layer_reserve {
+    if {![regexp -line "^$layer\\s+\\d+\\s+\\d+\\s+\\S+\\s+\\d+\\s*/\\s*\\d+\\s*/\\s*(\\d+)\\s*\$" $text -> count]} {
+      error "$::env(STAGE): no overflow of $layer in the congestion report"
+    }
+    lappend layers "$layer $count"
+  }
+  puts "$::env(STAGE): overflow by layer [join $layers {, }]"
   return $overflow
 }
 
@@ -115,8 +124,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ST
 report_scenes repaired
 report_clock_trees repaired
 report_area repaired
-# Overflow here is counted against the capacity left after the reserve above. The route stage
-# judges the result by the detailed router's violation count.
-puts "global_route: final overflow $overflow tracks"
+write_def $::env(STAGE_DIR)/$design.def
 
+# OVERFLOW
+# Overflow is counted against the capacity left after the layer reserve. Detailed routing starts only
+# from global routes without it, so a layout that overflows stops here and is kept under its own name.
+puts "global_route: final overflow $overflow tracks"
+if {$overflow > 0} {
+  write_db $::env(STAGE_DIR)/$design.overflow.odb
+  error "global_route: $overflow tracks of overflow left (congestion.rpt), so detailed routing is not started"
+}
 write_stage

@@ -57,6 +57,12 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_core_clock core_clk
 
+# ROUTING
+# met1 carries the rails and most pin access, so it keeps the most room in reserve for the detailed
+# router. met2 keeps less: the vertical wires down to the SRAM data pins and along the SRAM edges
+# need its tracks (1,366 tracks of overflow with 0.35 in reserve, 99 with 0.10).
+set layer_reserve {met1 0.45 met2 0.10 met3 0.10 met4 0.10}
+
 # PICTURES
 set picture_width 2400
 
