@@ -47,7 +47,8 @@ SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB)
 FLOW_COMMON := flow/settings.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 
-.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views final-picture clean-flow
+.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views final-picture
+.PHONY: congestion-picture clean-flow
 FORCE:
 
 # SRAM VIEWS
@@ -129,6 +130,17 @@ $(BUILD)/picture/$(DESIGN)_final.png: $(BUILD)/finish/$(DESIGN).odb flow/picture
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(BUILD)/finish/$(DESIGN).def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
 	  $(call run_image,flow/picture.tcl,$(@D)/final.log) || { tail -20 $(@D)/final.log; exit 1; }
+	@test -s $@
+
+# Routing congestion of the last global route, also of one that stopped on overflow.
+GLOBAL_ROUTE_DEF := $(BUILD)/global_route/$(DESIGN).def
+congestion-picture: $(BUILD)/picture/$(DESIGN)_congestion.png
+
+$(BUILD)/picture/$(DESIGN)_congestion.png: $(wildcard $(GLOBAL_ROUTE_DEF)) flow/congestion.tcl flow/settings.tcl
+	@test -s $(GLOBAL_ROUTE_DEF) || { echo "congestion-picture: no global route DEF at $(GLOBAL_ROUTE_DEF)"; exit 1; }
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(GLOBAL_ROUTE_DEF) PICTURE_PNG=$@ \
+	  $(call run_image,flow/congestion.tcl,$(@D)/congestion.log) || { tail -20 $(@D)/congestion.log; exit 1; }
 	@test -s $@
 
 # HAND-OFF VIEWS

@@ -65,6 +65,8 @@ set layer_reserve {met1 0.45 met2 0.10 met3 0.10 met4 0.10}
 
 # PICTURES
 set picture_width 2400
+set congestion_area {1300.0 0.0 4000.0 1058.08}  ;# um, the data path and the centre gap
+set congestion_width 1200
 
 # SHARED STEPS
 proc read_kit {} {
