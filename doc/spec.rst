@@ -742,7 +742,7 @@ SRAMs' share of the core     35%
 The core is a whole number of rows and sites (381 rows of 11,456 sites, from
 (10.12, 10.88) um), which puts the starting utilization at 44.98%. The
 floorplan check reads the placed layout, whose cells include the buffers of
-the placement's repair (0.611 mm^2), and finds 46.2%.
+the placement's repair (0.621 mm^2), and finds 46.4% (run 21).
 
 The outline is frozen with the RTL. The flow takes the die and core above as
 fixed figures, so a new netlist moves neither them nor the supply feed points
@@ -769,7 +769,11 @@ and 70% of its height.
   end up on the north edge, beside the port-0 data, and are tied there.
 * Each macro's top edge is placed 0.8 um above a multiple of 6.9 um. The two
   macro heights differ, so the macros are placed one by one, not flush.
-* Soft blockages keep cells out of the gaps between macros.
+* Soft blockages keep cells out of the gaps between macros and out of the
+  centre gap.
+* A soft blockage 20 um high above each macro keeps cells off its port-0
+  pins, so that the routes along the north edges of the row find their
+  horizontal tracks.
 
 ======================================================  =======================
 Along the south edge                                    x (um, at the estimated
@@ -782,15 +786,19 @@ Centre gap                                              2,812 to 3,283 (471 um)
 East margin                                             5,145 to 5,165
 ======================================================  =======================
 
-The centre gap holds the readout and the result-stream pins. It lies east of
-the centre because the west group is the wider one.
+The centre gap holds the result-stream pins and their wires, and no logic.
+It lies east of the centre because the west group is the wider one. The
+readout is placed above the mouth of the gap, because logic inside it sent
+some 770 nets through the 297 um mouth, where the global routes overflowed.
 
 Above the row, with the band and the taller macro, about 570 um of height
 remains for the logic.
 
 * Each ``lane_rx``, with both of its pointer domains and synchronizers, is
-  placed at its own lane pins, at about 1/8, 3/8, 5/8 and 7/8 of the north
-  edge. Its Gray buses then stay local.
+  placed in a region at its own lane pins, at about 1/8, 3/8, 5/8 and 7/8 of
+  the north edge. Its Gray buses then stay local. The region also holds every
+  gate that feeds only the lane's registers, so that the nets between these
+  gates and the registers do not cross the region's lower edge.
 * The deskew is at the north centre. Each lane's read words, which are in the
   core domain, run up to 1.94 mm to it and are registered with the same
   latency on every lane.
@@ -798,6 +806,10 @@ remains for the logic.
   cluster in the centre, between the deskew above and the readout and memory
   pins below.
 * The register file sits toward the west, beside the ring node.
+
+Placement aims at a density of 0.40 and keeps one free site on each side of
+every cell. At 0.50 the cluster still left six met2 tracks overflowing on
+the global routes, one on each gcell edge (run 21).
 
 =====  =====================================================  ================
 Edge   Pins                                                   Count

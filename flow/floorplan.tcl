@@ -218,8 +218,10 @@ foreach tie [$block getInsts] {
 puts "floorplan: $macro_ties SRAM ties placed beside their pins"
 
 # CHANNEL BLOCKAGES
-# Soft blockages keep the placer's logic out of the SRAM channels and the band below the row, where
-# global routes would overflow at the channel mouths. Buffers and legalisation may still use them.
+# Soft blockages keep the placer's logic out of the SRAM channels, the centre gap and the band below
+# the row, where global routes would overflow at the channel mouths. Buffers and legalisation may
+# still use them. Logic in the centre gap sent some 770 nets through its 297 um mouth, so the readout
+# sits above the mouth and only the result stream runs down the gap.
 set row_insts [concat $west_row $east_row]
 set row_top 0
 foreach inst $row_insts {
@@ -232,13 +234,20 @@ foreach inst $row_insts {
 }
 lappend edges [dbu $core_x1]
 foreach {left right} $edges {
-  if {$left == [dbu $gap_x0] && $right == [dbu $gap_x1]} continue
   set blockage [odb::dbBlockage_create $block $left [dbu $core_y0] $right $row_top]
   $blockage setSoft
 }
 foreach inst $row_insts {
   set box [$inst getBBox]
   set blockage [odb::dbBlockage_create $block [$box xMin] [dbu $core_y0] [$box xMax] [$box yMin]]
+  $blockage setSoft
+}
+
+# A band above each SRAM keeps cells off its port-0 pins. Packed up to the halo, the logic left too
+# few horizontal tracks along the north edges for the routes to the data pins.
+foreach inst $row_insts {
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [dbu $macro_pin_band]}]]
   $blockage setSoft
 }
 
@@ -292,21 +301,76 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # LANE REGIONS
 # Each lane receiver, with both pointer domains, its synchronizers, clock mux and reset synchronizer,
 # stays under its own pins, so that its Gray buses stay short. What runs far is core-side data.
+# Synthesis keeps the module name on registers only, so a gate joins a lane when every register,
+# SRAM and port that it feeds, up to the next register, belongs to that lane. With the registers
+# alone in the region, some 740 nets crossed its lower edge and overflowed there.
+proc register_owner {name} {
+  if {[regexp {^u_lane(\d)[._]} $name -> lane]} {
+    return lane$lane
+  }
+  return core
+}
+
+set gate_owners [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} continue
+  set owner [register_owner [$inst getName]]
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] ni {CLK GATE CLK_N} && [$term getNet] ne "NULL"} {
+      lappend pending [list [$term getNet] $owner]
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "OUTPUT" && [$port getNet] ne "NULL"} {
+    lappend pending [list [$port getNet] core]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending item]
+  lassign $item net owner
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set gate [$term getInst]
+    set master [$gate getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    set name [$gate getName]
+    if {[dict exists $gate_owners $name] && $owner in [dict get $gate_owners $name]} continue
+    dict lappend gate_owners $name $owner
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [list [$input getNet] $owner]
+      }
+    }
+  }
+}
+
 foreach lane {0 1 2 3} {
-  set members {}
-  set area 0.0
+  set members [dict create]
   foreach inst [$block getInsts] {
-    if {![string match "u_lane${lane}\[._\]*" [$inst getName]]} continue
+    if {[string match "u_lane${lane}\[._\]*" [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  if {![dict size $members]} {
+    error "floorplan: no cells of lane $lane"
+  }
+  set registers [dict size $members]
+  dict for {name owners} $gate_owners {
+    if {$owners eq "lane$lane"} {
+      dict set members $name [$block findInst $name]
+    }
+  }
+  set area 0.0
+  dict for {name inst} $members {
     set master [$inst getMaster]
     set twin [$db findMaster [scan_twin [$master getName]]]
     if {$twin ne "NULL"} {
       set master $twin
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    lappend members $inst
-  }
-  if {![llength $members]} {
-    error "floorplan: no cells of lane $lane"
   }
   set centre_x [expr {$die_width * (2 * $lane + 1) / 8.0}]
   set height [expr {ceil($area / $lane_region_density / $lane_region_width / $row_height) * $row_height}]
@@ -314,10 +378,11 @@ foreach lane {0 1 2 3} {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [dbu [expr {$centre_x - $lane_region_width / 2}]] [dbu [expr {$core_y1 - $height}]] \
     [dbu [expr {$centre_x + $lane_region_width / 2}]] [dbu $core_y1]
-  foreach inst $members {
+  dict for {name inst} $members {
     $region addInst $inst
   }
-  puts [format "floorplan: lane %d region %.0f x %.0f um for %d cells" $lane $lane_region_width $height [llength $members]]
+  puts [format "floorplan: lane %d region %.0f x %.0f um for %d cells, %d of them named for the lane" \
+    $lane $lane_region_width $height [dict size $members] $registers]
 }
 
 write_stage

@@ -14,7 +14,7 @@ if {$unmatched} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # SCAN CHAINS
 source flow/stitch.tcl
@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 detailed_placement
 foreach tie $sram_ties {

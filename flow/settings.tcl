@@ -22,6 +22,7 @@ set macro_channel_max 60.0
 set macro_channel_min 30.0                 ;# a met4 strap pitch and more, so both supplies reach each channel
 set macro_centre_min 120.0
 set macro_halo 2.0
+set macro_pin_band 20.0                 ;# um clear of logic above each SRAM, for its north-edge pins
 set macro_west_group {u_capture.bank0 u_capture.bank1 u_capture.bank2 u_capture.bank3}
 set macro_east_group {u_symbols.rail_i u_symbols.rail_q u_symbols.decisions}
 set macro_orient MX
@@ -46,7 +47,8 @@ set sram_power 0.006                    ;# W, the specification's figure per SRA
 set supply_volts 1.60                   ;# slow corner
 
 # PLACEMENT
-set place_density 0.55
+set place_density 0.40
+set cell_padding 1                      ;# sites each side of every cell, room for pin access
 set tie_padding 1                       ;# sites beside conb_1, against npc.2
 
 # SCAN
