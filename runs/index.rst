@@ -226,3 +226,14 @@ build this RTL.
      - 59,925
      - 0.658
      - r010_test_enable_and_clock_balance.rst
+   * - 21
+     - 37bd9e3
+     - GDS, partial sign-off
+     - +1.139
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 62,320
+     - 0.668
+     - r021_routing_overflow.rst
