@@ -117,9 +117,9 @@ unit test not in the repository is named as such.
      - medium
      - Gaps of 20 um between macros for those pins, a band of rows at least
        15 um south of the row, and each macro's top edge set on its own.
-     - floorplan check in CI, and run 5: detailed routing with no
-       violation. Global route ends with 127 tracks of overflow against the
-       reserved capacity, which the detailed router clears.
+     - floorplan check in CI, and run 21: global routes without overflow,
+       which the global-route stage requires, and detailed routing with no
+       violation.
    * - R12
      - Q delayed 5 ns beyond half a rail period. The Q loop settles at its
        own best instant, the rebuilt reference matches, and the fitted skew
