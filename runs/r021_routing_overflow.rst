@@ -99,8 +99,9 @@ stage gave the same figures to the last digit. On the finished layout the sign-o
 electrical, placement, macros, routing, antenna, ir and clocks checks pass (setup +1.300 ns and hold
 +0.112 ns, against +0.938 and +0.087 ns for run 18, and 0.69% of static drop). Its goals check
 passes the die area (5,597,666 um2) and fails on the bench's cycles per sample, which only a bench
-run measures and which was not part of that run. The scan shift, four-state reset, clock and Gray
-reports pass::
+run measures and which was not part of that run. The placed netlist is equivalent to the RTL, the
+early sign-off of the placed layout passes, and the scan shift, four-state reset, clock and Gray
+reports pass on the finished layout::
 
     clocks: core_clk shift, 9031 sinks, insertion 2.561 to 3.117 ns, skew 0.556 ns, targets 0.6 and 3.5 ns: PASS
     gray: u_lane0.peak_gray   -> u_lane0.u_peak_sync        max 1.076 ns, spread 0.236 ns, limits 8.0 and 1.0 ns: PASS
