@@ -47,7 +47,8 @@ SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB)
 FLOW_COMMON := flow/settings.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 
-.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views copy-views final-picture readme-picture clean-flow
+.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views copy-views
+.PHONY: final-picture readme-picture congestion-picture clean-flow
 FORCE:
 
 # SRAM VIEWS
@@ -147,6 +148,17 @@ $(BUILD)/picture/$(DESIGN)_units.png: $(BUILD)/finish/$(DESIGN).odb flow/unit_pi
 
 readme-picture: final-picture
 	cp $(BUILD)/picture/$(DESIGN)_units.png $(README_PICTURE)
+
+# Routing congestion of the last global route, also of one that stopped on overflow.
+GLOBAL_ROUTE_DEF := $(BUILD)/global_route/$(DESIGN).def
+congestion-picture: $(BUILD)/picture/$(DESIGN)_congestion.png
+
+$(BUILD)/picture/$(DESIGN)_congestion.png: $(wildcard $(GLOBAL_ROUTE_DEF)) flow/congestion.tcl flow/settings.tcl
+	@test -s $(GLOBAL_ROUTE_DEF) || { echo "congestion-picture: no global route DEF at $(GLOBAL_ROUTE_DEF)"; exit 1; }
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(GLOBAL_ROUTE_DEF) PICTURE_PNG=$@ \
+	  $(call run_image,flow/congestion.tcl,$(@D)/congestion.log) || { tail -20 $(@D)/congestion.log; exit 1; }
+	@test -s $@
 
 # HAND-OFF VIEWS
 # Every view comes from the finished database. Each corner's timing model and clock latencies come

@@ -6,7 +6,7 @@ link_design $design
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# CORE SIZE
+# CELL AREA
 # Flops count at the area of their scan twins, which the scan stage swaps in.
 set cell_area 0.0
 set macro_area 0.0
@@ -25,38 +25,47 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_target [expr {($cell_area + $macro_area) / ($floorplan_utilization / 100.0)}]
 
-# The die is 5:1 with the core margin on every side: 5 H^2 - 12 m H + 4 m^2 - A = 0. Margins are
-# whole rows and sites, so that the core keeps the size asked for.
+# OUTLINE
+# A mistyped outline stops here: the core must be whole rows and sites, and the die keep its aspect.
 foreach lib [$db getLibs] {
   set site_master [$lib findSite $site]
   if {$site_master ne "NULL"} break
 }
 set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
-set m $core_margin
-set die_height [expr {(12.0 * $m + sqrt(144.0 * $m * $m - 20.0 * (4.0 * $m * $m - $core_target))) / 10.0}]
-set core_y0 [expr {ceil($m / $row_height) * $row_height}]
-set core_x0 [expr {ceil($m / $site_width) * $site_width}]
-set rows [expr {round(($die_height - 2.0 * $core_y0) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_y0}]
-set die_width [expr {$die_aspect * $die_height}]
-set sites [expr {int(($die_width - 2.0 * $core_x0) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set rows [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  error [format "floorplan: core of %.3f rows and %.3f sites" $rows $sites]
+}
+if {abs($die_width / $die_height / $die_aspect - 1.0) > 0.01} {
+  error [format "floorplan: die %.2f x %.2f um is not %.1f:1" $die_width $die_height $die_aspect]
+}
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform_dir/make_tracks.tcl
 set_layout_rules
 
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+# STARTING UTILIZATION
+# A netlist whose area has moved this far from the one the outline was frozen for is a change of
+# plan, so the run stops here rather than at the floorplan check after placement, where the repair
+# buffers add about a point more.
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f), %d rows of %d sites" \
+  $die_width $die_height $core_width $core_height $core_x0 $core_y0 [expr {round($rows)}] [expr {round($sites)}]]
 puts [format "floorplan: cells %.0f um2 (scan-ready), SRAMs %.0f um2, utilization %.2f %%" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $cell_area $macro_area $utilization]
+if {abs($utilization - $floorplan_utilization) > $utilization_tolerance} {
+  error [format "floorplan: starting utilization %.2f %% is more than %.1f points from %.1f %%" \
+    $utilization $utilization_tolerance $floorplan_utilization]
+}
 
 # SRAM ROW
 proc find_macro {name} {
@@ -209,8 +218,10 @@ foreach tie [$block getInsts] {
 puts "floorplan: $macro_ties SRAM ties placed beside their pins"
 
 # CHANNEL BLOCKAGES
-# Soft blockages keep the placer's logic out of the SRAM channels and the band below the row, where
-# global routes would overflow at the channel mouths. Buffers and legalisation may still use them.
+# Soft blockages keep the placer's logic out of the SRAM channels, the centre gap and the band below
+# the row, where global routes would overflow at the channel mouths. Buffers and legalisation may
+# still use them. Logic in the centre gap sent some 770 nets through its 297 um mouth, so the readout
+# sits above the mouth and only the result stream runs down the gap.
 set row_insts [concat $west_row $east_row]
 set row_top 0
 foreach inst $row_insts {
@@ -223,13 +234,20 @@ foreach inst $row_insts {
 }
 lappend edges [dbu $core_x1]
 foreach {left right} $edges {
-  if {$left == [dbu $gap_x0] && $right == [dbu $gap_x1]} continue
   set blockage [odb::dbBlockage_create $block $left [dbu $core_y0] $right $row_top]
   $blockage setSoft
 }
 foreach inst $row_insts {
   set box [$inst getBBox]
   set blockage [odb::dbBlockage_create $block [$box xMin] [dbu $core_y0] [$box xMax] [$box yMin]]
+  $blockage setSoft
+}
+
+# A band above each SRAM keeps cells off its port-0 pins. Packed up to the halo, the logic left too
+# few horizontal tracks along the north edges for the routes to the data pins.
+foreach inst $row_insts {
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [dbu $macro_pin_band]}]]
   $blockage setSoft
 }
 
@@ -283,21 +301,76 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # LANE REGIONS
 # Each lane receiver, with both pointer domains, its synchronizers, clock mux and reset synchronizer,
 # stays under its own pins, so that its Gray buses stay short. What runs far is core-side data.
+# Synthesis keeps the module name on registers only, so a gate joins a lane when every register,
+# SRAM and port that it feeds, up to the next register, belongs to that lane. With the registers
+# alone in the region, some 740 nets crossed its lower edge and overflowed there.
+proc register_owner {name} {
+  if {[regexp {^u_lane(\d)[._]} $name -> lane]} {
+    return lane$lane
+  }
+  return core
+}
+
+set gate_owners [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} continue
+  set owner [register_owner [$inst getName]]
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] ni {CLK GATE CLK_N} && [$term getNet] ne "NULL"} {
+      lappend pending [list [$term getNet] $owner]
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "OUTPUT" && [$port getNet] ne "NULL"} {
+    lappend pending [list [$port getNet] core]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending item]
+  lassign $item net owner
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set gate [$term getInst]
+    set master [$gate getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    set name [$gate getName]
+    if {[dict exists $gate_owners $name] && $owner in [dict get $gate_owners $name]} continue
+    dict lappend gate_owners $name $owner
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [list [$input getNet] $owner]
+      }
+    }
+  }
+}
+
 foreach lane {0 1 2 3} {
-  set members {}
-  set area 0.0
+  set members [dict create]
   foreach inst [$block getInsts] {
-    if {![string match "u_lane${lane}\[._\]*" [$inst getName]]} continue
+    if {[string match "u_lane${lane}\[._\]*" [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  if {![dict size $members]} {
+    error "floorplan: no cells of lane $lane"
+  }
+  set registers [dict size $members]
+  dict for {name owners} $gate_owners {
+    if {$owners eq "lane$lane"} {
+      dict set members $name [$block findInst $name]
+    }
+  }
+  set area 0.0
+  dict for {name inst} $members {
     set master [$inst getMaster]
     set twin [$db findMaster [scan_twin [$master getName]]]
     if {$twin ne "NULL"} {
       set master $twin
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    lappend members $inst
-  }
-  if {![llength $members]} {
-    error "floorplan: no cells of lane $lane"
   }
   set centre_x [expr {$die_width * (2 * $lane + 1) / 8.0}]
   set height [expr {ceil($area / $lane_region_density / $lane_region_width / $row_height) * $row_height}]
@@ -305,10 +378,11 @@ foreach lane {0 1 2 3} {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [dbu [expr {$centre_x - $lane_region_width / 2}]] [dbu [expr {$core_y1 - $height}]] \
     [dbu [expr {$centre_x + $lane_region_width / 2}]] [dbu $core_y1]
-  foreach inst $members {
+  dict for {name inst} $members {
     $region addInst $inst
   }
-  puts [format "floorplan: lane %d region %.0f x %.0f um for %d cells" $lane $lane_region_width $height [llength $members]]
+  puts [format "floorplan: lane %d region %.0f x %.0f um for %d cells, %d of them named for the lane" \
+    $lane $lane_region_width $height [dict size $members] $registers]
 }
 
 write_stage

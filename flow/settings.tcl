@@ -8,9 +8,13 @@ set power_net VPWR
 set ground_net VGND
 
 # FLOORPLAN
-set floorplan_utilization 45.0          ;# percent, scan-ready cells and SRAMs over the core
+# The outline was frozen with the RTL, so a new netlist changes the utilization, never the die. The
+# core is 381 rows of 11,456 sites.
+set die_area {0.0 0.0 5290.40 1058.08}  ;# um
+set core_area {10.12 10.88 5279.88 1047.20}
 set die_aspect 5.0                      ;# width over height
-set core_margin 10.0
+set floorplan_utilization 45.0          ;# percent, scan-ready cells and SRAMs over the core
+set utilization_tolerance 1.0           ;# percentage points either way
 set macro_pitch_y 6.9                   ;# SRAM top edges sit this far apart on a routable grid
 set macro_top_offset 0.8
 set macro_band 15.0                     ;# rows between the SRAM row and the south core edge
@@ -18,6 +22,7 @@ set macro_channel_max 60.0
 set macro_channel_min 30.0                 ;# a met4 strap pitch and more, so both supplies reach each channel
 set macro_centre_min 120.0
 set macro_halo 2.0
+set macro_pin_band 20.0                 ;# um clear of logic above each SRAM, for its north-edge pins
 set macro_west_group {u_capture.bank0 u_capture.bank1 u_capture.bank2 u_capture.bank3}
 set macro_east_group {u_symbols.rail_i u_symbols.rail_q u_symbols.decisions}
 set macro_orient MX
@@ -42,7 +47,8 @@ set sram_power 0.006                    ;# W, the specification's figure per SRA
 set supply_volts 1.60                   ;# slow corner
 
 # PLACEMENT
-set place_density 0.55
+set place_density 0.40
+set cell_padding 1                      ;# sites each side of every cell, room for pin access
 set tie_padding 1                       ;# sites beside conb_1, against npc.2
 
 # SCAN
@@ -53,8 +59,16 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_core_clock core_clk
 
+# ROUTING
+# met1 carries the rails and most pin access, so it keeps the most room in reserve for the detailed
+# router. met2 keeps less: the vertical wires down to the SRAM data pins and along the SRAM edges
+# need its tracks (1,366 tracks of overflow with 0.35 in reserve, 99 with 0.10).
+set layer_reserve {met1 0.45 met2 0.10 met3 0.10 met4 0.10}
+
 # PICTURES
 set picture_width 2400
+set congestion_area {1300.0 0.0 4000.0 1058.08}  ;# um, the data path and the centre gap
+set congestion_width 1200
 
 # SHARED STEPS
 proc read_kit {} {

@@ -237,6 +237,17 @@ build this RTL.
      - n/a
      - n/a
      - r019_bench_survivors.rst
+   * - 21
+     - 37bd9e3
+     - GDS, partial sign-off
+     - +1.139
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 62,320
+     - 0.668
+     - r021_routing_overflow.rst
    * - 22
      - 503013d
      - own checks on the layout of run 18

@@ -1,5 +1,5 @@
 Run 4: first pass to GDS and the first whole sign-off
-====================================================
+=====================================================
 
 The flow ran from synthesis to GDS at commit ffc0aeb: clock trees, global route with repair
 and antenna diodes, detailed route, fill, extraction at both corners and the GDS merge. The

@@ -1,5 +1,5 @@
 Run 22: own checks on the sign-off parasitics, SRAM gate area and cell classes
-=============================================================================
+==============================================================================
 
 Run 22 reran the project's own timing reports on the finished layout of run 18 (59,925 cells),
 measured the gate area behind the SRAM input pins, and split the layout's cells by the step of the
