@@ -228,7 +228,7 @@ build this RTL.
      - r010_test_enable_and_clock_balance.rst
    * - 21
      - 37bd9e3
-     - GDS, partial sign-off
+     - GDS, whole sign-off
      - +1.139
      - 0.000
      - +0.100

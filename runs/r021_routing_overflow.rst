@@ -95,13 +95,20 @@ Density 0.40, 20 um above the SRAMs        0                       +1.237 ns
 =========================================  ======================  ======================
 
 The floorplan check passes on the placed layout (18 items), and a rebuild from the global-route
-stage gave the same figures to the last digit. On the finished layout the sign-off command's slack,
-electrical, placement, macros, routing, antenna, ir and clocks checks pass (setup +1.300 ns and hold
-+0.112 ns, against +0.938 and +0.087 ns for run 18, and 0.69% of static drop). Its goals check
-passes the die area (5,597,666 um2) and fails on the bench's cycles per sample, which only a bench
-run measures and which was not part of that run. The placed netlist is equivalent to the RTL, the
-early sign-off of the placed layout passes, and the scan shift, four-state reset, clock and Gray
-reports pass on the finished layout::
+stage gave the same figures to the last digit. The whole sign-off of the finished layout gave
+SIGNOFF FAIL with 29 checks passing, DRC and LVS among them (setup +1.300 ns and hold +0.112 ns,
+against +0.938 and +0.087 ns for run 18, and 0.69% of static drop). The mutant check stays open as
+in run 18, with the same 25 of 30. The record check failed because ``signoff.csv`` still held the
+figures of run 18::
+
+    fail excepted_endpoints: 466, recorded as 470 (within 0.02)
+    fail setup_slack_ns: 1.3003, recorded as 0.93807 (within 0.25)
+    fail wire_length_um: 4.362e+06, recorded as 4.0161e+06 (within 8.03e+04)
+
+The routing, slack and exceptions checks of the same layout were then run with ``--record``, which
+wrote their seven figures, these three and the hold slack among them, to ``signoff.csv``. The placed netlist is equivalent to the RTL, the early sign-off of the placed layout
+passes, and the project's own reports pass (scan shift, four-state reset, clock, Gray, and the
+deskew report on the unchanged RTL)::
 
     clocks: core_clk shift, 9031 sinks, insertion 2.561 to 3.117 ns, skew 0.556 ns, targets 0.6 and 3.5 ns: PASS
     gray: u_lane0.peak_gray   -> u_lane0.u_peak_sync        max 1.076 ns, spread 0.236 ns, limits 8.0 and 1.0 ns: PASS
@@ -120,7 +127,6 @@ These were judged by a global route of the placed layout alone, before the clock
 - A met4 reserve of 0.05 in place of 0.10 changed nothing, so met4 is not what runs out.
 - A 30 um band above the SRAMs at density 0.50 gave 15 tracks on met2 in the western cluster.
 
-The layout of run 21 has not been through the whole sign-off: DRC, LVS, equivalence, the bench
-checks and the rest were not run, and neither was the deskew report. The flow's own figure for
-``core_clk`` skew in ``shift`` at the slow corner, on the maximum RC rules, is 0.600 ns, at the
-limit, where the clock report reads 0.556 ns. The clock tree and its balance are unchanged.
+The whole sign-off was not repeated after the figures were recorded. The flow's own figure for ``core_clk`` skew in
+``shift`` at the slow corner, on the maximum RC rules, is 0.600 ns, at the limit, where the clock
+report reads 0.556 ns. The clock tree and its balance are unchanged.
