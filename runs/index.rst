@@ -239,7 +239,7 @@ build this RTL.
      - r019_bench_survivors.rst
    * - 21
      - 37bd9e3
-     - GDS, partial sign-off
+     - GDS, whole sign-off
      - +1.139
      - 0.000
      - +0.100
