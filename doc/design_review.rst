@@ -5,8 +5,12 @@ Design review
 Each row is a fault found by working a concrete case through the
 architecture plan. R1 to R12 were found in the plan as first written, R13 to
 R18 in the plan with those fixes, and R19 to R28 in the plan as changed after
-R13 to R18. Every fix is in the specification, and no target was relaxed. A
-unit test not in the repository is named as such.
+R13 to R18. R29 to R33 were found in the plan as changed for closure (the
+``core_clk`` trunk, the routed balance, the frozen outline and the placement
+without global-route overflow). Every fix is in the specification, and no
+target was relaxed. Where a finding is wrong as stated, the row gives the
+reason and the check that covers the case. A unit test not in the repository
+is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +305,54 @@ unit test not in the repository is named as such.
        EVENTS.
      - ``+test=stream``, a lane word with valid low and ctrl high kept as
        data, flagged, with alignment held
+   * - R29
+     - The routed balance delays groups of sinks after the last hold repair.
+       A buffer of about 0.06 ns at ff_n40C_1v95 ahead of a group takes a
+       hold path into it that repair left at +0.02 ns to -0.04 ns.
+     - high
+     - No change of the flow. The finish stage and the sign-off time hold at
+       both corners on the balanced layout with its extracted parasitics,
+       and a miss fails both. With the trunk the balance adds a few dozen
+       buffers, where it added 310 before.
+     - finish stage hold report and sign-off slack and corners at
+       ff_n40C_1v95
+   * - R30
+     - Paths between the two halves of the trunk share only the pin's net, so
+       the derates on both clock paths cost about 0.3 ns, more than the 0.2
+       ns setup margin of the repair.
+     - medium
+     - None, wrong as stated. The repair times with the constraints' 5%
+       derates on cells and wires and with common-path credit, so the margin
+       covers only the move from estimated to extracted parasitics.
+     - sign-off slack against the flow's figure (run 21: +1.300 ns against
+       +1.139 ns)
+   * - R31
+     - The balance holds clock edges to 0.21 ns at the slow corner, over an
+       SRAM clock limit of 0.15 ns taken at every corner.
+     - medium
+     - None, wrong as stated. The 0.15 ns is the sign-off's limit on register
+       clock pins at the typical corner. The SRAM view's own limit is 0.5 ns
+       (default_max_transition), which the electrical check judges at both
+       corners.
+     - sign-off clocks and electrical checks
+   * - R32
+     - The soft blockages over the SRAM channels and the band above the row
+       keep the address drivers and the port-1 ties 160 to 206 um from the
+       SRAM pins, so address edges miss the SRAM view's 0.04 ns.
+     - medium
+     - None for the ties, which the floorplan places as fixed cells in the
+       channels before placement, where soft blockages do not reach. The
+       0.04 ns address and mask limit is one that no cell of the kit meets.
+       The constraints hold those pins to 0.75 ns, and the sign-off lists them
+       as macro pin exceptions.
+     - sign-off electrical check, floorplan check
+   * - R33
+     - In ``shift`` the lane flops land near 2.87 ns, over the 3.0 ns lane
+       insertion target once derated, so the lane target fails in ``shift``
+       or is not measured there.
+     - medium
+     - In ``shift`` the lane and ring clocks are replaced by ``core_clk``, so
+       their flops are ``core_clk`` sinks and are held to its 3.5 ns and
+       0.6 ns. The lane targets apply in ``func``. The specification now says
+       so.
+     - clock report in ``shift`` (``core_clk`` with 9,031 sinks)
