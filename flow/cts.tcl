@@ -40,29 +40,13 @@ proc nearest_term {net x y} {
   return $best
 }
 
-# Late rising arrival and slowest edge at the slow corner, derates included.
-proc arrival {term} {
-  get_property [get_pins [pin_name $term]] arrival_max_rise
-}
-
+# Slowest edge at the slow corner.
 proc slowest_edge {terms} {
   set worst 0.0
   foreach term $terms {
     set worst [expr {max($worst, [get_property [get_pins [pin_name $term]] slew_max])}]
   }
   return $worst
-}
-
-# The SRAMs launch their read data on the falling edge, so an SRAM clock pin is judged at both edges,
-# each against the registers' rising latency, in the functional mode at the slow corner.
-proc sram_miss {term target} {
-  with_output_to_variable text { report_arrival -scene func_slow -digits 4 [get_pins [pin_name $term]] }
-  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> rise] ||
-      ![regexp {\(core_clk v\) r \S+ f [-0-9.]+:([-0-9.]+)} $text -> fall]} {
-    error "cts: no arrival of core_clk at [pin_name $term]"
-  }
-  set fall_time [sta::time_sta_ui [lindex [[lindex [get_clocks core_clk] 0] waveform] 1]]
-  expr {max(abs($rise - $target), abs($fall - $fall_time - $target))}
 }
 
 # SRAM CLOCK PINS
@@ -105,233 +89,682 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The capture and measure gates move to the middle of their registers.
-foreach gate [list $capture_gate $measure_gate] {
-  set loads [loads_of [[$gate findITerm GCLK] getNet]]
-  set x 0
-  set y 0
-  foreach term $loads {
-    lassign [term_xy $term] term_x term_y
-    incr x [expr {$term_x / [llength $loads]}]
-    incr y [expr {$term_y / [llength $loads]}]
+# TRUNK REGIONS
+# The trunk runs along the middle of the standard-cell band, between the top of the SRAM row and the
+# top of the core, and splits the core's width into equal regions, one for each tap.
+set trunk_levels 4                      ;# 16 taps, an even count of inverters to each
+if {$trunk_levels % 2} {
+  error "cts: an odd count of trunk levels would invert the clock at the taps"
+}
+set tap_count [expr {1 << $trunk_levels}]
+set core [$block getCoreArea]
+set band_bottom [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
   }
-  place_centred $gate $x $y
-  puts [format "cts: %s moved to (%.1f, %.1f) among its %d clock pins" [$gate getName] [um $x] [um $y] [llength $loads]]
+}
+set trunk_y [expr {($band_bottom + [$core yMax]) / 2}]
+set region_width [expr {double([$core dx]) / $tap_count}]
+
+proc region_of {term} {
+  set x [lindex [term_xy $term] 0]
+  expr {min($::tap_count - 1, max(0, int(($x - [$::core xMin]) / $::region_width)))}
 }
 
-# SCAN ENABLE AT THE CAPTURE GATES
-# The capture gate and each of its copies take the test enable through a chain of buffers of their
-# own, which starts beside the rest of the gate's scan_en net. Hung on that net, the gates stretched
-# it over the die (2.7 ns edges at the slow corner), and repair passes it by because case analysis
-# holds it in both modes.
+proc output_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+}
+
+# GATE COPIES
+# Behind one gate, the measure unit's 1,136 registers took a tree of 1.39 ns, for which no trunk
+# point is early enough. Each gate's registers are therefore split by region, and a group of more
+# than 100 is halved across its longer side until none is. The gate keeps the largest group and every
+# other group gets a copy of the gate. Each gate and copy stands in the middle of its registers.
+set gate_group_limit 100
+
+proc split_group {terms} {
+  if {[llength $terms] <= $::gate_group_limit} {
+    return [list $terms]
+  }
+  set xs [lmap term $terms { lindex [term_xy $term] 0 }]
+  set ys [lmap term $terms { lindex [term_xy $term] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [term_xy $a] $axis] - [lindex [term_xy $b] $axis]}
+  }} $axis] $terms]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_group [lrange $sorted 0 $half-1]] [split_group [lrange $sorted $half end]]
+}
+
+set gates [list $capture_gate $measure_gate]
+set gate_families [dict create]         ;# gate to itself and its copies
+foreach gate $gates {
+  set regions [dict create]
+  foreach term [loads_of [[output_of $gate] getNet]] {
+    dict lappend regions [region_of $term] $term
+  }
+  set groups {}
+  dict for {region terms} $regions {
+    lappend groups {*}[split_group $terms]
+  }
+  set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $groups]
+  set family [list $gate]
+  set index 0
+  foreach terms $groups {
+    if {$index == 0} {
+      set member $gate
+    } else {
+      set name [$gate getName]_group$index
+      set member [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {GATE SCE CLK} {
+        [$member findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_clock]
+      $net setSigType CLOCK
+      [output_of $member] connect $net
+      foreach term $terms {
+        $term disconnect
+        $term connect $net
+      }
+      lappend family $member
+    }
+    set x 0
+    set y 0
+    foreach term $terms {
+      lassign [term_xy $term] term_x term_y
+      incr x [expr {$term_x / [llength $terms]}]
+      incr y [expr {$term_y / [llength $terms]}]
+    }
+    place_centred $member $x $y
+    puts [format "cts: %s at (%.1f, %.1f) among %d clock pins" [$member getName] [um $x] [um $y] [llength $terms]]
+    incr index
+  }
+  dict set gate_families $gate $family
+}
+
+# SCAN ENABLE AT THE CLOCK GATES
+# Every clock gate and copy takes the test enable through a chain of buffers of its own, which starts
+# beside the rest of its gate's scan_en net. Hung on that net, the capture gates stretched it over the
+# die (2.7 ns edges at the slow corner), and repair passes it by because case analysis holds it in
+# both modes.
 set scan_reach [dbu 400.0]              ;# longest way without a buffer
 set scan_buffer_cell sky130_fd_sc_hd__buf_4
-set scan_net [[$capture_gate findITerm SCE] getNet]
-set capture_gates [list $capture_gate]
-foreach branch $sram_branches {
-  lassign $branch pin sram_clock
-  if {[$pin getInst] ne [$sram_clock getInst]} {
-    lappend capture_gates [$pin getInst]
+foreach gate $gates {
+  set scan_net [[$gate findITerm SCE] getNet]
+  set family [dict get $gate_families $gate]
+  if {$gate eq $capture_gate} {
+    foreach branch $sram_branches {
+      lassign $branch pin sram_clock
+      if {[$pin getInst] ne [$sram_clock getInst]} {
+        lappend family [$pin getInst]
+      }
+    }
   }
-}
-foreach gate $capture_gates {
-  [$gate findITerm SCE] disconnect
-}
-foreach gate $capture_gates {
-  set head [$gate findITerm SCE]
-  lassign [term_xy $head] px py
-  lassign [nearest_term $scan_net $px $py] distance source
-  lassign [term_xy $source] x y
-  set count [expr {max(1, int(ceil(double($distance) / $scan_reach)))}]
-  for {set step $count} {$step >= 1} {incr step -1} {
-    set name [$gate getName]_scan_enable$step
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_cell] $name]
-    set way [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm X] connect $way
-    $head connect $way
-    place_centred $buffer [expr {$x + ($px - $x) * ($step - 1) / $count}] [expr {$y + ($py - $y) * ($step - 1) / $count}]
-    set head [$buffer findITerm A]
+  foreach member $family {
+    [$member findITerm SCE] disconnect
   }
-  $head connect $scan_net
-  puts [format "cts: %s test enable, %.1f um from the rest of its net, buffers %d" [$gate getName] [um $distance] $count]
+  foreach member $family {
+    set head [$member findITerm SCE]
+    lassign [term_xy $head] px py
+    lassign [nearest_term $scan_net $px $py] distance source
+    lassign [term_xy $source] x y
+    set count [expr {max(1, int(ceil(double($distance) / $scan_reach)))}]
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set name [$member getName]_scan_enable$step
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_cell] $name]
+      set way [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm X] connect $way
+      $head connect $way
+      place_centred $buffer [expr {$x + ($px - $x) * ($step - 1) / $count}] [expr {$y + ($py - $y) * ($step - 1) / $count}]
+      set head [$buffer findITerm A]
+    }
+    $head connect $scan_net
+    puts [format "cts: %s test enable, %.1f um from the rest of its net, buffers %d" [$member getName] [um $distance] $count]
+  }
 }
 global_connect
 legalize
 
+# CLOCK TRUNK
+# core_clk runs from its pin along the band as a binary tree of equal arms, which ends at a tap in the
+# middle of each region. Each node has a driver of its own for each arm, so that no driver sees more
+# than one arm of wire, and the two root drivers stand at the pin, so that the pin's own driver sees
+# only their inputs. Every register of core_clk is moved to the tap of its region.
+# The trunk is built of clkinv_16, whose edges match within 15 ps. A trunk of clkbuf_16 reached the
+# taps 0.35 ns later: that cell is two stages and drives 0.15 pF in 0.41 ns, the inverter in 0.20 ns.
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set register_pins [dict create]         ;# register clock pin to its timing pin
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_pins [sta::sta_to_db_pin $pin] $pin
+}
+lassign [term_xy [lindex [$clock_port getBPins] 0]] pin_x pin_y
+set root_y [expr {min($pin_y, [$core yMax]) - [dbu 3.0]}]
+
+# The clock gates and clock muxes on the pin's net are hung on the trunk after the tree, by arrival.
+set region_sinks [dict create]
+set gated_pins {}
+foreach term [loads_of $clock_net] {
+  if {[dict exists $register_pins $term]} {
+    dict lappend region_sinks [region_of $term] $term
+  } else {
+    lappend gated_pins $term
+  }
+}
+foreach term $gated_pins {
+  $term disconnect
+}
+
+# A node spans count regions from first on, and an arm without registers below it is left out.
+# Each net is kept with its count of inversions from the pin.
+set trunk_cells {}
+set trunk_nets [list [list $clock_net 0]]
+set tap_nets {}
+proc grow_trunk {input depth first count} {
+  global block core region_width region_sinks trunk_y trunk_cell trunk_cells trunk_nets tap_nets tap_count pin_x root_y
+  set half [expr {$count / 2}]
+  set x [expr {round([$core xMin] + ($first + $count / 2.0) * $region_width)}]
+  foreach start [list $first [expr {$first + $half}]] {
+    set last [expr {$start + $half - 1}]
+    set sinks {}
+    for {set region $start} {$region <= $last} {incr region} {
+      if {[dict exists $region_sinks $region]} {
+        lappend sinks {*}[dict get $region_sinks $region]
+      }
+    }
+    if {![llength $sinks]} continue
+    set name core_clk_trunk_${start}_$last
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] $name]
+    set arm [odb::dbNet_create $block [expr {$half == 1 ? "core_clk_tap_$start" : "${name}_arm"}]]
+    $arm setSigType CLOCK
+    [$driver findITerm A] connect $input
+    [output_of $driver] connect $arm
+    if {$count == $tap_count} {
+      place_centred $driver $pin_x $root_y
+    } else {
+      place_centred $driver $x $trunk_y
+    }
+    lappend trunk_cells $driver
+    if {$half == 1} {
+      foreach term $sinks {
+        $term disconnect
+        $term connect $arm
+      }
+      lappend tap_nets $arm
+    } else {
+      lappend trunk_nets [list $arm [expr {$depth + 1}]]
+      grow_trunk $arm [expr {$depth + 1}] $start $half
+    }
+  }
+}
+grow_trunk $clock_net 0 0 $tap_count
+puts [format "cts: trunk of %d %s along y %.1f um, %d taps of %.1f um" [llength $trunk_cells] $trunk_cell [um $trunk_y] \
+  [llength $tap_nets] [um $region_width]]
+
+# Double width and spacing on met3 and met4, the clock layers, keep the trunk's delay steady.
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+foreach item $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [[lindex $item 0] getName]
+}
+global_connect
+legalize
+
+proc hold_trunk {held} {
+  foreach inst $::trunk_cells {
+    $inst setDoNotTouch $held
+  }
+}
+hold_trunk 1
+
 # CLOCK TREE
-# In shift mode the lane and ring registers are core_clk sinks behind their muxes, and the builder
-# balances those branches against the core registers: each mux's core_clk input is fed from a point
-# of the tree as late as the registers less the mux and the lane's own tree. The skew limit keeps
-# the builder from spending skew on data paths.
-# The tree is built from strong cells alone. With the library's small buffers and inverters in it,
+# The builder works only below the taps and behind the gates and muxes, on the nets named to it. It
+# balances each of these trees on its own and not one against another.
+# The trees are built from strong cells alone. With the library's small buffers and inverters in them,
 # routing slowed their stages unevenly (0.05 to 0.47 ns, 0.57 ns of skew without derates after
-# routing against 0.25 ns before), and the tree came out 0.7 ns deeper.
-# At a limit of 0.3 ns the registers spread over 0.37 ns without derates once routed, and the 5%
-# derates add 0.22 ns at this insertion, which left nothing of the 0.6 ns skew budget for the SRAMs.
-set clock_max_skew 0.15
+# routing against 0.25 ns before).
+set clock_max_skew 0.05
 set clock_cells {}
 foreach size {4 6 8 12 16} {
   lappend clock_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
 lappend clock_cells sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_cells
+set built_nets [lmap net $tap_nets { $net getName }]
+foreach term $gated_pins {
+  lappend built_nets [[[output_of [$term getInst]] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $built_nets -max_skew $clock_max_skew -buf_list $clock_cells
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 estimate_parasitics -placement
 
-# Nets that carry core_clk upright, from the pin through the tree's buffers and inverters.
-proc upright_tree_nets {port} {
+# Register clock pins behind a net, through the tree's buffers and inverters.
+proc registers_below {net} {
   set found {}
-  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
+  set queue [list $net]
   while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item net inverted
-    if {!$inverted} {
-      lappend found $net
-    }
+    set queue [lassign $queue net]
     foreach term [loads_of $net] {
-      set master [[$term getInst] getMaster]
-      if {![regexp {__(clk)?(buf|inv|bufinv|bufbuf|invlp)(lp)?_\d+$} [$master getName] -> - kind]} continue
-      foreach out [[$term getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [list [$out getNet] [expr {$inverted ^ [string match *inv* $kind]}]]
-        }
+      if {[dict exists $::register_pins $term]} {
+        lappend found [dict get $::register_pins $term]
+      } elseif {[regexp {__(clk)?(buf|inv)_\d+$} [[[$term getInst] getMaster] getName]]} {
+        lappend queue [[output_of [$term getInst]] getNet]
       }
     }
   }
   return $found
 }
 
-# SRAM BRANCHES
-# Each SRAM is hung from the upright core_clk tree net near it that brings its clock pin closest to
-# the registers' mean arrival, at both edges. Nets up to 2 ns ahead of the registers are tried, since a gate copy
-# or a repeater adds its own delay. A far SRAM gets a chain of repeaters along its way: hung straight
-# on a net, the first bank's clock pin saw a 0.99 ns edge. A candidate that would slow the edges at
-# the SRAM or at its own loads past the tree's own is passed over, and a net takes one SRAM at most.
-set band_width 0.25                     ;# ns of driver arrival in one band of candidates
-set band_count 8                        ;# nearest tree nets tried in each band
-set sram_reach [dbu 300.0]              ;# longest way without a repeater
-set sram_slew 0.30                      ;# ns at the slow corner, about the tree's own at its registers
-set repeater_cell sky130_fd_sc_hd__clkbuf_16
-
-set register_times {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-  set time [get_property $pin arrival_max_rise]
-  if {$time > -1e6 && $time < 1e6} {
-    lappend register_times $time
+proc mean_late {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
+  expr {$sum / [llength $pins]}
 }
-set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 
-set candidates {}
-foreach net [upright_tree_nets core_clk] {
-  set driver [driver_of $net]
-  if {$driver ne ""} {
-    set time [arrival $driver]
-    if {$time >= $target - 2.0} {
-      lappend candidates [list $net $time]
+# A tree's registers lie within 15 ps of each other, so up to 32 of them stand for it.
+proc sample {pins} {
+  set step [expr {max(1, [llength $pins] / 32)}]
+  set picked {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend picked [lindex $pins $index]
+  }
+  return $picked
+}
+
+set tap_registers [dict create]
+set tap_samples [dict create]
+foreach net $tap_nets {
+  dict set tap_registers $net [registers_below $net]
+  dict set tap_samples $net [sample [dict get $tap_registers $net]]
+}
+
+# TAP BALANCE
+# The taps' registers differ by up to 0.8 ns with the count and spread of the registers under them.
+# Every tap is brought to the target by the size of its trunk driver, a buffer ahead of that driver
+# and up to four buffers between the driver and its tree, whichever comes nearest. This is done again
+# once the branches hang on the trunk, since their inputs load it.
+set tap_drivers {}
+foreach size {16 8 4} {
+  lappend tap_drivers sky130_fd_sc_hd__clkinv_$size
+}
+set pad_cells {}
+foreach size {4 8 16} {
+  lappend pad_cells sky130_fd_sc_hd__clkbuf_$size
+}
+set pad_tolerance 0.01
+set tap_pads [dict create]              ;# tap net to its buffers behind the trunk driver
+set tap_leads [dict create]             ;# tap net to its buffers ahead of the trunk driver
+
+# A tap's buffers: those ahead of its trunk driver and those between the driver and its tree.
+proc trunk_driver {net} {
+  foreach pad [lreverse [dict get $::tap_pads $net]] {
+    set net [[$pad findITerm A] getNet]
+  }
+  driver_of $net
+}
+
+proc remove_pads {net} {
+  foreach pad [dict get $::tap_pads $net] {
+    set small [[$pad findITerm A] getNet]
+    set kept [[$pad findITerm X] getNet]
+    odb::dbInst_destroy $pad
+    foreach term [$small getITerms] {
+      $term disconnect
+      $term connect $kept
+    }
+    odb::dbNet_destroy $small
+  }
+  foreach pad [dict get $::tap_leads $net] {
+    set kept [[$pad findITerm A] getNet]
+    set small [[$pad findITerm X] getNet]
+    odb::dbInst_destroy $pad
+    foreach term [$small getITerms] {
+      $term disconnect
+      $term connect $kept
+    }
+    odb::dbNet_destroy $small
+  }
+  dict set ::tap_pads $net {}
+  dict set ::tap_leads $net {}
+}
+
+proc add_pad {term cell name} {
+  set block [ord::get_db_block]
+  set net [$term getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set way [odb::dbNet_create $block ${name}_in]
+  $way setSigType CLOCK
+  if {[$term isOutputSignal]} {
+    $term disconnect
+    $term connect $way
+    [$pad findITerm A] connect $way
+    [$pad findITerm X] connect $net
+  } else {
+    $term disconnect
+    $term connect $way
+    [$pad findITerm X] connect $way
+    [$pad findITerm A] connect $net
+  }
+  lassign [term_xy $term] x y
+  place_centred $pad $x $y
+  return $pad
+}
+
+proc set_tap {net cell leads pads} {
+  remove_pads $net
+  set driver [trunk_driver $net]
+  replace_cell [[$driver getInst] getName] $cell
+  set input [[$driver getInst] findITerm A]
+  set made {}
+  foreach lead_cell $leads {
+    lappend made [add_pad $input $lead_cell [$net getName]_lead[expr {[llength $made] + 1}]]
+  }
+  dict set ::tap_leads $net $made
+  set made {}
+  foreach pad_cell [lreverse $pads] {
+    set made [linsert $made 0 [add_pad $driver $pad_cell [$net getName]_pad[expr {[llength $pads] - [llength $made]}]]]
+    set driver [[lindex $made 0] findITerm A]
+    set driver [driver_of [$driver getNet]]
+  }
+  dict set ::tap_pads $net $made
+}
+
+proc tap_mean {net} {
+  estimate_parasitics -placement
+  mean_late [dict get $::tap_samples $net]
+}
+
+proc fastest_taps {} {
+  hold_trunk 0
+  foreach net $::tap_nets {
+    set_tap $net [lindex $::tap_drivers 0] {} {}
+  }
+  hold_trunk 1
+  set latest 0.0
+  foreach net $::tap_nets {
+    set latest [expr {max($latest, [tap_mean $net])}]
+  }
+  return $latest
+}
+
+proc balance_taps {} {
+  global tap_nets tap_drivers pad_cells pad_tolerance target
+  set fastest [lindex $pad_cells end]
+  set tails {{}}
+  foreach lead [list {} [list $fastest] [list $fastest $fastest] [list $fastest $fastest $fastest]] {
+    foreach cell $pad_cells {
+      lappend tails [concat $lead $cell]
     }
   }
+  hold_trunk 0
+  foreach net $tap_nets {
+    set_tap $net [lindex $tap_drivers 0] {} {}
+    set start [tap_mean $net]
+    set best [list [expr {abs($target - $start)}] [lindex $tap_drivers 0] {} {}]
+    foreach pads $tails {
+      foreach leads [concat {{}} [lmap cell $pad_cells { list $cell }]] {
+        if {[lindex $best 0] <= $pad_tolerance} break
+        foreach cell $tap_drivers {
+          set_tap $net $cell $leads $pads
+          set miss [expr {abs($target - [tap_mean $net])}]
+          if {$miss < [lindex $best 0]} {
+            set best [list $miss $cell $leads $pads]
+          }
+        }
+      }
+    }
+    set_tap $net {*}[lrange $best 1 end]
+    puts [format "cts: %s, %d registers from %.3f ns to %.3f ns against %.3f ns (%s, %d buffers ahead, %d behind)" \
+      [$net getName] [llength [dict get $::tap_registers $net]] $start [tap_mean $net] $target [lindex $best 1] \
+      [llength [lindex $best 2]] [llength [lindex $best 3]]]
+  }
+  hold_trunk 1
 }
 
-# The chain's repeaters stand evenly along the way from the tree net to the branch's own pin.
-proc hang_branch {head chain pin net} {
+foreach net $tap_nets {
+  dict set tap_pads $net {}
+  dict set tap_leads $net {}
+}
+set target [fastest_taps]
+
+# BRANCHES
+# The SRAMs, the clock gates and the clock muxes hang on the trunk, each from the trunk net that
+# brings it closest to the taps' registers, through a chain of repeaters whose first cell stands at
+# the trunk, so that the trunk itself sees one small input more. That cell is a clkinv_4 on a net of
+# inverted clock and a clkbuf_16 otherwise, and the rest are clkbuf_16. Plain inverters put an SRAM's
+# falling edge up to 0.37 ns after its rising one. An SRAM clock pin is judged at both edges, and a
+# gate or mux by its registers in the mode where core_clk reaches them.
+# A far SRAM needs repeaters along its way: hung straight on a net, the first bank's clock pin saw a
+# 0.99 ns edge. The three nearest trunk nets, and the pin's net, are each tried with the fewest
+# repeaters that the distance asks for and with up to six more, which delay a branch that would come
+# early. A chain is passed over where it would slow the edge at its pins past the tree's own, or that
+# of the trunk net by more than 30 ps.
+set branch_reach [dbu 400.0]            ;# longest way without a repeater
+set branch_slew 0.30                    ;# ns at the slow corner, about the tree's own at its registers
+set repeater_cell sky130_fd_sc_hd__clkbuf_16
+set head_inverter sky130_fd_sc_hd__clkinv_4
+
+# The taps are left out, since their buffers are chosen after the branches. A gate and its copies
+# hang on the trunk nets of the side where the gate's largest group lies and never on the pin's net,
+# so that paths among their registers keep a common clock path.
+set candidates {}
+foreach item $trunk_nets {
+  lassign $item net depth
+  if {$depth == 0 || $depth >= 2} {
+    lappend candidates [list $net [expr {$depth % 2}]]
+  }
+}
+set candidate_count 3                   ;# nearest trunk nets tried for each branch
+set extra_links 6                       ;# repeaters tried beyond the fewest
+
+proc trunk_span {net} {
+  if {![regexp {^core_clk_trunk_(\d+)_(\d+)_arm$} [$net getName] -> first last]} {
+    return {}
+  }
+  list $first $last
+}
+
+# Late arrivals that judge a branch: the rising and falling edge at an SRAM clock pin, the falling
+# one less half a period, or the mean at up to 32 of a group's registers in its own scene.
+proc edge_times {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> rise] ||
+      ![regexp {\(core_clk v\) r \S+ f [-0-9.]+:([-0-9.]+)} $text -> fall]} {
+    error "cts: no arrival of core_clk at [get_full_name $pin] in $scene"
+  }
+  list $rise $fall
+}
+
+proc branch_times {branch} {
+  lassign $branch pin scene judged
+  if {$scene eq "sram"} {
+    lassign [edge_times [get_pins [pin_name $judged]] func_slow] rise fall
+    set fall_time [sta::time_sta_ui [lindex [[lindex [get_clocks core_clk] 0] waveform] 1]]
+    return [list $rise [expr {$fall - $fall_time}]]
+  }
+  set sum 0.0
+  foreach register $judged {
+    set sum [expr {$sum + [lindex [edge_times $register $scene] 0]}]
+  }
+  list [expr {$sum / [llength $judged]}]
+}
+
+proc miss_of {times target} {
+  tcl::mathfunc::max {*}[lmap time $times { expr {abs($time - $target)} }]
+}
+
+# Each branch: the pin to hang, the scene that judges it (sram for both edges), the judged pins, a
+# name for its repeaters and, for a gate, the regions of its side.
+set branches {}
+foreach branch $sram_branches {
+  lassign $branch pin sram_clock
+  lappend branches [list $pin sram $sram_clock [regsub -all {[.]} [[$sram_clock getInst] getName] _]]
+}
+set gate_sides [dict create]            ;# gate or copy to the regions of its side
+foreach gate $gates {
+  set side [expr {[region_of [output_of $gate]] < $tap_count / 2 ? 0 : 1}]
+  foreach member [dict get $gate_families $gate] {
+    dict set gate_sides $member [list [expr {$side * $tap_count / 2}] [expr {($side + 1) * $tap_count / 2 - 1}]]
+  }
+}
+foreach term $gated_pins {
+  set inst [$term getInst]
+  set scene [expr {[[$term getMTerm] getName] eq "CLK" ? "func_slow" : "shift_slow"}]
+  set side {}
+  if {[dict exists $gate_sides $inst]} {
+    set side [dict get $gate_sides $inst]
+  }
+  lappend branches [list $term $scene [sample [registers_below [[output_of $inst] getNet]]] [regsub -all {[.]} [$inst getName] _] $side]
+}
+
+# A chain from a trunk net to a pin: its first cell at the trunk, the rest evenly along the way.
+proc build_chain {pin net inverted links base} {
+  set block [ord::get_db_block]
   lassign [term_xy $pin] px py
   lassign [term_xy [lindex [nearest_term $net $px $py] 1]] x y
-  set count [llength $chain]
-  set step 0
+  set chain {}
+  set input $net
+  for {set step 0} {$step < $links} {incr step} {
+    set cell [expr {$step == 0 && $inverted ? $::head_inverter : $::repeater_cell}]
+    set name ${base}_clock_repeater$step
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set way [odb::dbNet_create $block ${name}_clock]
+    $way setSigType CLOCK
+    [$repeater findITerm A] connect $input
+    [output_of $repeater] connect $way
+    place_centred $repeater [expr {$x + ($px - $x) * $step / $links}] [expr {$y + ($py - $y) * $step / $links}]
+    lappend chain $repeater
+    set input $way
+  }
+  $pin connect $input
+  return $chain
+}
+
+proc remove_chain {pin chain} {
+  $pin disconnect
   foreach repeater $chain {
-    incr step
-    place_centred $repeater [expr {$x + ($px - $x) * $step / ($count + 1)}] [expr {$y + ($py - $y) * $step / ($count + 1)}]
-  }
-  $head connect $net
-}
-
-proc add_repeater {head sram_clock index} {
-  set block [ord::get_db_block]
-  set name [regsub -all {[.]} [[$sram_clock getInst] getName] _]_clock_repeater$index
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::repeater_cell] $name]
-  set way [odb::dbNet_create $block ${name}_clock]
-  $way setSigType CLOCK
-  [$repeater findITerm X] connect $way
-  $head connect $way
-  return $repeater
-}
-
-# The chain between a branch pin and its tree net is grown or cut at its head.
-proc set_chain_length {length} {
-  global chain head
-  while {[llength $chain] < $length} {
-    set repeater [add_repeater $head [lindex $::branch 1] [llength $chain]]
-    set head [$repeater findITerm A]
-    set chain [linsert $chain 0 $repeater]
-  }
-  while {[llength $chain] > $length} {
-    set chain [lassign $chain repeater]
-    set way [[$repeater findITerm X] getNet]
+    set way [[output_of $repeater] getNet]
     odb::dbInst_destroy $repeater
-    set head [lindex [$way getITerms] 0]
-    $head disconnect
     odb::dbNet_destroy $way
   }
 }
 
-# The nearest nets were all late leaves for the far capture banks (0.63 ns off the mean), so the
-# candidates are taken by depth: the nearest few in each band of arrival, so that an early net
-# further off, with more repeaters, is tried as well. Each is tried with the fewest repeaters that
-# its distance asks for and with one or two more, which keep the edges sharp and delay an SRAM that
-# would come early.
-set used_nets {}
-foreach branch $sram_branches {
-  lassign $branch pin sram_clock
+# Every way of hanging each branch is timed alone, and the target is the latest tap or the earliest
+# that the latest branch can come, whichever is later.
+estimate_parasitics -placement
+set trials [dict create]                ;# branch index to its ways and their times
+set index 0
+foreach branch $branches {
+  lassign $branch pin scene judged base
   lassign [term_xy $pin] px py
-  set bands [dict create]
-  foreach item $candidates {
-    lassign $item net time
-    if {$net in $used_nets} continue
-    dict lappend bands [expr {int(floor($time / $band_width))}] [list [lindex [nearest_term $net $px $py] 0] $net]
-  }
-  set tried {}
-  dict for {band items} $bands {
-    lappend tried {*}[lrange [lsort -integer -index 0 $items] 0 $band_count-1]
-  }
-  set chain {}
-  set head $pin
-  set best {}
+  set ways {}
   set sharpest {}
-  foreach item $tried {
-    lassign $item distance net
-    set fewest [expr {max(0, int(ceil(double($distance) / $sram_reach)) - 1)}]
-    for {set links $fewest} {$links <= $fewest + 2} {incr links} {
-      set_chain_length $links
-      hang_branch $head $chain $pin $net
+  set side [lindex $branch 4]
+  set allowed {}
+  foreach item $candidates {
+    set span [trunk_span [lindex $item 0]]
+    if {![llength $side] || ([llength $span] && [lindex $span 0] >= [lindex $side 0] && [lindex $span 1] <= [lindex $side 1])} {
+      lappend allowed $item
+    }
+  }
+  set nearest [lsort -integer -index 0 [lmap item $allowed { list [lindex [nearest_term [lindex $item 0] $px $py] 0] $item }]]
+  set tried [lrange $nearest 0 $candidate_count-1]
+  if {![llength $side]} {
+    lappend tried [list [lindex [nearest_term $clock_net $px $py] 0] [list $clock_net 0]]
+  }
+  foreach pair [lsort -unique $tried] {
+    lassign $pair distance item
+    lassign $item net inverted
+    set trunk_edge [slowest_edge [$net getITerms]]
+    set fewest [expr {max(1, int(ceil(double($distance) / $branch_reach)))}]
+    if {$distance <= $branch_reach && !$inverted} {
+      set fewest 0
+    }
+    for {set links $fewest} {$links <= $fewest + $extra_links} {incr links} {
+      set chain [build_chain $pin $net $inverted $links $base]
       estimate_parasitics -placement
-      set miss [sram_miss $sram_clock $target]
-      set edge [slowest_edge [concat $sram_clock $pin [$net getITerms]]]
+      set edges [list $pin]
+      if {$scene eq "sram"} {
+        lappend edges $judged
+      }
+      set edge [slowest_edge $edges]
       if {$sharpest eq {} || $edge < $sharpest} {
         set sharpest $edge
       }
-      if {$edge <= $sram_slew && ($best eq {} || $miss < [lindex $best 1])} {
-        set best [list $net $miss $links]
+      if {$edge <= $branch_slew && [slowest_edge [$net getITerms]] <= $trunk_edge + 0.03} {
+        lappend ways [list $item $links [branch_times $branch]]
       }
-      $head disconnect
+      remove_chain $pin $chain
     }
   }
-  if {$best eq {}} {
-    error "cts: no tree net near [pin_name $sram_clock] keeps its edges within $sram_slew ns (best $sharpest ns)"
+  if {![llength $ways]} {
+    error "cts: no trunk net near [pin_name $pin] keeps its edges within $branch_slew ns (best $sharpest ns)"
   }
-  set_chain_length [lindex $best 2]
-  hang_branch $head $chain $pin [lindex $best 0]
-  lappend used_nets [lindex $best 0]
-  puts [format "cts: %s hangs from %s through %d repeaters, %.3f ns from the registers' mean of %.3f ns, %d nets tried" \
-    [pin_name $sram_clock] [[lindex $best 0] getName] [llength $chain] [lindex $best 1] $target [llength $tried]]
+  set earliest [tcl::mathfunc::min {*}[lmap way $ways { tcl::mathfunc::max {*}[lindex $way 2] }]]
+  puts [format "cts: %s can come at %.3f ns at the earliest, %d ways" [pin_name $pin] $earliest [llength $ways]]
+  set target [expr {max($target, $earliest)}]
+  dict set trials $index $ways
+  incr index
+}
+
+set hung [dict create]                  ;# branch index to its trunk net, repeater count and chain
+set index 0
+foreach branch $branches {
+  lassign $branch pin scene judged base
+  set best {}
+  foreach way [dict get $trials $index] {
+    set miss [miss_of [lindex $way 2] $target]
+    if {$best eq {} || $miss < [lindex $best 0]} {
+      set best [list $miss {*}$way]
+    }
+  }
+  lassign $best miss item links
+  dict set hung $index [list $item $links [build_chain $pin {*}$item $links $base]]
+  puts [format "cts: %s hangs from %s through %d repeaters, %.3f ns off the target of %.3f ns" \
+    [pin_name $pin] [[lindex $item 0] getName] $links $miss $target]
+  incr index
+}
+global_connect
+legalize
+balance_taps
+
+# The taps' buffers and the other branches load the trunk, so each chain is fitted again on its own
+# trunk net, with up to two repeaters more or fewer.
+set index 0
+foreach branch $branches {
+  lassign $branch pin scene judged base
+  lassign [dict get $hung $index] item links chain
+  lassign [term_xy $pin] px py
+  set distance [lindex [nearest_term [lindex $item 0] $px $py] 0]
+  remove_chain $pin $chain
+  set best {}
+  for {set count [expr {max(0, $links - 2)}]} {$count <= $links + 2} {incr count} {
+    if {$count == 0 && ([lindex $item 1] || $distance > $branch_reach)} continue
+    set chain [build_chain $pin {*}$item $count $base]
+    estimate_parasitics -placement
+    set miss [miss_of [branch_times $branch] $target]
+    if {$best eq {} || $miss < [lindex $best 0]} {
+      set best [list $miss $count]
+    }
+    remove_chain $pin $chain
+  }
+  build_chain $pin {*}$item [lindex $best 1] $base
+  incr index
+}
+foreach pad [concat {*}[dict values $tap_pads] {*}[dict values $tap_leads]] {
+  $pad setDoNotTouch 1
 }
 global_connect
 legalize
 estimate_parasitics -placement
-foreach branch $sram_branches {
-  set sram_clock [lindex $branch 1]
-  puts [format "cts: %s %.3f ns off the registers' mean at its worse edge" [pin_name $sram_clock] [sram_miss $sram_clock $target]]
+foreach branch $branches {
+  puts [format "cts: %s %.3f ns off the target" [pin_name [lindex $branch 0]] [miss_of [branch_times $branch] $target]]
 }
 
 # CONSTRAINTS BEHIND THE TREE
@@ -344,12 +777,14 @@ report_clock_trees tree
 
 # REPAIR
 # Hold is repaired with a margin at both corners, since the fast corner's hold moves most between
-# placement estimates and extracted wires.
+# placement estimates and extracted wires. Setup keeps a margin as well, because paths between the
+# two halves of the trunk share only the pin's net and bear the full 5% derates on both sides.
 set hold_margin 0.15
+set setup_margin 0.20
 keep_test_trees
 repair_design
 keep_test_trees
-repair_timing -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 legalize
 estimate_parasitics -placement
 
