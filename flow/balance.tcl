@@ -81,7 +81,8 @@ proc clock_span {} {
 
 # CANDIDATES
 # A tree cell may take another cell of the same function. A wider one must fit into the free sites on
-# its right, so that it keeps its place and only its own nets are routed again.
+# its right, so that it keeps its place and only its own nets are routed again. The trunk and the
+# taps' buffers are held as the clock tree stage built them.
 set buffer_cells {}
 foreach size {1 2 4 6 8 12 16} {
   lappend buffer_cells sky130_fd_sc_hd__buf_$size
@@ -138,6 +139,9 @@ proc fits {inst cell} {
 }
 
 proc candidates {inst} {
+  if {[$inst isDoNotTouch]} {
+    return {}
+  }
   set name [[$inst getMaster] getName]
   foreach family {buffer_cells inverter_cells gate_cells} {
     if {$name in [set ::$family]} {
