@@ -807,49 +807,98 @@ Signals and clocks route on met1 to met4. Met5 is left to the supply grid.
 Clocking plan
 =============
 
-The ``core_clk`` tree starts at the north-centre pin and runs a trunk east and
-west along the long axis through the logic region, on a non-default rule, with
-branches north to the lane sites and south to the SRAM clock pins. Buffered,
-the trunk costs about 0.53 ns per mm at the slow corner. The budget below is
-a plan, and the clock report on the routed database replaces it.
+The ``core_clk`` tree has three parts: a trunk that the flow places, the tree
+builder's trees below the trunk's taps, and branches hung on the trunk by
+arrival.
 
-===============================  ==============  =============================
-Path                             Insertion       Make-up
-===============================  ==============  =============================
-``core_clk`` leaves, both modes  2.9 +/- 0.3 ns  trunk to the far end (2.6 mm)
-                                                 1.4 ns, local tree 1.5 ns
-Lane flops in ``func``           about 2.0 ns    pin to mux, mux 0.4 ns, lane
-                                                 tree at most 1.5 ns
-Lane flops in ``shift``          2.9 ns          trunk tap 1.0 ns, mux 0.4 ns,
-                                                 lane tree 1.5 ns
-===============================  ==============  =============================
+* The trunk starts at the north-centre pin. Two ``clkinv_16`` at the pin drive
+  the west and east arms, and every node below splits again into two equal
+  arms, four levels in all, down to one tap in the middle of each sixteenth of
+  the core's width (329 um). The nodes stand halfway up the standard-cell band,
+  between the top of the SRAM row and the top of the core. An arm with no
+  register below it is left out, which leaves 11 taps on this floorplan.
+* Every node has its own ``clkinv_16`` for each arm, so no driver sees more
+  than one arm, and there are four inversions to each tap. A ``clkinv_16``
+  drives 0.15 pF in 0.20 ns at the slow corner, where a ``clkbuf_16`` takes
+  0.41 ns, and its edges match within 15 ps.
+* The arms and the pin's net have a non-default rule of double width and
+  double spacing on met3 and met4, the clock layers.
+* Every ``core_clk`` register moves to the tap of its region, and the builder
+  builds one tree below each tap. Each tap is then brought to a common target
+  with the size of its trunk driver and a few ``clkbuf`` cells of size 4 and up.
+* The SRAMs, the clock gates and the clock muxes hang on the trunk through
+  chains of ``clkbuf_16``. Each is tried on its three nearest trunk nets (an
+  inverted net takes a ``clkinv_4`` first) and on the pin's net, with a range
+  of chain lengths, and takes the one that lands nearest the target. The
+  target is the latest tap or the earliest that the latest branch can come,
+  whichever is later. An SRAM is judged at both edges, a gate by its registers
+  and a clock mux by the lane or ring registers in ``shift``.
+* Each clock gate gets a copy for every group of at most 100 of its registers
+  within one region. With one gate, the measure unit's 1,136 registers needed
+  a tree of 1.39 ns, for which no trunk point was early enough. A gate and its
+  copies hang only on the trunk nets of the side where the gate's largest
+  group lies, so that paths among their registers keep a common clock path.
+
+The budget below is that of run 20 at the clock tree stage, on placement
+estimates at ss_100C_1v60 with the 5% derates.
+
+=================================  ================  =============================
+Path                               Insertion         Make-up
+=================================  ================  =============================
+Trunk, pin to tap net              2.0 to 2.6 ns     pin 0.29 ns, three
+                                                     ``clkinv_16`` stages to 1.6
+                                                     ns, the tap's driver and
+                                                     buffers
+Tap trees                          0.25 to 0.85 ns   two to four levels
+``core_clk`` registers, both       2.87 ns           trunk, tap buffers and tree,
+modes                                                to the target
+Lane flops in ``func``             1.0 to 1.2 ns     pin to mux, mux, lane tree
+Lane flops in ``shift``            2.87 ns           trunk arm at the lane site,
+                                                     chain, mux 0.38 ns, lane
+                                                     tree 0.8 ns
+=================================  ================  =============================
 
 The clock report takes skew from the earliest sink under the 5% early derate
 to the latest under the 5% late derate, with no credit for the common path,
 and counts each SRAM clock pin at both edges, since the SRAMs launch their
-read data on the falling edge. At about 3.2 ns of insertion the derates alone
-take 0.32 ns of the 0.6 ns, so the leaves must lie within about 0.28 ns of each
-other without derates. The tree builder works on placement estimates, and its
-routed leaves spread over about 0.5 ns. The routed tree is therefore balanced
-on extracted wires. Every group of sinks that starts more than 0.55 ns ahead
-of the latest sink, derates included, gets a buffer ahead of its leaf driver
-or a weaker driver of the same footprint or less, and only the nets that
-changed are routed again. The edge at a register or SRAM clock pin is held to
+read data on the falling edge. The derates add about 0.05 times the sum of the
+earliest and latest insertion to the skew, about 0.28 ns at 2.8 ns.
+
+The two halves of the trunk share only the pin's net. A path between
+registers on opposite sides of the centre therefore bears the full derates on
+both clock paths, about 0.3 ns, and the repair after the tree keeps 0.2 ns of
+setup margin for it.
+
+The routed tree is balanced on extracted wires. Every group of sinks that
+starts more than 0.55 ns ahead of the latest sink, derates included, gets a
+buffer ahead of its leaf driver or a weaker driver of the same footprint or
+less, and only the nets that changed are routed again. The trunk and the taps'
+buffers are held as built. The edge at a register or SRAM clock pin is held to
 0.21 ns at the slow corner, which stays under the sign-off limit of 0.15 ns at
 the typical corner.
 
 In ``shift`` the lane and ring flops are ``core_clk`` sinks through their
-muxes. Hung on a core leaf they would reach 4.0 ns or more. Each mux's
-``core_clk`` input is therefore tapped from the trunk at a point about 1.0 ns
-from the pin, the delay of 1.9 mm of trunk (the distance to the outer lane
-sites), and the inner lanes and the ring mux get the same tap delay. Each lane
-tree after its mux is kept to 1.5 ns, so that ``core_clk`` skew and insertion
-hold in both modes. The ring tree is small and is padded to the same total.
+muxes, which stand at the lane pins, under the depth-two trunk nodes at 1/8,
+3/8, 5/8 and 7/8 of the width. Each mux's ``core_clk`` input hangs on the trunk
+by arrival like the other branches, so that the lane tree after it lands with
+the core registers.
 
 Each lane tree starts at its ``clock_mux`` beside its pins, with targets of
 0.5 ns skew and 3.0 ns insertion. The requirements set no target for
 ``ring_clk`` in ``func``. The clock report gives skew and insertion per clock
 and per mode.
+
+The routed figures of run 20, from the finish stage's extraction with the
+kit's maximum rules at ss_100C_1v60, are these (clock report, both modes
+alike):
+
+=========================  ============================  =================
+Clock                      Insertion                     Skew
+=========================  ============================  =================
+``core_clk``               2.692 to 3.260 ns             0.568 ns
+``lane0_clk``              1.053 to 1.175 ns             0.122 ns
+``lane3_clk`` (worst)      1.143 to 1.282 ns             0.139 ns
+=========================  ============================  =================
 
 Power grid
 ==========

@@ -11,8 +11,8 @@ detailed router's violations. The sign-off command's own figures for the recorde
 
 The RTL is frozen at commit a45176b, from run 18 on. Its scan-ready netlist has 46,707 cells, and
 the floorplan fixes the die at 5290.40 x 1058.08 um (5.000:1, 5.598 mm2) around a core of 5269.76 x
-1036.32 um, at a starting utilization of 44.98% (46.2% on the placed layout). Runs 2 to 18 all
-build this RTL.
+1036.32 um, at a starting utilization of 44.98% (46.2% on the placed layout). Runs 2 to 18 and
+run 20 all build this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +226,14 @@ build this RTL.
      - 59,925
      - 0.658
      - r010_test_enable_and_clock_balance.rst
+   * - 20
+     - 3c7a2be
+     - GDS
+     - +0.107
+     - 0.000
+     - +0.094
+     - 142
+     - 0
+     - 60,371
+     - 0.657
+     - r020_clock_trunk.rst

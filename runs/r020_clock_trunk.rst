@@ -1,0 +1,103 @@
+Run 20: the clock trunk
+=======================
+
+Up to run 18 the tree builder built the whole ``core_clk`` tree at a skew limit of 0.15 ns, the SRAM
+clock pins were hung on it afterwards, and the balance stage on the routed layout added 310 buffers
+to pull early groups in. On the kit's maximum RC rules the finished layout of run 18 read::
+
+    finish: extracted clock func_slow  core_clk  latency 2.932 to 3.517 ns, skew 0.585 ns
+    finish: underated clock func_slow  core_clk  latency 3.086 to 3.349 ns, skew 0.263 ns
+
+which misses the 3.5 ns insertion target by 17 ps. Runs 13 to 15 showed trees that the balance could
+not bring under 0.6 ns, so the top of the tree is now designed rather than left to the builder.
+
+The tree as built
+-----------------
+
+- A trunk of 23 ``clkinv_16`` runs from the pin as a binary tree of equal arms, four levels deep, to
+  16 regions of 329 um across the core. Regions without registers get no arm, so 11 taps are built.
+  The two root inverters stand at the pin and the other nodes halfway up the standard-cell band
+  (y = 762 um). The pin's net and the 12 arms carry a rule of double width and spacing on met3 and
+  met4.
+- Every ``core_clk`` register moves to its region's tap. The builder then builds only the nets named
+  to it: the 11 taps, the 20 gate and gate copy outputs and the 5 clock mux outputs (597 cells under
+  36 roots, against 608 cells for the whole tree before).
+- The capture and measure gates get 5 and 13 copies, one for each group of at most 100 registers
+  within a region, each with its own scan-enable chain (72 ``buf_4`` for 24 gates, 21 for 5 before).
+- Each tap is brought to the target by its driver's size (``clkinv_16``, 8 or 4) and 18 ``clkbuf``
+  cells in all, ahead of or behind its driver.
+- The 7 SRAMs, 20 gates and copies and 5 clock muxes hang on the trunk by arrival through 102
+  repeaters, and each chain is fitted again once the taps' buffers are in.
+
+The clock tree stage's log shows the target and the taps::
+
+    cts: trunk of 23 sky130_fd_sc_hd__clkinv_16 along y 762.0 um, 11 taps of 329.4 um
+    cts: core_clk_tap_12, 16 registers from 1.788 ns to 2.869 ns against 2.869 ns (sky130_fd_sc_hd__clkinv_4, 1 buffers ahead, 4 behind)
+    cts: core_clk_tap_8, 1094 registers from 2.616 ns to 2.868 ns against 2.869 ns (sky130_fd_sc_hd__clkinv_16, 1 buffers ahead, 0 behind)
+    cts: tree clock func_slow  core_clk  latency 2.513 to 3.012 ns, skew 0.500 ns
+
+Results
+-------
+
+Both runs at the slow corner with the 5% derates. Clock figures are on the kit's maximum RC rules
+from the finish stage and the clock report, SRAM pins at both edges, and the two modes read alike.
+
+=========================================  ===================  ===================
+Figure                                     Run 18               Run 20
+=========================================  ===================  ===================
+Clock tree stage, ``core_clk``             2.576 to 3.236 ns    2.513 to 3.012 ns
+(placement estimates)                      (0.660)              (0.500)
+Global route, ``core_clk``                 2.581 to 3.552 ns    2.651 to 3.274 ns
+                                           (0.971)              (0.623)
+Routed, ahead of the balance (platform     2.366 to 3.377 ns    2.396 to 3.116 ns
+rules)                                     (1.012)              (0.720)
+Balance buffers added, cells swapped       310, 4               40, 0
+Finished, ``core_clk`` insertion           2.932 to 3.517 ns    2.692 to 3.260 ns
+Finished, ``core_clk`` skew                0.585 ns             0.568 ns
+Without derates                            3.086 to 3.349 ns    2.836 to 3.105 ns
+Worst lane clock, skew and insertion       0.260 ns, 1.416 ns   0.139 ns, 1.282 ns
+Setup WNS, func (flow)                     +0.807 ns            +0.107 ns
+Hold WNS, ff_n40C_1v95, both modes         +0.089 ns            +0.094 ns
+Global-route overflow (tracks)             71                   142
+Router violations                          0                    0
+Final cells                                59,925               60,371
+=========================================  ===================  ===================
+
+The insertion now meets the 3.5 ns target by 0.24 ns and the 3.3 ns aim. The skew meets the 0.6 ns
+target, but the aim of 0.5 ns ahead of the balance is missed: the routed tree spreads over 0.720 ns
+there and the balance takes it to 0.548 ns on the platform rules.
+
+What failed
+-----------
+
+- A trunk of ``clkbuf_16`` reached the taps 0.3 to 0.4 ns later than one of ``clkinv_16``, and with the root
+  drivers in the middle of the band instead of at the pin, the pin's own driver took the drop and the
+  taps came 0.2 ns later again. Two drivers on one arm were refused by the builder (CTS-9354, several
+  drivers on a net).
+- With one measure gate, its tree of 1,136 registers took 1.39 ns, and even the pin's net could not
+  feed it early enough. The copies came first one for each region, then for at most 300, 200 and 120
+  registers. At 100 the gates still set the target about 0.25 ns above the latest tap.
+- Branches hung on a tap net moved with the tap's later buffers, by up to 0.65 ns, so taps are no
+  longer candidates.
+- With the copies of one gate free to hang on either half of the trunk, the finished layout of a
+  trial build failed setup by 0.18 ns on paths between measure registers on opposite halves, which
+  share only the pin's net. Copies now stay on their gate's half, and the repair after the tree keeps
+  0.2 ns of setup margin. Paths between registers on opposite halves still bear the full derates,
+  and the setup WNS fell from +0.807 to +0.107 ns.
+- The small taps (2, 12 and 13), which take the most buffers, the lane 3 tree and the decisions SRAM
+  came out earliest once routed, 0.65 to 0.72 ns ahead of the latest sink where the clock tree
+  stage had them within 0.15 ns. Pads of ``clkbuf_1`` and ``clkbuf_2`` in a trial build did no
+  better than the ``clkbuf_4`` and up used now. Placement estimates take every clock net on met3,
+  while leaf nets route on the signal layers, which may explain it. This was not checked.
+
+Open
+----
+
+- The aim of 0.5 ns of skew ahead of the balance is not met (0.720 ns on the platform rules).
+- The global-route overflow doubled, from 71 to 142 tracks. The detailed router still ends with no
+  violation. Its cause (gate copies, scan-enable chains, branch chains or the trunk's wide wires)
+  was not traced.
+- Run 20 had no sign-off run. Its clock figures come from the flow and from the clock report on the
+  finish stage's maximum-rule parasitics.
+- The experiments that led here ran at 4 threads on the same placement (their clock tree stage
+  figures matched those at 8 threads) and are not kept beyond the figures quoted here.
