@@ -84,11 +84,14 @@ What failed
   share only the pin's net. Copies now stay on their gate's half, and the repair after the tree keeps
   0.2 ns of setup margin. Paths between registers on opposite halves still bear the full derates,
   and the setup WNS fell from +0.807 to +0.107 ns.
-- The small taps (2, 12 and 13), which take the most buffers, the lane 3 tree and the decisions SRAM
-  came out earliest once routed, 0.65 to 0.72 ns ahead of the latest sink where the clock tree
-  stage had them within 0.15 ns. Pads of ``clkbuf_1`` and ``clkbuf_2`` in a trial build did no
-  better than the ``clkbuf_4`` and up used now. Placement estimates take every clock net on met3,
-  while leaf nets route on the signal layers, which may explain it. This was not checked.
+- Routing moves the groups apart. Comparing each group's mean late arrival at the end of the clock
+  tree stage with the routed layout before the balance (platform rules), the outer taps 2, 12 and
+  13 came 0.14 to 0.25 ns earlier, the chains of the decisions SRAM and bank 0 0.17 ns earlier and
+  the lane 3 tree 0.10 ns earlier, while the large central taps (4 to 6 and 10) and most measure
+  gate copies came 0.05 to 0.12 ns later. Pads of ``clkbuf_1`` and ``clkbuf_2`` in a trial build
+  did no better than the ``clkbuf_4`` and up used now. Placement estimates take every clock net on
+  met3, while leaf nets route on the signal layers, and the centre is the most congested part of
+  the die. Either may explain it, and neither was checked.
 
 Open
 ----
