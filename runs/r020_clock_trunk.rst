@@ -89,9 +89,11 @@ What failed
   13 came 0.14 to 0.25 ns earlier, the chains of the decisions SRAM and bank 0 0.17 ns earlier and
   the lane 3 tree 0.10 ns earlier, while the large central taps (4 to 6 and 10) and most measure
   gate copies came 0.05 to 0.12 ns later. Pads of ``clkbuf_1`` and ``clkbuf_2`` in a trial build
-  did no better than the ``clkbuf_4`` and up used now. Placement estimates take every clock net on
-  met3, while leaf nets route on the signal layers, and the centre is the most congested part of
-  the die. Either may explain it, and neither was checked.
+  did no better than the ``clkbuf_4`` and up used now. Most of the shift lies in the trunk: at the
+  input of the trunk driver of taps 12 and 13 the routed arrival is 0.13 ns earlier than the
+  estimate, at taps 5 and 6 0.06 ns later, and the trees below the taps moved by 0.05 ns at most.
+  The central arms carry most of the branches' first cells and run through the most congested part
+  of the die, but which of the two slows them was not traced.
 
 Open
 ----
