@@ -82,7 +82,7 @@ proc clock_span {} {
 # CANDIDATES
 # A tree cell may take another cell of the same function. A wider one must fit into the free sites on
 # its right, so that it keeps its place and only its own nets are routed again. The trunk and the
-# taps' buffers are held as the clock tree stage built them.
+# taps' buffers are held, and only the tap trim below swaps them.
 set buffer_cells {}
 foreach size {1 2 4 6 8 12 16} {
   lappend buffer_cells sky130_fd_sc_hd__buf_$size
@@ -219,9 +219,115 @@ proc report_span {step} {
 # 0.15 ns.
 set skew_goal 0.55
 set clock_slew 0.21
+set late_guard 0.05                     ;# ns that a new buffer keeps its group under the latest sink
 lassign [report_span routed] early latest edge
 set floor [expr {$latest - $skew_goal}]
 puts [format "balance: floor %.3f ns" $floor]
+
+# TAP TRIM
+# The routed trunk reached the outer taps up to 0.13 ns earlier than the clock tree stage's estimates
+# and the central ones 0.06 ns later (run 20). Before any buffer goes in below the taps, a tap whose
+# earliest sink lies more than 0.45 ns under the latest sink takes a weaker cell on its own part of
+# the trunk (its trunk driver and its buffers), as far as its latest sink keeps the swap guard.
+set tap_goal 0.45
+set tap_floor [expr {$latest - $tap_goal}]
+
+proc tap_of {driver} {
+  set inst [[ord::get_db_block] findInst $driver]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [regexp {^core_clk_tap_\d+$} [[$term getNet] getName]]} {
+      return [$term getNet]
+    }
+  }
+  for {set step 0} {$step < 16} {incr step} {
+    set input [clock_input $inst]
+    if {$input eq ""} break
+    set net [$input getNet]
+    if {[regexp {^core_clk_tap_\d+$} [$net getName]]} {
+      return $net
+    }
+    set up [driver_of $net]
+    if {$up eq ""} break
+    set inst [$up getInst]
+  }
+  return ""
+}
+
+set tap_names [dict create]             ;# tap net name to the sinks below it
+dict for {driver names} $groups {
+  set tap [tap_of $driver]
+  if {$tap ne ""} {
+    dict lappend tap_names [$tap getName] {*}$names
+  }
+}
+
+map_rows
+set tap_swaps [dict create]             ;# instance to its new cell
+set tap_originals [dict create]         ;# instance to its cell as routed
+dict for {tap names} $tap_names {
+  regexp {(\d+)$} $tap -> index
+  set cells [list [$block findInst core_clk_trunk_${index}_$index]]
+  foreach inst [$block getInsts] {
+    if {[regexp "^${tap}_(pad|lead)\\d+\$" [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [group_span $names] tap_early tap_late
+    if {$tap_early >= $tap_floor} break
+    set best {}
+    foreach inst $cells {
+      if {$inst eq "NULL"} continue
+      set original [[$inst getMaster] getName]
+      $inst setDoNotTouch 0
+      foreach cell [candidates $inst] {
+        replace_cell [$inst getName] $cell
+        lassign [group_span $names] trial_early trial_late trial_edge
+        if {$trial_late < $latest - $late_guard / 2 && $trial_edge <= $clock_slew && $trial_early > $tap_early} {
+          set shortfall [expr {max(0.0, $tap_floor - $trial_early)}]
+          if {$best eq {} || $shortfall < [lindex $best 0]} {
+            set best [list $shortfall $inst $cell $trial_early]
+          }
+        }
+      }
+      replace_cell [$inst getName] $original
+      $inst setDoNotTouch 1
+    }
+    if {$best eq {}} break
+    lassign $best shortfall inst cell trial_early
+    if {![dict exists $tap_originals [$inst getName]]} {
+      dict set tap_originals [$inst getName] [[$inst getMaster] getName]
+    }
+    puts [format "balance: %s, %s from %s to %s, earliest sink from %.3f to %.3f ns" $tap [$inst getName] \
+      [[$inst getMaster] getName] $cell $tap_early $trial_early]
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $cell
+    $inst setDoNotTouch 1
+    dict set tap_swaps [$inst getName] $cell
+  }
+}
+if {[dict size $tap_swaps]} {
+  dict for {name cell} $tap_originals {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    replace_cell $name $cell
+  }
+  global_route -start_incremental
+  set touched {}
+  dict for {name cell} $tap_swaps {
+    replace_cell $name $cell
+    lappend touched {*}[nets_of [$block findInst $name]]
+    [$block findInst $name] setDoNotTouch 1
+  }
+  check_placement -verbose
+  route_again $touched tap_trim
+  extract_wires tap_trim
+}
+report_span tap_trim
+puts "balance: [dict size $tap_swaps] cells of the taps' trunk paths swapped"
 
 # INSERTED BUFFERS
 # A group under the floor gets a buffer ahead of its driver, of the size that brings it nearest the
@@ -229,7 +335,6 @@ puts [format "balance: floor %.3f ns" $floor]
 # they are routed, so a buffer must keep its group 50 ps under the latest sink (a swap 25 ps), and
 # the groups are measured again on the routed buffers, up to three times. Without that guard, a
 # group that passed the latest sink once routed set it 73 ps later.
-set late_guard 0.05
 set delay_cells {}
 foreach size {1 2 4 6 8} {
   lappend delay_cells sky130_fd_sc_hd__buf_$size
