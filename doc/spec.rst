@@ -872,8 +872,10 @@ setup margin for it.
 The routed tree is balanced on extracted wires. Every group of sinks that
 starts more than 0.55 ns ahead of the latest sink, derates included, gets a
 buffer ahead of its leaf driver or a weaker driver of the same footprint or
-less, and only the nets that changed are routed again. The trunk and the taps'
-buffers are held as built. The edge at a register or SRAM clock pin is held to
+less, and only the nets that changed are routed again. Before that, a tap whose
+earliest sink lies more than 0.45 ns ahead of the latest takes a weaker trunk
+driver or tap buffer, since routing moves the trunk's arms apart by up to 0.2
+ns (run 20). The edge at a register or SRAM clock pin is held to
 0.21 ns at the slow corner, which stays under the sign-off limit of 0.15 ns at
 the typical corner.
 
@@ -895,9 +897,9 @@ alike):
 =========================  ============================  =================
 Clock                      Insertion                     Skew
 =========================  ============================  =================
-``core_clk``               2.692 to 3.260 ns             0.568 ns
+``core_clk``               2.692 to 3.231 ns             0.539 ns
 ``lane0_clk``              1.053 to 1.175 ns             0.122 ns
-``lane3_clk`` (worst)      1.143 to 1.282 ns             0.139 ns
+``lane3_clk`` (worst)      1.145 to 1.284 ns             0.139 ns
 =========================  ============================  =================
 
 Power grid

@@ -227,13 +227,13 @@ run 20 all build this RTL.
      - 0.658
      - r010_test_enable_and_clock_balance.rst
    * - 20
-     - 3c7a2be
+     - 2b3c590
      - GDS
-     - +0.107
+     - +0.050
      - 0.000
      - +0.094
      - 142
      - 0
-     - 60,371
-     - 0.657
+     - 60,359
+     - 0.656
      - r020_clock_trunk.rst

@@ -28,6 +28,9 @@ The tree as built
   cells in all, ahead of or behind its driver.
 - The 7 SRAMs, 20 gates and copies and 5 clock muxes hang on the trunk by arrival through 102
   repeaters, and each chain is fitted again once the taps' buffers are in.
+- On the routed layout the balance stage first trims the taps: a tap whose earliest sink lies more
+  than 0.45 ns under the latest sink takes a weaker trunk driver or tap buffer. Seven cells were
+  swapped, and the balance then added 27 buffers below the taps.
 
 The clock tree stage's log shows the target and the taps::
 
@@ -51,29 +54,32 @@ Global route, ``core_clk``                 2.581 to 3.552 ns    2.651 to 3.274 n
                                            (0.971)              (0.623)
 Routed, ahead of the balance (platform     2.366 to 3.377 ns    2.396 to 3.116 ns
 rules)                                     (1.012)              (0.720)
-Balance buffers added, cells swapped       310, 4               40, 0
-Finished, ``core_clk`` insertion           2.932 to 3.517 ns    2.692 to 3.260 ns
-Finished, ``core_clk`` skew                0.585 ns             0.568 ns
-Without derates                            3.086 to 3.349 ns    2.836 to 3.105 ns
-Worst lane clock, skew and insertion       0.260 ns, 1.416 ns   0.139 ns, 1.282 ns
-Setup WNS, func (flow)                     +0.807 ns            +0.107 ns
+Balance buffers added, cells swapped       310, 4               27, 7 (tap trim)
+Finished, ``core_clk`` insertion           2.932 to 3.517 ns    2.692 to 3.231 ns
+Finished, ``core_clk`` skew                0.585 ns             0.539 ns
+Without derates                            3.086 to 3.349 ns    2.835 to 3.077 ns
+Worst lane clock, skew and insertion       0.260 ns, 1.416 ns   0.139 ns, 1.284 ns
+Setup WNS, func (flow)                     +0.807 ns            +0.050 ns
 Hold WNS, ff_n40C_1v95, both modes         +0.089 ns            +0.094 ns
 Global-route overflow (tracks)             71                   142
 Router violations                          0                    0
-Final cells                                59,925               60,371
+Final cells                                59,925               60,359
 =========================================  ===================  ===================
 
-The insertion now meets the 3.5 ns target by 0.24 ns and the 3.3 ns aim. The skew meets the 0.6 ns
+The insertion now meets the 3.5 ns target by 0.27 ns and the 3.3 ns aim. The skew meets the 0.6 ns
 target, but the aim of 0.5 ns ahead of the balance is missed: the routed tree spreads over 0.720 ns
-there and the balance takes it to 0.548 ns on the platform rules.
+there and the balance takes it to 0.547 ns on the platform rules. The same tree with the balance
+of run 18 (no tap trim) ended at 2.692 to 3.260 ns and 0.568 ns, with 40 buffers and a setup WNS
+of +0.107 ns. On the maximum rules the latest sink is now a ``u_farrow_i`` register and the
+earliest the decisions SRAM's clock pin.
 
 What failed
 -----------
 
-- A trunk of ``clkbuf_16`` reached the taps 0.3 to 0.4 ns later than one of ``clkinv_16``, and with the root
-  drivers in the middle of the band instead of at the pin, the pin's own driver took the drop and the
-  taps came 0.2 ns later again. Two drivers on one arm were refused by the builder (CTS-9354, several
-  drivers on a net).
+- A trunk of ``clkbuf_16`` reached the taps 0.3 to 0.4 ns later than one of ``clkinv_16``, and with
+  the root drivers in the middle of the band instead of at the pin, the pin's own driver took the
+  drop and the taps came 0.2 ns later again. Two drivers on one arm were refused by the builder
+  (CTS-9354, several drivers on a net).
 - With one measure gate, its tree of 1,136 registers took 1.39 ns, and even the pin's net could not
   feed it early enough. The copies came first one for each region, then for at most 300, 200 and 120
   registers. At 100 the gates still set the target about 0.25 ns above the latest tap.
@@ -83,7 +89,7 @@ What failed
   trial build failed setup by 0.18 ns on paths between measure registers on opposite halves, which
   share only the pin's net. Copies now stay on their gate's half, and the repair after the tree keeps
   0.2 ns of setup margin. Paths between registers on opposite halves still bear the full derates,
-  and the setup WNS fell from +0.807 to +0.107 ns.
+  and the setup WNS fell from +0.807 to +0.107 ns, and to +0.050 ns with the tap trim.
 - Routing moves the groups apart. Comparing each group's mean late arrival at the end of the clock
   tree stage with the routed layout before the balance (platform rules), the outer taps 2, 12 and
   13 came 0.14 to 0.25 ns earlier, the chains of the decisions SRAM and bank 0 0.17 ns earlier and
@@ -92,13 +98,19 @@ What failed
   did no better than the ``clkbuf_4`` and up used now. Most of the shift lies in the trunk: at the
   input of the trunk driver of taps 12 and 13 the routed arrival is 0.13 ns earlier than the
   estimate, at taps 5 and 6 0.06 ns later, and the trees below the taps moved by 0.05 ns at most.
-  The central arms carry most of the branches' first cells and run through the most congested part
-  of the die, but which of the two slows them was not traced.
+  The branches' inputs do not explain it: the arm from the west quarter node to the lane 1 site
+  carries one branch and came 0.04 ns late, the west outer arm carries six and came 0.03 ns early.
+  The central arms run through the most congested part of the die, which was not checked as the
+  cause.
 
 Open
 ----
 
-- The aim of 0.5 ns of skew ahead of the balance is not met (0.720 ns on the platform rules).
+- The aim of 0.5 ns of skew ahead of the balance is not met (0.720 ns on the platform rules). After
+  the tap trim the earliest sinks are branch chains (the decisions SRAM, bank 0, the lane 3 tree in
+  ``shift``). Ahead of the balance the latest are measure gate copies that the clock tree stage
+  already left 0.1 ns late, since no chain length brought them nearer the target.
+- The setup WNS of +0.050 ns in the flow leaves little margin.
 - The global-route overflow doubled, from 71 to 142 tracks. The detailed router still ends with no
   violation. Its cause (gate copies, scan-enable chains, branch chains or the trunk's wide wires)
   was not traced.
