@@ -228,9 +228,24 @@ puts [format "balance: floor %.3f ns" $floor]
 # The routed trunk reached the outer taps up to 0.13 ns earlier than the clock tree stage's estimates
 # and the central ones 0.06 ns later (run 20). Before any buffer goes in below the taps, a tap whose
 # earliest sink lies more than 0.45 ns under the latest sink takes a weaker cell on its own part of
-# the trunk (its trunk driver and its buffers), as far as its latest sink keeps the swap guard.
+# the trunk (its trunk driver and its buffers), as far as its latest sink keeps the swap guard and
+# the edge behind the cell stays within 0.5 ns.
 set tap_goal 0.45
 set tap_floor [expr {$latest - $tap_goal}]
+set tap_slew 0.50                       ;# ns on the platform's rules, for 0.75 ns at sign-off
+
+# Slowest edge on the net that a cell drives.
+proc driven_edge {inst} {
+  set worst 0.0
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
 
 proc tap_of {driver} {
   set inst [[ord::get_db_block] findInst $driver]
@@ -286,7 +301,8 @@ dict for {tap names} $tap_names {
       foreach cell [candidates $inst] {
         replace_cell [$inst getName] $cell
         lassign [group_span $names] trial_early trial_late trial_edge
-        if {$trial_late < $latest - $late_guard / 2 && $trial_edge <= $clock_slew && $trial_early > $tap_early} {
+        if {$trial_late < $latest - $late_guard / 2 && $trial_edge <= $clock_slew && $trial_early > $tap_early &&
+            [driven_edge $inst] <= $tap_slew} {
           set shortfall [expr {max(0.0, $tap_floor - $trial_early)}]
           if {$best eq {} || $shortfall < [lindex $best 0]} {
             set best [list $shortfall $inst $cell $trial_early]

@@ -386,9 +386,11 @@ foreach net $tap_nets {
 
 # TAP BALANCE
 # The taps' registers differ by up to 0.8 ns with the count and spread of the registers under them.
-# Every tap is brought to the target by the size of its trunk driver, a buffer ahead of that driver
-# and up to four buffers between the driver and its tree, whichever comes nearest. This is done again
-# once the branches hang on the trunk, since their inputs load it.
+# Every tap is brought to the target by the size of its trunk driver and up to three buffers either
+# ahead of that driver or between the driver and its tree, whichever comes nearest. This is done again
+# once the branches hang on the trunk, since their inputs load it. A clkinv_4 left to drive a large
+# tap alone gave 0.88 ns edges at sign-off, over the 0.75 ns limit, so every choice keeps the edges
+# on the tap's own nets within 0.35 ns on the estimates.
 set tap_drivers {}
 foreach size {16 8 4} {
   lappend tap_drivers sky130_fd_sc_hd__clkinv_$size
@@ -398,6 +400,7 @@ foreach size {4 8 16} {
   lappend pad_cells sky130_fd_sc_hd__clkbuf_$size
 }
 set pad_tolerance 0.01
+set tap_slew 0.35                       ;# ns on placement estimates, for 0.75 ns on extracted wires
 set tap_pads [dict create]              ;# tap net to its buffers behind the trunk driver
 set tap_leads [dict create]             ;# tap net to its buffers ahead of the trunk driver
 
@@ -475,6 +478,15 @@ proc set_tap {net cell leads pads} {
   dict set ::tap_pads $net $made
 }
 
+# Slowest edge on the tap's own part of the trunk: behind its driver, its buffers and its leads.
+proc tap_edge {net} {
+  set terms {}
+  foreach inst [concat [list [[trunk_driver $net] getInst]] [dict get $::tap_pads $net] [dict get $::tap_leads $net]] {
+    lappend terms {*}[[[output_of $inst] getNet] getITerms]
+  }
+  slowest_edge $terms
+}
+
 proc tap_mean {net} {
   estimate_parasitics -placement
   mean_late [dict get $::tap_samples $net]
@@ -497,7 +509,7 @@ proc balance_taps {} {
   global tap_nets tap_drivers pad_cells pad_tolerance target
   set fastest [lindex $pad_cells end]
   set tails {{}}
-  foreach lead [list {} [list $fastest] [list $fastest $fastest] [list $fastest $fastest $fastest]] {
+  foreach lead [list {} [list $fastest] [list $fastest $fastest]] {
     foreach cell $pad_cells {
       lappend tails [concat $lead $cell]
     }
@@ -507,15 +519,18 @@ proc balance_taps {} {
     set_tap $net [lindex $tap_drivers 0] {} {}
     set start [tap_mean $net]
     set best [list [expr {abs($target - $start)}] [lindex $tap_drivers 0] {} {}]
-    foreach pads $tails {
-      foreach leads [concat {{}} [lmap cell $pad_cells { list $cell }]] {
-        if {[lindex $best 0] <= $pad_tolerance} break
-        foreach cell $tap_drivers {
-          set_tap $net $cell $leads $pads
-          set miss [expr {abs($target - [tap_mean $net])}]
-          if {$miss < [lindex $best 0]} {
-            set best [list $miss $cell $leads $pads]
-          }
+    set choices [lmap leads $tails { list $leads {} }]
+    foreach pads [lrange $tails 1 end] {
+      lappend choices [list {} $pads]
+    }
+    foreach choice $choices {
+      if {[lindex $best 0] <= $pad_tolerance} break
+      lassign $choice leads pads
+      foreach cell $tap_drivers {
+        set_tap $net $cell $leads $pads
+        set miss [expr {abs($target - [tap_mean $net])}]
+        if {$miss < [lindex $best 0] && [tap_edge $net] <= $::tap_slew} {
+          set best [list $miss $cell $leads $pads]
         }
       }
     }
