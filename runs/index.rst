@@ -237,6 +237,17 @@ build this RTL.
      - n/a
      - n/a
      - r019_bench_survivors.rst
+   * - 20
+     - 2b3c590
+     - GDS
+     - +0.050
+     - 0.000
+     - +0.094
+     - 142
+     - 0
+     - 60,359
+     - 0.656
+     - r020_clock_trunk.rst
    * - 21
      - 37bd9e3
      - GDS, whole sign-off
