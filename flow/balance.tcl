@@ -2,7 +2,8 @@ source flow/settings.tcl
 
 # The routed layout at the slow corner in shift mode, whose core_clk sinks are those of func and the
 # lane and ring registers behind their muxes. Extraction and sink arrivals are those of the clock
-# report.
+# report, with the kit's maximum RC rules that the finish stage and the sign-off use at this corner.
+# On the platform's rules the balance read 0.547 ns where the clock report read 0.598 ns.
 read_stage_db
 set block [ord::get_db_block]
 set_layout_rules
@@ -10,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 
 proc extract_wires {step} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
   write_spef $::env(STAGE_DIR)/$step.spef
   read_spef $::env(STAGE_DIR)/$step.spef
 }
@@ -232,7 +233,7 @@ puts [format "balance: floor %.3f ns" $floor]
 # the edge behind the cell stays within 0.5 ns.
 set tap_goal 0.45
 set tap_floor [expr {$latest - $tap_goal}]
-set tap_slew 0.50                       ;# ns on the platform's rules, for 0.75 ns at sign-off
+set tap_slew 0.50                       ;# ns at the slow corner, for 0.75 ns at sign-off
 
 # Slowest edge on the net that a cell drives.
 proc driven_edge {inst} {

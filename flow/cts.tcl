@@ -566,8 +566,10 @@ set repeater_cell sky130_fd_sc_hd__clkbuf_16
 set head_inverter sky130_fd_sc_hd__clkinv_4
 
 # The taps are left out, since their buffers are chosen after the branches. A gate and its copies
-# hang on the trunk nets of the side where the gate's largest group lies and never on the pin's net,
-# so that paths among their registers keep a common clock path.
+# hang on the trunk nets of their own side and never on the pin's net, so that paths among the
+# registers of one side keep a common clock path. With the whole family on the side of the largest
+# group, the measure unit's copies east of the centre hung on chains of up to eight repeaters from
+# the west arms and came no earlier than 3.61 ns, which set the target of every tap.
 set candidates {}
 foreach item $trunk_nets {
   lassign $item net depth
@@ -623,8 +625,8 @@ foreach branch $sram_branches {
 }
 set gate_sides [dict create]            ;# gate or copy to the regions of its side
 foreach gate $gates {
-  set side [expr {[region_of [output_of $gate]] < $tap_count / 2 ? 0 : 1}]
   foreach member [dict get $gate_families $gate] {
+    set side [expr {[region_of [output_of $member]] < $tap_count / 2 ? 0 : 1}]
     dict set gate_sides $member [list [expr {$side * $tap_count / 2}] [expr {($side + 1) * $tap_count / 2 - 1}]]
   }
 }
