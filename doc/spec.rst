@@ -935,7 +935,9 @@ by arrival like the other branches, so that the lane tree after it lands with
 the core registers.
 
 Each lane tree starts at its ``clock_mux`` beside its pins, with targets of
-0.5 ns skew and 3.0 ns insertion. The requirements set no target for
+0.5 ns skew and 3.0 ns insertion in ``func``. In ``shift`` the lane and ring
+clocks are replaced by ``core_clk``, so their flops are ``core_clk`` sinks
+and are held to its 3.5 ns and 0.6 ns. The requirements set no target for
 ``ring_clk`` in ``func``. The clock report gives skew and insertion per clock
 and per mode.
 
