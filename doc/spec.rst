@@ -825,7 +825,9 @@ arrival.
   double spacing on met3 and met4, the clock layers.
 * Every ``core_clk`` register moves to the tap of its region, and the builder
   builds one tree below each tap. Each tap is then brought to a common target
-  with the size of its trunk driver and a few ``clkbuf`` cells of size 4 and up.
+  with the size of its trunk driver and up to three ``clkbuf`` cells of size 4
+  and up, with the edges on the tap's own nets within 0.35 ns on the placement
+  estimates, for the 0.75 ns slew limit.
 * The SRAMs, the clock gates and the clock muxes hang on the trunk through
   chains of ``clkbuf_16``. Each is tried on its three nearest trunk nets (an
   inverted net takes a ``clkinv_4`` first) and on the pin's net, with a range
@@ -874,8 +876,9 @@ starts more than 0.55 ns ahead of the latest sink, derates included, gets a
 buffer ahead of its leaf driver or a weaker driver of the same footprint or
 less, and only the nets that changed are routed again. Before that, a tap whose
 earliest sink lies more than 0.45 ns ahead of the latest takes a weaker trunk
-driver or tap buffer, since routing moves the trunk's arms apart by up to 0.2
-ns (run 20). The edge at a register or SRAM clock pin is held to
+driver or tap buffer, with the edge behind it within 0.5 ns, since routing
+moves the trunk's arms apart by up to 0.2 ns (run 20). The edge at a register
+or SRAM clock pin is held to
 0.21 ns at the slow corner, which stays under the sign-off limit of 0.15 ns at
 the typical corner.
 
@@ -897,10 +900,14 @@ alike):
 =========================  ============================  =================
 Clock                      Insertion                     Skew
 =========================  ============================  =================
-``core_clk``               2.692 to 3.231 ns             0.539 ns
-``lane0_clk``              1.053 to 1.175 ns             0.122 ns
-``lane3_clk`` (worst)      1.145 to 1.284 ns             0.139 ns
+``core_clk``               2.684 to 3.285 ns             0.601 ns
+``lane0_clk``              1.051 to 1.172 ns             0.122 ns
+``lane3_clk`` (worst)      1.139 to 1.277 ns             0.138 ns
 =========================  ============================  =================
+
+The ``core_clk`` skew is 1 ps over the 0.6 ns target on these rules. The routed
+tree spreads over 0.89 ns ahead of the balance, against an aim of 0.5 ns, and
+the record of run 20 gives what was tried.
 
 Power grid
 ==========

@@ -227,13 +227,13 @@ run 20 all build this RTL.
      - 0.658
      - r010_test_enable_and_clock_balance.rst
    * - 20
-     - 2b3c590
-     - GDS
-     - +0.050
+     - a7594aa
+     - GDS, sign-off slack and electrical
+     - +0.016
      - 0.000
-     - +0.094
-     - 142
+     - +0.100
+     - 156
      - 0
-     - 60,359
-     - 0.656
+     - 60,208
+     - 0.658
      - r020_clock_trunk.rst
