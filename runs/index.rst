@@ -238,15 +238,15 @@ build this RTL.
      - n/a
      - r019_bench_survivors.rst
    * - 20
-     - 2b3c590
-     - GDS
-     - +0.050
+     - a7594aa
+     - GDS, sign-off slack and electrical
+     - +0.016
      - 0.000
-     - +0.094
-     - 142
+     - +0.100
+     - 156
      - 0
-     - 60,359
-     - 0.656
+     - 60,208
+     - 0.658
      - r020_clock_trunk.rst
    * - 21
      - 37bd9e3
