@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 3.0316 lane0_clk 1.0186 lane1_clk 0.8729 lane2_clk 1.0444 lane3_clk 1.2148 ring_clk 1.4448}
-    array set late_arrival {core_clk 3.3507 lane0_clk 1.1258 lane1_clk 0.9648 lane2_clk 1.1543 lane3_clk 1.3426 ring_clk 1.5968}
+    array set early_arrival {core_clk 2.8860 lane0_clk 1.2492 lane1_clk 1.1617 lane2_clk 1.0787 lane3_clk 1.1840 ring_clk 1.8274}
+    array set late_arrival {core_clk 3.1898 lane0_clk 1.3806 lane1_clk 1.2839 lane2_clk 1.1923 lane3_clk 1.3087 ring_clk 2.0198}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.6512 lane0_clk 0.5674 lane1_clk 0.4869 lane2_clk 0.5790 lane3_clk 0.6706 ring_clk 0.8111}
-    array set late_arrival {core_clk 1.8250 lane0_clk 0.6271 lane1_clk 0.5382 lane2_clk 0.6399 lane3_clk 0.7412 ring_clk 0.8964}
+    array set early_arrival {core_clk 1.6033 lane0_clk 0.6796 lane1_clk 0.6192 lane2_clk 0.5778 lane3_clk 0.6287 ring_clk 0.9885}
+    array set late_arrival {core_clk 1.7721 lane0_clk 0.7511 lane1_clk 0.6843 lane2_clk 0.6386 lane3_clk 0.6948 ring_clk 1.0926}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.0927 lane0_clk 0.3849 lane1_clk 0.3304 lane2_clk 0.3919 lane3_clk 0.4497 ring_clk 0.5492}
-    array set late_arrival {core_clk 1.2077 lane0_clk 0.4255 lane1_clk 0.3652 lane2_clk 0.4332 lane3_clk 0.4970 ring_clk 0.6070}
+    array set early_arrival {core_clk 1.0847 lane0_clk 0.4564 lane1_clk 0.4138 lane2_clk 0.3884 lane3_clk 0.4207 ring_clk 0.6519}
+    array set late_arrival {core_clk 1.1989 lane0_clk 0.5045 lane1_clk 0.4574 lane2_clk 0.4292 lane3_clk 0.4650 ring_clk 0.7205}
   }
   default {
     error "no clock latency for corner $view_corner"

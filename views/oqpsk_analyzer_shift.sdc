@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 3.0324}
-    array set late_arrival {core_clk 3.3516}
+    array set early_arrival {core_clk 2.8829}
+    array set late_arrival {core_clk 3.1863}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.6521}
-    array set late_arrival {core_clk 1.8260}
+    array set early_arrival {core_clk 1.5997}
+    array set late_arrival {core_clk 1.7681}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.0942}
-    array set late_arrival {core_clk 1.2094}
+    array set early_arrival {core_clk 1.0819}
+    array set late_arrival {core_clk 1.1958}
   }
   default {
     error "no clock latency for corner $view_corner"
