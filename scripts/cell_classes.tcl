@@ -15,9 +15,10 @@ set classes {
   diodes        {master {__diode_}}
   antenna       {name {^(antbuf|antload)\d+$}}
   ties          {master {__conb_1$}}
+  trunk         {name {^core_clk_(trunk_\d+_\d+|tap_\d+_(pad|lead)\d+)$}}
   tree          {name {^clkbuf_}}
   repeaters     {name {_clock_repeater\d+$}}
-  gate_copies   {name {^u_capture_clock_gate\.u_gate_bank\d+$}}
+  gate_copies   {name {^u_(capture|measure)_clock_gate\.u_gate_(bank|group)\d+$}}
   balance       {name {^clock_balance_\d+$}}
   ports         {name {^(input|output)\d+$}}
   hold          {name {^hold\d+$}}
@@ -30,9 +31,10 @@ set labels {
   diodes        "antenna diodes"
   antenna       "antenna repeaters and loads"
   ties          "tie cells"
+  trunk         "clock trunk and tap cells"
   tree          "clock tree builder"
-  repeaters     "SRAM clock repeaters"
-  gate_copies   "capture clock gate copies"
+  repeaters     "clock branch repeaters"
+  gate_copies   "clock gate copies"
   balance       "clock balance buffers"
   ports         "port buffers"
   hold          "hold buffers"
