@@ -863,7 +863,7 @@ arrival.
   arms, four levels in all, down to one tap in the middle of each sixteenth of
   the core's width (329 um). The nodes stand halfway up the standard-cell band,
   between the top of the SRAM row and the top of the core. An arm with no
-  register below it is left out, which leaves 11 taps on this floorplan.
+  register below it is left out, which leaves 12 taps on this floorplan.
 * Every node has its own ``clkinv_16`` for each arm, so no driver sees more
   than one arm, and there are four inversions to each tap. A ``clkinv_16``
   drives 0.15 pF in 0.20 ns at the slow corner, where a ``clkbuf_16`` takes
@@ -884,12 +884,16 @@ arrival.
   and a clock mux by the lane or ring registers in ``shift``.
 * Each clock gate gets a copy for every group of at most 100 of its registers
   within one region. With one gate, the measure unit's 1,136 registers needed
-  a tree of 1.39 ns, for which no trunk point was early enough. A gate and its
-  copies hang only on the trunk nets of the side where the gate's largest
-  group lies, so that paths among their registers keep a common clock path.
+  a tree of 1.39 ns, for which no trunk point was early enough. A gate or copy
+  hangs only on the trunk nets of its own half, so that paths among the
+  registers of one half keep a common clock path. With every copy on the half
+  of the gate's largest group, the measure copies east of the centre came no
+  earlier than 3.61 ns and set the target of every tap.
 
 The budget below is that of run 20 at the clock tree stage, on placement
-estimates at ss_100C_1v60 with the 5% derates.
+estimates at ss_100C_1v60 with the 5% derates. Run 25, on the placement
+without overflow, reaches its target of 2.80 ns at the tree stage, with
+registers at 2.46 to 2.95 ns.
 
 =================================  ================  =============================
 Path                               Insertion         Make-up
@@ -920,7 +924,8 @@ registers on opposite sides of the centre therefore bears the full derates on
 both clock paths, about 0.3 ns, and the repair after the tree keeps 0.2 ns of
 setup margin for it.
 
-The routed tree is balanced on extracted wires. Every group of sinks that
+The routed tree is balanced on wires extracted with the kit's maximum RC
+rules, as the clock report reads them. Every group of sinks that
 starts more than 0.55 ns ahead of the latest sink, derates included, gets a
 buffer ahead of its leaf driver or a weaker driver of the same footprint or
 less, and only the nets that changed are routed again. Before that, a tap whose
@@ -944,21 +949,21 @@ and are held to its 3.5 ns and 0.6 ns. The requirements set no target for
 ``ring_clk`` in ``func``. The clock report gives skew and insertion per clock
 and per mode.
 
-The routed figures of run 20, from the finish stage's extraction with the
-kit's maximum rules at ss_100C_1v60, are these (clock report, both modes
-alike):
+The routed figures of run 25, from the finish stage's extraction with the
+kit's maximum rules at ss_100C_1v60, are these (clock report):
 
 =========================  ============================  =================
 Clock                      Insertion                     Skew
 =========================  ============================  =================
-``core_clk``               2.684 to 3.285 ns             0.601 ns
-``lane0_clk``              1.051 to 1.172 ns             0.122 ns
-``lane3_clk`` (worst)      1.139 to 1.277 ns             0.138 ns
+``core_clk``, ``func``     2.759 to 3.279 ns             0.520 ns
+``core_clk``, ``shift``    2.757 to 3.304 ns             0.547 ns
+``lane0_clk`` (worst)      1.185 to 1.456 ns             0.272 ns
 =========================  ============================  =================
 
-The ``core_clk`` skew is 1 ps over the 0.6 ns target on these rules. The routed
-tree spreads over 0.89 ns ahead of the balance, against an aim of 0.5 ns, and
-the record of run 20 gives what was tried.
+The routed tree spreads over 0.90 ns ahead of the balance, against an aim of
+0.5 ns, because routing moves the trunk's arms apart. The balance trims the
+taps and adds 113 buffers below them (run 25), where it added 310 to the
+builder's tree of run 18.
 
 Power grid
 ==========
