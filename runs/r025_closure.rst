@@ -124,7 +124,7 @@ The thinnest hold path is the same kind as before, a scan input from a neighbour
 (``u_measure.line_q[0][6]`` to the scan input of ``u_despread.score[55]``) at ff_n40C_1v95, 6 ps
 less than in run 18 and still positive. The project's own checks (``make own-checks``) pass on the
 same layout: scan shift over 16 chains, four-state reset, the clock report in both modes, Gray at
-both corners (worst 1.121 ns and spread 0.251 ns at the slow corner), deskew and the carrier loop
+both corners (worst 1.124 ns and widest spread 0.263 ns at the slow corner), deskew and the carrier loop
 latency of 9 cycles.
 
 What was not done
