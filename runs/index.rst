@@ -12,7 +12,7 @@ detailed router's violations. The sign-off command's own figures for the recorde
 The RTL is frozen at commit a45176b, from run 18 on. Its scan-ready netlist has 46,707 cells, and
 the floorplan fixes the die at 5290.40 x 1058.08 um (5.000:1, 5.598 mm2) around a core of 5269.76 x
 1036.32 um, at a starting utilization of 44.98% (46.2% on the placed layout). Runs 2 to 18 all
-build this RTL.
+build this RTL, and so do the later runs.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,14 @@ build this RTL.
      - n/a
      - n/a
      - r024_deskew_carrier_throughput.rst
+   * - 25
+     - 32ba92d
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.677
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - 63,157
+     - 0.673
+     - r025_closure.rst

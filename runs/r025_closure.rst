@@ -32,7 +32,9 @@ flow's electrical report had shown (``core_clk_trunk_2_2/Y``), and gave run 25.
 Before and after
 ----------------
 
-Run 18 is the layout of the first full pass. Clock figures are the clock report's on the finish
+Run 18 is the layout of the first full pass. A clean checkout of commit 510d0ea, which builds it,
+rebuilt on this machine with ``make signoff`` gave the same figures (SIGNOFF OPEN, 30 checks
+passing, open: mutants, setup +0.938 ns, hold +0.087 ns, own checks 5 of 5). Clock figures are the clock report's on the finish
 stage's maximum-RC parasitics at ss_100C_1v60 with the 5% derates, SRAM pins at both edges.
 
 =========================================  =======================  =======================
@@ -126,6 +128,31 @@ less than in run 18 and still positive. The project's own checks (``make own-che
 same layout: scan shift over 16 chains, four-state reset, the clock report in both modes, Gray at
 both corners (worst 1.124 ns and widest spread 0.263 ns at the slow corner), deskew and the carrier loop
 latency of 9 cycles.
+
+Gray report per bus
+-------------------
+
+``make check-gray`` on the layout of run 25 times each Gray bus from the clock pin of its launching
+flop to the D pin of the first synchronizer stage, at ss_100C_1v60 on the maximum-RC parasitics and
+at ff_n40C_1v95 on the minimum-RC parasitics of the finish stage. Every bus is held to 8.0 ns and
+1.0 ns of spread across its five bits, and every bus passes at both corners. Figures are in ns.
+
+========================  ==============================  ========  ==========  ========  ==========
+Bus                       First synchronizer stage        ss max    ss spread   ff max    ff spread
+========================  ==============================  ========  ==========  ========  ==========
+``u_lane0.write_gray``    ``u_lane0.u_write_ptr_sync``    1.013     0.186       0.317     0.062
+``u_lane0.read_gray``     ``u_lane0.u_read_ptr_sync``     1.060     0.161       0.329     0.047
+``u_lane0.peak_gray``     ``u_lane0.u_peak_sync``         1.082     0.251       0.337     0.079
+``u_lane1.write_gray``    ``u_lane1.u_write_ptr_sync``    1.037     0.230       0.323     0.072
+``u_lane1.read_gray``     ``u_lane1.u_read_ptr_sync``     0.834     0.041       0.258     0.013
+``u_lane1.peak_gray``     ``u_lane1.u_peak_sync``         1.080     0.263       0.336     0.082
+``u_lane2.write_gray``    ``u_lane2.u_write_ptr_sync``    0.855     0.050       0.263     0.014
+``u_lane2.read_gray``     ``u_lane2.u_read_ptr_sync``     1.015     0.208       0.317     0.067
+``u_lane2.peak_gray``     ``u_lane2.u_peak_sync``         0.940     0.116       0.290     0.035
+``u_lane3.write_gray``    ``u_lane3.u_write_ptr_sync``    1.048     0.041       0.325     0.010
+``u_lane3.read_gray``     ``u_lane3.u_read_ptr_sync``     0.929     0.130       0.285     0.037
+``u_lane3.peak_gray``     ``u_lane3.u_peak_sync``         1.124     0.251       0.348     0.077
+========================  ==============================  ========  ==========  ========  ==========
 
 What was not done
 -----------------
