@@ -6,7 +6,7 @@ Integration notes
 level in sky130hd. It sits between the PHY on its north side and the
 measurement processor on its south side, and the register ring and the test
 ports enter from the west. Every figure here comes from the finished layout
-of run 18 (commit b217649) and its whole sign-off, unless another run is
+of run 25 (commit 32ba92d) and its whole sign-off, unless another run is
 named.
 
 Outline
@@ -62,22 +62,22 @@ North   met2   ``lane3_rst_n``         4600.69
 North   met2   ``lane3_ctrl``          4601.61
 North   met2   ``lane3_valid``         4602.53
 North   met2   ``lane3_data[7:0]``     4603.45 to 4609.89  0.92
-South   met2   ``result_data[31:0]``   3000.81 to 3029.33  0.92
-South   met2   ``result_valid``        3030.25
-South   met2   ``result_last``         3031.17
-South   met2   ``result_ready``        3032.09
-South   met2   ``trigger``             3033.01
-West    met3   ``scan_out[0:15]``      511.70 to 532.10    1.36
-West    met3   ``scan_in[0:15]``       533.46 to 553.86    1.36
-West    met3   ``ring_out_data[0:7]``  805.46 to 814.98    1.36
-West    met3   ``ring_out_valid``      816.34
-West    met3   ``ring_in_data[0:7]``   817.70 to 827.22    1.36
-West    met3   ``ring_in_valid``       828.58
-West    met3   ``ring_rst_n``          829.94
-West    met3   ``ring_clk``            831.30
-West    met3   ``scan_en``             930.58
-West    met3   ``test_mode``           931.94
-West    met3   ``core_rst_n``          933.30
+South   met2   ``result_data[31:0]``   2994.37 to 3022.89  0.92
+South   met2   ``result_valid``        3023.81
+South   met2   ``result_last``         3024.73
+South   met2   ``result_ready``        3025.65
+South   met2   ``trigger``             3026.57
+West    met3   ``scan_out[0:15]``      513.06 to 533.46    1.36
+West    met3   ``scan_in[0:15]``       534.82 to 555.22    1.36
+West    met3   ``ring_out_data[0:7]``  813.62 to 823.14    1.36
+West    met3   ``ring_out_valid``      824.50
+West    met3   ``ring_in_data[0:7]``   825.86 to 835.38    1.36
+West    met3   ``ring_in_valid``       836.74
+West    met3   ``ring_rst_n``          838.10
+West    met3   ``ring_clk``            839.46
+West    met3   ``scan_en``             931.94
+West    met3   ``test_mode``           933.30
+West    met3   ``core_rst_n``          934.66
 ======  =====  ======================  ==================  =====
 
 Each lane's twelve pins lie in a 60 um window centred at (2N + 1)/8 of the
@@ -108,15 +108,15 @@ of 1.6 um at a 27.6 um pitch (13.8 um offset) and 0.48 um met1 rails carry
 the current to the cells, and the SRAM rings join the met5 straps that cross
 them on their met4 west and east edges.
 
-The sign-off drop analysis of run 18 places ideal sources at both ends of
+The sign-off drop analysis of run 25 places ideal sources at both ends of
 every strap and takes 6 mW in each SRAM.
 
 =======  ==============  ==================  ======================
 Rail     Limit, chip     Block, strap ends   Left for the chip grid
-         and block       to cells (run 18)   up to the strap ends
+         and block       to cells (run 25)   up to the strap ends
 =======  ==============  ==================  ======================
-VPWR     2%              0.74%               1.26%
-VGND     2%              0.63%               1.37%
+VPWR     2%              0.69%               1.31%
+VGND     2%              0.55%               1.45%
 =======  ==============  ==================  ======================
 
 The two drops add, so the chip grid's own static drop up to the strap ends
@@ -143,7 +143,7 @@ Clock          Period              Setup uncertainty        Target
 
 Hold uncertainty is 50 ps on every clock. Latencies run from the clock pin to
 the clock pins of the registers and SRAMs, on the extracted layout of run
-18. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
+25. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
 fast corner (ff_n40C_1v95) its minimum rules. Derated figures carry the 5%
 early and late derates, so their skew includes the derates' difference, and
 underated figures leave them out. In ``shift`` the lane and ring registers
@@ -153,28 +153,27 @@ are ``core_clk`` sinks through the clock muxes.
 Clock          Mode   Corner  Latency, derated  Skew   Latency,          Skew
                               (ns)                     underated (ns)
 =============  =====  ======  ================  =====  ================  =====
-``core_clk``   func   slow    2.932 to 3.517    0.585  3.086 to 3.349    0.263
-``core_clk``   func   fast    1.046 to 1.268    0.222  1.101 to 1.208    0.107
-``core_clk``   shift  slow    2.932 to 3.517    0.585  3.086 to 3.349    0.263
-``core_clk``   shift  fast    1.046 to 1.268    0.222  1.101 to 1.208    0.107
-``lane0_clk``  func   slow    1.007 to 1.139    0.132  1.060 to 1.085    0.024
-``lane0_clk``  func   fast    0.380 to 0.431    0.051  0.400 to 0.410    0.010
-``lane1_clk``  func   slow    0.867 to 0.970    0.103  0.912 to 0.924    0.011
-``lane1_clk``  func   fast    0.328 to 0.368    0.040  0.345 to 0.350    0.005
-``lane2_clk``  func   slow    1.032 to 1.166    0.134  1.087 to 1.111    0.024
-``lane2_clk``  func   fast    0.386 to 0.443    0.058  0.406 to 0.422    0.016
-``lane3_clk``  func   slow    1.155 to 1.416    0.260  1.216 to 1.348    0.132
-``lane3_clk``  func   fast    0.423 to 0.522    0.099  0.445 to 0.497    0.052
-``ring_clk``   func   slow    1.440 to 1.602    0.162  1.516 to 1.525    0.010
-``ring_clk``   func   fast    0.547 to 0.609    0.062  0.576 to 0.580    0.004
+``core_clk``   func   slow    2.762 to 3.279    0.517  2.907 to 3.123    0.216
+``core_clk``   func   fast    1.000 to 1.243    0.243  1.053 to 1.184    0.131
+``core_clk``   shift  slow    2.757 to 3.304    0.547  2.902 to 3.147    0.245
+``core_clk``   shift  fast    1.000 to 1.243    0.243  1.053 to 1.184    0.131
+``lane0_clk``  func   slow    1.185 to 1.456    0.272  1.247 to 1.387    0.140
+``lane0_clk``  func   fast    0.430 to 0.527    0.098  0.452 to 0.502    0.050
+``lane1_clk``  func   slow    1.155 to 1.292    0.137  1.216 to 1.231    0.015
+``lane1_clk``  func   fast    0.411 to 0.461    0.050  0.433 to 0.439    0.007
+``lane2_clk``  func   slow    1.073 to 1.200    0.127  1.129 to 1.143    0.013
+``lane2_clk``  func   fast    0.385 to 0.432    0.047  0.406 to 0.412    0.006
+``lane3_clk``  func   slow    1.177 to 1.314    0.137  1.239 to 1.251    0.012
+``lane3_clk``  func   fast    0.417 to 0.467    0.051  0.438 to 0.445    0.007
+``ring_clk``   func   slow    1.818 to 2.027    0.209  1.914 to 1.930    0.016
+``ring_clk``   func   fast    0.646 to 0.724    0.078  0.680 to 0.689    0.009
 =============  =====  ======  ================  =====  ================  =====
 
 These are the ``finish: extracted clock`` and ``finish: underated clock``
-lines of the finish stage's log, and the project's clock report reads the
-same figures from the same parasitics (run 22). The ``core_clk`` insertion is
-17 ps over the specification's 3.5 ns, and the block is not signed off on it.
-The sign-off clock check passes with 3.236 ns of latency and 0.303 ns of skew
-on its own definition.
+lines of the finish stage's log of run 25. The project's clock report reads
+the same parasitics and counts each SRAM clock pin at both edges, which gives
+``core_clk`` 2.759 to 3.279 ns (skew 0.520 ns) in ``func`` and 2.757 to
+3.304 ns (skew 0.547 ns) in ``shift``, within the 3.5 ns and 0.6 ns targets.
 
 Port budgets
 ============
@@ -182,7 +181,7 @@ Port budgets
 External delays count from the clock edge at the port's registers, taken at
 the register nearest the mean arrival. On the chip side a budget therefore
 starts at the pin's clock edge plus the block's mean latency from the table
-above (about 3.2 ns for ``core_clk`` and 0.9 to 1.3 ns for the lane clocks
+above (about 3.05 ns for ``core_clk`` and 1.15 to 1.32 ns for the lane clocks
 at the slow corner). Every minimum delay is 0. Inputs are driven by
 sky130_fd_sc_hd__buf_4, outputs load 10 fF, and no transition may exceed
 0.75 ns.
@@ -249,7 +248,7 @@ Test mode and scan
 have no effect. ``scan_en`` opens every clock gate.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are the
-stitch lines of the placement log of run 18.
+stitch lines of the placement log of run 25.
 
 =========  ===============  ===========
 Chains     Domain           Flops each
@@ -372,17 +371,14 @@ views only, so every path through an SRAM in these models is an estimate.
 Open items
 ==========
 
-The block is not signed off. The whole sign-off of run 18 gave SIGNOFF OPEN,
-and these items stand.
+The whole sign-off of run 25 gave SIGNOFF PASS, and the project's own checks
+pass on the same layout. These items stand.
 
-* Mutants: the testbench catches 25 of 30 mutants over all modules, where 26
-  are needed, and 14 of 20 in control logic, which meets its 14. The
-  pending list gives the reason for each survivor.
-* ``core_clk`` insertion on the kit's maximum RC rules at the slow corner is
-  3.517 ns in the finish stage's report, 17 ps over the 3.5 ns target (skew
-  0.585 ns, within 0.6 ns), and the clock report reads the same.
-* The clock balance follows the tree that the tree builder gives. Runs 13 to
-  15 gave trees that it could not bring under 0.6 ns of skew, so a change
-  ahead of the clock tree can lose the skew again.
 * Every figure that rests on an SRAM view (timing through the SRAMs, SRAM
-  power in the drop and power figures) is an estimate, as above.
+  power in the drop and power figures) is an estimate, because the kit has
+  typical SRAM views only.
+* The thinnest hold margin is 81 ps at ff_n40C_1v95, on a scan input
+  between neighbouring registers.
+* The models and constraints in ``views/`` were checked against the block's
+  own timing (run 23), but no chip-level tool has read the LEF or the
+  constraints.
