@@ -312,10 +312,11 @@ is named as such.
      - high
      - No change of the flow. The finish stage and the sign-off time hold at
        both corners on the balanced layout with its extracted parasitics,
-       and a miss fails both. With the trunk the balance adds a few dozen
-       buffers, where it added 310 before.
+       and a miss fails both. With the trunk the balance adds 113 buffers,
+       where it added 310 before, and hold at ff_n40C_1v95 is +0.081 ns on
+       the balanced layout (run 25).
      - finish stage hold report and sign-off slack and corners at
-       ff_n40C_1v95
+       ff_n40C_1v95 (run 25)
    * - R30
      - Paths between the two halves of the trunk share only the pin's net, so
        the derates on both clock paths cost about 0.3 ns, more than the 0.2
@@ -325,7 +326,7 @@ is named as such.
        derates on cells and wires and with common-path credit, so the margin
        covers only the move from estimated to extracted parasitics.
      - sign-off slack against the flow's figure (run 21: +1.300 ns against
-       +1.139 ns)
+       +1.139 ns, run 25: +0.991 ns against +0.677 ns)
    * - R31
      - The balance holds clock edges to 0.21 ns at the slow corner, over an
        SRAM clock limit of 0.15 ns taken at every corner.
