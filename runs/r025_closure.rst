@@ -5,6 +5,11 @@ Run 25 builds commit 32ba92d: the ``core_clk`` trunk of run 20, the placement of
 routes without overflow, and two changes that were needed once the two came together. It is the
 layout that the whole sign-off of this record judges.
 
+.. image:: img/layout_units.png
+   :width: 100%
+
+The finished layout of run 25 (``make readme-picture``).
+
 Trunk on the new placement
 --------------------------
 
