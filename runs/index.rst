@@ -303,3 +303,14 @@ build this RTL, and so do the later runs.
      - 63,157
      - 0.673
      - r025_closure.rst
+   * - 26
+     - bfb37e4
+     - clean checkout, ``make signoff`` (SIGNOFF PASS), release 1.0
+     - +0.677
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - 63,157
+     - 0.673
+     - r026_release_1_0.rst
