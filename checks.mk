@@ -15,6 +15,7 @@ include tools/checks-tools.mk
 .PHONY: ci check-tools signoff-function signoff-early signoff check-floorplan check-floorplan-fault equivalence-place
 .PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault
 .PHONY: check-gray check-gray-fault check-deskew check-deskew-fault check-carrier check-carrier-fault own-check-faults cell-classes compare-views
+.PHONY: power-groups power-groups-fault repair-causes repair-causes-fault
 
 # CI
 # Every step runs even after one fails, so that a landing shows all of its faults at once.
@@ -254,6 +255,63 @@ cell-classes:
 	    $(call verdict,$(CLASS_DIR)/$$stage.log,cell classes $$stage,^cells:) ) || failed=1; \
 	done; \
 	exit $$failed
+
+# POWER GROUPS
+# The sign-off's power table by group, unit and clock cell class, set against the sign-off's own
+# figures. Its report and workload run are read beside the power folder.
+POWER_DIR ?= $(SIGNOFF_OUT)/full/power
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_LOG ?= $(CHECK_DIR)/power/groups.log
+
+power-groups:
+	@mkdir -p $(dir $(POWER_LOG))
+	@rm -f $(POWER_LOG)
+	@python3 scripts/power_groups.py --power $(POWER_DIR) --netlist $(POWER_NETLIST) \
+	  --limits signoff/$(DESIGN).limits.toml --picture flow/unit_picture.py > $(POWER_LOG) 2>&1; \
+	  $(call verdict,$(POWER_LOG),power groups,.)
+
+# A table cut inside a line, a table cut after a whole line, and no netlist. The cut tables get the
+# report and workload run of the real folder beside them.
+POWER_FAULT_DIR := $(CHECK_DIR)/faults/power
+
+power-groups-fault:
+	@rm -rf $(POWER_FAULT_DIR)
+	@for fault in cut short; do \
+	  mkdir -p $(POWER_FAULT_DIR)/$$fault/power; \
+	  ln -s $(abspath $(POWER_DIR)/..)/report.json $(POWER_FAULT_DIR)/$$fault/report.json; \
+	  ln -s $(abspath $(POWER_DIR)/..)/activity $(POWER_FAULT_DIR)/$$fault/activity; \
+	  ln -s $(abspath $(POWER_DIR))/mode.sdc $(POWER_FAULT_DIR)/$$fault/power/mode.sdc; \
+	done
+	head -c 20000000 $(POWER_DIR)/instances.tsv > $(POWER_FAULT_DIR)/cut/power/instances.tsv
+	head -n 300000 $(POWER_DIR)/instances.tsv > $(POWER_FAULT_DIR)/short/power/instances.tsv
+	$(call expect_failure,power-groups POWER_DIR=$(POWER_FAULT_DIR)/cut/power POWER_LOG=$(POWER_FAULT_DIR)/cut.log,$(POWER_FAULT_DIR)/cut.out,^FAIL power groups: .*instances.tsv (ends without a newline|line [0-9]+),power fault with the table cut inside a line)
+	$(call expect_failure,power-groups POWER_DIR=$(POWER_FAULT_DIR)/short/power POWER_LOG=$(POWER_FAULT_DIR)/short.log,$(POWER_FAULT_DIR)/short.out,^FAIL power groups: [0-9]+ netlist instances are not in,power fault with the table cut after a line)
+	$(call expect_failure,power-groups POWER_NETLIST=$(POWER_FAULT_DIR)/missing.v POWER_LOG=$(POWER_FAULT_DIR)/missing.log,$(POWER_FAULT_DIR)/missing.out,^FAIL power groups: no input at,power fault without a netlist)
+
+# REPAIR CAUSES
+# The repair cells of a stage's database by the limit in their names and the net that they serve.
+# On a finished database the pin slews at the slow corner come too, and the power of each repair
+# cell where the sign-off's power table is found.
+REPAIR_DB ?= $(FINAL_DB)
+REPAIR_STAGE = $(notdir $(patsubst %/,%,$(dir $(REPAIR_DB))))
+REPAIR_SLEWS ?= $(if $(filter finish,$(REPAIR_STAGE)),1,0)
+REPAIR_POWER ?= $(if $(filter finish,$(REPAIR_STAGE)),$(wildcard $(POWER_DIR)/instances.tsv))
+REPAIR_LOG ?= $(CHECK_DIR)/repair/$(REPAIR_STAGE).log
+
+repair-causes: $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(dir $(REPAIR_LOG))
+	@rm -f $(REPAIR_LOG)
+	@REPAIR_DB=$(REPAIR_DB) REPAIR_SLEWS=$(REPAIR_SLEWS) REPAIR_POWER=$(REPAIR_POWER) TIMING_MODE=func \
+	  TIMING_SDC=$(FUNC_SDC) TIMING_CORNER=slow TIMING_LIB=$(SLOW_LIB) TIMING_SPEF=$(basename $(REPAIR_DB))_slow.spef \
+	  $(call run_check_pnr,scripts/repair_causes.tcl,$(REPAIR_LOG)); \
+	  $(call verdict,$(REPAIR_LOG),repair causes,^(repair|slew|timing):)
+
+# No database, and a finished database without its slow parasitics.
+repair-causes-fault:
+	$(call expect_failure,repair-causes REPAIR_DB=$(CHECK_DIR)/faults/missing/$(DESIGN).odb REPAIR_SLEWS=0 REPAIR_LOG=$(CHECK_DIR)/faults/repair_missing.log,$(CHECK_DIR)/faults/repair_missing.out,^FAIL repair causes: no database,repair fault without a database)
+	@mkdir -p $(CHECK_DIR)/faults/unextracted
+	@ln -sf $(abspath $(REPAIR_DB)) $(CHECK_DIR)/faults/unextracted/$(DESIGN).odb
+	$(call expect_failure,repair-causes REPAIR_DB=$(CHECK_DIR)/faults/unextracted/$(DESIGN).odb REPAIR_SLEWS=1 REPAIR_LOG=$(CHECK_DIR)/faults/repair_unextracted.log,$(CHECK_DIR)/faults/repair_unextracted.out,^FAIL repair causes: no slow parasitics,repair fault without parasitics)
 
 # DESKEW MARGINS
 # The testbench's deskew run on the RTL, or the log named by DESKEW_LOG on the command line. Each
