@@ -314,3 +314,14 @@ build this RTL, and so do the later runs.
      - 63,157
      - 0.673
      - r026_release_1_0.rst
+   * - 27
+     - 639a17c
+     - analysis of run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - r027_power_and_repair_baseline.rst
