@@ -315,7 +315,7 @@ build this RTL, and so do the later runs.
      - 0.673
      - r026_release_1_0.rst
    * - 27
-     - 639a17c
+     - 7c7a41f
      - analysis of run 26
      - as run 26
      - as run 26

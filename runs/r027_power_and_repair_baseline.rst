@@ -5,7 +5,7 @@ Release 1.1 is to take power and area out of the block without changing its func
 measures where both go in release 1.0, from the sign-off of run 26 (commit bfb37e4). It reads the
 sign-off's per-instance power table, its workload run and its timing reports, and the placement and
 finish databases of the same build. No design, flow, constraint or sign-off file was changed. The
-two scripts of this record came in at commit 639a17c and ran on the build folder of run 26::
+two scripts of this record came in at commit 7c7a41f and ran on the build folder of run 26::
 
     make power-groups POWER_DIR=<run 26>/signoff/full/power POWER_NETLIST=<run 26>/finish/oqpsk_analyzer.v
     make repair-causes REPAIR_DB=<run 26>/finish/oqpsk_analyzer.odb POWER_DIR=<run 26>/signoff/full/power
