@@ -52,11 +52,15 @@ FLOW_COMMON := flow/settings.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 FORCE:
 
 # SRAM VIEWS
-# Run-time copies of the kit's SRAM views: the Liberty without the 0.04 ns slew limit on address and
-# mask pins, which no cell meets, and the LEF with an antenna gate area on every input pin.
+# Run-time copies of the kit's SRAM views: the Liberty with the 0.04 ns slew limit on address and
+# mask pins, which no cell meets, raised to SRAM_PIN_SLEW, and the LEF with an antenna gate area on
+# every input pin. The pins' setup and hold tables stop at 0.04 ns, so the layout keeps their edges
+# well inside the 1.5 ns that the constraints allow every other pin.
+SRAM_PIN_SLEW := 0.75
+
 $(BUILD)/kit/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@.new && mv -f $@.new $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/' $< > $@.new && mv -f $@.new $@
 
 # The kit's LEFs give no gate area, and the antenna checks then pass any wire on an SRAM input.
 # Every input pin drives two gates, 0.600 um2 at the data, address, mask and select pins and 0.222 um2

@@ -15,8 +15,9 @@ foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_
 }
 
 # SLEW
-# The SRAMs' address and mask pins carry a Liberty limit of 0.04 ns that no cell of the kit meets, and
-# their setup and hold tables stop there. They are held to this limit instead, half the cells' own 1.5 ns.
-set_max_transition 0.75 [current_design]
+# The kit's own limit, the edge of its cells' output tables at ss_100C_1v60 and 12% of the core period.
+# The SRAMs' address and mask pins are held to 0.75 ns by the layout's copy of their Liberty view,
+# because their setup and hold tables stop at 0.04 ns.
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl

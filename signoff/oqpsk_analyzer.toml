@@ -41,7 +41,7 @@ lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_capture.bank*.macro/addr*", "u_capture.bank*.macro/wmask*", "u_symbols.*.macro/addr*", "u_symbols.*.macro/wmask*"]
-reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell of the kit meets, so the SDC holds them to 0.75 ns"
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell of the kit meets and where its setup and hold tables stop, so the layout holds them to 0.75 ns and the SDC to the kit's 1.5 ns"
 
 # SCAN
 [[inserted]]
