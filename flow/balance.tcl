@@ -214,11 +214,11 @@ proc report_span {step} {
 }
 
 # LIMITS
-# The latest sink sets a floor 0.55 ns under it, which keeps 0.05 ns of the 0.6 ns skew target in
-# hand, and every group of sinks is brought up to the floor. The slowest edge at a register or SRAM clock pin
+# The latest sink sets a floor 0.50 ns under it, which keeps 0.1 ns of the 0.6 ns skew target in
+# hand (0.05 ns under the 0.55 ns of release 1.0), and every group of sinks is brought up to the floor. The slowest edge at a register or SRAM clock pin
 # is held to 0.21 ns at the slow corner, about 0.14 ns at the typical one, where sign-off allows
 # 0.15 ns.
-set skew_goal 0.55
+set skew_goal 0.50
 set clock_slew 0.21
 set late_guard 0.05                     ;# ns that a new buffer keeps its group under the latest sink
 lassign [report_span routed] early latest edge
@@ -254,7 +254,7 @@ proc tap_of {driver} {
     return ""
   }
   foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [regexp {^core_clk_tap_\d+$} [[$term getNet] getName]]} {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [regexp {^core_clk_(gate_)?tap_\d+$} [[$term getNet] getName]]} {
       return [$term getNet]
     }
   }
@@ -262,7 +262,7 @@ proc tap_of {driver} {
     set input [clock_input $inst]
     if {$input eq ""} break
     set net [$input getNet]
-    if {[regexp {^core_clk_tap_\d+$} [$net getName]]} {
+    if {[regexp {^core_clk_(gate_)?tap_\d+$} [$net getName]]} {
       return $net
     }
     set up [driver_of $net]
@@ -285,7 +285,8 @@ set tap_swaps [dict create]             ;# instance to its new cell
 set tap_originals [dict create]         ;# instance to its cell as routed
 dict for {tap names} $tap_names {
   regexp {(\d+)$} $tap -> index
-  set cells [list [$block findInst core_clk_trunk_${index}_$index]]
+  set driver_name [expr {[string match core_clk_gate_tap_* $tap] ? "core_clk_gate_trunk_$index" : "core_clk_trunk_${index}_$index"}]
+  set cells [list [$block findInst $driver_name]]
   foreach inst [$block getInsts] {
     if {[regexp "^${tap}_(pad|lead)\\d+\$" [$inst getName]]} {
       lappend cells $inst

@@ -55,9 +55,8 @@ proc slowest_edge {terms} {
 # registers. Each capture SRAM gets its own copy of the capture clock gate, so that the central gate
 # keeps only the read registers in the middle of the die.
 set capture_gate [$block findInst u_capture_clock_gate.u_gate]
-set measure_gate [$block findInst u_measure_clock_gate.u_gate]
-if {$capture_gate eq "NULL" || $measure_gate eq "NULL"} {
-  error "cts: clock gates not found"
+if {$capture_gate eq "NULL"} {
+  error "cts: the capture clock gate is not found"
 }
 set gate_copy_cell sky130_fd_sc_hd__sdlclkp_4
 set bank_clearance [dbu [expr {$macro_halo + 6.0}]]
@@ -123,9 +122,11 @@ proc output_of {inst} {
 # GATE COPIES
 # Behind one gate, the measure unit's 1,136 registers took a tree of 1.39 ns, for which no trunk
 # point is early enough. Each gate's registers are therefore split by region, and a group of more
-# than 100 is halved across its longer side until none is. The gate keeps the largest group and every
-# other group gets a copy of the gate. Each gate and copy stands in the middle of its registers.
-set gate_group_limit 100
+# than 24 is halved across its longer side until none is. The gate keeps the largest group and every
+# other group gets a copy of the gate. Each gate and copy stands in the middle of its registers and
+# takes its clock from the gate tap of its region. With groups of up to 100, the copies drove trees
+# of their own and the measure unit's registers came 0.5 ns after the other taps' fastest.
+set gate_group_limit 24
 
 proc split_group {terms} {
   if {[llength $terms] <= $::gate_group_limit} {
@@ -141,7 +142,14 @@ proc split_group {terms} {
   concat [split_group [lrange $sorted 0 $half-1]] [split_group [lrange $sorted $half end]]
 }
 
-set gates [list $capture_gate $measure_gate]
+set clock_net [[$block findBTerm core_clk] getNet]
+set gates {}
+foreach term [$clock_net getITerms] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$term getInst] getMaster] getName]]} {
+    lappend gates [$term getInst]
+  }
+}
+puts "cts: [llength $gates] clock gates on core_clk"
 set gate_families [dict create]         ;# gate to itself and its copies
 foreach gate $gates {
   set regions [dict create]
@@ -247,12 +255,26 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 lassign [term_xy [lindex [$clock_port getBPins] 0]] pin_x pin_y
 set root_y [expr {min($pin_y, [$core yMax]) - [dbu 3.0]}]
 
-# The clock gates and clock muxes on the pin's net are hung on the trunk after the tree, by arrival.
+# Each region has a register tap and, where clock gates stand in it, a gate tap beside it, each with
+# a trunk driver of its own. The gate copies are small enough to drive their registers without a
+# tree, so a gate stands where a leaf buffer of the register tree would, and the builder's tree to
+# the gates is one level shallower than the one to the registers. The tap balance below evens out
+# the registers behind both kinds. The clock muxes on the pin's net are hung on the trunk after the
+# tree, by arrival.
+set gate_members [dict create]
+dict for {gate family} $gate_families {
+  foreach member $family {
+    dict set gate_members $member 1
+  }
+}
 set region_sinks [dict create]
+set region_gates [dict create]
 set gated_pins {}
 foreach term [loads_of $clock_net] {
   if {[dict exists $register_pins $term]} {
     dict lappend region_sinks [region_of $term] $term
+  } elseif {[dict exists $gate_members [$term getInst]]} {
+    dict lappend region_gates [region_of $term] $term
   } else {
     lappend gated_pins $term
   }
@@ -267,18 +289,37 @@ set trunk_cells {}
 set trunk_nets [list [list $clock_net 0]]
 set tap_nets {}
 proc grow_trunk {input depth first count} {
-  global block core region_width region_sinks trunk_y trunk_cell trunk_cells trunk_nets tap_nets tap_count pin_x root_y
+  global block core region_width region_sinks region_gates trunk_y trunk_cell trunk_cells trunk_nets tap_nets tap_count pin_x root_y
   set half [expr {$count / 2}]
   set x [expr {round([$core xMin] + ($first + $count / 2.0) * $region_width)}]
   foreach start [list $first [expr {$first + $half}]] {
     set last [expr {$start + $half - 1}]
     set sinks {}
+    set gate_sinks {}
     for {set region $start} {$region <= $last} {incr region} {
       if {[dict exists $region_sinks $region]} {
         lappend sinks {*}[dict get $region_sinks $region]
       }
+      if {[dict exists $region_gates $region]} {
+        lappend gate_sinks {*}[dict get $region_gates $region]
+      }
     }
-    if {![llength $sinks]} continue
+    if {![llength $sinks] && ![llength $gate_sinks]} continue
+    if {$half == 1 && [llength $gate_sinks]} {
+      set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] core_clk_gate_trunk_$start]
+      set gate_arm [odb::dbNet_create $block core_clk_gate_tap_$start]
+      $gate_arm setSigType CLOCK
+      [$gate_driver findITerm A] connect $input
+      [output_of $gate_driver] connect $gate_arm
+      place_centred $gate_driver $x [expr {$trunk_y + [[$gate_driver getMaster] getHeight]}]
+      lappend trunk_cells $gate_driver
+      foreach term $gate_sinks {
+        $term disconnect
+        $term connect $gate_arm
+      }
+      lappend tap_nets $gate_arm
+    }
+    if {![llength $sinks] && $half == 1} continue
     set name core_clk_trunk_${start}_$last
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] $name]
     set arm [odb::dbNet_create $block [expr {$half == 1 ? "core_clk_tap_$start" : "${name}_arm"}]]
@@ -338,11 +379,14 @@ set built_nets [lmap net $tap_nets { $net getName }]
 foreach term $gated_pins {
   lappend built_nets [[[output_of [$term getInst]] getNet] getName]
 }
+foreach member [dict keys $gate_members] {
+  lappend built_nets [[[output_of $member] getNet] getName]
+}
 clock_tree_synthesis -clk_nets $built_nets -max_skew $clock_max_skew -buf_list $clock_cells
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 estimate_parasitics -placement
 
-# Register clock pins behind a net, through the tree's buffers and inverters.
+# Register clock pins behind a net, through the tree's buffers and inverters and the clock gates.
 proc registers_below {net} {
   set found {}
   set queue [list $net]
@@ -351,7 +395,7 @@ proc registers_below {net} {
     foreach term [loads_of $net] {
       if {[dict exists $::register_pins $term]} {
         lappend found [dict get $::register_pins $term]
-      } elseif {[regexp {__(clk)?(buf|inv)_\d+$} [[[$term getInst] getMaster] getName]]} {
+      } elseif {[regexp {__((clk)?(buf|inv)|sdlclkp)_\d+$} [[[$term getInst] getMaster] getName]]} {
         lappend queue [[output_of [$term getInst]] getNet]
       }
     }
@@ -565,11 +609,7 @@ set branch_slew 0.30                    ;# ns at the slow corner, about the tree
 set repeater_cell sky130_fd_sc_hd__clkbuf_16
 set head_inverter sky130_fd_sc_hd__clkinv_4
 
-# The taps are left out, since their buffers are chosen after the branches. A gate and its copies
-# hang on the trunk nets of their own side and never on the pin's net, so that paths among the
-# registers of one side keep a common clock path. With the whole family on the side of the largest
-# group, the measure unit's copies east of the centre hung on chains of up to eight repeaters from
-# the west arms and came no earlier than 3.61 ns, which set the target of every tap.
+# The taps are left out, since their buffers are chosen after the branches.
 set candidates {}
 foreach item $trunk_nets {
   lassign $item net depth
@@ -579,13 +619,6 @@ foreach item $trunk_nets {
 }
 set candidate_count 3                   ;# nearest trunk nets tried for each branch
 set extra_links 6                       ;# repeaters tried beyond the fewest
-
-proc trunk_span {net} {
-  if {![regexp {^core_clk_trunk_(\d+)_(\d+)_arm$} [$net getName] -> first last]} {
-    return {}
-  }
-  list $first $last
-}
 
 # Late arrivals that judge a branch: the rising and falling edge at an SRAM clock pin, the falling
 # one less half a period, or the mean at up to 32 of a group's registers in its own scene.
@@ -616,28 +649,17 @@ proc miss_of {times target} {
   tcl::mathfunc::max {*}[lmap time $times { expr {abs($time - $target)} }]
 }
 
-# Each branch: the pin to hang, the scene that judges it (sram for both edges), the judged pins, a
-# name for its repeaters and, for a gate, the regions of its side.
+# Each branch: the pin to hang, the scene that judges it (sram for both edges), the judged pins and a
+# name for its repeaters.
 set branches {}
 foreach branch $sram_branches {
   lassign $branch pin sram_clock
   lappend branches [list $pin sram $sram_clock [regsub -all {[.]} [[$sram_clock getInst] getName] _]]
 }
-set gate_sides [dict create]            ;# gate or copy to the regions of its side
-foreach gate $gates {
-  foreach member [dict get $gate_families $gate] {
-    set side [expr {[region_of [output_of $member]] < $tap_count / 2 ? 0 : 1}]
-    dict set gate_sides $member [list [expr {$side * $tap_count / 2}] [expr {($side + 1) * $tap_count / 2 - 1}]]
-  }
-}
 foreach term $gated_pins {
   set inst [$term getInst]
   set scene [expr {[[$term getMTerm] getName] eq "CLK" ? "func_slow" : "shift_slow"}]
-  set side {}
-  if {[dict exists $gate_sides $inst]} {
-    set side [dict get $gate_sides $inst]
-  }
-  lappend branches [list $term $scene [sample [registers_below [[output_of $inst] getNet]]] [regsub -all {[.]} [$inst getName] _] $side]
+  lappend branches [list $term $scene [sample [registers_below [[output_of $inst] getNet]]] [regsub -all {[.]} [$inst getName] _]]
 }
 
 # A chain from a trunk net to a pin: its first cell at the trunk, the rest evenly along the way.
@@ -682,19 +704,9 @@ foreach branch $branches {
   lassign [term_xy $pin] px py
   set ways {}
   set sharpest {}
-  set side [lindex $branch 4]
-  set allowed {}
-  foreach item $candidates {
-    set span [trunk_span [lindex $item 0]]
-    if {![llength $side] || ([llength $span] && [lindex $span 0] >= [lindex $side 0] && [lindex $span 1] <= [lindex $side 1])} {
-      lappend allowed $item
-    }
-  }
-  set nearest [lsort -integer -index 0 [lmap item $allowed { list [lindex [nearest_term [lindex $item 0] $px $py] 0] $item }]]
+  set nearest [lsort -integer -index 0 [lmap item $candidates { list [lindex [nearest_term [lindex $item 0] $px $py] 0] $item }]]
   set tried [lrange $nearest 0 $candidate_count-1]
-  if {![llength $side]} {
-    lappend tried [list [lindex [nearest_term $clock_net $px $py] 0] [list $clock_net 0]]
-  }
+  lappend tried [list [lindex [nearest_term $clock_net $px $py] 0] [list $clock_net 0]]
   foreach pair [lsort -unique $tried] {
     lassign $pair distance item
     lassign $item net inverted
@@ -783,6 +795,68 @@ estimate_parasitics -placement
 foreach branch $branches {
   puts [format "cts: %s %.3f ns off the target" [pin_name [lindex $branch 0]] [miss_of [branch_times $branch] $target]]
 }
+
+# GATE TRIM
+# The builder balances the gates of a tap against each other, but a gate with a few registers drives
+# them at once, while one with a hundred drives a tree of its own. Each gate whose registers come
+# more than gate_tolerance under the target takes a weaker gate cell, then up to three clkbuf cells
+# ahead of its clock input, whichever comes nearest. The weaker cell costs no power, so it is tried
+# first and kept where it does as well.
+set gate_tolerance 0.05
+set gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set gate_leads {{}}
+foreach count {1 2 3} {
+  foreach cell $pad_cells {
+    lappend gate_leads [lrepeat $count $cell]
+  }
+}
+
+proc set_gate {member cell leads} {
+  set clock_pin [$member findITerm CLK]
+  set input [$clock_pin getNet]
+  while {[string match *_gate_lead* [[[driver_of $input] getInst] getName]]} {
+    set lead [[driver_of $input] getInst]
+    set outer [[$lead findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $outer
+    odb::dbInst_destroy $lead
+    odb::dbNet_destroy $input
+    set input $outer
+  }
+  replace_cell [$member getName] $cell
+  set index 0
+  foreach lead_cell $leads {
+    add_pad $clock_pin $lead_cell [regsub -all {[.]} [$member getName] _]_gate_lead[incr index]
+  }
+}
+
+set trimmed 0
+foreach member [dict keys $gate_members] {
+  set pins [sample [registers_below [[output_of $member] getNet]]]
+  estimate_parasitics -placement
+  set start [mean_late $pins]
+  if {$target - $start <= $gate_tolerance} continue
+  set best [list [expr {$target - $start}] [[$member getMaster] getName] {}]
+  foreach leads $gate_leads {
+    foreach cell $gate_cells {
+      set_gate $member $cell $leads
+      estimate_parasitics -placement
+      set miss [expr {abs($target - [mean_late $pins])}]
+      if {$miss < [lindex $best 0] - 0.005} {
+        set best [list $miss $cell $leads]
+      }
+    }
+    if {[lindex $best 0] <= $gate_tolerance} break
+  }
+  set_gate $member {*}[lrange $best 1 end]
+  incr trimmed
+  puts [format "cts: %s, %d registers from %.3f ns to %.3f ns against %.3f ns (%s, %d buffers ahead)" \
+    [$member getName] [llength [registers_below [[output_of $member] getNet]]] $start [expr {$target - [lindex $best 0]}] $target \
+    [lindex $best 1] [llength [lindex $best 2]]]
+}
+puts "cts: $trimmed clock gates trimmed"
+global_connect
+legalize
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean clock arrival at the registers, which exists only now.

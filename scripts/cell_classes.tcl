@@ -15,10 +15,11 @@ set classes {
   diodes        {master {__diode_}}
   antenna       {name {^(antbuf|antload)\d+$}}
   ties          {master {__conb_1$}}
-  trunk         {name {^core_clk_(trunk_\d+_\d+|tap_\d+_(pad|lead)\d+)$}}
+  trunk         {name {^core_clk_(trunk_\d+_\d+|gate_trunk_\d+|(gate_)?tap_\d+_(pad|lead)\d+)$}}
   tree          {name {^clkbuf_}}
   repeaters     {name {_clock_repeater\d+$}}
-  gate_copies   {name {^u_(capture|measure)_clock_gate\.u_gate_(bank|group)\d+$}}
+  gate_copies   {name {_clock_gate\.u_gate_(bank\d+|group\d+)$}}
+  gate_leads    {name {_gate_lead\d+$}}
   balance       {name {^clock_balance_\d+$}}
   ports         {name {^(input|output)\d+$}}
   hold          {name {^hold\d+$}}
@@ -35,6 +36,7 @@ set labels {
   tree          "clock tree builder"
   repeaters     "clock branch repeaters"
   gate_copies   "clock gate copies"
+  gate_leads    "clock gate delay buffers"
   balance       "clock balance buffers"
   ports         "port buffers"
   hold          "hold buffers"
