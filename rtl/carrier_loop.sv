@@ -2,6 +2,7 @@
 module carrier_loop (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic [3:0]         kp_shift,
   input  logic [3:0]         ki_shift,
@@ -282,23 +283,34 @@ module carrier_loop (
   end
 
   // AVERAGES
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mean_clock;
+  logic deviation_clock;
+
+  // Reset opens the gates too. A simulation that starts in reset sees no falling reset edge, and
+  // the gated flops would never take their reset values.
+  clock_gate u_mean_clock_gate (.clk(clk), .enable(clear | lock_valid[0] | ~rst_n), .scan_en(scan_en), .gclk(mean_clock));
+  clock_gate u_deviation_clock_gate (.clk(clk), .enable(clear | lock_valid[1] | ~rst_n), .scan_en(scan_en), .gclk(deviation_clock));
+
+  always_ff @(posedge mean_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_mean <= '0;
       magnitude_mean <= '0;
-      deviation_mean <= '0;
     end else if (clear) begin
       error_mean <= '0;
       magnitude_mean <= '0;
+    end else begin
+      error_mean <= error_mean + 25'(error_step);
+      magnitude_mean <= magnitude_mean + 24'(magnitude_step);
+    end
+  end
+
+  always_ff @(posedge deviation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      deviation_mean <= '0;
+    end else if (clear) begin
       deviation_mean <= '0;
     end else begin
-      if (lock_valid[0]) begin
-        error_mean <= error_mean + 25'(error_step);
-        magnitude_mean <= magnitude_mean + 24'(magnitude_step);
-      end
-      if (lock_valid[1]) begin
-        deviation_mean <= deviation_mean + 24'(deviation_step);
-      end
+      deviation_mean <= deviation_mean + 24'(deviation_step);
     end
   end
 

@@ -300,7 +300,7 @@ module oqpsk_analyzer #(
   assign timing_label_flip = label_flip | (host_rotation_odd ^ cfg.rotation[0]);
 
   carrier_loop u_carrier (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .kp_shift(cfg.carrier_kp_shift), .ki_shift(cfg.carrier_ki_shift), .rotation(rotation),
     .in_valid(farrow_valid), .in_i(farrow_i), .in_q(farrow_q), .in_label(farrow_label),
     .out_valid(derotated_valid), .out_i(derotated_i), .out_q(derotated_q), .out_label(derotated_label),
