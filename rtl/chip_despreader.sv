@@ -2,6 +2,7 @@
 module chip_despreader (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic       enable,
   input  logic       dec_valid,
@@ -56,22 +57,32 @@ module chip_despreader (
   logic        chip_valid;
   logic [31:0] window;
   logic        first_rail;
+  logic        window_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_valid <= 1'b0;
+    end else if (clear || !enable) begin
+      chip_valid <= 1'b0;
+    end else begin
+      chip_valid <= dec_valid;
+    end
+  end
+
+  // Reset opens the gate too. A simulation that starts in reset sees no falling reset edge, and
+  // the gated flops would never take their reset values.
+  clock_gate u_window_clock_gate (.clk(clk), .enable(clear | ~enable | dec_valid | ~rst_n), .scan_en(scan_en), .gclk(window_clock));
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
       window <= '0;
       first_rail <= 1'b0;
     end else if (clear || !enable) begin
-      chip_valid <= 1'b0;
       window <= '0;
       first_rail <= 1'b0;
     end else begin
-      chip_valid <= dec_valid;
-      if (dec_valid) begin
-        window <= {dec_bit, window[31:1]};
-        first_rail <= !dec_rail;
-      end
+      window <= {dec_bit, window[31:1]};
+      first_rail <= !dec_rail;
     end
   end
 

@@ -327,7 +327,7 @@ module oqpsk_analyzer #(
   logic       despreader_synced;
 
   chip_despreader u_despread (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear), .enable(cfg.standard),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear), .enable(cfg.standard),
     .dec_valid(dec_valid), .dec_rail(dec_rail), .dec_bit(dec_bit),
     .sym_valid(sym_valid), .sym(sym), .sym_score(sym_score),
     .rotation_fix(rotation_fix), .rotation_valid(rotation_fix_valid), .label_flip(label_flip),
