@@ -443,7 +443,7 @@ module oqpsk_analyzer #(
   );
 
   reg_file #(.MF_TAPS(MF_TAPS)) u_regs (
-    .clk(core_clk), .rst_n(core_reset_n), .test_mode(test_mode), .ring_rst_pin_n(ring_rst_n),
+    .clk(core_clk), .rst_n(core_reset_n), .test_mode(test_mode), .scan_en(scan_en), .ring_rst_pin_n(ring_rst_n),
     .req(ring_req), .req_write(req_write), .req_addr(req_addr), .req_wdata(req_wdata),
     .ack(ring_ack), .ack_rdata(ack_rdata), .ack_status(ack_status), .core_ready(core_ready),
     .cfg(cfg), .cmd(cmd), .mf_coef(mf_coef), .stat(stat), .events(events)

@@ -5,6 +5,7 @@ module reg_file #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       test_mode,
+  input  logic                       scan_en,
   input  logic                       ring_rst_pin_n,
   input  logic                       req,
   input  logic                       req_write,
@@ -113,10 +114,22 @@ module reg_file #(
   logic       write_hit;
   logic [4:0] coef_addr;
   event_t     event_flags;
+  logic       configuration_clock;
+  logic       configuration_clock_enable;
+  logic       coefficient_clock;
+  logic       coefficient_clock_enable;
 
   assign write_hit = perform & access_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset opens the gates too. A simulation that starts in reset sees no falling reset edge, and
+  // the gated flops would never take their reset values.
+  assign configuration_clock_enable = write_hit | ~rst_n;
+  assign coefficient_clock_enable = (write_hit & (access_addr == REG_COEF_DATA)) | ~rst_n;
+
+  clock_gate u_configuration_clock_gate (.clk(clk), .enable(configuration_clock_enable), .scan_en(scan_en), .gclk(configuration_clock));
+  clock_gate u_coefficient_clock_gate (.clk(clk), .enable(coefficient_clock_enable), .scan_en(scan_en), .gclk(coefficient_clock));
+
+  always_ff @(posedge configuration_clock or negedge rst_n) begin
     if (!rst_n) begin
       cfg.run <= 1'b0;
       cfg.standard <= 1'b0;
@@ -135,7 +148,7 @@ module reg_file #(
       cfg.ref_c3 <= 16'h0000;
       cfg.readout_record <= 2'd0;
       coef_addr <= 5'd0;
-    end else if (write_hit) begin
+    end else begin
       case (access_addr)
         REG_CONTROL: begin
           cfg.run <= access_wdata[0];
@@ -184,11 +197,11 @@ module reg_file #(
   end
 
   // Taps beyond MF_TAPS are not stored, but the index still advances.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge coefficient_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int tap = 0; tap < MF_TAPS; tap++)
         mf_coef[tap] <= (5'(tap) == PASS_TAP) ? 16'h7FFF : 16'h0000;
-    end else if (write_hit && access_addr == REG_COEF_DATA) begin
+    end else begin
       for (int tap = 0; tap < MF_TAPS; tap++)
         if (5'(tap) == coef_addr)
           mf_coef[tap] <= access_wdata[15:0];
