@@ -414,7 +414,7 @@ module oqpsk_analyzer #(
 
   // RESULT STREAM
   readout u_readout (
-    .clk(core_clk), .rst_n(core_reset_n),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en),
     .request(cmd.readout_request), .record(cfg.readout_record),
     .busy(readout_busy), .dropped(readout_dropped),
     .sum_index(sum_index), .sum_data(sum_data), .sum_count(sum_count), .sums_busy(measure_busy),

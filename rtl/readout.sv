@@ -2,6 +2,7 @@
 module readout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request,
   input  logic [1:0]  record,
   output logic        busy,
@@ -146,7 +147,27 @@ module readout (
     end
   end
 
+  // The gap flag is a one-cycle pulse and stays on the free clock. Behind the issue gate it
+  // would keep its 1 and block every later sum issue.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sum_gap <= 1'b0;
+    else if (accept)
+      sum_gap <= 1'b0;
+    else
+      sum_gap <= issue_payload & (record_q == RECORD_SUMS);
+  end
+
+  logic issue_clock;
+  logic issue_clock_enable;
+
+  // Reset opens the gates too. A simulation that starts in reset sees no falling reset edge, and
+  // the gated flops would never take their reset values.
+  assign issue_clock_enable = accept | issue_header | issue_payload | ~rst_n;
+
+  clock_gate u_issue_clock_gate (.clk(clk), .enable(issue_clock_enable), .scan_en(scan_en), .gclk(issue_clock));
+
+  always_ff @(posedge issue_clock or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       record_q <= 2'd0;
@@ -157,7 +178,6 @@ module readout (
       phase <= 1'b0;
       beat <= 2'd0;
       word_open <= 1'b0;
-      sum_gap <= 1'b0;
       sum_index <= 5'd0;
     end else if (accept) begin
       issuing <= 1'b1;
@@ -169,10 +189,7 @@ module readout (
       phase <= 1'b0;
       beat <= 2'd0;
       word_open <= 1'b0;
-      sum_gap <= 1'b0;
     end else begin
-      sum_gap <= 1'b0;
-
       if (issue_header) begin
         header_due <= 1'b0;
         if (length_q == 12'd0)
@@ -189,7 +206,6 @@ module readout (
         case (record_q)
           RECORD_SUMS: begin
             sum_index <= address[4:0];
-            sum_gap <= 1'b1;
             phase <= ~phase;
             if (phase)
               address <= address + 11'd1;
@@ -266,10 +282,17 @@ module readout (
     return_word[32] = stage2_last;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic assembly_clock;
+  logic assembly_clock_enable;
+
+  assign assembly_clock_enable = (stage2_valid & (stage2_kind == KIND_DECISION)) | ~rst_n;
+
+  clock_gate u_assembly_clock_gate (.clk(clk), .enable(assembly_clock_enable), .scan_en(scan_en), .gclk(assembly_clock));
+
+  always_ff @(posedge assembly_clock or negedge rst_n) begin
     if (!rst_n)
       assembly <= 24'd0;
-    else if (stage2_valid && stage2_kind == KIND_DECISION)
+    else
       assembly <= {symbol_word[7:0], assembly[23:8]};
   end
 
