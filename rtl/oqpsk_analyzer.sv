@@ -404,7 +404,7 @@ module oqpsk_analyzer #(
   logic store_done;
 
   symbol_store u_symbols (
-    .clk(core_clk), .rst_n(core_reset_n), .start(cmd.store_start),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .start(cmd.store_start),
     .in_valid(derotated_valid), .in_i(derotated_i), .in_q(derotated_q), .in_label(derotated_label),
     .dec_valid(dec_valid), .dec_rail(dec_rail), .dec_bit(dec_bit),
     .sym_valid(sym_valid), .sym(sym),

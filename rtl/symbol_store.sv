@@ -2,6 +2,7 @@
 module symbol_store (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               in_valid,
   input  logic signed [15:0] in_i,
@@ -67,16 +68,21 @@ module symbol_store (
   logic        rail_i_write;
   logic        rail_q_write;
   logic        ontime_i_take;
+  logic        rail_clock;
 
   assign rails_taking = busy & ~symbol_index[9];
   assign ontime_i_take = rails_taking & in_valid_q & ~in_label_q;
   assign rail_i_write = rails_taking & in_valid_q & in_label_q & have_i;
   assign rail_q_write = rails_taking & in_valid_q & ~in_label_q & have_q;
 
+  // Reset opens the gate too. A simulation that starts in reset sees no falling reset edge, and
+  // the gated flops would never take their reset values.
+  clock_gate u_rail_clock_gate (.clk(clk), .enable(start | (rails_taking & in_valid_q) | ~rst_n), .scan_en(scan_en), .gclk(rail_clock));
+
   // Label 0 carries I on-time and Q mid, label 1 carries I mid and Q on-time.
   // A Q on-time sample is taken only with the I word of the same symbol, so
   // both rails stay on one index when a label repeats.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rail_clock or negedge rst_n) begin
     if (!rst_n) begin
       have_i <= 1'b0;
       have_q <= 1'b0;
@@ -87,7 +93,7 @@ module symbol_store (
       have_i <= 1'b0;
       have_q <= 1'b0;
       symbol_index <= 10'd0;
-    end else if (rails_taking && in_valid_q) begin
+    end else begin
       if (!in_label_q) begin
         if (have_q)
           symbol_index <= symbol_index + 10'd1;
