@@ -300,7 +300,7 @@ module oqpsk_analyzer #(
   assign timing_label_flip = label_flip | (host_rotation_odd ^ cfg.rotation[0]);
 
   carrier_loop u_carrier (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .kp_shift(cfg.carrier_kp_shift), .ki_shift(cfg.carrier_ki_shift), .rotation(rotation),
     .in_valid(farrow_valid), .in_i(farrow_i), .in_q(farrow_q), .in_label(farrow_label),
     .out_valid(derotated_valid), .out_i(derotated_i), .out_q(derotated_q), .out_label(derotated_label),
@@ -327,7 +327,7 @@ module oqpsk_analyzer #(
   logic       despreader_synced;
 
   chip_despreader u_despread (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear), .enable(cfg.standard),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear), .enable(cfg.standard),
     .dec_valid(dec_valid), .dec_rail(dec_rail), .dec_bit(dec_bit),
     .sym_valid(sym_valid), .sym(sym), .sym_score(sym_score),
     .rotation_fix(rotation_fix), .rotation_valid(rotation_fix_valid), .label_flip(label_flip),
@@ -404,7 +404,7 @@ module oqpsk_analyzer #(
   logic store_done;
 
   symbol_store u_symbols (
-    .clk(core_clk), .rst_n(core_reset_n), .start(cmd.store_start),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .start(cmd.store_start),
     .in_valid(derotated_valid), .in_i(derotated_i), .in_q(derotated_q), .in_label(derotated_label),
     .dec_valid(dec_valid), .dec_rail(dec_rail), .dec_bit(dec_bit),
     .sym_valid(sym_valid), .sym(sym),
@@ -414,7 +414,7 @@ module oqpsk_analyzer #(
 
   // RESULT STREAM
   readout u_readout (
-    .clk(core_clk), .rst_n(core_reset_n),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en),
     .request(cmd.readout_request), .record(cfg.readout_record),
     .busy(readout_busy), .dropped(readout_dropped),
     .sum_index(sum_index), .sum_data(sum_data), .sum_count(sum_count), .sums_busy(measure_busy),
@@ -443,7 +443,7 @@ module oqpsk_analyzer #(
   );
 
   reg_file #(.MF_TAPS(MF_TAPS)) u_regs (
-    .clk(core_clk), .rst_n(core_reset_n), .test_mode(test_mode), .ring_rst_pin_n(ring_rst_n),
+    .clk(core_clk), .rst_n(core_reset_n), .test_mode(test_mode), .scan_en(scan_en), .ring_rst_pin_n(ring_rst_n),
     .req(ring_req), .req_write(req_write), .req_addr(req_addr), .req_wdata(req_wdata),
     .ack(ring_ack), .ack_rdata(ack_rdata), .ack_status(ack_status), .core_ready(core_ready),
     .cfg(cfg), .cmd(cmd), .mf_coef(mf_coef), .stat(stat), .events(events)
