@@ -2,6 +2,7 @@
 module cic_decimator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic [4:0]         decimation,   // 0 and 1 bypass, above 16 acts as 16
   input  logic [4:0]         shift,        // above 16 acts as 16
@@ -33,20 +34,29 @@ module cic_decimator (
   logic signed [WIDTH-1:0] integ [ORDER];
   logic [ORDER-1:0]        integ_valid;
   logic                    take_in;
+  logic                    integrator_clock;
 
   assign take_in = in_valid && !bypass;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       integ_valid <= '0;
+    else if (clear)
+      integ_valid <= '0;
+    else
+      integ_valid <= {integ_valid[ORDER-2:0], take_in};
+  end
+
+  clock_gate u_integrator_clock_gate (.clk(clk), .enable(clear || take_in || |integ_valid[ORDER-2:0]), .scan_en(scan_en), .gclk(integrator_clock));
+
+  always_ff @(posedge integrator_clock or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 0; k < ORDER; k++)
         integ[k] <= '0;
     end else if (clear) begin
-      integ_valid <= '0;
       for (int k = 0; k < ORDER; k++)
         integ[k] <= '0;
     end else begin
-      integ_valid <= {integ_valid[ORDER-2:0], take_in};
       if (take_in)
         integ[0] <= integ[0] + {{(WIDTH-16){in[15]}}, in};
       for (int k = 1; k < ORDER; k++)
@@ -82,6 +92,8 @@ module cic_decimator (
   logic [ORDER-1:0]        comb_step;
   logic [ORDER-1:1]        comb_step_q;
   logic                    comb_done;
+  logic                    comb_delay_clock;
+  logic                    comb_value_clock;
 
   always_comb begin
     comb_step = {comb_step_q, take_comb};
@@ -96,26 +108,37 @@ module cic_decimator (
     if (!rst_n) begin
       comb_step_q <= '0;
       comb_done <= 1'b0;
-      for (int k = 0; k < ORDER; k++)
-        comb_delay[k] <= '0;
     end else if (clear) begin
       comb_step_q <= '0;
       comb_done <= 1'b0;
-      for (int k = 0; k < ORDER; k++)
-        comb_delay[k] <= '0;
     end else begin
       comb_step_q <= comb_step[ORDER-2:0];
       comb_done <= comb_step[ORDER-1];
+    end
+  end
+
+  clock_gate u_comb_delay_clock_gate (.clk(clk), .enable(clear || |comb_step), .scan_en(scan_en), .gclk(comb_delay_clock));
+
+  always_ff @(posedge comb_delay_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < ORDER; k++)
+        comb_delay[k] <= '0;
+    end else if (clear) begin
+      for (int k = 0; k < ORDER; k++)
+        comb_delay[k] <= '0;
+    end else begin
       for (int k = 0; k < ORDER; k++)
         if (comb_step[k])
           comb_delay[k] <= minuend;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_comb_value_clock_gate (.clk(clk), .enable(|comb_step), .scan_en(scan_en), .gclk(comb_value_clock));
+
+  always_ff @(posedge comb_value_clock or negedge rst_n) begin
     if (!rst_n)
       comb_value <= '0;
-    else if (|comb_step)
+    else
       comb_value <= minuend - subtrahend;
   end
 
@@ -126,6 +149,7 @@ module cic_decimator (
   logic signed [WIDTH:0] scaled;
   logic signed [WIDTH:0] rounded;
   logic signed [15:0]    limited;
+  logic                  output_clock;
 
   always_comb begin
     scaled = $signed({comb_value, 1'b0}) >>> shift_used;
@@ -139,21 +163,27 @@ module cic_decimator (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_valid <= 1'b0;
-      out <= '0;
-    end else if (clear) begin
+    else if (clear)
       out_valid <= 1'b0;
-      out <= '0;
-    end else if (bypass) begin
+    else if (bypass)
       out_valid <= in_valid;
-      if (in_valid)
-        out <= in;
-    end else begin
+    else
       out_valid <= comb_done;
-      if (comb_done)
-        out <= limited;
-    end
+  end
+
+  clock_gate u_output_clock_gate (.clk(clk), .enable(clear || (bypass ? in_valid : comb_done)), .scan_en(scan_en), .gclk(output_clock));
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n)
+      out <= '0;
+    else if (clear)
+      out <= '0;
+    else if (bypass)
+      out <= in;
+    else
+      out <= limited;
   end
 
 endmodule

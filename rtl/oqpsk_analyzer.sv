@@ -191,13 +191,13 @@ module oqpsk_analyzer #(
   logic signed [15:0] cic_q;
 
   cic_decimator u_cic_i (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .decimation(cfg.cic_decimation), .shift(cfg.cic_shift),
     .in_valid(datapath_valid), .in(sample_i), .out_valid(cic_valid), .out(cic_i)
   );
 
   cic_decimator u_cic_q (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .decimation(cfg.cic_decimation), .shift(cfg.cic_shift),
     .in_valid(datapath_valid), .in(sample_q), .out_valid(cic_valid_q), .out(cic_q)
   );
