@@ -4,6 +4,7 @@ module matched_filter #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    clear,
   input  logic [4*MACS-1:0][15:0] coef,        // Q1.15, tap k weighs the sample k inputs back
   input  logic                    in_valid,
@@ -27,31 +28,47 @@ module matched_filter #(
   logic signed [15:0] odd_line [LINE];
   logic signed [15:0] even_line [LINE];
   logic               pair_second;
+  logic               odd_line_clock;
+  logic               even_line_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pair_second <= 1'b0;
-      for (int k = 0; k < LINE; k++) begin
-        odd_line[k] <= '0;
-        even_line[k] <= '0;
-      end
-    end else if (clear) begin
+    else if (clear)
       pair_second <= 1'b0;
-      for (int k = 0; k < LINE; k++) begin
-        odd_line[k] <= '0;
-        even_line[k] <= '0;
-      end
-    end else if (in_valid) begin
+    else if (in_valid)
       pair_second <= !pair_second;
-      if (pair_second) begin
-        even_line[0] <= in;
-        for (int k = 1; k < LINE; k++)
-          even_line[k] <= even_line[k-1];
-      end else begin
-        odd_line[0] <= in;
-        for (int k = 1; k < LINE; k++)
-          odd_line[k] <= odd_line[k-1];
-      end
+  end
+
+  clock_gate u_odd_line_clock_gate (.clk(clk), .enable(clear || (in_valid && !pair_second)), .scan_en(scan_en), .gclk(odd_line_clock));
+
+  always_ff @(posedge odd_line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LINE; k++)
+        odd_line[k] <= '0;
+    end else if (clear) begin
+      for (int k = 0; k < LINE; k++)
+        odd_line[k] <= '0;
+    end else begin
+      odd_line[0] <= in;
+      for (int k = 1; k < LINE; k++)
+        odd_line[k] <= odd_line[k-1];
+    end
+  end
+
+  clock_gate u_even_line_clock_gate (.clk(clk), .enable(clear || (in_valid && pair_second)), .scan_en(scan_en), .gclk(even_line_clock));
+
+  always_ff @(posedge even_line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LINE; k++)
+        even_line[k] <= '0;
+    end else if (clear) begin
+      for (int k = 0; k < LINE; k++)
+        even_line[k] <= '0;
+    end else begin
+      even_line[0] <= in;
+      for (int k = 1; k < LINE; k++)
+        even_line[k] <= even_line[k-1];
     end
   end
 
@@ -80,6 +97,7 @@ module matched_filter #(
   logic part_first;
   logic part_last;
   logic acc_done;
+  logic accumulator_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,6 +128,8 @@ module matched_filter #(
   end
 
   logic signed [SUM_WIDTH-1:0] leaf [PADDED];
+
+  clock_gate u_accumulator_clock_gate (.clk(clk), .enable(part_valid), .scan_en(scan_en), .gclk(accumulator_clock));
 
   for (genvar j = 0; j < PADDED; j++) begin : mac
     if (j < MACS) begin : unit
@@ -158,13 +178,17 @@ module matched_filter #(
         if (!rst_n) begin
           part_low <= '0;
           part_high <= '0;
-          acc <= '0;
         end else begin
           part_low <= sample * $signed({1'b0, weight[7:0]});
           part_high <= sample * $signed(weight[15:8]);
-          if (part_valid)
-            acc <= acc_base + (ACC_WIDTH'(part_high) <<< 8) + ACC_WIDTH'(part_low);
         end
+      end
+
+      always_ff @(posedge accumulator_clock or negedge rst_n) begin
+        if (!rst_n)
+          acc <= '0;
+        else
+          acc <= acc_base + (ACC_WIDTH'(part_high) <<< 8) + ACC_WIDTH'(part_low);
       end
 
       assign leaf[j] = SUM_WIDTH'(acc);
@@ -205,6 +229,7 @@ module matched_filter #(
   // ROUNDING AND SATURATION
   logic signed [SUM_WIDTH-16:0] rounded;
   logic                         rounded_valid;
+  logic                         output_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,23 +242,27 @@ module matched_filter #(
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_valid <= 1'b0;
-      out <= '0;
-    end else if (clear) begin
+    else if (clear)
       out_valid <= 1'b0;
-      out <= '0;
-    end else begin
+    else
       out_valid <= rounded_valid;
-      if (rounded_valid) begin
-        if (rounded > OUT_MAX)
-          out <= 16'sh7fff;
-        else if (rounded < OUT_MIN)
-          out <= -16'sh8000;
-        else
-          out <= rounded[15:0];
-      end
-    end
+  end
+
+  clock_gate u_output_clock_gate (.clk(clk), .enable(clear || rounded_valid), .scan_en(scan_en), .gclk(output_clock));
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n)
+      out <= '0;
+    else if (clear)
+      out <= '0;
+    else if (rounded > OUT_MAX)
+      out <= 16'sh7fff;
+    else if (rounded < OUT_MIN)
+      out <= -16'sh8000;
+    else
+      out <= rounded[15:0];
   end
 
 endmodule

@@ -209,12 +209,12 @@ module oqpsk_analyzer #(
   logic signed [15:0] mf_q;
 
   matched_filter #(.MACS(MF_MACS)) u_mf_i (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear), .coef(mf_coef),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear), .coef(mf_coef),
     .in_valid(cic_valid), .in(cic_i), .out_valid(mf_valid), .out(mf_i)
   );
 
   matched_filter #(.MACS(MF_MACS)) u_mf_q (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear), .coef(mf_coef),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear), .coef(mf_coef),
     .in_valid(cic_valid_q), .in(cic_q), .out_valid(mf_valid_q), .out(mf_q)
   );
 
