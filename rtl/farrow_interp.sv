@@ -2,6 +2,7 @@
 module farrow_interp (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               in_valid,
   input  logic signed [15:0] in,
@@ -22,23 +23,30 @@ module farrow_interp (
   // window[0] is x[n], the newest sample, and window[3] is x[n-3].
   logic signed [15:0] window [4];
   logic [2:0]         coef_step;
+  logic               window_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       coef_step <= '0;
+    else if (clear)
+      coef_step <= '0;
+    else
+      coef_step <= {coef_step[1:0], in_valid};
+  end
+
+  clock_gate u_window_clock_gate (.clk(clk), .enable(clear || in_valid), .scan_en(scan_en), .gclk(window_clock));
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 0; k < 4; k++)
         window[k] <= '0;
     end else if (clear) begin
-      coef_step <= '0;
       for (int k = 0; k < 4; k++)
         window[k] <= '0;
     end else begin
-      coef_step <= {coef_step[1:0], in_valid};
-      if (in_valid) begin
-        window[0] <= in;
-        for (int k = 1; k < 4; k++)
-          window[k] <= window[k-1];
-      end
+      window[0] <= in;
+      for (int k = 1; k < 4; k++)
+        window[k] <= window[k-1];
     end
   end
 
@@ -73,6 +81,7 @@ module farrow_interp (
   logic signed [17:0] c2;
   logic signed [18:0] c1;
   logic signed [15:0] c0;
+  logic               coefficient_clock;
 
   always_comb begin
     third_plus = (34'(window[2]) <<< 16) - (34'(window[1]) <<< 16)
@@ -81,7 +90,9 @@ module farrow_interp (
                 + 35'(16'hffff) - (35'(outer_85) <<< 8) - 35'(outer_85);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_coefficient_clock_gate (.clk(clk), .enable(clear || coef_step[2]), .scan_en(scan_en), .gclk(coefficient_clock));
+
+  always_ff @(posedge coefficient_clock or negedge rst_n) begin
     if (!rst_n) begin
       c3 <= '0;
       c2 <= '0;
@@ -92,7 +103,7 @@ module farrow_interp (
       c2 <= '0;
       c1 <= '0;
       c0 <= '0;
-    end else if (coef_step[2]) begin
+    end else begin
       c3 <= third_plus[33:16];
       c2 <= 18'(window[3]) + 18'(window[1]) - (18'(window[2]) <<< 1);
       c1 <= third_minus[34:16];
@@ -267,26 +278,34 @@ module farrow_interp (
   end
 
   // OUTPUT
+  logic output_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_valid <= 1'b0;
+    else if (clear)
+      out_valid <= 1'b0;
+    else
+      out_valid <= step3_tag_b[1];
+  end
+
+  clock_gate u_output_clock_gate (.clk(clk), .enable(clear || step3_tag_b[1]), .scan_en(scan_en), .gclk(output_clock));
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
       out <= '0;
       out_label <= 1'b0;
     end else if (clear) begin
-      out_valid <= 1'b0;
       out <= '0;
       out_label <= 1'b0;
     end else begin
-      out_valid <= step3_tag_b[1];
-      if (step3_tag_b[1]) begin
-        out_label <= step3_tag_b[0];
-        if (step3_y > OUT_MAX)
-          out <= 16'sh7fff;
-        else if (step3_y < OUT_MIN)
-          out <= -16'sh8000;
-        else
-          out <= step3_y[15:0];
-      end
+      out_label <= step3_tag_b[0];
+      if (step3_y > OUT_MAX)
+        out <= 16'sh7fff;
+      else if (step3_y < OUT_MIN)
+        out <= -16'sh8000;
+      else
+        out <= step3_y[15:0];
     end
   end
 

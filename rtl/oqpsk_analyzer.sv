@@ -246,14 +246,14 @@ module oqpsk_analyzer #(
   );
 
   farrow_interp u_farrow_i (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .in_valid(mf_valid), .in(mf_i),
     .req(interp_req), .mu(interp_mu), .req_label(interp_label),
     .out_valid(farrow_valid), .out(farrow_i), .out_label(farrow_label)
   );
 
   farrow_interp u_farrow_q (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .in_valid(mf_valid_q), .in(mf_q),
     .req(interp_req), .mu(interp_mu), .req_label(interp_label),
     .out_valid(farrow_valid_q), .out(farrow_q), .out_label(farrow_label_q)
