@@ -4,6 +4,7 @@ module gardner_loop #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               in_valid,
   input  logic signed [15:0] in,
@@ -26,39 +27,60 @@ module gardner_loop #(
   logic signed [16:0] swing;              // previous - current
   logic               swing_valid;
   logic               ontime;
+  logic               previous_clock;
+  logic               mid_clock;
+  logic               swing_clock;
 
   assign ontime = in_label == ONTIME_LABEL;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous <= '0;
-      mid <= '0;
-      have_previous <= 1'b0;
       have_mid <= 1'b0;
       swing_valid <= 1'b0;
     end else if (clear) begin
-      previous <= '0;
-      mid <= '0;
-      have_previous <= 1'b0;
       have_mid <= 1'b0;
       swing_valid <= 1'b0;
     end else begin
       swing_valid <= in_valid && ontime && have_mid;
-      if (in_valid && ontime) begin
-        previous <= in;
-        have_previous <= 1'b1;
+      if (in_valid && ontime)
         have_mid <= 1'b0;
-      end else if (in_valid) begin
-        mid <= in;
+      else if (in_valid)
         have_mid <= have_previous;
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_previous_clock_gate (.clk(clk), .enable(clear || (in_valid && ontime)), .scan_en(scan_en), .gclk(previous_clock));
+
+  always_ff @(posedge previous_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      previous <= '0;
+      have_previous <= 1'b0;
+    end else if (clear) begin
+      previous <= '0;
+      have_previous <= 1'b0;
+    end else begin
+      previous <= in;
+      have_previous <= 1'b1;
+    end
+  end
+
+  clock_gate u_mid_clock_gate (.clk(clk), .enable(clear || (in_valid && !ontime)), .scan_en(scan_en), .gclk(mid_clock));
+
+  always_ff @(posedge mid_clock or negedge rst_n) begin
+    if (!rst_n)
+      mid <= '0;
+    else if (clear)
+      mid <= '0;
+    else
+      mid <= in;
+  end
+
+  clock_gate u_swing_clock_gate (.clk(clk), .enable(in_valid && ontime), .scan_en(scan_en), .gclk(swing_clock));
+
+  always_ff @(posedge swing_clock or negedge rst_n) begin
     if (!rst_n)
       swing <= '0;
-    else if (in_valid && ontime)
+    else
       swing <= 17'(previous) - 17'(in);
   end
 
@@ -73,6 +95,7 @@ module gardner_loop #(
   logic signed [32:0] product;
   logic signed [16:0] scaled;
   logic               scaled_valid;
+  logic               error_clock;
 
   assign product = (33'(part_high) <<< 8) + 33'(part_low) + 33'(32768);
 
@@ -94,25 +117,30 @@ module gardner_loop #(
       part_valid <= 1'b0;
       scaled_valid <= 1'b0;
       err_valid <= 1'b0;
-      err <= '0;
     end else if (clear) begin
       part_valid <= 1'b0;
       scaled_valid <= 1'b0;
       err_valid <= 1'b0;
-      err <= '0;
     end else begin
       part_valid <= swing_valid;
       scaled_valid <= part_valid;
       err_valid <= scaled_valid;
-      if (scaled_valid) begin
-        if (scaled > ERR_MAX)
-          err <= 16'sh7fff;
-        else if (scaled < ERR_MIN)
-          err <= -16'sh8000;
-        else
-          err <= scaled[15:0];
-      end
     end
+  end
+
+  clock_gate u_error_clock_gate (.clk(clk), .enable(clear || scaled_valid), .scan_en(scan_en), .gclk(error_clock));
+
+  always_ff @(posedge error_clock or negedge rst_n) begin
+    if (!rst_n)
+      err <= '0;
+    else if (clear)
+      err <= '0;
+    else if (scaled > ERR_MAX)
+      err <= 16'sh7fff;
+    else if (scaled < ERR_MIN)
+      err <= -16'sh8000;
+    else
+      err <= scaled[15:0];
   end
 
 endmodule

@@ -309,13 +309,13 @@ module oqpsk_analyzer #(
   );
 
   gardner_loop #(.ONTIME_LABEL(1'b0)) u_gardner_i (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .in_valid(derotated_valid), .in(derotated_i), .in_label(derotated_label),
     .err_valid(err_valid_i), .err(err_i)
   );
 
   gardner_loop #(.ONTIME_LABEL(1'b1)) u_gardner_q (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .in_valid(derotated_valid), .in(derotated_q), .in_label(derotated_label),
     .err_valid(err_valid_q), .err(err_q)
   );
