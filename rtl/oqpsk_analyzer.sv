@@ -237,7 +237,7 @@ module oqpsk_analyzer #(
   logic signed [15:0] err_q;
 
   timing_control u_timing (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .step(cfg.timing_step), .kp_shift(cfg.timing_kp_shift), .ki_shift(cfg.timing_ki_shift),
     .mf_valid(mf_valid),
     .err_valid_i(err_valid_i), .err_i(err_i), .err_valid_q(err_valid_q), .err_q(err_q),

@@ -2,6 +2,7 @@
 module timing_control (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic [15:0]        step,          // interpolants per MF sample, Q2.14, held to 0.5 .. 2.0
   input  logic [3:0]         kp_shift,      // 0 is the largest proportional gain
@@ -43,6 +44,7 @@ module timing_control (
   logic        dividing;
   logic [31:0] nominal;
   logic [16:0] trial;
+  logic        nominal_clock;
 
   always_comb begin
     if (step < STEP_MIN)
@@ -61,14 +63,12 @@ module timing_control (
       quotient <= '0;
       rounds_left <= '0;
       dividing <= 1'b0;
-      nominal <= ONE;
     end else if (clear) begin
       divisor <= '0;
       remainder <= '0;
       quotient <= '0;
       rounds_left <= '0;
       dividing <= 1'b0;
-      nominal <= ONE;
     end else if (!dividing) begin
       if (step_limited != divisor) begin
         divisor <= step_limited;
@@ -86,11 +86,20 @@ module timing_control (
         quotient <= {quotient[29:0], 1'b0};
       end
       rounds_left <= rounds_left - 6'd1;
-      if (rounds_left == 6'd1) begin
+      if (rounds_left == 6'd1)
         dividing <= 1'b0;
-        nominal <= {quotient, !trial[16]};
-      end
     end
+  end
+
+  clock_gate u_nominal_clock_gate (.clk(clk), .enable(clear || (dividing && rounds_left == 6'd1)), .scan_en(scan_en), .gclk(nominal_clock));
+
+  always_ff @(posedge nominal_clock or negedge rst_n) begin
+    if (!rst_n)
+      nominal <= ONE;
+    else if (clear)
+      nominal <= ONE;
+    else
+      nominal <= {quotient, !trial[16]};
   end
 
   // ERROR PAIRING
@@ -103,6 +112,8 @@ module timing_control (
   logic signed [16:0] pair_sum;
   logic signed [15:0] update_err;
   logic               update;
+  logic               pending_clock;
+  logic               error_clock;
 
   always_comb begin
     if (err_valid_i && err_valid_q)
@@ -115,28 +126,44 @@ module timing_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
       has_pending <= 1'b0;
-      update_err <= '0;
       update <= 1'b0;
     end else if (clear) begin
-      pending <= '0;
       has_pending <= 1'b0;
-      update_err <= '0;
       update <= 1'b0;
     end else if (err_valid_q) begin
       has_pending <= 1'b0;
-      update_err <= 16'(pair_sum >>> 1);
       update <= 1'b1;
     end else if (err_valid_i) begin
-      pending <= err_i;
       has_pending <= 1'b1;
-      if (has_pending)
-        update_err <= pending;
       update <= has_pending;
     end else begin
       update <= 1'b0;
     end
+  end
+
+  clock_gate u_pending_clock_gate (.clk(clk), .enable(clear || (err_valid_i && !err_valid_q)), .scan_en(scan_en), .gclk(pending_clock));
+
+  always_ff @(posedge pending_clock or negedge rst_n) begin
+    if (!rst_n)
+      pending <= '0;
+    else if (clear)
+      pending <= '0;
+    else
+      pending <= err_i;
+  end
+
+  clock_gate u_error_clock_gate (.clk(clk), .enable(clear || err_valid_q || (err_valid_i && has_pending)), .scan_en(scan_en), .gclk(error_clock));
+
+  always_ff @(posedge error_clock or negedge rst_n) begin
+    if (!rst_n)
+      update_err <= '0;
+    else if (clear)
+      update_err <= '0;
+    else if (err_valid_q)
+      update_err <= 16'(pair_sum >>> 1);
+    else
+      update_err <= pending;
   end
 
   // LOOP FILTER
@@ -152,6 +179,8 @@ module timing_control (
   logic signed [37:0] control;
   logic signed [38:0] spacing_sum;
   logic [31:0]        spacing;
+  logic               update_clock;
+  logic               control_clock;
 
   always_comb begin
     integ_term = (37'(update_err) <<< 20) >>> ki_shift;
@@ -160,30 +189,42 @@ module timing_control (
     spacing_sum = 39'($signed({1'b0, nominal})) + 39'(control);
   end
 
+  // The integrator shares its gate with the lock level, which loads on the same update.
+  clock_gate u_update_clock_gate (.clk(clk), .enable(clear || update), .scan_en(scan_en), .gclk(update_clock));
+
+  always_ff @(posedge update_clock or negedge rst_n) begin
+    if (!rst_n)
+      integ <= '0;
+    else if (clear)
+      integ <= '0;
+    else if (integ_sum > 38'(INTEG_MAX))
+      integ <= INTEG_MAX;
+    else if (integ_sum < 38'(INTEG_MIN))
+      integ <= INTEG_MIN;
+    else
+      integ <= integ_sum[29:0];
+  end
+
+  clock_gate u_control_clock_gate (.clk(clk), .enable(clear || integ_valid), .scan_en(scan_en), .gclk(control_clock));
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n)
+      control <= '0;
+    else if (clear)
+      control <= '0;
+    else
+      control <= 38'(prop_term) + 38'(integ);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integ <= '0;
       integ_valid <= 1'b0;
-      control <= '0;
       spacing <= ONE;
     end else if (clear) begin
-      integ <= '0;
       integ_valid <= 1'b0;
-      control <= '0;
       spacing <= ONE;
     end else begin
       integ_valid <= update;
-      if (update) begin
-        if (integ_sum > 38'(INTEG_MAX))
-          integ <= INTEG_MAX;
-        else if (integ_sum < 38'(INTEG_MIN))
-          integ <= INTEG_MIN;
-        else
-          integ <= integ_sum[29:0];
-      end
-
-      if (integ_valid)
-        control <= 38'(prop_term) + 38'(integ);
 
       if (spacing_sum < 39'($signed({1'b0, SPACING_MIN})))
         spacing <= SPACING_MIN;
@@ -206,34 +247,26 @@ module timing_control (
   logic        pause;
   logic        next_label;
   logic        emit;
+  logic        offset_clock;
+  logic        request_clock;
 
   assign advanced = offset + spacing;
   assign emit = open && !pause && offset < ONE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset <= '0;
       open <= 1'b0;
       pause <= 1'b0;
       next_label <= 1'b0;
       req <= 1'b0;
-      mu <= '0;
-      label <= 1'b0;
     end else if (clear) begin
-      offset <= '0;
       open <= 1'b0;
       pause <= 1'b0;
       next_label <= 1'b0;
       req <= 1'b0;
-      mu <= '0;
-      label <= 1'b0;
     end else begin
       req <= emit;
       next_label <= next_label ^ emit ^ label_flip;
-      if (emit) begin
-        mu <= offset[29:14];
-        label <= next_label;
-      end
 
       if (mf_valid) begin
         open <= 1'b1;
@@ -241,17 +274,46 @@ module timing_control (
       end else if (pause) begin
         pause <= 1'b0;
       end else if (emit) begin
-        if (advanced >= ONE) begin
-          offset <= advanced - ONE;
+        if (advanced >= ONE)
           open <= 1'b0;
-        end else begin
-          offset <= advanced;
+        else
           pause <= 1'b1;
-        end
       end else if (open) begin
-        offset <= offset - ONE;
         open <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_request_clock_gate (.clk(clk), .enable(clear || emit), .scan_en(scan_en), .gclk(request_clock));
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mu <= '0;
+      label <= 1'b0;
+    end else if (clear) begin
+      mu <= '0;
+      label <= 1'b0;
+    end else begin
+      mu <= offset[29:14];
+      label <= next_label;
+    end
+  end
+
+  // The offset gate leaves out emit because emit implies open.
+  clock_gate u_offset_clock_gate (.clk(clk), .enable(clear || (open && !pause && !mf_valid)), .scan_en(scan_en), .gclk(offset_clock));
+
+  always_ff @(posedge offset_clock or negedge rst_n) begin
+    if (!rst_n)
+      offset <= '0;
+    else if (clear)
+      offset <= '0;
+    else if (emit) begin
+      if (advanced >= ONE)
+        offset <= advanced - ONE;
+      else
+        offset <= advanced;
+    end else begin
+      offset <= offset - ONE;
     end
   end
 
@@ -283,21 +345,26 @@ module timing_control (
     noisy = level >= UNLOCK_LIMIT;
   end
 
+  always_ff @(posedge update_clock or negedge rst_n) begin
+    if (!rst_n)
+      level <= '0;
+    else if (clear)
+      level <= '0;
+    else
+      level <= level + 15'(level_gap >>> 4);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level <= '0;
       level_valid <= 1'b0;
       quiet_count <= '0;
       locked <= 1'b0;
     end else if (clear) begin
-      level <= '0;
       level_valid <= 1'b0;
       quiet_count <= '0;
       locked <= 1'b0;
     end else begin
       level_valid <= update;
-      if (update)
-        level <= level + 15'(level_gap >>> 4);
 
       if (level_valid) begin
         if (!quiet)
