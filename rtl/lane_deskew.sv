@@ -2,6 +2,7 @@
 module lane_deskew (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [3:0][9:0] word,             // {valid, ctrl, data} per lane
   input  logic [3:0]      word_valid,
   input  logic [3:0]      running,
@@ -45,8 +46,13 @@ module lane_deskew (
   logic [3:0][DEPTH:0][9:0]   taps;
   logic [3:0][9:0]            delayed;
   logic                       delayed_valid;
+  logic                       history_clock;
+  logic                       delayed_clock;
 
-  always_ff @(posedge clk) begin
+  // The four lines share one gate because running lanes deliver their words in the same sample slot.
+  clock_gate u_history_clock_gate (.clk(clk), .enable(|word_valid), .scan_en(scan_en), .gclk(history_clock));
+
+  always_ff @(posedge history_clock) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (word_valid[lane])
         history[lane] <= {history[lane][DEPTH-2:0], word[lane]};
@@ -61,15 +67,20 @@ module lane_deskew (
   // Words taken at the slot that sets the delays still used the old ones,
   // so they are not checked.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      delayed_valid <= 1'b0;
+    else
+      delayed_valid <= slot && state != SEARCH;
+  end
+
+  clock_gate u_delayed_clock_gate (.clk(clk), .enable(slot), .scan_en(scan_en), .gclk(delayed_clock));
+
+  always_ff @(posedge delayed_clock or negedge rst_n) begin
     if (!rst_n) begin
       delayed <= '0;
-      delayed_valid <= 1'b0;
     end else begin
-      delayed_valid <= slot && state != SEARCH;
-      if (slot) begin
-        for (int lane = 0; lane < 4; lane++)
-          delayed[lane] <= taps[lane][lane_delay[lane]];
-      end
+      for (int lane = 0; lane < 4; lane++)
+        delayed[lane] <= taps[lane][lane_delay[lane]];
     end
   end
 
@@ -85,6 +96,8 @@ module lane_deskew (
   logic            search_step;
   logic            window_late;
   logic            lock;
+  logic            advance;
+  logic            search_clock;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
@@ -96,6 +109,7 @@ module lane_deskew (
   assign found_now = (window_open ? found : 4'b0000) | marker_now;
   assign window_late = window_open && count_now > WINDOW;
   assign lock = search_step && !window_late && &found_now;
+  assign advance = search_step && !window_late && !lock && (window_open || |marker_now);
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
@@ -105,9 +119,7 @@ module lane_deskew (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
-      window_count <= '0;
       found <= '0;
-      offset <= '0;
     end else if (state != SEARCH || lost || realign) begin
       window_open <= 1'b0;
       found <= '0;
@@ -117,10 +129,20 @@ module lane_deskew (
         found <= '0;
       end else if (window_open || |marker_now) begin
         window_open <= 1'b1;
-        window_count <= count_now;
         found <= found_now;
-        offset <= offset_now;
       end
+    end
+  end
+
+  clock_gate u_search_clock_gate (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(search_clock));
+
+  always_ff @(posedge search_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+      offset <= '0;
+    end else begin
+      window_count <= count_now;
+      offset <= offset_now;
     end
   end
 
@@ -135,6 +157,8 @@ module lane_deskew (
   logic       data_control;
   logic       emit;
   logic       drop;
+  logic       lane_delay_clock;
+  logic       sample_clock;
 
   // A word that failed decoding passes as a flagged sample, whatever its control bit.
   always_comb begin
@@ -157,17 +181,26 @@ module lane_deskew (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
-      lane_delay <= '0;
     end else if (realign || drop) begin
       state <= SEARCH;
     end else if (lock) begin
       state <= LOCKED;
-      for (int lane = 0; lane < 4; lane++)
-        lane_delay[lane] <= count_now - offset_now[lane];
     end else if (check && state == LOCKED && &delayed_marker) begin
       state <= CONFIRMED;
     end else if (data_start) begin
       state <= DATA;
+    end
+  end
+
+  // Lock is only raised in SEARCH without realign, where drop is low, so it is the whole load condition.
+  clock_gate u_lane_delay_clock_gate (.clk(clk), .enable(lock), .scan_en(scan_en), .gclk(lane_delay_clock));
+
+  always_ff @(posedge lane_delay_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_delay <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++)
+        lane_delay[lane] <= count_now - offset_now[lane];
     end
   end
 
@@ -178,17 +211,23 @@ module lane_deskew (
       lane_restart <= '0;
       sample_valid <= 1'b0;
       sample_flag <= 1'b0;
-      sample_i <= '0;
-      sample_q <= '0;
     end else begin
       realign_needed <= drop || (state == SEARCH && |lane_fault);
       lane_restart <= drop ? (lane_fault | lane_reset) : 4'b0000;
       sample_valid <= emit;
       sample_flag <= emit && !(&delayed_decoded);
-      if (emit) begin
-        sample_i <= {delayed[0][7:0], delayed[1][7:0]};
-        sample_q <= {delayed[2][7:0], delayed[3][7:0]};
-      end
+    end
+  end
+
+  clock_gate u_sample_clock_gate (.clk(clk), .enable(emit), .scan_en(scan_en), .gclk(sample_clock));
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_i <= '0;
+      sample_q <= '0;
+    end else begin
+      sample_i <= {delayed[0][7:0], delayed[1][7:0]};
+      sample_q <= {delayed[2][7:0], delayed[3][7:0]};
     end
   end
 

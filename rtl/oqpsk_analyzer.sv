@@ -152,7 +152,7 @@ module oqpsk_analyzer #(
   logic [3:0][3:0]    lane_delay;
 
   lane_deskew u_deskew (
-    .clk(core_clk), .rst_n(core_reset_n),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en),
     .word(lane_word), .word_valid(lane_word_valid), .running(lane_running),
     .lane_reset(lane_in_reset), .lane_fault(lane_fault), .realign(cmd.realign),
     .lane_restart(lane_restart),
