@@ -152,7 +152,7 @@ module oqpsk_analyzer #(
   logic [3:0][3:0]    lane_delay;
 
   lane_deskew u_deskew (
-    .clk(core_clk), .rst_n(core_reset_n),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en),
     .word(lane_word), .word_valid(lane_word_valid), .running(lane_running),
     .lane_reset(lane_in_reset), .lane_fault(lane_fault), .realign(cmd.realign),
     .lane_restart(lane_restart),
@@ -191,13 +191,13 @@ module oqpsk_analyzer #(
   logic signed [15:0] cic_q;
 
   cic_decimator u_cic_i (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .decimation(cfg.cic_decimation), .shift(cfg.cic_shift),
     .in_valid(datapath_valid), .in(sample_i), .out_valid(cic_valid), .out(cic_i)
   );
 
   cic_decimator u_cic_q (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .decimation(cfg.cic_decimation), .shift(cfg.cic_shift),
     .in_valid(datapath_valid), .in(sample_q), .out_valid(cic_valid_q), .out(cic_q)
   );
@@ -209,12 +209,12 @@ module oqpsk_analyzer #(
   logic signed [15:0] mf_q;
 
   matched_filter #(.MACS(MF_MACS)) u_mf_i (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear), .coef(mf_coef),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear), .coef(mf_coef),
     .in_valid(cic_valid), .in(cic_i), .out_valid(mf_valid), .out(mf_i)
   );
 
   matched_filter #(.MACS(MF_MACS)) u_mf_q (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear), .coef(mf_coef),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear), .coef(mf_coef),
     .in_valid(cic_valid_q), .in(cic_q), .out_valid(mf_valid_q), .out(mf_q)
   );
 
@@ -237,7 +237,7 @@ module oqpsk_analyzer #(
   logic signed [15:0] err_q;
 
   timing_control u_timing (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .step(cfg.timing_step), .kp_shift(cfg.timing_kp_shift), .ki_shift(cfg.timing_ki_shift),
     .mf_valid(mf_valid),
     .err_valid_i(err_valid_i), .err_i(err_i), .err_valid_q(err_valid_q), .err_q(err_q),
@@ -246,14 +246,14 @@ module oqpsk_analyzer #(
   );
 
   farrow_interp u_farrow_i (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .in_valid(mf_valid), .in(mf_i),
     .req(interp_req), .mu(interp_mu), .req_label(interp_label),
     .out_valid(farrow_valid), .out(farrow_i), .out_label(farrow_label)
   );
 
   farrow_interp u_farrow_q (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .in_valid(mf_valid_q), .in(mf_q),
     .req(interp_req), .mu(interp_mu), .req_label(interp_label),
     .out_valid(farrow_valid_q), .out(farrow_q), .out_label(farrow_label_q)
@@ -309,13 +309,13 @@ module oqpsk_analyzer #(
   );
 
   gardner_loop #(.ONTIME_LABEL(1'b0)) u_gardner_i (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .in_valid(derotated_valid), .in(derotated_i), .in_label(derotated_label),
     .err_valid(err_valid_i), .err(err_i)
   );
 
   gardner_loop #(.ONTIME_LABEL(1'b1)) u_gardner_q (
-    .clk(core_clk), .rst_n(core_reset_n), .clear(datapath_clear),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .clear(datapath_clear),
     .in_valid(derotated_valid), .in(derotated_q), .in_label(derotated_label),
     .err_valid(err_valid_q), .err(err_q)
   );
