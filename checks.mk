@@ -13,6 +13,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 include tools/checks-tools.mk
 
 .PHONY: ci check-tools signoff-function signoff-early signoff check-floorplan check-floorplan-fault equivalence-place
+.PHONY: equivalence-release equivalence-release-fault
 .PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault
 .PHONY: check-gray check-gray-fault check-deskew check-deskew-fault check-carrier check-carrier-fault own-check-faults cell-classes compare-views
 .PHONY: power-groups power-groups-fault repair-causes repair-causes-fault
@@ -82,6 +83,58 @@ check-floorplan-fault: $(MACRO_LEFS)
 equivalence-place: $(MACRO_LIBS)
 	@test -s $(PLACED_NETLIST) || { echo "equivalence-place: no placed netlist at $(PLACED_NETLIST)"; exit 1; }
 	$(call run_equivalence,$(PLACED_NETLIST),place)
+
+# RELEASE EQUIVALENCE
+# The synthesized netlist against release 1.0, with each clock gate added since then read as the
+# enable that it replaces. The release's RTL comes from the repository's history, so a shallow clone
+# cannot run the check. Registers pair one to one with those of the release's netlist, made by the
+# same synthesis and proven equal to the release's RTL in the same run. They cannot pair with the RTL
+# itself, which holds registers that synthesis drops as unread, and values that it leaves open.
+RELEASE_1_0 := bfb37e4
+RELEASE_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+RELEASE_DIR = $(BUILD)/release/$(RELEASE_1_0)
+
+# $(1): the folder of the netlist, $(2): the list of sources
+define synth_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	SYNTH_DIR=$(1) RTL="$$(cat $(2))" $(call run_synth,,$(1)/synth.log) || { tail -30 $(1)/synth.log; exit 1; }
+	@test -s $(1)/$(DESIGN).v
+endef
+
+$(BUILD)/release/%/sources.txt:
+	@git cat-file -e '$*^{commit}' 2> /dev/null || { echo "FAIL release sources: commit $* is not in this clone"; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $* rtl | tar -x -C $(@D)
+	cd $(@D) && { ls rtl/oqpsk_pkg.sv; LC_ALL=C ls rtl/*.sv | grep -v -x rtl/oqpsk_pkg.sv; } | sed 's|^|$(@D)/|' > $(@F).new
+	mv $@.new $@
+
+# The digest of the block's synthesis holds the tool, script, constraints and options, so a change of any
+# of them builds the release's netlist again.
+$(BUILD)/release/%/synth/$(DESIGN).v: $(BUILD)/release/%/sources.txt $(STAMPS)/synth.sum
+	$(call synth_sources,$(@D),$<)
+
+equivalence-release: $(RELEASE_NETLIST) $(RELEASE_DIR)/synth/$(DESIGN).v $(MACRO_LIBS)
+	$(call run_release_equivalence,$(RELEASE_NETLIST),$(RELEASE_DIR)/synth/$(DESIGN).v,$$(cat $(RELEASE_DIR)/sources.txt),1.0)
+
+# The release's ring output register behind a clock gate that misses the load of the first byte of a
+# passed frame, and a release missing from the clone.
+RELEASE_FAULT_PATCH ?= tests/faults/ring_output_gate.patch
+RELEASE_FAULT_DIR ?= $(CHECK_DIR)/faults/release_gate
+RELEASE_FAULT_NETLIST := $(RELEASE_FAULT_DIR)/synth/$(DESIGN).v
+
+$(RELEASE_FAULT_NETLIST): $(RELEASE_FAULT_PATCH) $(RELEASE_DIR)/sources.txt $(STAMPS)/synth.sum
+	rm -rf $(RELEASE_FAULT_DIR)
+	mkdir -p $(RELEASE_FAULT_DIR)
+	cp -r $(RELEASE_DIR)/rtl $(RELEASE_FAULT_DIR)/rtl
+	patch -s -p1 -d $(RELEASE_FAULT_DIR) --batch --forward --no-backup-if-mismatch < $(RELEASE_FAULT_PATCH)
+	sed 's|^$(RELEASE_DIR)/|$(RELEASE_FAULT_DIR)/|' $(RELEASE_DIR)/sources.txt > $(RELEASE_FAULT_DIR)/sources.txt
+	$(call synth_sources,$(@D),$(RELEASE_FAULT_DIR)/sources.txt)
+
+equivalence-release-fault: $(RELEASE_FAULT_NETLIST)
+	$(call expect_failure,equivalence-release RELEASE_NETLIST=$(RELEASE_FAULT_NETLIST),$(RELEASE_FAULT_DIR)/check.out,^FAIL equivalence: $(RELEASE_FAULT_NETLIST) against .* exit 1 .0 equal,release fault with the ring output gated without the first byte)
+	$(call expect_failure,equivalence-release RELEASE_1_0=0000000,$(CHECK_DIR)/faults/release_missing.out,^FAIL release sources: commit 0000000 is not in this clone,release fault with the release missing from the clone)
 
 # OWN CHECKS
 # Each check prints its figures and one PASS or FAIL line. It passes only on exit status 0 with a
