@@ -521,6 +521,79 @@ is enabled by arm, by a soft trigger, while the unit is busy and while the
 readout is busy. The ``trigger`` pin is registered once on ``core_clk``
 before the capture sees it.
 
+Clock gates inside the units
+----------------------------
+
+The units after the lane receivers clock each group of at least 16 register
+bits that loads on one condition through a ``clock_gate`` of its own. A gate
+opens on exactly the condition under which its registers load, the data-path
+clear included, so every register holds the same value in every core cycle as
+it would on the free clock. Gates of registers without the clear also open
+while the core reset is asserted, so that the registers behind them take their
+reset values in simulation, where the reset has no edge from time zero. Those
+registers keep their own load condition, since their gate then opens beyond it. Scan
+enable opens every gate in ``shift``. The I and Q copies of a unit have a set
+of gates each, and bit counts are per copy. The layout makes copies of each
+gate for groups of up to 12 of its registers (see the clocking plan).
+
+===================  ==============================  ==================================================  =====
+Unit                 Gate                            Opens when                                          Bits
+===================  ==============================  ==================================================  =====
+``cic_decimator``    ``u_integrator_clock_gate``     clear, an input taken outside bypass, or the valid  128
+                                                     tag of integrator stage 0, 1 or 2
+``cic_decimator``    ``u_comb_delay_clock_gate``     clear or any comb step                              128
+``cic_decimator``    ``u_comb_value_clock_gate``     any comb step                                       32
+``cic_decimator``    ``u_output_clock_gate``         clear, an input in bypass, or comb done             16
+``matched_filter``   ``u_odd_line_clock_gate``       clear, or an input with ``pair_second`` low         96
+``matched_filter``   ``u_even_line_clock_gate``      clear, or an input with ``pair_second`` high        96
+``matched_filter``   ``u_accumulator_clock_gate``    ``part_valid``                                      102
+``matched_filter``   ``u_output_clock_gate``         clear or ``rounded_valid``                          16
+``farrow_interp``    ``u_window_clock_gate``         clear or an input sample                            64
+``farrow_interp``    ``u_coefficient_clock_gate``    clear or the third cycle after an input sample      71
+``farrow_interp``    ``u_output_clock_gate``         clear or a valid tag at the last Horner stage       17
+``gardner_loop``     ``u_previous_clock_gate``       clear or an on-time sample                          17
+``gardner_loop``     ``u_mid_clock_gate``            clear or a mid sample                               16
+``gardner_loop``     ``u_swing_clock_gate``          an on-time sample                                   17
+``gardner_loop``     ``u_error_clock_gate``          clear or ``scaled_valid``                           16
+``timing_control``   ``u_nominal_clock_gate``        clear or the last round of a division               32
+``timing_control``   ``u_pending_clock_gate``        clear, or an I error without a Q error              16
+``timing_control``   ``u_error_clock_gate``          clear, a Q error, or an I error with one pending    16
+``timing_control``   ``u_update_clock_gate``         clear or ``update``                                 45
+``timing_control``   ``u_control_clock_gate``        clear or ``integ_valid``                            38
+``timing_control``   ``u_request_clock_gate``        clear or an interpolant request                     17
+``timing_control``   ``u_offset_clock_gate``         clear, or an open interval that is neither paused   32
+                                                     nor met by an MF sample
+``lane_deskew``      ``u_history_clock_gate``        a word from any lane                                480
+``lane_deskew``      ``u_delayed_clock_gate``        a word from every lane (``slot``)                   40
+``lane_deskew``      ``u_search_clock_gate``         a search step that extends an open or new marker    20
+                                                     window without lock or timeout
+``lane_deskew``      ``u_lane_delay_clock_gate``     ``lock``                                            16
+``lane_deskew``      ``u_sample_clock_gate``         a sample emitted (``emit``)                         32
+``carrier_loop``     ``u_mean_clock_gate``           clear, a reset, or a lock-detector sample           49
+                                                     (``lock_valid[0]``)
+``carrier_loop``     ``u_deviation_clock_gate``      clear, a reset, or a lock-detector sample at its    24
+                                                     second stage (``lock_valid[1]``)
+``chip_despreader``  ``u_window_clock_gate``         clear, a reset, the despreader disabled, or a chip  33
+                                                     decision (``dec_valid``)
+``reg_file``         ``u_configuration_clock_gate``  a reset or a host write being performed             128
+``reg_file``         ``u_coefficient_clock_gate``    a reset or a host write to COEF_DATA                192
+``readout``          ``u_issue_clock_gate``          a reset, a record accepted, or a header or payload  48
+                                                     word issued
+``readout``          ``u_assembly_clock_gate``       a reset or a decision word at the second read       24
+                                                     stage
+``symbol_store``     ``u_rail_clock_gate``           a reset, a store start, or a carrier output while   44
+                                                     the rail block is filling
+===================  ==============================  ==================================================  =====
+
+These gates hold 2,990 bits of 9,024. Registers that load in every cycle stay
+on the free clock: valid tags, counters, the pipeline of the carrier loop and
+the sine and cosine lookup. So do groups whose load condition comes late in
+the cycle: the divider of ``timing_control``, whose condition compares the
+clamped step with the divisor over 16 bits, and the readout's output word and
+FIFO, whose condition depends on ``result_ready``. The carrier loop's
+``integral`` and ``phase`` hold only because their step is zero, so they load
+in every cycle as well, and the loop keeps its nine stages.
+
 Crossings
 ---------
 
