@@ -287,7 +287,8 @@ module carrier_loop (
   logic deviation_clock;
 
   // Reset opens the gates too. A simulation that starts in reset sees no falling reset edge, and
-  // the gated flops would never take their reset values.
+  // the gated flops would never take their reset values. The registers keep their own load
+  // condition, because the gate then opens beyond it.
   clock_gate u_mean_clock_gate (.clk(clk), .enable(clear | lock_valid[0] | ~rst_n), .scan_en(scan_en), .gclk(mean_clock));
   clock_gate u_deviation_clock_gate (.clk(clk), .enable(clear | lock_valid[1] | ~rst_n), .scan_en(scan_en), .gclk(deviation_clock));
 
@@ -298,7 +299,7 @@ module carrier_loop (
     end else if (clear) begin
       error_mean <= '0;
       magnitude_mean <= '0;
-    end else begin
+    end else if (lock_valid[0]) begin
       error_mean <= error_mean + 25'(error_step);
       magnitude_mean <= magnitude_mean + 24'(magnitude_step);
     end
@@ -309,7 +310,7 @@ module carrier_loop (
       deviation_mean <= '0;
     end else if (clear) begin
       deviation_mean <= '0;
-    end else begin
+    end else if (lock_valid[1]) begin
       deviation_mean <= deviation_mean + 24'(deviation_step);
     end
   end

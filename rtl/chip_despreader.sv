@@ -70,7 +70,8 @@ module chip_despreader (
   end
 
   // Reset opens the gate too. A simulation that starts in reset sees no falling reset edge, and
-  // the gated flops would never take their reset values.
+  // the gated flops would never take their reset values. The registers keep their own load
+  // condition, because the gate then opens beyond it.
   clock_gate u_window_clock_gate (.clk(clk), .enable(clear | ~enable | dec_valid | ~rst_n), .scan_en(scan_en), .gclk(window_clock));
 
   always_ff @(posedge window_clock or negedge rst_n) begin
@@ -80,7 +81,7 @@ module chip_despreader (
     end else if (clear || !enable) begin
       window <= '0;
       first_rail <= 1'b0;
-    end else begin
+    end else if (dec_valid) begin
       window <= {dec_bit, window[31:1]};
       first_rail <= !dec_rail;
     end

@@ -162,7 +162,8 @@ module readout (
   logic issue_clock_enable;
 
   // Reset opens the gates too. A simulation that starts in reset sees no falling reset edge, and
-  // the gated flops would never take their reset values.
+  // the gated flops would never take their reset values. The registers keep their own load
+  // condition, because the gate then opens beyond it.
   assign issue_clock_enable = accept | issue_header | issue_payload | ~rst_n;
 
   clock_gate u_issue_clock_gate (.clk(clk), .enable(issue_clock_enable), .scan_en(scan_en), .gclk(issue_clock));
@@ -292,7 +293,7 @@ module readout (
   always_ff @(posedge assembly_clock or negedge rst_n) begin
     if (!rst_n)
       assembly <= 24'd0;
-    else
+    else if (stage2_valid && stage2_kind == KIND_DECISION)
       assembly <= {symbol_word[7:0], assembly[23:8]};
   end
 

@@ -122,7 +122,8 @@ module reg_file #(
   assign write_hit = perform & access_write;
 
   // Reset opens the gates too. A simulation that starts in reset sees no falling reset edge, and
-  // the gated flops would never take their reset values.
+  // the gated flops would never take their reset values. The registers keep their own load
+  // condition, because the gate then opens beyond it.
   assign configuration_clock_enable = write_hit | ~rst_n;
   assign coefficient_clock_enable = (write_hit & (access_addr == REG_COEF_DATA)) | ~rst_n;
 
@@ -148,7 +149,7 @@ module reg_file #(
       cfg.ref_c3 <= 16'h0000;
       cfg.readout_record <= 2'd0;
       coef_addr <= 5'd0;
-    end else begin
+    end else if (write_hit) begin
       case (access_addr)
         REG_CONTROL: begin
           cfg.run <= access_wdata[0];
@@ -201,7 +202,7 @@ module reg_file #(
     if (!rst_n) begin
       for (int tap = 0; tap < MF_TAPS; tap++)
         mf_coef[tap] <= (5'(tap) == PASS_TAP) ? 16'h7FFF : 16'h0000;
-    end else begin
+    end else if (write_hit && access_addr == REG_COEF_DATA) begin
       for (int tap = 0; tap < MF_TAPS; tap++)
         if (5'(tap) == coef_addr)
           mf_coef[tap] <= access_wdata[15:0];

@@ -76,7 +76,8 @@ module symbol_store (
   assign rail_q_write = rails_taking & in_valid_q & ~in_label_q & have_q;
 
   // Reset opens the gate too. A simulation that starts in reset sees no falling reset edge, and
-  // the gated flops would never take their reset values.
+  // the gated flops would never take their reset values. The registers keep their own load
+  // condition, because the gate then opens beyond it.
   clock_gate u_rail_clock_gate (.clk(clk), .enable(start | (rails_taking & in_valid_q) | ~rst_n), .scan_en(scan_en), .gclk(rail_clock));
 
   // Label 0 carries I on-time and Q mid, label 1 carries I mid and Q on-time.
@@ -93,7 +94,7 @@ module symbol_store (
       have_i <= 1'b0;
       have_q <= 1'b0;
       symbol_index <= 10'd0;
-    end else begin
+    end else if (rails_taking && in_valid_q) begin
       if (!in_label_q) begin
         if (have_q)
           symbol_index <= symbol_index + 10'd1;
