@@ -34,6 +34,7 @@ module cic_decimator (
   logic signed [WIDTH-1:0] integ [ORDER];
   logic [ORDER-1:0]        integ_valid;
   logic                    take_in;
+  logic                    integrator_at_clear;
   logic                    integrator_clock;
 
   assign take_in = in_valid && !bypass;
@@ -47,7 +48,16 @@ module cic_decimator (
       integ_valid <= {integ_valid[ORDER-2:0], take_in};
   end
 
-  clock_gate u_integrator_clock_gate (.clk(clk), .enable(clear || take_in || |integ_valid[ORDER-2:0]), .scan_en(scan_en), .gclk(integrator_clock));
+  // Clear opens a gate only until its registers hold the clear value, because reloading that
+  // value changes nothing. Each test must match the clear branch of its registers.
+  always_comb begin
+    integrator_at_clear = 1'b1;
+    for (int k = 0; k < ORDER; k++)
+      if (integ[k] != '0)
+        integrator_at_clear = 1'b0;
+  end
+
+  clock_gate u_integrator_clock_gate (.clk(clk), .enable((clear && !integrator_at_clear) || take_in || |integ_valid[ORDER-2:0]), .scan_en(scan_en), .gclk(integrator_clock));
 
   always_ff @(posedge integrator_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,6 +102,7 @@ module cic_decimator (
   logic [ORDER-1:0]        comb_step;
   logic [ORDER-1:1]        comb_step_q;
   logic                    comb_done;
+  logic                    comb_delay_at_clear;
   logic                    comb_delay_clock;
   logic                    comb_value_clock;
 
@@ -117,7 +128,15 @@ module cic_decimator (
     end
   end
 
-  clock_gate u_comb_delay_clock_gate (.clk(clk), .enable(clear || |comb_step), .scan_en(scan_en), .gclk(comb_delay_clock));
+  // comb delays cleared
+  always_comb begin
+    comb_delay_at_clear = 1'b1;
+    for (int k = 0; k < ORDER; k++)
+      if (comb_delay[k] != '0)
+        comb_delay_at_clear = 1'b0;
+  end
+
+  clock_gate u_comb_delay_clock_gate (.clk(clk), .enable((clear && !comb_delay_at_clear) || |comb_step), .scan_en(scan_en), .gclk(comb_delay_clock));
 
   always_ff @(posedge comb_delay_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,6 +168,7 @@ module cic_decimator (
   logic signed [WIDTH:0] scaled;
   logic signed [WIDTH:0] rounded;
   logic signed [15:0]    limited;
+  logic                  output_at_clear;
   logic                  output_clock;
 
   always_comb begin
@@ -173,7 +193,10 @@ module cic_decimator (
       out_valid <= comb_done;
   end
 
-  clock_gate u_output_clock_gate (.clk(clk), .enable(clear || (bypass ? in_valid : comb_done)), .scan_en(scan_en), .gclk(output_clock));
+  // output cleared
+  assign output_at_clear = out == '0;
+
+  clock_gate u_output_clock_gate (.clk(clk), .enable((clear && !output_at_clear) || (bypass ? in_valid : comb_done)), .scan_en(scan_en), .gclk(output_clock));
 
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n)
