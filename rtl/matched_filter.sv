@@ -28,6 +28,8 @@ module matched_filter #(
   logic signed [15:0] odd_line [LINE];
   logic signed [15:0] even_line [LINE];
   logic               pair_second;
+  logic               odd_line_at_clear;
+  logic               even_line_at_clear;
   logic               odd_line_clock;
   logic               even_line_clock;
 
@@ -40,7 +42,20 @@ module matched_filter #(
       pair_second <= !pair_second;
   end
 
-  clock_gate u_odd_line_clock_gate (.clk(clk), .enable(clear || (in_valid && !pair_second)), .scan_en(scan_en), .gclk(odd_line_clock));
+  // Clear opens a gate only until its registers hold the clear value, because reloading that
+  // value changes nothing. Each test must match the clear branch of its registers.
+  always_comb begin
+    odd_line_at_clear = 1'b1;
+    even_line_at_clear = 1'b1;
+    for (int k = 0; k < LINE; k++) begin
+      if (odd_line[k] != '0)
+        odd_line_at_clear = 1'b0;
+      if (even_line[k] != '0)
+        even_line_at_clear = 1'b0;
+    end
+  end
+
+  clock_gate u_odd_line_clock_gate (.clk(clk), .enable((clear && !odd_line_at_clear) || (in_valid && !pair_second)), .scan_en(scan_en), .gclk(odd_line_clock));
 
   always_ff @(posedge odd_line_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,7 +71,7 @@ module matched_filter #(
     end
   end
 
-  clock_gate u_even_line_clock_gate (.clk(clk), .enable(clear || (in_valid && pair_second)), .scan_en(scan_en), .gclk(even_line_clock));
+  clock_gate u_even_line_clock_gate (.clk(clk), .enable((clear && !even_line_at_clear) || (in_valid && pair_second)), .scan_en(scan_en), .gclk(even_line_clock));
 
   always_ff @(posedge even_line_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,6 +244,7 @@ module matched_filter #(
   // ROUNDING AND SATURATION
   logic signed [SUM_WIDTH-16:0] rounded;
   logic                         rounded_valid;
+  logic                         output_at_clear;
   logic                         output_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -250,7 +266,10 @@ module matched_filter #(
       out_valid <= rounded_valid;
   end
 
-  clock_gate u_output_clock_gate (.clk(clk), .enable(clear || rounded_valid), .scan_en(scan_en), .gclk(output_clock));
+  // output cleared
+  assign output_at_clear = out == '0;
+
+  clock_gate u_output_clock_gate (.clk(clk), .enable((clear && !output_at_clear) || rounded_valid), .scan_en(scan_en), .gclk(output_clock));
 
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n)
