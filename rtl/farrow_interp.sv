@@ -23,6 +23,7 @@ module farrow_interp (
   // window[0] is x[n], the newest sample, and window[3] is x[n-3].
   logic signed [15:0] window [4];
   logic [2:0]         coef_step;
+  logic               window_at_clear;
   logic               window_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -34,7 +35,16 @@ module farrow_interp (
       coef_step <= {coef_step[1:0], in_valid};
   end
 
-  clock_gate u_window_clock_gate (.clk(clk), .enable(clear || in_valid), .scan_en(scan_en), .gclk(window_clock));
+  // Clear opens a gate only until its registers hold the clear value, because reloading that
+  // value changes nothing. Each test must match the clear branch of its registers.
+  always_comb begin
+    window_at_clear = 1'b1;
+    for (int k = 0; k < 4; k++)
+      if (window[k] != '0)
+        window_at_clear = 1'b0;
+  end
+
+  clock_gate u_window_clock_gate (.clk(clk), .enable((clear && !window_at_clear) || in_valid), .scan_en(scan_en), .gclk(window_clock));
 
   always_ff @(posedge window_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,6 +91,7 @@ module farrow_interp (
   logic signed [17:0] c2;
   logic signed [18:0] c1;
   logic signed [15:0] c0;
+  logic               coefficient_at_clear;
   logic               coefficient_clock;
 
   always_comb begin
@@ -90,7 +101,10 @@ module farrow_interp (
                 + 35'(16'hffff) - (35'(outer_85) <<< 8) - 35'(outer_85);
   end
 
-  clock_gate u_coefficient_clock_gate (.clk(clk), .enable(clear || coef_step[2]), .scan_en(scan_en), .gclk(coefficient_clock));
+  // coefficients cleared
+  assign coefficient_at_clear = c3 == '0 && c2 == '0 && c1 == '0 && c0 == '0;
+
+  clock_gate u_coefficient_clock_gate (.clk(clk), .enable((clear && !coefficient_at_clear) || coef_step[2]), .scan_en(scan_en), .gclk(coefficient_clock));
 
   always_ff @(posedge coefficient_clock or negedge rst_n) begin
     if (!rst_n) begin
