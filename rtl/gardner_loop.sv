@@ -27,6 +27,8 @@ module gardner_loop #(
   logic signed [16:0] swing;              // previous - current
   logic               swing_valid;
   logic               ontime;
+  logic               previous_at_clear;
+  logic               mid_at_clear;
   logic               previous_clock;
   logic               mid_clock;
   logic               swing_clock;
@@ -49,7 +51,12 @@ module gardner_loop #(
     end
   end
 
-  clock_gate u_previous_clock_gate (.clk(clk), .enable(clear || (in_valid && ontime)), .scan_en(scan_en), .gclk(previous_clock));
+  // Clear opens a gate only until its registers hold the clear value, because reloading that
+  // value changes nothing. Each test must match the clear branch of its registers.
+  assign previous_at_clear = previous == '0 && !have_previous;
+  assign mid_at_clear = mid == '0;
+
+  clock_gate u_previous_clock_gate (.clk(clk), .enable((clear && !previous_at_clear) || (in_valid && ontime)), .scan_en(scan_en), .gclk(previous_clock));
 
   always_ff @(posedge previous_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,7 +71,7 @@ module gardner_loop #(
     end
   end
 
-  clock_gate u_mid_clock_gate (.clk(clk), .enable(clear || (in_valid && !ontime)), .scan_en(scan_en), .gclk(mid_clock));
+  clock_gate u_mid_clock_gate (.clk(clk), .enable((clear && !mid_at_clear) || (in_valid && !ontime)), .scan_en(scan_en), .gclk(mid_clock));
 
   always_ff @(posedge mid_clock or negedge rst_n) begin
     if (!rst_n)
@@ -95,6 +102,7 @@ module gardner_loop #(
   logic signed [32:0] product;
   logic signed [16:0] scaled;
   logic               scaled_valid;
+  logic               error_at_clear;
   logic               error_clock;
 
   assign product = (33'(part_high) <<< 8) + 33'(part_low) + 33'(32768);
@@ -128,7 +136,10 @@ module gardner_loop #(
     end
   end
 
-  clock_gate u_error_clock_gate (.clk(clk), .enable(clear || scaled_valid), .scan_en(scan_en), .gclk(error_clock));
+  // error cleared
+  assign error_at_clear = err == '0;
+
+  clock_gate u_error_clock_gate (.clk(clk), .enable((clear && !error_at_clear) || scaled_valid), .scan_en(scan_en), .gclk(error_clock));
 
   always_ff @(posedge error_clock or negedge rst_n) begin
     if (!rst_n)
