@@ -44,6 +44,7 @@ module timing_control (
   logic        dividing;
   logic [31:0] nominal;
   logic [16:0] trial;
+  logic        nominal_at_clear;
   logic        nominal_clock;
 
   always_comb begin
@@ -91,7 +92,11 @@ module timing_control (
     end
   end
 
-  clock_gate u_nominal_clock_gate (.clk(clk), .enable(clear || (dividing && rounds_left == 6'd1)), .scan_en(scan_en), .gclk(nominal_clock));
+  // Clear opens a gate only until its registers hold the clear value, because reloading that
+  // value changes nothing. Each test must match the clear branch of its registers.
+  assign nominal_at_clear = nominal == ONE;
+
+  clock_gate u_nominal_clock_gate (.clk(clk), .enable((clear && !nominal_at_clear) || (dividing && rounds_left == 6'd1)), .scan_en(scan_en), .gclk(nominal_clock));
 
   always_ff @(posedge nominal_clock or negedge rst_n) begin
     if (!rst_n)
@@ -112,6 +117,8 @@ module timing_control (
   logic signed [16:0] pair_sum;
   logic signed [15:0] update_err;
   logic               update;
+  logic               pending_at_clear;
+  logic               error_at_clear;
   logic               pending_clock;
   logic               error_clock;
 
@@ -142,7 +149,10 @@ module timing_control (
     end
   end
 
-  clock_gate u_pending_clock_gate (.clk(clk), .enable(clear || (err_valid_i && !err_valid_q)), .scan_en(scan_en), .gclk(pending_clock));
+  // pending error cleared
+  assign pending_at_clear = pending == '0;
+
+  clock_gate u_pending_clock_gate (.clk(clk), .enable((clear && !pending_at_clear) || (err_valid_i && !err_valid_q)), .scan_en(scan_en), .gclk(pending_clock));
 
   always_ff @(posedge pending_clock or negedge rst_n) begin
     if (!rst_n)
@@ -153,7 +163,10 @@ module timing_control (
       pending <= err_i;
   end
 
-  clock_gate u_error_clock_gate (.clk(clk), .enable(clear || err_valid_q || (err_valid_i && has_pending)), .scan_en(scan_en), .gclk(error_clock));
+  // averaged error cleared
+  assign error_at_clear = update_err == '0;
+
+  clock_gate u_error_clock_gate (.clk(clk), .enable((clear && !error_at_clear) || err_valid_q || (err_valid_i && has_pending)), .scan_en(scan_en), .gclk(error_clock));
 
   always_ff @(posedge error_clock or negedge rst_n) begin
     if (!rst_n)
@@ -179,6 +192,8 @@ module timing_control (
   logic signed [37:0] control;
   logic signed [38:0] spacing_sum;
   logic [31:0]        spacing;
+  logic               update_at_clear;
+  logic               control_at_clear;
   logic               update_clock;
   logic               control_clock;
 
@@ -190,7 +205,9 @@ module timing_control (
   end
 
   // The integrator shares its gate with the lock level, which loads on the same update.
-  clock_gate u_update_clock_gate (.clk(clk), .enable(clear || update), .scan_en(scan_en), .gclk(update_clock));
+  assign update_at_clear = integ == '0 && level == '0;
+
+  clock_gate u_update_clock_gate (.clk(clk), .enable((clear && !update_at_clear) || update), .scan_en(scan_en), .gclk(update_clock));
 
   always_ff @(posedge update_clock or negedge rst_n) begin
     if (!rst_n)
@@ -205,7 +222,10 @@ module timing_control (
       integ <= integ_sum[29:0];
   end
 
-  clock_gate u_control_clock_gate (.clk(clk), .enable(clear || integ_valid), .scan_en(scan_en), .gclk(control_clock));
+  // control cleared
+  assign control_at_clear = control == '0;
+
+  clock_gate u_control_clock_gate (.clk(clk), .enable((clear && !control_at_clear) || integ_valid), .scan_en(scan_en), .gclk(control_clock));
 
   always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n)
@@ -247,6 +267,8 @@ module timing_control (
   logic        pause;
   logic        next_label;
   logic        emit;
+  logic        request_at_clear;
+  logic        offset_at_clear;
   logic        offset_clock;
   logic        request_clock;
 
@@ -284,7 +306,10 @@ module timing_control (
     end
   end
 
-  clock_gate u_request_clock_gate (.clk(clk), .enable(clear || emit), .scan_en(scan_en), .gclk(request_clock));
+  // request cleared
+  assign request_at_clear = mu == '0 && !label;
+
+  clock_gate u_request_clock_gate (.clk(clk), .enable((clear && !request_at_clear) || emit), .scan_en(scan_en), .gclk(request_clock));
 
   always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,7 +325,9 @@ module timing_control (
   end
 
   // The offset gate leaves out emit because emit implies open.
-  clock_gate u_offset_clock_gate (.clk(clk), .enable(clear || (open && !pause && !mf_valid)), .scan_en(scan_en), .gclk(offset_clock));
+  assign offset_at_clear = offset == '0;
+
+  clock_gate u_offset_clock_gate (.clk(clk), .enable((clear && !offset_at_clear) || (open && !pause && !mf_valid)), .scan_en(scan_en), .gclk(offset_clock));
 
   always_ff @(posedge offset_clock or negedge rst_n) begin
     if (!rst_n)
