@@ -283,14 +283,21 @@ module carrier_loop (
   end
 
   // AVERAGES
+  logic mean_at_clear;
+  logic deviation_at_clear;
   logic mean_clock;
   logic deviation_clock;
 
   // Reset opens the gates too. A simulation that starts in reset sees no falling reset edge, and
   // the gated flops would never take their reset values. The registers keep their own load
   // condition, because the gate then opens beyond it.
-  clock_gate u_mean_clock_gate (.clk(clk), .enable(clear | lock_valid[0] | ~rst_n), .scan_en(scan_en), .gclk(mean_clock));
-  clock_gate u_deviation_clock_gate (.clk(clk), .enable(clear | lock_valid[1] | ~rst_n), .scan_en(scan_en), .gclk(deviation_clock));
+  // Clear opens a gate only until its registers hold the clear value, because reloading that
+  // value changes nothing. Each test must match the clear branch of its registers.
+  assign mean_at_clear = error_mean == '0 && magnitude_mean == '0;
+  assign deviation_at_clear = deviation_mean == '0;
+
+  clock_gate u_mean_clock_gate (.clk(clk), .enable((clear & ~mean_at_clear) | lock_valid[0] | ~rst_n), .scan_en(scan_en), .gclk(mean_clock));
+  clock_gate u_deviation_clock_gate (.clk(clk), .enable((clear & ~deviation_at_clear) | lock_valid[1] | ~rst_n), .scan_en(scan_en), .gclk(deviation_clock));
 
   always_ff @(posedge mean_clock or negedge rst_n) begin
     if (!rst_n) begin
