@@ -526,9 +526,15 @@ Clock gates inside the units
 
 The units after the lane receivers clock each group of at least 16 register
 bits that loads on one condition through a ``clock_gate`` of its own. A gate
-opens on exactly the condition under which its registers load, the data-path
-clear included, so every register holds the same value in every core cycle as
-it would on the free clock. Gates of registers without the clear also open
+opens on exactly the condition under which its registers load, so every
+register holds the same value in every core cycle as it would on the free
+clock. The data-path clear (and, for the despreader, its disable) opens a gate
+only while its registers differ from the value that the clear loads, since
+reloading that value changes nothing, and the enable compares the group's own
+registers with it. This keeps the gates closed through a held clear (38% of
+the workload run) and leaves every next state unchanged. The Farrow output
+gate keeps the plain clear, because its label register has no reader on the Q
+rail and synthesis removes it. Gates of registers without the clear also open
 while the core reset is asserted, so that the registers behind them take their
 reset values in simulation, where the reset has no edge from time zero. Those
 registers keep their own load condition, since their gate then opens beyond it. Scan
@@ -948,20 +954,27 @@ arrival.
   with the size of its trunk driver and up to three ``clkbuf`` cells of size 4
   and up, with the edges on the tap's own nets within 0.35 ns on the placement
   estimates, for the 0.75 ns slew limit.
-* The SRAMs, the clock gates and the clock muxes hang on the trunk through
-  chains of ``clkbuf_16``. Each is tried on its three nearest trunk nets (an
-  inverted net takes a ``clkinv_4`` first) and on the pin's net, with a range
-  of chain lengths, and takes the one that lands nearest the target. The
-  target is the latest tap or the earliest that the latest branch can come,
-  whichever is later. An SRAM is judged at both edges, a gate by its registers
-  and a clock mux by the lane or ring registers in ``shift``.
-* Each clock gate gets a copy for every group of at most 100 of its registers
-  within one region. With one gate, the measure unit's 1,136 registers needed
-  a tree of 1.39 ns, for which no trunk point was early enough. A gate or copy
-  hangs only on the trunk nets of its own half, so that paths among the
-  registers of one half keep a common clock path. With every copy on the half
-  of the gate's largest group, the measure copies east of the centre came no
-  earlier than 3.61 ns and set the target of every tap.
+* The SRAMs and the clock muxes hang on the trunk through chains of
+  ``clkbuf_16``. Each is tried on its three nearest trunk nets (an inverted
+  net takes a ``clkinv_4`` first) and on the pin's net, with a range of chain
+  lengths, and takes the one that lands nearest the target. The target is the
+  latest tap or the earliest that the latest branch can come, whichever is
+  later. An SRAM is judged at both edges and a clock mux by the lane or ring
+  registers in ``shift``.
+* Each clock gate gets a copy for every group of at most 10 of its registers
+  within one region and a span of 60 um (width and height together). Each copy
+  stands in the middle of its registers and drives them without a tree of its
+  own: an ``sdlclkp_4`` reaches the sign-off's 0.15 ns edge at the typical
+  corner at about 0.045 pF. The gates join the registers of their region on its
+  tap, and the builder balances the registers behind a gate against the others
+  with the gate's delay counted. A gate whose registers still come more than
+  50 ps ahead of the target takes up to three ``clkbuf`` cells ahead of its
+  clock pin. The gates keep the ``sdlclkp_4``, because weaker gates left edges of
+  0.44 to 0.74 ns at their registers after routing.
+* Release 1.0 had two gates, each with copies of up to 100 registers hung on
+  the trunk by arrival. With the gates of release 1.1 that would have needed
+  over a hundred chains, and copies of 100 registers drove trees of their own
+  and came 0.5 ns after the taps' registers (run 28).
 
 The budget below is that of run 20 at the clock tree stage, on placement
 estimates at ss_100C_1v60 with the 5% derates. Run 25, on the placement
@@ -999,7 +1012,7 @@ setup margin for it.
 
 The routed tree is balanced on wires extracted with the kit's maximum RC
 rules, as the clock report reads them. Every group of sinks that
-starts more than 0.55 ns ahead of the latest sink, derates included, gets a
+starts more than 0.50 ns ahead of the latest sink, derates included, gets a
 buffer ahead of its leaf driver or a weaker driver of the same footprint or
 less, and only the nets that changed are routed again. Before that, a tap whose
 earliest sink lies more than 0.45 ns ahead of the latest takes a weaker trunk
@@ -1008,6 +1021,13 @@ moves the trunk's arms apart by up to 0.2 ns (run 20). The edge at a register
 or SRAM clock pin is held to
 0.21 ns at the slow corner, which stays under the sign-off limit of 0.15 ns at
 the typical corner.
+
+After the balance, an ECO stage extracts the wires as the finish stage does
+and gives every end under 0.15 ns of hold at either corner hold buffers, with
+setup kept. Only the new and resized cells move, and only their nets are
+routed again. The balance moves clock arrivals after the last repair, and the
+sign-off reads hold at the fast corner up to 45 ps under the layout's own
+extraction (run 29).
 
 In ``shift`` the lane and ring flops are ``core_clk`` sinks through their
 muxes, which stand at the lane pins, under the depth-two trunk nodes at 1/8,

@@ -70,14 +70,14 @@ module chip_despreader (
     end
   end
 
-  // Clear opens the gate only until the window holds the clear value, because reloading that
-  // value changes nothing. The test must match the clear branch below.
+  // Clear or a disabled despreader opens the gate only until the window holds the clear value,
+  // because reloading that value changes nothing. The test must match the clear branch below.
   assign window_at_clear = window == '0 && !first_rail;
 
   // Reset opens the gate too. A simulation that starts in reset sees no falling reset edge, and
   // the gated flops would never take their reset values. The registers keep their own load
   // condition, because the gate then opens beyond it.
-  clock_gate u_window_clock_gate (.clk(clk), .enable((clear & ~window_at_clear) | ~enable | dec_valid | ~rst_n), .scan_en(scan_en), .gclk(window_clock));
+  clock_gate u_window_clock_gate (.clk(clk), .enable(((clear | ~enable) & ~window_at_clear) | dec_valid | ~rst_n), .scan_en(scan_en), .gclk(window_clock));
 
   always_ff @(posedge window_clock or negedge rst_n) begin
     if (!rst_n) begin
