@@ -29,7 +29,7 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_s
 SYNTH_DONT_USE_CELLS := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
 
 export DESIGN THREADS RTL FUNC_SDC SHIFT_SDC SIGNOFF_DIR PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB
-export MACRO_LEFS MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE_CELLS
+export MACRO_LEFS MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE_CELLS SRAM_PIN_SLEW
 
 include tools/tools.mk
 
@@ -47,7 +47,7 @@ SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB)
 FLOW_COMMON := flow/settings.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 
-.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route finish views copy-views
+.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route balance eco finish views copy-views
 .PHONY: final-picture readme-picture congestion-picture clean-flow
 FORCE:
 
@@ -115,7 +115,8 @@ $(eval $(call stage,cts,$(BUILD)/place/$(DESIGN).odb,$(SCENE_FILES)))
 $(eval $(call stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(SCENE_FILES)))
 $(eval $(call stage,route,$(BUILD)/global_route/$(DESIGN).odb,$(SCENE_FILES)))
 $(eval $(call stage,balance,$(BUILD)/route/$(DESIGN).odb))
-$(eval $(call stage,finish,$(BUILD)/balance/$(DESIGN).odb,$(SCENE_FILES)))
+$(eval $(call stage,eco,$(BUILD)/balance/$(DESIGN).odb,$(SCENE_FILES)))
+$(eval $(call stage,finish,$(BUILD)/eco/$(DESIGN).odb,$(SCENE_FILES)))
 
 # GDS
 # The finished DEF with the kit's cell and SRAM layouts. The technology file is the flow's own.
@@ -235,6 +236,6 @@ copy-views: $(VIEW_TEXT:%=$(VIEWS)/%)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/picture $(STAMPS) $(BUILD)/kit
-	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route $(BUILD)/balance $(BUILD)/finish $(VIEWS)
+	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route $(BUILD)/balance $(BUILD)/eco $(BUILD)/finish $(VIEWS)
 
 -include checks.mk

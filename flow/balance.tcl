@@ -17,6 +17,14 @@ proc extract_wires {step} {
 }
 extract_wires routed
 
+# The clock gates and their delay buffers were held through the repairs after the tree. Here they
+# may take a buffer ahead of them or another size.
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [string match *_gate_lead* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # SINKS
 # Each register and SRAM clock pin of core_clk, with the SRAMs at both edges, grouped by the net
 # that reaches it.
@@ -254,7 +262,7 @@ proc tap_of {driver} {
     return ""
   }
   foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [regexp {^core_clk_(gate_)?tap_\d+$} [[$term getNet] getName]]} {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [regexp {^core_clk_tap_\d+$} [[$term getNet] getName]]} {
       return [$term getNet]
     }
   }
@@ -262,7 +270,7 @@ proc tap_of {driver} {
     set input [clock_input $inst]
     if {$input eq ""} break
     set net [$input getNet]
-    if {[regexp {^core_clk_(gate_)?tap_\d+$} [$net getName]]} {
+    if {[regexp {^core_clk_tap_\d+$} [$net getName]]} {
       return $net
     }
     set up [driver_of $net]
@@ -285,8 +293,7 @@ set tap_swaps [dict create]             ;# instance to its new cell
 set tap_originals [dict create]         ;# instance to its cell as routed
 dict for {tap names} $tap_names {
   regexp {(\d+)$} $tap -> index
-  set driver_name [expr {[string match core_clk_gate_tap_* $tap] ? "core_clk_gate_trunk_$index" : "core_clk_trunk_${index}_$index"}]
-  set cells [list [$block findInst $driver_name]]
+  set cells [list [$block findInst core_clk_trunk_${index}_$index]]
   foreach inst [$block getInsts] {
     if {[regexp "^${tap}_(pad|lead)\\d+\$" [$inst getName]]} {
       lappend cells $inst

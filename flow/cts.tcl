@@ -122,19 +122,29 @@ proc output_of {inst} {
 # GATE COPIES
 # Behind one gate, the measure unit's 1,136 registers took a tree of 1.39 ns, for which no trunk
 # point is early enough. Each gate's registers are therefore split by region, and a group of more
-# than 24 is halved across its longer side until none is. The gate keeps the largest group and every
-# other group gets a copy of the gate. Each gate and copy stands in the middle of its registers and
-# takes its clock from the gate tap of its region. With groups of up to 100, the copies drove trees
-# of their own and the measure unit's registers came 0.5 ns after the other taps' fastest.
-set gate_group_limit 24
+# than 10 is halved across its longer side until none is. The gate keeps the largest group and every
+# other group gets a copy of the gate. Each gate and copy stands in the middle of its registers,
+# takes its clock from the gate tap of its region and drives its registers without a tree: an
+# sdlclkp_4 reaches the sign-off's 0.15 ns edge at the typical corner at about 0.045 pF, ten
+# registers and their wires. With twelve and the weaker gates of the trim, 2,460 register clock pins
+# were over it (run 29). With groups of up to 100, the copies drove trees of their own and the measure unit's
+# registers came 0.5 ns after the other taps' fastest. With 24, the builder put a buffer behind every
+# copy, and after routing those registers were the latest of the die by 0.2 ns (run 28).
+set gate_group_limit 10
+
+# A group is also halved while its registers span more than gate_group_span, width and height
+# together: twelve capture registers spread along the SRAM row gave a 0.40 ns edge at the slow corner.
+set gate_group_span [dbu 60.0]
 
 proc split_group {terms} {
-  if {[llength $terms] <= $::gate_group_limit} {
-    return [list $terms]
-  }
   set xs [lmap term $terms { lindex [term_xy $term] 0 }]
   set ys [lmap term $terms { lindex [term_xy $term] 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $terms] == 1 || ([llength $terms] <= $::gate_group_limit && $width + $height <= $::gate_group_span)} {
+    return [list $terms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -command [list apply {{axis a b} {
     expr {[lindex [term_xy $a] $axis] - [lindex [term_xy $b] $axis]}
   }} $axis] $terms]
@@ -196,44 +206,71 @@ foreach gate $gates {
 }
 
 # SCAN ENABLE AT THE CLOCK GATES
-# Every clock gate and copy takes the test enable through a chain of buffers of its own, which starts
-# beside the rest of its gate's scan_en net. Hung on that net, the capture gates stretched it over the
-# die (2.7 ns edges at the slow corner), and repair passes it by because case analysis holds it in
-# both modes.
+# Every clock gate and copy takes the test enable from the nearest net of the scan_en tree that
+# carries it true, through buffers of its own where that net is further than scan_near. Hung on the
+# gate's own net, the capture gates stretched it over the die (2.7 ns edges at the slow corner), and
+# repair passes it by because case analysis holds it in both modes. With a chain from each copy to
+# its gate's net, the measure unit's chains ran side by side and overflowed met1 (run 28).
 set scan_reach [dbu 400.0]              ;# longest way without a buffer
+set scan_near [dbu 50.0]                ;# nearest net reached without one
 set scan_buffer_cell sky130_fd_sc_hd__buf_4
-foreach gate $gates {
-  set scan_net [[$gate findITerm SCE] getNet]
-  set family [dict get $gate_families $gate]
-  if {$gate eq $capture_gate} {
-    foreach branch $sram_branches {
-      lassign $branch pin sram_clock
-      if {[$pin getInst] ne [$sram_clock getInst]} {
-        lappend family [$pin getInst]
-      }
+set members {}
+dict for {gate family} $gate_families {
+  lappend members {*}$family
+}
+foreach branch $sram_branches {
+  lassign $branch pin sram_clock
+  if {[$pin getInst] ne [$sram_clock getInst]} {
+    lappend members [$pin getInst]
+  }
+}
+foreach member $members {
+  [$member findITerm SCE] disconnect
+}
+
+# Load pins of the scan_en nets, each with its net, found from the port through buffers and pairs of
+# inverters.
+set scan_points {}
+set queue [list [list [[$block findBTerm $scan_enable_port] getNet] 0]]
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net inverted
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set master [[$term getInst] getMaster]
+    if {[regexp {__(clk)?(buf|inv)_\d+$} [$master getName]]} {
+      set flip [expr {[string match *inv_* [$master getName]] ? !$inverted : $inverted}]
+      lappend queue [list [[output_of [$term getInst]] getNet] $flip]
+    } elseif {!$inverted} {
+      lappend scan_points [list {*}[term_xy $term] $net]
     }
   }
-  foreach member $family {
-    [$member findITerm SCE] disconnect
-  }
-  foreach member $family {
-    set head [$member findITerm SCE]
-    lassign [term_xy $head] px py
-    lassign [nearest_term $scan_net $px $py] distance source
-    lassign [term_xy $source] x y
-    set count [expr {max(1, int(ceil(double($distance) / $scan_reach)))}]
-    for {set step $count} {$step >= 1} {incr step -1} {
-      set name [$member getName]_scan_enable$step
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_cell] $name]
-      set way [odb::dbNet_create $block ${name}_out]
-      [$buffer findITerm X] connect $way
-      $head connect $way
-      place_centred $buffer [expr {$x + ($px - $x) * ($step - 1) / $count}] [expr {$y + ($py - $y) * ($step - 1) / $count}]
-      set head [$buffer findITerm A]
+}
+
+foreach member $members {
+  set head [$member findITerm SCE]
+  lassign [term_xy $head] px py
+  set best {}
+  foreach point $scan_points {
+    lassign $point x y net
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y $net]
     }
-    $head connect $scan_net
-    puts [format "cts: %s test enable, %.1f um from the rest of its net, buffers %d" [$member getName] [um $distance] $count]
   }
+  lassign $best distance x y scan_net
+  set count [expr {$distance <= $scan_near ? 0 : max(1, int(ceil(double($distance) / $scan_reach)))}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set name [$member getName]_scan_enable$step
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_cell] $name]
+    set way [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm X] connect $way
+    $head connect $way
+    place_centred $buffer [expr {$x + ($px - $x) * ($step - 1) / $count}] [expr {$y + ($py - $y) * ($step - 1) / $count}]
+    set head [$buffer findITerm A]
+  }
+  $head connect $scan_net
+  puts [format "cts: %s test enable, %.1f um from the scan_en tree, buffers %d" [$member getName] [um $distance] $count]
 }
 global_connect
 legalize
@@ -255,12 +292,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 lassign [term_xy [lindex [$clock_port getBPins] 0]] pin_x pin_y
 set root_y [expr {min($pin_y, [$core yMax]) - [dbu 3.0]}]
 
-# Each region has a register tap and, where clock gates stand in it, a gate tap beside it, each with
-# a trunk driver of its own. The gate copies are small enough to drive their registers without a
-# tree, so a gate stands where a leaf buffer of the register tree would, and the builder's tree to
-# the gates is one level shallower than the one to the registers. The tap balance below evens out
-# the registers behind both kinds. The clock muxes on the pin's net are hung on the trunk after the
-# tree, by arrival.
+# The clock gates and their copies join the registers of their region on its tap. The builder
+# balances the registers behind a gate against the others with the gate's own delay counted, and
+# the copies are small enough to drive their registers without a tree of their own. On separate
+# gate taps beside the register taps, the gates' trees were a level deeper than the registers' and
+# set the latency of every tap (run 29). The clock muxes on the pin's net are hung on the trunk
+# after the tree, by arrival.
 set gate_members [dict create]
 dict for {gate family} $gate_families {
   foreach member $family {
@@ -268,13 +305,10 @@ dict for {gate family} $gate_families {
   }
 }
 set region_sinks [dict create]
-set region_gates [dict create]
 set gated_pins {}
 foreach term [loads_of $clock_net] {
-  if {[dict exists $register_pins $term]} {
+  if {[dict exists $register_pins $term] || [dict exists $gate_members [$term getInst]]} {
     dict lappend region_sinks [region_of $term] $term
-  } elseif {[dict exists $gate_members [$term getInst]]} {
-    dict lappend region_gates [region_of $term] $term
   } else {
     lappend gated_pins $term
   }
@@ -289,37 +323,18 @@ set trunk_cells {}
 set trunk_nets [list [list $clock_net 0]]
 set tap_nets {}
 proc grow_trunk {input depth first count} {
-  global block core region_width region_sinks region_gates trunk_y trunk_cell trunk_cells trunk_nets tap_nets tap_count pin_x root_y
+  global block core region_width region_sinks trunk_y trunk_cell trunk_cells trunk_nets tap_nets tap_count pin_x root_y
   set half [expr {$count / 2}]
   set x [expr {round([$core xMin] + ($first + $count / 2.0) * $region_width)}]
   foreach start [list $first [expr {$first + $half}]] {
     set last [expr {$start + $half - 1}]
     set sinks {}
-    set gate_sinks {}
     for {set region $start} {$region <= $last} {incr region} {
       if {[dict exists $region_sinks $region]} {
         lappend sinks {*}[dict get $region_sinks $region]
       }
-      if {[dict exists $region_gates $region]} {
-        lappend gate_sinks {*}[dict get $region_gates $region]
-      }
     }
-    if {![llength $sinks] && ![llength $gate_sinks]} continue
-    if {$half == 1 && [llength $gate_sinks]} {
-      set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] core_clk_gate_trunk_$start]
-      set gate_arm [odb::dbNet_create $block core_clk_gate_tap_$start]
-      $gate_arm setSigType CLOCK
-      [$gate_driver findITerm A] connect $input
-      [output_of $gate_driver] connect $gate_arm
-      place_centred $gate_driver $x [expr {$trunk_y + [[$gate_driver getMaster] getHeight]}]
-      lappend trunk_cells $gate_driver
-      foreach term $gate_sinks {
-        $term disconnect
-        $term connect $gate_arm
-      }
-      lappend tap_nets $gate_arm
-    }
-    if {![llength $sinks] && $half == 1} continue
+    if {![llength $sinks]} continue
     set name core_clk_trunk_${start}_$last
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] $name]
     set arm [odb::dbNet_create $block [expr {$half == 1 ? "core_clk_tap_$start" : "${name}_arm"}]]
@@ -364,7 +379,7 @@ proc hold_trunk {held} {
 hold_trunk 1
 
 # CLOCK TREE
-# The builder works only below the taps and behind the gates and muxes, on the nets named to it. It
+# The builder works only below the taps and behind the clock muxes, on the nets named to it. It
 # balances each of these trees on its own and not one against another.
 # The trees are built from strong cells alone. With the library's small buffers and inverters in them,
 # routing slowed their stages unevenly (0.05 to 0.47 ns, 0.57 ns of skew without derates after
@@ -379,9 +394,7 @@ set built_nets [lmap net $tap_nets { $net getName }]
 foreach term $gated_pins {
   lappend built_nets [[[output_of [$term getInst]] getNet] getName]
 }
-foreach member [dict keys $gate_members] {
-  lappend built_nets [[[output_of $member] getNet] getName]
-}
+
 clock_tree_synthesis -clk_nets $built_nets -max_skew $clock_max_skew -buf_list $clock_cells
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 estimate_parasitics -placement
@@ -440,7 +453,7 @@ foreach size {16 8 4} {
   lappend tap_drivers sky130_fd_sc_hd__clkinv_$size
 }
 set pad_cells {}
-foreach size {4 8 16} {
+foreach size {2 4 8 16} {
   lappend pad_cells sky130_fd_sc_hd__clkbuf_$size
 }
 set pad_tolerance 0.01
@@ -797,13 +810,13 @@ foreach branch $branches {
 }
 
 # GATE TRIM
-# The builder balances the gates of a tap against each other, but a gate with a few registers drives
-# them at once, while one with a hundred drives a tree of its own. Each gate whose registers come
-# more than gate_tolerance under the target takes a weaker gate cell, then up to three clkbuf cells
-# ahead of its clock input, whichever comes nearest. The weaker cell costs no power, so it is tried
-# first and kept where it does as well.
+# The builder balances the gates of a tap against each other, but a gate with one register drives it
+# sooner than one with twelve. Each gate whose registers come more than gate_tolerance under the
+# target takes up to three clkbuf cells ahead of its clock input, whichever count and size comes
+# nearest. The gates keep the strongest cell: a weaker one delays as well, but sdlclkp_1 and
+# sdlclkp_2 left edges of 0.44 to 0.74 ns at their registers after routing (run 28).
 set gate_tolerance 0.05
-set gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set gate_cells {sky130_fd_sc_hd__sdlclkp_4}
 set gate_leads {{}}
 foreach count {1 2 3} {
   foreach cell $pad_cells {
@@ -855,6 +868,18 @@ foreach member [dict keys $gate_members] {
     [lindex $best 1] [llength [lindex $best 2]]]
 }
 puts "cts: $trimmed clock gates trimmed"
+
+# The gates and their delay buffers are held from here on. Repair sized gates for their enables and
+# so moved their registers' clocks, which its own timing did not see: the repair was taken back as
+# worse than it began, and setup stayed at -1.21 ns (run 28).
+foreach member [dict keys $gate_members] {
+  $member setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {[string match *_gate_lead* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 global_connect
 legalize
 

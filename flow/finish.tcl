@@ -49,6 +49,30 @@ foreach {scene mode} $scenes {
   read_spef -corner $scene $::env(STAGE_DIR)/${design}_[lindex [split $scene _] 1].spef
 }
 
+# SRAM ADDRESS AND MASK PINS
+# The constraints cannot give a pin a limit of its own, so the sign-off holds these pins to the
+# design's 1.5 ns. The layout holds them to the Liberty copy's figure, and this stage stops where the
+# extracted wires leave one over it.
+set sram_limit $::env(SRAM_PIN_SLEW)
+set sram_worst 0.0
+set sram_worst_pin ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    set name [[$term getMTerm] getName]
+    if {![regexp {^(addr|wmask)} $name] || [$term getNet] eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/$name] slew_max]
+    if {$slew > $sram_worst} {
+      set sram_worst $slew
+      set sram_worst_pin [$inst getName]/$name
+    }
+  }
+}
+puts [format "finish: SRAM address and mask pins, slowest edge %.3f ns at %s, limit %.2f ns" $sram_worst $sram_worst_pin $sram_limit]
+if {$sram_worst > $sram_limit} {
+  error "finish: SRAM pin $sram_worst_pin has a $sram_worst ns edge, over $sram_limit ns"
+}
+
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $::env(STAGE_DIR)/setup.rpt

@@ -108,6 +108,14 @@ legalize
 set overflow [route_and_count -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt]
 puts "global_route: after repair, overflow $overflow"
 
+# The router ends its rounds early once two of them gain next to nothing, and a repair's incremental
+# route left two single tracks over on met3 at the SRAM pin band (run 28). Where any is left, every
+# net is routed again with the early end off, so that all nets can trade tracks.
+if {$overflow > 0} {
+  set overflow [route_and_count -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt]
+  puts "global_route: routed again, overflow $overflow"
+}
+
 # ANTENNAS
 # A ratio margin of 30 % leaves room for what the detailed routes add to the global ones.
 set antenna_diode sky130_fd_sc_hd__diode_2

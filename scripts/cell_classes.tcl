@@ -15,7 +15,7 @@ set classes {
   diodes        {master {__diode_}}
   antenna       {name {^(antbuf|antload)\d+$}}
   ties          {master {__conb_1$}}
-  trunk         {name {^core_clk_(trunk_\d+_\d+|gate_trunk_\d+|(gate_)?tap_\d+_(pad|lead)\d+)$}}
+  trunk         {name {^core_clk_(trunk_\d+_\d+|tap_\d+_(pad|lead)\d+)$}}
   tree          {name {^clkbuf_}}
   repeaters     {name {_clock_repeater\d+$}}
   gate_copies   {name {_clock_gate\.u_gate_(bank\d+|group\d+)$}}

@@ -1,0 +1,94 @@
+source flow/settings.tcl
+source flow/scenes.tcl
+
+read_stage_scenes
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_modes
+
+# PARASITICS
+# As the finish stage extracts them: the kit's maximum RC rules for the slow corner and the minimum
+# ones for the fast corner.
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $::env(STAGE_DIR)/${design}_$corner.spef
+}
+foreach {scene mode} $scenes {
+  read_spef -corner $scene $::env(STAGE_DIR)/${design}_[lindex [split $scene _] 1].spef
+}
+report_scenes routed
+
+# HOLD
+# The balance moves clock arrivals after the last repair, and the sign-off reads hold at the fast
+# corner up to 45 ps under this extraction (run 29: +0.095 ns here, +0.051 ns in the sign-off, from
+# lane2_data into its lane register in shift). Ends under hold_margin on the extracted wires get
+# hold buffers here, with setup kept.
+set hold_margin 0.15
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+
+# ECO PLACEMENT AND ROUTE
+# Only new and resized cells move, and only their nets lose their wires and are routed again.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set nets {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set drc_report $::env(STAGE_DIR)/drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set faults [check_wiring]
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "eco: [llength $changed] cells added or resized, [llength $nets] nets routed again, $markers router violations, $faults wiring faults"
+if {$markers || $faults} {
+  write_db $::env(STAGE_DIR)/$design.faulty.odb
+  error "eco: $markers router violations and $faults wiring faults left"
+}
+write_stage
+
+# The database is written ahead of this extraction, which drops the router's patches.
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $::env(STAGE_DIR)/${design}_$corner.spef
+}
+foreach {scene mode} $scenes {
+  read_spef -corner $scene $::env(STAGE_DIR)/${design}_[lindex [split $scene _] 1].spef
+}
+report_scenes repaired
