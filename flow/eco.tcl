@@ -33,24 +33,23 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 
 # ECO PLACEMENT AND ROUTE
-# Only new and resized cells move, and only their nets lose their wires and are routed again.
-set changed {}
-set locked {}
+# Detailed placement makes room for the new and resized cells. Those cells, and any cell that it
+# moved, lose the wires of their nets, which are routed again.
+set places [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set places [$inst getName] [$inst getLocation]
 }
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
 set nets {}
 foreach inst $changed {
   foreach term [$inst getITerms] {
