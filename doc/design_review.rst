@@ -7,7 +7,9 @@ architecture plan. R1 to R12 were found in the plan as first written, R13 to
 R18 in the plan with those fixes, and R19 to R28 in the plan as changed after
 R13 to R18. R29 to R33 were found in the plan as changed for closure (the
 ``core_clk`` trunk, the routed balance, the frozen outline and the placement
-without global-route overflow). Every fix is in the specification, and no
+without global-route overflow). R34 to R39 were found in the plan as changed
+for power in release 1.1 (clock gates inside the units, the tree that carries
+them, and the slew limit). Every fix is in the specification, and no
 target was relaxed. Where a finding is wrong as stated, the row gives the
 reason and the check that covers the case. A unit test not in the repository
 is named as such.
@@ -357,3 +359,64 @@ is named as such.
        0.6 ns. The lane targets apply in ``func``. The specification now says
        so.
      - clock report in ``shift`` (``core_clk`` with 9,031 sinks)
+   * - R34
+     - The gate trim slows an early gate with a weaker ``sdlclkp`` and judges
+       only the mean arrival of its registers. ``u_measure_clock_gate`` copies
+       on ``sdlclkp_2`` gave 0.29 to 0.35 ns edges at the slow corner, and after
+       routing ``u_deskew.u_sample_clock_gate`` copies 0.74 ns. The sign-off
+       failed 2,460 register clock pins over 0.15 ns at the typical corner
+       (run 29).
+     - high
+     - The gates keep ``sdlclkp_4`` and are delayed only by ``clkbuf`` cells
+       ahead of them. Copies are split by span (60 um) as well as by count (10),
+       so that a copy drives its registers with a sharp edge.
+     - sign-off clocks check (run 30: 25 of 25, clock slew passes)
+   * - R35
+     - Late gate copies are never sped up, and the balance only raises early
+       groups. Registers behind gates set the latest insertion: 3.374 ns in
+       run 29 and 3.451 ns in run 30 on the finish stage's extraction, against
+       the 3.35 ns that release 1.1 keeps.
+     - medium-high
+     - Open. The gates moved from separate gate taps onto the register taps,
+       where the builder counts the gate's delay (run 30). Insertion stays over
+       3.35 ns; the cause and the attempts are in run 30's record.
+     - clock report, both modes (open)
+   * - R36
+     - The SRAM address and mask pins are held to 0.75 ns only by the layout's
+       copy of their Liberty. The sign-off holds them to the design's 1.5 ns,
+       so a 1.1 ns edge would pass it, where 1.0 failed it.
+     - medium
+     - A constraint cannot give a pin its own limit (the timer refuses a pin
+       in ``set_max_transition``, STA-0100). The finish stage now reports the
+       slowest SRAM address or mask edge and stops above 0.75 ns.
+     - finish stage (run 30: 0.347 ns at ``u_capture.bank1.macro/addr0[1]``)
+   * - R37
+     - At 1.5 ns the launching flops of long paths keep slow edges:
+       ``u_carrier.out_q[0]`` to ``u_gardner_q.swing[15]`` missed by 0.76 ns
+       at the tree stage, with a 0.85 ns edge and 1.26 ns delay at the launch.
+     - medium
+     - Open. The repair at global route closes these paths, but the
+       sign-off's worst register path in run 30 reads +0.271 ns
+       (``u_mf_i.mac[0].unit.weight[0]`` to ``part_low[23]``), under the
+       +0.5 ns that release 1.1 keeps, and ``core_rst_n`` to the lane 3
+       synchronizer misses its 8.0 ns bound by 0.073 ns. The 1.5 ns limit
+       stays for now, because it takes 8,000 repair cells out.
+     - sign-off slack (open)
+   * - R38
+     - The ``~rst_n`` term in eight gate enables is not needed, since the
+       synchronized reset has a falling edge in simulation.
+     - low
+     - Wrong as stated for the simulator of the sign-off's testbench runs,
+       which starts from two-state values: without the term, 7 of the 12
+       testbench runs read configuration registers that never took their
+       reset values. The term stays, and those registers keep their own load
+       condition, so the folded enables equal release 1.0 register by register.
+     - testbench (12 runs), ``make equivalence-release``
+   * - R39
+     - Splitting by count alone makes copies that gate one or two registers,
+       each with buffers ahead of it, which costs more clock power than the
+       1.0 multiplexer it replaced.
+     - low
+     - Open. Run 30 measured the cost: 1,010 copies draw 4.36 mW. The copies
+       grow to 40 registers with a tree behind them in the next attempt.
+     - sign-off power, by cell class (open)

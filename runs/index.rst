@@ -12,7 +12,9 @@ detailed router's violations. The sign-off command's own figures for the recorde
 The RTL is frozen at commit a45176b, from run 18 on. Its scan-ready netlist has 46,707 cells, and
 the floorplan fixes the die at 5290.40 x 1058.08 um (5.000:1, 5.598 mm2) around a core of 5269.76 x
 1036.32 um, at a starting utilization of 44.98% (46.2% on the placed layout). Runs 2 to 18 all
-build this RTL, and so do the later runs.
+build this RTL, and so do the later runs up to 27. From run 29 on the RTL has the clock gates of
+release 1.1, whose reason is the power report of run 27 and which ``make equivalence-release``
+proves equal to the frozen RTL register by register.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +327,58 @@ build this RTL, and so do the later runs.
      - as run 26
      - as run 26
      - r027_power_and_repair_baseline.rst
+   * - 28
+     - 966358c, a0a194a
+     - global route, trials on the 1.0 RTL (stopped on overflow)
+     - +0.666 (tree stage)
+     - 0.000
+     - n/a
+     - 2
+     - n/a
+     - 53,116 (tree stage)
+     - n/a
+     - r028_slew_limit_and_gate_taps.rst
+   * - 29
+     - cc8e749
+     - GDS, sign-off power, slack, clocks, electrical
+     - +0.055
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 51,505
+     - 0.595
+     - r029_gated_rtl_first_layouts.rst
+   * - 30
+     - 767ad6b, 959b161
+     - GDS, sign-off power, slack, clocks, electrical
+     - -0.153
+     - -0.248
+     - +0.158
+     - 0
+     - 0
+     - 54,850
+     - 0.630
+     - r029_gated_rtl_first_layouts.rst
+   * - 31
+     - trial on 959b161
+     - GDS, sign-off power, slack, clocks
+     - -0.834
+     - -3.761
+     - +0.151
+     - 0
+     - 0
+     - 56,493
+     - 0.633
+     - r031_gate_copy_size.rst
+   * - 32
+     - trial on 959b161
+     - balance (hold ECO stopped)
+     - -0.378 (global route)
+     - -13.725
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - r031_gate_copy_size.rst
