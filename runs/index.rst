@@ -382,3 +382,25 @@ proves equal to the frozen RTL register by register.
      - n/a
      - n/a
      - r031_gate_copy_size.rst
+   * - 34
+     - trial on 5acdd85
+     - global route (stopped on overflow)
+     - +0.493 (tree stage)
+     - 0.000
+     - +0.405 (tree stage)
+     - 2
+     - n/a
+     - 52,875 (tree stage)
+     - n/a
+     - r031_gate_copy_size.rst
+   * - 33
+     - 1a5285a
+     - GDS, whole sign-off (SIGNOFF FAIL: slack, rebuilt, record)
+     - -0.153
+     - -0.248
+     - +0.158
+     - 0
+     - 0
+     - 54,850
+     - 0.630
+     - r033_main_line_whole_signoff.rst

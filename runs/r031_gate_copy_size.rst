@@ -1,5 +1,5 @@
-Runs 31 and 32: larger gate copies with trees behind them
-=========================================================
+Runs 31, 32 and 34: larger gate copies with trees behind them
+=============================================================
 
 Run 30 showed that 1,010 gate copies of at most 10 registers, and the tree that reaches them, drew
 more clock power (29.6 mW) than the gates saved in the registers. Runs 31 and 32 try fewer copies,
@@ -39,3 +39,13 @@ the trunk at points that come early enough for that tree, as release 1.0 hung it
 capture copies by arrival. Release 1.0's chains of ``clkbuf_16`` would cost too much for some 300
 copies, so the copies of one region would share an early tap net of their own. That is the next
 attempt, and it is not built yet.
+
+Run 34 tried that next step in part: copies of up to 40 registers with trees behind them, on a
+gate tap for each region driven by a ``clkinv_16`` from the trunk's first-level arm, so that the
+gate taps start about two trunk stages early. At full speed the gate taps came at 2.12 to 2.84 ns,
+against 2.22 to 2.64 ns for the register taps, so the copies' trees fit. But the six gate drivers
+on each first-level arm slowed the trunk, the lane muxes could come no earlier than 3.094 ns in
+``shift``, and that set the target of every tap: the tree stage read 2.540 to 3.326 ns (0.787 ns).
+Global route then left 2 tracks of overflow (met1 near ``u_regs`` at (1680, 776) um, and near the
+CIC gate copies at (907, 873) um) and stopped. The gate taps need an early net of their own, fed
+by one cell on the arm, so that the trunk keeps its load.
