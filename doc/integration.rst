@@ -184,7 +184,7 @@ starts at the pin's clock edge plus the block's mean latency from the table
 above (about 3.05 ns for ``core_clk`` and 1.15 to 1.32 ns for the lane clocks
 at the slow corner). Every minimum delay is 0. Inputs are driven by
 sky130_fd_sc_hd__buf_4, outputs load 10 fF, and no transition may exceed
-1.5 ns, the kit's own limit.
+0.75 ns.
 
 =========================================  ==============  ========  ======  =======
 Ports                                      Clock           Mode      Input   Output
@@ -274,10 +274,10 @@ ways.
   Every path through an SRAM, in the block's sign-off and in the delivered
   timing models, is an estimate. The SDC gives the SRAMs twice the cells'
   derate, 10% early and late.
-* The Liberty copy raises the 0.04 ns transition limit on the address and mask
+* The Liberty copy drops the 0.04 ns transition limit on the address and mask
   pins, which no cell of the kit meets and at which the setup and hold tables
-  stop, to 0.75 ns, and the layout holds those pins to it. The sign-off lists
-  them as a macro pin exception and holds them to the constraints' 1.5 ns.
+  stop. Those pins are held to the block's 0.75 ns instead, and the sign-off
+  lists them as a macro pin exception.
 * The LEF copy gives every SRAM input pin an antenna gate area of 0.06 um2,
   where the kit's LEF gives none. Its basis is stated under SRAM views
   below.
@@ -288,10 +288,9 @@ SRAM views
 The layout and the sign-off read run-time copies of the kit's SRAM views,
 which the Makefile makes from the kit's files with two changes.
 
-- The Liberty's 0.04 ns transition limit on the address and mask pins, which
-  no cell of the kit meets, becomes 0.75 ns, half the kit's 1.5 ns limit that
-  the SDC sets on every other pin. The layout's repair holds the SRAM pins to
-  it, and the sign-off to the SDC's 1.5 ns.
+- The Liberty loses the 0.04 ns transition limit on the address and mask
+  pins, which no cell of the kit meets. The SDC holds those pins to the
+  block's 0.75 ns slew limit instead.
 - The LEF gets an antenna gate area of 0.06 um2 on every input pin. The
   kit's LEF gives none, and the antenna checks would then pass any wire on
   an SRAM input.
