@@ -298,6 +298,41 @@ if {[llength $loose]} {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
+# RELEASE 1.0 PIN POSITIONS
+# Each pin keeps the shape that the placer gave it and is moved to the centre and layer that
+# release 1.0 gave it, so that the block drops into the chip in place of that release. The placer
+# alone moved core_clk by 8.3 um and the scan outputs, which follow the netlist's chain order
+# (run 33). The shape is moved as it is, since place_pin rounds a pin's half length to the grid and
+# left the top and bottom pins 2 nm outside the die, off the routing grid (run 35).
+set pin_table [open flow/pin_positions.txt]
+set moved 0
+foreach line [split [read $pin_table] \n] {
+  if {![regexp {^(north|south|east|west)\s+\d+\s+(\S+)\s+(met\d)\s+([-0-9.]+)\s+([-0-9.]+)$} $line -> edge name layer x y]} continue
+  # The supply pins are the ends of the straps, which the power grid makes.
+  if {$name in {VPWR VGND}} continue
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "floorplan: release 1.0 pin $name is not a port"
+  }
+  set pin [lindex [$port getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set shift_x [expr {[dbu $x] - ([$box xMin] + [$box xMax]) / 2}]
+  set shift_y [expr {[dbu $y] - ([$box yMin] + [$box yMax]) / 2}]
+  set corners [list [expr {[$box xMin] + $shift_x}] [expr {[$box yMin] + $shift_y}] \
+    [expr {[$box xMax] + $shift_x}] [expr {[$box yMax] + $shift_y}]]
+  odb::dbBPin_destroy $pin
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$corners
+  $pin setPlacementStatus PLACED
+  incr moved
+}
+close $pin_table
+set signal_ports [lmap port [$block getBTerms] { expr {[$port getSigType] in {POWER GROUND} ? [continue] : $port} }]
+if {$moved != [llength $signal_ports]} {
+  error "floorplan: $moved of [llength $signal_ports] pins found in the release 1.0 table"
+}
+puts "floorplan: $moved pins at their release 1.0 positions"
+
 # LANE REGIONS
 # Each lane receiver, with both pointer domains, its synchronizers, clock mux and reset synchronizer,
 # stays under its own pins, so that its Gray buses stay short. What runs far is core-side data.
