@@ -39,6 +39,12 @@ set_output_delay {*}$core_clock -max 5.0 [get_ports {result_data[*] result_valid
 set_output_delay {*}$core_clock -min 0.0 [get_ports {result_data[*] result_valid result_last}]
 
 # LANES
+# The layout holds each Gray bit to a tighter bound than the crossing needs, so that the bits of a
+# bus reach their synchronizer within the 1.0 ns spread limit of each other. One bit of a bus with
+# a 1.5 ns edge on its way came 1.055 ns after the others (run 33). With the layout's 0.5 ns setup
+# margin, repair aims at 1.5 ns, and the bits take 0.8 to 1.5 ns at the slow corner.
+set gray_bound [expr {[info exists ::layout_budgets] && $::layout_budgets ? 2.0 : 8.0}]
+
 foreach lane {0 1 2 3} {
   set lane_clock [at_mean_arrival lane${lane}_clk]
   set lane_inputs [get_ports [list lane${lane}_data\[*\] lane${lane}_ctrl lane${lane}_valid]]
@@ -48,7 +54,7 @@ foreach lane {0 1 2 3} {
   # Gray write pointer and Gray occupancy record into the core: one bit changes per step, so each
   # bit only needs to reach the first synchronizer stage within the bound, not within a core cycle.
   set gray_to_core [get_pins [list u_lane${lane}.u_write_ptr_sync.stage\[0\]*/D u_lane${lane}.u_peak_sync.stage\[0\]*/D]]
-  set_max_delay 8.0 -ignore_clock_latency -to $gray_to_core
+  set_max_delay $gray_bound -ignore_clock_latency -to $gray_to_core
   # The synchronizers sample at any phase, so hold across the crossing means nothing.
   set_false_path -hold -to $gray_to_core
 
@@ -68,7 +74,7 @@ foreach lane {0 1 2 3} {
 
   # Gray read pointer into the lane domain: one bit changes per step.
   set gray_to_lane [get_pins u_lane${lane}.u_read_ptr_sync.stage\[0\]*/D]
-  set_max_delay 8.0 -ignore_clock_latency -to $gray_to_lane
+  set_max_delay $gray_bound -ignore_clock_latency -to $gray_to_lane
   # The synchronizer samples at any phase, so hold across the crossing means nothing.
   set_false_path -hold -to $gray_to_lane
 

@@ -23,6 +23,7 @@ proc scene_libraries {scene} {
 
 # A constraint that matches nothing is a fault of the run, not a warning.
 proc read_modes {} {
+  set ::layout_budgets 1
   foreach {mode sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
     with_output_to_variable text { read_sdc -mode $mode $sdc }
     puts -nonewline $text
