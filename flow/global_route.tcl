@@ -39,12 +39,13 @@ estimate_parasitics -global_routing
 report_scenes routed
 
 # REPAIR ON GLOBAL ROUTES
-# Both corners and both modes, with the hold margin of the clock tree stage. Register paths that met
-# here by less than 0.2 ns missed by up to 0.19 ns on extracted wires, hence the setup margin.
+# Both corners and both modes, with the hold margin of the clock tree stage. The setup margin is the
+# specification's 0.5 ns: the flow's extraction reads setup about 0.06 ns under the sign-off's
+# (run 29), so what meets here meets there.
 # Slew and load keep a tenth of their limits in hand: a scan input at 0.74 ns here ended at 0.76 ns,
 # over the 0.75 ns limit, on extracted wires.
 set hold_margin 0.15
-set setup_margin 0.20
+set setup_margin 0.50
 set limit_margin 10                     ;# percent
 keep_test_trees
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
@@ -54,9 +55,10 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 # BUFFER CHAINS
 # A failing path that is nothing but buffers from a port was buffered after placement for short
 # wires, at a buffer every 150 um or so. Its buffers go, and repair buffers it again on the global
-# routes (7.5 ns from core_rst_n to the lane 3 synchronizer before, 5.1 ns after).
+# routes (7.5 ns from core_rst_n to the lane 3 synchronizer before, 5.1 ns after). Paths under the
+# setup margin count as failing: at +0.1 ns here, that path missed by 0.073 ns at sign-off (run 33).
 set chains {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 -endpoint_path_count 1] {
   set cells {}
   set only_buffers 1
   foreach point [lrange [get_property $path points] 1 end] {
