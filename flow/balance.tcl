@@ -20,7 +20,8 @@ extract_wires routed
 # The clock gates and their delay buffers were held through the repairs after the tree. Here they
 # may take a buffer ahead of them or another size.
 foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [string match *_gate_lead* [$inst getName]]} {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [string match *_gate_lead* [$inst getName]]
+      || [regexp {\.u_gate(_\w+)?_leaf\d+$} [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }

@@ -122,26 +122,30 @@ proc output_of {inst} {
 # GATE COPIES
 # Behind one gate, the measure unit's 1,136 registers took a tree of 1.39 ns, for which no trunk
 # point is early enough. Each gate's registers are therefore split by region, and a group of more
-# than 10 is halved across its longer side until none is. The gate keeps the largest group and every
-# other group gets a copy of the gate. Each gate and copy stands in the middle of its registers,
-# takes its clock from the gate tap of its region and drives its registers without a tree: an
-# sdlclkp_4 reaches the sign-off's 0.15 ns edge at the typical corner at about 0.045 pF, ten
-# registers and their wires. With twelve and the weaker gates of the trim, 2,460 register clock pins
-# were over it (run 29). With groups of up to 100, the copies drove trees of their own and the measure unit's
-# registers came 0.5 ns after the other taps' fastest. With 24, the builder put a buffer behind every
-# copy, and after routing those registers were the latest of the die by 0.2 ns (run 28).
-set gate_group_limit 10
+# than gate_group_limit is halved across its longer side until none is. The gate keeps the largest
+# group and every other group gets a copy of the gate, which stands in the middle of its registers
+# and takes its clock from a gate tap of its region. Copies of at most 10 registers drew 29.6 mW of
+# clock power, more than the gates saved (run 30), because every copy's clock pin toggles on every
+# edge. A copy therefore takes up to 32 registers and drives them through leaves of its own.
+set gate_group_limit 32
+set gate_group_span [dbu 200.0]
 
-# A group is also halved while its registers span more than gate_group_span, width and height
-# together: twelve capture registers spread along the SRAM row gave a 0.40 ns edge at the slow corner.
-set gate_group_span [dbu 60.0]
+# A group of up to 10 registers within 60 um is driven by its gate alone: an sdlclkp_4 reaches the
+# sign-off's 0.15 ns edge at the typical corner at about 0.045 pF (run 29). A larger group is split
+# into leaves of up to 16 registers within 150 um, each behind a clkbuf_16 at its middle, as the
+# builder's own leaves are. Leaves within 60 um held 5 registers on average (run 35).
+set direct_limit 10
+set direct_span [dbu 60.0]
+set leaf_limit 16
+set leaf_span [dbu 150.0]
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
 
-proc split_group {terms} {
+proc split_group {terms limit span} {
   set xs [lmap term $terms { lindex [term_xy $term] 0 }]
   set ys [lmap term $terms { lindex [term_xy $term] 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $terms] == 1 || ([llength $terms] <= $::gate_group_limit && $width + $height <= $::gate_group_span)} {
+  if {[llength $terms] == 1 || ([llength $terms] <= $limit && $width + $height <= $span)} {
     return [list $terms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -149,7 +153,18 @@ proc split_group {terms} {
     expr {[lindex [term_xy $a] $axis] - [lindex [term_xy $b] $axis]}
   }} $axis] $terms]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_group [lrange $sorted 0 $half-1]] [split_group [lrange $sorted $half end]]
+  concat [split_group [lrange $sorted 0 $half-1] $limit $span] [split_group [lrange $sorted $half end] $limit $span]
+}
+
+proc centre_of {terms} {
+  set x 0
+  set y 0
+  foreach term $terms {
+    lassign [term_xy $term] term_x term_y
+    incr x [expr {$term_x / [llength $terms]}]
+    incr y [expr {$term_y / [llength $terms]}]
+  }
+  list $x $y
 }
 
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -161,6 +176,7 @@ foreach term [$clock_net getITerms] {
 }
 puts "cts: [llength $gates] clock gates on core_clk"
 set gate_families [dict create]         ;# gate to itself and its copies
+set leaf_count 0
 foreach gate $gates {
   set regions [dict create]
   foreach term [loads_of [[output_of $gate] getNet]] {
@@ -168,7 +184,7 @@ foreach gate $gates {
   }
   set groups {}
   dict for {region terms} $regions {
-    lappend groups {*}[split_group $terms]
+    lappend groups {*}[split_group $terms $gate_group_limit $gate_group_span]
   }
   set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $groups]
   set family [list $gate]
@@ -176,6 +192,7 @@ foreach gate $gates {
   foreach terms $groups {
     if {$index == 0} {
       set member $gate
+      set net [[output_of $gate] getNet]
     } else {
       set name [$gate getName]_group$index
       set member [odb::dbInst_create $block [$gate getMaster] $name]
@@ -191,19 +208,34 @@ foreach gate $gates {
       }
       lappend family $member
     }
-    set x 0
-    set y 0
-    foreach term $terms {
-      lassign [term_xy $term] term_x term_y
-      incr x [expr {$term_x / [llength $terms]}]
-      incr y [expr {$term_y / [llength $terms]}]
+    set leaves {}
+    if {[llength [split_group $terms $direct_limit $direct_span]] > 1} {
+      set leaves [split_group $terms $leaf_limit $leaf_span]
+      set leaf_index 0
+      foreach leaf_terms $leaves {
+        set leaf_name [$member getName]_leaf[incr leaf_index]
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] $leaf_name]
+        set leaf_net [odb::dbNet_create $block ${leaf_name}_clock]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm X] connect $leaf_net
+        foreach term $leaf_terms {
+          $term disconnect
+          $term connect $leaf_net
+        }
+        place_centred $leaf {*}[centre_of $leaf_terms]
+        incr leaf_count
+      }
     }
+    lassign [centre_of $terms] x y
     place_centred $member $x $y
-    puts [format "cts: %s at (%.1f, %.1f) among %d clock pins" [$member getName] [um $x] [um $y] [llength $terms]]
+    puts [format "cts: %s at (%.1f, %.1f) among %d clock pins, %d leaves" [$member getName] [um $x] [um $y] \
+      [llength $terms] [llength $leaves]]
     incr index
   }
   dict set gate_families $gate $family
 }
+puts "cts: [llength [concat {*}[dict values $gate_families]]] clock gates and copies, $leaf_count leaves"
 
 # SCAN ENABLE AT THE CLOCK GATES
 # Every clock gate and copy takes the test enable from the nearest net of the scan_en tree that
@@ -292,23 +324,33 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 lassign [term_xy [lindex [$clock_port getBPins] 0]] pin_x pin_y
 set root_y [expr {min($pin_y, [$core yMax]) - [dbu 3.0]}]
 
-# The clock gates and their copies join the registers of their region on its tap. The builder
-# balances the registers behind a gate against the others with the gate's own delay counted, and
-# the copies are small enough to drive their registers without a tree of their own. On separate
-# gate taps beside the register taps, the gates' trees were a level deeper than the registers' and
-# set the latency of every tap (run 29). The clock muxes on the pin's net are hung on the trunk
-# after the tree, by arrival.
+# The clock gates and their copies of each region take gate taps of their own, fed from the trunk
+# two stages ahead of the register taps, each of which drives up to gate_tap_limit gates without a
+# tree. A gate and its leaf add about 0.7 ns, which the builder made up with two
+# more levels under every register tap when the gates shared those taps (tree stage at 3.09 ns
+# against 2.92 ns), and with two levels of its own under a gate tap of a whole region (3.42 ns,
+# run 35). Hung on the register trunk, the gate taps loaded it and set the clock muxes late, by
+# 0.3 ns with six clkinv_16 on each first-level arm (run 34) and by 0.5 ns with 52 clkbuf_16 on the
+# second-level arms (run 35). A gate trunk of clkbuf_16 from the pin came 0.5 ns later than the
+# second-level arms (run 35). The clock muxes on the pin's net are hung on the trunk after the
+# tree, by arrival.
+set gate_tap_limit 8
+set gate_tap_span [dbu 400.0]
 set gate_members [dict create]
 dict for {gate family} $gate_families {
   foreach member $family {
     dict set gate_members $member 1
   }
 }
+set gate_tap_cell sky130_fd_sc_hd__clkbuf_16
 set region_sinks [dict create]
+set region_gates [dict create]
 set gated_pins {}
 foreach term [loads_of $clock_net] {
-  if {[dict exists $register_pins $term] || [dict exists $gate_members [$term getInst]]} {
+  if {[dict exists $register_pins $term]} {
     dict lappend region_sinks [region_of $term] $term
+  } elseif {[dict exists $gate_members [$term getInst]]} {
+    dict lappend region_gates [region_of $term] $term
   } else {
     lappend gated_pins $term
   }
@@ -317,24 +359,72 @@ foreach term $gated_pins {
   $term disconnect
 }
 
-# A node spans count regions from first on, and an arm without registers below it is left out.
-# Each net is kept with its count of inversions from the pin.
+# A node spans count regions from first on, and an arm without registers or gates below it is left
+# out. Each net is kept with its count of inversions from the pin.
 set trunk_cells {}
 set trunk_nets [list [list $clock_net 0]]
 set tap_nets {}
+set gate_taps [dict create]
+proc region_span_has {sinks first last} {
+  for {set region $first} {$region <= $last} {incr region} {
+    if {[dict exists $sinks $region]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# GATE TAPS
+# Each region with gates takes one clkbuf_16 at the end of its second-level arm, whose net runs to
+# the middle of the region, where the region's gate taps stand. Each gate tap is a clkbuf_16 that
+# drives up to gate_tap_limit gates without a tree. With one such cell for four regions and the
+# gate taps at the arm's end, the 19 inputs on it came late and global route overflowed there
+# (run 35).
+set gate_trunk_nets {}
+proc grow_gate_taps {input first x} {
+  global block core region_width region_gates trunk_y trunk_cells tap_nets gate_tap_cell gate_taps gate_trunk_nets
+  for {set region $first} {$region < $first + 4} {incr region} {
+    if {![dict exists $region_gates $region]} continue
+    set node [odb::dbInst_create $block [[ord::get_db] findMaster $gate_tap_cell] core_clk_gate_trunk_${region}_$region]
+    set node_net [odb::dbNet_create $block core_clk_gate_trunk_${region}_${region}_arm]
+    $node_net setSigType CLOCK
+    [$node findITerm A] connect $input
+    [output_of $node] connect $node_net
+    place_centred $node $x $trunk_y
+    lappend trunk_cells $node
+    lappend gate_trunk_nets $node_net
+    set centre_x [expr {round([$core xMin] + ($region + 0.5) * $region_width)}]
+    set index 0
+    foreach terms [split_group [dict get $region_gates $region] $::gate_tap_limit $::gate_tap_span] {
+      set name ${region}_[incr index]
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster $gate_tap_cell] core_clk_trunk_gate_$name]
+      set gate_tap [odb::dbNet_create $block core_clk_gate_tap_$name]
+      $gate_tap setSigType CLOCK
+      [$driver findITerm A] connect $node_net
+      [output_of $driver] connect $gate_tap
+      place_centred $driver $centre_x $trunk_y
+      lappend trunk_cells $driver
+      foreach term $terms {
+        $term disconnect
+        $term connect $gate_tap
+      }
+      lappend tap_nets $gate_tap
+      dict set gate_taps $gate_tap 1
+    }
+  }
+}
+
 proc grow_trunk {input depth first count} {
-  global block core region_width region_sinks trunk_y trunk_cell trunk_cells trunk_nets tap_nets tap_count pin_x root_y
+  global block core region_width region_sinks region_gates trunk_y trunk_cell trunk_cells trunk_nets tap_nets \
+    tap_count pin_x root_y
   set half [expr {$count / 2}]
   set x [expr {round([$core xMin] + ($first + $count / 2.0) * $region_width)}]
+  if {$count == 4 && [region_span_has $region_gates $first [expr {$first + 3}]]} {
+    grow_gate_taps $input $first $x
+  }
   foreach start [list $first [expr {$first + $half}]] {
     set last [expr {$start + $half - 1}]
-    set sinks {}
-    for {set region $start} {$region <= $last} {incr region} {
-      if {[dict exists $region_sinks $region]} {
-        lappend sinks {*}[dict get $region_sinks $region]
-      }
-    }
-    if {![llength $sinks]} continue
+    if {![region_span_has $region_sinks $start $last] && ($half == 1 || ![region_span_has $region_gates $start $last])} continue
     set name core_clk_trunk_${start}_$last
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] $name]
     set arm [odb::dbNet_create $block [expr {$half == 1 ? "core_clk_tap_$start" : "${name}_arm"}]]
@@ -348,7 +438,7 @@ proc grow_trunk {input depth first count} {
     }
     lappend trunk_cells $driver
     if {$half == 1} {
-      foreach term $sinks {
+      foreach term [dict get $region_sinks $start] {
         $term disconnect
         $term connect $arm
       }
@@ -360,13 +450,17 @@ proc grow_trunk {input depth first count} {
   }
 }
 grow_trunk $clock_net 0 0 $tap_count
-puts [format "cts: trunk of %d %s along y %.1f um, %d taps of %.1f um" [llength $trunk_cells] $trunk_cell [um $trunk_y] \
-  [llength $tap_nets] [um $region_width]]
+
+puts [format "cts: trunk of %d cells along y %.1f um, %d taps of %.1f um, %d of them for clock gates" [llength $trunk_cells] \
+  [um $trunk_y] [llength $tap_nets] [um $region_width] [dict size $gate_taps]]
 
 # Double width and spacing on met3 and met4, the clock layers, keep the trunk's delay steady.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach item $trunk_nets {
   assign_ndr -ndr clock_trunk -net [[lindex $item 0] getName]
+}
+foreach net $gate_trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 global_connect
 legalize
@@ -390,7 +484,7 @@ foreach size {4 6 8 12 16} {
   lappend clock_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
 lappend clock_cells sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-set built_nets [lmap net $tap_nets { $net getName }]
+set built_nets [lmap net $tap_nets { expr {[dict exists $gate_taps $net] ? [continue] : [$net getName]} }]
 foreach term $gated_pins {
   lappend built_nets [[[output_of [$term getInst]] getNet] getName]
 }
@@ -449,8 +543,14 @@ foreach net $tap_nets {
 # tap alone gave 0.88 ns edges at sign-off, over the 0.75 ns limit, so every choice keeps the edges
 # on the tap's own nets within 0.35 ns on the estimates.
 set tap_drivers {}
+set gate_tap_drivers {}
 foreach size {16 8 4} {
   lappend tap_drivers sky130_fd_sc_hd__clkinv_$size
+  lappend gate_tap_drivers sky130_fd_sc_hd__clkbuf_$size
+}
+
+proc drivers_of_tap {net} {
+  expr {[dict exists $::gate_taps $net] ? $::gate_tap_drivers : $::tap_drivers}
 }
 set pad_cells {}
 foreach size {2 4 8 16} {
@@ -552,7 +652,7 @@ proc tap_mean {net} {
 proc fastest_taps {} {
   hold_trunk 0
   foreach net $::tap_nets {
-    set_tap $net [lindex $::tap_drivers 0] {} {}
+    set_tap $net [lindex [drivers_of_tap $net] 0] {} {}
   }
   hold_trunk 1
   set latest 0.0
@@ -563,7 +663,7 @@ proc fastest_taps {} {
 }
 
 proc balance_taps {} {
-  global tap_nets tap_drivers pad_cells pad_tolerance target
+  global tap_nets pad_cells pad_tolerance target
   set fastest [lindex $pad_cells end]
   set tails {{}}
   foreach lead [list {} [list $fastest] [list $fastest $fastest]] {
@@ -573,6 +673,7 @@ proc balance_taps {} {
   }
   hold_trunk 0
   foreach net $tap_nets {
+    set tap_drivers [drivers_of_tap $net]
     set_tap $net [lindex $tap_drivers 0] {} {}
     set start [tap_mean $net]
     set best [list [expr {abs($target - $start)}] [lindex $tap_drivers 0] {} {}]
@@ -843,10 +944,11 @@ proc set_gate {member cell leads} {
   }
 }
 
+
 set trimmed 0
+estimate_parasitics -placement
 foreach member [dict keys $gate_members] {
   set pins [sample [registers_below [[output_of $member] getNet]]]
-  estimate_parasitics -placement
   set start [mean_late $pins]
   if {$target - $start <= $gate_tolerance} continue
   set best [list [expr {$target - $start}] [[$member getMaster] getName] {}]
@@ -862,9 +964,10 @@ foreach member [dict keys $gate_members] {
     if {[lindex $best 0] <= $gate_tolerance} break
   }
   set_gate $member {*}[lrange $best 1 end]
+  estimate_parasitics -placement
   incr trimmed
   puts [format "cts: %s, %d registers from %.3f ns to %.3f ns against %.3f ns (%s, %d buffers ahead)" \
-    [$member getName] [llength [registers_below [[output_of $member] getNet]]] $start [expr {$target - [lindex $best 0]}] $target \
+    [$member getName] [llength [registers_below [[output_of $member] getNet]]] $start [mean_late $pins] $target \
     [lindex $best 1] [llength [lindex $best 2]]]
 }
 puts "cts: $trimmed clock gates trimmed"
@@ -876,7 +979,7 @@ foreach member [dict keys $gate_members] {
   $member setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
-  if {[string match *_gate_lead* [$inst getName]]} {
+  if {[string match *_gate_lead* [$inst getName]] || [regexp {\.u_gate(_\w+)?_leaf\d+$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -896,7 +999,7 @@ report_clock_trees tree
 # placement estimates and extracted wires. Setup keeps a margin as well, because paths between the
 # two halves of the trunk share only the pin's net and bear the full 5% derates on both sides.
 set hold_margin 0.15
-set setup_margin 0.20
+set setup_margin 0.50
 keep_test_trees
 repair_design
 keep_test_trees

@@ -15,11 +15,12 @@ set classes {
   diodes        {master {__diode_}}
   antenna       {name {^(antbuf|antload)\d+$}}
   ties          {master {__conb_1$}}
-  trunk         {name {^core_clk_(trunk_\d+_\d+|tap_\d+_(pad|lead)\d+)$}}
+  trunk         {name {^core_clk_(trunk_\d+_\d+|trunk_gate_\d+_\d+|gate_trunk_\d+_\d+|(gate_)?tap_\d+(_\d+)?_(pad|lead)\d+)$}}
   tree          {name {^clkbuf_}}
   repeaters     {name {_clock_repeater\d+$}}
   gate_copies   {name {_clock_gate\.u_gate_(bank\d+|group\d+)$}}
   gate_leads    {name {_gate_lead\d+$}}
+  gate_leaves   {name {\.u_gate(_\w+)?_leaf\d+$}}
   balance       {name {^clock_balance_\d+$}}
   ports         {name {^(input|output)\d+$}}
   hold          {name {^hold\d+$}}
@@ -37,6 +38,7 @@ set labels {
   repeaters     "clock branch repeaters"
   gate_copies   "clock gate copies"
   gate_leads    "clock gate delay buffers"
+  gate_leaves   "clock gate leaves"
   balance       "clock balance buffers"
   ports         "port buffers"
   hold          "hold buffers"

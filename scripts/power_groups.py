@@ -303,9 +303,11 @@ classes = [
     ("diodes", "master", r"__diode_"),
     ("antenna", "name", r"^(antbuf|antload)\d+$"),
     ("ties", "master", r"__conb_1$"),
-    ("trunk", "name", r"_clk_(trunk_\d+_\d+|tap_\d+_(pad|lead)\d+)$"),
+    ("trunk", "name", r"_clk_(trunk_\d+_\d+|trunk_gate_\d+_\d+|gate_trunk_\d+_\d+|(gate_)?tap_\d+(_\d+)?_(pad|lead)\d+)$"),
     ("tree", "name", r"^clkbuf_"),
     ("repeaters", "name", r"_clock_repeater\d+$"),
+    ("gate_leads", "name", r"_gate_lead\d+$"),
+    ("gate_leaves", "name", r"\.u_gate(_\w+)?_leaf\d+$"),
     ("balance", "name", r"^clock_balance_\d+$"),
     ("ports", "name", r"^(input|output)\d+$"),
     ("hold", "name", r"^hold\d+$"),
@@ -317,7 +319,8 @@ classes = [
 class_labels = {
     "diodes": "antenna diodes", "antenna": "antenna repeaters and loads", "ties": "tie cells",
     "trunk": "clock trunk and tap cells", "tree": "clock tree builder", "repeaters": "clock branch repeaters",
-    "gates": "clock gates", "gate_copies": "clock gate copies", "balance": "clock balance buffers",
+    "gates": "clock gates", "gate_copies": "clock gate copies",
+    "gate_leads": "clock gate delay buffers", "gate_leaves": "clock gate leaves", "balance": "clock balance buffers",
     "ports": "port buffers", "hold": "hold buffers", "test": "scan_en and test_mode buffers",
     "repair": "setup and electrical repair", "remapped": "restructured logic",
     "synthesized": "synthesized cells", "other": "other cells", "physical": "fill, tap and decap",
@@ -525,7 +528,7 @@ clock_total = total(groups["clock"])
 by_class = defaultdict(list)
 for name in groups["clock"]:
     by_class[class_of[name]].append(name)
-order = ["trunk", "tree", "gates", "gate_copies", "repeaters", "balance"]
+order = ["trunk", "tree", "gates", "gate_copies", "gate_leads", "gate_leaves", "repeaters", "balance"]
 for label in order + sorted(set(by_class) - set(order)):
     names = by_class.get(label, [])
     used = Counter(re.sub(r"^sky130_fd_sc_hd__", "", instances[name][0]) for name in names)
