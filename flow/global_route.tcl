@@ -118,6 +118,47 @@ if {$overflow > 0} {
   puts "global_route: routed again, overflow $overflow"
 }
 
+# HOT SPOTS
+# Now and then a single gcell stays one track over, among data-path cells that repair has upsized
+# (run 36: the CIC at (962, 852) um and a capture bank's read data at (2411, 500) um). The cells
+# within spread_reach of each such gcell take spread_padding free sites on each side, are legalized
+# again, and their nets are routed again. An incremental route keeps the overflow already in its
+# routes, so every net is routed again where any is left.
+set spread_reach [dbu 10.0]
+set spread_padding [expr {$cell_padding + 2}]
+for {set round 1} {$round <= 3 && $overflow > 0} {incr round} {
+  set report [open $::env(STAGE_DIR)/congestion.rpt]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
+  close $report
+  set crowded [dict create]
+  foreach {whole x0 y0 x1 y1} $boxes {
+    set left [expr {[dbu $x0] - $spread_reach}]
+    set bottom [expr {[dbu $y0] - $spread_reach}]
+    set right [expr {[dbu $x1] + $spread_reach}]
+    set top [expr {[dbu $y1] + $spread_reach}]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+        dict set crowded $inst 1
+      }
+    }
+  }
+  if {![dict size $crowded]} {
+    error "global_route: no cells found at the overflowing gcells"
+  }
+  foreach inst [dict keys $crowded] {
+    dpl::set_padding_inst $inst $spread_padding $spread_padding
+  }
+  global_route -start_incremental
+  legalize
+  set overflow [route_and_count -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt]
+  if {$overflow > 0} {
+    set overflow [route_and_count -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt]
+  }
+  puts "global_route: hot spots, round $round, [dict size $crowded] cells spread, overflow $overflow"
+}
+
 # ANTENNAS
 # A ratio margin of 30 % leaves room for what the detailed routes add to the global ones.
 set antenna_diode sky130_fd_sc_hd__diode_2
