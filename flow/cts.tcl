@@ -193,9 +193,6 @@ foreach gate $gates {
     if {$index == 0} {
       set member $gate
       set net [[output_of $gate] getNet]
-      # Marked as a clock net like the copies' own, or the balance finds no clock input on the
-      # gate's leaves and leaves them early (0.31 ns under its floor, run 35).
-      $net setSigType CLOCK
     } else {
       set name [$gate getName]_group$index
       set member [odb::dbInst_create $block [$gate getMaster] $name]
