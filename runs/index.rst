@@ -404,3 +404,25 @@ proves equal to the frozen RTL register by register.
      - 54,850
      - 0.630
      - r033_main_line_whole_signoff.rst
+   * - 35
+     - 0fcde41
+     - GDS, sign-off's power, slack, clocks and electrical checks
+     - +0.265
+     - 0.000
+     - +0.148
+     - 0
+     - 0
+     - 54,270
+     - 0.613
+     - r035_gate_taps_and_leaves.rst
+   * - 36
+     - 397b067
+     - GDS, whole sign-off (SIGNOFF FAIL: antenna, and slack on its pending row alone; open: rebuilt, record)
+     - +0.265
+     - 0.000
+     - +0.148
+     - 0
+     - 0
+     - 54,270
+     - 0.613
+     - r035_gate_taps_and_leaves.rst
