@@ -9,7 +9,8 @@ R13 to R18. R29 to R33 were found in the plan as changed for closure (the
 ``core_clk`` trunk, the routed balance, the frozen outline and the placement
 without global-route overflow). R34 to R39 were found in the plan as changed
 for power in release 1.1 (clock gates inside the units, the tree that carries
-them, and the slew limit). Every fix is in the specification, and no
+them, and the slew limit). R40 to R49 were found in the tree of gate copies
+with leaves on gate taps of their own (run 35). Every fix is in the specification, and no
 target was relaxed. Where a finding is wrong as stated, the row gives the
 reason and the check that covers the case. A unit test not in the repository
 is named as such.
@@ -417,6 +418,98 @@ is named as such.
        each with buffers ahead of it, which costs more clock power than the
        1.0 multiplexer it replaced.
      - low
-     - Open. Run 30 measured the cost: 1,010 copies draw 4.36 mW. The copies
-       grow to 40 registers with a tree behind them in the next attempt.
-     - sign-off power, by cell class (open)
+     - Copies now take up to 32 registers, through ``clkbuf_16`` leaves of up
+       to 16 where they are more than 10 or spread over 60 um. Run 30's 1,010
+       copies drew 4.36 mW, run 35's 279 gates and copies 1.31 mW and their 420
+       leaves 2.33 mW, and the clock network fell from 29.60 to 20.33 mW.
+     - sign-off power, by cell class (run 35)
+   * - R40
+     - The gate-tap nets are long and unbuffered. Their drivers stand in the
+       middle of the region on the trunk row, 130 to 290 um from the nearest
+       gate, and the router put 51% of their wire on met1 and met2 (12% for
+       the register taps), where the tree stage times clock nets on met3.
+       Members of one gate tap part after routing, and one gate clock pin has
+       a 0.30 ns edge at the slow corner.
+     - high
+     - Open. The gate taps are to stand among their gates, span about one
+       region, and carry the trunk's routing rule.
+     - clock report; layers of the gate-tap nets in the routed DEF (open)
+   * - R41
+     - The balance after routing finds only the register taps. Gate taps and
+       their cells stay held, so a late gated group can never be brought in,
+       and both ends of run 35's clock report are gated registers.
+     - high
+     - Open. The tap trim must take the gate taps, their drivers, pads and
+       leads.
+     - clock report (run 35: skew 0.812 ns, insertion 3.460 ns, open)
+   * - R42
+     - A gate tap is balanced by the mean of its registers, and the trim only
+       delays early gates. A late member is skipped without a message, and a
+       trim that overshoots is kept (2.777 to 2.969 ns against 2.876 ns).
+     - medium
+     - Open. A gate tap is to be balanced by its latest member, every member
+       logged, and a trim past the target plus 50 ps refused.
+     - tree-stage log and clock report (open)
+   * - R43
+     - Leaves behind a gate's own output net have no clock input in the
+       balance's eyes, because that net keeps its signal type, and the balance
+       skips them silently. This accounts for 54 of the 78 groups left under
+       its floor in run 35. The other 24 stay down because no delay cell keeps
+       them under the latest sink.
+     - medium
+     - Open. Marking the net as a clock net let global route leave one track
+       over at a capture bank's read data (run 36, reverted). A group without
+       a clock input must stop the balance with a message.
+     - balance log, groups under the floor (open)
+   * - R44
+     - Gated and ungated registers of one region now share their clock only
+       down to the second-level arm, so less of it is removed as common path.
+       The hold ECO added 909 buffers in run 35, and the sign-off's hold of
+       +0.142 ns is under the ECO's own 0.15 ns margin.
+     - medium
+     - Hold passes at the sign-off in both modes (run 35: +0.142 ns). The
+       count of hold buffers against run 33 is open.
+     - sign-off hold, ff_n40C_1v95, both modes
+   * - R45
+     - The equivalence of the placed netlist and the scan check on it run
+       before the gate copies exist, so only the sign-off's checks on the
+       final netlist cover the rewired clocks.
+     - medium
+     - The whole sign-off of run 36 runs the gate-level simulation and the
+       scan shift on the final netlist.
+     - gate-level simulation and scan shift on the final netlist (run 36)
+   * - R46
+     - With the gated registers gone, some register taps keep a handful of
+       registers (``core_clk_tap_14`` 9, ``core_clk_tap_7`` 17) and miss the
+       target by up to 0.17 ns without a message. The earliest routed sink of
+       run 35 was on tap 14.
+     - medium
+     - Open. A tap that misses by more than the pad tolerance is to be
+       logged, and a tap of few registers joined to a neighbour.
+     - tree-stage log (open)
+   * - R47
+     - A trunk arm over two regions with gates but no ungated registers would
+       be built with no load.
+     - low
+     - No such region on this floorplan, every region with gates has a
+       register tap. The gate condition is to apply only above the last level.
+     - tree-stage database (reasoned, open)
+   * - R48
+     - The tree's comments credit one run with six trees and misread run 30's
+       clock figure (29.6 mW is the whole clock network, the copies drew
+       4.36 mW). The clocking plan described copies of 10 on the register taps,
+       and the raise of the tree stage's setup margin to 0.5 ns was not
+       stated. The power comparison with run 30 spans five layout changes.
+     - medium
+     - The clocking plan and the run record of runs 35 and 36 now give the
+       trials and the margin. The comments in the tree script are to be
+       corrected with its next change.
+     - record of runs 35 and 36; comments (open)
+   * - R49
+     - Gates now take their clock about 0.8 ns before their registers, which
+       costs the enable paths that much setup. Buffers ahead of a gate move
+       it later and take from the hold on its enable.
+     - low
+     - The enable paths keep ample slack at 12.5 ns, and the sign-off's slack
+       check passes with its clock-gating group (run 35).
+     - sign-off slack, clock-gating group

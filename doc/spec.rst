@@ -540,7 +540,7 @@ reset values in simulation, where the reset has no edge from time zero. Those
 registers keep their own load condition, since their gate then opens beyond it. Scan
 enable opens every gate in ``shift``. The I and Q copies of a unit have a set
 of gates each, and bit counts are per copy. The layout makes copies of each
-gate for groups of up to 12 of its registers (see the clocking plan).
+gate for groups of up to 32 of its registers (see the clocking plan).
 
 ===================  ==============================  ==================================================  =====
 Unit                 Gate                            Opens when                                          Bits
@@ -961,16 +961,27 @@ arrival.
   latest tap or the earliest that the latest branch can come, whichever is
   later. An SRAM is judged at both edges and a clock mux by the lane or ring
   registers in ``shift``.
-* Each clock gate gets a copy for every group of at most 10 of its registers
-  within one region and a span of 60 um (width and height together). Each copy
-  stands in the middle of its registers and drives them without a tree of its
-  own: an ``sdlclkp_4`` reaches the sign-off's 0.15 ns edge at the typical
-  corner at about 0.045 pF. The gates join the registers of their region on its
-  tap, and the builder balances the registers behind a gate against the others
-  with the gate's delay counted. A gate whose registers still come more than
-  50 ps ahead of the target takes up to three ``clkbuf`` cells ahead of its
-  clock pin. The gates keep the ``sdlclkp_4``, because weaker gates left edges of
-  0.44 to 0.74 ns at their registers after routing.
+* Each clock gate gets a copy for every group of at most 32 of its registers
+  within one region and a span of 200 um (width and height together), and each
+  copy stands in the middle of its registers. A copy drives up to 10 registers
+  within 60 um without a tree: an ``sdlclkp_4`` reaches the sign-off's 0.15 ns
+  edge at the typical corner at about 0.045 pF. A larger group is split into
+  leaves of up to 16 registers within 150 um, each driven by a ``clkbuf_16``
+  in its middle. Every copy's clock pin toggles on every edge, so fewer and
+  larger copies draw less: 1,010 copies of up to 10 registers drew 4.4 mW and
+  needed 980 tree cells to reach them, where 279 gates and copies with 420
+  leaves draw 3.6 mW (runs 30 and 35).
+* The gates do not share the register taps. Each region with gates takes one
+  ``clkbuf_16`` on the trunk's second-level arm, two stages ahead of the
+  register taps, and its net runs to the middle of the region. There, gate
+  taps of ``clkbuf_16`` each drive up to 8 gates without a tree. A gate and a
+  leaf add about 0.7 ns, which gate taps on the trunk's own nets would have to
+  make up with tree levels. The tap balance sizes each gate tap from
+  ``clkbuf_16``, ``clkbuf_8`` and ``clkbuf_4`` and pads it like a register tap.
+  A gate whose registers still come more than 50 ps ahead of the target takes
+  up to three ``clkbuf`` cells ahead of its clock pin. The gates keep the
+  ``sdlclkp_4``, because weaker gates left edges of 0.44 to 0.74 ns at their
+  registers after routing.
 * Release 1.0 had two gates, each with copies of up to 100 registers hung on
   the trunk by arrival. With the gates of release 1.1 that would have needed
   over a hundred chains, and copies of 100 registers drove trees of their own
