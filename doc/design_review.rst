@@ -396,13 +396,14 @@ is named as such.
        ``u_carrier.out_q[0]`` to ``u_gardner_q.swing[15]`` missed by 0.76 ns
        at the tree stage, with a 0.85 ns edge and 1.26 ns delay at the launch.
      - medium
-     - Open. The repair at global route closes these paths, but the
-       sign-off's worst register path in run 30 reads +0.271 ns
-       (``u_mf_i.mac[0].unit.weight[0]`` to ``part_low[23]``), under the
-       +0.5 ns that release 1.1 keeps, and ``core_rst_n`` to the lane 3
-       synchronizer misses its 8.0 ns bound by 0.073 ns. The 1.5 ns limit
-       stays for now, because it takes 8,000 repair cells out.
-     - sign-off slack (open)
+     - Open. The flow now repairs setup to the 0.5 ns margin at the tree
+       and global-route stages, and buffers again a port path under that
+       margin. In run 36 ``core_rst_n`` to the lane 3 synchronizer meets its
+       8.0 ns bound by +0.468 ns (run 33: -0.073 ns), and the worst path,
+       ``u_carrier.magnitude_step[0]`` to ``magnitude_mean[23]``, reads
+       +0.453 ns, still under the +0.5 ns that release 1.1 keeps. The 1.5 ns
+       limit stays, because it takes 8,000 repair cells out.
+     - sign-off slack (run 36: +0.453 ns, open)
    * - R38
      - The ``~rst_n`` term in eight gate enables is not needed, since the
        synchronized reset has a falling edge in simulation.
