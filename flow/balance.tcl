@@ -161,13 +161,27 @@ proc candidates {inst} {
   return {}
 }
 
+# The clock input of a tree cell follows from its function, since the gates' own output nets keep
+# their signal type and the leaves behind them were passed over (78 groups left under the floor,
+# run 36).
 proc clock_input {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-      return $term
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+    set term [$inst findITerm CLK]
+  } elseif {[regexp {__(clk)?(buf|inv)(lp)?_\d+$} $master]} {
+    set term [$inst findITerm A]
+  } else {
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+        return $term
+      }
     }
+    return ""
   }
-  return ""
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return ""
+  }
+  return $term
 }
 
 # The leaf driver, and the repeaters and gate copies above it that drive it alone.
@@ -456,7 +470,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # SWAPS
 # On the routed buffers, every group still under the floor takes the one swap in its chain that
 # brings it nearest the floor without passing the latest sink or the edge limit, and this is
-# repeated while a group stays below the floor.
+# repeated while a group stays below the floor. A group that its routed buffers took past the
+# latest sink takes the swap that brings it back under it nearest the floor (3.446 ns to 3.466 ns
+# after the first insertion, run 37).
 map_rows
 set swaps [dict create]                 ;# instance to its new cell
 set originals [dict create]             ;# instance to its cell as routed
@@ -464,14 +480,15 @@ for {set round 1} {$round <= 3} {incr round} {
   set moved 0
   dict for {driver names} $groups {
     lassign [group_span $names] group_early group_late
-    if {$group_early >= $floor} continue
+    set over [expr {$group_late > $latest}]
+    if {$group_early >= $floor && !$over} continue
     set best {}
     foreach inst [chain_of [$block findInst $driver]] {
       set original [[$inst getMaster] getName]
       foreach cell [candidates $inst] {
         replace_cell [$inst getName] $cell
         lassign [group_span $names] trial_early trial_late trial_edge
-        if {$trial_late < $latest - $late_guard / 2 && $trial_edge <= $clock_slew && $trial_early > $group_early} {
+        if {$trial_late < $latest - $late_guard / 2 && $trial_edge <= $clock_slew && ($over || $trial_early > $group_early)} {
           set shortfall [expr {max(0.0, $floor - $trial_early)}]
           if {$best eq {} || $shortfall < [lindex $best 0] || ($shortfall == [lindex $best 0] && $trial_late < [lindex $best 3])} {
             set best [list $shortfall $inst $cell $trial_late $trial_early]
