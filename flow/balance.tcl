@@ -370,17 +370,17 @@ report_span tap_trim
 puts "balance: [dict size $tap_swaps] cells of the taps' trunk paths swapped"
 
 # INSERTED BUFFERS
-# A group under the floor gets a buffer ahead of its driver, of the size that brings it nearest the
-# floor, and a second or third while it stays short. The wires of a new buffer are estimates until
-# they are routed, so a buffer must keep its group 50 ps under the latest sink (a swap 25 ps), and
-# the groups are measured again on the routed buffers, up to three times. Without that guard, a
-# group that passed the latest sink once routed set it 73 ps later.
+# A group under the floor gets a buffer ahead of its driver, and a second or third while it stays
+# short. The cells are tried from the least power up, and the first that brings the group to the
+# floor is taken, since a group may end anywhere between the floor and the latest sink. Taken by the
+# nearest arrival to the floor, 102 of the 501 buffers were buf_8 at 6.9 uW each against under
+# 1 uW for buf_1 (run 37). The wires of a new buffer are estimates until they are routed, so a
+# buffer must keep its group 50 ps under the latest sink (a swap 25 ps), and the groups are measured
+# again on the routed buffers, up to three times. Without that guard, a group that passed the latest
+# sink once routed set it 73 ps later.
 set delay_cells {}
-foreach size {1 2 4 6 8} {
-  lappend delay_cells sky130_fd_sc_hd__buf_$size
-}
-foreach size {1 2 4 8} {
-  lappend delay_cells sky130_fd_sc_hd__clkbuf_$size
+foreach cell {clkbuf_1 buf_1 buf_2 clkbuf_2 buf_4 clkbuf_4 buf_6 buf_8 clkbuf_8} {
+  lappend delay_cells sky130_fd_sc_hd__$cell
 }
 
 proc short_groups {limit} {
@@ -427,10 +427,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         replace_cell $name $cell
         lassign [group_span $names] trial_early trial_late trial_edge
         if {$trial_late >= $latest - $late_guard || $trial_edge > $clock_slew} continue
-        set shortfall [expr {abs($floor - $trial_early)}]
+        set shortfall [expr {max(0.0, $floor - $trial_early)}]
         if {$best eq {} || $shortfall < [lindex $best 0]} {
           set best [list $shortfall $cell $trial_early $trial_late]
         }
+        if {$shortfall == 0.0} break
       }
       if {$best eq {}} {
         $input disconnect
