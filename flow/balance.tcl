@@ -409,7 +409,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lassign [group_span $names] group_early group_late
       if {$group_early >= $floor} break
       set input [clock_input $target]
-      if {$input eq ""} break
+      if {$input eq ""} {
+        puts [format "balance: %s stays at %.3f ns, %s has no clock input" $driver $group_early [[$target getMaster] getName]]
+        break
+      }
       set parent [$input getNet]
       set name clock_balance_[llength $added]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $name]

@@ -29,6 +29,15 @@ if {$markers} {
   error "finish: $markers router violations after fill"
 }
 
+# ANTENNAS
+# The router's own check stops the flow on any antenna fault on the final layout. The sign-off's
+# check misreads vias inside an SRAM's outline (signoff/pending), so this check stands in for it.
+set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+puts "finish: $antennas antenna violations"
+if {$antennas} {
+  error "finish: $antennas antenna violations (antenna.rpt)"
+}
+
 # FINAL LAYOUT
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 set physical_cells [concat $decap_cells $fill_cells $tap_cell]
