@@ -124,16 +124,18 @@ proc output_of {inst} {
 # point is early enough. Each gate's registers are therefore split by region, and a group of more
 # than gate_group_limit is halved across its longer side until none is. The gate keeps the largest
 # group and every other group gets a copy of the gate, which stands in the middle of its registers
-# and takes its clock from a gate tap of its region. Copies of at most 10 registers drew 29.6 mW of
-# clock power, more than the gates saved (run 30), because every copy's clock pin toggles on every
-# edge. A copy therefore takes up to 32 registers and drives them through leaves of its own.
+# and takes its clock from a gate tap of its region. The 1,010 copies of at most 10 registers of
+# run 30 drew 4.36 mW, and the clock network 29.6 mW in all, more than the gates saved, because every
+# copy's clock pin toggles on every edge. A copy therefore takes up to 32 registers and drives them
+# through leaves of its own.
 set gate_group_limit 32
 set gate_group_span [dbu 200.0]
 
 # A group of up to 10 registers within 60 um is driven by its gate alone: an sdlclkp_4 reaches the
 # sign-off's 0.15 ns edge at the typical corner at about 0.045 pF (run 29). A larger group is split
 # into leaves of up to 16 registers within 150 um, each behind a clkbuf_16 at its middle, as the
-# builder's own leaves are. Leaves within 60 um held 5 registers on average (run 35).
+# builder's own leaves are. Leaves within 60 um held 5 registers on average (a tree-stage trial of
+# run 35).
 set direct_limit 10
 set direct_span [dbu 60.0]
 set leaf_limit 16
@@ -328,12 +330,12 @@ set root_y [expr {min($pin_y, [$core yMax]) - [dbu 3.0]}]
 # two stages ahead of the register taps, each of which drives up to gate_tap_limit gates without a
 # tree. A gate and its leaf add about 0.7 ns, which the builder made up with two
 # more levels under every register tap when the gates shared those taps (tree stage at 3.09 ns
-# against 2.92 ns), and with two levels of its own under a gate tap of a whole region (3.42 ns,
-# run 35). Hung on the register trunk, the gate taps loaded it and set the clock muxes late, by
-# 0.3 ns with six clkinv_16 on each first-level arm (run 34) and by 0.5 ns with 52 clkbuf_16 on the
-# second-level arms (run 35). A gate trunk of clkbuf_16 from the pin came 0.5 ns later than the
-# second-level arms (run 35). The clock muxes on the pin's net are hung on the trunk after the
-# tree, by arrival.
+# against 2.92 ns), and with two levels of its own under a gate tap of a whole region (3.42 ns).
+# Hung on the register trunk, the gate taps loaded it and set the clock muxes late, by 0.3 ns with
+# six clkinv_16 on each first-level arm (run 34) and by 0.5 ns with 52 clkbuf_16 on the second-level
+# arms. A gate trunk of clkbuf_16 from the pin came 0.5 ns later than the second-level arms. The
+# trials without a run of their own are the tree-stage trials recorded with run 35. The clock muxes
+# on the pin's net are hung on the trunk after the tree, by arrival.
 set gate_tap_limit 8
 set gate_tap_span [dbu 400.0]
 set gate_members [dict create]
@@ -379,7 +381,7 @@ proc region_span_has {sinks first last} {
 # the middle of the region, where the region's gate taps stand. Each gate tap is a clkbuf_16 that
 # drives up to gate_tap_limit gates without a tree. With one such cell for four regions and the
 # gate taps at the arm's end, the 19 inputs on it came late and global route overflowed there
-# (run 35).
+# (a tree-stage trial of run 35).
 set gate_trunk_nets {}
 proc grow_gate_taps {input first x} {
   global block core region_width region_gates trunk_y trunk_cells tap_nets gate_tap_cell gate_taps gate_trunk_nets
