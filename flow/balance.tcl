@@ -374,7 +374,7 @@ puts "balance: [dict size $tap_swaps] cells of the taps' trunk paths swapped"
 # short. The cells are tried from the least power up, and the first that brings the group to the
 # floor is taken, since a group may end anywhere between the floor and the latest sink. Taken by the
 # nearest arrival to the floor, 102 of the 501 buffers were buf_8 at 6.9 uW each against under
-# 1 uW for buf_1 (run 37). The wires of a new buffer are estimates until they are routed, so a
+# 1 uW for buf_1 (run 38). The wires of a new buffer are estimates until they are routed, so a
 # buffer must keep its group 50 ps under the latest sink (a swap 25 ps), and the groups are measured
 # again on the routed buffers, up to three times. Without that guard, a group that passed the latest
 # sink once routed set it 73 ps later.
@@ -476,7 +476,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # brings it nearest the floor without passing the latest sink or the edge limit, and this is
 # repeated while a group stays below the floor. A group that its routed buffers took past the
 # latest sink takes the swap that brings it back under it nearest the floor (3.446 ns to 3.466 ns
-# after the first insertion, run 37).
+# after the first insertion, run 38).
 map_rows
 set swaps [dict create]                 ;# instance to its new cell
 set originals [dict create]             ;# instance to its cell as routed
