@@ -21,9 +21,10 @@ proc scene_libraries {scene} {
   concat $cells $::env(MACRO_LIBS)
 }
 
-# A constraint that matches nothing is a fault of the run, not a warning.
-proc read_modes {} {
-  set ::layout_budgets 1
+# A constraint that matches nothing is a fault of the run, not a warning. The layout's own budgets
+# (the Gray buses' 2.0 ns) hold until the last repair asks for the specification's.
+proc read_modes {{layout_budgets 1}} {
+  set ::layout_budgets $layout_budgets
   foreach {mode sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
     with_output_to_variable text { read_sdc -mode $mode $sdc }
     puts -nonewline $text
