@@ -440,9 +440,12 @@ is named as such.
        their cells stay held, so a late gated group can never be brought in,
        and both ends of run 35's clock report are gated registers.
      - high
-     - Open. The tap trim must take the gate taps, their drivers, pads and
-       leads.
-     - clock report (run 35: skew 0.812 ns, insertion 3.460 ns, open)
+     - In part. The balance now takes the leaves and copies behind every
+       gate (R43), which brought the clock report from 0.812 to 0.528 ns of
+       skew (run 38). The gate taps, their drivers, pads and leads are still
+       held, and the latest sinks are gated groups (3.459 ns).
+     - clock report (run 38: skew 0.528 ns, insertion 3.459 ns; gate-tap
+       trim open)
    * - R42
      - A gate tap is balanced by the mean of its registers, and the trim only
        delays early gates. A late member is skipped without a message, and a
@@ -458,10 +461,12 @@ is named as such.
        its floor in run 35. The other 24 stay down because no delay cell keeps
        them under the latest sink.
      - medium
-     - Open. Marking the net as a clock net let global route leave one track
-       over at a capture bank's read data (run 36, reverted). A group without
-       a clock input must stop the balance with a message.
-     - balance log, groups under the floor (open)
+     - The balance takes a tree cell's clock input from its function (the
+       ``CLK`` pin of a gate, the ``A`` pin of a buffer or inverter) and no
+       longer from the net's type, and it names a group that has no clock
+       input. The groups left under the floor fell from 78 to 23, each within
+       35 ps of it (run 38).
+     - balance log, groups under the floor (run 38)
    * - R44
      - Gated and ungated registers of one region now share their clock only
        down to the second-level arm, so less of it is removed as common path.
@@ -502,10 +507,11 @@ is named as such.
        and the raise of the tree stage's setup margin to 0.5 ns was not
        stated. The power comparison with run 30 spans five layout changes.
      - medium
-     - The clocking plan and the run record of runs 35 and 36 now give the
-       trials and the margin. The comments in the tree script are to be
-       corrected with its next change.
-     - record of runs 35 and 36; comments (open)
+     - The clocking plan and the run record of runs 35 and 36 give the
+       trials and the margin, and the comments in the tree script now quote
+       run 30's copies at 4.36 mW of a 29.6 mW clock network and name the
+       tree-stage trials of run 35 as such.
+     - record of runs 35 and 36; comments in ``flow/cts.tcl``
    * - R49
      - Gates now take their clock about 0.8 ns before their registers, which
        costs the enable paths that much setup. Buffers ahead of a gate move
