@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 2.8860 lane0_clk 1.2492 lane1_clk 1.1617 lane2_clk 1.0787 lane3_clk 1.1840 ring_clk 1.8274}
-    array set late_arrival {core_clk 3.1898 lane0_clk 1.3806 lane1_clk 1.2839 lane2_clk 1.1923 lane3_clk 1.3087 ring_clk 2.0198}
+    array set early_arrival {core_clk 3.0364 lane0_clk 1.1566 lane1_clk 1.1166 lane2_clk 1.5261 lane3_clk 1.5683 ring_clk 2.0824}
+    array set late_arrival {core_clk 3.3561 lane0_clk 1.2783 lane1_clk 1.2341 lane2_clk 1.6867 lane3_clk 1.7334 ring_clk 2.3016}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.6033 lane0_clk 0.6796 lane1_clk 0.6192 lane2_clk 0.5778 lane3_clk 0.6287 ring_clk 0.9885}
-    array set late_arrival {core_clk 1.7721 lane0_clk 0.7511 lane1_clk 0.6843 lane2_clk 0.6386 lane3_clk 0.6948 ring_clk 1.0926}
+    array set early_arrival {core_clk 1.6712 lane0_clk 0.6140 lane1_clk 0.5956 lane2_clk 0.8065 lane3_clk 0.8316 ring_clk 1.1029}
+    array set late_arrival {core_clk 1.8471 lane0_clk 0.6786 lane1_clk 0.6583 lane2_clk 0.8914 lane3_clk 0.9192 ring_clk 1.2190}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.0847 lane0_clk 0.4564 lane1_clk 0.4138 lane2_clk 0.3884 lane3_clk 0.4207 ring_clk 0.6519}
-    array set late_arrival {core_clk 1.1989 lane0_clk 0.5045 lane1_clk 0.4574 lane2_clk 0.4292 lane3_clk 0.4650 ring_clk 0.7205}
+    array set early_arrival {core_clk 1.1171 lane0_clk 0.4099 lane1_clk 0.3971 lane2_clk 0.5310 lane3_clk 0.5528 ring_clk 0.7218}
+    array set late_arrival {core_clk 1.2347 lane0_clk 0.4531 lane1_clk 0.4389 lane2_clk 0.5869 lane3_clk 0.6110 ring_clk 0.7978}
   }
   default {
     error "no clock latency for corner $view_corner"
@@ -99,7 +99,7 @@ set_output_delay [expr {5.0 - $early_arrival(ring_clk)}] -clock [get_clocks {rin
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load -pin_load 0.0100 [all_outputs]
-set_max_transition 0.7500 [current_design]
+set_max_transition 1.5000 [current_design]
 
 # DERATES
 # The timing model's delay arcs carry no derate of their own, so these apply to them too.

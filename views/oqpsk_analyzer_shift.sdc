@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 2.8829}
-    array set late_arrival {core_clk 3.1863}
+    array set early_arrival {core_clk 3.0367}
+    array set late_arrival {core_clk 3.3563}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.5997}
-    array set late_arrival {core_clk 1.7681}
+    array set early_arrival {core_clk 1.6699}
+    array set late_arrival {core_clk 1.8457}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.0819}
-    array set late_arrival {core_clk 1.1958}
+    array set early_arrival {core_clk 1.1165}
+    array set late_arrival {core_clk 1.2340}
   }
   default {
     error "no clock latency for corner $view_corner"
@@ -47,7 +47,7 @@ set_output_delay [expr {20.0 - $early_arrival(core_clk)}] -clock [get_clocks {co
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load -pin_load 0.0100 [all_outputs]
-set_max_transition 0.7500 [current_design]
+set_max_transition 1.5000 [current_design]
 
 # DERATES
 # The timing model's delay arcs carry no derate of their own, so these apply to them too.
