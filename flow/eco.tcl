@@ -34,11 +34,12 @@ set rounds 2
 # ECO ROUNDS
 # Setup is repaired ahead of hold, so that the hold repair keeps what it gains, by cell sizes alone
 # and with the Gray buses at the specification's 8.0 ns. Against the layout's 2.0 ns their +0.27 ns
-# stood as the worst ends, and with every kind of move the repair stopped after one or two cells,
-# which left a buf_1 of 0.40 ns on the path into lane 3 (run 41). The hold repair keeps the layout's
-# Gray budget, since at 8.0 ns it lengthened Gray bits and took the widest spread from 0.18 ns to
-# 0.68 ns (runs 41 and 44). Detailed placement makes room for the new and resized cells. Those
-# cells, and any cell that it moved, lose the wires of their nets, which are routed again.
+# stood as the worst ends, and with every kind of move the repair resized 13 cells and then 1, which
+# left a buf_1 of 0.40 ns on the path into lane 3 (run 41). The hold repair keeps the layout's Gray
+# budget: with both repairs at 8.0 ns the widest Gray spread went from 0.34 ns to 0.68 ns (runs 41
+# and 44), since the hold repair may then lengthen Gray bits. Detailed placement makes room for the
+# new and resized cells. Those cells, and any cell that it moved, lose the wires of their nets,
+# which are routed again.
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_corners
   report_scenes routed
