@@ -426,3 +426,135 @@ proves equal to the frozen RTL register by register.
      - 54,270
      - 0.613
      - r035_gate_taps_and_leaves.rst
+   * - 37
+     - f85f105
+     - GDS, whole sign-off (SIGNOFF OPEN: antenna, rebuilt, record)
+     - +0.265
+     - 0.000
+     - +0.148
+     - 0
+     - 0
+     - 54,263
+     - 0.613
+     - r037_balance_eco_release_1_1.rst
+   * - 38
+     - trial on f85f105 (balance, 9a0131f)
+     - GDS, sign-off power, slack, clocks, electrical, antenna
+     - +0.265
+     - 0.000
+     - +0.148
+     - 0
+     - 0
+     - 54,075
+     - 0.612
+     - r037_balance_eco_release_1_1.rst
+   * - 39
+     - trial on 9a0131f (trunk spacing)
+     - GDS, finish stage only
+     - +0.265
+     - 0.000
+     - +0.122
+     - 0
+     - 0
+     - 54,059
+     - 0.612
+     - r037_balance_eco_release_1_1.rst
+   * - 40
+     - trial on 9a0131f (balance cells, fca95c4)
+     - GDS, sign-off power, slack, clocks, electrical, antenna
+     - +0.265
+     - 0.000
+     - +0.147
+     - 0
+     - 0
+     - 54,066
+     - 0.611
+     - r037_balance_eco_release_1_1.rst
+   * - 41
+     - trial on fca95c4 (ECO setup repair)
+     - GDS, sign-off power, slack, clocks, electrical, antenna
+     - +0.098
+     - 0.000
+     - +0.150
+     - 0
+     - 0
+     - 54,123
+     - 0.611
+     - r037_balance_eco_release_1_1.rst
+   * - 42
+     - trial on fca95c4 (SRAM input diodes)
+     - GDS, sign-off power, slack, clocks, electrical, antenna
+     - +0.112
+     - 0.000
+     - +0.151
+     - 0
+     - 0
+     - 54,343
+     - 0.613
+     - r037_balance_eco_release_1_1.rst
+   * - 43
+     - trial on fca95c4 (trunk routed first)
+     - GDS, finish stage only
+     - -0.009
+     - -0.009
+     - +0.152
+     - 0
+     - 0
+     - 54,427
+     - 0.613
+     - r037_balance_eco_release_1_1.rst
+   * - 44
+     - trial on fca95c4 (ECO at 8.0 ns Gray budget)
+     - GDS, sign-off power, slack, clocks, electrical, antenna
+     - -0.686 (2.0 ns Gray budget)
+     - -6.023
+     - +0.152
+     - 0
+     - 0
+     - 54,119
+     - 0.611
+     - r037_balance_eco_release_1_1.rst
+   * - 45
+     - trial on 0e1c781 (ECO by sizes, 7bda214)
+     - GDS, sign-off power, slack, clocks, electrical, antenna
+     - +0.111
+     - 0.000
+     - +0.152
+     - 0
+     - 0
+     - 54,085
+     - 0.611
+     - r037_balance_eco_release_1_1.rst
+   * - 46
+     - trial on 0e1c781 (ECO at 0.60 ns)
+     - GDS, sign-off power, slack, clocks, electrical, antenna
+     - +0.111
+     - 0.000
+     - +0.152
+     - 0
+     - 0
+     - 54,085
+     - 0.611
+     - r037_balance_eco_release_1_1.rst
+   * - 47
+     - 4eb2907
+     - GDS, whole sign-off with --record (SIGNOFF FAIL: record on its own writing; open: antenna, rebuilt)
+     - +0.111
+     - 0.000
+     - +0.152
+     - 0
+     - 0
+     - 54,085
+     - 0.611
+     - r037_balance_eco_release_1_1.rst
+   * - 48
+     - 742df46
+     - GDS, whole sign-off from a clean clone (SIGNOFF OPEN: antenna)
+     - +0.111
+     - 0.000
+     - +0.152
+     - 0
+     - 0
+     - 54,085
+     - 0.611
+     - r037_balance_eco_release_1_1.rst
