@@ -108,21 +108,46 @@ of 1.6 um at a 27.6 um pitch (13.8 um offset) and 0.48 um met1 rails carry
 the current to the cells, and the SRAM rings join the met5 straps that cross
 them on their met4 west and east edges.
 
-The sign-off drop analysis of run 25 places ideal sources at both ends of
+The sign-off drop analysis of run 47 places ideal sources at both ends of
 every strap and takes 6 mW in each SRAM.
 
 =======  ==============  ==================  ======================
 Rail     Limit, chip     Block, strap ends   Left for the chip grid
-         and block       to cells (run 25)   up to the strap ends
+         and block       to cells (run 47)   up to the strap ends
 =======  ==============  ==================  ======================
-VPWR     2%              0.69%               1.31%
-VGND     2%              0.55%               1.45%
+VPWR     2%              0.65%               1.35%
+VGND     2%              0.46%               1.54%
 =======  ==============  ==================  ======================
 
 The two drops add, so the chip grid's own static drop up to the strap ends
 must stay within the last column. The SRAM current in the block's figure
 rests on the specification's 6 mW per SRAM, not on an SRAM power view, and
 is an estimate.
+
+Power budget
+============
+
+The sign-off's power of run 47 is 104.56 mW at tt_025C_1v80 on the bench's
+workload run, against 117.74 mW in release 1.0. The chip's budget can take the
+block at that figure, with the SRAM share as an estimate.
+
+=====================================  ==========  ===============
+Group                                  Power (mW)  Release 1.0
+=====================================  ==========  ===============
+SRAMs, specification's 6 mW each       42.00       42.00
+SRAMs, Liberty                         8.86        8.86
+Registers                              23.55       30.68
+Clock network                          19.85       21.94
+Logic, repair and test cells           10.30       14.26
+Total                                  104.56      117.74
+=====================================  ==========  ===============
+
+The groups are those of ``make power-groups`` on the sign-off's own table.
+About a quarter of the workload run is measurement and read-out, and the rest
+is link-up, configuration over the ring and loop acquisition, so it does not
+stand for the block's measuring mode (run 27). Registers behind a clock gate
+draw less while their unit idles, so a block left measuring, with the
+measurement clock open nearly all the time, draws more than this figure.
 
 Clocks
 ======
@@ -143,7 +168,7 @@ Clock          Period              Setup uncertainty        Target
 
 Hold uncertainty is 50 ps on every clock. Latencies run from the clock pin to
 the clock pins of the registers and SRAMs, on the extracted layout of run
-25. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
+47. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
 fast corner (ff_n40C_1v95) its minimum rules. Derated figures carry the 5%
 early and late derates, so their skew includes the derates' difference, and
 underated figures leave them out. In ``shift`` the lane and ring registers
@@ -153,27 +178,29 @@ are ``core_clk`` sinks through the clock muxes.
 Clock          Mode   Corner  Latency, derated  Skew   Latency,          Skew
                               (ns)                     underated (ns)
 =============  =====  ======  ================  =====  ================  =====
-``core_clk``   func   slow    2.762 to 3.279    0.517  2.907 to 3.123    0.216
-``core_clk``   func   fast    1.000 to 1.243    0.243  1.053 to 1.184    0.131
-``core_clk``   shift  slow    2.757 to 3.304    0.547  2.902 to 3.147    0.245
-``core_clk``   shift  fast    1.000 to 1.243    0.243  1.053 to 1.184    0.131
-``lane0_clk``  func   slow    1.185 to 1.456    0.272  1.247 to 1.387    0.140
-``lane0_clk``  func   fast    0.430 to 0.527    0.098  0.452 to 0.502    0.050
-``lane1_clk``  func   slow    1.155 to 1.292    0.137  1.216 to 1.231    0.015
-``lane1_clk``  func   fast    0.411 to 0.461    0.050  0.433 to 0.439    0.007
-``lane2_clk``  func   slow    1.073 to 1.200    0.127  1.129 to 1.143    0.013
-``lane2_clk``  func   fast    0.385 to 0.432    0.047  0.406 to 0.412    0.006
-``lane3_clk``  func   slow    1.177 to 1.314    0.137  1.239 to 1.251    0.012
-``lane3_clk``  func   fast    0.417 to 0.467    0.051  0.438 to 0.445    0.007
-``ring_clk``   func   slow    1.818 to 2.027    0.209  1.914 to 1.930    0.016
-``ring_clk``   func   fast    0.646 to 0.724    0.078  0.680 to 0.689    0.009
+``core_clk``   func   slow    2.931 to 3.459    0.528  3.085 to 3.294    0.209
+``core_clk``   func   fast    1.062 to 1.290    0.228  1.118 to 1.228    0.110
+``core_clk``   shift  slow    2.931 to 3.459    0.528  3.085 to 3.294    0.209
+``core_clk``   shift  fast    1.062 to 1.290    0.228  1.118 to 1.228    0.110
+``lane0_clk``  func   slow    1.128 to 1.368    0.240  1.187 to 1.303    0.116
+``lane0_clk``  func   fast    0.397 to 0.483    0.086  0.418 to 0.460    0.042
+``lane1_clk``  func   slow    1.110 to 1.243    0.134  1.168 to 1.184    0.016
+``lane1_clk``  func   fast    0.394 to 0.442    0.048  0.415 to 0.421    0.006
+``lane2_clk``  func   slow    1.456 to 1.770    0.314  1.532 to 1.685    0.153
+``lane2_clk``  func   fast    0.509 to 0.618    0.109  0.535 to 0.588    0.053
+``lane3_clk``  func   slow    1.550 to 1.763    0.213  1.631 to 1.679    0.047
+``lane3_clk``  func   fast    0.546 to 0.622    0.076  0.575 to 0.593    0.018
+``ring_clk``   func   slow    2.036 to 2.338    0.302  2.143 to 2.226    0.084
+``ring_clk``   func   fast    0.707 to 0.812    0.105  0.744 to 0.773    0.029
 =============  =====  ======  ================  =====  ================  =====
 
 These are the ``finish: extracted clock`` and ``finish: underated clock``
-lines of the finish stage's log of run 25. The project's clock report reads
+lines of the finish stage's log of run 47. The project's clock report reads
 the same parasitics and counts each SRAM clock pin at both edges, which gives
-``core_clk`` 2.759 to 3.279 ns (skew 0.520 ns) in ``func`` and 2.757 to
-3.304 ns (skew 0.547 ns) in ``shift``, within the 3.5 ns and 0.6 ns targets.
+``core_clk`` 2.931 to 3.459 ns (skew 0.528 ns) in both ``func`` and
+``shift``, within the 3.5 ns and 0.6 ns targets. Release 1.0 (run 25) read
+2.759 to 3.279 ns (0.520 ns) in ``func`` and 2.757 to 3.304 ns (0.547 ns) in
+``shift``, so the block's clock arrives about 0.17 ns later than in 1.0.
 
 Port budgets
 ============
@@ -181,8 +208,8 @@ Port budgets
 External delays count from the clock edge at the port's registers, taken at
 the register nearest the mean arrival. On the chip side a budget therefore
 starts at the pin's clock edge plus the block's mean latency from the table
-above (about 3.05 ns for ``core_clk`` and 1.15 to 1.32 ns for the lane clocks
-at the slow corner). Every minimum delay is 0. Inputs are driven by
+above (about 3.19 ns for ``core_clk`` and 1.18 to 1.66 ns for the lane clocks
+at the slow corner in run 47). Every minimum delay is 0. Inputs are driven by
 sky130_fd_sc_hd__buf_4, outputs load 10 fF, and no transition may exceed
 0.75 ns.
 
@@ -368,17 +395,37 @@ corner. The timing models carry no derate on their delay arcs, so the 5%
 derates in the constraints apply to them. The SRAMs have typical timing
 views only, so every path through an SRAM in these models is an estimate.
 
+Changes since release 1.0
+=========================
+
+* The outline, the pins (position, layer, shape and order), the SRAM
+  placement and the supply straps are release 1.0's. The LEF differs from
+  release 1.0's only in its obstructions and in the pins' antenna figures.
+* The registers of the data path, the register file, the readout and the
+  symbol store run behind clock gates inside the units. The function at the
+  ports is unchanged.
+* ``core_clk`` arrives about 0.17 ns later at the slow corner (table above),
+  and the port constraints in ``views/`` carry the new arrivals.
+* Power is 104.56 mW against 117.74 mW, and the layout has 54,085 cells
+  against 63,157.
+
 Open items
 ==========
 
-The whole sign-off of run 25 gave SIGNOFF PASS, and the project's own checks
-pass on the same layout. These items stand.
+Release 1.0's sign-off of run 25 gave SIGNOFF PASS. The release 1.1 candidate
+of run 47 is not signed off, and these items stand.
 
+* The sign-off's antenna check reports one SRAM data net (net1807 at
+  ``u_capture.bank1.macro/din0[25]``) without its driver's diffusion, which a
+  via inside the SRAM's outline causes in that check's reading. The router's
+  own check passes every net of the final layout.
+* ``core_clk`` insertion is 3.459 ns, within the specification's 3.5 ns but
+  over the 3.35 ns that release 1.1 aims at.
 * Every figure that rests on an SRAM view (timing through the SRAMs, SRAM
   power in the drop and power figures) is an estimate, because the kit has
   typical SRAM views only.
-* The thinnest hold margin is 81 ps at ff_n40C_1v95, on a scan input
-  between neighbouring registers.
+* The thinnest hold margin is 138 ps at ff_n40C_1v95 in ``shift``, from a
+  Gray bit into lane 1's synchronizer.
 * The models and constraints in ``views/`` were checked against the block's
-  own timing (run 23), but no chip-level tool has read the LEF or the
-  constraints.
+  own timing (run 23, for release 1.0), but no chip-level tool has read the
+  LEF or the constraints.
