@@ -235,7 +235,14 @@ committed the rebuilt and record checks pass::
     own checks: 6 passed, 0 failed
     floorplan: 18 passed, 0 failed
 
-``lock`` was not applicable in that clone.
+``lock`` was not applicable in that clone. ``signoff run signoff/oqpsk_analyzer.toml --release -j 12``
+on the same build, where no item may stand open, gave::
+
+    FAIL  antenna      0 of 1 items passed
+    SIGNOFF FAIL oqpsk_analyzer (not signed off): 30 passed; failed: antenna; not applicable: lock,
+      frozen, levels
+
+so release 1.1 is not released as signed off.
 
 Not run or not met
 ------------------
