@@ -30,8 +30,6 @@ if {$markers} {
 }
 
 # ANTENNAS
-# The router's own check stops the flow on any antenna fault on the final layout. The sign-off's
-# check misreads vias inside an SRAM's outline (signoff/pending), so this check stands in for it.
 set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
 puts "finish: $antennas antenna violations"
 if {$antennas} {
@@ -39,6 +37,13 @@ if {$antennas} {
 }
 
 # FINAL LAYOUT
+# The cut blockages over the SRAMs served the router only and stay out of the DEF.
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getType] eq "CUT"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 set physical_cells [concat $decap_cells $fill_cells $tap_cell]
 write_def $::env(STAGE_DIR)/$design.def

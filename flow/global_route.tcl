@@ -10,6 +10,20 @@ read_modes
 # overflowing database go first.
 file delete -force $::env(STAGE_DIR)/congestion.rpt $::env(STAGE_DIR)/$design.overflow.odb
 
+# SRAM PIN ACCESS
+# Cuts are kept out of the SRAMs' outlines, so every wire meets an SRAM pin on the pin's own layer
+# from outside. With a via inside an outline, the sign-off's antenna check read the wire without its
+# driver's diffusion (run 47). The finish stage removes these blockages.
+set tech [ord::get_db_tech]
+set sram_cut_keepout {via via2 via3}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach layer $sram_cut_keepout {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # LAYER CAPACITY
 foreach {layer share} $layer_reserve {
   set_global_routing_layer_adjustment $layer $share
