@@ -6,6 +6,9 @@ run_synth = gatesyn --run-record $(2).record tools/synth.tcl > $(2) 2>&1
 PNR_VERSION = $(shell laypnr -version)
 run_pnr = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
+# Steps of the router's own that the flow scripts call by a neutral name.
+export PNR_STEPS := tools/pnr_steps.tcl
+
 # LAYOUT PICTURES
 # The router's own database is not readable by the picture tool, so pictures start from a DEF.
 IMAGE_VERSION = $(shell openroad -version)
