@@ -45,7 +45,7 @@ endef
 STAMPS := $(BUILD)/stamps
 SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB)
-FLOW_COMMON := flow/settings.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl $(PNR_STEPS) $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 
 .PHONY: FORCE synth floorplan pdn scan place picture cts global_route route balance eco finish views copy-views
 .PHONY: final-picture readme-picture congestion-picture clean-flow

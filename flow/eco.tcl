@@ -84,7 +84,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental
   set drc_report $::env(STAGE_DIR)/drc_$round.rpt
   detailed_route -output_drc $drc_report -verbose 1
-  set faults [check_wiring]
+  set faults [wiring_faults]
   set markers 0
   if {[file exists $drc_report]} {
     set file [open $drc_report]

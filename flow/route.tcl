@@ -9,7 +9,7 @@ read_modes
 # DETAILED ROUTE
 set drc_report $::env(STAGE_DIR)/drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-set faults [check_wiring]
+set faults [wiring_faults]
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 set markers 0
 if {[file exists $drc_report]} {

@@ -71,6 +71,8 @@ set congestion_area {1300.0 0.0 4000.0 1058.08}  ;# um, the data path and the ce
 set congestion_width 1200
 
 # SHARED STEPS
+source $::env(PNR_STEPS)
+
 proc read_kit {} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)

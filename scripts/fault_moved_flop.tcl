@@ -76,7 +76,7 @@ puts [format "fault: %s moved from x %.1f to %.1f um in place of %d fill cells, 
 global_route -end_incremental
 set drc_report [file rootname $::env(FAULT_DB_OUT)].drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-set faults [check_wiring]
+set faults [wiring_faults]
 set markers 0
 if {[file exists $drc_report]} {
   set file [open $drc_report]
