@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 3.0364 lane0_clk 1.1566 lane1_clk 1.1166 lane2_clk 1.5261 lane3_clk 1.5683 ring_clk 2.0824}
-    array set late_arrival {core_clk 3.3561 lane0_clk 1.2783 lane1_clk 1.2341 lane2_clk 1.6867 lane3_clk 1.7334 ring_clk 2.3016}
+    array set early_arrival {core_clk 3.0364 lane0_clk 1.1563 lane1_clk 1.1166 lane2_clk 1.5253 lane3_clk 1.5683 ring_clk 2.0824}
+    array set late_arrival {core_clk 3.3561 lane0_clk 1.2780 lane1_clk 1.2341 lane2_clk 1.6859 lane3_clk 1.7334 ring_clk 2.3016}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.6712 lane0_clk 0.6140 lane1_clk 0.5956 lane2_clk 0.8065 lane3_clk 0.8316 ring_clk 1.1029}
-    array set late_arrival {core_clk 1.8471 lane0_clk 0.6786 lane1_clk 0.6583 lane2_clk 0.8914 lane3_clk 0.9192 ring_clk 1.2190}
+    array set early_arrival {core_clk 1.6712 lane0_clk 0.6139 lane1_clk 0.5956 lane2_clk 0.8059 lane3_clk 0.8316 ring_clk 1.1029}
+    array set late_arrival {core_clk 1.8471 lane0_clk 0.6785 lane1_clk 0.6583 lane2_clk 0.8907 lane3_clk 0.9192 ring_clk 1.2190}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.1171 lane0_clk 0.4099 lane1_clk 0.3971 lane2_clk 0.5310 lane3_clk 0.5528 ring_clk 0.7218}
-    array set late_arrival {core_clk 1.2347 lane0_clk 0.4531 lane1_clk 0.4389 lane2_clk 0.5869 lane3_clk 0.6110 ring_clk 0.7978}
+    array set early_arrival {core_clk 1.1172 lane0_clk 0.4099 lane1_clk 0.3971 lane2_clk 0.5308 lane3_clk 0.5528 ring_clk 0.7218}
+    array set late_arrival {core_clk 1.2347 lane0_clk 0.4530 lane1_clk 0.4389 lane2_clk 0.5866 lane3_clk 0.6110 ring_clk 0.7978}
   }
   default {
     error "no clock latency for corner $view_corner"

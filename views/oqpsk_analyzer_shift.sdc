@@ -12,15 +12,15 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 3.0367}
-    array set late_arrival {core_clk 3.3563}
+    array set early_arrival {core_clk 3.0365}
+    array set late_arrival {core_clk 3.3562}
   }
   tt_025C_1v80 {
     array set early_arrival {core_clk 1.6699}
-    array set late_arrival {core_clk 1.8457}
+    array set late_arrival {core_clk 1.8456}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.1165}
+    array set early_arrival {core_clk 1.1164}
     array set late_arrival {core_clk 1.2340}
   }
   default {
