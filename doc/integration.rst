@@ -108,12 +108,12 @@ of 1.6 um at a 27.6 um pitch (13.8 um offset) and 0.48 um met1 rails carry
 the current to the cells, and the SRAM rings join the met5 straps that cross
 them on their met4 west and east edges.
 
-The sign-off drop analysis of run 47 places ideal sources at both ends of
+The sign-off drop analysis of run 50 places ideal sources at both ends of
 every strap and takes 6 mW in each SRAM.
 
 =======  ==============  ==================  ======================
 Rail     Limit, chip     Block, strap ends   Left for the chip grid
-         and block       to cells (run 47)   up to the strap ends
+         and block       to cells (run 50)   up to the strap ends
 =======  ==============  ==================  ======================
 VPWR     2%              0.65%               1.35%
 VGND     2%              0.46%               1.54%
@@ -127,7 +127,7 @@ is an estimate.
 Power budget
 ============
 
-The sign-off's power of run 47 is 104.56 mW at tt_025C_1v80 on the bench's
+The sign-off's power of run 50 is 104.56 mW at tt_025C_1v80 on the bench's
 workload run, against 117.74 mW in release 1.0. The chip's budget can take the
 block at that figure, with the SRAM share as an estimate.
 
@@ -138,11 +138,12 @@ SRAMs, specification's 6 mW each       42.00       42.00
 SRAMs, Liberty                         8.86        8.86
 Registers                              23.55       30.68
 Clock network                          19.85       21.94
-Logic, repair and test cells           10.30       14.26
+Logic, repair and test cells           10.31       14.26
 Total                                  104.56      117.74
 =====================================  ==========  ===============
 
-The groups are those of ``make power-groups`` on the sign-off's own table.
+The groups are those of ``make power-groups`` on the sign-off's own table of
+run 50, each rounded on its own, so they add to 104.57 mW.
 About a quarter of the workload run is measurement and read-out, and the rest
 is link-up, configuration over the ring and loop acquisition, so it does not
 stand for the block's measuring mode (run 27). Registers behind a clock gate
@@ -168,7 +169,7 @@ Clock          Period              Setup uncertainty        Target
 
 Hold uncertainty is 50 ps on every clock. Latencies run from the clock pin to
 the clock pins of the registers and SRAMs, on the extracted layout of run
-47. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
+50. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
 fast corner (ff_n40C_1v95) its minimum rules. Derated figures carry the 5%
 early and late derates, so their skew includes the derates' difference, and
 underated figures leave them out. In ``shift`` the lane and ring registers
@@ -186,8 +187,8 @@ Clock          Mode   Corner  Latency, derated  Skew   Latency,          Skew
 ``lane0_clk``  func   fast    0.397 to 0.483    0.086  0.418 to 0.460    0.042
 ``lane1_clk``  func   slow    1.110 to 1.243    0.134  1.168 to 1.184    0.016
 ``lane1_clk``  func   fast    0.394 to 0.442    0.048  0.415 to 0.421    0.006
-``lane2_clk``  func   slow    1.456 to 1.770    0.314  1.532 to 1.685    0.153
-``lane2_clk``  func   fast    0.509 to 0.618    0.109  0.535 to 0.588    0.053
+``lane2_clk``  func   slow    1.455 to 1.769    0.314  1.531 to 1.685    0.153
+``lane2_clk``  func   fast    0.508 to 0.617    0.109  0.535 to 0.588    0.053
 ``lane3_clk``  func   slow    1.550 to 1.763    0.213  1.631 to 1.679    0.047
 ``lane3_clk``  func   fast    0.546 to 0.622    0.076  0.575 to 0.593    0.018
 ``ring_clk``   func   slow    2.036 to 2.338    0.302  2.143 to 2.226    0.084
@@ -195,7 +196,7 @@ Clock          Mode   Corner  Latency, derated  Skew   Latency,          Skew
 =============  =====  ======  ================  =====  ================  =====
 
 These are the ``finish: extracted clock`` and ``finish: underated clock``
-lines of the finish stage's log of run 47. The project's clock report reads
+lines of the finish stage's log of run 50. The project's clock report reads
 the same parasitics and counts each SRAM clock pin at both edges, which gives
 ``core_clk`` 2.931 to 3.459 ns (skew 0.528 ns) in both ``func`` and
 ``shift``, within the 3.5 ns and 0.6 ns targets. Release 1.0 (run 25) read
@@ -209,7 +210,7 @@ External delays count from the clock edge at the port's registers, taken at
 the register nearest the mean arrival. On the chip side a budget therefore
 starts at the pin's clock edge plus the block's mean latency from the table
 above (about 3.19 ns for ``core_clk`` and 1.18 to 1.66 ns for the lane clocks
-at the slow corner in run 47). Every minimum delay is 0. Inputs are driven by
+at the slow corner in run 50). Every minimum delay is 0. Inputs are driven by
 sky130_fd_sc_hd__buf_4, outputs load 10 fF, and no transition may exceed
 0.75 ns.
 
@@ -412,13 +413,9 @@ Changes since release 1.0
 Open items
 ==========
 
-Release 1.0's sign-off of run 25 gave SIGNOFF PASS. The release 1.1 candidate
-of run 47 is not signed off, and these items stand.
+Release 1.0's sign-off of run 25 gave SIGNOFF PASS, and so did release 1.1's
+of run 51, with the release bars as well. These items stand.
 
-* The sign-off's antenna check reports one SRAM data net (net1807 at
-  ``u_capture.bank1.macro/din0[25]``) without its driver's diffusion, which a
-  via inside the SRAM's outline causes in that check's reading. The router's
-  own check passes every net of the final layout.
 * ``core_clk`` insertion is 3.459 ns, within the specification's 3.5 ns but
   over the 3.35 ns that release 1.1 aims at.
 * Every figure that rests on an SRAM view (timing through the SRAMs, SRAM

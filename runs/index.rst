@@ -558,3 +558,36 @@ proves equal to the frozen RTL register by register.
      - 54,085
      - 0.611
      - r037_balance_eco_release_1_1.rst
+   * - 49
+     - 57a6f1c
+     - GDS in a work tree, cut blockages over the SRAMs; sign-off power, slack, clocks, electrical and antenna pass
+     - +0.111
+     - 0.000
+     - +0.152
+     - 0
+     - 0
+     - 54,085
+     - 0.611
+     - r049_sram_pin_access_release_1_1.rst
+   * - 50
+     - 38be28f
+     - GDS, whole sign-off from a clean clone with --record (SIGNOFF FAIL: rebuilt, views of run 47)
+     - +0.111
+     - 0.000
+     - +0.152
+     - 0
+     - 0
+     - 54,085
+     - 0.611
+     - r049_sram_pin_access_release_1_1.rst
+   * - 51
+     - 5de1720
+     - GDS, whole sign-off from a clean clone (SIGNOFF PASS, 32 passed), then the release bars (SIGNOFF PASS)
+     - +0.111
+     - 0.000
+     - +0.152
+     - 0
+     - 0
+     - 54,085
+     - 0.611
+     - r049_sram_pin_access_release_1_1.rst
