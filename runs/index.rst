@@ -559,7 +559,7 @@ proves equal to the frozen RTL register by register.
      - 0.611
      - r037_balance_eco_release_1_1.rst
    * - 49
-     - 57a6f1c
+     - 72a0fd0 and the code of 57a6f1c
      - GDS in a work tree, cut blockages over the SRAMs; sign-off power, slack, clocks, electrical and antenna pass
      - +0.111
      - 0.000

@@ -39,7 +39,8 @@ them, at the tree stage and routed, shows where the 0.4 ns between the tree stag
 driver of the west half, 0.10 ns in the gate trunk buffer, 0.05 ns in the gate tap. The west
 first-level arm (``core_clk_trunk_0_7_arm``) carries 0.51 pF routed against 0.37 pF estimated,
 and the east arm 0.34 pF against 0.38 pF. In the routed DEF the west arm runs as a staircase
-between two met3 tracks with a met4 jog at every met4 strap, 190 vias against 80 on the east arm.
+between two met3 tracks with a met4 jog at every met4 strap, 196 vias against 86 on the east arm
+(186 and 78 between met3 and met4, counted again on the DEF of run 48).
 Two trials aimed at that arm and changed nothing in it:
 
 - Run 39: the trunk's routing rule keeps double width on met3 but double spacing on met4 alone.

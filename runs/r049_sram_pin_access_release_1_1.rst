@@ -17,12 +17,13 @@ Change
 From global route on, each SRAM's outline carries a routing blockage on the cut layers ``via``,
 ``via2`` and ``via3`` (``flow/global_route.tcl``). A wire must then reach each SRAM pin on the
 pin's own layer from outside: met4 pins from the north, met3 pins from the side. The finish stage
-removes the blockages ahead of the DEF (``flow/finish.tcl``), so they appear in no view. Nothing else
-in the flow changed. In the same commits the router's own wiring check moved behind the procedure
-``wiring_faults`` in the tools folder.
+removes the blockages ahead of the DEF (``flow/finish.tcl``), so they appear in no view. The power
+grid's via4 cuts, which join the met5 straps to the SRAM rings, stay where they were (70 inside the
+outlines).
 
-Run 49 built the change in a work tree from the clock tree stage on. Its finished DEF has no via
-inside an SRAM outline. net1807 now leaves the met4 drop to bank 1 through a via at y = 455.94 um,
+Run 49 built the change in a work tree on 72a0fd0 from the clock tree stage on, with the code of
+57a6f1c (its comments were reworded before the commit) and the antenna row still on the pending
+list. Its finished DEF has no signal via inside an SRAM outline. net1807 now leaves the met4 drop to bank 1 through a via at y = 455.94 um,
 6.6 um north of the SRAM's edge::
 
     - net1807 ( rebuffer1807 Y ) ( u_capture.bank1.macro din0[25] ) ( u_capture.bank0.macro din0[25] )
@@ -32,18 +33,21 @@ inside an SRAM outline. net1807 now leaves the met4 drop to bank 1 through a via
       ...
       NEW met3 ( 970600 455940 ) ( 1074100 * )
 
-The sign-off's power, slack, clocks, electrical and antenna checks on run 49 all passed, with the
-same power, setup and hold as run 47::
+The sign-off's power, slack, clocks, electrical and antenna checks on run 49 all passed. Its report
+gives the antenna check 101 s, setup +0.51253 ns as in run 47, and power and hold within rounding of
+run 47's (104.5605 against 104.558 mW, +0.13797 against +0.13803 ns)::
 
-    PASS  antenna      1 of 1 items passed, 83 s
     figures: power_mw=104.56 period_ns=12.5 setup_slack_ns=0.51253 hold_slack_ns=0.13797
+
+The next two commits (a3a1fa5, 38be28f) moved the router's own wiring check behind the procedure
+``wiring_faults`` in the tools folder. They change no layout.
 
 Run 50, the candidate
 ---------------------
 
 Run 50 is the flow and the whole sign-off from a clean clone of commit 38be28f (``make finish
 views``, then ``signoff run signoff/oqpsk_analyzer.toml -j 12 --record``, the project's own checks
-and the floorplan check). The flow took 9 minutes and the sign-off 42. Its finished DEF is
+and the floorplan check). The flow took 9 minutes and the sign-off 43. Its finished DEF is
 byte for byte the DEF of run 49::
 
     PASS  antenna      1 of 1 items passed, 125 s
@@ -55,9 +59,10 @@ byte for byte the DEF of run 49::
     floorplan: 18 passed, 0 failed
 
 ``rebuilt`` failed on the Liberty and constraint views, because the committed views were still
-those of run 47. The lane 0 and lane 2 arrivals of the new views differ from run 47's by at most
-0.8 ps. ``make copy-views`` and the recorded ``runs/signoff.csv`` of this run were committed as
-f463444. The LEF and the pins file did not change.
+those of run 47. The clock arrivals in the new constraint views differ from run 47's by at most
+0.8 ps (lane 0 and lane 2, and ``core_clk`` by 0.1 to 0.2 ps). ``make copy-views`` and the
+recorded ``runs/signoff.csv`` of this run were committed as f463444. The LEF and the pins file did
+not change.
 
 ==============================  ==================  ==================  ==================
 Check                           Release 1.0 (25)    Run 47              Run 50
@@ -67,12 +72,13 @@ Cells after layout              63,157              54,085              54,085
 Setup, ss_100C_1v60             +0.991 ns           +0.513 ns           +0.513 ns
 Hold, ff_n40C_1v95              +0.081 ns           +0.138 ns           +0.138 ns
 core_clk, clock report          2.759 to 3.279 ns   2.931 to 3.459 ns   2.931 to 3.459 ns
-core_clk skew                   0.520 ns            0.528 ns            0.528 ns
+                                (func)
+core_clk skew                   0.520 ns (func)     0.528 ns            0.528 ns
 Worst lane skew                 0.272 ns            0.314 ns (lane 2)   0.314 ns (lane 2)
 Gray, worst and widest spread   1.124, 0.263 ns     1.246, 0.496 ns     1.246, 0.496 ns
 IR drop, VPWR and VGND          0.69%, 0.55%        0.65%, 0.46%        0.65%, 0.46%
 Antenna (sign-off)              pass                1 net               pass
-Vias inside SRAM outlines       not counted         34 on 25 nets       0
+Signal vias in SRAM outlines    not counted         34 on 25 nets       0
 ==============================  ==================  ==================  ==================
 
 The five worst setup paths at ss_100C_1v60 and the worst hold paths at ff_n40C_1v95 are those of run
@@ -82,6 +88,8 @@ hold from ``u_lane1.read_gray[4]`` into its synchronizer at +0.138 ns in ``shift
 
 .. image:: img/r050_layout_units.png
    :width: 100%
+
+The picture is drawn from the DEF of run 49, which is byte for byte the DEF of runs 50 and 51.
 
 Run 51, the release
 -------------------
@@ -119,7 +127,8 @@ The ``core_clk`` insertion stays at 3.459 ns against the 3.35 ns that release 1.
 cause and the three attempts (the trees of runs 29, 30 and 35, double spacing on met4 alone in run
 39, the trunk routed first in run 43) are in the record of runs 37 to 48, and the item stands in
 ``signoff/pending`` as a row of the project's own. The routed west arm is the same in run 50. We
-read the arm against the supply grid in the DEF of run 47. It alternates between the met3 tracks at
-857.82 and 859.18 um, and each stretch crosses one met4 strap. Alternate straps meet the rails at
+read the arm against the supply grid in the DEF of run 48. It alternates between the met3 tracks at
+857.82 and 859.18 um, with 186 vias between met3 and met4 against 78 on the east arm, and each of
+the stretches that we read crosses one met4 strap. Alternate straps meet the rails at
 856.80 and 859.52 um through via stacks whose met3 pads are 0.48 um tall, so the arm keeps away
 from the pad of the strap that it crosses. We have not tried a layout that tests this reading.
