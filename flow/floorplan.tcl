@@ -136,6 +136,15 @@ foreach inst $east_row {
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# REVISION TIES
+# The identity's revision bits come from tie cells that a metal-only change rewires, so each keeps
+# its name and its single load to the end.
+foreach inst [$block getInsts] {
+  if {[string first u_regs.g_revision [$inst getName]] == 0} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # PORT-1 TIES
 # Each tie of an SRAM pin gets a tie of its own, set on a free site just outside the SRAM beside its pin.
 repair_tie_fanout -separation 2.0 $tie_cell/LO

@@ -244,13 +244,27 @@ module reg_file #(
       event_flags <= (event_flags & ~events_clear) | events;
   end
 
+  // METAL REVISION
+  // Each bit of the identity's low byte comes from a tie cell of its own. A metal-only change
+  // moves a bit between the cell's LO and HI outputs, so the revision can change without new
+  // base layers.
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    logic tie_high;
+    logic tie_low;
+
+    sky130_fd_sc_hd__conb_1 u_tie (.HI(tie_high), .LO(tie_low));
+    assign revision[bit_index] = ID_VALUE[bit_index] ? tie_high : tie_low;
+  end
+
   // READ DATA
   always_comb begin
     known = 1'b1;
     read_value = 32'd0;
     case (access_addr)
       REG_ID: begin
-        read_value = ID_VALUE;
+        read_value = {ID_VALUE[31:8], revision};
       end
       REG_CONTROL: begin
         read_value[0] = cfg.run;
