@@ -16,8 +16,9 @@ foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_
 
 # SLEW
 # The kit's own limit, the edge of its cells' output tables at ss_100C_1v60 and 12% of the core period.
-# The SRAMs' address and mask pins are held to 0.75 ns by the layout's copy of their Liberty view,
-# because their setup and hold tables stop at 0.04 ns.
+# The SRAMs' address and mask pins are held to 0.75 ns by the copy of their Liberty view that the
+# layout and the sign-off both read, because their setup and hold tables stop at 0.04 ns. The timer
+# refuses a slew limit on a pin (set_max_transition takes ports, clocks and the design only).
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
