@@ -947,8 +947,11 @@ arrival.
   than one arm, and there are four inversions to each tap. A ``clkinv_16``
   drives 0.15 pF in 0.20 ns at the slow corner, where a ``clkbuf_16`` takes
   0.41 ns, and its edges match within 15 ps.
-* The arms and the pin's net have a non-default rule of double width and
-  double spacing on met3 and met4, the clock layers.
+* The arms and the pin's net have a non-default rule of double spacing on
+  met3 and met4, the clock layers, and double width on met4. Their met3 wires
+  are routed at the layer's own width, because the router takes no wider met3
+  wire straight past the met3 pads of the strap via stacks. The tree stage
+  still estimates the trunk at double width on met3.
 * Every ``core_clk`` register moves to the tap of its region, and the builder
   builds one tree below each tap. Each tap is then brought to a common target
   with the size of its trunk driver and up to three ``clkbuf`` cells of size 4

@@ -24,6 +24,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK TRUNK WIDTH
+# The trunk's met3 wires are drawn at the layer's own width, with the double spacing kept, because
+# the router runs no wider met3 wire straight past the met3 pads of the strap via stacks. At 0.4 to
+# 0.6 um the west first-level arm stepped between two tracks with a met4 jog at every strap. The tree
+# stage keeps the double width in its estimates, so the placement and the tree stay as they were.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "global_route: the clock_trunk routing rule is not found"
+}
+set met3 [$tech findLayer met3]
+[$trunk_rule getLayerRule $met3] setWidth [$met3 getWidth]
+
 # LAYER CAPACITY
 foreach {layer share} $layer_reserve {
   set_global_routing_layer_adjustment $layer $share
