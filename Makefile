@@ -47,7 +47,7 @@ SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB)
 FLOW_COMMON := flow/settings.tcl $(PNR_STEPS) $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FILES)
 
-.PHONY: FORCE synth floorplan pdn scan place picture cts global_route route balance eco finish views copy-views
+.PHONY: FORCE synth floorplan pdn scan spares place picture cts global_route route balance eco finish views copy-views
 .PHONY: final-picture readme-picture congestion-picture clean-flow
 FORCE:
 
@@ -100,6 +100,22 @@ pin-positions:
 	  > flow/pin_positions.txt.new
 	mv flow/pin_positions.txt.new flow/pin_positions.txt
 
+# SPARE CELL PLAN
+# Spare clusters follow the registers of a placed layout, that of release 1.1 for release 1.2. The
+# plan is committed, so a layout is built from the plan and never from its own placement.
+SPARE_PLAN := flow/spare_clusters.txt
+SPARE_PLAN_DEF ?= $(BUILD)/place/$(DESIGN).def
+SPARE_PLAN_LAYOUT ?= the placed layout of release 1.1
+SPARE_SEEDS := 60
+SPARE_PLAN_REACH := 200
+
+.PHONY: spare-plan
+spare-plan: $(MACRO_LEFS)
+	@test -s $(SPARE_PLAN_DEF) || { echo "spare-plan: no placed layout at $(SPARE_PLAN_DEF)"; exit 1; }
+	python3 scripts/spare_plan.py --def $(SPARE_PLAN_DEF) $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --clusters $(SPARE_SEEDS) --reach $(SPARE_PLAN_REACH) --layout '$(SPARE_PLAN_LAYOUT)' --out $(SPARE_PLAN).new
+	mv $(SPARE_PLAN).new $(SPARE_PLAN)
+
 # PLACE AND ROUTE STAGES
 # Each stage reads the database of the one before and writes its own.
 define stage
@@ -118,7 +134,8 @@ endef
 $(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v,flow/pin_positions.txt))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,scan,$(BUILD)/pdn/$(DESIGN).odb))
-$(eval $(call stage,place,$(BUILD)/scan/$(DESIGN).odb,flow/stitch.tcl))
+$(eval $(call stage,spares,$(BUILD)/scan/$(DESIGN).odb,$(SPARE_PLAN)))
+$(eval $(call stage,place,$(BUILD)/spares/$(DESIGN).odb,flow/stitch.tcl))
 
 # From the clock tree on, every stage times both corners and both modes.
 SCENE_FILES := flow/scenes.tcl $(FAST_LIB)
@@ -246,7 +263,7 @@ copy-views: $(VIEW_TEXT:%=$(VIEWS)/%)
 	cp $^ views/
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/picture $(STAMPS) $(BUILD)/kit
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/spares $(BUILD)/place $(BUILD)/picture $(STAMPS) $(BUILD)/kit
 	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route $(BUILD)/balance $(BUILD)/eco $(BUILD)/finish $(VIEWS)
 
 -include checks.mk

@@ -8,7 +8,13 @@ read_modes
 
 # FILL
 # Decap cells take the gaps first and plain fill the rest. Both carry only their rails on met1, which
-# the router's checker confirms below.
+# the router's checker confirms below. The hard blockages beside the spare cells go first, so that
+# fill takes their sites as well.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

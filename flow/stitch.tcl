@@ -62,8 +62,10 @@ proc safe_end {flop} {
   expr {[llength [signal_terms $master INPUT]] >= 2}
 }
 
+# Spare flops stay off the chains, with every input tied, until a metal fix takes one.
 set domains [dict create]
 foreach inst [$block getInsts] {
+  if {[regexp {^spare_c\d+_} [$inst getName]]} continue
   if {[$inst getMaster] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
     dict lappend domains [clock_domain $inst] $inst
   }
