@@ -16,7 +16,7 @@ include tools/checks-tools.mk
 .PHONY: equivalence-release equivalence-release-fault
 .PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault
 .PHONY: check-gray check-gray-fault check-deskew check-deskew-fault check-carrier check-carrier-fault own-check-faults cell-classes compare-views
-.PHONY: power-groups power-groups-fault repair-causes repair-causes-fault
+.PHONY: power-groups power-groups-fault repair-causes repair-causes-fault check-spares check-spares-fault
 
 # CI
 # Every step runs even after one fails, so that a landing shows all of its faults at once.
@@ -158,7 +158,7 @@ define expect_failure
 	echo "PASS $(4): the check fails"
 endef
 
-OWN_CHECKS := check-scan check-fourstate check-clocks check-gray check-deskew check-carrier
+OWN_CHECKS := check-scan check-fourstate check-clocks check-gray check-deskew check-carrier check-spares
 
 own-checks:
 	@failed=""; passed=0; \
@@ -173,7 +173,7 @@ own-checks:
 
 # Each check is seen to fail on a bad input.
 own-check-faults: check-scan-fault check-fourstate-fault check-clocks-fault check-gray-fault check-deskew-fault \
-  check-carrier-fault
+  check-carrier-fault check-spares-fault
 
 # SCAN SHIFT
 # Every chain shifts two patterns in shift mode, with the lane and ring reset pins held low. Chain
@@ -190,13 +190,18 @@ check-scan:
 	  $(call run_check_sim,$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,$$lengths,$(SCAN_LOG)); \
 	  $(call verdict,$(SCAN_LOG),scan shift,^(scan|chain [0-9]+):)
 
-# Chain 7 cut at its input, chain 6 one flop short, and no netlist at all.
+# Chain 7 cut at its input, chain 6 one flop short, no netlist at all, a spare flop on the core
+# clock, and a tied-off flop off the chains under a name that is not a spare's.
 check-scan-fault:
 	tclsh tests/scan/cut_chain.tcl cut 7 $(SCAN_NETLIST) $(CHECK_DIR)/faults/cut_chain.v
 	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/faults/cut_chain.v SCAN_LOG=$(CHECK_DIR)/faults/cut_chain.log,$(CHECK_DIR)/faults/cut_chain.out,^chain 7: .* wrong,scan fault with chain 7 cut)
 	tclsh tests/scan/cut_chain.tcl short 6 $(SCAN_NETLIST) $(CHECK_DIR)/faults/short_chain.v
 	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/faults/short_chain.v SCAN_LOG=$(CHECK_DIR)/faults/short_chain.log,$(CHECK_DIR)/faults/short_chain.out,^chain 6: .* the pattern leaves after [0-9]+ cycles,scan fault with chain 6 one flop short)
 	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/faults/missing.v SCAN_LOG=$(CHECK_DIR)/faults/missing_netlist.log,$(CHECK_DIR)/faults/missing_netlist.out,^FAIL scan shift: no netlist,scan fault without a netlist)
+	tclsh tests/scan/spare_flop.tcl clocked $(SCAN_NETLIST) $(CHECK_DIR)/faults/clocked_spare.v
+	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/faults/clocked_spare.v SCAN_LOG=$(CHECK_DIR)/faults/clocked_spare.log,$(CHECK_DIR)/faults/clocked_spare.out,^FAIL scan shift: spare flop spare_c[0-9]+_flop_[0-9]+ has CLK on core_clk,scan fault with a spare flop on the core clock)
+	tclsh tests/scan/spare_flop.tcl renamed $(SCAN_NETLIST) $(CHECK_DIR)/faults/unchained_flop.v
+	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/faults/unchained_flop.v SCAN_LOG=$(CHECK_DIR)/faults/unchained_flop.log,$(CHECK_DIR)/faults/unchained_flop.out,^FAIL scan shift: [0-9]+ scan flops in .* besides [0-9]+ tied spare flops,scan fault with a tied flop that is not a spare off the chains)
 
 # FOUR-STATE RESET
 FOURSTATE_RTL ?= $(RTL)
@@ -292,6 +297,41 @@ check-gray-fault: $(FAULT_DB)
 	@ln -sf $(abspath $(TIMING_PARASITICS))_slow.spef $(CHECK_DIR)/faults/slow_only_slow.spef
 	$(call expect_failure,check-gray TIMING_PARASITICS=$(CHECK_DIR)/faults/slow_only GRAY_DIR=$(CHECK_DIR)/faults/gray_slow_only,$(CHECK_DIR)/faults/gray_slow_only.out,^FAIL gray: no fast parasitics,Gray fault without fast parasitics)
 	$(call expect_failure,check-gray FAST_LIB=$(CHECK_DIR)/faults/missing.lib GRAY_DIR=$(CHECK_DIR)/faults/gray_no_liberty,$(CHECK_DIR)/faults/gray_no_liberty.out,^FAIL gray: no fast Liberty,Gray fault without the fast Liberty)
+
+# SPARE CELLS
+# The spare clusters of a stage's database against their plan, with the specification's limits: every
+# register within SPARE_REACH um of a cluster with a flop and SPARE_MIN_GATES gates, and each tie net
+# within SPARE_TIE_SPAN um (half the perimeter of its pins' box).
+SPARES_DB ?= $(FINAL_DB)
+SPARES_LOG ?= $(CHECK_DIR)/spares/spares.log
+SPARE_REACH := 250
+SPARE_MIN_GATES := 8
+SPARE_TIE_SPAN := 50
+
+check-spares:
+	@mkdir -p $(dir $(SPARES_LOG))
+	@rm -f $(SPARES_LOG)
+	@SPARES_DB=$(SPARES_DB) SPARE_PLAN=$(SPARE_PLAN) SPARE_REACH=$(SPARE_REACH) SPARE_TIE_SPAN=$(SPARE_TIE_SPAN) \
+	  SPARE_MIN_GATES=$(SPARE_MIN_GATES) $(call run_check_pnr,scripts/check_spares.tcl,$(SPARES_LOG)); \
+	  $(call verdict,$(SPARES_LOG),spares,^spares:)
+
+# A plan with one spare a site to the east of its place, a spare flop on the core clock, a reach of
+# 50 um, a tie span of 5 um, and no database.
+SPARE_FAULT_DIR := $(CHECK_DIR)/faults/spares
+SPARE_FAULT_DB := $(SPARE_FAULT_DIR)/clocked_spare.odb
+
+check-spares-fault:
+	@mkdir -p $(SPARE_FAULT_DIR)
+	rm -f $(SPARE_FAULT_DB)
+	FAULT_DB_IN=$(SPARES_DB) FAULT_DB_OUT=$(SPARE_FAULT_DB) FAULT_INSTANCE=spare_c00_flop_0 \
+	  $(call run_check_pnr,scripts/fault_spare_clock.tcl,$(SPARE_FAULT_DIR)/clocked_spare_db.log) || { tail -5 $(SPARE_FAULT_DIR)/clocked_spare_db.log; exit 1; }
+	$(call expect_failure,check-spares SPARES_DB=$(SPARE_FAULT_DB) SPARES_LOG=$(SPARE_FAULT_DIR)/clocked.log,$(SPARE_FAULT_DIR)/clocked.out,^FAIL spares: .*spare_c00_flop_0/CLK is on core_clk,spares fault with a spare flop on the core clock)
+	awk '$$1 == "spare_c07_nand2_0" { $$3 = sprintf("%.3f", $$3 + 0.46); $$0 = "  " $$0 } { print }' $(SPARE_PLAN) > $(SPARE_FAULT_DIR)/moved.txt
+	@! cmp -s $(SPARE_PLAN) $(SPARE_FAULT_DIR)/moved.txt || { echo "FAIL spares fault: spare_c07_nand2_0 is not in the plan"; exit 1; }
+	$(call expect_failure,check-spares SPARE_PLAN=$(SPARE_FAULT_DIR)/moved.txt SPARES_LOG=$(SPARE_FAULT_DIR)/moved.log,$(SPARE_FAULT_DIR)/moved.out,^FAIL spares: 1 faults.*spare_c07_nand2_0 at,spares fault with a spare off its planned place)
+	$(call expect_failure,check-spares SPARE_REACH=50 SPARES_LOG=$(SPARE_FAULT_DIR)/reach.log,$(SPARE_FAULT_DIR)/reach.out,^FAIL spares: .*registers lie more than 50 um,spares fault with a reach of 50 um)
+	$(call expect_failure,check-spares SPARE_TIE_SPAN=5 SPARES_LOG=$(SPARE_FAULT_DIR)/span.log,$(SPARE_FAULT_DIR)/span.out,^FAIL spares: .*spans [0-9.]+ um. limit 5.0 um,spares fault with a tie span of 5 um)
+	$(call expect_failure,check-spares SPARES_DB=$(SPARE_FAULT_DIR)/missing.odb SPARES_LOG=$(SPARE_FAULT_DIR)/missing.log,$(SPARE_FAULT_DIR)/missing.out,^FAIL spares: no database,spares fault without a database)
 
 # CELL CLASSES
 # The cells of a stage's database by the step of the flow that made them, for the stages in

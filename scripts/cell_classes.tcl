@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # Each cell takes the first class whose master or name pattern it matches. The names are those that
 # each step of the flow gives its cells.
 set classes {
+  spares        {name {^spare_c\d+_}}
   diodes        {master {__diode_}}
   antenna       {name {^(antbuf|antload)\d+$}}
   ties          {master {__conb_1$}}
@@ -30,6 +31,7 @@ set classes {
   synthesized   {name {^_\d+_$|\$|^u_}}
 }
 set labels {
+  spares        "spare cells"
   diodes        "antenna diodes"
   antenna       "antenna repeaters and loads"
   ties          "tie cells"

@@ -300,6 +300,7 @@ for port in ("scan_en", "test_mode"):
 # CELL CLASSES
 # The flow's own names for the cells that each step adds, in the order of the cell class check.
 classes = [
+    ("spares", "name", r"^spare_c\d+_"),
     ("diodes", "master", r"__diode_"),
     ("antenna", "name", r"^(antbuf|antload)\d+$"),
     ("ties", "master", r"__conb_1$"),
@@ -317,7 +318,7 @@ classes = [
     ("synthesized", "name", r"^_\d+_$|\$|^u_"),
 ]
 class_labels = {
-    "diodes": "antenna diodes", "antenna": "antenna repeaters and loads", "ties": "tie cells",
+    "spares": "spare cells", "diodes": "antenna diodes", "antenna": "antenna repeaters and loads", "ties": "tie cells",
     "trunk": "clock trunk and tap cells", "tree": "clock tree builder", "repeaters": "clock branch repeaters",
     "gates": "clock gates", "gate_copies": "clock gate copies",
     "gate_leads": "clock gate delay buffers", "gate_leaves": "clock gate leaves", "balance": "clock balance buffers",
@@ -353,6 +354,8 @@ repair_classes = {"repair", "hold", "test", "ports", "antenna"}
 def group(name):
     if name not in instances:
         return "combinational"
+    if class_of[name] == "spares":
+        return "spares"
     if kind(name) == "macro":
         return "srams"
     if name in clock_cells:
@@ -483,7 +486,7 @@ table_total = total(power)
 print("power by group (mW), table of the sign-off power run")
 print(f"  {'group':34s} {'cells':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>8s} {'total':>8s} {'share':>6s}")
 group_labels = [("clock", "clock network"), ("registers", "registers"), ("combinational", "combinational"),
-                ("repair", "repair, hold, test, port, antenna"), ("srams", "SRAMs (Liberty)")]
+                ("repair", "repair, hold, test, port, antenna"), ("spares", "spare cells"), ("srams", "SRAMs (Liberty)")]
 for key, label in group_labels:
     names = groups[key]
     values = [total(names, part) for part in range(4)]
@@ -496,12 +499,14 @@ print(f"  {'total':34s} {len(power):7d} {total(power, 0):9.3f} {total(power, 1):
       f"{table_total + sram_added:8.3f}")
 print()
 
-# The sign-off folds the repair cells into its combinational group and adds the per-SRAM figure
-# of the limits to the SRAMs' Liberty power.
+# The sign-off folds the repair cells into its combinational group, counts spare flops as registers
+# and spare gates as logic, and adds the per-SRAM figure of the limits to the SRAMs' Liberty power.
+spare_flops = [name for name in groups["spares"] if kind(name) == "register"]
+spare_gates = [name for name in groups["spares"] if kind(name) != "register"]
 recomputed = {
     "clock": total(groups["clock"]),
-    "sequential": total(groups["registers"]),
-    "combinational": total(groups["combinational"]) + total(groups["repair"]),
+    "sequential": total(groups["registers"]) + total(spare_flops),
+    "combinational": total(groups["combinational"]) + total(groups["repair"]) + total(spare_gates),
     "macro": total(groups["srams"]) + sram_added,
     "total": table_total + sram_added,
 }
@@ -568,7 +573,7 @@ print(f"  {'unit':20s} {'registers':>9s} {'gates':>7s} {'logic':>7s} {'repair':>
 rows = defaultdict(lambda: defaultdict(list))
 for name in instances:
     key = group(name)
-    if key in ("clock", "srams"):
+    if key in ("clock", "srams", "spares"):
         if key == "clock" and kind(name) == "gate" and unit_of(name):
             rows[unit_of(name)]["gates"].append(name)
         else:
@@ -579,7 +584,7 @@ for name in instances:
         rows[cell_unit.get(name, "not attributed")][key].append(name)
 rows["not attributed"]["combinational"] += physical_only
 whole = table_total + sram_added
-row_order = sorted((unit for unit in rows if unit not in ("clock", "srams", "not attributed")),
+row_order = sorted((unit for unit in rows if unit not in ("clock", "srams", "spares", "not attributed")),
                    key=lambda unit: -sum(total(names) for names in rows[unit].values()))
 for unit in row_order + ["not attributed"]:
     parts = [total(rows[unit][part]) for part in ("registers", "gates", "combinational", "repair")]
@@ -588,6 +593,9 @@ for unit in row_order + ["not attributed"]:
 clock_rest = total(rows["clock"]["clock"])
 print(f"  {'clock network':20s} {'':9s} {'':7s} {'':7s} {'':7s} {clock_rest:8.3f} {share(clock_rest, whole)}"
       f"   (without the gates)")
+spare_total = total(rows["spares"]["spares"])
+print(f"  {'spare cells':20s} {'':9s} {'':7s} {'':7s} {'':7s} {spare_total:8.3f} {share(spare_total, whole)}"
+      f"   ({len(rows['spares']['spares'])} cells, tied off)")
 sram_total = total(rows["srams"]["srams"]) + sram_added
 print(f"  {'SRAMs':20s} {'':9s} {'':7s} {'':7s} {'':7s} {sram_total:8.3f} {share(sram_total, whole)}"
       f"   (with the per-SRAM figure)")
