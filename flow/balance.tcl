@@ -377,7 +377,10 @@ puts "balance: [dict size $tap_swaps] cells of the taps' trunk paths swapped"
 # 1 uW for buf_1 (run 38). The wires of a new buffer are estimates until they are routed, so a
 # buffer must keep its group 50 ps under the latest sink (a swap 25 ps), and the groups are measured
 # again on the routed buffers, up to three times. Without that guard, a group that passed the latest
-# sink once routed set it 73 ps later.
+# sink once routed set it 73 ps later. A buffer ahead of the driver leaves the edge at the group's
+# own pins as it was, so a group whose edge already passes clock_slew may still take one: a gate copy
+# driving ten flops over 58 um had a 0.216 ns edge and stayed 0.32 ns under the floor without it
+# (spare-cell run).
 set delay_cells {}
 foreach cell {clkbuf_1 buf_1 buf_2 clkbuf_2 buf_4 clkbuf_4 buf_6 buf_8 clkbuf_8} {
   lappend delay_cells sky130_fd_sc_hd__$cell
@@ -406,7 +409,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set names [dict get $groups $driver]
     set target [$block findInst $driver]
     for {set stage 1} {$stage <= 3} {incr stage} {
-      lassign [group_span $names] group_early group_late
+      lassign [group_span $names] group_early group_late group_edge
       if {$group_early >= $floor} break
       set input [clock_input $target]
       if {$input eq ""} {
@@ -429,7 +432,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       foreach cell $delay_cells {
         replace_cell $name $cell
         lassign [group_span $names] trial_early trial_late trial_edge
-        if {$trial_late >= $latest - $late_guard || $trial_edge > $clock_slew} continue
+        if {$trial_late >= $latest - $late_guard || $trial_edge > max($clock_slew, $group_edge)} continue
         set shortfall [expr {max(0.0, $floor - $trial_early)}]
         if {$best eq {} || $shortfall < [lindex $best 0]} {
           set best [list $shortfall $cell $trial_early $trial_late]
