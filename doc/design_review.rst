@@ -10,7 +10,8 @@ R13 to R18. R29 to R33 were found in the plan as changed for closure (the
 without global-route overflow). R34 to R39 were found in the plan as changed
 for power in release 1.1 (clock gates inside the units, the tree that carries
 them, and the slew limit). R40 to R49 were found in the tree of gate copies
-with leaves on gate taps of their own (run 35). Every fix is in the specification, and no
+with leaves on gate taps of their own (run 35). R50 was found in the plan for
+the spare cells of release 1.2. Every fix is in the specification, and no
 target was relaxed. Where a finding is wrong as stated, the row gives the
 reason and the check that covers the case. A unit test not in the repository
 is named as such.
@@ -520,3 +521,16 @@ is named as such.
      - The enable paths keep ample slack at 12.5 ns, and the sign-off's slack
        check passes with its clock-gating group (run 35).
      - sign-off slack, clock-gating group
+   * - R50
+     - A metal fix to a register in the data path of release 1.2 needs a flop
+       and a few gates close by. Spares added after placement go wherever room
+       is left, far from the dense filter and carrier logic. A tied spare flop
+       is then an unstitched scan flop, which the scan check fails, and a
+       repair may resize a spare or buffer its tie net.
+     - medium
+     - Clusters of 2 flops and 14 gates follow the register positions of
+       release 1.1 and are fixed before global placement. The spares and their
+       tie nets are held against repair, the spare flops stay off the chains,
+       and the scan check leaves out only tied-off spare flops.
+     - spare check on the finished layout, scan check with its spare-flop
+       faults

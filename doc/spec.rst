@@ -1123,6 +1123,97 @@ A full load takes 1,000 x 50 ns = 50 us. Chains are stitched by location
 after the first global placement, and no chain ends on a synchronizer's first
 stage. The RTL ties ``scan_out`` low, and the layout stitches the chains.
 
+Spare cells
+===========
+
+Release 1.2 carries spare cells, so that a late fix can be made in metal
+alone. They stand in clusters of 18 cells, each cluster with two tie cells of
+its own, and 65 clusters give 1,170 cells of 10,654 um^2. In the spare-cell
+run that is 2.1% of the 55,752 cells after layout and 1.7% of their
+624,787 um^2.
+
+The mix follows the synthesized netlist, whose 46,200 cells hold 9,024
+registers. All but 68 of them are ``dfrtp`` or ``dfxtp``, which the scan stage
+turns into ``sdfrtp`` and ``sdfxtp``.
+
+==============  =====  ===============================================================
+Cell            Count  Use in a fix
+==============  =====  ===============================================================
+``sdfrtp_1``    2      A register with reset, which can join a scan chain through its
+                       ``SCD`` and ``SCE`` pins. With ``RESET_B`` tied high it stands in
+                       for a register without reset, and with inverters at ``D`` and
+                       ``Q`` for one of the 68 set registers.
+``fa_1``        1      One bit of an adder. The filters and accumulators hold 3,347
+                       full adders.
+``mux2_1``      1      A new select, such as a bypass or a hold of a register.
+``xor2_1``      1      Sums, comparisons and Gray codes (2,284 ``xor2`` and ``xnor2``).
+``xnor2_1``     1
+``a22oi_1``     1      ``a22o`` is the netlist's most common gate (3,329). With an
+                       inverter this gate replaces one.
+``a21oi_1``     1      The most common and-or-invert and or-and-invert gates (1,600
+``o21ai_1``     1      ``a21oi`` and 2,947 ``o21ai``).
+``nand2_1``     2      Any small function, and gating of a strobe (5,744 ``nand2`` and
+``nor2_1``      2      3,590 ``nor2``).
+``buf_2``       1      A new net of some length, or a delay on a path short of hold.
+``inv_2``       2      Polarity, and the output stage of ``a22oi``.
+``conb_1``      2      The cluster's low and high tie nets.
+==============  =====  ===============================================================
+
+Each cluster has two flops and 14 gates, so a fix to one register and its
+next-state logic can be made within one cluster. The gates are of the
+smallest size, because a fix near a register drives a short net.
+
+Placement
+---------
+
+The clusters follow the registers. Their centres come from the register
+positions of release 1.1's placed layout: k-medians over all registers, started
+from 60 centres, and a centre added at the farthest register until every
+register lies within 200 um of one. The 50 um kept in hand covers the
+registers that move when release 1.2 is placed around the fixed spares.
+
+* Each cluster's first flop takes the free site nearest its centre, and the
+  other cells take the free sites nearest that flop, so a cluster beside a
+  blockage stays in one piece.
+* A cell keeps one free site on each side, as the placement does, and two
+  from a tap cell.
+* Clusters avoid the SRAMs and their halos, the soft blockages of the floorplan
+  and the lane regions.
+
+The committed cluster plan lists every cluster centre and each spare's cell,
+place and orientation. A stage between scan insertion and placement creates
+the spares from it and fixes them before global placement, so the placer and
+every later repair work around them. Hard placement blockages hold the free
+site beside each spare until the fill, because the legalizer keeps its own
+padding from a fixed cell but not the fixed cell's padding.
+
+Hookup
+------
+
+Every input is tied to a net of its own cluster, ``spare_cNN_lo`` from the
+cluster's first tie cell or ``spare_cNN_hi`` from its second. The ``nor2`` and
+``a21oi`` inputs are tied high and all others low, so that each gate's off
+transistors are in series. The spare flops have ``CLK``, ``RESET_B`` and every
+other input low, so they hold 0 and are sinks of no clock. Outputs are left
+open. Instances are named ``spare_cNN_FUNCTION_K`` (``spare_c07_nand2_0``,
+``spare_c07_flop_1``), and the tie cells ``spare_cNN_tie_K``.
+
+Spare cells are held against repair and resizing from their stage on, and so
+are their tie nets. The spare flops are left out of the scan chains. The scan
+check leaves out a flop only if it has a spare's name and all five of its
+inputs on its own cluster's low tie net.
+
+==============================================  =========================
+Rule (spare check, finished layout)             Limit
+==============================================  =========================
+Every register to the centre of a cluster with  250 um (Manhattan)
+at least one spare flop and 8 spare gates
+A tie net, half the perimeter of its pins' box  50 um
+Each spare's cell, place and orientation        as in the cluster plan
+Spare outputs                                   open
+Spare flop clock and reset                      tied low
+==============================================  =========================
+
 Size
 ====
 
@@ -1220,6 +1311,7 @@ Floorplan and scan  45% starting utilization, 5:1   floorplan check in CI
                     outline, pins by edge, macros
                     MX, 16 chains, signals on met1
                     to met4
+Spare cells         as in Spare cells               spare check
 ==================  ==============================  ==========================
 
 The Gray occupancy record of each lane is held to the same 8.0 ns bound as the
