@@ -58,7 +58,8 @@ check-floorplan: $(MACRO_LEFS)
 	  grep -E '^(PASS|FAIL) |^floorplan: ' $(FLOORPLAN_LOG) 2>/dev/null || echo "check-floorplan: no verdict in $(FLOORPLAN_LOG)"; \
 	  exit $$status
 
-# The check must fail on a layout with one SRAM turned from MX, and on a layout that it cannot read.
+# The check must fail on a layout with one SRAM turned from MX, on a layout that it cannot read, on a
+# spare flop on the core clock, and on a tied-off flop whose name is not a spare's.
 check-floorplan-fault: $(MACRO_LEFS)
 	@mkdir -p $(CHECK_DIR)/faults
 	tclsh tests/faults/turned_sram.tcl $(PLACED_DEF) $(CHECK_DIR)/faults/turned_sram.def
@@ -76,6 +77,16 @@ check-floorplan-fault: $(MACRO_LEFS)
 	grep -q '^FAIL input' $(CHECK_DIR)/faults/missing.out || \
 	  { echo "FAIL floorplan fault: no input failure in $(CHECK_DIR)/faults/missing.out"; exit 1; }; \
 	echo "PASS floorplan fault: a missing layout fails the check"
+	@for fault in clocked renamed; do \
+	  tclsh tests/faults/spare_flop.tcl $$fault $(PLACED_DEF) $(CHECK_DIR)/faults/spare_$$fault.def || exit 1; \
+	  if $(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(CHECK_DIR)/faults/spare_$$fault.def \
+	      FLOORPLAN_LOG=$(CHECK_DIR)/faults/spare_$$fault.log > $(CHECK_DIR)/faults/spare_$$fault.out 2>&1; then \
+	    echo "FAIL floorplan fault: the check passed a $$fault spare flop"; exit 1; \
+	  fi; \
+	  grep -q -E '^FAIL full scan: .*1 scan flops on no chain \((spare|unchained)_c00_flop_0\)' $(CHECK_DIR)/faults/spare_$$fault.out || \
+	    { echo "FAIL floorplan fault: no unchained flop failure in $(CHECK_DIR)/faults/spare_$$fault.out"; exit 1; }; \
+	  echo "PASS floorplan fault: a $$fault spare flop fails the check"; \
+	done
 
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode (scan_en low) and without the scan outputs,

@@ -556,12 +556,35 @@ proc scan_sinks {net {depth 0}} {
     return $found
 }
 
+# A spare flop stays off the chains while it is tied off: every input on the low tie net of its own
+# cluster, driven by the LO pin of that cluster's tie cell.
+proc tied_spare {inst} {
+    if {![regexp {^spare_c(\d+)_flop_\d+$} [$inst getName] -> cluster]} {
+        return 0
+    }
+    foreach pin {CLK D SCD SCE RESET_B} {
+        set iterm [pin_of $inst $pin]
+        if {$iterm eq "" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "spare_c${cluster}_lo"} {
+            return 0
+        }
+        lassign [driver_of [$iterm getNet]] kind driver
+        if {$kind ne "cell" || [[$driver getMTerm] getName] ne "LO"
+            || ![regexp "^spare_c${cluster}_tie_\\d+\$" [[$driver getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [pin_of $inst GCLK] ne ""} continue
-    if {[pin_of $inst SCD] ne ""} {
+    if {[tied_spare $inst]} {
+        lappend spare_flops [$inst getName]
+    } elseif {[pin_of $inst SCD] ne ""} {
         lappend flops $inst
     } else {
         lappend plain_flops [$inst getName]
@@ -641,7 +664,7 @@ verdict "scan chains" [expr {![llength $chain_faults] && [llength $lengths] == $
     [expr {[llength $chain_faults] ? [some $chain_faults] : "$scan_chains chains, one clock each: [join $summary {; }]"}]
 verdict "full scan" [expr {![llength $plain_flops] && ![llength $unchained] && [llength $flops]}] \
     [expr {[llength $plain_flops] || [llength $unchained] ? "[llength $plain_flops] flops without scan ([some $plain_flops 3]), [llength $unchained] scan flops on no chain ([some $unchained 3])" \
-        : "all [llength $flops] flops are on the chains"}]
+        : "all [llength $flops] flops are on the chains, and [llength $spare_flops] tied-off spare flops off them"}]
 
 set loose {}
 foreach inst $flops {
