@@ -531,6 +531,6 @@ is named as such.
      - Clusters of 2 flops and 14 gates follow the register positions of
        release 1.1 and are fixed before global placement. The spares and their
        tie nets are held against repair, the spare flops stay off the chains,
-       and the scan check leaves out only tied-off spare flops.
-     - spare check on the finished layout, scan check with its spare-flop
-       faults
+       and the scan checks leave out only tied-off spare flops.
+     - spare check on the finished layout, scan and floorplan checks with
+       their spare-flop faults

@@ -1200,8 +1200,8 @@ open. Instances are named ``spare_cNN_FUNCTION_K`` (``spare_c07_nand2_0``,
 
 Spare cells are held against repair and resizing from their stage on, and so
 are their tie nets. The spare flops are left out of the scan chains. The scan
-check leaves out a flop only if it has a spare's name and all five of its
-inputs on its own cluster's low tie net.
+check and the floorplan check leave out a flop only if it has a spare's name
+and all five of its inputs on its own cluster's low tie net.
 
 ==============================================  =========================
 Rule (spare check, finished layout)             Limit

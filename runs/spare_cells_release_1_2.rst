@@ -63,7 +63,9 @@ Widest tie net                     not planned          40.7 um              40.
 
 Both runs passed all eight sign-off checks that were run. The spare check passed on both finished
 layouts, and the scan shift passed on the placed and the finished netlists of the second run with
-the 130 spare flops left off the chains. The equivalence of the placed netlist with the RTL passed.
+the 130 spare flops left off the chains. The equivalence of the placed netlist with the RTL passed,
+and the floorplan check passed 18 of 18 on the placed layout once it left out the tied-off spare
+flops (it had failed full scan and scan enable on them).
 
 The spare check's worst distance for each unit, on the second run's finished layout, in um:
 
