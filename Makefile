@@ -118,7 +118,7 @@ endef
 $(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v,flow/pin_positions.txt))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage,scan,$(BUILD)/pdn/$(DESIGN).odb))
-$(eval $(call stage,place,$(BUILD)/scan/$(DESIGN).odb,flow/stitch.tcl))
+$(eval $(call stage,place,$(BUILD)/scan/$(DESIGN).odb,flow/stitch.tcl flow/reset_tree.tcl))
 
 # From the clock tree on, every stage times both corners and both modes.
 SCENE_FILES := flow/scenes.tcl $(FAST_LIB)
