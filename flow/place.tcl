@@ -13,11 +13,11 @@ if {$unmatched} {
   error "place: $unmatched constraints match nothing"
 }
 
-# Trunks for core_rst_n and test_mode, fixed before the cells are spread.
-source flow/reset_tree.tcl
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+# Trunks for core_rst_n and test_mode, fixed before any repair.
+source flow/reset_tree.tcl
 
 # SCAN CHAINS
 source flow/stitch.tcl

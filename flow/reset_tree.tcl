@@ -2,9 +2,9 @@
 # Left to repair, core_rst_n and test_mode each became a chain of small buffers about every 180 um
 # on the way from the west edge to the lanes (26 buffers and +0.513 ns inside the reset bound at the
 # lane 3 synchronizer in release 1.1). Each port gets a trunk of repeaters along the north edge
-# instead, fixed before global placement and held through every repair, with a tap at each lane's
-# reset pin. The synthesis buffers and inverters on the port go, and each tap drives its loads in
-# their own polarity. The tap nets stay open to repair, which pads them for hold in shift.
+# instead, fixed before repair and held through every repair, with a tap at each lane's reset pin.
+# The buffers and inverters already on the port go, and each load takes the tap nearest to it in
+# its own polarity. The tap nets stay open to repair, which pads them for hold in shift.
 proc tree_walk {net inversions} {
   global tree_loads tree_cells
   foreach term [$net getITerms] {
@@ -23,44 +23,12 @@ proc tree_walk {net inversions} {
   }
 }
 
-# The first register behind a load names the unit that the load serves.
-proc load_owner {inst} {
-  set seen [dict create [$inst getName] 1]
-  set queue [list $inst]
-  while {[llength $queue]} {
-    set queue [lassign $queue cell]
-    set master [$cell getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-      return [$cell getName]
-    }
-    foreach output [$cell getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach term [[$output getNet] getITerms] {
-        set next [$term getInst]
-        if {[$term isOutputSignal] || [dict exists $seen [$next getName]]} continue
-        dict set seen [$next getName] 1
-        lappend queue $next
-      }
-    }
-  }
-  return ""
-}
-
-proc load_lane {term} {
-  set owner [load_owner [$term getInst]]
-  foreach {pattern lane} $::reset_tree_owners {
-    if {[string match $pattern $owner]} {
-      return $lane
-    }
-  }
-  error "place: no tap of the reset trees serves [[$term getInst] getName]/[[$term getMTerm] getName] (first register '$owner')"
-}
-
 # FREE SITES
-# Taps, ties and anything else placed by now, by row, with each SRAM in every row that it covers.
+# Fixed cells by row, with each SRAM in every row that it covers. Placed cells on the chosen sites
+# are moved off by the detailed placement.
 set occupied [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
   set box [$inst getBBox]
   if {![[$inst getMaster] isBlock]} {
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
@@ -150,7 +118,9 @@ foreach port $reset_tree_ports {
   set lane_loads [dict create]
   foreach item $tree_loads {
     lassign $item term inverted
-    dict lappend lane_loads [list [load_lane $term] $inverted] $term
+    set load_x [lindex [[$term getInst] getLocation] 0]
+    set nearest [lindex [lsort -real -index 0 [lmap lane {0 1 2 3} x $tap_x {list [expr {abs($x - $load_x)}] $lane}]] 0 1]
+    dict lappend lane_loads [list $nearest $inverted] $term
     $term disconnect
   }
   foreach inst $tree_cells {
@@ -198,7 +168,7 @@ foreach port $reset_tree_ports {
   foreach net $trunk_nets {
     $net setDoNotTouch 1
   }
-  puts [format "place: %s trunk of %d repeaters along y %.2f um, %d taps for %d loads, %d synthesis buffers and inverters removed" \
+  puts [format "place: %s trunk of %d repeaters along y %.2f um, %d taps for %d loads, %d buffers and inverters removed" \
     $port [llength $trunk] [um $trunk_y] [dict size $lane_loads] [llength $tree_loads] [llength $tree_cells]]
 }
 global_connect

@@ -51,15 +51,13 @@ set place_density 0.40
 set cell_padding 1                      ;# sites each side of every cell, room for pin access
 set tie_padding 1                       ;# sites beside conb_1, against npc.2
 
-# Reset and test mode trees, placed before global placement. The first register behind each load
-# picks its tap, and loads of the core hang on the lane 2 tap.
+# Reset and test mode trees, placed after global placement
 set reset_tree_ports {core_rst_n test_mode}
 set reset_tree_cell sky130_fd_sc_hd__buf_16
 set reset_tree_spacing 700.0            ;# um of trunk per repeater at most
 set reset_tree_tap_buffer sky130_fd_sc_hd__buf_4
 set reset_tree_tap_inverter sky130_fd_sc_hd__inv_4
 set reset_tree_tap_rise 40.0            ;# um above the trunk, inside the lane regions
-set reset_tree_owners {u_lane0* 0 u_lane1* 1 u_lane2* 2 u_lane3* 3 u_ring* 1 u_regs* 1 * 2}
 
 # SCAN
 set scan_chains 16
