@@ -99,25 +99,12 @@ proc tree_cell {master name input output x y} {
 }
 
 # TRUNKS
-# Repeaters stand at the x of each lane's reset pin and split every span before it into equal parts
-# of at most reset_tree_spacing. A load within reset_tree_tap_reach of a lane's reset pin takes that
-# lane's tap, which rises into the lane region. Any other load takes a tap in the middle of the loads
-# under the same span, hung on that span, so that no repair chain grows between a tap and its loads.
-set lane_x {}
+# Taps stand at the x of each lane's reset pin, and repeaters split every span between them into
+# equal parts of at most reset_tree_spacing.
+set tap_x {}
 foreach lane {0 1 2 3} {
   set box [[lindex [[$block findBTerm lane${lane}_rst_n] getBPins] 0] getBBox]
-  lappend lane_x [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-
-proc centre_of {insts} {
-  set x 0
-  set y 0
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-  }
-  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+  lappend tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
 foreach port $reset_tree_ports {
@@ -125,39 +112,16 @@ foreach port $reset_tree_ports {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set trunk_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  set node_x [list [$box xMax]]
-  set lane_nodes {}
-  foreach x $lane_x {
-    set last_x [lindex $node_x end]
-    set parts [expr {int(ceil(($x - $last_x) / double([dbu $reset_tree_spacing])))}]
-    for {set part 1} {$part < $parts} {incr part} {
-      lappend node_x [expr {round($last_x + ($x - $last_x) * $part / double($parts))}]
-    }
-    lappend lane_nodes [llength $node_x]
-    lappend node_x $x
-  }
-
   set tree_loads {}
   set tree_cells {}
   tree_walk $port_net 0
-  set groups [dict create]
+  set lane_loads [dict create]
   foreach item $tree_loads {
     lassign $item term inverted
-    lassign [centre_of [list [$term getInst]]] load_x
-    lassign [lindex [lsort -real -index 0 [lmap lane {0 1 2 3} x $lane_x {list [expr {abs($x - $load_x)}] $lane}]] 0] \
-      distance lane
-    if {$distance <= [dbu $reset_tree_tap_reach]} {
-      dict lappend groups [list lane $lane $inverted] $term
-      continue
-    }
-    set span 0
-    while {$span < [llength $node_x] - 2 && [lindex $node_x [expr {$span + 1}]] <= $load_x} {
-      incr span
-    }
-    dict lappend groups [list span $span $inverted] $term
-  }
-  foreach item $tree_loads {
-    [lindex $item 0] disconnect
+    set load_x [lindex [[$term getInst] getLocation] 0]
+    set nearest [lindex [lsort -real -index 0 [lmap lane {0 1 2 3} x $tap_x {list [expr {abs($x - $load_x)}] $lane}]] 0 1]
+    dict lappend lane_loads [list $nearest $inverted] $term
+    $term disconnect
   }
   foreach inst $tree_cells {
     foreach term [$inst getITerms] {
@@ -171,40 +135,40 @@ foreach port $reset_tree_ports {
     odb::dbInst_destroy $inst
   }
 
-  # Span k runs from the repeater at node k to node k + 1.
-  set spans {}
-  set input $port_net
-  for {set node 0} {$node < [llength $node_x] - 1} {incr node} {
-    set span [odb::dbNet_create $block ${port}_span_$node]
-    tree_cell $reset_tree_cell ${port}_trunk_$node $input $span [lindex $node_x $node] $trunk_y
-    lappend spans $span
-    set input $span
-  }
-
-  dict for {key terms} $groups {
-    lassign $key kind index inverted
-    set suffix [expr {$inverted ? "_inv" : ""}]
-    set master [expr {$inverted ? $reset_tree_tap_inverter : $reset_tree_tap_buffer}]
-    if {$kind eq "lane"} {
-      set span [lindex $spans [expr {[lindex $lane_nodes $index] - 1}]]
-      set name ${port}_tap_$index$suffix
-      set x [lindex $lane_x $index]
-      set y [expr {$trunk_y + [dbu $reset_tree_tap_rise]}]
-    } else {
-      set span [lindex $spans $index]
-      set name ${port}_tap_span$index$suffix
-      lassign [centre_of [lmap term $terms {$term getInst}]] x y
+  set index 0
+  set span [odb::dbNet_create $block ${port}_span_$index]
+  set trunk [list [tree_cell $reset_tree_cell ${port}_trunk_$index $port_net $span [$box xMax] $trunk_y]]
+  set trunk_nets [list $port_net $span]
+  set last_x [$box xMax]
+  foreach lane {0 1 2 3} x $tap_x {
+    set parts [expr {int(ceil(($x - $last_x) / double([dbu $reset_tree_spacing])))}]
+    for {set part 1} {$part < $parts} {incr part} {
+      set next [odb::dbNet_create $block ${port}_span_[incr index]]
+      lappend trunk [tree_cell $reset_tree_cell ${port}_trunk_$index $span $next \
+        [expr {round($last_x + ($x - $last_x) * $part / double($parts))}] $trunk_y]
+      lappend trunk_nets $next
+      set span $next
     }
-    set leaf [odb::dbNet_create $block ${name}_leaf]
-    tree_cell $master $name $span $leaf $x $y
-    foreach term $terms {
-      $term connect $leaf
+    foreach inverted {0 1} master [list $reset_tree_tap_buffer $reset_tree_tap_inverter] suffix {"" _inv} {
+      if {![dict exists $lane_loads [list $lane $inverted]]} continue
+      set leaf [odb::dbNet_create $block ${port}_leaf_$lane$suffix]
+      tree_cell $master ${port}_tap_$lane$suffix $span $leaf $x [expr {$trunk_y + [dbu $reset_tree_tap_rise]}]
+      foreach term [dict get $lane_loads [list $lane $inverted]] {
+        $term connect $leaf
+      }
     }
+    if {$lane < 3} {
+      set next [odb::dbNet_create $block ${port}_span_[incr index]]
+      lappend trunk [tree_cell $reset_tree_cell ${port}_trunk_$index $span $next $x $trunk_y]
+      lappend trunk_nets $next
+      set span $next
+    }
+    set last_x $x
   }
-  foreach net [list $port_net {*}$spans] {
+  foreach net $trunk_nets {
     $net setDoNotTouch 1
   }
   puts [format "place: %s trunk of %d repeaters along y %.2f um, %d taps for %d loads, %d buffers and inverters removed" \
-    $port [llength $spans] [um $trunk_y] [dict size $groups] [llength $tree_loads] [llength $tree_cells]]
+    $port [llength $trunk] [um $trunk_y] [dict size $lane_loads] [llength $tree_loads] [llength $tree_cells]]
 }
 global_connect

@@ -58,7 +58,6 @@ set reset_tree_spacing 700.0            ;# um of trunk per repeater at most
 set reset_tree_tap_buffer sky130_fd_sc_hd__buf_4
 set reset_tree_tap_inverter sky130_fd_sc_hd__inv_4
 set reset_tree_tap_rise 40.0            ;# um above the trunk, inside the lane regions
-set reset_tree_tap_reach 150.0          ;# um either side of a lane's reset pin served by its tap
 
 # SCAN
 set scan_chains 16
