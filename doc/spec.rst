@@ -1069,6 +1069,56 @@ The routed tree spreads over 0.90 ns ahead of the balance, against an aim of
 taps and adds 113 buffers below them (run 25), where it added 310 to the
 builder's tree of run 18.
 
+Reset and test mode trees
+=========================
+
+``core_rst_n`` and ``test_mode`` enter on the west edge, at y = 934.66 um and
+933.30 um, and reach loads under every lane's pins up to 4.6 mm away.
+``core_rst_n`` has 18 loads: the core reset synchronizer's two flops and its
+output multiplexer, the two test-mode multiplexers of each lane and ring
+``reset_sync``, the first stage of each lane's ``u_core_pin_sync`` and the
+ring node's ``core_reset_event``. ``test_mode`` has 27, the five clock
+multiplexers among them. Left to the repair, each port became a chain of small
+buffers about every 180 um, and in release 1.1 the path from ``core_rst_n`` to
+the lane 3 synchronizer kept only +0.513 ns of the 8.0 ns reset bound (26
+buffers).
+
+Each port therefore has a trunk of ``buf_16`` repeaters along its pin's row,
+set after global placement and before any repair. A repeater stands at the
+pin, at the x of each lane's reset pin and halfway between two lane pins, so
+no span is longer than 700 um. Each load takes the tap of the nearest lane, a
+``buf_4`` 40 um above the trunk inside the lane region, with an ``inv_4``
+beside it for the loads that take ``test_mode`` inverted. The ring's loads
+hang on the lane 0 and lane 1 taps, and the core reset synchronizer's on the
+lane 2 tap. The repeaters, the taps and the trunk nets are fixed and marked
+dont_touch, so no repair changes them. The tap nets stay open to the repair,
+which pads the lane 0 paths for hold in ``shift``. The test-mode multiplexers
+of ``reset_sync`` are kept, and only the buffers and inverters already on the
+ports are replaced.
+
+========================================  ======  ======================  ==============================
+Cells of each port                        Cell    x (um)                  Drives
+========================================  ======  ======================  ==============================
+``_trunk_0``                              buf_16  15, at the pin          span to lane 0, lane 0's taps
+``_trunk_1``, ``_trunk_3``, ``_trunk_5``  buf_16  681, 1955, 3278         span to the next halfway
+                                                                          repeater
+``_trunk_2``, ``_trunk_4``, ``_trunk_6``  buf_16  1318, 2616, 3939        span to lanes 1, 2 and 3 and
+                                                                          their taps
+``_tap_0`` to ``_tap_3``                  buf_4   681, 1955, 3278, 4601   loads in their own polarity
+``test_mode_tap_0_inv`` to ``_3_inv``     inv_4   681, 1955, 3278, 4601   loads that take ``test_mode``
+                                                                          inverted
+========================================  ======  ======================  ==============================
+
+On the finish stage's extraction of commit b36bc73's layout at ss_100C_1v60,
+a span loads its repeater with 0.12 to 0.15 pF, which it drives in 0.27 to
+0.47 ns with an edge of 0.20 to 0.25 ns. Sign-off timing of that layout gives
+the worst reset path +3.954 ns, from ``core_rst_n`` to the core reset
+synchronizer's output multiplexer in ``func``. That multiplexer lies about
+450 um from the lane 2 tap, and the repair puts six buffers of its own on the
+way. With these and the hold buffers below the lane 0 taps, ``core_rst_n``
+has 30 buffers and inverters in all and ``test_mode`` 32, at a depth of up to
+12 and 10.
+
 Power grid
 ==========
 
