@@ -16,6 +16,9 @@ if {$unmatched} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
+# Trunks for core_rst_n and test_mode, fixed before any repair.
+source flow/reset_tree.tcl
+
 # SCAN CHAINS
 source flow/stitch.tcl
 
