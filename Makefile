@@ -143,6 +143,40 @@ $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/gds.py $(MACRO_LEFS)
 	  GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" $(call run_gds,flow/gds.py,$(@D)/gds.log) || { tail -20 $(@D)/gds.log; exit 1; }
 	@test -s $@
 
+# METAL-ONLY ECO
+# A change script applied to a finished database by metal alone, in a build folder of its own, where
+# the finish stage, the GDS and the views follow. The base's DEF stands beside its database, and the
+# sign-off compares the result with it. ECO_SYNTH is the netlist of the changed RTL.
+ECO_BASE ?= $(BUILD)/finish/$(DESIGN).odb
+ECO_CHANGE ?=
+ECO_BUILD ?= $(BUILD)/metal_eco
+ECO_SYNTH ?= $(BUILD)/synth/$(DESIGN).v
+ECO_CHECKS ?=
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_STAGE_DIR := $(ECO_BUILD)/metal_eco
+
+.PHONY: metal-eco metal-eco-signoff
+
+# The finished database is named old in the views' run, so that it is taken as it stands and not
+# rebuilt through the stages of the ECO folder, which has none.
+metal-eco: $(MACRO_LEFS) $(MACRO_LIBS)
+	@test -s $(ECO_BASE) || { echo "metal-eco: no routed database at $(ECO_BASE)"; exit 1; }
+	@test -s $(basename $(ECO_BASE)).def || { echo "metal-eco: no DEF beside $(ECO_BASE)"; exit 1; }
+	@test -s "$(ECO_CHANGE)" || { echo "metal-eco: no change script at '$(ECO_CHANGE)'"; exit 1; }
+	@mkdir -p $(ECO_STAGE_DIR) $(ECO_BUILD)/finish
+	rm -rf $(ECO_STAGE_DIR)/$(DESIGN).odb $(ECO_BUILD)/finish/* $(ECO_BUILD)/views
+	STAGE=metal_eco STAGE_INPUT=$(ECO_BASE) STAGE_DIR=$(ECO_STAGE_DIR) ECO_CHANGE=$(ECO_CHANGE) \
+	  $(call run_pnr,flow/metal_eco.tcl,$(ECO_STAGE_DIR)/metal_eco.log) || { tail -30 $(ECO_STAGE_DIR)/metal_eco.log; exit 1; }
+	@test -s $(ECO_STAGE_DIR)/$(DESIGN).odb
+	STAGE=finish STAGE_INPUT=$(ECO_STAGE_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_BUILD)/finish \
+	  $(call run_pnr,flow/finish.tcl,$(ECO_BUILD)/finish/finish.log) || { tail -30 $(ECO_BUILD)/finish/finish.log; exit 1; }
+	@test -s $(ECO_BUILD)/finish/$(DESIGN).odb
+	$(MAKE) --no-print-directory finish views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/finish/$(DESIGN).odb
+
+metal-eco-signoff:
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -D base=$(basename $(ECO_BASE)).def -D synth=$(ECO_SYNTH) \
+	  $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff
+
 # PICTURES
 picture: $(BUILD)/picture/$(DESIGN)_place.png
 final-picture: $(BUILD)/picture/$(DESIGN)_units.png

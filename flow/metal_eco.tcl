@@ -1,0 +1,243 @@
+source flow/settings.tcl
+
+read_stage_db
+set block [ord::get_db_block]
+set_layout_rules
+
+# SPARES
+# A free spare has every output open. Its function is its cell's name without the drive strength, so
+# a gate may take a spare of another size.
+proc cell_function {master} {
+  regsub {^sky130_fd_sc_hd__} [$master getName] {} name
+  regsub {_\d+$} $name {} name
+  return $name
+}
+
+proc is_free {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_c\d+_} [$inst getName]] && [[$inst getMaster] getName] ne $tie_cell && [is_free $inst]} {
+    dict lappend free_spares [cell_function [$inst getMaster]] $inst
+  }
+}
+puts "metal_eco: [llength [concat {*}[dict values $free_spares]]] free spares of [dict size $free_spares] functions"
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc take_spare {function x y} {
+  if {![dict exists $::free_spares $function] || ![llength [dict get $::free_spares $function]]} {
+    error "metal_eco: no free spare of function $function"
+  }
+  set best ""
+  set best_distance 0
+  foreach spare [dict get $::free_spares $function] {
+    lassign [centre [$spare getBBox]] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  dict set ::free_spares $function [lsearch -all -inline -not -exact [dict get $::free_spares $function] $best]
+  set ::spare_distance [um $best_distance]
+  return $best
+}
+
+# Every net that gains or loses a pin is routed again, the spares' tie nets among them. The spare
+# cells and tie nets are dont_touch, which bars any change of connection, so the flag is lifted for
+# the change and set again after it.
+set changed_nets [dict create]
+proc reconnect {term net} {
+  set old [$term getNet]
+  set objects [list [$term getInst]]
+  foreach changed [list $old $net] {
+    if {$changed ne "NULL"} {
+      lappend objects $changed
+      dict set ::changed_nets [$changed getName] $changed
+    }
+  }
+  set held [lmap object $objects { $object isDoNotTouch }]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  if {$old ne "NULL"} {
+    $term disconnect
+  }
+  if {$net ne "NULL"} {
+    $term connect $net
+  }
+  foreach object $objects flag $held {
+    $object setDoNotTouch $flag
+  }
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "metal_eco: no instance $name"
+  }
+  return $inst
+}
+
+# CHANGE COMMANDS
+# change_gate puts a gate's function, or the one given, on the nearest free spare with the gate's
+# connections. The gate keeps its inputs on their nets, so that none floats and the flops' clock and
+# scan nets keep their loads, and its outputs are left open.
+proc change_gate {name {function ""}} {
+  set inst [find_inst $name]
+  if {$function eq ""} {
+    set function [cell_function [$inst getMaster]]
+  }
+  set spare [take_spare $function {*}[centre [$inst getBBox]]]
+  foreach term [$spare getITerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set pin [[$term getMTerm] getName]
+    set old [$inst findITerm $pin]
+    if {$old eq "NULL"} {
+      error "metal_eco: $name ([[$inst getMaster] getName]) has no pin $pin for [[$spare getMaster] getName]"
+    }
+    set net [$old getNet]
+    if {[$term isOutputSignal]} {
+      if {$net eq "NULL"} continue
+      reconnect $old NULL
+    } elseif {$net eq "NULL"} {
+      error "metal_eco: input $name/$pin is open"
+    }
+    reconnect $term $net
+  }
+  puts [format "metal_eco: %s (%s) on %s (%s), %.1f um away" $name [[$inst getMaster] getName] \
+    [$spare getName] [[$spare getMaster] getName] $::spare_distance]
+  return [$spare getName]
+}
+
+# add_gate puts a new gate on the nearest free spare of the function, near the pins already on its
+# nets. Pins left out stay on the spare's tie nets, and a net that does not exist yet is made.
+proc add_gate {function connections} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach {pin name} $connections {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      lassign [centre [[$term getInst] getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {!$count} {
+    error "metal_eco: no placed pin on the nets of the new $function"
+  }
+  set spare [take_spare $function [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach {pin name} $connections {
+    connect_pin [$spare getName] $pin $name
+  }
+  puts [format "metal_eco: new %s on %s, %.1f um from its pins' centre" $function [$spare getName] $::spare_distance]
+  return [$spare getName]
+}
+
+# connect_pin moves one pin onto a net, or leaves it open with an empty net name.
+proc connect_pin {name pin net_name} {
+  set term [[find_inst $name] findITerm $pin]
+  if {$term eq "NULL"} {
+    error "metal_eco: $name has no pin $pin"
+  }
+  set net NULL
+  if {$net_name ne ""} {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $::block $net_name]
+    }
+  }
+  reconnect $term $net
+}
+
+# SRAM PIN ACCESS
+# As from global route on: no cut inside an SRAM outline. The finish stage removes these blockages.
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach layer {via via2 via3} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# WIRES BEFORE
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set box [$wire getBBox]
+  list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set shapes [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set shapes [$net getName] [wire_shape $net]
+  }
+}
+
+# CHANGES
+foreach {layer share} $layer_reserve {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -start_incremental
+source $::env(ECO_CHANGE)
+if {![dict size $changed_nets]} {
+  error "metal_eco: the change script $::env(ECO_CHANGE) changed no connection"
+}
+
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# DETAILED ROUTE
+set drc_report $::env(STAGE_DIR)/drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set faults [wiring_faults]
+set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+
+# The router may also rip up and route again wires of nets that did not change.
+set rewired {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name]} continue
+  if {![dict exists $shapes $name] || [dict get $shapes $name] ne [wire_shape $net]} {
+    lappend rewired $name
+  }
+}
+set file [open $::env(STAGE_DIR)/rewired.txt w]
+puts $file [join $rewired \n]
+close $file
+puts "metal_eco: [dict size $changed_nets] nets changed and routed again, [llength $rewired] other nets rewired by the router (rewired.txt)"
+puts "metal_eco: $markers router violations, $faults wiring faults, $antennas antenna violations"
+
+if {$markers || $faults || $antennas} {
+  write_db $::env(STAGE_DIR)/$design.faulty.odb
+  error "metal_eco: $markers router violations, $faults wiring faults and $antennas antenna violations left"
+}
+write_def $::env(STAGE_DIR)/$design.def
+write_stage

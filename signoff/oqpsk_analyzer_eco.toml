@@ -1,0 +1,148 @@
+include = "signoff/oqpsk_analyzer.limits.toml"
+design = "design.json"
+
+# ECO BUILD
+# The metal-only ECO writes its own build folder, and starts from the released layout's DEF. After a
+# functional change, synth is the netlist that synthesis makes of the changed RTL.
+[vars]
+eco = "build/metal_eco"
+base = "build/finish/oqpsk_analyzer.def"
+synth = "build/synth/oqpsk_analyzer.v"
+
+[files]
+synth = "$synth"
+def = "$eco/finish/oqpsk_analyzer.def"
+gds = "$eco/finish/oqpsk_analyzer.gds"
+
+# Spares take the changed gates, and only wiring may differ from the released layout.
+[frozen]
+start = "$base"
+keep = ["base_layers", "pins", "outline"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORT BUDGETS
+# Scan ports and, in shift, every pin are given 40% of the period on each side.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# MACROS
+# The layout uses run-time copies of the SRAM LEFs with an antenna gate area on every input pin.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_capture.bank*.macro/addr*", "u_capture.bank*.macro/wmask*", "u_symbols.*.macro/addr*", "u_symbols.*.macro/wmask*"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell of the kit meets and where its setup and hold tables stop, so the layout holds them to 0.75 ns and the SDC to the kit's 1.5 ns"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL only reserves the scan ports, with the outputs tied low, and the flops are swapped and stitched in the layout"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.write_gray", "u_lane*.read_gray", "u_lane*.peak_gray"]
+reason = "Gray-coded buffer pointers and occupancy record, which change one bit per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.flush", "u_lane*.acknowledge", "u_lane*.stopped", "u_lane*.clear_toggle", "u_ring.req", "u_regs.ack", "u_regs.core_ready"]
+reason = "handshake levels and toggles, each held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "lane*_rst_n", "ring_rst_n"]
+reason = "reset pins taken as levels by the neighbouring domains, which clear their side of a shared structure synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ring.core_reset_event"]
+gated_by = ["u_ring.u_event_sync.stage*", "u_ring.u_ready_sync.stage*"]
+modes = ["func"]
+reason = "the core reset pin sets a ring-domain flag at once, so that a reset shorter than a ring cycle is still seen, and the flag is cleared behind its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane*_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each pin asserts its own domain's reset at once and is released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in test mode the core reset pin clears every domain directly, past the synchronizers, so that shift depends only on pins that the tester drives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.buffer*", "u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata", "u_regs.ack_rdata", "u_regs.ack_status"]
+reason = "buffer words read behind the synchronized write pointer, and request and answer fields held while the synchronized handshake level takes them"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held by case analysis in each mode, and changed by the tester only between modes"
+
+# SUPPLY FEEDS
+# In the chip, current enters the met5 straps only at their west and east ends.
+[power]
+sources.VPWR = [
+  ["met5", 1.0, 145.880], ["met5", 5289.4, 145.880],
+  ["met5", 1.0, 325.880], ["met5", 5289.4, 325.880],
+  ["met5", 1.0, 505.880], ["met5", 5289.4, 505.880],
+  ["met5", 1.0, 685.880], ["met5", 5289.4, 685.880],
+  ["met5", 1.0, 865.880], ["met5", 5289.4, 865.880],
+  ["met5", 1.0, 1045.880], ["met5", 5289.4, 1045.880],
+]
+sources.VGND = [
+  ["met5", 1.0, 55.880], ["met5", 5289.4, 55.880],
+  ["met5", 1.0, 235.880], ["met5", 5289.4, 235.880],
+  ["met5", 1.0, 415.880], ["met5", 5289.4, 415.880],
+  ["met5", 1.0, 595.880], ["met5", 5289.4, 595.880],
+  ["met5", 1.0, 775.880], ["met5", 5289.4, 775.880],
+  ["met5", 1.0, 955.880], ["met5", 5289.4, 955.880],
+]
+
+# HAND-OFF VIEWS
+# A released ECO brings its views into views/, like any new layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$eco/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.pins"
+built = "$eco/views/*.pins"
