@@ -229,10 +229,12 @@ foreach net [$block getNets] {
     lappend rewired $name
   }
 }
-set file [open $::env(STAGE_DIR)/rewired.txt w]
-puts $file [join $rewired \n]
-close $file
-puts "metal_eco: [dict size $changed_nets] nets changed and routed again, [llength $rewired] other nets rewired by the router (rewired.txt)"
+foreach {list names} [list changed [dict keys $changed_nets] rewired $rewired] {
+  set file [open $::env(STAGE_DIR)/$list.txt w]
+  puts $file [join [lsort $names] \n]
+  close $file
+}
+puts "metal_eco: [dict size $changed_nets] nets changed and routed again (changed.txt), [llength $rewired] other nets rewired by the router (rewired.txt)"
 puts "metal_eco: $markers router violations, $faults wiring faults, $antennas antenna violations"
 
 if {$markers || $faults || $antennas} {
