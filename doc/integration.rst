@@ -396,6 +396,94 @@ corner. The timing models carry no derate on their delay arcs, so the 5%
 derates in the constraints apply to them. The SRAMs have typical timing
 views only, so every path through an SRAM in these models is an estimate.
 
+Metal-only ECO
+==============
+
+From release 1.2 the layout carries clusters of spare cells, and a fix that
+fits on them changes metal and vias only. Every cell keeps its master, place
+and orientation (fill, taps, decap and unused spares too), so the base masks
+of the released block stay valid, and the pins and outline stay as they are.
+
+Inputs
+------
+
+``make metal-eco`` reads these variables:
+
+==============  =============================================  ====================================
+Variable        Content                                        Default
+==============  =============================================  ====================================
+``ECO_BASE``    finished database of the released layout,      ``build/finish/oqpsk_analyzer.odb``
+                with its DEF beside it
+``ECO_CHANGE``  change script                                  none
+``ECO_BUILD``   build folder of the ECO                        ``build/metal_eco``
+``ECO_SYNTH``   netlist that synthesis makes of the changed    ``build/synth/oqpsk_analyzer.v``
+                RTL, for the sign-off
+``ECO_CHECKS``  sign-off checks to run, all when empty         empty
+==============  =============================================  ====================================
+
+The change script is Tcl and uses three commands. A function is the cell's
+name without the kit prefix and drive strength (``nand2``, ``a21oi``, and
+``sdfrtp`` for the spare flops), and a spare is free while all of its outputs
+are open.
+
+==================================  ============================================================
+Command                             Effect
+==================================  ============================================================
+``change_gate INSTANCE [FUNCTION]`` moves the gate's function, or another one with the same
+                                    pins, onto the nearest free spare, with the gate's
+                                    connections
+``add_gate FUNCTION {PIN NET ...}`` puts a new gate on the free spare of that function nearest
+                                    to the pins already on its nets, and returns its name
+``connect_pin INSTANCE PIN NET``    moves one pin onto a net, made if it does not exist, or
+                                    leaves the pin open when the name is empty
+==================================  ============================================================
+
+A gate that ``change_gate`` replaces stays where it is with its inputs on
+their nets, and only its outputs are left open. No input then floats, and a
+replaced flop's old copy keeps its load on the clock leaf that the tree was
+balanced for. The old cell still switches and still loads its input nets, so
+it costs a little power. Inputs of a spare that the change leaves out stay on
+their cluster's tie nets.
+
+Procedure
+---------
+
+::
+
+    make metal-eco ECO_CHANGE=FIX.tcl ECO_BUILD=build/metal_eco THREADS=4
+    make metal-eco-signoff ECO_BUILD=build/metal_eco
+
+The stage takes the wires off every net that gained or lost a pin, the spare
+clusters' tie nets among them, and routes those nets again. It writes the
+nets that it changed to ``changed.txt`` and any other net whose wire differs
+afterwards to ``rewired.txt``. It stops on a router violation, a wiring fault
+or an antenna violation, because an antenna diode would be a new cell. The
+finish stage, the GDS and the views then follow in ``ECO_BUILD``. A fix that
+needs more spares of a function than a region has, or a stronger cell than
+the spares offer, does not fit and needs a base-layer change.
+
+Spare cells are of drive strength 1 (the inverters and buffers 2), and a
+moved gate drives a longer wire from its spare to its loads. The sign-off's
+slack and electrical checks must therefore pass on the ECO's own layout.
+
+What the sign-off checks
+------------------------
+
+``make metal-eco-signoff`` runs the sign-off with
+``signoff/oqpsk_analyzer_eco.toml``, which includes the locked limits as the
+main configuration does, and reads the ECO build's DEF and GDS.
+
+- ``frozen`` compares the ECO's DEF with the base's DEF. It must find the same
+  cells in the same places (``base_layers``), the same pin shapes and the
+  same outline. Wires and vias may differ.
+- ``equiv`` proves the ECO's netlist equal to ``ECO_SYNTH``, register by
+  register, and ``rtl`` compares it with the RTL of the working tree, so a
+  functional fix must be in the RTL as well.
+- Every other check is that of the release, on the ECO's layout.
+
+A released ECO brings the text views of ``ECO_BUILD/views`` into ``views/``,
+as any new layout does.
+
 Changes since release 1.0
 =========================
 
