@@ -1,5 +1,5 @@
-Spare cells for release 1.2
-===========================
+Run 53: spare cells for release 1.2
+===================================
 
 Release 1.2 adds 65 clusters of spare cells, 1,170 cells of 10,654 um2, for metal-only fixes. The
 cluster plan comes from the register positions of release 1.1's placed layout at eight threads,

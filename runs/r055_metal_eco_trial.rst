@@ -1,5 +1,5 @@
-Run TBD: metal-only ECO trial on the spare-cell layout
-======================================================
+Run 55: metal-only ECO trial on the spare-cell layout
+====================================================
 
 The trial exercises ``make metal-eco`` on the finished layout with spare cells, with a change that
 leaves the function as it is. ``eco/spare_trial.tcl`` moves the capture unit's write address
