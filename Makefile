@@ -105,7 +105,7 @@ pin-positions:
 # plan is committed, so a layout is built from the plan and never from its own placement.
 SPARE_PLAN := flow/spare_clusters.txt
 SPARE_PLAN_DEF ?= $(BUILD)/place/$(DESIGN).def
-SPARE_PLAN_LAYOUT ?= the placed layout of release 1.1
+SPARE_PLAN_LAYOUT ?= the placed layout of commit b230d35
 SPARE_SEEDS := 60
 SPARE_PLAN_REACH := 200
 

@@ -52,7 +52,7 @@ set cell_padding 1                      ;# sites each side of every cell, room f
 set tie_padding 1                       ;# sites beside conb_1, against npc.2
 
 # Reset and test mode trees, placed after global placement
-set reset_tree_ports {core_rst_n test_mode}
+set reset_tree_ports {core_rst_n test_mode scan_en}
 set reset_tree_cell sky130_fd_sc_hd__buf_16
 set reset_tree_spacing 700.0            ;# um of trunk per repeater at most
 set reset_tree_tap_buffer sky130_fd_sc_hd__buf_4
