@@ -14,7 +14,7 @@ include tools/checks-tools.mk
 
 .PHONY: ci check-tools signoff-function signoff-early signoff check-floorplan check-floorplan-fault equivalence-place
 .PHONY: equivalence-release equivalence-release-fault
-.PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault
+.PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault reset-paths reset-paths-fault
 .PHONY: check-gray check-gray-fault check-deskew check-deskew-fault check-carrier check-carrier-fault own-check-faults cell-classes compare-views
 .PHONY: power-groups power-groups-fault repair-causes repair-causes-fault check-spares check-spares-fault
 
@@ -169,7 +169,7 @@ define expect_failure
 	echo "PASS $(4): the check fails"
 endef
 
-OWN_CHECKS := check-scan check-fourstate check-clocks check-gray check-deskew check-carrier check-spares
+OWN_CHECKS := check-scan check-fourstate check-clocks check-gray check-deskew check-carrier check-spares reset-paths
 
 own-checks:
 	@failed=""; passed=0; \
@@ -184,7 +184,7 @@ own-checks:
 
 # Each check is seen to fail on a bad input.
 own-check-faults: check-scan-fault check-fourstate-fault check-clocks-fault check-gray-fault check-deskew-fault \
-  check-carrier-fault check-spares-fault
+  check-carrier-fault check-spares-fault reset-paths-fault
 
 # SCAN SHIFT
 # Every chain shifts two patterns in shift mode, with the lane and ring reset pins held low. Chain
@@ -264,6 +264,34 @@ check-clocks: $(MACRO_LEFS) $(MACRO_LIBS)
 	    $(call verdict,$(CLOCK_DIR)/$$mode.log,clocks $$mode,^(timing|clocks):) ) || failed=1; \
 	done; \
 	exit $$failed
+
+# Worst reset, test mode and scan enable paths and the recovery and removal checks in each mode, at
+# the slow corner, against the reset tree's aim of 2.0 ns, which the record judges.
+RESET_DIR ?= $(CHECK_DIR)/resets
+RESET_AIM_NS := 2.0
+reset-paths: $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(RESET_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  rm -f $(RESET_DIR)/$$mode.log; \
+	  ( $(timing_environment) $(call corner_environment,slow) TIMING_MODE=$$mode TIMING_SDC=$$sdc RESET_AIM_NS=$(RESET_AIM_NS) \
+	      $(call run_check_pnr,scripts/reset_paths.tcl,$(RESET_DIR)/$$mode.log); \
+	    $(call verdict,$(RESET_DIR)/$$mode.log,resets $$mode,^(timing|resets):) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# The core_rst_n trunk made of buf_1 repeaters, on the finished layout's own parasitics.
+WEAK_RESET_DB := $(CHECK_DIR)/faults/weak_reset.odb
+reset-paths-fault: $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(CHECK_DIR)/faults
+	@test -s $(TIMING_DB) || { echo "FAIL fault database: no database at $(TIMING_DB)"; exit 1; }
+	rm -f $(WEAK_RESET_DB) $(basename $(WEAK_RESET_DB))_slow.spef
+	FAULT_DB_IN=$(TIMING_DB) FAULT_DB_OUT=$(WEAK_RESET_DB) \
+	  $(call run_check_pnr,scripts/fault_weak_reset.tcl,$(CHECK_DIR)/faults/weak_reset.log) || { tail -5 $(CHECK_DIR)/faults/weak_reset.log; exit 1; }
+	@grep '^fault:' $(CHECK_DIR)/faults/weak_reset.log
+	cp $(TIMING_PARASITICS)_slow.spef $(basename $(WEAK_RESET_DB))_slow.spef
+	$(call expect_failure,reset-paths TIMING_DB=$(WEAK_RESET_DB) RESET_DIR=$(CHECK_DIR)/faults/resets,$(CHECK_DIR)/faults/resets.out,^FAIL resets func: worst reset path,reset fault with a trunk of buf_1)
 
 check-gray: $(MACRO_LEFS) $(MACRO_LIBS)
 	@mkdir -p $(GRAY_DIR)
