@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 3.0364 lane0_clk 1.1563 lane1_clk 1.1166 lane2_clk 1.5253 lane3_clk 1.5683 ring_clk 2.0824}
-    array set late_arrival {core_clk 3.3561 lane0_clk 1.2780 lane1_clk 1.2341 lane2_clk 1.6859 lane3_clk 1.7334 ring_clk 2.3016}
+    array set early_arrival {core_clk 2.8172 lane0_clk 1.0884 lane1_clk 1.1873 lane2_clk 1.3452 lane3_clk 1.3772 ring_clk 1.7422}
+    array set late_arrival {core_clk 3.1137 lane0_clk 1.2030 lane1_clk 1.3123 lane2_clk 1.4868 lane3_clk 1.5221 ring_clk 1.9256}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.6712 lane0_clk 0.6139 lane1_clk 0.5956 lane2_clk 0.8059 lane3_clk 0.8316 ring_clk 1.1029}
-    array set late_arrival {core_clk 1.8471 lane0_clk 0.6785 lane1_clk 0.6583 lane2_clk 0.8907 lane3_clk 0.9192 ring_clk 1.2190}
+    array set early_arrival {core_clk 1.5571 lane0_clk 0.5818 lane1_clk 0.6331 lane2_clk 0.7166 lane3_clk 0.7319 ring_clk 0.9385}
+    array set late_arrival {core_clk 1.7210 lane0_clk 0.6430 lane1_clk 0.6997 lane2_clk 0.7920 lane3_clk 0.8089 ring_clk 1.0373}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.1172 lane0_clk 0.4099 lane1_clk 0.3971 lane2_clk 0.5308 lane3_clk 0.5528 ring_clk 0.7218}
-    array set late_arrival {core_clk 1.2347 lane0_clk 0.4530 lane1_clk 0.4389 lane2_clk 0.5866 lane3_clk 0.6110 ring_clk 0.7978}
+    array set early_arrival {core_clk 1.0475 lane0_clk 0.3934 lane1_clk 0.4207 lane2_clk 0.4734 lane3_clk 0.4853 ring_clk 0.6225}
+    array set late_arrival {core_clk 1.1578 lane0_clk 0.4348 lane1_clk 0.4650 lane2_clk 0.5232 lane3_clk 0.5364 ring_clk 0.6880}
   }
   default {
     error "no clock latency for corner $view_corner"

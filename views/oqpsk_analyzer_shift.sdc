@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 3.0365}
-    array set late_arrival {core_clk 3.3562}
+    array set early_arrival {core_clk 2.8132}
+    array set late_arrival {core_clk 3.1093}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.6699}
-    array set late_arrival {core_clk 1.8456}
+    array set early_arrival {core_clk 1.5540}
+    array set late_arrival {core_clk 1.7176}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.1164}
-    array set late_arrival {core_clk 1.2340}
+    array set early_arrival {core_clk 1.0455}
+    array set late_arrival {core_clk 1.1555}
   }
   default {
     error "no clock latency for corner $view_corner"
