@@ -43,18 +43,19 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # MACROS
-# The layout uses run-time copies of the SRAM LEFs with an antenna gate area on every input pin.
+# The layout and the sign-off read run-time copies of the SRAM views: LEFs with an antenna gate area
+# on every input pin, and Liberty with the address and mask pins held to 0.75 ns in place of the
+# kit's 0.04 ns, which no cell meets and where their setup and hold tables stop. The timer takes no
+# slew limit on a pin from the SDC, so the Liberty copy carries it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-
-[[timing.macro_pin]]
-name = ["u_capture.bank*.macro/addr*", "u_capture.bank*.macro/wmask*", "u_symbols.*.macro/addr*", "u_symbols.*.macro/wmask*"]
-reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell of the kit meets and where its setup and hold tables stop, so the layout holds them to 0.75 ns and the SDC to the kit's 1.5 ns"
+lib = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
 
 # SCAN
 [[inserted]]
@@ -110,7 +111,8 @@ from = ["test_mode", "scan_en"]
 reason = "held by case analysis in each mode, and changed by the tester only between modes"
 
 # SUPPLY FEEDS
-# In the chip, current enters the met5 straps only at their west and east ends.
+# In the chip, current enters the met5 straps only at their west and east ends. The points follow
+# the outline of the placed layout, which is fixed at RTL freeze.
 [power]
 sources.VPWR = [
   ["met5", 1.0, 145.880], ["met5", 5289.4, 145.880],
