@@ -11,7 +11,9 @@ without global-route overflow). R34 to R39 were found in the plan as changed
 for power in release 1.1 (clock gates inside the units, the tree that carries
 them, and the slew limit). R40 to R49 were found in the tree of gate copies
 with leaves on gate taps of their own (run 35). R50 was found in the plan for
-the spare cells of release 1.2. Every fix is in the specification, and no
+the spare cells of release 1.2, and R51 to R56 in the plan of release 1.2 as a
+whole (spare cells, the revision field of ID, the metal-only ECO and the reset
+and test mode trees). Every fix is in the specification, and no
 target was relaxed. Where a finding is wrong as stated, the row gives the
 reason and the check that covers the case. A unit test not in the repository
 is named as such.
@@ -534,3 +536,75 @@ is named as such.
        and the scan checks leave out only tied-off spare flops.
      - spare check on the finished layout, scan and floorplan checks with
        their spare-flop faults
+   * - R51
+     - A fix that replaces a register behind a clock gate puts a spare flop on
+       that gate's copy, which the plan loads to about 0.045 pF. Up to 250 um
+       of branch adds about 45 fF, the edge reaches about 0.46 ns at the slow
+       corner, the ten registers on the copy arrive 0.16 ns later and the
+       skew passes 0.6 ns. A metal-only change cannot rebalance the tree.
+     - high
+     - The ECO's sign-off runs the clock and electrical checks as well, so a
+       clock branch to a spare flop is judged against the skew and edge
+       limits. The ECO procedure in the integration notes takes a used spare
+       flop's clock from the nearest ungated leaf with a hold multiplexer from
+       the cluster where the register had an enable. Leaves within reach of a
+       cluster are not capped, so a fix on a loaded copy can still miss: open.
+     - ECO trial record (clocks and electrical on the ECO build)
+   * - R52
+     - A spare of the smallest size cannot drive a net across the 250 um
+       reach: ``xor2_1`` (0.046 pF), ``xnor2_1`` (0.040), ``a21oi_1``,
+       ``o21ai_1`` and ``nor2_1`` allow less than about 50 fF of wire, and an
+       ``xor2_1`` edge at 50 fF is 1.60 ns at the slow corner, over its limit.
+     - high
+     - Partly. The specification states the limit, that a fix across the
+       reach puts a ``buf_2`` spare on the long net, and that a fix needs
+       slack on its path. The spare check measures reach to the placed cells
+       of each cluster, not to the plan's centre. Drive-2 spares for these
+       six gates and ``mux2`` were laid out in run 58, whose clock balance
+       left a held gate-tap group 0.6 ns early (skew 0.992 ns), so release
+       1.2 keeps drive 1: open.
+     - spare check on the finished layout; run 58; sign-off electrical check
+       on the ECO build
+   * - R53
+     - After a flop fix, the old flop stays clocked with open outputs and the
+       spare keeps its spare name, so the project's scan, floorplan and spare
+       checks fail on the first legitimate ECO, and a crossing flop moved to
+       a spare no longer matches the names that the crossing and Gray checks
+       select.
+     - medium
+     - None yet. The ECO stage lists the changed nets, but writes no map of
+       used spares and left cells that those checks could read, so the
+       project's own checks are not run on an ECO build. Open.
+     - ECO trial record (the checks run and not run)
+   * - R54
+     - Unless held, ``repair_tie_fanout`` rebuilds each revision tie cell as
+       one tie per load under a new name, and synthesis can fold a constant
+       bit, so a metal revision would have to touch cells that the
+       documentation does not name.
+     - medium
+     - The eight ``u_regs.g_revision[k].u_tie`` cells are kept through
+       synthesis and set dont_touch before ``repair_tie_fanout`` in the
+       floorplan, and the finished layout holds all eight with their names.
+       The testbench's register test reads ID as 0x0A5B0100 on the RTL and
+       on the netlist (sign-off gate-level simulation). A trial flip of a
+       revision bit by metal was not run: open.
+     - ``+test=registers``; sign-off ``gatesim``
+   * - R55
+     - A fix across a bus, such as a 16-bit hold, needs 16 ``mux2``. About
+       2.7 clusters lie within 250 um of a register, so the fix reaches out
+       about 650 um, past any spare's drive.
+     - low
+     - The specification states that the spares serve one register and its
+       next-state logic, and that a change across a field is a change of the
+       base layers.
+     - none (a limit of the plan, stated)
+   * - R56
+     - The plan's budgets for the release targets are stale: the size
+       section gives about 60,700 cells after layout, the power section
+       115.4 mW from run 18, and the clocking plan release 1.0's latencies,
+       with no release 1.2 figure for setup, hold, skew, insertion or power.
+     - low
+     - The specification gives the release 1.2 figures with their margins
+       and the run that made them, and the cell count leaves out taps,
+       fill and decap.
+     - release 1.2 record

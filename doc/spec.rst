@@ -1114,13 +1114,34 @@ Cells of each port                        Cell    x (um)                  Drives
 
 On the finish stage's extraction of commit b36bc73's layout at ss_100C_1v60,
 a span loads its repeater with 0.12 to 0.15 pF, which it drives in 0.27 to
-0.47 ns with an edge of 0.20 to 0.25 ns. Sign-off timing of that layout gives
-the worst reset path +3.954 ns, from ``core_rst_n`` to the core reset
-synchronizer's output multiplexer in ``func``. That multiplexer lies about
-450 um from the lane 2 tap, and the repair puts six buffers of its own on the
-way. With these and the hold buffers below the lane 0 taps, ``core_rst_n``
-has 30 buffers and inverters in all and ``test_mode`` 32, at a depth of up to
-12 and 10.
+0.47 ns with an edge of 0.20 to 0.25 ns.
+
+``scan_en`` enters beside them at y = 931.94 um and reaches every scan flop
+and clock gate, 9,076 loads. Left to the repair it became a tree of 578
+buffers and inverters at a depth of up to 27, so it has the same trunk, and
+the repair builds each tap's tree within its quarter of the core. Both modes
+hold ``scan_en`` and ``test_mode`` by case analysis, so no timing check sees
+them, and ``make reset-paths`` measures their trees with the case taken off.
+
+``make reset-paths`` gives these figures on the finish stage's extraction of
+run 57 at ss_100C_1v60. Every reset path keeps the 2.0 ns aimed at, and the
+check fails below it.
+
+=========================================  ===============================================
+Path                                       Run 57
+=========================================  ===============================================
+Worst recovery, ``func``                   +3.125 ns, core reset synchronizer to
+                                           ``u_gardner_i`` (20 buffers and inverters)
+``core_rst_n`` to its worst load, ``func`` +3.609 ns (13 buffers and inverters)
+``core_rst_n`` to lane 3's synchronizer    +4.075 ns
+Worst removal, ``func``                    +0.473 ns
+``test_mode`` tree                         31 buffers and inverters, depth 10, 3.850 ns
+``scan_en`` tree                           484 buffers and inverters, depth 18, 12.961 ns
+=========================================  ===============================================
+
+In release 1.1 the worst reset path had +0.513 ns. The ``scan_en`` figure is
+well inside the 50 ns shift period, and a tester that changes ``scan_en``
+must allow it before the capture edge.
 
 Power grid
 ==========
@@ -1181,9 +1202,9 @@ Spare cells
 
 Release 1.2 carries spare cells, so that a late fix can be made in metal
 alone. They stand in clusters of 18 cells, each cluster with two tie cells of
-its own, and 65 clusters give 1,170 cells of 10,654 um^2. In the spare-cell
-run that is 2.1% of the 55,752 cells after layout and 1.7% of their
-624,787 um^2.
+its own, and 69 clusters give 1,242 cells of 11,310 um^2. On the layout of
+run 57 that is 2.3% of the 54,626 cells after layout (taps, fill and decap
+left out) and 1.8% of their 620,959 um^2.
 
 The mix follows the synthesized netlist, whose 46,200 cells hold 9,024
 registers. All but 68 of them are ``dfrtp`` or ``dfxtp``, which the scan stage
@@ -1213,17 +1234,32 @@ Cell            Count  Use in a fix
 ==============  =====  ===============================================================
 
 Each cluster has two flops and 14 gates, so a fix to one register and its
-next-state logic can be made within one cluster. The gates are of the
-smallest size, because a fix near a register drives a short net.
+next-state logic can be made within one cluster. A fix across a bus (a
+16-bit hold, say) needs more gates of one kind than a cluster holds and
+reaches over several clusters, so it is a change of the base layers.
+
+A spare may have to drive a net across the whole 250 um reach of its
+cluster, about 50 fF of wire. At drive 1, ``xor2``, ``xnor2``, ``a21oi``,
+``o21ai``, ``nor2`` and ``a22oi`` allow only 0.040 to 0.056 pF at
+ss_100C_1v60, so a fix that spans the reach puts a ``buf_2`` spare on the
+long net, and the ECO's electrical check judges the result. Drive 2 for these
+gates (0.076 to 0.105 pF, 2,100 um^2 more in all) was tried in run 58, whose
+layout left a held gate-tap group of the clock tree 0.6 ns early, so release
+1.2 keeps drive 1. A gate on a spare drives a longer net than the gate that it
+replaces, so a fix needs slack on its path: the metal-only ECO's trial of run
+55 lost 1.1 ns on a five-gate path.
 
 Placement
 ---------
 
 The clusters follow the registers. Their centres come from the register
-positions of release 1.1's placed layout: k-medians over all registers, started
-from 60 centres, and a centre added at the farthest register until every
-register lies within 200 um of one. The 50 um kept in hand covers the
-registers that move when release 1.2 is placed around the fixed spares.
+positions of an earlier placed layout of release 1.2 (commit b230d35):
+k-medians over all registers, started from 60 centres, and a centre added at
+the farthest register until every register lies within 200 um of one. The
+50 um kept in hand covers the registers that move when the layout is placed
+again around the new clusters. A plan taken from release 1.1's layout left
+four registers 269 um from a cluster once the spares and the reset trees were
+in (run 56).
 
 * Each cluster's first flop takes the free site nearest its centre, and the
   other cells take the free sites nearest that flop, so a cluster beside a
