@@ -6,8 +6,8 @@ Integration notes
 level in sky130hd. It sits between the PHY on its north side and the
 measurement processor on its south side, and the register ring and the test
 ports enter from the west. Every figure here comes from the finished layout
-of run 25 (commit 32ba92d) and its whole sign-off, unless another run is
-named.
+of release 1.2 (run 57, commit 38f5a1f, built again from an empty build
+folder in run 59) and its sign-off, unless another run is named.
 
 Outline
 =======
@@ -127,23 +127,27 @@ is an estimate.
 Power budget
 ============
 
-The sign-off's power of run 50 is 104.56 mW at tt_025C_1v80 on the bench's
-workload run, against 117.74 mW in release 1.0. The chip's budget can take the
-block at that figure, with the SRAM share as an estimate.
+The sign-off's power of run 57 is 104.03 mW at tt_025C_1v80 on the bench's
+workload run, against 104.56 mW in release 1.1 and 117.74 mW in release 1.0.
+The chip's budget can take the block at that figure, with the SRAM share as
+an estimate.
 
-=====================================  ==========  ===============
-Group                                  Power (mW)  Release 1.0
-=====================================  ==========  ===============
-SRAMs, specification's 6 mW each       42.00       42.00
-SRAMs, Liberty                         8.86        8.86
-Registers                              23.55       30.68
-Clock network                          19.85       21.94
-Logic, repair and test cells           10.31       14.26
-Total                                  104.56      117.74
-=====================================  ==========  ===============
+=====================================  ==========  ===========  ===========
+Group                                  Power (mW)  Release 1.1  Release 1.0
+=====================================  ==========  ===========  ===========
+SRAMs, specification's 6 mW each       42.00       42.00        42.00
+SRAMs, Liberty                         8.86        8.86         8.86
+Registers                              23.39       23.55        30.68
+Clock network                          19.59       19.85        21.94
+Logic, repair and test cells           10.19       10.31        14.26
+Spare cells                            0.00        none         none
+Total                                  104.03      104.56       117.74
+=====================================  ==========  ===========  ===========
 
 The groups are those of ``make power-groups`` on the sign-off's own table of
-run 50, each rounded on its own, so they add to 104.57 mW.
+run 57. The 1,242 spare cells hold their inputs at their tie levels and
+switch nothing, and their leakage in that table is 5.4 nW in all, so they
+read 0.00 mW.
 About a quarter of the workload run is measurement and read-out, and the rest
 is link-up, configuration over the ring and loop acquisition, so it does not
 stand for the block's measuring mode (run 27). Registers behind a clock gate
@@ -169,7 +173,7 @@ Clock          Period              Setup uncertainty        Target
 
 Hold uncertainty is 50 ps on every clock. Latencies run from the clock pin to
 the clock pins of the registers and SRAMs, on the extracted layout of run
-50. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
+57. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
 fast corner (ff_n40C_1v95) its minimum rules. Derated figures carry the 5%
 early and late derates, so their skew includes the derates' difference, and
 underated figures leave them out. In ``shift`` the lane and ring registers
@@ -179,29 +183,29 @@ are ``core_clk`` sinks through the clock muxes.
 Clock          Mode   Corner  Latency, derated  Skew   Latency,          Skew
                               (ns)                     underated (ns)
 =============  =====  ======  ================  =====  ================  =====
-``core_clk``   func   slow    2.931 to 3.459    0.528  3.085 to 3.294    0.209
-``core_clk``   func   fast    1.062 to 1.290    0.228  1.118 to 1.228    0.110
-``core_clk``   shift  slow    2.931 to 3.459    0.528  3.085 to 3.294    0.209
-``core_clk``   shift  fast    1.062 to 1.290    0.228  1.118 to 1.228    0.110
-``lane0_clk``  func   slow    1.128 to 1.368    0.240  1.187 to 1.303    0.116
-``lane0_clk``  func   fast    0.397 to 0.483    0.086  0.418 to 0.460    0.042
-``lane1_clk``  func   slow    1.110 to 1.243    0.134  1.168 to 1.184    0.016
-``lane1_clk``  func   fast    0.394 to 0.442    0.048  0.415 to 0.421    0.006
-``lane2_clk``  func   slow    1.455 to 1.769    0.314  1.531 to 1.685    0.153
-``lane2_clk``  func   fast    0.508 to 0.617    0.109  0.535 to 0.588    0.053
-``lane3_clk``  func   slow    1.550 to 1.763    0.213  1.631 to 1.679    0.047
-``lane3_clk``  func   fast    0.546 to 0.622    0.076  0.575 to 0.593    0.018
-``ring_clk``   func   slow    2.036 to 2.338    0.302  2.143 to 2.226    0.084
-``ring_clk``   func   fast    0.707 to 0.812    0.105  0.744 to 0.773    0.029
+``core_clk``   func   slow    2.724 to 3.223    0.499  2.867 to 3.069    0.202
+``core_clk``   func   fast    0.987 to 1.221    0.234  1.039 to 1.163    0.124
+``core_clk``   shift  slow    2.724 to 3.223    0.499  2.867 to 3.069    0.202
+``core_clk``   shift  fast    0.987 to 1.221    0.234  1.039 to 1.163    0.124
+``lane0_clk``  func   slow    1.084 to 1.209    0.125  1.141 to 1.152    0.010
+``lane0_clk``  func   fast    0.391 to 0.437    0.046  0.412 to 0.416    0.004
+``lane1_clk``  func   slow    1.136 to 1.406    0.270  1.196 to 1.339    0.143
+``lane1_clk``  func   fast    0.399 to 0.489    0.090  0.420 to 0.466    0.046
+``lane2_clk``  func   slow    1.329 to 1.625    0.296  1.399 to 1.547    0.149
+``lane2_clk``  func   fast    0.469 to 0.572    0.103  0.493 to 0.545    0.051
+``lane3_clk``  func   slow    1.364 to 1.538    0.174  1.436 to 1.465    0.029
+``lane3_clk``  func   fast    0.481 to 0.540    0.060  0.506 to 0.515    0.009
+``ring_clk``   func   slow    1.738 to 1.933    0.195  1.829 to 1.841    0.012
+``ring_clk``   func   fast    0.620 to 0.693    0.072  0.653 to 0.660    0.007
 =============  =====  ======  ================  =====  ================  =====
 
 These are the ``finish: extracted clock`` and ``finish: underated clock``
-lines of the finish stage's log of run 50. The project's clock report reads
+lines of the finish stage's log of run 57. The project's clock report reads
 the same parasitics and counts each SRAM clock pin at both edges, which gives
-``core_clk`` 2.931 to 3.459 ns (skew 0.528 ns) in both ``func`` and
-``shift``, within the 3.5 ns and 0.6 ns targets. Release 1.0 (run 25) read
-2.759 to 3.279 ns (0.520 ns) in ``func`` and 2.757 to 3.304 ns (0.547 ns) in
-``shift``, so the block's clock arrives about 0.17 ns later than in 1.0.
+``core_clk`` 2.724 to 3.223 ns (skew 0.499 ns) in both ``func`` and
+``shift``, within the 3.5 ns and 0.6 ns targets. Release 1.1 (run 50) read
+2.931 to 3.459 ns (0.528 ns), so the block's clock arrives about 0.24 ns
+earlier than in 1.1 and about 0.06 ns earlier than in 1.0.
 
 Port budgets
 ============
@@ -209,8 +213,8 @@ Port budgets
 External delays count from the clock edge at the port's registers, taken at
 the register nearest the mean arrival. On the chip side a budget therefore
 starts at the pin's clock edge plus the block's mean latency from the table
-above (about 3.19 ns for ``core_clk`` and 1.18 to 1.66 ns for the lane clocks
-at the slow corner in run 50). Every minimum delay is 0. Inputs are driven by
+above (about 2.97 ns for ``core_clk`` and 1.15 to 1.48 ns for the lane clocks
+at the slow corner in run 57). Every minimum delay is 0. Inputs are driven by
 sky130_fd_sc_hd__buf_4, outputs load 10 fF, and no transition may exceed
 0.75 ns.
 
@@ -463,8 +467,14 @@ needs more spares of a function than a region has, or a stronger cell than
 the spares offer, does not fit and needs a base-layer change.
 
 Spare cells are of drive strength 1 (the inverters and buffers 2), and a
-moved gate drives a longer wire from its spare to its loads. The sign-off's
-slack and electrical checks must therefore pass on the ECO's own layout.
+moved gate drives a longer wire from its spare to its loads. A net across the
+whole reach of a cluster, about 50 fF, is more than ``xor2_1``, ``xnor2_1``,
+``a21oi_1``, ``o21ai_1`` and ``nor2_1`` allow, so such a fix puts a ``buf_2``
+spare on the long net. A used spare flop takes its clock from the nearest
+leaf that drives no clock gate copy, with a ``mux2`` spare as a hold where
+the register it replaces had an enable, since a branch on a loaded gate copy
+slows every register on it. The sign-off's slack, clocks and electrical
+checks must therefore pass on the ECO's own layout.
 
 What the sign-off checks
 ------------------------
@@ -484,8 +494,65 @@ main configuration does, and reads the ECO build's DEF and GDS.
 A released ECO brings the text views of ``ECO_BUILD/views`` into ``views/``,
 as any new layout does.
 
-Changes since release 1.0
+Spare cells
+===========
+
+The layout carries 1,242 spare cells in 69 clusters for metal-only fixes,
+fixed in place. Every input is tied within its cluster, every output is open,
+and the spare flops' clock pins are tied low, so they switch nothing and no
+clock tree reaches them. Instances are named ``spare_cNN_FUNCTION_K``.
+
+=================  =====  ==========================
+Function, cell     Count  Per cluster
+=================  =====  ==========================
+flop, sdfrtp_1     138    2
+fa, fa_1           69     1
+mux2, mux2_1       69     1
+xor2, xor2_1       69     1
+xnor2, xnor2_1     69     1
+a22oi, a22oi_1     69     1
+a21oi, a21oi_1     69     1
+o21ai, o21ai_1     69     1
+nand2, nand2_1     138    2
+nor2, nor2_1       138    2
+buf, buf_2         69     1
+inv, inv_2         138    2
+tie, conb_1        138    2
+=================  =====  ==========================
+
+By quarter of the core's width from the west edge, the clusters hold 198,
+396, 414 and 234 cells (x = 10 to 1,328, 1,328 to 2,645, 2,645 to 3,962 and
+3,962 to 5,280 um), which follows the registers. Every register lies within
+250 um of a cluster with a flop and eight gates (227.5 um at worst, in
+``u_farrow_q``, ``make check-spares`` on run 59).
+
+Revision field
+==============
+
+ID reads 0x0A5B0100 in release 1.2, as in release 1.1. Its bits [7:0], the
+metal revision, come from the cells ``u_regs.g_revision[0].u_tie`` to
+``u_regs.g_revision[7].u_tie``, one ``conb_1`` a bit, whose ``LO`` or ``HI``
+output drives the bit. A metal revision moves a bit's net from one output to
+the other and changes only bits [7:0]. Bits [31:16] (device) and [15:8]
+(base release) change only with the base layers. The interface specification
+gives the fields.
+
+Changes since release 1.1
 =========================
+
+* The outline, the pins, the SRAM placement and the supply straps are
+  release 1.1's. The LEF differs from release 1.1's only in its obstructions
+  and in the pins' antenna figures, and the pin order is unchanged.
+* The function at the ports is unchanged, and ID reads the same value.
+* ``core_clk`` arrives about 0.24 ns earlier at the slow corner (table
+  above), and the port constraints in ``views/`` carry the new arrivals.
+* Power is 104.03 mW against 104.56 mW, and the layout has 54,626 cells
+  against 54,085, the spares among them.
+* ``core_rst_n``, ``test_mode`` and ``scan_en`` run on planned trunks, and
+  the worst reset path has +3.125 ns against +0.513 ns.
+
+Changes in release 1.1, against release 1.0
+===========================================
 
 * The outline, the pins (position, layer, shape and order), the SRAM
   placement and the supply straps are release 1.0's. The LEF differs from
@@ -502,14 +569,17 @@ Open items
 ==========
 
 Release 1.0's sign-off of run 25 gave SIGNOFF PASS, and so did release 1.1's
-of run 51, with the release bars as well. These items stand.
+of run 51, with the release bars as well. Release 1.2 has had a whole
+sign-off of its layout from an empty build folder (run 59), but not yet
+``make signoff`` from a clean checkout or the release bars. These items
+stand.
 
-* ``core_clk`` insertion is 3.459 ns, within the specification's 3.5 ns but
-  over the 3.35 ns that release 1.1 aims at.
+* A metal-only fix is judged by the ECO's own sign-off, which the project's
+  scan, spare and crossing checks do not yet join.
 * Every figure that rests on an SRAM view (timing through the SRAMs, SRAM
   power in the drop and power figures) is an estimate, because the kit has
   typical SRAM views only.
-* The thinnest hold margin is 138 ps at ff_n40C_1v95 in ``shift``, from a
+* The thinnest hold margin is 142 ps at ff_n40C_1v95 in ``shift``, from a
   Gray bit into lane 1's synchronizer.
 * The models and constraints in ``views/`` were checked against the block's
   own timing (run 23, for release 1.0), but no chip-level tool has read the

@@ -591,3 +591,113 @@ proves equal to the frozen RTL register by register.
      - 54,085
      - 0.611
      - r049_sram_pin_access_release_1_1.rst
+   * - 52
+     - 666b09b
+     - GDS, sign-off power, slack, clocks, electrical (trunk's met3 at the layer width, on release 1.1)
+     - n/a
+     - n/a
+     - +0.136 (sign-off)
+     - 0
+     - 0
+     - 53,787
+     - n/a
+     - r052_trunk_met3_width.rst
+   * - 53
+     - b3119eb
+     - GDS, sign-off subset with spare cells (65 clusters), two runs
+     - n/a
+     - n/a
+     - +0.134 (sign-off)
+     - 0
+     - 0
+     - 55,752
+     - 0.625
+     - r053_spare_cells.rst
+   * - 54
+     - b36bc73
+     - GDS, sign-off slack and power with reset and test mode trunks, four threads
+     - n/a
+     - n/a
+     - +0.149 (sign-off)
+     - 0
+     - 0
+     - 54,062
+     - n/a
+     - r054_release_1_2.rst
+   * - 55
+     - 7517990
+     - metal-only ECO trial on run 53's layout, ECO sign-off (8 checks passed), one cell moved fails frozen
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 55,752
+     - n/a
+     - r055_metal_eco_trial.rst
+   * - 56
+     - b230d35
+     - GDS, sign-off subset; spare check fails (268.9 um)
+     - +0.060
+     - 0.000
+     - +0.147 (sign-off)
+     - 0
+     - 0
+     - 54,749
+     - 0.620
+     - r054_release_1_2.rst
+   * - 57
+     - 38f5a1f
+     - GDS, sign-off subset; every target met
+     - -0.003 (Gray bit at the layout's 2.0 ns)
+     - -0.003
+     - +0.154
+     - 0
+     - 0
+     - 54,626
+     - 0.621
+     - r054_release_1_2.rst
+   * - 58
+     - 38f5a1f with drive-2 spares (not committed)
+     - clock balance stopped on a held trunk cell; with it passed over, skew 0.992 ns
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 54,496
+     - 0.622
+     - r054_release_1_2.rst
+   * - 59
+     - 8202354
+     - GDS and views from an empty build, whole sign-off with --record
+     - -0.003
+     - -0.003
+     - +0.154
+     - 0
+     - 0
+     - 54,626
+     - 0.621
+     - r054_release_1_2.rst
+   * - 60
+     - 8202354
+     - metal-only ECO trial on run 59's layout and its sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r055_metal_eco_trial.rst
+   * - 61
+     - 8202354
+     - run 60's DEF with one cell moved a site, sign-off frozen
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r055_metal_eco_trial.rst

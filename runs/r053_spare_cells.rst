@@ -88,7 +88,8 @@ Open
 ----
 
 * Power is 105.60 mW against the target of 105 mW. The spare cells read 0.000 mW in the sign-off's
-  table, which gives no leakage for standard cells, so their leakage is not in the figure. The
+  table, because their leakage there is about 1e-11 W a cell at tt_025C_1v80 (run 57's 1,242
+  spares leak 5.4 nW in all), so it is in the figure. The
   rise over release 1.1 is in the clock balance (779 buffers at 1.73 mW against 495 at 0.79 mW)
   and in repair (+0.29 mW). The routed tree before the balance spread from 2.385 to 3.544 ns, and
   the floor at 3.044 ns put 615 groups under it in the first pass.

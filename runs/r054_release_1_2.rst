@@ -1,0 +1,161 @@
+Runs 54 to 59: the layouts of release 1.2
+=========================================
+
+Release 1.2 is a base-layer respin of release 1.1 with spare cells, a
+revision field of ID on tie cells, planned reset and test trees and a
+metal-only ECO stage. The function, outline, pins, SRAM placement and straps
+are release 1.1's. Run 52 (the trunk's met3 width), run 53 (spare cells) and
+run 55 (the ECO trial on the spare-cell layout) have records of their own.
+Unless a run says otherwise, the figures below are the sign-off's power,
+slack, clocks, electrical and antenna checks on the finished layout, with the
+clock figures from ``make check-clocks``.
+
+Run 54: reset and test mode trees alone
+---------------------------------------
+
+Commit b36bc73, at four threads, without spare cells and with the trunk at
+release 1.1's met3 width. In release 1.1 ``core_rst_n`` and ``test_mode``
+became chains of small buffers about every 180 um, and the path from
+``core_rst_n`` to the lane 3 synchronizer kept +0.513 ns of the 8.0 ns reset
+bound with 26 buffers. Trunks of ``buf_16`` repeaters along the pin row with
+a tap at each lane's reset pin took them over. Set before global placement,
+the trunks left two tracks of overflow above the third capture bank, so they
+are set after global placement and before any repair.
+
+=========================  ======================  ======================
+Port                       Release 1.1             Run 54
+=========================  ======================  ======================
+``core_rst_n``             39 cells, depth 28,     30 cells, depth 12,
+                           7.397 ns                4.245 ns
+``test_mode``              55 cells, depth 29,     32 cells, depth 10,
+                           8.071 ns                3.700 ns
+Worst reset path           +0.513 ns               +3.954 ns
+=========================  ======================  ======================
+
+Setup was +0.685 ns, hold +0.149 ns, power 104.70 mW and 54,062 cells.
+``scan_en`` was left to the repair (633 cells, depth 27, 15.943 ns).
+
+Run 56: everything together
+---------------------------
+
+Commit b230d35, at eight threads: the revision ties, the trunk at the met3
+layer width (run 52), the spare cells of run 53's plan, the reset trees and
+the ECO stage. Setup +0.750 ns, hold +0.147 ns, power 103.38 mW, 54,749
+cells, ``core_clk`` insertion 2.707 to 3.249 ns and skew 0.542 ns in both
+modes. The spare check failed::
+
+    spares: reach u_farrow_q      268.9 um, u_farrow_q.step1_mu_b\[2\]$_DFF_PP0_ to cluster 59
+    FAIL spares: 1 faults, the first: 4 of 9024 registers lie more than 250 um from a serving cluster
+
+The cluster plan came from release 1.1's placed layout, and the registers of
+``u_farrow_q`` moved some 55 um further once the spares and the new netlist
+were placed. The plan was made again from run 56's own placed layout, which
+gives 69 clusters and puts every register within 192.8 um of a cluster
+centre on that layout.
+
+Run 57: the new spare plan and a ``scan_en`` trunk
+--------------------------------------------------
+
+Commit 38f5a1f. The repair had built ``scan_en`` into a tree of 578 buffers
+and inverters at a depth of 27, so ``scan_en`` took a trunk as well. Both
+modes hold it constant, and ``make reset-paths`` (added with this run)
+measures it with the case taken off: 484 buffers and inverters, depth 18,
+12.961 ns to the latest load.
+
+Every target is met:
+
+===============================  ============  ============  ============
+Item                             Run 56        Run 57        Target
+===============================  ============  ============  ============
+Power (mW)                       103.38        104.03        105
+Cells after layout               54,749        54,626        58,000
+Setup, ss_100C_1v60 (ns)         +0.750        +0.718        +0.5
+Hold, ff_n40C_1v95 (ns)          +0.147        +0.142        +0.08
+``core_clk`` skew (ns)           0.542         0.499         0.55
+``core_clk`` insertion (ns)      3.249         3.223         3.35 (aim)
+Worst register to spares (um)    268.9         227.5         250
+Worst reset path (ns)            +2.626        +3.125        +2.0 (aim)
+===============================  ============  ============  ============
+
+The reset figures are those of ``make reset-paths`` on the finish stage's
+extraction, which reads 0.2 ns lower on recovery than the sign-off's own
+(+2.836 ns in run 56). The flow's own worst setup figure of run 57 is
+-0.003 ns, a Gray bit of lane 3 against the layout's own 2.0 ns budget,
+which the sign-off holds to the specification's 8.0 ns.
+
+Run 58: spares of drive 2 (not taken)
+-------------------------------------
+
+The review of the release 1.2 plan found that the drive-1 ``xor2``,
+``xnor2``, ``a21oi``, ``o21ai``, ``nor2`` and ``a22oi`` spares allow 0.040 to
+0.056 pF, less than a net across a cluster's whole reach (R52). Run 58 laid
+out spares of drive 2 for these and ``mux2``, 67 clusters of 1,206 cells and
+13,161 um2, planned from run 57's placement. The clock balance stopped::
+
+    [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance core_clk_trunk_14_14
+
+A gate-tap group on the held trunk cell ``core_clk_trunk_14_14`` lay under
+the balance's floor, and the balance tried to put a buffer ahead of it. With
+held cells passed over (a trial change to the balance, not committed), the
+group stayed at 2.153 ns and ``core_clk`` skew was 0.992 ns on the clock
+report. Release 1.2 keeps the drive-1 spares of run 57. The balance still
+stops on a held cell in its way, and a future layout can meet it.
+
+Run 59: release candidate from a clean work tree
+------------------------------------------------
+
+Commit 8202354 in a new work tree with an empty build folder, ``make finish
+views`` at eight threads, then ``signoff run signoff/oqpsk_analyzer.toml -j 10
+--record``. The views came out byte for byte equal to those committed from
+run 57, so the layout is run 57's.
+
+RESULT_PLACEHOLDER
+
+Worst paths
+-----------
+
+The five worst setup paths at ss_100C_1v60 and hold paths at ff_n40C_1v95 in
+each mode, from ``python3 scripts/worst_paths.py`` on the sign-off of run 57
+(the same layout as run 59). Stages count the cells of the data path, with
+the repair buffers among them in brackets.
+
+Setup in ``func``:
+
+- +0.719 ns, ``u_measure.stage1_reference[1]`` to ``lower_part[1][24]``, 23
+  stages (0), a carry chain of ``fa_1`` whose largest stage takes 1.19 ns.
+- +0.738 ns and +0.740 ns, the same chain to ``lower_part[1][23]`` and
+  ``[22]``.
+- +0.740 ns, ``u_farrow_q.outer_85[0]`` to ``c1[17]``, 28 stages (0), the
+  Farrow product.
+- +0.754 ns, ``u_carrier.error_step[0]`` to ``error_mean[24]``, 29 stages
+  (0), the carrier mean's adder.
+
+All five are full pipeline stages of 10.4 to 11.0 ns of logic with no repair
+buffer, and the capture clock arrives 0.3 to 0.4 ns before the launch clock.
+
+Hold in ``func``: +0.162 to +0.163 ns, removal from
+``u_lane2_reset.release_stage[1]`` to ``u_lane2.write_ptr[4]`` and
+``write_gray[3]``, ``[4]``, ``[1]`` and ``[0]``, 3 stages, through the reset
+multiplexer (``mux2_1``, 0.30 ns).
+
+Setup in ``shift``: +15.102 to +15.157 ns from ``core_rst_n`` to the three
+gates of ``u_carrier.u_mean_clock_gate`` (39 stages, 29 repair buffers), and
++15.881 and +15.883 ns to the two gates of ``u_despread.u_window_clock_gate``
+(36 stages, 26). In ``shift`` the reset bypass makes ``core_rst_n`` a data
+input of every register and clock gate of the core, through the repair's
+tree behind the core reset synchronizer.
+
+Hold in ``shift``: +0.142 ns from ``u_lane1.read_gray[1]`` into
+``u_lane1.u_read_ptr_sync.stage[0][1]``, and +0.144 to +0.151 ns from
+``u_lane1.read_gray[2]`` and ``u_lane0.read_gray[3]``, ``[1]`` and ``[4]``
+into their synchronizers, 2 stages each. In ``shift`` both ends run on
+``core_clk``, and the synchronizer's clock comes about 0.09 ns after the
+launching flop's.
+
+Not done
+--------
+
+- The release bars (``signoff run --release``) and ``make signoff`` from a
+  clean checkout were not run on this layout, because the figures had first
+  to be recorded (run 59).
+- The drive-2 spares of run 58 are not in the layout (R52 stays open).
