@@ -1143,6 +1143,25 @@ In release 1.1 the worst reset path had +0.513 ns. The ``scan_en`` figure is
 well inside the 50 ns shift period, and a tester that changes ``scan_en``
 must allow it before the capture edge.
 
+Margins of release 1.2
+======================
+
+The size, power and clocking budgets above were derived for release 1.0. On
+the layout of release 1.2 (run 57) the targets stand as follows. The cell
+count leaves out taps, fill and decap and takes in the spares.
+
+============================  ===========  ===========  ===========
+Target                        Limit        Run 57       Margin
+============================  ===========  ===========  ===========
+Cells after layout            58,000       54,626       3,374
+Power, tt_025C_1v80           105 mW       104.03 mW    0.97 mW
+Setup, ss_100C_1v60           +0.5 ns      +0.718 ns    0.218 ns
+Hold, ff_n40C_1v95            +0.08 ns     +0.142 ns    0.062 ns
+``core_clk`` skew             0.55 ns      0.499 ns     0.051 ns
+``core_clk`` insertion        3.35 ns      3.223 ns     0.127 ns
+Reset paths                   +2.0 ns      +3.125 ns    1.125 ns
+============================  ===========  ===========  ===========
+
 Power grid
 ==========
 
