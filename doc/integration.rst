@@ -108,15 +108,15 @@ of 1.6 um at a 27.6 um pitch (13.8 um offset) and 0.48 um met1 rails carry
 the current to the cells, and the SRAM rings join the met5 straps that cross
 them on their met4 west and east edges.
 
-The sign-off drop analysis of run 50 places ideal sources at both ends of
+The sign-off drop analysis of run 59 places ideal sources at both ends of
 every strap and takes 6 mW in each SRAM.
 
 =======  ==============  ==================  ======================
 Rail     Limit, chip     Block, strap ends   Left for the chip grid
-         and block       to cells (run 50)   up to the strap ends
+         and block       to cells (run 59)   up to the strap ends
 =======  ==============  ==================  ======================
 VPWR     2%              0.65%               1.35%
-VGND     2%              0.46%               1.54%
+VGND     2%              0.45%               1.55%
 =======  ==============  ==================  ======================
 
 The two drops add, so the chip grid's own static drop up to the strap ends

@@ -1,8 +1,73 @@
-Run 55: metal-only ECO trial on the spare-cell layout
-====================================================
+Runs 55, 60 and 61: metal-only ECO trials
+=========================================
+
+Runs 60 and 61: on the layout of release 1.2
+--------------------------------------------
+
+Run 60 applies ``eco/spare_trial.tcl`` to the finished layout of run 59
+(commit 8202354, the layout of run 57) with ``make metal-eco
+ECO_CHANGE=eco/spare_trial.tcl ECO_BUILD=...`` at four threads, then ``make
+metal-eco-signoff`` with ``ECO_CHECKS=frozen,equiv,rtl,slack,clocks,electrical,drc,lvs,antenna``
+and ``SIGNOFF_CORES=4``. The change leaves the function as it is: the capture
+unit's write address bit 1 (an ``sdfrtp_2`` after repair) and the five gates
+of its path to bit 5 move onto spares of cluster 27, the flop and four gates
+by ``change_gate`` and the ``a21oi`` by ``add_gate`` and ``connect_pin``.
+Synthesis numbers its cells anew, so the script names the cells of release
+1.2's netlist (``_041594_`` to ``_041846_``)::
+
+    metal_eco: 1104 free spares of 12 functions
+    metal_eco: u_capture.write_addr[1]$_DFFE_PP0P_ (sky130_fd_sc_hd__sdfrtp_2) on spare_c27_flop_1 (sky130_fd_sc_hd__sdfrtp_1), 49.3 um away
+    metal_eco: _041594_ (sky130_fd_sc_hd__nand2_1) on spare_c27_nand2_0 (sky130_fd_sc_hd__nand2_1), 37.2 um away
+    metal_eco: _041596_ (sky130_fd_sc_hd__nor2_1) on spare_c27_nor2_1 (sky130_fd_sc_hd__nor2_1), 38.5 um away
+    metal_eco: _041598_ (sky130_fd_sc_hd__nand2_1) on spare_c27_nand2_1 (sky130_fd_sc_hd__nand2_1), 55.0 um away
+    metal_eco: _041601_ (sky130_fd_sc_hd__nor2_1) on spare_c27_nor2_0 (sky130_fd_sc_hd__nor2_1), 57.8 um away
+    metal_eco: new a21oi on spare_c27_a21oi_0, 33.2 um from its pins' centre
+    metal_eco: 19 nets changed and routed again (changed.txt), 0 other nets rewired by the router (rewired.txt)
+    metal_eco: 0 router violations, 0 wiring faults, 0 antenna violations
+
+Detailed routing of the 19 nets took 1.39 s. The spare flop took the
+register's clock net, ``u_capture_clock_gate.u_gate_group14_clock``, a gate
+copy (the case of design review R51), and the clock check still passed.
+
+The ECO's sign-off (run 60) passed all nine checks that were run::
+
+    PASS  antenna      1 of 1 items passed, 148 s
+    PASS  electrical   19 of 19 items passed, 266 s
+    PASS  slack        48 of 48 items passed, 270 s
+    PASS  frozen       3 of 3 items passed, 290 s
+    PASS  clocks       25 of 25 items passed, 377 s
+    PASS  equiv        6 of 6 items passed, 676 s
+    PASS  lvs          11 of 11 items passed, 1413 s
+    PASS  rtl          7 of 7 items passed, 1724 s
+            note: not a full proof: 1074 of 27663 compare points rest on 20000 random cycles (u_carrier.i_cos[24], ...)
+    PASS  drc          3 of 3 items passed, 2602 s
+            note: density was not checked
+    figures: period_ns=12.5 setup_slack_ns=0.71847 hold_slack_ns=0.14238
+    SIGNOFF PARTIAL oqpsk_analyzer_eco (not signed off): 9 passed; not run: lock, design, bench, ...
+
+Setup and hold are those of the base (+0.718 ns and +0.142 ns on run 57's
+sign-off) to the picosecond. The rtl note is the design's own (the carrier
+loop's multipliers), as on the base. Bench, gate-level simulation, power,
+crossings and the rest of a whole run were not run on the ECO build.
+
+Run 61 moves ``spare_c27_nand2_0`` of run 60's DEF one site east with
+``tclsh tests/faults/moved_cell.tcl`` and runs the frozen check alone on it,
+which fails as it must::
+
+    FAIL  frozen       2 of 3 items passed, 144 s
+            fail base_layers: 2 changes: spare_c27_nand2_0 (sky130_fd_sc_hd__nand2_1 gone from 2283.9 544.0 R0), spare_c27_nand2_0 (sky130_fd_sc_hd__nand2_1 new at 2284.36 544.0 R0)
+
+Neither run is released. The project's own checks were not run on the ECO
+build: the old flop stays clocked with its output open, and the scan and
+spare checks would count it as an unstitched flop and the used spare as a
+spare with an output (design review R53).
+
+Run 55: on the spare-cell layout
+--------------------------------
 
 The trial exercises ``make metal-eco`` on the finished layout with spare cells, with a change that
-leaves the function as it is. ``eco/spare_trial.tcl`` moves the capture unit's write address
+leaves the function as it is. ``eco/spare_trial.tcl``, then with the cell names of that layout's
+netlist, moves the capture unit's write address
 bit 1 (``u_capture.write_addr[1]$_DFFE_PP0P_``, an sdfrtp_1) and the five gates of its path to bit
 5 (``_057070_`` nand2, ``_057073_`` nor2, ``_057075_`` nand2, ``_057076_`` nor2, ``_057079_``
 a21oi) onto spares. The path has 5.57 ns of setup into bit 5 at the slow corner, and each of its
