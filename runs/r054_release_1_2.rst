@@ -109,7 +109,34 @@ views`` at eight threads, then ``signoff run signoff/oqpsk_analyzer.toml -j 10
 --record``. The views came out byte for byte equal to those committed from
 run 57, so the layout is run 57's.
 
-RESULT_PLACEHOLDER
+The whole sign-off passed (ten of its 30 check lines, the figures and the verdict)::
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  crossings    10 of 10 items passed, 174 s
+    PASS  slack        48 of 48 items passed, 218 s
+    PASS  clocks       25 of 25 items passed, 322 s
+    PASS  power        8 of 8 items passed, 533 s
+    PASS  ir           2 of 2 items passed, 1126 s
+    PASS  lvs          11 of 11 items passed, 1626 s
+    PASS  mutants      2 of 2 items passed, 2280 s
+    PASS  drc          3 of 3 items passed, 2691 s
+    PASS  faults       1 of 1 items passed, 6 s
+    figures: bench_cycles_per_sample=2 synth_cells=46208 die_area_um2=5.5977e+06 core_area_um2=5.4612e+06 cell_area_um2=6.2096e+05 wire_length_um=4.2012e+06 power_mw=104.03 period_ns=12.5 setup_slack_ns=0.71848 hold_slack_ns=0.14237 timed_endpoints=49556 exceptions=23 excepted_endpoints=468 max_delays_ns=8
+    SIGNOFF PASS oqpsk_analyzer: 30 passed; not applicable: lock, frozen, levels, record
+
+``record`` is not applicable in a run that writes the figures, and ``lock``
+was not applicable in that work tree, which has no locked folder beside it.
+The run wrote ``runs/signoff.csv``. In the same build the project's own
+checks passed 8 of 8 (scan shift, four-state reset, clocks, Gray, deskew,
+carrier latency 9 cycles, spares, reset paths) and the floorplan check 18 of
+18. Lanes, Gray buses and drop:
+
+- lane clocks: worst skew 0.296 ns and worst insertion 1.625 ns (lane 2);
+- Gray buses: worst 1.360 ns to the first flop and widest spread 0.382 ns at
+  the slow corner, of 12 buses;
+- deskew: occupancy 5 to 12 of 16 at full wander, 4 entries spare at each
+  end;
+- static IR drop: 0.65% on VPWR and 0.45% on VGND.
 
 Worst paths
 -----------
@@ -155,7 +182,7 @@ launching flop's.
 Not done
 --------
 
-- The release bars (``signoff run --release``) and ``make signoff`` from a
-  clean checkout were not run on this layout, because the figures had first
-  to be recorded (run 59).
+- ``make signoff`` from a clean checkout of the commit that carries run 59's
+  figures, and the release bars (``signoff run --release``), are still to be
+  recorded.
 - The drive-2 spares of run 58 are not in the layout (R52 stays open).
