@@ -701,3 +701,14 @@ proves equal to the frozen RTL register by register.
      - n/a
      - n/a
      - r055_metal_eco_trial.rst
+   * - 62
+     - 8202354 (run 59's build)
+     - release bars on run 59's build (SIGNOFF PASS, 31 passed)
+     - -0.003
+     - -0.003
+     - +0.154
+     - 0
+     - 0
+     - 54,626
+     - 0.621
+     - r054_release_1_2.rst

@@ -1,4 +1,4 @@
-Runs 54 to 59: the layouts of release 1.2
+Runs 54 to 62: the layouts of release 1.2
 =========================================
 
 Release 1.2 is a base-layer respin of release 1.1 with spare cells, a
@@ -138,6 +138,18 @@ carrier latency 9 cycles, spares, reset paths) and the floorplan check 18 of
   end;
 - static IR drop: 0.65% on VPWR and 0.45% on VGND.
 
+Run 62: the release bars on run 59's build
+------------------------------------------
+
+``signoff run signoff/oqpsk_analyzer.toml -j 12 --release`` in the same work
+tree and build as run 59, with run 59's figures in ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 2563 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS oqpsk_analyzer: 31 passed; not applicable: lock, frozen, levels
+
+Every check passed under the release bars, ``record`` among them.
+
 Worst paths
 -----------
 
@@ -183,6 +195,7 @@ Not done
 --------
 
 - ``make signoff`` from a clean checkout of the commit that carries run 59's
-  figures, and the release bars (``signoff run --release``), are still to be
-  recorded.
+  figures is still to be recorded. Runs 59 and 62 ran the sign-off command,
+  the own checks and the floorplan check by hand in a new work tree of
+  8202354 rather than through ``make signoff``.
 - The drive-2 spares of run 58 are not in the layout (R52 stays open).
