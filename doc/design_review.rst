@@ -586,9 +586,15 @@ is named as such.
        synthesis and set dont_touch before ``repair_tie_fanout`` in the
        floorplan, and the finished layout holds all eight with their names.
        The testbench's register test reads ID as 0x0A5B0100 on the RTL and
-       on the netlist (sign-off gate-level simulation). A trial flip of a
-       revision bit by metal was not run: open.
-     - ``+test=registers``; sign-off ``gatesim``
+       on the netlist (sign-off gate-level simulation). Run 64 flips
+       revision bit 0 by metal alone (``eco/revision_flip.tcl`` with the RTL
+       change ``eco/revision_flip.diff``): one load moved from the tie cell's
+       LO net to its HI net, two nets routed again, and the ECO's sign-off
+       passed frozen, equiv, rtl, slack, clocks, electrical, drc, lvs and
+       antenna. Run 65, the same layout against the unchanged RTL, fails
+       equiv and rtl. Bench and gate-level simulation were not run on the
+       changed design.
+     - ``+test=registers``; sign-off ``gatesim``; runs 64 and 65
    * - R55
      - A fix across a bus, such as a 16-bit hold, needs 16 ``mux2``. About
        2.7 clusters lie within 250 um of a register, so the fix reaches out

@@ -537,6 +537,17 @@ the other and changes only bits [7:0]. Bits [31:16] (device) and [15:8]
 (base release) change only with the base layers. The interface specification
 gives the fields.
 
+A metal revision is an ECO like any other: change ``ID_VALUE`` in the RTL
+package, synthesize the changed RTL, and give ``make metal-eco`` a change
+script that moves the bit's loads from one output of its tie cell to the
+other (``eco/revision_flip.tcl`` does so for bit 0, from LO to HI); then
+``make metal-eco-signoff`` with the changed netlist, from a tree with the
+changed RTL. On release 1.2's layout that trial (run 64) moved one load,
+routed two nets again, used no spare, and passed frozen, equiv, rtl, slack,
+clocks, electrical, drc, lvs and antenna with the base's setup and hold.
+Judged against the unchanged RTL, the same layout fails equiv and rtl (run
+65).
+
 Changes since release 1.1
 =========================
 

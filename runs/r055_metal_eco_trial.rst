@@ -1,5 +1,71 @@
-Runs 55, 60 and 61: metal-only ECO trials
-=========================================
+Runs 55, 60, 61, 64 and 65: metal-only ECO trials
+==================================================
+
+Runs 64 and 65: a metal revision on the layout of release 1.2
+-------------------------------------------------------------
+
+Run 64 moves bit 0 of ID's metal revision from ``0`` to ``1`` by metal
+alone, a change of function. The changed RTL is ``eco/revision_flip.diff``
+(``ID_VALUE`` 0x0A5B0100 to 0x0A5B0101 in ``rtl/oqpsk_pkg.sv``), applied in a
+work tree of commit 7aa32da. ``make synth`` there gave the changed netlist,
+which names the tie cell's nets anew (``_010915_`` and ``_010916_``). The
+change script ``eco/revision_flip.tcl`` moves every load of the tie cell's
+``LO`` net to its ``HI`` net, so it names no gate of the netlist. The base is
+the finished layout of run 59 (the layout of run 57), with ``make metal-eco
+ECO_BASE=... ECO_CHANGE=eco/revision_flip.tcl THREADS=4``::
+
+    metal_eco: 1104 free spares of 12 functions
+    metal_eco: revision bit 0: 1 load(s) from _001895_ (LO) to _001894_ (HI)
+    metal_eco: 2 nets changed and routed again (changed.txt), 0 other nets rewired by the router (rewired.txt)
+    metal_eco: 0 router violations, 0 wiring faults, 0 antenna violations
+
+The one load is pin A2 of ``_050971_``, an ``a221o_1`` of the read
+multiplexer next to the tie cell. Its new net is 2.18 um of met1. The tie
+cell ``u_regs.g_revision[0].u_tie`` stays where it was, and its ``LO`` output
+is left open. No spare is used.
+
+``make metal-eco-signoff ECO_SYNTH=<the changed netlist>
+ECO_CHECKS=frozen,equiv,rtl,slack,clocks,electrical,drc,lvs,antenna
+SIGNOFF_CORES=4``, run in the work tree with the changed RTL, so that ``rtl``
+reads it::
+
+    PASS  antenna      1 of 1 items passed, 141 s
+    PASS  electrical   19 of 19 items passed, 251 s
+    PASS  slack        48 of 48 items passed, 257 s
+    PASS  frozen       3 of 3 items passed, 278 s
+    PASS  clocks       25 of 25 items passed, 381 s
+    PASS  equiv        6 of 6 items passed, 706 s
+    PASS  lvs          11 of 11 items passed, 1446 s
+    PASS  rtl          7 of 7 items passed, 1723 s
+            note: not a full proof: 1072 of 27646 compare points rest on 20000 random cycles (u_carrier.i_cos[24], ...)
+    PASS  drc          3 of 3 items passed, 2565 s
+            note: density was not checked
+    SIGNOFF PARTIAL oqpsk_analyzer_eco (not signed off): 9 passed; not run: lock, design, bench, ...
+
+The command's figures: 0 cells added, removed, resized or moved; 2 nets
+rerouted; 0 DRC violations; setup +0.718 ns and hold +0.142 ns, those of the
+base. The rtl note is the design's own, as in run 60.
+
+Run 65 judges run 64's finished layout against the RTL and netlist of
+release 1.2, that is, with the change left out of the RTL: ``make
+metal-eco-signoff ECO_SYNTH=<release 1.2's netlist> ECO_CHECKS=equiv,rtl`` in a
+work tree of 7aa32da, on a copy of run 64's finish folder::
+
+    FAIL  equiv        5 of 6 items passed, 158 s
+            fail registers: 1 of 9069 registers' next states differ from the synthesised netlist: u_regs.ack_rdata[0]
+    FAIL  rtl          5 of 6 items passed, 512 s
+            fail registers: 1 of 9106 registers' next states differ from the RTL: u_regs.ack_rdata[0]
+            note: 1 registers of the RTL have no partner: sym_score[2]
+    SIGNOFF FAIL oqpsk_analyzer_eco (not signed off): 0 passed; failed: equiv, rtl; ...
+
+Both checks name the one register that the revision bit feeds, the register
+file's read data bit 0. The unpartnered ``sym_score[2]`` is listed in the
+rtl check's points.txt of run 59 and of run 64 as well ("only in the RTL").
+
+So a metal revision passes the ECO's sign-off only together with the RTL that
+states it. Bench and gate-level simulation were not run on the changed
+design: the locked testbench reads ID as 0x0A5B0100, and a metal revision
+would change what it expects. Neither run is released.
 
 Runs 60 and 61: on the layout of release 1.2
 --------------------------------------------
