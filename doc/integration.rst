@@ -579,10 +579,9 @@ Changes in release 1.1, against release 1.0
 Open items
 ==========
 
-Release 1.0's sign-off of run 25 gave SIGNOFF PASS, and so did release 1.1's
-of run 51, with the release bars as well. Release 1.2 has had a whole
-sign-off of its layout from an empty build folder (run 59), but not yet
-``make signoff`` from a clean checkout or the release bars. These items
+Release 1.0's sign-off of run 25 gave SIGNOFF PASS, and so did release
+1.1's of run 51 and release 1.2's of run 63 (``make signoff`` from a clean
+checkout of 7aa32da), each with the release bars as well. These items
 stand.
 
 * A metal-only fix is judged by the ECO's own sign-off, which the project's

@@ -712,3 +712,47 @@ proves equal to the frozen RTL register by register.
      - 54,626
      - 0.621
      - r054_release_1_2.rst
+   * - 63
+     - 7aa32da
+     - make signoff from a clean checkout (SIGNOFF PASS, 31 passed)
+     - -0.003
+     - -0.003
+     - +0.154
+     - 0
+     - 0
+     - 54,626
+     - 0.621
+     - r054_release_1_2.rst
+   * - 64
+     - 7aa32da (with eco/revision_flip.diff)
+     - metal revision of ID bit 0 on run 59's layout and its sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r055_metal_eco_trial.rst
+   * - 65
+     - 7aa32da
+     - run 64's layout against the unchanged RTL, sign-off equiv and rtl
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r055_metal_eco_trial.rst
+   * - 66
+     - 7aa32da (run 63's build)
+     - release bars on run 63's build
+     - -0.003
+     - -0.003
+     - +0.154
+     - 0
+     - 0
+     - 54,626
+     - 0.621
+     - r054_release_1_2.rst

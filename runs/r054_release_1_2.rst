@@ -1,4 +1,4 @@
-Runs 54 to 62: the layouts of release 1.2
+Runs 54 to 66: the layouts of release 1.2
 =========================================
 
 Release 1.2 is a base-layer respin of release 1.1 with spare cells, a
@@ -149,6 +149,77 @@ tree and build as run 59, with run 59's figures in ``runs/signoff.csv``::
     SIGNOFF PASS oqpsk_analyzer: 31 passed; not applicable: lock, frozen, levels
 
 Every check passed under the release bars, ``record`` among them.
+
+Run 63: ``make signoff`` from a clean checkout
+----------------------------------------------
+
+A clone of commit 7aa32da with no build folder, ``make signoff
+SIGNOFF_CORES=12`` in an environment with nothing but ``PATH``, an empty
+``HOME``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``TMPDIR``:
+synthesis, every layout stage at eight threads, the views, the whole
+sign-off, the project's own checks and the floorplan check, in 52 min 30 s.
+A first try without ``PYTHON_EXE`` in that environment stopped at the GDS
+(``flow/gds.py: Permission denied``); its build folder was removed and the
+run started again from empty::
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  bench        20 of 20 items passed, 66 s
+    PASS  crossings    10 of 10 items passed, 175 s
+    PASS  slack        48 of 48 items passed, 290 s
+    PASS  clocks       25 of 25 items passed, 463 s
+    PASS  power        8 of 8 items passed, 793 s
+    PASS  ir           2 of 2 items passed, 1015 s
+    PASS  equiv        6 of 6 items passed, 1585 s
+    PASS  lvs          11 of 11 items passed, 1661 s
+    PASS  gatesim      24 of 24 items passed, 1695 s
+    PASS  mutants      2 of 2 items passed, 1792 s
+    PASS  rtl          7 of 7 items passed, 2363 s
+    PASS  drc          3 of 3 items passed, 2513 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cycles_per_sample=2 synth_cells=46208 die_area_um2=5.5977e+06 core_area_um2=5.4612e+06 cell_area_um2=6.2096e+05 wire_length_um=4.2012e+06 power_mw=104.03 period_ns=12.5 setup_slack_ns=0.71848 hold_slack_ns=0.14237 timed_endpoints=49556
+    SIGNOFF PASS oqpsk_analyzer: 31 passed; not applicable: lock, frozen, levels
+    own checks: 8 passed, 0 failed
+    floorplan: 18 passed, 0 failed
+    make signoff exit 0
+
+``record`` compared the run's figures with run 59's in ``runs/signoff.csv``
+and passed 16 of 16. The finished DEF is byte for byte run 59's. The GDS has
+the same size, and its records differ only in the date stamps of the library
+header and of the 545 structure headers (BGNLIB, BGNSTR). The committed text
+views (LEF, the three Liberty views, both SDC files and the pin file) are
+byte for byte those of the build. The own checks gave the figures of run 59:
+``core_clk`` 2.724 to 3.223 ns and skew 0.499 ns in both modes, lanes 0.296
+ns and 1.625 ns at worst, Gray 1.360 ns and spread 0.382 ns, deskew 5 to 12
+of 16, carrier latency 9 cycles, spares 1,242 cells in 69 clusters with a
+reach of 227.5 um at worst, worst reset path +3.125 ns (func recovery).
+
+Run 66: the release bars on run 63's build
+------------------------------------------
+
+``signoff run signoff/oqpsk_analyzer.toml -j 12 --release --out
+build/signoff/release`` in run 63's clone and build, in the same
+environment, 39 min 14 s::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  crossings    10 of 10 items passed, 108 s
+    PASS  slack        48 of 48 items passed, 207 s
+    PASS  clocks       25 of 25 items passed, 403 s
+    PASS  power        8 of 8 items passed, 852 s
+    PASS  ir           2 of 2 items passed, 1067 s
+    PASS  lvs          11 of 11 items passed, 1266 s
+    PASS  equiv        6 of 6 items passed, 1409 s
+    PASS  gatesim      24 of 24 items passed, 1601 s
+    PASS  mutants      2 of 2 items passed, 1620 s
+    PASS  rtl          7 of 7 items passed, 2213 s
+    PASS  drc          3 of 3 items passed, 2339 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS oqpsk_analyzer: 31 passed; not applicable: lock, frozen, levels
+
+The figures are run 63's. ``lock`` is not applicable in a clone that has no
+locked folder beside it, as in runs 59, 62 and 63. Run alone (``--only
+lock``) in a clone of 7aa32da that has one beside it, it passed 3 of 3.
+``frozen`` has nothing to freeze outside an ECO, and ``levels`` finds no
+hardened block.
 
 Worst paths
 -----------
