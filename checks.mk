@@ -6,6 +6,8 @@ PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 FLOORPLAN_LOG ?= $(CHECK_DIR)/floorplan.log
 SIGNOFF_CORES := 4
+# The map of used spares and left cells of a metal-only ECO, empty on a layout of the flow
+SPARE_MAP ?=
 
 # Checks that need only the sources.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -54,6 +56,7 @@ check-floorplan: $(MACRO_LEFS)
 	@mkdir -p $(dir $(FLOORPLAN_LOG))
 	@rm -f $(FLOORPLAN_LOG)
 	@FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FLOORPLAN_SETTINGS=flow/settings.tcl \
+	  FLOORPLAN_SPARE_MAP=$(SPARE_MAP) \
 	  $(call run_floorplan_check,scripts/check_floorplan.tcl,$(FLOORPLAN_LOG)); status=$$?; \
 	  grep -E '^(PASS|FAIL) |^floorplan: ' $(FLOORPLAN_LOG) 2>/dev/null || echo "check-floorplan: no verdict in $(FLOORPLAN_LOG)"; \
 	  exit $$status
@@ -197,7 +200,7 @@ SCAN_LOG ?= $(CHECK_DIR)/scan/scan.log
 check-scan:
 	@mkdir -p $(dir $(SCAN_LOG))
 	@rm -f $(SCAN_LOG)
-	@lengths=$$(tclsh scripts/scan_lengths.tcl $(STITCH_LOG) $(SCAN_NETLIST)) || exit 1; \
+	@lengths=$$(tclsh scripts/scan_lengths.tcl $(STITCH_LOG) $(SCAN_NETLIST) $(SPARE_MAP)) || exit 1; \
 	  $(call run_check_sim,$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,$$lengths,$(SCAN_LOG)); \
 	  $(call verdict,$(SCAN_LOG),scan shift,^(scan|chain [0-9]+):)
 
@@ -298,7 +301,7 @@ check-gray: $(MACRO_LEFS) $(MACRO_LIBS)
 	@failed=0; \
 	for corner in slow fast; do \
 	  rm -f $(GRAY_DIR)/$$corner.log; \
-	  ( $(timing_environment) $(call corner_environment,$$corner) TIMING_MODE=func TIMING_SDC=$(FUNC_SDC) \
+	  ( $(timing_environment) $(call corner_environment,$$corner) TIMING_MODE=func TIMING_SDC=$(FUNC_SDC) SPARE_MAP=$(SPARE_MAP) \
 	      $(call run_check_pnr,scripts/check_gray.tcl,$(GRAY_DIR)/$$corner.log); \
 	    $(call verdict,$(GRAY_DIR)/$$corner.log,gray $$corner,^(timing|gray):) ) || failed=1; \
 	done; \
@@ -351,7 +354,7 @@ check-spares:
 	@mkdir -p $(dir $(SPARES_LOG))
 	@rm -f $(SPARES_LOG)
 	@SPARES_DB=$(SPARES_DB) SPARE_PLAN=$(SPARE_PLAN) SPARE_REACH=$(SPARE_REACH) SPARE_TIE_SPAN=$(SPARE_TIE_SPAN) \
-	  SPARE_MIN_GATES=$(SPARE_MIN_GATES) $(call run_check_pnr,scripts/check_spares.tcl,$(SPARES_LOG)); \
+	  SPARE_MIN_GATES=$(SPARE_MIN_GATES) SPARE_MAP=$(SPARE_MAP) $(call run_check_pnr,scripts/check_spares.tcl,$(SPARES_LOG)); \
 	  $(call verdict,$(SPARES_LOG),spares,^spares:)
 
 # A plan with one spare a site to the east of its place, a spare flop on the core clock, a reach of

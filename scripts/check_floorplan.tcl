@@ -528,6 +528,32 @@ proc root_of {net} {
     return $root
 }
 
+# SPARE MAP
+# After a metal-only ECO a used spare flop stands on the chain in place of the flop it replaced, and
+# the replaced flop keeps its inputs, the scan input among them, with its outputs open.
+set used_spares [dict create]
+set left_cells [dict create]
+set spare_map ""
+if {[info exists ::env(FLOORPLAN_SPARE_MAP)] && $::env(FLOORPLAN_SPARE_MAP) ne ""} {
+    set spare_map $::env(FLOORPLAN_SPARE_MAP)
+    source [file join [file dirname [info script]] spare_map.tcl]
+    if {[catch {read_spare_map $spare_map} map]} {
+        refuse $map
+    }
+    set used_spares [dict get $map used]
+    set left_cells [dict get $map left]
+}
+
+# The name a flop had in the netlist: a used spare goes by the cell whose function it took.
+proc netlist_name {inst} {
+    global used_spares
+    set name [$inst getName]
+    if {[dict exists $used_spares $name] && [lindex [dict get $used_spares $name] 1] ne "new"} {
+        return [lindex [dict get $used_spares $name] 1]
+    }
+    return $name
+}
+
 # Scan-data sinks of a net, looking through repeaters.
 proc scan_sinks {net {depth 0}} {
     set found {}
@@ -539,6 +565,7 @@ proc scan_sinks {net {depth 0}} {
         if {[$mterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
         if {[$mterm getName] eq "SCD"} {
+            if {[dict exists $::left_cells [$inst getName]]} continue
             lappend found [list flop $inst]
         } elseif {[is_repeater [$inst getMaster]]} {
             foreach output [$inst getITerms] {
@@ -579,9 +606,26 @@ proc tied_spare {inst} {
 set flops {}
 set plain_flops {}
 set spare_flops {}
+set left_flops {}
+set map_faults {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [pin_of $inst GCLK] ne ""} continue
+    set name [$inst getName]
+    if {$spare_map ne ""} {
+        if {[dict exists $left_cells $name]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend map_faults "left flop $name drives [[$iterm getNet] getName]"
+                }
+            }
+            lappend left_flops $name
+            continue
+        }
+        if {[regexp {^spare_c\d+_flop_\d+$} $name] && [dict exists $used_spares $name] == [tied_spare $inst]} {
+            lappend map_faults [expr {[dict exists $used_spares $name] ? "used spare flop $name is tied off" : "spare flop $name is hooked up and not in the map"}]
+        }
+    }
     if {[tied_spare $inst]} {
         lappend spare_flops [$inst getName]
     } elseif {[pin_of $inst SCD] ne ""} {
@@ -646,7 +690,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     if {$root eq "core_clk" && $length > $core_chain_flops} {
         lappend chain_faults "chain $index holds $length core flops"
     }
-    if {$last ne "" && [regexp {_sync\.stage\[0\]|release_stage\[0\]} [string map {\\ {}} [$last getName]]]} {
+    if {$last ne "" && [regexp {_sync\.stage\[0\]|release_stage\[0\]} [string map {\\ {}} [netlist_name $last]]]} {
         lappend chain_faults "chain $index ends on [$last getName], a synchronizer's first stage"
     }
 }
@@ -665,6 +709,21 @@ verdict "scan chains" [expr {![llength $chain_faults] && [llength $lengths] == $
 verdict "full scan" [expr {![llength $plain_flops] && ![llength $unchained] && [llength $flops]}] \
     [expr {[llength $plain_flops] || [llength $unchained] ? "[llength $plain_flops] flops without scan ([some $plain_flops 3]), [llength $unchained] scan flops on no chain ([some $unchained 3])" \
         : "all [llength $flops] flops are on the chains, and [llength $spare_flops] tied-off spare flops off them"}]
+if {$spare_map ne ""} {
+    dict for {name entry} $used_spares {
+        if {[string match *__sdf* [lindex $entry 0]] && [$block findInst $name] eq "NULL"} {
+            lappend map_faults "used spare flop $name is not in the layout"
+        }
+    }
+    dict for {name master} $left_cells {
+        if {[string match *__sdf* $master] && [lsearch -exact $left_flops $name] < 0} {
+            lappend map_faults "left flop $name is not a flop of the layout"
+        }
+    }
+    set used_flops [lmap {name entry} $used_spares { expr {[string match *__sdf* [lindex $entry 0]] ? $name : [continue]} }]
+    verdict "spare map" [expr {![llength $map_faults]}] \
+        [expr {[llength $map_faults] ? [some $map_faults] : "[llength $used_flops] used spare flops hooked up ([some $used_flops 3]), [llength $left_flops] left flops with open outputs ([some $left_flops 3])"}]
+}
 
 set loose {}
 foreach inst $flops {

@@ -13,28 +13,74 @@ foreach lane {0 1 2 3} {
   lappend buses u_lane$lane.peak_gray u_lane$lane.u_peak_sync
 }
 
+# SPARE MAP
+# After a metal-only ECO a Gray or synchronizer flop may stand on a spare, which then goes by the
+# name of the flop it replaced, and the replaced flop, whose outputs are open, is left out.
+set moved [dict create]
+set left_cells [dict create]
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+  source [file join [file dirname [info script]] spare_map.tcl]
+  if {[catch {read_spare_map $::env(SPARE_MAP)} map]} {
+    stop $map
+  }
+  dict for {spare entry} [dict get $map used] {
+    if {[lindex $entry 1] ne "new"} {
+      dict set moved $spare [string map {\\ {}} [lindex $entry 1]]
+    }
+  }
+  dict for {cell master} [dict get $map left] {
+    dict set left_cells [string map {\\ {}} $cell] $master
+  }
+}
+
+proc netlist_name {name} {
+  expr {[dict exists $::moved $name] ? [dict get $::moved $name] : $name}
+}
+
+proc first_stage_pins {sync} {
+  set pins {}
+  foreach pin [get_pins -quiet "$sync.stage\\\[0\\\]*/D"] {
+    if {![dict exists $::left_cells [string map {\\ {}} [get_full_name [get_property $pin instance]]]]} {
+      lappend pins $pin
+    }
+  }
+  dict for {spare cell} $::moved {
+    if {[string match "$sync.stage\\\[0\\\]*" $cell]} {
+      lappend pins {*}[get_pins -quiet "$spare/D"]
+    }
+  }
+  return $pins
+}
+
 # PATHS
 # The worst late path to each first-stage D pin. A bit's delay runs from the clock pin of its
 # launching flop to the D pin, so clock latency is left out as the bound's -ignore_clock_latency
 # leaves it out.
 set endpoints {}
 foreach {source sync} $buses {
-  lappend endpoints {*}[get_pins -quiet "$sync.stage\\\[0\\\]*/D"]
+  lappend endpoints {*}[first_stage_pins $sync]
 }
 if {[llength $endpoints] == 0} {
   stop "no first-stage synchronizer pins found"
 }
 set delays [dict create]
 foreach path_end [find_timing_paths -to $endpoints -path_delay max -unconstrained -group_path_count 1000 -endpoint_path_count 1] {
-  set start [get_full_name [get_property [[[$path_end path] start_path] pin] instance]]
+  set start [netlist_name [get_full_name [get_property [[[$path_end path] start_path] pin] instance]]]
   set delay [sta::time_sta_ui [expr {[$path_end data_arrival_time] - [$path_end source_clk_latency]}]]
   dict set delays [get_full_name [$path_end pin]] [list $start $delay [$path_end is_path_delay]]
 }
 
 # REPORT
 set failures 0
+dict for {spare cell} $moved {
+  foreach {source sync} $buses {
+    if {[string match "$source\\\[*" $cell] || [string match "$sync.stage\\\[0\\\]*" $cell]} {
+      puts "gray: $cell stands on $spare"
+    }
+  }
+}
 foreach {source sync} $buses {
-  set pins [lsort [lmap pin [get_pins -quiet "$sync.stage\\\[0\\\]*/D"] { get_full_name $pin }]]
+  set pins [lsort [lmap pin [first_stage_pins $sync] { get_full_name $pin }]]
   if {[llength $pins] != $width} {
     puts "gray: $source -> $sync, $corner corner, [llength $pins] first-stage D pins, expected $width: FAIL"
     incr failures

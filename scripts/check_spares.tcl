@@ -20,6 +20,22 @@ if {![file readable $::env(SPARE_PLAN)]} {
   fail "no plan at $::env(SPARE_PLAN)"
 }
 
+# SPARE MAP
+# After a metal-only ECO the map lists the spares in use and the cells left with open outputs. A used
+# spare keeps its planned master and place, and every figure of free spares leaves it out.
+set used_spares [dict create]
+set left_cells [dict create]
+set spare_map ""
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+  set spare_map $::env(SPARE_MAP)
+  source [file join [file dirname [info script]] spare_map.tcl]
+  if {[catch {read_spare_map $spare_map} map]} {
+    fail $map
+  }
+  set used_spares [dict get $map used]
+  set left_cells [dict get $map left]
+}
+
 # PLAN
 set plan [open $::env(SPARE_PLAN)]
 set planned [dict create]
@@ -72,6 +88,14 @@ foreach inst [$block getInsts] {
     lappend faults "[$inst getName] is not in the plan"
   }
 }
+dict for {name entry} $used_spares {
+  set inst [$block findInst $name]
+  if {![dict exists $planned $name]} {
+    lappend faults "used spare $name is not in the plan"
+  } elseif {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $entry 0]} {
+    lappend faults "used spare $name is [[$inst getMaster] getName], the map says [lindex $entry 0]"
+  }
+}
 
 # HOOKUP
 # Inputs on the tie nets of their own cluster, flop clocks and resets low, outputs open.
@@ -86,10 +110,23 @@ proc tie_net {term number} {
   return ""
 }
 
+proc drives_load {term} {
+  set net [$term getNet]
+  expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+
+# A used spare must drive a load. Its inputs may stay on the tie nets.
 dict for {name cell} $planned {
   lassign $cell number function index
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
+  if {[dict exists $used_spares $name]} {
+    set loads [lmap term [$inst getITerms] { expr {[$term isOutputSignal] && [drives_load $term] ? 1 : [continue]} }]
+    if {![llength $loads]} {
+      lappend faults "$name is used in the map, but none of its outputs drives a load"
+    }
+    continue
+  }
   foreach term [$inst getITerms] {
     set pin [[$term getMTerm] getName]
     set net [$term getNet]
@@ -108,6 +145,41 @@ dict for {name cell} $planned {
       if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
         lappend faults "$name/$pin drives [$net getName], not left open"
       }
+    }
+  }
+}
+
+# LEFT CELLS
+# With a map, every cell besides the spares that has outputs and drives no load must be a left cell
+# of the map, and every left cell must drive none.
+if {$spare_map ne ""} {
+  set open_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_c\d+_} [$inst getName]]} continue
+    set outputs 0
+    set loaded 0
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal]} continue
+      incr outputs
+      incr loaded [drives_load $term]
+    }
+    if {$outputs && !$loaded} {
+      dict set open_cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  dict for {name master} $open_cells {
+    if {![dict exists $left_cells $name]} {
+      lappend faults "$name ($master) drives no load and is not a left cell of the map"
+    }
+  }
+  dict for {name master} $left_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "left cell $name is not in the layout"
+    } elseif {![dict exists $open_cells $name]} {
+      lappend faults "left cell $name drives a load"
+    } elseif {[dict get $open_cells $name] ne $master} {
+      lappend faults "left cell $name is [dict get $open_cells $name], the map says $master"
     }
   }
 }
@@ -176,6 +248,14 @@ foreach inst [$block getInsts] {
 foreach type [lsort [dict keys $by_type]] {
   puts [format "spares: type %-22s %5d" $type [dict get $by_type $type]]
 }
+if {$spare_map ne ""} {
+  dict for {name entry} $used_spares {
+    puts "spares: used $name ([lindex $entry 0]) for [lindex $entry 1]"
+  }
+  dict for {name master} $left_cells {
+    puts "spares: left $name ($master), outputs open"
+  }
+}
 for {set region 0} {$region < 4} {incr region} {
   set from [um [expr {[$core xMin] + $region * $quarter}]]
   set count_here [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : 0}]
@@ -183,8 +263,10 @@ for {set region 0} {$region < 4} {incr region} {
 }
 
 # CLUSTERS
-# A cluster serves its registers with at least one flop and min_gates gates in place.
+# A cluster serves its registers with at least one flop and min_gates gates in place. With a map,
+# only free spares count, so the reach is that of the next fix.
 set serving {}
+set free 0
 dict for {number insts} $members {
   set flops 0
   set gates 0
@@ -192,6 +274,10 @@ dict for {number insts} $members {
   set ys {}
   foreach inst $insts {
     set name [[$inst getMaster] getName]
+    if {[dict exists $used_spares [$inst getName]]} continue
+    if {![string match *__conb_* $name]} {
+      incr free
+    }
     if {[string match *__sdf* $name]} {
       incr flops
     } elseif {![string match *__conb_* $name]} {
@@ -206,10 +292,14 @@ dict for {number insts} $members {
       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
   }
 }
-puts [format "spares: %d cells, %.1f um2, %d clusters of which %d with a flop and %d gates, widest tie net %.1f um" \
-  $count $area [dict size $members] [llength $serving] $min_gates $widest]
+set kind [expr {$spare_map eq "" ? "a flop and $min_gates gates" : "a free flop and $min_gates free gates"}]
+puts [format "spares: %d cells, %.1f um2, %d clusters of which %d with %s, widest tie net %.1f um" \
+  $count $area [dict size $members] [llength $serving] $kind $widest]
+if {$spare_map ne ""} {
+  puts "spares: [dict size $used_spares] used and $free free spares besides the ties, [dict size $left_cells] left cells (map $spare_map)"
+}
 if {![llength $serving]} {
-  fail "no cluster has a flop and $min_gates gates"
+  fail "no cluster has $kind"
 }
 
 # REACH
@@ -219,7 +309,8 @@ set beyond 0
 set registers 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {__s?e?df} [[$inst getMaster] getName]] || [regexp {^spare_c\d+_} $name]} continue
+  if {![regexp {__s?e?df} [[$inst getMaster] getName]] || [dict exists $left_cells $name]} continue
+  if {[regexp {^spare_c\d+_} $name] && ![dict exists $used_spares $name]} continue
   incr registers
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -255,4 +346,8 @@ foreach fault $faults {
 if {[llength $faults]} {
   fail "[llength $faults] faults, the first: [lindex $faults 0]"
 }
-puts "PASS spares: $count cells in [dict size $members] clusters, every one of $registers registers within $reach um"
+if {$spare_map ne ""} {
+  puts "PASS spares: $count cells in [dict size $members] clusters, [dict size $used_spares] used and $free free, every one of $registers registers within $reach um of $kind"
+} else {
+  puts "PASS spares: $count cells in [dict size $members] clusters, every one of $registers registers within $reach um"
+}
