@@ -519,3 +519,76 @@ compare-views: $(VIEW_FILES)
 	    $(call run_check_pnr,scripts/compare_model.tcl,$(COMPARE_DIR)/model_$$corner.log) || { tail -5 $(COMPARE_DIR)/model_$$corner.log; exit 1; }; \
 	done
 	tclsh scripts/compare_table.tcl $(COMPARE_DIR) $(VIEW_CORNERS) | tee $(COMPARE_DIR)/table.txt
+
+# METAL-ONLY ECO CHECKS
+# The own checks that read a layout, run on the finished layout of an ECO build with the map of used
+# spares and left cells that make metal-eco wrote. The chains are the base's, so their lengths come
+# from the placement log of the base's build. The clock and reset checks take every register by its
+# clock or reset pin and need no map. The four-state, deskew and carrier checks read the RTL alone and
+# are not run here.
+ECO_MAP ?= $(ECO_STAGE_DIR)/spares_used.txt
+ECO_STITCH_LOG ?= $(dir $(ECO_BASE))../place/place.log
+ECO_CHECK_DIR ?= $(ECO_BUILD)/checks
+ECO_OWN_CHECKS := check-scan check-clocks check-gray check-spares reset-paths check-floorplan
+eco_check_words = CHECK_DIR=$(ECO_CHECK_DIR) SPARE_MAP=$(ECO_MAP) STITCH_LOG=$(ECO_STITCH_LOG) \
+  SCAN_NETLIST=$(ECO_BUILD)/finish/$(DESIGN).v TIMING_DB=$(ECO_BUILD)/finish/$(DESIGN).odb \
+  SPARES_DB=$(ECO_BUILD)/finish/$(DESIGN).odb PLACED_DEF=$(ECO_BUILD)/finish/$(DESIGN).def
+
+.PHONY: metal-eco-checks metal-eco-check-faults
+
+metal-eco-checks:
+	@test -s $(ECO_MAP) || { echo "FAIL metal-eco checks: no spare map at $(ECO_MAP)"; exit 1; }
+	@test -s $(ECO_STITCH_LOG) || { echo "FAIL metal-eco checks: no placement log of the base at $(ECO_STITCH_LOG)"; exit 1; }
+	@failed=""; passed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(eco_check_words); then passed=$$((passed + 1)); else failed="$$failed $$check"; fi; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; fi; \
+	echo "metal-eco checks: $$passed passed, $$count failed"; \
+	test -z "$$failed"
+
+# Faulty maps and layouts made from an ECO build whose map holds a used spare flop, the flop it
+# replaced and a gate left without a spare (eco/spare_trial.tcl), and from one that moved a Gray
+# pointer bit onto a spare (tests/eco/gray_bit.tcl). The spare check must fail on a free spare listed
+# as used, a used spare left out, a left gate left out, an unread line and no map. The scan and
+# floorplan checks must fail on a tied spare flop listed as used, on a left flop left out, and on the
+# used spare flop moved off its chain. The Gray check must fail when the map leaves out the move of
+# a pointer bit.
+ECO_GRAY_BUILD ?= $(BUILD)/eco_gray
+ECO_FAULT_DIR := $(ECO_CHECK_DIR)/faults
+eco_fault_words = $(eco_check_words) CHECK_DIR=$(ECO_FAULT_DIR)
+
+metal-eco-check-faults:
+	@mkdir -p $(ECO_FAULT_DIR)
+	@test -s $(ECO_MAP) || { echo "FAIL metal-eco faults: no spare map at $(ECO_MAP)"; exit 1; }
+	@used_flop=$$(awk '$$1 == "used" && $$3 ~ /__sdf/ && $$4 != "new" { print $$2; exit }' $(ECO_MAP)); \
+	  test -n "$$used_flop" || { echo "FAIL metal-eco faults: $(ECO_MAP) holds no spare flop that replaced a flop"; exit 1; }; \
+	  echo "$$used_flop" > $(ECO_FAULT_DIR)/used_flop.txt
+	@test -s $(ECO_GRAY_BUILD)/metal_eco/spares_used.txt || { echo "FAIL metal-eco faults: no Gray bit ECO at $(ECO_GRAY_BUILD)"; exit 1; }
+	{ cat $(ECO_MAP); echo "used spare_c00_nand2_0 sky130_fd_sc_hd__nand2_1 new"; } > $(ECO_FAULT_DIR)/free_listed.txt
+	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/free_listed.txt SPARES_LOG=$(ECO_FAULT_DIR)/free_listed.log,$(ECO_FAULT_DIR)/free_listed.out,^FAIL spares: .*spare_c00_nand2_0 is used in the map. but none of its outputs drives a load,spares fault with a free spare listed as used)
+	awk '!($$1 == "used" && $$4 != "new" && $$3 !~ /__sdf/ && !done++)' $(ECO_MAP) > $(ECO_FAULT_DIR)/used_unlisted.txt
+	@! cmp -s $(ECO_MAP) $(ECO_FAULT_DIR)/used_unlisted.txt || { echo "FAIL metal-eco faults: no used gate in $(ECO_MAP)"; exit 1; }
+	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/used_unlisted.txt SPARES_LOG=$(ECO_FAULT_DIR)/used_unlisted.log,$(ECO_FAULT_DIR)/used_unlisted.out,^FAIL spares: .*spare_c[0-9]+_[a-z0-9]+_[0-9]+/[A-Z0-9_]+ (drives .*not left open|is on .*not a tie net),spares fault with a used spare left out of the map)
+	awk 'NR == FNR { if ($$1 == "used") { taken[$$4] = 1 }; next } !($$1 == "left" && !($$2 in taken) && !done++)' $(ECO_MAP) $(ECO_MAP) > $(ECO_FAULT_DIR)/left_unlisted.txt
+	@! cmp -s $(ECO_MAP) $(ECO_FAULT_DIR)/left_unlisted.txt || { echo "FAIL metal-eco faults: no left cell without a spare in $(ECO_MAP)"; exit 1; }
+	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/left_unlisted.txt SPARES_LOG=$(ECO_FAULT_DIR)/left_unlisted.log,$(ECO_FAULT_DIR)/left_unlisted.out,^FAIL spares: .*drives no load and is not a left cell of the map,spares fault with a left gate left out of the map)
+	{ cat $(ECO_MAP); echo "unused spare_c00_flop_0"; } > $(ECO_FAULT_DIR)/unread.txt
+	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/unread.txt SPARES_LOG=$(ECO_FAULT_DIR)/unread.log,$(ECO_FAULT_DIR)/unread.out,^FAIL spares: unread line,spares fault with an unread map line)
+	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/missing.txt SPARES_LOG=$(ECO_FAULT_DIR)/missing.log,$(ECO_FAULT_DIR)/missing.out,^FAIL spares: no spare map,spares fault without the map)
+	{ cat $(ECO_MAP); echo "used spare_c00_flop_0 sky130_fd_sc_hd__sdfrtp_1 new"; } > $(ECO_FAULT_DIR)/flop_listed.txt
+	$(call expect_failure,check-scan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_listed.txt SCAN_LOG=$(ECO_FAULT_DIR)/flop_listed_scan.log,$(ECO_FAULT_DIR)/flop_listed_scan.out,^FAIL scan shift: used spare flop spare_c00_flop_0 has [A-Z]+ on spare_c00_lo,scan fault with a tied spare flop listed as used)
+	$(call expect_failure,check-floorplan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_listed.txt FLOORPLAN_LOG=$(ECO_FAULT_DIR)/flop_listed_floorplan.log,$(ECO_FAULT_DIR)/flop_listed_floorplan.out,^FAIL spare map: used spare flop spare_c00_flop_0 is tied off,floorplan fault with a tied spare flop listed as used)
+	flop=$$(cat $(ECO_FAULT_DIR)/used_flop.txt); \
+	  awk -v flop=$$flop '$$1 == "used" && $$2 == flop { $$4 = "new" } $$1 != "left" || $$3 !~ /__sdf/' $(ECO_MAP) > $(ECO_FAULT_DIR)/flop_unlisted.txt
+	$(call expect_failure,check-scan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_unlisted.txt SCAN_LOG=$(ECO_FAULT_DIR)/flop_unlisted_scan.log,$(ECO_FAULT_DIR)/flop_unlisted_scan.out,^FAIL scan shift: scan flop .* has Q open and is not a left cell,scan fault with a left flop left out of the map)
+	$(call expect_failure,check-floorplan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_unlisted.txt FLOORPLAN_LOG=$(ECO_FAULT_DIR)/flop_unlisted_floorplan.log,$(ECO_FAULT_DIR)/flop_unlisted_floorplan.out,^FAIL scan chains: chain [0-9]+: 2 scan sinks after,floorplan fault with a left flop left out of the map)
+	flop=$$(cat $(ECO_FAULT_DIR)/used_flop.txt); cluster=$$(echo $$flop | sed 's/^spare_c\([0-9]*\)_.*/\1/'); \
+	  tclsh tests/eco/move_pin.tcl $(ECO_BUILD)/finish/$(DESIGN).def $(ECO_FAULT_DIR)/off_chain.def $$flop SCD spare_c$${cluster}_lo && \
+	  tclsh tests/eco/move_pin.tcl $(ECO_BUILD)/finish/$(DESIGN).v $(ECO_FAULT_DIR)/off_chain.v $$flop SCD =D
+	$(call expect_failure,check-floorplan $(eco_fault_words) PLACED_DEF=$(ECO_FAULT_DIR)/off_chain.def FLOORPLAN_LOG=$(ECO_FAULT_DIR)/off_chain_floorplan.log,$(ECO_FAULT_DIR)/off_chain_floorplan.out,^FAIL full scan: .*scan flops on no chain .spare_c[0-9]+_flop_[0-9]+,floorplan fault with a used spare flop off the chain)
+	$(call expect_failure,check-scan $(eco_fault_words) SCAN_NETLIST=$(ECO_FAULT_DIR)/off_chain.v SCAN_LOG=$(ECO_FAULT_DIR)/off_chain_scan.log,$(ECO_FAULT_DIR)/off_chain_scan.out,^chain [0-9]+: .* wrong,scan fault with a used spare flop off the chain)
+	sed -E 's/^(used [^ ]+ [^ ]+) .*/\1 new/' $(ECO_GRAY_BUILD)/metal_eco/spares_used.txt | grep -v '^left ' > $(ECO_FAULT_DIR)/gray_unmoved.txt
+	$(call expect_failure,check-gray $(eco_fault_words) TIMING_DB=$(ECO_GRAY_BUILD)/finish/$(DESIGN).odb SPARE_MAP=$(ECO_FAULT_DIR)/gray_unmoved.txt GRAY_DIR=$(ECO_FAULT_DIR)/gray_unmoved,$(ECO_FAULT_DIR)/gray_unmoved.out,^gray: u_lane0.write_gray .* is launched from spare_c[0-9]+_flop_[0-9]+,Gray fault with a moved pointer bit left out of the map)
