@@ -712,3 +712,69 @@ proves equal to the frozen RTL register by register.
      - 54,626
      - 0.621
      - r054_release_1_2.rst
+   * - 67
+     - 1b5e3c6
+     - ECO trial with the spare map on run 59's layout, own layout checks 6 of 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r055_metal_eco_trial.rst
+   * - 68
+     - 1b5e3c6
+     - metal revision of ID bit 0 on run 59's layout, own layout checks 6 of 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r055_metal_eco_trial.rst
+   * - 69
+     - 1b5e3c6
+     - a Gray pointer bit on a spare (tests/eco/gray_bit.tcl), own layout checks 6 of 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r055_metal_eco_trial.rst
+   * - 70
+     - 1b5e3c6
+     - a synchronizer first stage on a spare (tests/eco/sync_stage.tcl), Gray check fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r055_metal_eco_trial.rst
+   * - 71
+     - 1b5e3c6
+     - ECO check faults on the builds of runs 67 and 69, 12 of 12 fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r055_metal_eco_trial.rst
+   * - 72
+     - b93450e (run 59's build)
+     - own checks and their faults without a map, as run 59
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r055_metal_eco_trial.rst

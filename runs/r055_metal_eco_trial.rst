@@ -1,5 +1,143 @@
-Runs 55, 60, 61, 64 and 65: metal-only ECO trials
-==================================================
+Runs 55, 60, 61, 64, 65 and 67 to 72: metal-only ECO trials
+===========================================================
+
+Runs 67 to 72: the project's own checks on ECO builds
+-----------------------------------------------------
+
+The project's scan, floorplan and spare checks failed on the first
+legitimate ECO, because a used spare drives loads under its spare name and
+the flop it replaced stays clocked with its outputs open (design review
+R53). The ECO stage now writes ``spares_used.txt``, a map with one line per
+spare it took (its master, and the cell whose function it took or ``new``)
+and one per cell left with every output open. ``make metal-eco-checks``
+runs the scan shift, clock, Gray, spare, reset path and floorplan checks on
+the ECO build with that map, and the base build's placement log gives the
+chain lengths. The checks as adapted are described in the integration
+notes (Spare map and the project's checks). Every run below starts from the
+finished layout of run 59 at four threads, at commit 1b5e3c6 (run 72 at
+b93450e, whose check scripts are the same)::
+
+    make metal-eco THREADS=4 ECO_BASE=<run 59>/finish/oqpsk_analyzer.odb ECO_CHANGE=<script> ECO_BUILD=build/eco_<name>
+    make metal-eco-checks ECO_BASE=<run 59>/finish/oqpsk_analyzer.odb ECO_BUILD=build/eco_<name>
+
+Run 67 applies ``eco/spare_trial.tcl`` again. The stage took the same
+spares at the same distances as in run 60, and its finished DEF is byte for
+byte that of run 60, so the map changes nothing in the layout::
+
+    metal_eco: 6 spares used, 6 cells left with open outputs (spares_used.txt)
+    used spare_c27_a21oi_0 sky130_fd_sc_hd__a21oi_1 new
+    used spare_c27_flop_1 sky130_fd_sc_hd__sdfrtp_1 u_capture.write_addr\[1\]$_DFFE_PP0P_
+    used spare_c27_nand2_0 sky130_fd_sc_hd__nand2_1 _041594_
+    ...
+    left _041846_ sky130_fd_sc_hd__a21oi_1
+    left u_capture.write_addr\[1\]$_DFFE_PP0P_ sky130_fd_sc_hd__sdfrtp_2
+
+The a21oi's old gate ``_041846_`` is a left cell without a spare of its
+own, because the script opened its output by ``connect_pin``. All six
+checks passed with the map::
+
+    scan: left flop u_capture.write_addr[1]$_DFFE_PP0P_ (sky130_fd_sc_hd__sdfrtp_2), outputs open, off the chains
+    scan: used spare flop spare_c27_flop_1 for u_capture.write_addr[1]$_DFFE_PP0P_, its scan pins off the tie nets
+    scan: 16 chains, 9024 flops, 2 patterns of 735 bits, 23520 bits checked, 0 wrong, 0 unknown
+    clocks: core_clk func, slow corner, 8091 sinks, insertion 2.724 to 3.224 ns, skew 0.500 ns, targets 0.6 and 3.5 ns: PASS
+    spares: 6 used and 1098 free spares besides the ties, 6 left cells (map build/eco_trial/metal_eco/spares_used.txt)
+    PASS spares: 1242 cells in 69 clusters, 6 used and 1098 free, every one of 9024 registers within 250 um of a free flop and 8 free gates
+    PASS full scan: all 9024 flops are on the chains, and 137 tied-off spare flops off them
+    PASS spare map: 1 used spare flops hooked up (spare_c27_flop_1), 1 left flops with open outputs (u_capture.write_addr\[1\]$_DFFE_PP0P_)
+    metal-eco checks: 6 passed, 0 failed
+
+``core_clk`` has one sink more than on the base (8,090), because the left
+flop stays on its leaf beside the spare. Cluster 27 keeps a free flop and
+eight free gates, and the worst reach is still 227.5 um. The same checks
+without the map fail on the same build:
+
+==========================  =================================================  =============
+Check on run 67's build     Without the map                                    With the map
+==========================  =================================================  =============
+scan shift                  FAIL, spare_c27_flop_1 has CLK on the gate copy    PASS
+spares                      FAIL, 22 faults (spare_c27_flop_1/D on _001105_)   PASS
+floorplan                   FAIL scan chains (chain 9: 2 scan sinks) and       PASS, 19 of 19
+                            full scan (92 flops on no chain)
+Gray                        PASS                                               PASS
+==========================  =================================================  =============
+
+Run 68 applies ``eco/revision_flip.tcl`` in a tree with the unchanged RTL
+(the checks read the layout only). Its DEF is byte for byte that of run 64.
+The map lists no spare and no left cell. The tie cell
+``u_regs.g_revision[0].u_tie`` keeps ``LO`` on ``_001895_``, now without a
+load, and drives ``_001894_`` from ``HI``, so it is neither used nor left,
+and no check reads it as a fault. All six checks passed (``0 used and 1104
+free``, ``138 tied-off spare flops``).
+
+Run 69 moves bit 2 of lane 0's Gray write pointer onto a spare
+(``tests/eco/gray_bit.tcl``): ``spare_c01_flop_0``, 101.3 um away, on the
+pointer's lane clock leaf. All six checks passed with the map. The Gray check
+reads the spare by the name of the bit it replaced::
+
+    gray: u_lane0.write_gray[2]$_DFFE_PP0P_ stands on spare_c01_flop_0
+    gray: u_lane0.write_gray  -> u_lane0.u_write_ptr_sync   slow max 1.475 ns, spread 0.541 ns, limits 8.0 and 1.0 ns: PASS
+
+On the base the bus had 1.308 ns and a spread of 0.382 ns. Without the map
+the Gray check fails both corners with ``u_lane0.u_write_ptr_sync.stage[0][2]$_DFF_PP0_/D
+is launched from spare_c01_flop_0``, and the scan, spare and floorplan
+checks fail as in run 67.
+
+Run 70 moves bit 2 of the first stage of that synchronizer onto the same
+spare (``tests/eco/sync_stage.tcl``, 88.4 um away). Five checks passed and
+the Gray check failed::
+
+    gray: u_lane0.write_gray -> u_lane0.u_write_ptr_sync, slow corner, spare_c01_flop_0/D has no max delay bound: FAIL
+    metal-eco checks: 5 passed, 1 failed
+
+The constraints give the crossing bound and the hold exception to the first
+stages by name, so the spare gets neither, and the failure is right. Without
+the map the Gray check passed, because it timed the left flop, whose input
+is still on the bus. Such a fix needs the constraints changed with it.
+
+Run 71, ``make metal-eco-check-faults ECO_BUILD=build/eco_trial
+ECO_GRAY_BUILD=build/eco_gray`` on the builds of runs 67 and 69, saw every
+case fail:
+
+===============================================  =====================================================================
+Fault                                            Failure
+===============================================  =====================================================================
+free ``spare_c00_nand2_0`` listed as used        ``spare_c00_nand2_0 is used in the map, but none of its outputs drives a load``
+``spare_c27_nand2_0`` used but left out          ``spare_c27_nand2_0/A is on _000814_, not a tie net of cluster 27``
+left gate ``_041846_`` left out                  ``_041846_ (sky130_fd_sc_hd__a21oi_1) drives no load and is not a left cell of the map``
+unread map line                                  ``unread line in .../unread.txt: unused spare_c00_flop_0``
+no map                                           ``no spare map at .../missing.txt``
+tied ``spare_c00_flop_0`` listed as used, scan   ``used spare flop spare_c00_flop_0 has SCD on spare_c00_lo``
+the same, floorplan                              ``FAIL spare map: used spare flop spare_c00_flop_0 is tied off``
+left flop left out, scan                         ``scan flop u_capture.write_addr[1]$_DFFE_PP0P_ has Q open and is not a left cell``
+the same, floorplan                              ``chain 9: 2 scan sinks after u_measure.stage0_near\[6\]$_DFF_P_``
+``spare_c27_flop_1`` SCD on its tie, floorplan   ``FAIL full scan: ... 91 scan flops on no chain (spare_c27_flop_1, ...)``
+``spare_c27_flop_1`` SCD on its D net, scan      ``chain 9: 735 flops, 752 bits wrong and 0 unknown of 1470``
+Gray bit's move left out of run 69's map         ``... stage[0][2]$_DFF_PP0_/D is launched from spare_c01_flop_0: FAIL``
+===============================================  =====================================================================
+
+Run 72 runs ``make own-checks`` and ``make own-check-faults`` on run 59's
+layout without a map, with ``TIMING_DB`` and ``SPARES_DB`` on its finished
+database, ``SCAN_NETLIST`` on its finished netlist for the checks and its
+placed netlist for the faults, and ``make check-floorplan`` and ``make
+check-floorplan-fault`` on its placed DEF. Own checks passed 8 of 8 and
+floorplan 18 of 18, every report line equal to run 59's. Each of the 23
+own-check faults and the 4 floorplan faults failed as it must. The scan
+faults were first run on the finished netlist, and ``tests/scan/cut_chain.tcl
+short`` stopped there (``nothing drives net5523``), because the finish stage
+put an inverter pair on the path to ``scan_out[5]``, which it does not walk.
+That fault generator is unchanged and reads the placed netlist by default.
+
+Not run or not covered:
+
+- The four-state, deskew and carrier checks read the RTL alone and are not
+  part of ``make metal-eco-checks``.
+- No ECO with a new flop was run. Its chain would be one flop longer than
+  the base's placement log says, so the scan shift would fail it.
+- A left cell is found as a cell whose outputs all drive nothing. A cell
+  with one output opened and another still loaded is not listed, as the
+  revision tie cell of run 68.
+- Runs 67 to 71 ran the project's checks only. Their sign-off was run in
+  runs 60 and 64 on the same DEFs, and not on runs 69 and 70.
 
 Runs 64 and 65: a metal revision on the layout of release 1.2
 -------------------------------------------------------------
