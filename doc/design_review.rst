@@ -572,10 +572,20 @@ is named as such.
        a spare no longer matches the names that the crossing and Gray checks
        select.
      - medium
-     - None yet. The ECO stage lists the changed nets, but writes no map of
-       used spares and left cells that those checks could read, so the
-       project's own checks are not run on an ECO build. Open.
-     - ECO trial record (the checks run and not run)
+     - The ECO stage writes a map of the spares it used, each with the cell
+       whose function it took, and of the cells it left with open outputs.
+       ``make metal-eco-checks`` runs the scan, clock, Gray, spare, reset and
+       floorplan checks on the ECO build with that map. A used spare flop
+       must be hooked up and on its chain, a left flop leaves the chains and
+       is named, the spare check holds the map against the layout and
+       measures reach over free spares, and the Gray check follows a moved
+       flop. Without a map every check runs as before. A synchronizer's
+       first stage on a spare has no crossing bound, because the constraints
+       select it by name, and the Gray check fails it (run 70). A new flop on
+       a chain is not handled. Closed for moved flops and gates.
+     - ``make metal-eco-checks`` on runs 67 to 70, ``make
+       metal-eco-check-faults`` (12 cases, run 71), own checks and their
+       faults without a map on run 59's layout (run 72)
    * - R54
      - Unless held, ``repair_tie_fanout`` rebuilds each revision tie cell as
        one tie per load under a new name, and synthesis can fold a constant

@@ -455,6 +455,7 @@ Procedure
 ::
 
     make metal-eco ECO_CHANGE=FIX.tcl ECO_BUILD=build/metal_eco THREADS=4
+    make metal-eco-checks ECO_BUILD=build/metal_eco
     make metal-eco-signoff ECO_BUILD=build/metal_eco
 
 The stage takes the wires off every net that gained or lost a pin, the spare
@@ -493,6 +494,71 @@ main configuration does, and reads the ECO build's DEF and GDS.
 
 A released ECO brings the text views of ``ECO_BUILD/views`` into ``views/``,
 as any new layout does.
+
+Spare map and the project's checks
+----------------------------------
+
+The stage writes ``spares_used.txt`` beside its database, a map of what the
+change did to the cells. Its first line says that ``make metal-eco`` made it,
+and lines starting with ``#`` are comments. Every other line is one of:
+
+=========================================  ====================================
+Line                                       Meaning
+=========================================  ====================================
+``used SPARE MASTER CELL``                 a spare that drives a net and did
+                                           not in the base, with the cell whose
+                                           function it took
+``used SPARE MASTER new``                  the same for a new gate (``add_gate``
+                                           or ``connect_pin``)
+``left CELL MASTER``                       a cell that drove a net in the base
+                                           and has every output open now
+=========================================  ====================================
+
+A cell with one output moved and another still loaded, such as a revision tie
+cell after a metal revision, is neither used nor left.
+
+``make metal-eco-checks`` runs the project's checks that read a layout on the
+ECO's finished layout with this map: scan shift, clocks, Gray, spares, reset
+paths and the floorplan check. The chains are those of the base, so the scan
+shift takes its chain lengths from the base build's placement log
+(``ECO_STITCH_LOG``, by default ``place/place.log`` beside the base's
+``finish`` folder). The four-state, deskew and carrier checks read the RTL
+only and are not part of it. With the map the checks read the layout as
+follows.
+
+- A used spare may drive loads. A used spare flop must have its scan input,
+  scan enable, clock and output off the tie nets, and it must be on a chain.
+  The scan shift on the ECO's netlist shows that every chain is whole.
+- A left cell may have open outputs and stay clocked. A left flop is not
+  counted among the unstitched flops, and the scan and floorplan checks
+  report it by name. A flop with an open output that the map does not list
+  fails both.
+- The spare check holds the map against the layout. A listed spare must drive
+  a load, an unlisted one keeps every rule of a free spare, and every cell
+  besides the spares whose outputs all drive nothing must be a left cell of
+  the map.
+- The spare check counts used and free spares and lists the used ones and the
+  left cells. Its reach is measured over clusters that still hold a free flop
+  and eight free gates, to the centre of their free cells, and from every
+  register that works (a used spare flop counts, a left flop does not), with
+  the same 250 um limit. This is the reach of the next fix, so a layout whose
+  ECOs have used up a region fails the check.
+- The Gray check reads a used spare by the name of the flop it replaced, so a
+  moved pointer bit is still found, and it leaves the left flop out.
+- The clock and reset checks take every register by its pins and need no map.
+  A left flop still loads its clock leaf and is counted among the sinks.
+
+The constraints select each synchronizer's first stage by name. A first
+stage moved onto a spare loses its crossing bound and its hold exception,
+and the Gray check fails it for want of a bound (run 70), so such a fix
+needs the constraints changed as well. A new flop on a chain would make
+that chain longer than the base's placement log says, so the scan shift
+would fail it. No such ECO was tried.
+
+``make metal-eco-check-faults`` makes faulty maps and layouts from an ECO with
+a used spare flop (``eco/spare_trial.tcl``) and from one that moves a Gray
+pointer bit (``tests/eco/gray_bit.tcl`` in ``ECO_GRAY_BUILD``), and each of
+its cases must fail.
 
 Spare cells
 ===========
@@ -585,8 +651,10 @@ sign-off of its layout from an empty build folder (run 59), but not yet
 ``make signoff`` from a clean checkout or the release bars. These items
 stand.
 
-* A metal-only fix is judged by the ECO's own sign-off, which the project's
-  scan, spare and crossing checks do not yet join.
+* A metal-only fix is judged by the ECO's own sign-off and by ``make
+  metal-eco-checks``. A synchronizer's first stage moved onto a spare and a
+  new flop on a chain are not covered (see Spare map and the project's
+  checks).
 * Every figure that rests on an SRAM view (timing through the SRAMs, SRAM
   power in the drop and power figures) is an estimate, because the kit has
   typical SRAM views only.
