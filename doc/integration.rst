@@ -430,17 +430,17 @@ name without the kit prefix and drive strength (``nand2``, ``a21oi``, and
 ``sdfrtp`` for the spare flops), and a spare is free while all of its outputs
 are open.
 
-==================================  ============================================================
-Command                             Effect
-==================================  ============================================================
-``change_gate INSTANCE [FUNCTION]`` moves the gate's function, or another one with the same
-                                    pins, onto the nearest free spare, with the gate's
-                                    connections
-``add_gate FUNCTION {PIN NET ...}`` puts a new gate on the free spare of that function nearest
-                                    to the pins already on its nets, and returns its name
-``connect_pin INSTANCE PIN NET``    moves one pin onto a net, made if it does not exist, or
-                                    leaves the pin open when the name is empty
-==================================  ============================================================
+=====================================  ============================================================
+Command                                Effect
+=====================================  ============================================================
+``change_gate INSTANCE [FUNCTION]``    moves the gate's function, or another one with the same
+                                       pins, onto the nearest free spare, with the gate's
+                                       connections
+``add_gate FUNCTION {PIN NET ...}``    puts a new gate on the free spare of that function nearest
+                                       to the pins already on its nets, and returns its name
+``connect_pin INSTANCE PIN NET``       moves one pin onto a net, made if it does not exist, or
+                                       leaves the pin open when the name is empty
+=====================================  ============================================================
 
 A gate that ``change_gate`` replaces stays where it is with its inputs on
 their nets, and only its outputs are left open. No input then floats, and a
