@@ -1127,17 +1127,17 @@ them, and ``make reset-paths`` measures their trees with the case taken off.
 run 57 at ss_100C_1v60. Every reset path keeps the 2.0 ns aimed at, and the
 check fails below it.
 
-=========================================  ===============================================
-Path                                       Run 57
-=========================================  ===============================================
-Worst recovery, ``func``                   +3.125 ns, core reset synchronizer to
-                                           ``u_gardner_i`` (20 buffers and inverters)
-``core_rst_n`` to its worst load, ``func`` +3.609 ns (13 buffers and inverters)
-``core_rst_n`` to lane 3's synchronizer    +4.075 ns
-Worst removal, ``func``                    +0.473 ns
-``test_mode`` tree                         31 buffers and inverters, depth 10, 3.850 ns
-``scan_en`` tree                           484 buffers and inverters, depth 18, 12.961 ns
-=========================================  ===============================================
+============================================  ===============================================
+Path                                          Run 57
+============================================  ===============================================
+Worst recovery, ``func``                      +3.125 ns, core reset synchronizer to
+                                              ``u_gardner_i`` (20 buffers and inverters)
+``core_rst_n`` to its worst load, ``func``    +3.609 ns (13 buffers and inverters)
+``core_rst_n`` to lane 3's synchronizer       +4.075 ns
+Worst removal, ``func``                       +0.473 ns
+``test_mode`` tree                            31 buffers and inverters, depth 10, 3.850 ns
+``scan_en`` tree                              484 buffers and inverters, depth 18, 12.961 ns
+============================================  ===============================================
 
 In release 1.1 the worst reset path had +0.513 ns. The ``scan_en`` figure is
 well inside the 50 ns shift period, and a tester that changes ``scan_en``

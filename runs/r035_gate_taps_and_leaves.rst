@@ -1,5 +1,5 @@
 Runs 35 and 36: gate copies with leaves, on gate taps of their own
-=================================================================
+==================================================================
 
 Run 31 showed that copies of some 40 registers reach the power aim, and run 34 that their clock
 must come from taps of their own that do not load the trunk. Run 35 builds that on the RTL of run
@@ -28,24 +28,24 @@ trunk's second-level arm drives a net to the middle of the region, and there eac
 Each trial was judged at the tree stage by the target of the tap balance, which sets the latency
 of every register (release 1.0: 2.803 ns, run 30: 2.923 ns):
 
-==================================================  ==========  ========================================
-Trial                                               Target (ns) What it showed
-==================================================  ==========  ========================================
-Leaves within 60 um, gates on the register taps     not reached 441 copies and 904 leaves of 5 registers
-                                                                on average
-Leaves within 150 um, gates on the register taps    3.086       the builder counted each gate's leaf
-                                                                and put two more levels (6 against 4)
-                                                                under every register tap
-One gate tap per region, with a tree of the builder 3.415       the two levels of that tree put the
-                                                                gates 0.66 ns after the registers
-Gate taps of 8 gates on the second-level arms       3.099       gate taps 2.30 to 2.67 ns, but 52
-                                                                ``clkbuf_16`` inputs (0.1 pF an arm)
-                                                                held the ring mux to 3.099 ns
-A gate trunk of ``clkbuf_16`` from the pin          3.237       gate taps 2.92 to 3.21 ns
-One ``clkbuf_16`` per four regions on the arm       3.017       global route overflowed by 2 tracks
-One ``clkbuf_16`` per region on the arm, gate taps  2.876       run 35, routed to GDS
+====================================================  ===========  ========================================
+Trial                                                 Target (ns)  What it showed
+====================================================  ===========  ========================================
+Leaves within 60 um, gates on the register taps       not reached  441 copies and 904 leaves of 5 registers
+                                                                   on average
+Leaves within 150 um, gates on the register taps      3.086        the builder counted each gate's leaf
+                                                                   and put two more levels (6 against 4)
+                                                                   under every register tap
+One gate tap per region, with a tree of the builder   3.415        the two levels of that tree put the
+                                                                   gates 0.66 ns after the registers
+Gate taps of 8 gates on the second-level arms         3.099        gate taps 2.30 to 2.67 ns, but 52
+                                                                   ``clkbuf_16`` inputs (0.1 pF an arm)
+                                                                   held the ring mux to 3.099 ns
+A gate trunk of ``clkbuf_16`` from the pin            3.237        gate taps 2.92 to 3.21 ns
+One ``clkbuf_16`` per four regions on the arm         3.017        global route overflowed by 2 tracks
+One ``clkbuf_16`` per region on the arm, gate taps    2.876        run 35, routed to GDS
 in the middle of the region
-==================================================  ==========  ========================================
+====================================================  ===========  ========================================
 
 Run 35
 ------

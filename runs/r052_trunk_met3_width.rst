@@ -1,5 +1,5 @@
 Run 52: the clock trunk at the met3 layer width
-==============================================
+===============================================
 
 Release 1.1 missed its ``core_clk`` insertion aim (3.459 ns against 3.35 ns), and the record of runs
 37 to 48 put the cause in the west first-level arm ``core_clk_trunk_0_7_arm``, which routed as a
