@@ -381,32 +381,37 @@ is named as such.
        run 29 and 3.451 ns in run 30 on the finish stage's extraction, against
        the 3.35 ns that release 1.1 keeps.
      - medium-high
-     - Open. The gates moved from separate gate taps onto the register taps,
-       where the builder counts the gate's delay (run 30). Insertion stays over
-       3.35 ns; the cause and the attempts are in run 30's record.
-     - clock report, both modes (open)
+     - The gates moved from separate gate taps onto the register taps,
+       where the builder counts the gate's delay (run 30). Release 1.1 still
+       read 3.459 ns (run 50). The trunk's met3 routed at the layer width
+       brought insertion to 3.223 ns in both modes (run 52), which release
+       1.2 keeps (runs 57 and 63).
+     - clock report, both modes (run 63: 3.223 ns, skew 0.499 ns)
    * - R36
      - The SRAM address and mask pins are held to 0.75 ns only by the layout's
        copy of their Liberty. The sign-off holds them to the design's 1.5 ns,
        so a 1.1 ns edge would pass it, where 1.0 failed it.
      - medium
      - A constraint cannot give a pin its own limit (the timer refuses a pin
-       in ``set_max_transition``, STA-0100). The finish stage now reports the
-       slowest SRAM address or mask edge and stops above 0.75 ns.
-     - finish stage (run 30: 0.347 ns at ``u_capture.bank1.macro/addr0[1]``)
+       in ``set_max_transition``). The finish stage reports the slowest SRAM
+       address or mask edge and stops above 0.75 ns (run 30). The sign-off
+       now reads the same Liberty copies as the layout, whose address and
+       mask pins carry the 0.75 ns limit, so its electrical check holds them
+       to 0.75 ns.
+     - sign-off electrical (run 63: worst 0.310 ns at
+       ``u_capture.bank3.macro/addr0[4]``, at most 0.75 ns)
    * - R37
      - At 1.5 ns the launching flops of long paths keep slow edges:
        ``u_carrier.out_q[0]`` to ``u_gardner_q.swing[15]`` missed by 0.76 ns
        at the tree stage, with a 0.85 ns edge and 1.26 ns delay at the launch.
      - medium
-     - Open. The flow now repairs setup to the 0.5 ns margin at the tree
-       and global-route stages, and buffers again a port path under that
-       margin. In run 36 ``core_rst_n`` to the lane 3 synchronizer meets its
-       8.0 ns bound by +0.468 ns (run 33: -0.073 ns), and the worst path,
-       ``u_carrier.magnitude_step[0]`` to ``magnitude_mean[23]``, reads
-       +0.453 ns, still under the +0.5 ns that release 1.1 keeps. The 1.5 ns
-       limit stays, because it takes 8,000 repair cells out.
-     - sign-off slack (run 36: +0.453 ns, open)
+     - The flow repairs setup to the 0.5 ns margin at the tree and
+       global-route stages, and buffers again a port path under that margin.
+       Run 36 still read +0.453 ns. Release 1.1 met the +0.5 ns aim with
+       +0.513 ns (run 50), and release 1.2 reads +0.718 ns in both modes
+       (runs 57 and 63). The 1.5 ns limit stays, because it takes 8,000
+       repair cells out.
+     - sign-off slack (run 63: +0.718 ns)
    * - R38
      - The ``~rst_n`` term in eight gate enables is not needed, since the
        synchronized reset has a falling edge in simulation.

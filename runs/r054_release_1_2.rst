@@ -265,8 +265,4 @@ launching flop's.
 Not done
 --------
 
-- ``make signoff`` from a clean checkout of the commit that carries run 59's
-  figures is still to be recorded. Runs 59 and 62 ran the sign-off command,
-  the own checks and the floorplan check by hand in a new work tree of
-  8202354 rather than through ``make signoff``.
 - The drive-2 spares of run 58 are not in the layout (R52 stays open).
