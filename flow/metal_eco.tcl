@@ -99,6 +99,7 @@ proc find_inst {name} {
 }
 
 set spare_for [dict create]
+set new_flops {}
 
 # CHANGE COMMANDS
 # change_gate puts a gate's function, or the one given, on the nearest free spare with the gate's
@@ -148,16 +149,232 @@ proc add_gate {function connections} {
       incr count
     }
   }
-  if {!$count} {
+  if {[llength $::eco_site]} {
+    set spare [take_spare $function {*}$::eco_site]
+  } elseif {!$count} {
     error "metal_eco: no placed pin on the nets of the new $function"
+  } else {
+    set spare [take_spare $function [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
-  set spare [take_spare $function [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   dict set ::spare_for [$spare getName] new
   foreach {pin name} $connections {
     connect_pin [$spare getName] $pin $name
   }
-  puts [format "metal_eco: new %s on %s, %.1f um from its pins' centre" $function [$spare getName] $::spare_distance]
+  puts [format "metal_eco: new %s on %s, %.1f um from %s" $function [$spare getName] $::spare_distance \
+    [expr {[llength $::eco_site] ? "the site" : "its pins' centre"}]]
   return [$spare getName]
+}
+
+# A change that adds several cells can give one site for all of them, so that they take spares of
+# one cluster and their own nets stay short. The site is the centre of the placed pins on the named
+# nets; without it each new cell goes near the pins on its own nets.
+set eco_site {}
+proc set_site {net_names} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach name $net_names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "metal_eco: no net $name for the site"
+    }
+    foreach term [$net getITerms] {
+      lassign [centre [[$term getInst] getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {!$count} {
+    error "metal_eco: no placed pin on the nets of the site"
+  }
+  set ::eco_site [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  puts [format "metal_eco: site at (%.1f, %.1f) from %d pins on %d nets" [um [lindex $::eco_site 0]] \
+    [um [lindex $::eco_site 1]] $count [llength $net_names]]
+}
+
+# expect_driver stops the change when a net of the base netlist that it names is not driven by the
+# cell it expects, so a script written for one base is never applied to another.
+proc expect_driver {net_name inst_name} {
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "metal_eco: no net $net_name"
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string map {\\ {}} [[$term getInst] getName]] eq $inst_name} {
+      return
+    }
+  }
+  error "metal_eco: net $net_name is not driven by $inst_name"
+}
+
+# NEW FLOPS
+# add_flop puts a new register on the nearest free spare flop. Its clock comes from the core clock
+# leaf with the nearest sink, among leaves that reach core_clk through buffers alone, so no clock
+# gate or test mux stands between. Its reset net is that of the nearest register whose name matches
+# reset_like. It joins a scan chain right after the nearest chained flop of its leaf, so the new
+# shift path has the skew of one leaf.
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc is_chained {flop} {
+  set scan_enable [$flop findITerm SCE]
+  if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
+    return 0
+  }
+  expr {![regexp {^spare_c\d+_(lo|hi)$} [[$scan_enable getNet] getName]]}
+}
+
+# The net that feeds the next flop's scan input: the flop's Q, or the last buffer after it.
+proc scan_successor {flop} {
+  set net [[$flop findITerm Q] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SCD"} {
+        return [list $net $term]
+      }
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [regexp {__(buf|dlygate|clkbuf|dlymetal)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            set next [$out getNet]
+          }
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} break
+    set net $next
+  }
+  error "metal_eco: no scan successor after [$flop getName]"
+}
+
+proc add_flop {d_net q_net reset_like} {
+  if {[llength $::eco_site]} {
+    lassign $::eco_site x y
+  } else {
+    lassign [centre [[[find_net $d_net] getITerms] 0] getBBox]] x y
+  }
+  set spare [take_spare sdfrtp $x $y]
+  set distance $::spare_distance
+  lassign [centre [$spare getBBox]] spare_x spare_y
+
+  # clock leaf, by distance to its nearest sink
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set sinks {}
+    set best ""
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        if {[[$term getMTerm] getName] ne "CLK" || [[[$term getInst] getMaster] findMTerm SCD] eq "NULL"} {
+          set sinks {}
+          break
+        }
+        lappend sinks $term
+        lassign [centre [[$term getInst] getBBox]] sink_x sink_y
+        set gap [expr {abs($sink_x - $spare_x) + abs($sink_y - $spare_y)}]
+        if {$best eq "" || $gap < $best} {
+          set best $gap
+        }
+      }
+    }
+    if {![llength $sinks] || [clock_source $net] ne "core_clk"} continue
+    lappend leaves [list $best [$net getName] [llength $sinks]]
+  }
+  if {![llength $leaves]} {
+    error "metal_eco: no core clock leaf for a new flop"
+  }
+  set leaves [lsort -integer -index 0 $leaves]
+  foreach leaf [lrange $leaves 0 2] {
+    lassign $leaf gap name fanout
+    puts [format "metal_eco: leaf %s, %d sinks, nearest %.1f um from %s" $name $fanout [um $gap] [$spare getName]]
+  }
+  set leaf [$::block findNet [lindex $leaves 0 1]]
+
+  # chain neighbour on that leaf
+  set neighbour ""
+  foreach term [$leaf getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![is_chained $inst] || [regexp {^spare_c\d+_} [$inst getName]]} continue
+    lassign [centre [$inst getBBox]] inst_x inst_y
+    set gap [expr {abs($inst_x - $spare_x) + abs($inst_y - $spare_y)}]
+    if {$neighbour eq "" || $gap < $neighbour_gap} {
+      set neighbour $inst
+      set neighbour_gap $gap
+    }
+  }
+  if {$neighbour eq ""} {
+    error "metal_eco: no chained flop on [$leaf getName]"
+  }
+
+  # reset net of the nearest matching register
+  set reset ""
+  foreach inst [$::block getInsts] {
+    if {![string match $reset_like [$inst getName]]} continue
+    set term [$inst findITerm RESET_B]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    lassign [centre [$inst getBBox]] inst_x inst_y
+    set gap [expr {abs($inst_x - $spare_x) + abs($inst_y - $spare_y)}]
+    if {$reset eq "" || $gap < $reset_gap} {
+      set reset [$term getNet]
+      set reset_gap $gap
+      set reset_from [$inst getName]
+    }
+  }
+  if {$reset eq ""} {
+    error "metal_eco: no register like $reset_like with a reset"
+  }
+
+  lassign [scan_successor $neighbour] scan_net successor
+  set name [$spare getName]
+  dict set ::spare_for $name new
+  connect_pin $name D $d_net
+  connect_pin $name CLK [$leaf getName]
+  connect_pin $name RESET_B [$reset getName]
+  connect_pin $name SCE [[[$neighbour findITerm SCE] getNet] getName]
+  connect_pin $name SCD [$scan_net getName]
+  connect_pin $name Q $q_net
+  reconnect $successor [$::block findNet $q_net]
+  lappend ::new_flops [list $name [$neighbour getName] [[$successor getInst] getName]]
+  puts [format "metal_eco: new flop on %s, %.1f um from the site, clock %s, reset %s (as %s), scan after %s and before %s" \
+    $name $distance [$leaf getName] [$reset getName] $reset_from [$neighbour getName] [[$successor getInst] getName]]
+  return $name
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "metal_eco: no net $name"
+  }
+  return $net
 }
 
 # connect_pin moves one pin onto a net, or leaves it open with an empty net name.
@@ -242,6 +459,26 @@ foreach net [$block getNets] {
     lappend rewired $name
   }
 }
+# Each changed net with its driver and length, for the reach of the spares that drive it.
+dict for {name net} $changed_nets {
+  set driver "none"
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver "[[$term getInst] getName] ([[[$term getInst] getMaster] getName])"
+    }
+  }
+  set length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
+  puts [format "metal_eco: net %s, %d pins, %.1f um routed, driven by %s" $name [llength [$net getITerms]] [um $length] $driver]
+}
+
+set file [open $::env(STAGE_DIR)/new_flops.txt w]
+puts $file "# Generated by make metal-eco (flow/metal_eco.tcl) from the change script $::env(ECO_CHANGE)"
+puts $file "# NEW_FLOP SCAN_PREDECESSOR SCAN_SUCCESSOR"
+foreach entry $new_flops {
+  puts $file [join $entry " "]
+}
+close $file
+
 foreach {list names} [list changed [dict keys $changed_nets] rewired $rewired] {
   set file [open $::env(STAGE_DIR)/$list.txt w]
   puts $file [join [lsort $names] \n]
