@@ -163,16 +163,40 @@ $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/gds.py $(MACRO_LEFS)
 # METAL-ONLY ECO
 # A change script applied to a finished database by metal alone, in a build folder of its own, where
 # the finish stage, the GDS and the views follow. The base's DEF stands beside its database, and the
-# sign-off compares the result with it. ECO_SYNTH is the netlist of the changed RTL.
+# sign-off compares the result with it. The RTL and bench changes are patches that apply to a copy
+# of the sources in the ECO folder, and ECO_SYNTH is that copy's netlist. The defaults give release
+# 1.2.1: EVENTS[10] and metal revision 1 on the layout of release 1.2.
 ECO_BASE ?= $(BUILD)/finish/$(DESIGN).odb
-ECO_CHANGE ?=
+ECO_CHANGE ?= eco/carrier_lock_lost.tcl
+ECO_PATCHES ?= eco/carrier_lock_lost.diff
 ECO_BUILD ?= $(BUILD)/metal_eco
-ECO_SYNTH ?= $(BUILD)/synth/$(DESIGN).v
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_RESYNTH := $(ECO_BUILD)/resynth
+ECO_SYNTH ?= $(ECO_RESYNTH)/synth/$(DESIGN).v
 ECO_CHECKS ?=
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_STAGE_DIR := $(ECO_BUILD)/metal_eco
+ECO_SOURCE_FILES := design.json $(RTL) $(wildcard tb/*.sv) doc/spec.rst
 
-.PHONY: metal-eco metal-eco-signoff
+.PHONY: metal-eco metal-eco-source metal-eco-synth metal-eco-signoff metal-eco-release metal-eco-paths
+
+# The copy holds what the sign-off reads of the design: RTL, bench, model and specification, with
+# design.json pointing into the copy.
+metal-eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_SOURCE_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/doc
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	cp doc/spec.rst $(ECO_SOURCE)/doc/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -E 's#"((rtl|tb|doc)/[^"]*)"#"$(ECO_SOURCE)/\1"#g' $(ECO_SOURCE)/design.json
+	@! grep -E '"(rtl|tb|doc)/' $(ECO_SOURCE)/design.json
+
+metal-eco-synth: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_RESYNTH) \
+	  RTL="$(ECO_SOURCE)/rtl/oqpsk_pkg.sv $$(ls $(ECO_SOURCE)/rtl/*.sv | grep -v '/oqpsk_pkg.sv$$' | tr '\n' ' ')"
+	@test -s $(ECO_RESYNTH)/synth/$(DESIGN).v
 
 # The finished database is named old in the views' run, so that it is taken as it stands and not
 # rebuilt through the stages of the ECO folder, which has none.
@@ -190,9 +214,39 @@ metal-eco: $(MACRO_LEFS) $(MACRO_LIBS)
 	@test -s $(ECO_BUILD)/finish/$(DESIGN).odb
 	$(MAKE) --no-print-directory finish views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/finish/$(DESIGN).odb
 
-metal-eco-signoff:
+metal-eco-signoff: $(ECO_SOURCE)/design.json
 	signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -D base=$(basename $(ECO_BASE)).def -D synth=$(ECO_SYNTH) \
 	  $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff
+
+# The worst setup path at the slow corner and hold path at the fast one through each net that the ECO
+# connected anew, in both modes, on the finish stage's extraction of the ECO build.
+ECO_PATHS_DIR ?= $(ECO_BUILD)/checks/paths
+metal-eco-paths: $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(ECO_PATHS_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  for corner in slow fast; do \
+	    log=$(ECO_PATHS_DIR)/$${mode}_$$corner.log; rm -f $$log; \
+	    ( ECO_SETUP_AIM_NS=0.5 ECO_HOLD_AIM_NS=0.08 TIMING_DB=$(ECO_BUILD)/finish/$(DESIGN).odb TIMING_MODE=$$mode TIMING_SDC=$$sdc ECO_CHANGED=$(ECO_STAGE_DIR)/changed.txt \
+	        TIMING_CORNER=$$corner TIMING_LIB=$$([ $$corner = slow ] && echo $(SLOW_LIB) || echo $(FAST_LIB)) \
+	        TIMING_SPEF=$(ECO_BUILD)/finish/$(DESIGN)_$$corner.spef \
+	        $(call run_check_pnr,scripts/eco_paths.tcl,$$log); \
+	      $(call verdict,$$log,eco paths $$mode $$corner,^eco paths?:) ) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# The whole ECO from the base's finished layout: sources, synthesis of the changed RTL, the change
+# by metal, the project's own checks with the spare map, the paths that the change touched, and the
+# sign-off, whose verdict decides.
+metal-eco-release: $(ECO_BASE)
+	@status=0; \
+	$(MAKE) --no-print-directory metal-eco-synth metal-eco || exit 1; \
+	$(MAKE) --no-print-directory metal-eco-checks || status=1; \
+	$(MAKE) --no-print-directory metal-eco-paths || status=1; \
+	$(MAKE) --no-print-directory metal-eco-signoff || status=1; \
+	exit $$status
 
 # PICTURES
 picture: $(BUILD)/picture/$(DESIGN)_place.png
@@ -290,11 +344,18 @@ $(VIEW_SESSION:%=$(VIEWS)/%) &: $(FINAL_DB) flow/abstract.tcl $(SCENE_FILES) $(F
 $(BUILD)/finish/$(DESIGN)_slow.spef $(BUILD)/finish/$(DESIGN)_fast.spef: $(FINAL_DB)
 
 # COMMITTED VIEWS
-# The text views that the chip team reads are kept in views/, and the sign-off proves them equal to
-# a rebuild. After a new layout, make views copy-views brings them up to date for a commit.
+# The text views that the chip team reads are kept in views/, those of the base layout of release 1.2
+# in views/release_1_2/, and each sign-off proves its own equal to a rebuild. After a new layout, make
+# views copy-views (base) or make metal-eco-copy-views (ECO) brings them up to date for a commit.
+BASE_VIEWS := views/release_1_2
+
 copy-views: $(VIEW_TEXT:%=$(VIEWS)/%)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(BASE_VIEWS)
+	cp $^ $(BASE_VIEWS)/
+
+metal-eco-copy-views:
+	@for view in $(VIEW_TEXT); do test -s $(ECO_BUILD)/views/$$view || { echo "metal-eco-copy-views: no $(ECO_BUILD)/views/$$view"; exit 1; }; done
+	cp $(VIEW_TEXT:%=$(ECO_BUILD)/views/%) views/
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/spares $(BUILD)/place $(BUILD)/picture $(STAMPS) $(BUILD)/kit

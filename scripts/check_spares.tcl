@@ -231,6 +231,9 @@ set core [$block getCoreArea]
 set quarter [expr {[$core dx] / 4}]
 set by_type [dict create]
 set by_region [dict create]
+set free_by_type [dict create]
+set free_by_region [dict create]
+set used_by_cluster [dict create]
 set area 0.0
 set count 0
 set members [dict create]
@@ -241,12 +244,20 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set region [expr {min(3, ([$box xMin] - [$core xMin]) / $quarter)}]
   dict incr by_region $region
+  if {[dict exists $used_spares [$inst getName]]} {
+    dict incr used_by_cluster $number
+  } elseif {$function ne "tie"} {
+    dict incr free_by_type "$function [regsub {^sky130_fd_sc_hd__} [$master getName] {}]"
+    dict incr free_by_region $region
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   incr count
   dict lappend members $number $inst
 }
 foreach type [lsort [dict keys $by_type]] {
-  puts [format "spares: type %-22s %5d" $type [dict get $by_type $type]]
+  set free_here [expr {[dict exists $free_by_type $type] ? [dict get $free_by_type $type] : 0}]
+  puts [format "spares: type %-22s %5d%s" $type [dict get $by_type $type] \
+    [expr {$spare_map ne "" && ![string match tie* $type] ? [format ", %d free" $free_here] : ""}]]
 }
 if {$spare_map ne ""} {
   dict for {name entry} $used_spares {
@@ -255,11 +266,16 @@ if {$spare_map ne ""} {
   dict for {name master} $left_cells {
     puts "spares: left $name ($master), outputs open"
   }
+  foreach number [lsort [dict keys $used_by_cluster]] {
+    puts "spares: cluster $number, [dict get $used_by_cluster $number] used"
+  }
 }
 for {set region 0} {$region < 4} {incr region} {
   set from [um [expr {[$core xMin] + $region * $quarter}]]
   set count_here [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : 0}]
-  puts [format "spares: region x %7.1f to %7.1f um %5d cells" $from [expr {$from + [um $quarter]}] $count_here]
+  set free_here [expr {[dict exists $free_by_region $region] ? [dict get $free_by_region $region] : 0}]
+  puts [format "spares: region x %7.1f to %7.1f um %5d cells%s" $from [expr {$from + [um $quarter]}] $count_here \
+    [expr {$spare_map ne "" ? [format ", %d free besides the ties" $free_here] : ""}]]
 }
 
 # CLUSTERS

@@ -127,19 +127,20 @@ says = "FAIL macro orientation"
 needs = ["build/place/oqpsk_analyzer.def"]
 
 # HAND-OFF VIEWS
-# The text views in views/ are those that make views builds from the finished database.
+# The base layout is release 1.2, whose text views stand in views/release_1_2/, as make views builds
+# them from the finished database. views/ holds those of the latest metal-only ECO.
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/release_1_2/*.lef"
 built = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release_1_2/*.lib"
 built = "build/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/release_1_2/*.sdc"
 built = "build/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/*.pins"
+committed = "views/release_1_2/*.pins"
 built = "build/views/*.pins"

@@ -1,13 +1,13 @@
 include = "signoff/oqpsk_analyzer.limits.toml"
-design = "design.json"
+design = "$eco/source/design.json"
 
 # ECO BUILD
-# The metal-only ECO writes its own build folder, and starts from the released layout's DEF. After a
-# functional change, synth is the netlist that synthesis makes of the changed RTL.
+# The metal-only ECO writes its own build folder, and starts from the released layout's DEF. The
+# design is the patched copy of the sources in that folder, and synth its netlist.
 [vars]
 eco = "build/metal_eco"
 base = "build/finish/oqpsk_analyzer.def"
-synth = "build/synth/oqpsk_analyzer.v"
+synth = "build/metal_eco/resynth/synth/oqpsk_analyzer.v"
 
 [files]
 synth = "$synth"
