@@ -191,7 +191,8 @@ own-check-faults: check-scan-fault check-fourstate-fault check-clocks-fault chec
 
 # SCAN SHIFT
 # Every chain shifts two patterns in shift mode, with the lane and ring reset pins held low. Chain
-# lengths come from the stitch lines of the placement log.
+# lengths come from the stitch lines of the placement log, and each new flop of an ECO's map adds one
+# to the chain that it is traced to. The lines of the length script open the log.
 FINAL_NETLIST := $(BUILD)/finish/$(DESIGN).v
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 STITCH_LOG ?= $(BUILD)/place/place.log
@@ -199,10 +200,12 @@ SCAN_LOG ?= $(CHECK_DIR)/scan/scan.log
 
 check-scan:
 	@mkdir -p $(dir $(SCAN_LOG))
-	@rm -f $(SCAN_LOG)
-	@lengths=$$(tclsh scripts/scan_lengths.tcl $(STITCH_LOG) $(SCAN_NETLIST) $(SPARE_MAP)) || exit 1; \
-	  $(call run_check_sim,$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,$$lengths,$(SCAN_LOG)); \
-	  $(call verdict,$(SCAN_LOG),scan shift,^(scan|chain [0-9]+):)
+	@rm -f $(SCAN_LOG) $(SCAN_LOG).lengths
+	@lengths=$$(tclsh scripts/scan_lengths.tcl $(STITCH_LOG) $(SCAN_NETLIST) $(SPARE_MAP) 2> $(SCAN_LOG).lengths) || \
+	  { cat $(SCAN_LOG).lengths; mv $(SCAN_LOG).lengths $(SCAN_LOG); exit 1; }; \
+	  $(call run_check_sim,$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,$$lengths,$(SCAN_LOG).sim); \
+	  status=$$?; cat $(SCAN_LOG).lengths $(SCAN_LOG).sim > $(SCAN_LOG); rm -f $(SCAN_LOG).lengths $(SCAN_LOG).sim; \
+	  (exit $$status); $(call verdict,$(SCAN_LOG),scan shift,^(scan|chain [0-9]+):)
 
 # Chain 7 cut at its input, chain 6 one flop short, no netlist at all, a spare flop on the core
 # clock, and a tied-off flop off the chains under a name that is not a spare's.
@@ -523,9 +526,10 @@ compare-views: $(VIEW_FILES)
 # METAL-ONLY ECO CHECKS
 # The own checks that read a layout, run on the finished layout of an ECO build with the map of used
 # spares and left cells that make metal-eco wrote. The chains are the base's, so their lengths come
-# from the placement log of the base's build. The clock and reset checks take every register by its
-# clock or reset pin and need no map. The four-state, deskew and carrier checks read the RTL alone and
-# are not run here.
+# from the placement log of the base's build, with one more flop on a chain for each new flop that
+# the scan check traces onto it. The clock and reset checks take every register by its clock or reset
+# pin and need no map. The four-state, deskew and carrier checks read the RTL alone and are not run
+# here.
 ECO_MAP ?= $(ECO_STAGE_DIR)/spares_used.txt
 ECO_STITCH_LOG ?= $(dir $(ECO_BASE))../place/place.log
 ECO_CHECK_DIR ?= $(ECO_BUILD)/checks
