@@ -637,6 +637,7 @@ foreach inst [$block getInsts] {
 
 set chain_faults {}
 set on_chain {}
+set chain_index {}
 set lengths {}
 set domains {}
 for {set index 0} {$index < $scan_chains} {incr index} {
@@ -666,6 +667,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
             break
         }
         dict set on_chain [$object getName] $index
+        dict set chain_index [$object getName] $length
         incr length
         set last $object
         set clock [pin_of $object CLK]
@@ -721,8 +723,19 @@ if {$spare_map ne ""} {
         }
     }
     set used_flops [lmap {name entry} $used_spares { expr {[string match *__sdf* [lindex $entry 0]] ? $name : [continue]} }]
+
+    # A new flop joins a chain by metal alone, and must be found on one like every scan flop.
+    set new_flops {}
+    foreach name $used_flops {
+        if {[lindex [dict get $used_spares $name] 1] ne "new"} continue
+        if {[dict exists $on_chain $name]} {
+            lappend new_flops "$name on chain [dict get $on_chain $name] at index [dict get $chain_index $name]"
+        } else {
+            lappend map_faults "new flop $name is on no chain"
+        }
+    }
     verdict "spare map" [expr {![llength $map_faults]}] \
-        [expr {[llength $map_faults] ? [some $map_faults] : "[llength $used_flops] used spare flops hooked up ([some $used_flops 3]), [llength $left_flops] left flops with open outputs ([some $left_flops 3])"}]
+        [expr {[llength $map_faults] ? [some $map_faults] : "[llength $used_flops] used spare flops hooked up ([some $used_flops 3]), [llength $left_flops] left flops with open outputs ([some $left_flops 3]), [llength $new_flops] new flops[expr {[llength $new_flops] ? " ([some $new_flops 3])" : ""}]"}]
 }
 
 set loose {}
