@@ -553,46 +553,88 @@ metal-eco-checks:
 	echo "metal-eco checks: $$passed passed, $$count failed"; \
 	test -z "$$failed"
 
-# Faulty maps and layouts made from an ECO build whose map holds a used spare flop, the flop it
-# replaced and a gate left without a spare (eco/spare_trial.tcl), and from one that moved a Gray
-# pointer bit onto a spare (tests/eco/gray_bit.tcl). The spare check must fail on a free spare listed
-# as used, a used spare left out, a left gate left out, an unread line and no map. The scan and
-# floorplan checks must fail on a tied spare flop listed as used, on a left flop left out, and on the
-# used spare flop moved off its chain. The Gray check must fail when the map leaves out the move of
-# a pointer bit.
+# Faulty maps and layouts made from an ECO build. Which cases run depends on what its map holds:
+#
+#   every map: a free spare listed as used, an unread line and no map (spare check), and a tied spare
+#     flop listed as used (scan and floorplan checks)
+#   a used gate, one that replaced a gate where the map has one: that gate left out (spare check)
+#   a left gate that no spare took (eco/spare_trial.tcl): that gate left out (spare check)
+#   a spare flop that replaced a flop (eco/spare_trial.tcl): the left flop left out, and the used
+#     spare flop moved off its chain (scan and floorplan checks)
+#   new flops (eco/carrier_lock_lost.tcl): the flop after them put back on the net before them, so
+#     they hang off the chain (scan and floorplan checks), and stitch logs of the base that put the
+#     chain over 1,000 flops or make it one flop longer than the log (scan check)
+#
+# A case that the map gives nothing to work on prints a NOT RUN line with its reason, and a map with
+# neither kind of flop fails. The Gray check must fail when the map leaves out the move of a pointer
+# bit, on the ECO build in ECO_GRAY_BUILD (tests/eco/gray_bit.tcl), and fails without it.
 ECO_GRAY_BUILD ?= $(BUILD)/eco_gray
+ECO_NEW_FLOPS ?= $(dir $(ECO_MAP))new_flops.txt
 ECO_FAULT_DIR := $(ECO_CHECK_DIR)/faults
 eco_fault_words = $(eco_check_words) CHECK_DIR=$(ECO_FAULT_DIR)
+
+# Read from the map when the recipe is expanded, before its first line runs
+eco_map_pick = $(if $(wildcard $(ECO_MAP)),$(shell awk $(1) $(ECO_MAP) $(ECO_MAP)))
+ECO_REPLACED_FLOP = $(call eco_map_pick,'NR == FNR && $$1 == "used" && $$3 ~ /__sdf/ && $$4 != "new" { print $$2; exit }')
+ECO_NEW_FLOP = $(call eco_map_pick,'NR == FNR && $$1 == "used" && $$3 ~ /__sdf/ && $$4 == "new" { print $$2; exit }')
+ECO_USED_GATE = $(firstword $(call eco_map_pick,'NR == FNR && $$1 == "used" && $$3 !~ /__sdf/ && $$4 != "new" { print $$2; exit }') \
+  $(call eco_map_pick,'NR == FNR && $$1 == "used" && $$3 !~ /__sdf/ { print $$2; exit }'))
+ECO_LEFT_ALONE = $(call eco_map_pick,'NR == FNR { if ($$1 == "used") taken[$$4] = 1; next } $$1 == "left" && !($$2 in taken) { print $$2; exit }')
+
+# $(1): the case, $(2): the reason
+define not_run
+	@echo "NOT RUN $(1): $(2)"
+endef
+
+define eco_used_gate_case
+	awk -v gate=$(ECO_USED_GATE) '!($$1 == "used" && $$2 == gate)' $(ECO_MAP) > $(ECO_FAULT_DIR)/used_unlisted.txt
+	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/used_unlisted.txt SPARES_LOG=$(ECO_FAULT_DIR)/used_unlisted.log,$(ECO_FAULT_DIR)/used_unlisted.out,^FAIL spares: .*spare_c[0-9]+_[a-z0-9]+_[0-9]+/[A-Z0-9_]+ (drives .*not left open|is on .*not a tie net),spares fault with a used spare left out of the map)
+endef
+
+define eco_left_gate_case
+	awk 'NR == FNR { if ($$1 == "used") taken[$$4] = 1; next } !($$1 == "left" && !($$2 in taken) && !done++)' $(ECO_MAP) $(ECO_MAP) > $(ECO_FAULT_DIR)/left_unlisted.txt
+	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/left_unlisted.txt SPARES_LOG=$(ECO_FAULT_DIR)/left_unlisted.log,$(ECO_FAULT_DIR)/left_unlisted.out,^FAIL spares: .*drives no load and is not a left cell of the map,spares fault with a left gate left out of the map)
+endef
+
+define eco_replaced_flop_cases
+	awk -v flop=$(ECO_REPLACED_FLOP) '$$1 == "used" && $$2 == flop { $$4 = "new" } $$1 != "left" || $$3 !~ /__sdf/' $(ECO_MAP) > $(ECO_FAULT_DIR)/flop_unlisted.txt
+	$(call expect_failure,check-scan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_unlisted.txt SCAN_LOG=$(ECO_FAULT_DIR)/flop_unlisted_scan.log,$(ECO_FAULT_DIR)/flop_unlisted_scan.out,^FAIL scan shift: scan flop .* has Q open and is not a left cell,scan fault with a left flop left out of the map)
+	$(call expect_failure,check-floorplan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_unlisted.txt FLOORPLAN_LOG=$(ECO_FAULT_DIR)/flop_unlisted_floorplan.log,$(ECO_FAULT_DIR)/flop_unlisted_floorplan.out,^FAIL scan chains: chain [0-9]+: 2 scan sinks after,floorplan fault with a left flop left out of the map)
+	tclsh tests/eco/move_pin.tcl $(ECO_BUILD)/finish/$(DESIGN).def $(ECO_FAULT_DIR)/off_chain.def $(ECO_REPLACED_FLOP) SCD $(firstword $(subst _flop_, ,$(ECO_REPLACED_FLOP)))_lo
+	tclsh tests/eco/move_pin.tcl $(ECO_BUILD)/finish/$(DESIGN).v $(ECO_FAULT_DIR)/off_chain.v $(ECO_REPLACED_FLOP) SCD =D
+	$(call expect_failure,check-floorplan $(eco_fault_words) PLACED_DEF=$(ECO_FAULT_DIR)/off_chain.def FLOORPLAN_LOG=$(ECO_FAULT_DIR)/off_chain_floorplan.log,$(ECO_FAULT_DIR)/off_chain_floorplan.out,^FAIL full scan: .*scan flops on no chain .spare_c[0-9]+_flop_[0-9]+,floorplan fault with a used spare flop off the chain)
+	$(call expect_failure,check-scan $(eco_fault_words) SCAN_NETLIST=$(ECO_FAULT_DIR)/off_chain.v SCAN_LOG=$(ECO_FAULT_DIR)/off_chain_scan.log,$(ECO_FAULT_DIR)/off_chain_scan.out,^chain [0-9]+: .* wrong,scan fault with a used spare flop off the chain)
+endef
+
+define eco_new_flop_cases
+	@test -s $(ECO_NEW_FLOPS) || { echo "FAIL metal-eco faults: $(ECO_MAP) lists new flops, but there is no new flop list at $(ECO_NEW_FLOPS)"; exit 1; }
+	tclsh tests/eco/bypass_flop.tcl $(ECO_NEW_FLOPS) $(ECO_BUILD)/finish/$(DESIGN).v $(ECO_FAULT_DIR)/bypass.v
+	tclsh tests/eco/bypass_flop.tcl $(ECO_NEW_FLOPS) $(ECO_BUILD)/finish/$(DESIGN).def $(ECO_FAULT_DIR)/bypass.def
+	$(call expect_failure,check-scan $(eco_fault_words) SCAN_NETLIST=$(ECO_FAULT_DIR)/bypass.v SCAN_LOG=$(ECO_FAULT_DIR)/bypass_scan.log,$(ECO_FAULT_DIR)/bypass_scan.out,^FAIL scan shift: new flop spare_c[0-9]+_flop_[0-9]+ is on no chain,scan fault with the new flops bypassed)
+	$(call expect_failure,check-floorplan $(eco_fault_words) PLACED_DEF=$(ECO_FAULT_DIR)/bypass.def FLOORPLAN_LOG=$(ECO_FAULT_DIR)/bypass_floorplan.log,$(ECO_FAULT_DIR)/bypass_floorplan.out,^FAIL spare map: .*new flop spare_c[0-9]+_flop_[0-9]+ is on no chain,floorplan fault with the new flops bypassed)
+	awk '$$1 == "stitch:" && $$2 == "chain" && $$4 == "of" { $$5 = 1000 } { print }' $(ECO_STITCH_LOG) > $(ECO_FAULT_DIR)/stitch_full.log
+	$(call expect_failure,check-scan $(eco_fault_words) STITCH_LOG=$(ECO_FAULT_DIR)/stitch_full.log SCAN_LOG=$(ECO_FAULT_DIR)/stitch_full_scan.log,$(ECO_FAULT_DIR)/stitch_full_scan.out,^FAIL scan shift: chain [0-9]+ would hold 10[0-9][0-9] flops. over the limit of 1000,scan fault with a chain over 1000 flops with its new flops)
+	awk '$$1 == "stitch:" && $$2 == "chain" && $$4 == "of" { $$5 -= 1 } { print }' $(ECO_STITCH_LOG) > $(ECO_FAULT_DIR)/stitch_short.log
+	$(call expect_failure,check-scan $(eco_fault_words) STITCH_LOG=$(ECO_FAULT_DIR)/stitch_short.log SCAN_LOG=$(ECO_FAULT_DIR)/stitch_short_scan.log,$(ECO_FAULT_DIR)/stitch_short_scan.out,^FAIL scan shift: chain [0-9]+: [0-9]+ flops traced from scan_in.* but the stitch log.s [0-9]+ and [0-9]+ new flops make,scan fault with a chain one flop longer than its stitch log and new flops)
+endef
 
 metal-eco-check-faults:
 	@mkdir -p $(ECO_FAULT_DIR)
 	@test -s $(ECO_MAP) || { echo "FAIL metal-eco faults: no spare map at $(ECO_MAP)"; exit 1; }
-	@used_flop=$$(awk '$$1 == "used" && $$3 ~ /__sdf/ && $$4 != "new" { print $$2; exit }' $(ECO_MAP)); \
-	  test -n "$$used_flop" || { echo "FAIL metal-eco faults: $(ECO_MAP) holds no spare flop that replaced a flop"; exit 1; }; \
-	  echo "$$used_flop" > $(ECO_FAULT_DIR)/used_flop.txt
-	@test -s $(ECO_GRAY_BUILD)/metal_eco/spares_used.txt || { echo "FAIL metal-eco faults: no Gray bit ECO at $(ECO_GRAY_BUILD)"; exit 1; }
+	@test -n "$(ECO_REPLACED_FLOP)$(ECO_NEW_FLOP)" || \
+	  { echo "FAIL metal-eco faults: $(ECO_MAP) holds neither a spare flop that replaced a flop nor a new flop"; exit 1; }
 	{ cat $(ECO_MAP); echo "used spare_c00_nand2_0 sky130_fd_sc_hd__nand2_1 new"; } > $(ECO_FAULT_DIR)/free_listed.txt
 	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/free_listed.txt SPARES_LOG=$(ECO_FAULT_DIR)/free_listed.log,$(ECO_FAULT_DIR)/free_listed.out,^FAIL spares: .*spare_c00_nand2_0 is used in the map. but none of its outputs drives a load,spares fault with a free spare listed as used)
-	awk '!($$1 == "used" && $$4 != "new" && $$3 !~ /__sdf/ && !done++)' $(ECO_MAP) > $(ECO_FAULT_DIR)/used_unlisted.txt
-	@! cmp -s $(ECO_MAP) $(ECO_FAULT_DIR)/used_unlisted.txt || { echo "FAIL metal-eco faults: no used gate in $(ECO_MAP)"; exit 1; }
-	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/used_unlisted.txt SPARES_LOG=$(ECO_FAULT_DIR)/used_unlisted.log,$(ECO_FAULT_DIR)/used_unlisted.out,^FAIL spares: .*spare_c[0-9]+_[a-z0-9]+_[0-9]+/[A-Z0-9_]+ (drives .*not left open|is on .*not a tie net),spares fault with a used spare left out of the map)
-	awk 'NR == FNR { if ($$1 == "used") { taken[$$4] = 1 }; next } !($$1 == "left" && !($$2 in taken) && !done++)' $(ECO_MAP) $(ECO_MAP) > $(ECO_FAULT_DIR)/left_unlisted.txt
-	@! cmp -s $(ECO_MAP) $(ECO_FAULT_DIR)/left_unlisted.txt || { echo "FAIL metal-eco faults: no left cell without a spare in $(ECO_MAP)"; exit 1; }
-	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/left_unlisted.txt SPARES_LOG=$(ECO_FAULT_DIR)/left_unlisted.log,$(ECO_FAULT_DIR)/left_unlisted.out,^FAIL spares: .*drives no load and is not a left cell of the map,spares fault with a left gate left out of the map)
+	$(if $(ECO_USED_GATE),$(eco_used_gate_case),$(call not_run,spares fault with a used spare left out of the map,$(ECO_MAP) lists no used gate))
+	$(if $(ECO_LEFT_ALONE),$(eco_left_gate_case),$(call not_run,spares fault with a left gate left out of the map,$(ECO_MAP) lists no left cell that a spare did not take))
 	{ cat $(ECO_MAP); echo "unused spare_c00_flop_0"; } > $(ECO_FAULT_DIR)/unread.txt
 	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/unread.txt SPARES_LOG=$(ECO_FAULT_DIR)/unread.log,$(ECO_FAULT_DIR)/unread.out,^FAIL spares: unread line,spares fault with an unread map line)
 	$(call expect_failure,check-spares $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/missing.txt SPARES_LOG=$(ECO_FAULT_DIR)/missing.log,$(ECO_FAULT_DIR)/missing.out,^FAIL spares: no spare map,spares fault without the map)
 	{ cat $(ECO_MAP); echo "used spare_c00_flop_0 sky130_fd_sc_hd__sdfrtp_1 new"; } > $(ECO_FAULT_DIR)/flop_listed.txt
 	$(call expect_failure,check-scan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_listed.txt SCAN_LOG=$(ECO_FAULT_DIR)/flop_listed_scan.log,$(ECO_FAULT_DIR)/flop_listed_scan.out,^FAIL scan shift: used spare flop spare_c00_flop_0 has [A-Z]+ on spare_c00_lo,scan fault with a tied spare flop listed as used)
 	$(call expect_failure,check-floorplan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_listed.txt FLOORPLAN_LOG=$(ECO_FAULT_DIR)/flop_listed_floorplan.log,$(ECO_FAULT_DIR)/flop_listed_floorplan.out,^FAIL spare map: used spare flop spare_c00_flop_0 is tied off,floorplan fault with a tied spare flop listed as used)
-	flop=$$(cat $(ECO_FAULT_DIR)/used_flop.txt); \
-	  awk -v flop=$$flop '$$1 == "used" && $$2 == flop { $$4 = "new" } $$1 != "left" || $$3 !~ /__sdf/' $(ECO_MAP) > $(ECO_FAULT_DIR)/flop_unlisted.txt
-	$(call expect_failure,check-scan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_unlisted.txt SCAN_LOG=$(ECO_FAULT_DIR)/flop_unlisted_scan.log,$(ECO_FAULT_DIR)/flop_unlisted_scan.out,^FAIL scan shift: scan flop .* has Q open and is not a left cell,scan fault with a left flop left out of the map)
-	$(call expect_failure,check-floorplan $(eco_fault_words) SPARE_MAP=$(ECO_FAULT_DIR)/flop_unlisted.txt FLOORPLAN_LOG=$(ECO_FAULT_DIR)/flop_unlisted_floorplan.log,$(ECO_FAULT_DIR)/flop_unlisted_floorplan.out,^FAIL scan chains: chain [0-9]+: 2 scan sinks after,floorplan fault with a left flop left out of the map)
-	flop=$$(cat $(ECO_FAULT_DIR)/used_flop.txt); cluster=$$(echo $$flop | sed 's/^spare_c\([0-9]*\)_.*/\1/'); \
-	  tclsh tests/eco/move_pin.tcl $(ECO_BUILD)/finish/$(DESIGN).def $(ECO_FAULT_DIR)/off_chain.def $$flop SCD spare_c$${cluster}_lo && \
-	  tclsh tests/eco/move_pin.tcl $(ECO_BUILD)/finish/$(DESIGN).v $(ECO_FAULT_DIR)/off_chain.v $$flop SCD =D
-	$(call expect_failure,check-floorplan $(eco_fault_words) PLACED_DEF=$(ECO_FAULT_DIR)/off_chain.def FLOORPLAN_LOG=$(ECO_FAULT_DIR)/off_chain_floorplan.log,$(ECO_FAULT_DIR)/off_chain_floorplan.out,^FAIL full scan: .*scan flops on no chain .spare_c[0-9]+_flop_[0-9]+,floorplan fault with a used spare flop off the chain)
-	$(call expect_failure,check-scan $(eco_fault_words) SCAN_NETLIST=$(ECO_FAULT_DIR)/off_chain.v SCAN_LOG=$(ECO_FAULT_DIR)/off_chain_scan.log,$(ECO_FAULT_DIR)/off_chain_scan.out,^chain [0-9]+: .* wrong,scan fault with a used spare flop off the chain)
+	$(if $(ECO_REPLACED_FLOP),$(eco_replaced_flop_cases),$(call not_run,scan and floorplan faults with a left flop left out of the map and a used spare flop off its chain,$(ECO_MAP) lists no spare flop that replaced a flop))
+	$(if $(ECO_NEW_FLOP),$(eco_new_flop_cases),$(call not_run,scan and floorplan faults with the new flops bypassed and stitch logs over the limit or one short,$(ECO_MAP) lists no new flop))
+	@test -s $(ECO_GRAY_BUILD)/metal_eco/spares_used.txt || { echo "FAIL metal-eco faults: no Gray bit ECO at $(ECO_GRAY_BUILD)"; exit 1; }
 	sed -E 's/^(used [^ ]+ [^ ]+) .*/\1 new/' $(ECO_GRAY_BUILD)/metal_eco/spares_used.txt | grep -v '^left ' > $(ECO_FAULT_DIR)/gray_unmoved.txt
 	$(call expect_failure,check-gray $(eco_fault_words) TIMING_DB=$(ECO_GRAY_BUILD)/finish/$(DESIGN).odb SPARE_MAP=$(ECO_FAULT_DIR)/gray_unmoved.txt GRAY_DIR=$(ECO_FAULT_DIR)/gray_unmoved,$(ECO_FAULT_DIR)/gray_unmoved.out,^gray: u_lane0.write_gray .* is launched from spare_c[0-9]+_flop_[0-9]+,Gray fault with a moved pointer bit left out of the map)
