@@ -2993,6 +2993,51 @@ package oqpsk_host;
       set_control(1'b0);
     endtask
 
+    // FILTER LINES AFTER A CLEAR
+    // A data-path clear empties both delay lines of the filter. With the even taps alone set,
+    // a held input of 0 after the clear must store a block of zeros whatever the lines held.
+    // An even sample that meets the clear's first cycle reloads the even line anyway, so the
+    // clear is written at two phases of the four-cycle filter input, two core cycles apart.
+    task cleared_filter_lines();
+      string what;
+      bit ok;
+      set_control(1'b0);
+      coef = new[BANK_TAPS];
+      for (int n = 0; n < BANK_TAPS; n++)
+        coef[n] = (n % 2 == 0) ? 16'sh1000 : 16'sh0000;
+      load_coefficients();
+      for (int phase = 0; phase < 4; phase += 2) begin
+        int nonzero = 0;
+        what = $sformatf("filter lines after a clear at phase %0d", phase);
+        source.held_i = 16'sd8000;
+        source.held_q = -16'sd8000;
+        set_control(1'b1);
+        #(2000.0);
+        repeat (phase)
+          slip_ring_clock();
+        set_control(1'b0);
+
+        source.held_i = 16'sd0;
+        source.held_q = 16'sd0;
+        #(2000.0);
+        store_start();
+        set_control(1'b1);
+        store_read(ok, what);
+        if (!ok)
+          return;
+        for (int k = 0; k < STORE_SYMBOLS; k++) begin
+          if (block.i_on[k] != 0 || block.i_mid[k] != 0 || block.q_on[k] != 0 || block.q_mid[k] != 0) begin
+            nonzero++;
+            if (nonzero <= 4)
+              fail($sformatf("%s: symbol %0d stored (%0d, %0d) and (%0d, %0d) from a held 0", what, k, block.i_on[k],
+                             block.i_mid[k], block.q_on[k], block.q_mid[k]));
+          end
+        end
+        note($sformatf("%s: %0d of %0d stored symbols are 0", what, STORE_SYMBOLS - nonzero, STORE_SYMBOLS));
+        set_control(1'b0);
+      end
+    endtask
+
     task test_exact();
       make_source(0, 10.0e6, seed + 11);
       source.same_rails = 1'b1;
@@ -3021,6 +3066,7 @@ package oqpsk_host;
       held_corner(0, 8000);
       lock_instant();
       audit_registers("exact");
+      cleared_filter_lines();
     endtask
 
     // RUN
