@@ -3038,6 +3038,84 @@ package oqpsk_host;
       end
     endtask
 
+    // STORE CUT BY A CORE RESET
+    // SRAM contents are kept through a core reset, so a block cut short keeps what the store
+    // wrote. The I word of a symbol is written at its label-1 pair and the Q word at the next
+    // label-0 pair. With a held pair every 4 cycles, two resets 4 cycles apart after the run
+    // write fall once after an I word whose Q word is still due, and once after both. Each
+    // trial starts from a core release at the same ring phase, so the pairs keep their cycles.
+    localparam int CUT_TICKS = 130;
+
+    task core_reset_pulse();
+      core_rst_level = 1'b0;
+      repeat (16) @(posedge pins.core_clk);
+      @(posedge pins.ring_clk);
+      #10.0;
+      core_rst_level = 1'b1;
+      clear_shadow();
+      repeat (8) @(posedge pins.ring_clk);
+    endtask
+
+    // Index of the last word of one rail that holds the trial's value, with every word from
+    // index 2 to it holding that value.
+    function int last_new_word(bit q_rail, string what);
+      logic [31:0] value = last_record[2 * 2 + 1 + q_rail];
+      int last = -1;
+      if (value[31:16] == 16'h0 || value[31:16] != value[15:0]) begin
+        fail($sformatf("%s: rail %s word 2 is %h", what, q_rail ? "Q" : "I", value));
+        return -1;
+      end
+      for (int k = 2; k < STORE_SYMBOLS; k++)
+        if (last_record[2 * k + 1 + q_rail] == value)
+          last = k;
+      for (int k = 2; k <= last; k++)
+        if (last_record[2 * k + 1 + q_rail] != value) begin
+          fail($sformatf("%s: rail %s word %0d is %h inside the written words %h", what, q_rail ? "Q" : "I", k,
+                         last_record[2 * k + 1 + q_rail], value));
+          return -1;
+        end
+      return last;
+    endfunction
+
+    task store_cut(input int delay_cycles, input logic signed [15:0] held_i, input logic signed [15:0] held_q,
+                   output int q_behind);
+      string what = $sformatf("store cut %0d cycles after run tick %0d", delay_cycles, CUT_TICKS);
+      int last_i;
+      int last_q;
+      bit ok;
+      q_behind = -1;
+      source.held_i = held_i;
+      source.held_q = held_q;
+      alignment_after_core_release();
+      wait_aligned(40.0, what);
+      lock_trial_start();
+      while (ring_cycle < run_tick + CUT_TICKS)
+        @(posedge pins.ring_clk);
+      repeat (delay_cycles) @(posedge pins.core_clk);
+      core_reset_pulse();
+      request_record(RECORD_SYMBOLS, ok);
+      if (!ok || !check_header(RECORD_SYMBOLS, 2 * STORE_SYMBOLS))
+        return;
+      last_i = last_new_word(1'b0, what);
+      last_q = last_new_word(1'b1, what);
+      if (last_i < 0 || last_q < 0)
+        return;
+      q_behind = last_i - last_q;
+      note($sformatf("%s: I words written to %0d, Q words to %0d", what, last_i, last_q));
+    endtask
+
+    task store_cut_pair();
+      int q_behind [2];
+      core_reset_pulse();
+      store_cut(0, 16'sd5, -16'sd5, q_behind[0]);
+      store_cut(4, -16'sd7, 16'sd7, q_behind[1]);
+      if (!((q_behind[0] == 0 && q_behind[1] == 1) || (q_behind[0] == 1 && q_behind[1] == 0)))
+        fail($sformatf("store cut by a core reset: the Q rail ends %0d and %0d words behind the I rail, expected 0 and 1 in some order",
+                       q_behind[0], q_behind[1]));
+      alignment_after_core_release();
+      wait_aligned(40.0, "store cut by a core reset");
+    endtask
+
     task test_exact();
       make_source(0, 10.0e6, seed + 11);
       source.same_rails = 1'b1;
@@ -3067,6 +3145,7 @@ package oqpsk_host;
       lock_instant();
       audit_registers("exact");
       cleared_filter_lines();
+      store_cut_pair();
     endtask
 
     // RUN
