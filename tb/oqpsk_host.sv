@@ -2996,46 +2996,61 @@ package oqpsk_host;
     // FILTER LINES AFTER A CLEAR
     // A data-path clear empties both delay lines of the filter. With the even taps alone set,
     // a held input of 0 after the clear must store a block of zeros whatever the lines held.
-    // An even sample that meets the clear's first cycle reloads the even line anyway, so the
-    // clear is written at two phases of the four-cycle filter input, two core cycles apart.
+    // A full line would not show a clear that looks at the oldest entry alone, so the input
+    // before the clear is two samples in every 12, which leaves one nonzero sample in the
+    // even line. Four clears, at two places of the pattern 4 samples apart and at both core
+    // cycles of a sample, put it in entries 1 to 4 at least once with no even sample arriving
+    // in the clear's first cycle, which reloads the line anyway.
+    localparam int FILL_TICKS = 12;
+
     task cleared_filter_lines();
       string what;
+      logic [31:0] status;
       bit ok;
       set_control(1'b0);
       coef = new[BANK_TAPS];
       for (int n = 0; n < BANK_TAPS; n++)
         coef[n] = (n % 2 == 0) ? 16'sh1000 : 16'sh0000;
       load_coefficients();
-      for (int phase = 0; phase < 4; phase += 2) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        int shift = 4 * (trial % 2);
         int nonzero = 0;
-        what = $sformatf("filter lines after a clear at phase %0d", phase);
+        what = $sformatf("filter lines after a clear, trial %0d", trial);
+        if (trial == 2)
+          slip_ring_clock();
         source.held_i = 16'sd8000;
         source.held_q = -16'sd8000;
+        source.held_period = 12;
         set_control(1'b1);
-        #(2000.0);
-        repeat (phase)
-          slip_ring_clock();
+        @(posedge pins.ring_clk);
+        source.held_phase = int'((tx.source.count + 4 * FILL_TICKS + shift) % 12);
+        repeat (FILL_TICKS)
+          @(posedge pins.ring_clk);
         set_control(1'b0);
 
         source.held_i = 16'sd0;
         source.held_q = 16'sd0;
-        #(2000.0);
+        source.held_period = 0;
+        #(1000.0);
         store_start();
         set_control(1'b1);
-        store_read(ok, what);
-        if (!ok)
+        wait_status((32'h1 << ST_STORE_BUSY) | (32'h1 << ST_STORE_DONE), 32'h1 << ST_STORE_DONE, 120.0,
+                    {what, ": store done"}, status);
+        request_record(RECORD_SYMBOLS, ok);
+        if (!ok || !check_header(RECORD_SYMBOLS, 2 * STORE_SYMBOLS))
           return;
-        for (int k = 0; k < STORE_SYMBOLS; k++) begin
-          if (block.i_on[k] != 0 || block.i_mid[k] != 0 || block.q_on[k] != 0 || block.q_mid[k] != 0) begin
+        for (int n = 1; n <= 2 * STORE_SYMBOLS; n++) begin
+          if (last_record[n] != 32'h0) begin
             nonzero++;
             if (nonzero <= 4)
-              fail($sformatf("%s: symbol %0d stored (%0d, %0d) and (%0d, %0d) from a held 0", what, k, block.i_on[k],
-                             block.i_mid[k], block.q_on[k], block.q_mid[k]));
+              fail($sformatf("%s: rail %s word %0d is %h from a held 0", what, (n % 2 == 1) ? "I" : "Q", (n - 1) / 2,
+                             last_record[n]));
           end
         end
-        note($sformatf("%s: %0d of %0d stored symbols are 0", what, STORE_SYMBOLS - nonzero, STORE_SYMBOLS));
+        note($sformatf("%s: %0d of %0d stored words are 0", what, 2 * STORE_SYMBOLS - nonzero, 2 * STORE_SYMBOLS));
         set_control(1'b0);
       end
+      slip_ring_clock();
     endtask
 
     // STORE CUT BY A CORE RESET

@@ -259,6 +259,8 @@ package oqpsk_model;
     bit  held;                     // every sample is held_i, held_q
     logic signed [15:0] held_i;
     logic signed [15:0] held_q;
+    int  held_period;              // if not 0, two held samples in each period and zeros between
+    int  held_phase;               // sample count of a period's first held sample
 
     pulse_shape shape;
     prng        rng;
@@ -278,6 +280,8 @@ package oqpsk_model;
       tie_symbols = 1'b0;
       same_rails = 1'b0;
       held = 1'b0;
+      held_period = 0;
+      held_phase = 0;
       count = 0;
       carrier = 0.0;
       if (zigbee_mode) begin
@@ -421,6 +425,10 @@ package oqpsk_model;
       if (held) begin
         out_i = held_i;
         out_q = held_q;
+        if (held_period > 0 && (count - held_phase) % held_period >= 2) begin
+          out_i = 16'sd0;
+          out_q = 16'sd0;
+        end
       end
       carrier += 2.0 * 3.14159265358979 * freq_hz / sample_rate;
       if (carrier > 3.14159265358979)
