@@ -592,3 +592,12 @@ metal-eco-check-faults:
 	$(call expect_failure,check-scan $(eco_fault_words) SCAN_NETLIST=$(ECO_FAULT_DIR)/off_chain.v SCAN_LOG=$(ECO_FAULT_DIR)/off_chain_scan.log,$(ECO_FAULT_DIR)/off_chain_scan.out,^chain [0-9]+: .* wrong,scan fault with a used spare flop off the chain)
 	sed -E 's/^(used [^ ]+ [^ ]+) .*/\1 new/' $(ECO_GRAY_BUILD)/metal_eco/spares_used.txt | grep -v '^left ' > $(ECO_FAULT_DIR)/gray_unmoved.txt
 	$(call expect_failure,check-gray $(eco_fault_words) TIMING_DB=$(ECO_GRAY_BUILD)/finish/$(DESIGN).odb SPARE_MAP=$(ECO_FAULT_DIR)/gray_unmoved.txt GRAY_DIR=$(ECO_FAULT_DIR)/gray_unmoved,$(ECO_FAULT_DIR)/gray_unmoved.out,^gray: u_lane0.write_gray .* is launched from spare_c[0-9]+_flop_[0-9]+,Gray fault with a moved pointer bit left out of the map)
+
+# MUTANT PROOFS
+# Survivors of the sign-off's mutant draw that no port sequence can show, proved on copies of their
+# modules (tests/mutants). The same proofs must find the difference of two changes that do show.
+MUTANT_PROOF_DIR := $(CHECK_DIR)/mutant_proofs
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PYTHON_EXE) tests/mutants/equivalence.py --out $(MUTANT_PROOF_DIR)
