@@ -822,3 +822,25 @@ proves equal to the frozen RTL register by register.
      - n/a
      - n/a
      - r055_metal_eco_trial.rst
+   * - 73
+     - 85ebf6e
+     - function checks, 27 of 30 and 16 of 20 mutants caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r056_release_1_2_survivors.rst
+   * - 74
+     - d2da7b4
+     - mutant proofs, 9 of 9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r056_release_1_2_survivors.rst
