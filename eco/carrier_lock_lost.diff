@@ -46,7 +46,7 @@ index bd49ea6..3c14146 100644
        REG_CIC: begin
          read_value[4:0] = cfg.cic_decimation;
 diff --git a/tb/oqpsk_host.sv b/tb/oqpsk_host.sv
-index a36053b..42095b1 100644
+index a36053b..84c3a7f 100644
 --- a/tb/oqpsk_host.sv
 +++ b/tb/oqpsk_host.sv
 @@ -770,13 +770,13 @@ package oqpsk_host;
@@ -74,31 +74,103 @@ index a36053b..42095b1 100644
        audit_registers("registers");
        note($sformatf("longest access %0d ring cycles, answers left %0d to %0d cycles after the last byte",
                       ring_access_cycles, own_delay_min, own_delay_max));
-@@ -2008,6 +2008,63 @@ package oqpsk_host;
+@@ -2008,6 +2008,135 @@ package oqpsk_host;
        ppm_run(-200.0);
      endtask
  
 +    // CARRIER LOCK LOSS
++    localparam int LOSS_WAIT_PAIRS = 512;   // host wait after MEASURE done before reading EVENTS[10]
++
 +    task lock_lost_expect(input bit expected, input string what);
 +      reg_expect(REG_EVENTS, 32'h1 << EV_CARRIER_LOST, 32'(expected) << EV_CARRIER_LOST, what);
 +    endtask
++
++    function real pair_ns();
++      return source.period_ns() / 2.0;
++    endfunction
 +
 +    // A carrier phase step of 30 degrees on live data takes the error average out of the lock
 +    // window before the tracking gains pull the loop back, while run and alignment stay up.
 +    // Steps of 20, 45 and 90 degrees kept the lock in this bench: a quarter turn is another
 +    // lock point, and the detector's mean output is small near 45 degrees. The bit reads 1
 +    // from the second core edge after the edge on which STATUS[2] fell, well before the
-+    // next access ends.
++    // next access ends. EVENTS is read back to back from the step. A read is performed
++    // between its start and its end, so the bit was set after the start of the last read of
++    // 0 and by the end of the first read of 1, and that later bound must be within the
++    // host's wait.
 +    task carrier_step(input real step, input string what);
 +      logic [31:0] status;
++      logic [31:0] events;
++      realtime stepped;
++      realtime started;
++      realtime clear_seen;
++      real early;
++      real late;
 +      reg_write(REG_EVENTS, 32'h1 << EV_CARRIER_LOST);
 +      reg_expect(REG_STATUS, 32'h7, 32'h7, {what, ": locked before the step"});
 +      lock_lost_expect(1'b0, {what, ": before the step"});
 +      source.set_phase(source.carrier * 180.0 / 3.14159265358979 + step);
-+      wait_status(32'h1 << ST_CARRIER_LOCKED, 32'h0, 40.0, {what, ": lock loss"}, status);
-+      if (status[ST_ALIGNED] !== 1'b1)
-+        fail($sformatf("%s: STATUS %h, alignment lost with the lock", what, status));
-+      lock_lost_expect(1'b1, {what, ": after the lock loss"});
++
++      // declaration delay
++      stepped = $realtime;
++      clear_seen = stepped;
++      events = '0;
++      while (!events[EV_CARRIER_LOST] && $realtime < stepped + 2.0 * LOSS_WAIT_PAIRS * pair_ns()) begin
++        started = $realtime;
++        reg_read(REG_EVENTS, events);
++        if (!events[EV_CARRIER_LOST])
++          clear_seen = started;
++      end
++      if (!events[EV_CARRIER_LOST]) begin
++        fail($sformatf("%s: no lock loss declared %0d pairs after the step", what, 2 * LOSS_WAIT_PAIRS));
++        return;
++      end
++      early = (clear_seen - stepped) / pair_ns();
++      late = ($realtime - stepped) / pair_ns();
++      note($sformatf("%s: lock loss declared %0d to %0d pairs (%0.2f to %0.2f us) after the step",
++                     what, int'($floor(early)), int'($ceil(late)), (clear_seen - stepped) / 1000.0,
++                     ($realtime - stepped) / 1000.0));
++      if (late > LOSS_WAIT_PAIRS)
++        fail($sformatf("%s: lock loss declared up to %0d pairs after the step, more than the %0d pairs of the host's wait",
++                       what, int'($ceil(late)), LOSS_WAIT_PAIRS));
++
++      reg_read(REG_STATUS, status);
++      if (status[ST_CARRIER_LOCKED] !== 1'b0 || status[ST_ALIGNED] !== 1'b1)
++        fail($sformatf("%s: STATUS %h after the lock loss, expected aligned and not locked", what, status));
++    endtask
++
++    // A loss that the detector declares after MEASURE done is seen only if the host keeps
++    // run at 1 for its wait. The step comes four fifths of the block's length after the
++    // MEASURE write begins, and a read after it must still see the block busy.
++    task late_loss_block(input int count, input real step, input string what);
++      realtime started;
++      realtime stepped;
++      realtime done_seen;
++      logic [31:0] at_done;
++      logic [31:0] after_wait;
++      reg_write(REG_EVENTS, 32'h1 << EV_CARRIER_LOST);
++      reg_expect(REG_STATUS, 32'h7, 32'h7, {what, ": locked before the block"});
++      started = $realtime;
++      measure_start(count);
++      if ($realtime < started + 0.8 * count * source.period_ns())
++        #(started + 0.8 * count * source.period_ns() - $realtime);
++      source.set_phase(source.carrier * 180.0 / 3.14159265358979 + step);
++      stepped = $realtime;
++      reg_expect(REG_STATUS, 32'h1 << ST_MEASURE_BUSY, 32'h1 << ST_MEASURE_BUSY, {what, ": block busy after the step"});
++      measure_wait(count * source.period_ns() / 1000.0 + 20.0, what);
++      done_seen = $realtime;
++      reg_read(REG_EVENTS, at_done);
++      if ($realtime < done_seen + LOSS_WAIT_PAIRS * pair_ns())
++        #(done_seen + LOSS_WAIT_PAIRS * pair_ns() - $realtime);
++      reg_expect(REG_CONTROL, 32'h1, 32'h1, {what, ": run after the wait"});
++      reg_read(REG_EVENTS, after_wait);
++      note($sformatf("%s: step %0.2f us after the MEASURE write began, done seen %0.2f us after the step, EVENTS[10] read %b at done and %b after %0d more pairs",
++                     what, (stepped - started) / 1000.0, (done_seen - stepped) / 1000.0, at_done[EV_CARRIER_LOST],
++                     after_wait[EV_CARRIER_LOST], LOSS_WAIT_PAIRS));
++      if (at_done[EV_CARRIER_LOST] !== 1'b0)
++        fail($sformatf("%s: EVENTS %h at MEASURE done, loss declared before done was seen", what, at_done));
++      if (after_wait[EV_CARRIER_LOST] !== 1'b1)
++        fail($sformatf("%s: EVENTS %h %0d pairs after MEASURE done, loss not declared", what, after_wait, LOSS_WAIT_PAIRS));
 +    endtask
 +
 +    // Stopped first, so that no later loss can set the bit again.
@@ -138,7 +210,7 @@ index a36053b..42095b1 100644
      // CARRIER PHASE AND FREQUENCY
      task carrier_restart(input real phase, input real frequency, input int rotation, input string what);
        set_control(1'b0);
-@@ -2030,12 +2087,16 @@ package oqpsk_host;
+@@ -2030,12 +2159,16 @@ package oqpsk_host;
        plan_rates(1);
        link_up("45 degrees");
        bring_up("45 degrees");
@@ -155,7 +227,11 @@ index a36053b..42095b1 100644
        carrier_restart(100.0, 1000.0, 0, "1 kHz from 100 degrees");
        rotation = -1;
        for (int n = 0; n < 3; n++) begin
-@@ -2051,6 +2112,8 @@ package oqpsk_host;
+@@ -2048,9 +2181,12 @@ package oqpsk_host;
+         // the next store start, and every ring access, an odd number of core cycles later
+         slip_ring_clock();
+       end
++      late_loss_block(50, 30.0, "1 kHz, step late in a block");
  
        carrier_restart(20.0, 20000.0, 0, "20 kHz");
        block_only(1'b1, MODEL_LIMIT, "20 kHz", ok);
@@ -164,7 +240,7 @@ index a36053b..42095b1 100644
      endtask
  
      // OFFSET SKEW
-@@ -2238,6 +2301,7 @@ package oqpsk_host;
+@@ -2238,6 +2374,7 @@ package oqpsk_host;
      endtask
  
      // A lane reset also clears the data path, which ends a running measurement without done.
@@ -172,7 +248,7 @@ index a36053b..42095b1 100644
      // The lane sends markers on the three edges after its reset pin rises, the last of
      // them in the first lane cycle after the reset ends, and they must be dropped.
      task lane_reset(input int lane);
-@@ -2268,7 +2332,7 @@ package oqpsk_host;
+@@ -2268,7 +2405,7 @@ package oqpsk_host;
        reg_read(REG_STATUS, status);
        if (status[19:16] != 4'h0 || status[ST_MEASURE_BUSY] !== 1'b0 || status[ST_MEASURE_DONE] !== 1'b0)
          fail($sformatf("%s: STATUS %h after release", what, status));
@@ -181,7 +257,7 @@ index a36053b..42095b1 100644
        reg_read(REG_SAMPLES, first);
        if (first == second)
          fail($sformatf("%s: SAMPLES did not move after alignment", what));
-@@ -2283,7 +2347,7 @@ package oqpsk_host;
+@@ -2283,7 +2420,7 @@ package oqpsk_host;
        logic [31:0] status;
        logic [31:0] first;
        logic [31:0] second;
@@ -190,7 +266,7 @@ index a36053b..42095b1 100644
        reg_expect(REG_STATUS, 32'h000F_0001, 32'h0000_0001, {what, ": aligned before"});
        @(posedge pins.core_clk);
        lane_glitch_ns[lane] = 3.0;
-@@ -2296,7 +2360,7 @@ package oqpsk_host;
+@@ -2296,7 +2433,7 @@ package oqpsk_host;
          fail($sformatf("%s: STATUS %h, expected alignment dropped and no lane in reset", what, status));
        host_recover(what);
        wait_aligned(20.0, what);
@@ -199,7 +275,7 @@ index a36053b..42095b1 100644
        reg_read(REG_SAMPLES, first);
        reg_read(REG_SAMPLES, second);
        if (second == first)
-@@ -2484,6 +2548,7 @@ package oqpsk_host;
+@@ -2484,6 +2621,7 @@ package oqpsk_host;
        lane_skew = '{0, 2, 1, 3};
        wander_span = 50.0;
        start_telemetry(10.0e6, 1, "resets");
@@ -207,7 +283,7 @@ index a36053b..42095b1 100644
        for (int lane = 0; lane < 4; lane++)
          lane_reset(lane);
        for (int lane = 0; lane < 4; lane++)
-@@ -2525,7 +2590,7 @@ package oqpsk_host;
+@@ -2525,7 +2663,7 @@ package oqpsk_host;
          reg_expect(REG_STATUS, 32'h1 << ST_ALIGNED, 32'h0, {what, ": alignment dropped"});
          host_recover(what);
          wait_aligned(30.0, what);
@@ -216,7 +292,7 @@ index a36053b..42095b1 100644
          capture_check(500, 1'b0, {what, ": after recovery"});
        end
      endtask
-@@ -2819,10 +2884,10 @@ package oqpsk_host;
+@@ -2819,10 +2957,10 @@ package oqpsk_host;
        logic [7:0] status;
        bit hung;
        bit aborted;
@@ -229,7 +305,7 @@ index a36053b..42095b1 100644
        if (hung || aborted || status !== RING_DONE)
          fail($sformatf("%s: clear of EVENTS ended %h (hung %0b)", what, status, hung));
        #(1000.0);
-@@ -2847,6 +2912,8 @@ package oqpsk_host;
+@@ -2847,6 +2985,8 @@ package oqpsk_host;
      localparam int LOCK_SCAN_CYCLES = 16000;
  
      longint run_tick;              // ring tick of the frame that set run
@@ -238,7 +314,7 @@ index a36053b..42095b1 100644
  
      task control_write(input bit run);
        shadow_control = {28'h0, 2'(host_rotation), zigbee_mode, run};
-@@ -2990,6 +3057,109 @@ package oqpsk_host;
+@@ -2990,6 +3130,128 @@ package oqpsk_host;
        lock_trial(lock_expected, status);
        if (status[ST_CARRIER_LOCKED] !== 1'b1)
          fail($sformatf("%s: not locked at the model's instant (%0d cycles)", what, lock_expected));
@@ -302,6 +378,8 @@ index a36053b..42095b1 100644
 +      int offset = 0;
 +      int low = -1;
 +      int high = -1;
++      logic lost_first;
++      logic lost_second;
 +
 +      // reads back to back from before the pair moves until the lock is seen gone
 +      loss_trial_start();
@@ -343,12 +421,29 @@ index a36053b..42095b1 100644
 +      loss_trial_start();
 +      access_at(high + 1, CMD_WRITE, REG_EVENTS, 32'h1 << EV_CARRIER_LOST, events);
 +      lock_lost_expect(1'b0, $sformatf("%s: clear one cycle after the set (%0d cycles)", what, high + 1));
++
++      // On the pair grid of the search, STATUS[2] falls on the edge that performs a read at
++      // high - 1, and the bit reads 1 from the second edge after it. Every trial ends in a loss, so the bit is cleared
++      // before each read of EVENTS.
++      loss_trial_start();
++      reg_write(REG_EVENTS, 32'h1 << EV_CARRIER_LOST);
++      access_at(high, CMD_READ, REG_EVENTS, 32'h0, events);
++      lost_first = events[EV_CARRIER_LOST];
++      loss_trial_start();
++      reg_write(REG_EVENTS, 32'h1 << EV_CARRIER_LOST);
++      access_at(high + 1, CMD_READ, REG_EVENTS, 32'h0, events);
++      lost_second = events[EV_CARRIER_LOST];
++      note($sformatf("%s: EVENTS[10] read %b at %0d cycles and %b at %0d", what, lost_first, high, lost_second, high + 1));
++      if (lost_first !== 1'b0)
++        fail($sformatf("%s: EVENTS[10] set at %0d cycles, on the first edge after the lock fell", what, high));
++      if (lost_second !== 1'b1)
++        fail($sformatf("%s: EVENTS[10] clear at %0d cycles, not set by the second edge after the lock fell", what, high + 1));
 +      source.held_i = -16'sd3;
 +      source.held_q = 16'sd3;
        set_control(1'b0);
      endtask
  
-@@ -3158,6 +3328,7 @@ package oqpsk_host;
+@@ -3158,6 +3420,7 @@ package oqpsk_host;
        held_corner(-8000, 0);
        held_corner(0, 8000);
        lock_instant();
