@@ -4,19 +4,22 @@ Design review
 
 Each row is a fault found by working a concrete case through the
 architecture plan. R1 to R12 were found in the plan as first written, R13 to
-R18 in the plan with those fixes, and R19 to R28 in the plan as changed after
-R13 to R18. R29 to R33 were found in the plan as changed for closure (the
-``core_clk`` trunk, the routed balance, the frozen outline and the placement
-without global-route overflow). R34 to R39 were found in the plan as changed
-for power in release 1.1 (clock gates inside the units, the tree that carries
-them, and the slew limit). R40 to R49 were found in the tree of gate copies
-with leaves on gate taps of their own (run 35). R50 was found in the plan for
-the spare cells of release 1.2, and R51 to R56 in the plan of release 1.2 as a
-whole (spare cells, the revision field of ID, the metal-only ECO and the reset
-and test mode trees). Every fix is in the specification, and no
-target was relaxed. Where a finding is wrong as stated, the row gives the
-reason and the check that covers the case. A unit test not in the repository
-is named as such.
+R18 in the plan with those fixes, and R19 to R28 in the plan as changed
+after R13 to R18. R29 to R33 were found in the plan as changed for closure
+(the ``core_clk`` trunk, the routed balance, the frozen outline and the
+placement without global-route overflow). R34 to R39 were found in the plan
+as changed for power in release 1.1 (clock gates inside the units, the tree
+that carries them, and the slew limit). R40 to R49 were found in the tree of
+gate copies with leaves on gate taps of their own (run 35). R50 was found in
+the plan for the spare cells of release 1.2, and R51 to R56 in the plan of
+release 1.2 as a whole (spare cells, the revision field of ID, the
+metal-only ECO and the reset and test mode trees). R57 is the change of release
+1.2.1 itself, and R58 to R60 were found in its plan, the carrier lock lost
+event made by metal alone on release 1.2's layout (the change, its gates on
+the spares, its clock, reset and scan hookup and its reach). Every fix is in
+the specification, and no target was relaxed. Where a finding is wrong as
+stated, the row gives the reason and the check that covers the case. A unit
+test not in the repository is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -629,3 +632,56 @@ is named as such.
        and the run that made them, and the cell count leaves out taps,
        fill and decap.
      - release 1.2 record
+   * - R57
+     - STATUS[2] shows the carrier lock only at the moment of a read. A host
+       that polls it through the ring between measurement blocks misses a
+       loss that the loop regains before the next read, and keeps a block
+       measured partly without lock.
+     - medium
+     - Release 1.2.1 latches such a loss in EVENTS[10], by metal alone on
+       release 1.2's layout: two spare flops and six spare gates of one
+       cluster, and ID reads 0x0A5B0101. A stop or an alignment loss does
+       not set it.
+     - ``+test=carrier``, ``+test=resets``, ``+test=exact`` and
+       ``+test=registers`` of the ECO's bench, on the RTL and the ECO's
+       netlist (runs 79 and 80)
+   * - R58
+     - The lock detector's averages follow the decisions with a time
+       constant of 256 pairs, so a phase step 112 pairs before the end of a
+       256-symbol block is declared about 177 pairs later, after MEASURE
+       done. A host that reads EVENTS[10] at done keeps the bad block and
+       discards the next one, and a host that stops at done never sees the
+       loss.
+     - medium
+     - The interface specification gives the detection lag and the host's
+       procedure: clear EVENTS[10], start a block only with STATUS[2] at 1,
+       and after done keep ``run`` at 1 for 512 pairs before reading the
+       bit. A block-by-block flag with a hold-off window would need new base
+       layers.
+     - ``+test=carrier`` measures the lag of each lock loss and fails over
+       512 pairs (runs 79 and 80)
+   * - R59
+     - The ECO adds two flops to the core chain of ``scan_in[9]``, which
+       grows from 735 to 737 flops. Patterns and a chain list made for
+       release 1.2 shift that chain two places off and miscompare on
+       ``scan_out[9]``, and the base's placement log no longer gives its
+       length.
+     - medium
+     - The scan check traces each new flop of the spare map to its chain and
+       adds it to that chain's length, and the integration notes give the
+       chain lengths of release 1.2.1 and the new flops' places (chain 9,
+       indices 424 and 425), with a note that patterns must be made again.
+     - ``make metal-eco-checks`` (scan shift over 737 bits on chain 9) and
+       ``make metal-eco-check-faults`` (new flops bypassed, chain over 1,000
+       flops, chain one flop off)
+   * - R60
+     - The ECO stage's list of new flops gave each flop's neighbours at the
+       moment it was added, so ``spare_c23_flop_1`` showed
+       ``u_regs.access_addr[7]`` as its predecessor, which the second
+       insertion changed.
+     - low
+     - The list gives each new flop's neighbours as the finished netlist
+       links them, and the chain positions in the documents come from the
+       scan check's trace.
+     - ``new_flops.txt`` of the release 1.2.1 ECO against the scan check's
+       trace

@@ -279,20 +279,29 @@ Test mode and scan
 ``reset_sync`` passes ``core_rst_n`` straight through, and the lane reset pins
 have no effect. ``scan_en`` opens every clock gate.
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are the
-stitch lines of the placement log of run 25.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths of release
+1.2 are the stitch lines of its placement log. Release 1.2.1 adds its two new
+flops to chain 9 by metal alone, and its scan check traces them there.
 
-=========  ===============  ===========
-Chains     Domain           Flops each
-=========  ===============  ===========
-0 to 3     lanes 0 to 3     212
-4          ring             93
-5 to 14    core             735
-15         core             733
-=========  ===============  ===========
+=========  ===============  ===============  =================
+Chains     Domain           Flops each, 1.2  Flops each, 1.2.1
+=========  ===============  ===============  =================
+0 to 3     lanes 0 to 3     212              212
+4          ring             93               93
+5 to 8     core             735              735
+9          core             735              737
+10 to 14   core             735              735
+15         core             733              733
+=========  ===============  ===============  =================
 
-The chains hold all 9,024 flops, so a full load takes 735 shifts, 36.75 us
-at 50 ns. The RTL ties ``scan_out`` low and the layout stitches the chains.
+In release 1.2.1, ``spare_c23_flop_0`` (``carrier_lock_lost``) is at index
+424 of chain 9, counted from 0 at ``scan_in[9]``, after
+``u_regs.access_addr[7]``, and ``spare_c23_flop_1``
+(``carrier_locked_last``) at index 425, before ``u_regs.access_wdata[14]``.
+The chains hold all 9,026 flops, so a full load takes 737 shifts, 36.85 us at
+50 ns (release 1.2: 9,024 flops and 735 shifts). Patterns and the chain
+list made for release 1.2 do not fit release 1.2.1 and must be made again.
+The RTL ties ``scan_out`` low and the layout stitches the chains.
 
 SRAM models
 ===========
@@ -413,19 +422,22 @@ Inputs
 
 ``make metal-eco`` reads these variables:
 
-==============  =============================================  ====================================
-Variable        Content                                        Default
-==============  =============================================  ====================================
-``ECO_BASE``    finished database of the released layout,      ``build/finish/oqpsk_analyzer.odb``
-                with its DEF beside it
-``ECO_CHANGE``  change script                                  none
-``ECO_BUILD``   build folder of the ECO                        ``build/metal_eco``
-``ECO_SYNTH``   netlist that synthesis makes of the changed    ``build/synth/oqpsk_analyzer.v``
-                RTL, for the sign-off
-``ECO_CHECKS``  sign-off checks to run, all when empty         empty
-==============  =============================================  ====================================
+===============  ===========================================  ===================================
+Variable         Content                                      Default
+===============  ===========================================  ===================================
+``ECO_BASE``     finished database of the released layout,    ``build/finish/oqpsk_analyzer.odb``
+                 with its DEF beside it
+``ECO_CHANGE``   change script                                ``eco/carrier_lock_lost.tcl``
+``ECO_PATCHES``  RTL, bench and model changes, applied to a   ``eco/carrier_lock_lost.diff``
+                 copy of the sources in ``ECO_BUILD/source``
+``ECO_BUILD``    build folder of the ECO                      ``build/metal_eco``
+``ECO_SYNTH``    netlist that synthesis makes of the changed  ``ECO_BUILD/resynth/synth/``
+                 RTL, for the sign-off                        ``oqpsk_analyzer.v``
+``ECO_CHECKS``   sign-off checks to run, all when empty       empty
+===============  ===========================================  ===================================
 
-The change script is Tcl and uses three commands. A function is the cell's
+The defaults give release 1.2.1. The change script is Tcl and uses these
+commands. A function is the cell's
 name without the kit prefix and drive strength (``nand2``, ``a21oi``, and
 ``sdfrtp`` for the spare flops), and a spare is free while all of its outputs
 are open.
@@ -440,6 +452,18 @@ Command                                Effect
                                        to the pins already on its nets, and returns its name
 ``connect_pin INSTANCE PIN NET``       moves one pin onto a net, made if it does not exist, or
                                        leaves the pin open when the name is empty
+``add_flop D_NET Q_NET RESET_LIKE``    puts a new register on the nearest free spare flop, clocked
+                                       from the core clock leaf with the nearest sink (buffers and
+                                       inverters only back to ``core_clk``), reset from the reset
+                                       net of the nearest register matching ``RESET_LIKE``, and
+                                       stitched into the scan chain right after the nearest
+                                       chained flop of that leaf
+``set_site {NET ...}``                 takes every later new cell from the spares nearest the
+                                       centre of the pins on these nets, so a change stays in one
+                                       cluster
+``expect_driver NET INSTANCE``         stops the change unless the base's net is driven by that
+                                       cell, so a script is applied only to the base it was written
+                                       for
 =====================================  ============================================================
 
 A gate that ``change_gate`` replaces stays where it is with its inputs on
@@ -452,11 +476,19 @@ their cluster's tie nets.
 Procedure
 ---------
 
-::
+``make metal-eco-release`` runs the whole ECO from the base's finished
+layout, which make builds first when it is missing, and ``make signoff``
+calls it after the base's own sign-off::
 
-    make metal-eco ECO_CHANGE=FIX.tcl ECO_BUILD=build/metal_eco THREADS=4
-    make metal-eco-checks ECO_BUILD=build/metal_eco
-    make metal-eco-signoff ECO_BUILD=build/metal_eco
+    make metal-eco-source     # ECO_BUILD/source: rtl, tb, spec, design.json, patched
+    make metal-eco-synth      # ECO_SYNTH from the patched RTL
+    make metal-eco            # the change by metal, finish, GDS and views
+    make metal-eco-checks     # the project's layout checks with the spare map
+    make metal-eco-paths      # worst setup and hold paths through every changed net
+    make metal-eco-signoff    # the sign-off of the ECO against the base's DEF
+
+Each step takes ``ECO_CHANGE``, ``ECO_PATCHES`` and ``ECO_BUILD`` as above.
+``make metal-eco-copy-views`` brings the ECO's text views into ``views/``.
 
 The stage takes the wires off every net that gained or lost a pin, the spare
 clusters' tie nets among them, and routes those nets again. It writes the
@@ -488,12 +520,15 @@ main configuration does, and reads the ECO build's DEF and GDS.
   cells in the same places (``base_layers``), the same pin shapes and the
   same outline. Wires and vias may differ.
 - ``equiv`` proves the ECO's netlist equal to ``ECO_SYNTH``, register by
-  register, and ``rtl`` compares it with the RTL of the working tree, so a
-  functional fix must be in the RTL as well.
+  register, and ``rtl`` compares it with the patched RTL in
+  ``ECO_BUILD/source``. The bench, gate-level simulation, coverage and
+  mutants also run on that copy, with its bench.
 - Every other check is that of the release, on the ECO's layout.
 
 A released ECO brings the text views of ``ECO_BUILD/views`` into ``views/``,
-as any new layout does.
+as any new layout does. Those of the base layout, release 1.2, stay in
+``views/release_1_2/``, where the base's own sign-off compares them with a
+rebuild.
 
 Spare map and the project's checks
 ----------------------------------
@@ -551,14 +586,23 @@ follows.
 The constraints select each synchronizer's first stage by name. A first
 stage moved onto a spare loses its crossing bound and its hold exception,
 and the Gray check fails it for want of a bound (run 70), so such a fix
-needs the constraints changed as well. A new flop on a chain would make
-that chain longer than the base's placement log says, so the scan shift
-would fail it. No such ECO was tried.
+needs the constraints changed as well. A new flop (``used ... new``) is
+traced by the scan check from its scan input back to a ``scan_in`` port and
+along that chain to its ``scan_out``, and the chain's length is the base's
+placement log's figure plus one for each new flop on it. The check fails a
+new flop on no chain, a chain that branches or ends early, a length that
+differs from that sum, and a chain over 1,000 flops. The floorplan check gives
+each new flop's chain and index and fails one that is on no chain.
 
-``make metal-eco-check-faults`` makes faulty maps and layouts from an ECO with
-a used spare flop (``eco/spare_trial.tcl``) and from one that moves a Gray
-pointer bit (``tests/eco/gray_bit.tcl`` in ``ECO_GRAY_BUILD``), and each of
-its cases must fail.
+``make metal-eco-check-faults`` makes faulty maps and layouts from an ECO
+build and runs each case that the build's map allows: a used or left gate, a
+replaced flop (``eco/spare_trial.tcl``), and new flops
+(``eco/carrier_lock_lost.tcl``, where the flop after the new ones is put back
+on the net before them, and stitch logs that take the chain over 1,000 flops
+or one flop off). A case that the map cannot give is printed as NOT RUN with
+its reason. The Gray case needs an ECO that moves a Gray pointer bit
+(``tests/eco/gray_bit.tcl`` in ``ECO_GRAY_BUILD``), and each case that runs
+must fail.
 
 Spare cells
 ===========
@@ -595,7 +639,8 @@ By quarter of the core's width from the west edge, the clusters hold 198,
 Revision field
 ==============
 
-ID reads 0x0A5B0100 in release 1.2, as in release 1.1. Its bits [7:0], the
+ID reads 0x0A5B0100 in releases 1.1 and 1.2, and 0x0A5B0101 in release
+1.2.1, metal revision 1. Its bits [7:0], the
 metal revision, come from the cells ``u_regs.g_revision[0].u_tie`` to
 ``u_regs.g_revision[7].u_tie``, one ``conb_1`` a bit, whose ``LO`` or ``HI``
 output drives the bit. A metal revision moves a bit's net from one output to
@@ -614,8 +659,67 @@ clocks, electrical, drc, lvs and antenna with the base's setup and hold.
 Judged against the unchanged RTL, the same layout fails equiv and rtl (run
 65).
 
-Changes since release 1.1
-=========================
+Changes in release 1.2.1, against release 1.2
+=============================================
+
+Release 1.2.1 is release 1.2's layout changed in metal alone by ``make
+metal-eco-release`` (``eco/carrier_lock_lost.tcl`` on the layout that make
+builds from ``rtl/`` and the flow). The specification's section on release
+1.2.1 gives the function and the gates.
+
+* EVENTS[10] is new: carrier lock lost, write 1 to clear (interface
+  specification). ID reads ``0x0A5B0101``: revision bit 0 moved from its tie
+  cell's ``LO`` output to ``HI``. No other register or port changes.
+* Every cell keeps its master, place and orientation, and the pins and the
+  outline are release 1.2's (the sign-off's frozen check: 0 cells added,
+  removed, resized or moved, 22 nets routed again). The changed wiring lies
+  on li1 and met1 to met4 with their contacts and vias. met5, via4 and every
+  base layer are unchanged.
+* The LEF and the pin order equal release 1.2's byte for byte. The timing
+  models and the constraints differ only in the clock arrivals: ``ring_clk``
+  is 0.4 ps later and ``core_clk`` 0.1 ps, from wires routed again beside the
+  register file. The clock latencies in the table above stand, with
+  ``ring_clk`` at 1.738 to 1.934 ns (skew 0.196 ns) at the slow corner and
+  0.620 to 0.693 ns (0.073 ns) at the fast one.
+* Power on the workload is 104.04 mW (run 79; release 1.2: 104.03 mW), and the drop is
+  0.65% on VPWR and 0.45% on VGND, as in release 1.2.
+* Scan chain 9 holds 737 flops (Test mode and scan), so patterns must be made
+  again.
+
+Spares used and left
+--------------------
+
+The change took eight cells of cluster 23, at (2063, 813) um beside the
+register file: both flops, both inverters, one ``nand2``, one ``nor2``, the
+``a22oi`` and the ``a21oi``. Its ``fa``, ``mux2``, ``xor2``, ``xnor2``,
+``o21ai``, ``buf``, second ``nand2`` and second ``nor2`` are free. Every
+register is still within 250 um of a cluster with a free flop and eight free
+gates (226.4 um at worst, ``u_regs.cfg[122]`` to cluster 25). These are the
+``make check-spares`` figures on the ECO build.
+
+=========  ========  =====  ====
+Function   Cell      Total  Free
+=========  ========  =====  ====
+flop       sdfrtp_1  138    136
+fa         fa_1      69     69
+mux2       mux2_1    69     69
+xor2       xor2_1    69     69
+xnor2      xnor2_1   69     69
+a22oi      a22oi_1   69     68
+a21oi      a21oi_1   69     68
+o21ai      o21ai_1   69     69
+buf        buf_2     69     69
+nand2      nand2_1   138    137
+nor2       nor2_1    138    137
+inv        inv_2     138    136
+=========  ========  =====  ====
+
+By quarter of the core's width from the west edge, 176, 344, 368 and 208
+spares besides the ties are free (x = 10 to 1,328, 1,328 to 2,645, 2,645 to
+3,962 and 3,962 to 5,280 um). Cluster 23 lies in the second quarter.
+
+Changes in release 1.2, against release 1.1
+===========================================
 
 * The outline, the pins, the SRAM placement and the supply straps are
   release 1.1's. The LEF differs from release 1.1's only in its obstructions
@@ -651,9 +755,13 @@ checkout of 7aa32da), each with the release bars as well. These items
 stand.
 
 * A metal-only fix is judged by the ECO's own sign-off and by ``make
-  metal-eco-checks``. A synchronizer's first stage moved onto a spare and a
-  new flop on a chain are not covered (see Spare map and the project's
-  checks).
+  metal-eco-checks``. A synchronizer's first stage moved onto a spare is not
+  covered, because the constraints select it by name (see Spare map and the
+  project's checks). The clock and reset checks count a left flop, whose
+  outputs are open, as a clock sink.
+* The ECO stage takes a change script written by hand, and equiv and rtl
+  prove it against the changed RTL. A patch derived from the changed RTL's
+  netlist is not made.
 * Every figure that rests on an SRAM view (timing through the SRAMs, SRAM
   power in the drop and power figures) is an estimate, because the kit has
   typical SRAM views only.

@@ -167,7 +167,7 @@ by the same access.
 ======  ==========  ======  ==============  ======================================================
 Addr    Name        Access  Reset           Fields
 ======  ==========  ======  ==============  ======================================================
-0x00    ID          RO      ``0x0A5B0100``  [31:16] device, [15:8] base release, [7:0] metal revision
+0x00    ID          RO      ``0x0A5B0101``  [31:16] device, [15:8] base release, [7:0] metal revision
 0x01    CONTROL     RW      ``0x00000000``  [0] run, [1] standard (1 = 802.15.4, 0 = telemetry),
                                             [3:2] rotation in quarter turns, [8] realign
                                             (self-clearing)
@@ -177,7 +177,8 @@ Addr    Name        Access  Reset           Fields
                                             [9] measure done, [10] store busy, [11] store done,
                                             [12] readout busy, [19:16] lanes in reset
 0x03    EVENTS      R/W1C   ``0x00000000``  [0] realign needed, [7:4] lane fault per lane,
-                                            [8] sample flagged invalid, [9] result record dropped
+                                            [8] sample flagged invalid, [9] result record dropped,
+                                            [10] carrier lock lost (release 1.2.1)
 0x04    CIC         RW      ``0x00000001``  [4:0] decimation, [12:8] shift
 0x05    TIMING      RW      ``0x00A44000``  [15:0] step in Q2.14, [19:16] kp shift, [23:20] ki shift
 0x06    CARRIER     RW      ``0x00000083``  [3:0] kp shift, [7:4] ki shift
@@ -206,7 +207,8 @@ Fields
   its own (``u_regs.g_revision[0..7].u_tie``, ``sky130_fd_sc_hd__conb_1``),
   which a metal-only change moves between its LO and HI outputs. A metal
   revision changes these eight bits alone. ID[31:8] change only with new base
-  layers. Release 1.2 reads ``0x0A5B0100``, as release 1.1 does.
+  layers. Releases 1.1 and 1.2 read ``0x0A5B0100``. Release 1.2.1, metal
+  revision 1 on the base layers of release 1.2, reads ``0x0A5B0101``.
 * ``run`` at 0 holds the CIC, matched filter, timing, carrier loop,
   despreader and measurement clear, and so does a block that is not aligned.
   Capture takes raw samples from the deskew whatever ``run`` is. SAMPLES
@@ -214,6 +216,25 @@ Fields
 * ``carrier locked`` follows the lock rule of the specification (section
   Carrier loop), pair by pair. It changes in the fifth core cycle after the
   one in which the pair that decides it leaves the carrier loop.
+* ``carrier lock lost`` (EVENTS[10], from release 1.2.1) is set when
+  ``carrier locked`` falls while ``run`` is 1 and the block is aligned, that
+  is, when the carrier loop loses lock on live data. If STATUS[2] falls on core
+  edge k, EVENTS[10] reads 1 from edge k+1. A stop (``run`` to 0) or a loss of
+  alignment clears the carrier loop two core cycles later, when ``run`` and
+  ``aligned`` already read 0, so neither sets the bit: EVENTS[0] and STATUS
+  report those. Release 1.2 and earlier read 0 in this bit.
+* The lock detector declares a loss only when its averages, which follow
+  the decisions with a time constant of 256 pairs, leave the lock window.
+  A disturbance therefore sets EVENTS[10] tens to hundreds of pairs after it
+  begins (two pairs per symbol, 20 pairs per us at 10 Msym/s). A 30 degree
+  phase step at 10 Msym/s is declared 240 to 320 pairs later. A loss
+  declared after ``run`` has gone to 0 is never flagged. To judge a
+  measurement block, the host clears EVENTS[10], starts the block only once
+  STATUS[2] reads 1, and after MEASURE done keeps ``run`` at 1 for 512 more
+  pairs before it reads EVENTS[10]. A loss that begins in those 512 pairs
+  also sets the bit, so a good block may be discarded. A disturbance that
+  only just leaves the window can take longer than 512 pairs to be
+  declared, and is then missed.
 * ``rotation`` adds r quarter turns to the carrier phase theta, where the
   derotator gives (I + jQ) exp(-j theta). The despreader's correction, read in
   STATUS[5:4], adds to it and is cleared with the data path. An odd change of
