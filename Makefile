@@ -178,7 +178,7 @@ ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_STAGE_DIR := $(ECO_BUILD)/metal_eco
 ECO_SOURCE_FILES := design.json $(RTL) $(wildcard tb/*.sv) doc/spec.rst
 
-.PHONY: metal-eco metal-eco-source metal-eco-synth metal-eco-signoff metal-eco-release metal-eco-paths
+.PHONY: metal-eco metal-eco-source metal-eco-synth metal-eco-signoff metal-eco-release metal-eco-paths metal-eco-picture
 
 # The copy holds what the sign-off reads of the design: RTL, bench, model and specification, with
 # design.json pointing into the copy.
@@ -236,6 +236,16 @@ metal-eco-paths: $(MACRO_LEFS) $(MACRO_LIBS)
 	  done; \
 	done; \
 	exit $$failed
+
+# The used spares of the ECO (red), the free ones (blue) and the wires of every changed net by layer
+# (li1 grey, met1 blue, met2 green, met3 orange, met4 purple), around the used spares.
+metal-eco-picture: $(MACRO_LEFS)
+	@mkdir -p $(ECO_BUILD)/picture
+	PICTURE_DEF=$(ECO_BUILD)/finish/$(DESIGN).def PICTURE_LEFS="$(CELL_LEF) $(MACRO_LEFS)" \
+	  PICTURE_NETS=$(ECO_STAGE_DIR)/changed.txt PICTURE_MAP=$(ECO_STAGE_DIR)/spares_used.txt \
+	  PICTURE_PNG=$(ECO_BUILD)/picture/$(DESIGN)_eco.png QT_QPA_PLATFORM=offscreen \
+	  $(PYTHON_EXE) flow/eco_picture.py > $(ECO_BUILD)/picture/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/picture/eco.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/picture/eco.log
 
 # The whole ECO from the base's finished layout: sources, synthesis of the changed RTL, the change
 # by metal, the project's own checks with the spare map, the paths that the change touched, and the
