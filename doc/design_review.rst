@@ -589,8 +589,9 @@ test not in the repository is named as such.
        measures reach over free spares, and the Gray check follows a moved
        flop. Without a map every check runs as before. A synchronizer's
        first stage on a spare has no crossing bound, because the constraints
-       select it by name, and the Gray check fails it (run 70). A new flop on
-       a chain is not handled. Closed for moved flops and gates.
+       select it by name, and the Gray check fails it (run 70). Closed for
+       moved flops and gates, and, since release 1.2.1, for a new flop on a
+       chain (R59, run 77).
      - ``make metal-eco-checks`` on runs 67 to 70, ``make
        metal-eco-check-faults`` (12 cases, run 71), own checks and their
        faults without a map on run 59's layout (run 72)

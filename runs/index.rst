@@ -14,7 +14,9 @@ the floorplan fixes the die at 5290.40 x 1058.08 um (5.000:1, 5.598 mm2) around 
 1036.32 um, at a starting utilization of 44.98% (46.2% on the placed layout). Runs 2 to 18 all
 build this RTL, and so do the later runs up to 27. From run 29 on the RTL has the clock gates of
 release 1.1, whose reason is the power report of run 27 and which ``make equivalence-release``
-proves equal to the frozen RTL register by register.
+proves equal to the frozen RTL register by register. Runs 75 to 81 judge release 1.2.1, the
+layout of release 1.2 changed in metal alone, against a copy of the RTL with
+``eco/carrier_lock_lost.diff`` applied.
 
 .. list-table::
    :header-rows: 1
@@ -844,3 +846,91 @@ proves equal to the frozen RTL register by register.
      - n/a
      - n/a
      - r056_release_1_2_survivors.rst
+   * - 75
+     - 8acce49
+     - metal-only ECO of release 1.2.1 on run 63's layout, 8 spares, 22 nets, 0 router violations
+     - +0.718 (sign-off)
+     - n/a
+     - +0.142 (sign-off)
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r075_release_1_2_1.rst
+   * - 76
+     - 8acce49 (trial RTL copy)
+     - ECO sign-off frozen, equiv, rtl, slack, electrical and clocks against the changed RTL, 6 of 6
+     - +0.718
+     - n/a
+     - +0.142
+     - n/a
+     - n/a
+     - 54,626
+     - 0.621
+     - r075_release_1_2_1.rst
+   * - 77
+     - ef3fa2b
+     - own layout checks on run 75's layout with the spare map, 6 of 6; ECO paths; check faults
+     - n/a
+     - n/a
+     - +0.275 (ECO paths)
+     - n/a
+     - n/a
+     - 54,626
+     - 0.621
+     - r075_release_1_2_1.rst
+   * - 78
+     - baccc30
+     - ECO sign-off with --record, layout and timing checks 20 passed, power and IR need the patch's bench
+     - +0.718
+     - n/a
+     - +0.142
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r075_release_1_2_1.rst
+   * - 79
+     - dba178d
+     - ECO bench and power with --record, 104.04 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r075_release_1_2_1.rst
+   * - 80
+     - d8dfaa8
+     - make signoff from a clean checkout: release 1.2 rebuilt and signed off, then the ECO and its sign-off
+     - +0.718
+     - n/a
+     - +0.142
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r075_release_1_2_1.rst
+   * - 81
+     - d8dfaa8
+     - signoff run --release with the ECO's configuration on run 80's build
+     - +0.718
+     - n/a
+     - +0.142
+     - n/a
+     - 0
+     - 54,626
+     - 0.621
+     - r075_release_1_2_1.rst
+   * - 82
+     - CI_COMMIT
+     - CI from a clean clone with an empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r075_release_1_2_1.rst
