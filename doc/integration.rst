@@ -750,9 +750,10 @@ Open items
 ==========
 
 Release 1.0's sign-off of run 25 gave SIGNOFF PASS, and so did release
-1.1's of run 51 and release 1.2's of run 63 (``make signoff`` from a clean
-checkout of 7aa32da), each with the release bars as well. These items
-stand.
+1.1's of run 51, release 1.2's of run 63 (``make signoff`` from a clean
+checkout of 7aa32da) and release 1.2.1's of run 80 (``make signoff`` from a
+clean checkout of d8dfaa8, the base and the ECO), each with the release bars
+as well. These items stand.
 
 * A metal-only fix is judged by the ECO's own sign-off and by ``make
   metal-eco-checks``. A synchronizer's first stage moved onto a spare is not

@@ -924,7 +924,7 @@ layout of release 1.2 changed in metal alone, against a copy of the RTL with
      - 0.621
      - r075_release_1_2_1.rst
    * - 82
-     - CI_COMMIT
+     - 1d6934f
      - CI from a clean clone with an empty HOME
      - n/a
      - n/a

@@ -202,12 +202,23 @@ or net that the ECO changed. The worst paths through those nets are run 77's
 Run 81: the release bars
 ------------------------
 
-RUN81
+``signoff run signoff/oqpsk_analyzer_eco.toml --release -j 12`` on run 80's
+build, in the same environment, 45.8 minutes::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 1817 s
+    PASS  gatesim      24 of 24 items passed, 1872 s
+    PASS  drc          3 of 3 items passed, 2737 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS oqpsk_analyzer_eco: 32 passed; not applicable: levels, faults
 
 Run 82: CI
 ----------
 
-RUN82
+``env -i PATH=$PATH HOME= bash .ci/run`` on a clean clone of 1d6934f, the
+commit that records run 80, gave ``ci: 7 passed, 0 failed`` in about 18
+minutes. The ECO is not part of CI, which builds through global placement.
 
 Not done
 --------
