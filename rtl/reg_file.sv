@@ -244,6 +244,21 @@ module reg_file #(
       event_flags <= (event_flags & ~events_clear) | events;
   end
 
+  // CARRIER LOCK LOSS
+  logic carrier_locked_last;
+  logic carrier_lock_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_locked_last <= 1'b0;
+      carrier_lock_lost <= 1'b0;
+    end else begin
+      carrier_locked_last <= stat.carrier_locked;
+      carrier_lock_lost <= (carrier_lock_lost & ~(events_clear_write & access_wdata[10]))
+                         | (carrier_locked_last & ~stat.carrier_locked & cfg.run & stat.aligned);
+    end
+  end
+
   // METAL REVISION
   // Each bit of the identity's low byte comes from a tie cell of its own. A metal-only change
   // moves a bit between the cell's LO and HI outputs, so the revision can change without new
@@ -291,6 +306,7 @@ module reg_file #(
         read_value[7:4] = event_flags.lane_fault;
         read_value[8] = event_flags.sample_flagged;
         read_value[9] = event_flags.record_dropped;
+        read_value[10] = carrier_lock_lost;
       end
       REG_CIC: begin
         read_value[4:0] = cfg.cic_decimation;

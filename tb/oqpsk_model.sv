@@ -26,7 +26,7 @@ package oqpsk_model;
   localparam logic [7:0] REG_OCCUPANCY2 = 8'h12;
   localparam logic [7:0] REG_LANE_DELAY = 8'h13;
 
-  localparam logic [31:0] ID_VALUE = 32'h0A5B_0100;
+  localparam logic [31:0] ID_VALUE = 32'h0A5B_0101;
 
   // STATUS BITS
   localparam int ST_ALIGNED        = 0;
@@ -45,6 +45,8 @@ package oqpsk_model;
   localparam int EV_REALIGN = 0;
   localparam int EV_FLAGGED = 8;
   localparam int EV_DROPPED = 9;
+  localparam int EV_CARRIER_LOST = 10;
+  localparam logic [31:0] EVENTS_LISTED = 32'h0000_07F1;
 
   // RING FRAMES
   localparam int FRAME_BYTES = 7;
