@@ -107,7 +107,8 @@ set_max_delay 8.0 -ignore_clock_latency -from $held_request -to [get_clocks core
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 
 # Read data and status stand still from before the acknowledge rises until the request falls, and
-# the ring node takes them only once the synchronized acknowledge is high.
+# the ring node takes them only once the synchronized acknowledge is high. They have no reset, so a
+# core reset cannot change them while they are taken.
 set held_answer [get_cells {u_regs.ack_rdata* u_regs.ack_status*}]
 set_max_delay 8.0 -ignore_clock_latency -from $held_answer -to [get_clocks ring_clk]
 # The answer is held while it is taken, so hold across the crossing means nothing.

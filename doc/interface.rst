@@ -542,7 +542,9 @@ Requests that meet
    * - Frame for this node while the previous handshake is still finishing
      - passed on with status ``8'h02``, nothing done
    * - Ring access meeting a core reset
-     - ends ``8'h02``, registers at reset values afterwards
+     - ends ``8'h02``, registers at reset values afterwards. An access that
+       the core performed before the reset may instead end with its own
+       answer (``8'h01`` with its read data, or ``8'h03``).
    * - Ring access meeting a ring reset
      - the frame is lost. A write may or may not have been performed, the
        order is free, so the host reads the register back.

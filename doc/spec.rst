@@ -672,7 +672,11 @@ logic behind them would see a false change.
   own answer arrives, so both sides return to idle together.
 * ``req_write``, ``req_addr`` and ``req_wdata`` have no reset. A reset value
   appearing on them while the core takes them would become an access that the
-  master never sent.
+  master never sent. The answer fields ``ack_status`` and ``ack_rdata`` have
+  no reset for the same reason in the other direction: a core reset reaching
+  their flops at different times while the node takes them would hand it a
+  done status with part of the data cleared. ``ack`` keeps its reset, and the
+  node reads the fields only behind it.
 * A ring-domain flop (``u_ring.core_reset_event``) is set asynchronously by
   ``core_rst_n`` low, so a reset shorter than a ring cycle is still seen. It
   is cleared only when its own synchronized copy and the synchronized core

@@ -78,8 +78,6 @@ module reg_file #(
     if (!rst_n) begin
       core_ready <= 1'b0;
       ack <= 1'b0;
-      ack_status <= 8'd0;
-      ack_rdata <= 32'd0;
       access_pending <= 1'b0;
       access_write <= 1'b0;
       access_addr <= 8'd0;
@@ -93,7 +91,6 @@ module reg_file #(
         access_pending <= 1'b0;
       end else if (refuse) begin
         ack <= 1'b1;
-        ack_status <= RING_NOT_ACCEPTED;
       end else if (take) begin
         access_pending <= 1'b1;
         access_write <= req_write;
@@ -102,11 +99,21 @@ module reg_file #(
       end else if (perform) begin
         access_pending <= 1'b0;
         ack <= 1'b1;
-        ack_status <= known ? RING_DONE : RING_BAD_ADDRESS;
-        ack_rdata <= read_value;
       end else if (ack && !req_seen) begin
         ack <= 1'b0;
       end
+    end
+  end
+
+  // ANSWER FIELDS
+  // No reset: the ring node takes these only behind ack, and a core reset arriving while it takes
+  // them would clear the flops at different times and hand it a mixed answer.
+  always_ff @(posedge clk) begin
+    if (!ring_in_reset && refuse) begin
+      ack_status <= RING_NOT_ACCEPTED;
+    end else if (!ring_in_reset && !refuse && !take && perform) begin
+      ack_status <= known ? RING_DONE : RING_BAD_ADDRESS;
+      ack_rdata <= read_value;
     end
   end
 

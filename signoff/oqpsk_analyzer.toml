@@ -90,7 +90,7 @@ reason = "in test mode the core reset pin clears every domain directly, past the
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane*.buffer*", "u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata", "u_regs.ack_rdata", "u_regs.ack_status"]
-reason = "buffer words read behind the synchronized write pointer, and request and answer fields held while the synchronized handshake level takes them"
+reason = "buffer words read behind the synchronized write pointer, and request and answer fields, which have no reset, held while the synchronized handshake level takes them"
 
 [[crossing]]
 scheme = "static"
