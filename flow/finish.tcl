@@ -70,9 +70,9 @@ foreach {scene mode} $scenes {
 }
 
 # SRAM ADDRESS AND MASK PINS
-# The constraints cannot give a pin a limit of its own, so the sign-off holds these pins to the
-# design's 1.5 ns. The layout holds them to the Liberty copy's figure, and this stage stops where the
-# extracted wires leave one over it.
+# The constraints cannot give a pin a limit of its own, so the limit comes from the Liberty copies,
+# which the layout and the sign-off both read. This stage stops where the extracted wires leave one of
+# these pins over it.
 set sram_limit $::env(SRAM_PIN_SLEW)
 set sram_worst 0.0
 set sram_worst_pin ""
