@@ -167,7 +167,7 @@ by the same access.
 ======  ==========  ======  ==============  ======================================================
 Addr    Name        Access  Reset           Fields
 ======  ==========  ======  ==============  ======================================================
-0x00    ID          RO      ``0x0A5B0101``  [31:16] device, [15:8] base release, [7:0] metal revision
+0x00    ID          RO      ``0x0A5B0200``  [31:16] device, [15:8] base release, [7:0] metal revision
 0x01    CONTROL     RW      ``0x00000000``  [0] run, [1] standard (1 = 802.15.4, 0 = telemetry),
                                             [3:2] rotation in quarter turns, [8] realign
                                             (self-clearing)
@@ -207,8 +207,9 @@ Fields
   its own (``u_regs.g_revision[0..7].u_tie``, ``sky130_fd_sc_hd__conb_1``),
   which a metal-only change moves between its LO and HI outputs. A metal
   revision changes these eight bits alone. ID[31:8] change only with new base
-  layers. Releases 1.1 and 1.2 read ``0x0A5B0100``. Release 1.2.1, metal
-  revision 1 on the base layers of release 1.2, reads ``0x0A5B0101``.
+  layers. Releases 1.1 and 1.2 read ``0x0A5B0100``, release 1.2.1 (metal
+  revision 1 on the base layers of release 1.2) ``0x0A5B0101``, and release
+  1.3, on base layers of its own, ``0x0A5B0200``.
 * ``run`` at 0 holds the CIC, matched filter, timing, carrier loop,
   despreader and measurement clear, and so does a block that is not aligned.
   Capture takes raw samples from the deskew whatever ``run`` is. SAMPLES

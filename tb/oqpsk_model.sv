@@ -26,7 +26,7 @@ package oqpsk_model;
   localparam logic [7:0] REG_OCCUPANCY2 = 8'h12;
   localparam logic [7:0] REG_LANE_DELAY = 8'h13;
 
-  localparam logic [31:0] ID_VALUE = 32'h0A5B_0101;
+  localparam logic [31:0] ID_VALUE = 32'h0A5B_0200;
 
   // STATUS BITS
   localparam int ST_ALIGNED        = 0;
