@@ -164,11 +164,12 @@ $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/gds.py $(MACRO_LEFS)
 # A change script applied to a finished database by metal alone, in a build folder of its own, where
 # the finish stage, the GDS and the views follow. The base's DEF stands beside its database, and the
 # sign-off compares the result with it. The RTL and bench changes are patches that apply to a copy
-# of the sources in the ECO folder, and ECO_SYNTH is that copy's netlist. The defaults give release
-# 1.2.1: EVENTS[10] and metal revision 1 on the layout of release 1.2.
+# of the sources in the ECO folder, and ECO_SYNTH is that copy's netlist. ECO_CHANGE names the change
+# script and ECO_PATCHES the patches. The scripts and patches in eco/ belong to earlier releases'
+# layouts and run at the commits that the README gives.
 ECO_BASE ?= $(BUILD)/finish/$(DESIGN).odb
-ECO_CHANGE ?= eco/carrier_lock_lost.tcl
-ECO_PATCHES ?= eco/carrier_lock_lost.diff
+ECO_CHANGE ?=
+ECO_PATCHES ?=
 ECO_BUILD ?= $(BUILD)/metal_eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_RESYNTH := $(ECO_BUILD)/resynth

@@ -43,14 +43,12 @@ signoff-early:
 	@test -s $(PLACED_DEF) || { echo "signoff-early: no placed layout at $(PLACED_DEF)"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
-# The project's own checks run on the final layout after the command, whatever its verdict. The
-# metal-only ECO of the latest release follows on that layout, with its own checks and sign-off.
+# The project's own checks run on the final layout after the command, whatever its verdict.
 signoff: finish views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(FINAL_NETLIST) TIMING_DB=$(final_timing_db) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory metal-eco-release || status=1; \
 	exit $$status
 
 # FLOORPLAN
