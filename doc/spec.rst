@@ -1326,19 +1326,14 @@ Spare outputs                                   open
 Spare flop clock and reset                      tied low
 ==============================================  =========================
 
-Release 1.2.1: carrier lock lost
-================================
+Carrier lock lost
+=================
 
 A measurement block is only good if the carrier loop held lock for the
 whole of it. STATUS[2] shows the lock now, and a host that polls it through
-the ring can miss a loss that is regained between two reads. Release 1.2.1
-therefore latches a loss in EVENTS[10], which the host reads and clears with
-the other events after each block. It is a metal-only change of release
-1.2: the base layers, pins, outline, SRAMs and straps are release 1.2's, and
-ID reads ``0x0A5B0101`` (metal revision 1).
-
-Function
---------
+the ring can miss a loss that is regained between two reads. EVENTS[10]
+therefore latches a loss, and the host reads and clears it with the other
+events after each block.
 
 EVENTS[10] is set when ``carrier locked`` falls while ``run`` is 1 and the
 block is aligned. Two registers of the register file, on the free-running
@@ -1357,42 +1352,6 @@ alignment sets the data path clear register one edge later, and that clears
 read 0. Neither sets the bit, since EVENTS[0] and STATUS report them. A
 stop and a restart within one core cycle cannot happen, because each takes
 a ring write.
-
-Implementation on spares
-------------------------
-
-The change takes one spare cluster whole, cluster 23 at (2063, 813) um,
-beside the register file. The cells were mapped by hand from the RTL onto
-the spare functions, and the nets that they read were found in release
-1.2's netlist by their drivers, which the change script checks before it
-changes anything.
-
-=====================  ==========  =============================================
-Spare                  Function    Connection
-=====================  ==========  =============================================
-``spare_c23_flop_1``   ``sdfrtp``  ``carrier_locked_last``, D from the carrier
-                                   lock net at the register file
-``spare_c23_flop_0``   ``sdfrtp``  ``carrier_lock_lost``
-``spare_c23_nor2_0``   ``nor2``    ~(~(run & aligned) | carrier locked), from the
-                                   data path clear register's next state
-``spare_c23_nand2_1``  ``nand2``   ~(clearing write & wdata[10])
-``spare_c23_a22oi_0``  ``a22oi``   inverted next state of ``carrier_lock_lost``
-``spare_c23_inv_0``    ``inv``     next state of ``carrier_lock_lost``
-``spare_c23_a21oi_0``  ``a21oi``   ~(EVENTS selected & lost | release 1.2's read
-                                   bit 10)
-``spare_c23_inv_1``    ``inv``     read bit 10, into the read data register's
-                                   load multiplexer in place of release 1.2's
-=====================  ==========  =============================================
-
-Each new flop takes its clock from the core clock leaf with the nearest
-sink, among the leaves that reach ``core_clk`` through buffers and inverters
-alone, so that no clock gate or test multiplexer stands in between. Its
-reset is the reset net of the nearest register of the register file, and
-it joins the scan chain of the nearest chained flop on the same leaf, right
-after that flop, so the new shift paths see the skew of one leaf. Every
-spare drives a net within its own cluster (at most 102 um of wire), so no
-``buf_2`` spare is needed on a long net. The longer nets of the change are
-release 1.2's, driven by their own cells.
 
 Size
 ====
