@@ -265,9 +265,8 @@ Fields
   expected ranges.
 * LANE_DELAY holds the delays of the last lock. It is 0 after a core reset
   and is not cleared when alignment drops.
-* Capture done stays set until the next arm and store done until the next
-  start. Measure done falls at the next start and also when the readout next
-  sends any record, because the measurement unit's clock runs then.
+* Capture done stays set until the next arm, and store done and measure
+  done until the next start.
 
 Units started by the host
 =========================
@@ -287,15 +286,17 @@ Capture
   edge.
 
 Measurement
-  Start clears the sums, takes the symbol count and sets ``busy``. After 8
-  decisions the sums take the next pair with label 0 and 2 x symbols pairs in
-  all, so each rail gets exactly that many on-time samples, and then ``done``
-  rises. A count of 0 ends at once with every sum 0. A data-path clear
-  (``run`` 0 or the block not aligned) ends a measurement in progress with
-  its sums cleared and ``done`` low. Finished sums and ``done`` are kept
-  through a data-path clear, so they can be read after ``run`` is taken
-  low. A start while ``run`` is 0 or the block is not aligned clears the
-  sums, and the measurement ends in the next cycle with ``done`` low.
+  Start clears the sums, takes the symbol count and sets ``busy``. The sums
+  begin with the first label-0 pair among the fifth and sixth pairs that leave
+  the carrier loop after the start, the start cycle included, and take 2 x
+  symbols pairs in all, so each rail gets exactly that many on-time samples,
+  and then ``done`` rises. A count of 0 takes no pair and sets ``done`` in the
+  tenth core cycle after the start, with every sum 0. A data-path clear
+  (``run`` 0 or the block not aligned) ends a measurement in progress with its
+  sums cleared and ``done`` low. Finished sums and ``done`` are kept through a
+  data-path clear, so they can be read after ``run`` is taken low. A start
+  while ``run`` is 0 or the block is not aligned clears the sums, and the
+  measurement ends in the next cycle with ``done`` low.
 
 Symbol store
   Start sets ``busy``. The store takes the 512 symbols that begin with the

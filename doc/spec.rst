@@ -367,12 +367,8 @@ A pair enters the sums once the decision three pairs after it has arrived.
 Each sum is held in 18 to 48 bits, which is enough for 65,535 symbols, and is
 read sign-extended to 64 bits.
 
-The data path clear reaches the measurement unit only while its clock runs,
-which is during a start, a measurement and any readout. Note that a clear
-then ends a running measurement without ``done`` and sets every sum to 0, so
-the host reads the sums record while ``run`` is 1 and the block is aligned.
-Once the unit is idle its ``done`` is held only by the closed clock gate, so
-the next readout of any record clears it.
+A data path clear ends only a measurement in progress, with its sums at 0,
+and keeps the sums and ``done`` of a finished measurement.
 
 The host solves each rail X from its own bank, with N the number of symbols
 (half of sum 0) and T the rail symbol period.
