@@ -353,8 +353,8 @@ test not in the repository is named as such.
      - None for the ties, which the floorplan places as fixed cells in the
        channels before placement, where soft blockages do not reach. The
        0.04 ns address and mask limit is one that no cell of the kit meets.
-       The constraints hold those pins to 0.75 ns, and the sign-off lists them
-       as macro pin exceptions.
+       The Liberty copies that the layout and the sign-off read hold those
+       pins to 0.75 ns.
      - sign-off electrical check, floorplan check
    * - R33
      - In ``shift`` the lane flops land near 2.87 ns, over the 3.0 ns lane

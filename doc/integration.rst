@@ -215,8 +215,9 @@ the register nearest the mean arrival. On the chip side a budget therefore
 starts at the pin's clock edge plus the block's mean latency from the table
 above (about 2.97 ns for ``core_clk`` and 1.15 to 1.48 ns for the lane clocks
 at the slow corner in run 57). Every minimum delay is 0. Inputs are driven by
-sky130_fd_sc_hd__buf_4, outputs load 10 fF, and no transition may exceed
-0.75 ns.
+sky130_fd_sc_hd__buf_4 and outputs load 10 fF. The constraints of both modes
+and the kit's cells hold every transition to 1.5 ns, and the SRAM address and
+mask pins are held to 0.75 ns (see SRAM models).
 
 =========================================  ==============  ========  ======  =======
 Ports                                      Clock           Mode      Input   Output
@@ -315,10 +316,11 @@ ways.
   Every path through an SRAM, in the block's sign-off and in the delivered
   timing models, is an estimate. The SDC gives the SRAMs twice the cells'
   derate, 10% early and late.
-* The Liberty copy drops the 0.04 ns transition limit on the address and mask
-  pins, which no cell of the kit meets and at which the setup and hold tables
-  stop. Those pins are held to the block's 0.75 ns instead, and the sign-off
-  lists them as a macro pin exception.
+* The Liberty copy raises the transition limit on the address and mask pins
+  from 0.04 ns, which no cell of the kit meets and at which the setup and
+  hold tables stop, to 0.75 ns. The layout and the sign-off both read the
+  copy, so both hold those pins to 0.75 ns. The constraints cannot, because
+  the timer takes no slew limit on a pin from an SDC.
 * The LEF copy gives every SRAM input pin an antenna gate area of 0.06 um2,
   where the kit's LEF gives none. Its basis is stated under SRAM views
   below.
@@ -326,15 +328,10 @@ ways.
 SRAM views
 ==========
 
-The layout and the sign-off read run-time copies of the kit's SRAM views,
-which the Makefile makes from the kit's files with two changes.
-
-- The Liberty loses the 0.04 ns transition limit on the address and mask
-  pins, which no cell of the kit meets. The SDC holds those pins to the
-  block's 0.75 ns slew limit instead.
-- The LEF gets an antenna gate area of 0.06 um2 on every input pin. The
-  kit's LEF gives none, and the antenna checks would then pass any wire on
-  an SRAM input.
+The Makefile makes the copies from the kit's files, and takes the Liberty
+copy's limit from ``SRAM_PIN_SLEW``. Without a gate area on an SRAM input
+pin the antenna checks would pass any wire on it, so the LEF copy's area must
+bound the real one.
 
 We measured the gate area behind each input pin on the kit's layouts of both
 macros with ``make sram-gate-area`` (run 22). The script extracts the nets of

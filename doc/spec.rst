@@ -462,9 +462,10 @@ pins, so a read issued at edge k is usable after edge k+1. The path has about
 6.25 - 0.53 - 0.375 = 5.3 ns, less the sign-off derate for a typical-only
 view. Every figure that rests on these views is an estimate.
 
-The macro view also limits the transition at the address and data inputs to
-0.04 ns. The flow drives those pins from strong buffers placed beside the
-macro, and the slew check reports any pin that misses it.
+The kit's view limits the transition at the address and mask inputs to
+0.04 ns, which no cell of the kit meets. The layout and the sign-off read a
+copy of the view that holds those pins to 0.75 ns instead (integration notes,
+section SRAM models).
 
 Pin sides, read from the kit LEFs, are as follows before the flip.
 
@@ -952,7 +953,7 @@ arrival.
   builds one tree below each tap. Each tap is then brought to a common target
   with the size of its trunk driver and up to three ``clkbuf`` cells of size 4
   and up, with the edges on the tap's own nets within 0.35 ns on the placement
-  estimates, for the 0.75 ns slew limit.
+  estimates.
 * The SRAMs and the clock muxes hang on the trunk through chains of
   ``clkbuf_16``. Each is tried on its three nearest trunk nets (an inverted
   net takes a ``clkinv_4`` first) and on the pin's net, with a range of chain
