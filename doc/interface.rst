@@ -226,8 +226,13 @@ Fields
 * The lock detector declares a loss only when its averages, which follow
   the decisions with a time constant of 256 pairs, leave the lock window.
   A disturbance therefore sets EVENTS[10] tens to hundreds of pairs after it
-  begins (two pairs per symbol, 20 pairs per us at 10 Msym/s). A 30 degree
-  phase step at 10 Msym/s is declared 240 to 320 pairs later. A loss
+  begins (two pairs per symbol, 20 pairs per us at 10 Msym/s). In the
+  testbench's carrier run (run 79) a 30 degree phase step was declared
+  between 240 and 320 pairs after it, at 10 Msym/s with root-raised-cosine
+  pulses of roll-off 0.35, the 12-tap bank matched to them, on-time
+  amplitudes of about 8,000, no added noise, TIMING kp, ki 6, 12, CARRIER
+  9, 12 and carrier offsets of 0 and 20 kHz. Another pulse, bank, noise
+  level or gain setting gives another lag. A loss
   declared after ``run`` has gone to 0 is never flagged. To judge a
   measurement block, the host clears EVENTS[10], starts the block only once
   STATUS[2] reads 1, and after MEASURE done keeps ``run`` at 1 for 512 more
