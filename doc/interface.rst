@@ -255,6 +255,8 @@ Fields
   A 2 pi 2^-(24 + ki) per sample, for an on-time amplitude A. The TIMING step
   is held to 0.5 to 2.0 (``0x2000`` to ``0x8000``), and a new step takes
   effect after a 44-cycle division.
+  TIMING reads back as written, and a step outside that range acts as the
+  nearer limit.
 * COEF_ADDR increments by one, modulo 32, after each write to COEF_DATA. A
   write to a tap index at or above 4 x ``MF_MACS`` is not stored, and the
   index still advances. Tap 0 weights the newest input sample. The bank
@@ -467,7 +469,12 @@ reset.
        waiting when the reset came. Its handshake must then finish first,
        and the frame ends ``8'h02``. Where that ``core_clk`` edge falls
        within a flop's setup and hold time of a ring edge, either ring edge
-       can be R.
+       can be R. An access is waiting from the ring edge after its byte 6,
+       when the node raises its request. The node sees the reset only at the
+       second ring edge after ``core_rst_n`` falls and raises requests until
+       then, so a frame whose byte 6 is sampled at the first ring edge after
+       the fall still counts as waiting, and one whose byte 6 comes later
+       does not.
    * - Ring alone
      - The frame in flight is dropped and ``ring_out_valid`` is low. Core
        registers keep their values. The core drops its acknowledge and any

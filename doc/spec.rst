@@ -784,8 +784,10 @@ The search starts once all four buffers run. It takes the first lane whose
 marker arrives and opens a window of that slot and the 12 after it, the 13
 positions of delays 0 to 12. Each lane's delay is set from its marker's
 position once all four have shown one inside the window. A lane whose marker
-falls outside it sends the search back to the start. In unit simulation of the
-deskew, 12 words of skew at its input aligned and 13 never did.
+comes last gets delay 0, and any other lane the number of words by which its
+marker came earlier. A lane whose marker falls outside the window sends the
+search back to the start. In unit simulation of the deskew, 12 words of skew
+at its input aligned and 13 never did.
 
 The window never pairs markers of different multiframes. The four markers
 of one multiframe arrive within 12 words of each other, and each lane's next
