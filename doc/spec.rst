@@ -418,9 +418,10 @@ CIC shift                4 log2 D, rounded up where D is not a power of two, so
                          that the CIC gain D^4 / 2^shift is at most 1
 TIMING step              16384 at 10 Msym/s with the CIC bypassed, 8192 for
                          802.15.4 at D = 5
-TIMING kp, ki            6, 12 at 10 Msym/s
+TIMING kp, ki            6, 12 at 10 Msym/s and for 802.15.4
 CARRIER kp, ki           5, 4 to acquire, then 9, 12 to track. 4, 2 for carrier
-                         offsets of 200 to 400 kHz at 10 Msym/s
+                         offsets of 200 to 400 kHz at 10 Msym/s. 802.15.4 keeps
+                         5, 4 throughout
 MEASURE symbols          20,000 or more
 Reference taps           as in the table above
 =======================  ========================================================
