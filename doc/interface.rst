@@ -227,8 +227,13 @@ Fields
 * The lock detector declares a loss only when its averages, which follow
   the decisions with a time constant of 256 pairs, leave the lock window.
   A disturbance therefore sets EVENTS[10] tens to hundreds of pairs after it
-  begins (two pairs per symbol, 20 pairs per us at 10 Msym/s). A 30 degree
-  phase step at 10 Msym/s is declared 240 to 320 pairs later. A loss
+  begins (two pairs per symbol, 20 pairs per us at 10 Msym/s). In the
+  testbench's carrier run (run 79) a 30 degree phase step was declared
+  between 240 and 320 pairs after it, at 10 Msym/s with root-raised-cosine
+  pulses of roll-off 0.35, the 12-tap bank matched to them, on-time
+  amplitudes of about 8,000, no added noise, TIMING kp, ki 6, 12, CARRIER
+  9, 12 and carrier offsets of 0 and 20 kHz. Another pulse, bank, noise
+  level or gain setting gives another lag. A loss
   declared after ``run`` has gone to 0 is never flagged. To judge a
   measurement block, the host clears EVENTS[10], starts the block only once
   STATUS[2] reads 1, and after MEASURE done keeps ``run`` at 1 for 512 more
@@ -251,6 +256,8 @@ Fields
   A 2 pi 2^-(24 + ki) per sample, for an on-time amplitude A. The TIMING step
   is held to 0.5 to 2.0 (``0x2000`` to ``0x8000``), and a new step takes
   effect after a 44-cycle division.
+  TIMING reads back as written, and a step outside that range acts as the
+  nearer limit.
 * COEF_ADDR increments by one, modulo 32, after each write to COEF_DATA. A
   write to a tap index at or above 4 x ``MF_MACS`` is not stored, and the
   index still advances. Tap 0 weights the newest input sample. The bank
@@ -266,9 +273,8 @@ Fields
   expected ranges.
 * LANE_DELAY holds the delays of the last lock. It is 0 after a core reset
   and is not cleared when alignment drops.
-* Capture done stays set until the next arm and store done until the next
-  start. Measure done falls at the next start and also when the readout next
-  sends any record, because the measurement unit's clock runs then.
+* Capture done stays set until the next arm, and store done and measure
+  done until the next start.
 
 Units started by the host
 =========================
@@ -288,15 +294,17 @@ Capture
   edge.
 
 Measurement
-  Start clears the sums, takes the symbol count and sets ``busy``. After 8
-  decisions the sums take the next pair with label 0 and 2 x symbols pairs in
-  all, so each rail gets exactly that many on-time samples, and then ``done``
-  rises. A count of 0 ends at once with every sum 0. A data-path clear
-  (``run`` 0 or the block not aligned) ends a measurement in progress with
-  its sums cleared and ``done`` low. Finished sums and ``done`` are kept
-  through a data-path clear, so they can be read after ``run`` is taken
-  low. A start while ``run`` is 0 or the block is not aligned clears the
-  sums, and the measurement ends in the next cycle with ``done`` low.
+  Start clears the sums, takes the symbol count and sets ``busy``. The sums
+  begin with the first label-0 pair among the fifth and sixth pairs that leave
+  the carrier loop after the start, the start cycle included, and take 2 x
+  symbols pairs in all, so each rail gets exactly that many on-time samples,
+  and then ``done`` rises. A count of 0 takes no pair and sets ``done`` in the
+  tenth core cycle after the start, with every sum 0. A data-path clear
+  (``run`` 0 or the block not aligned) ends a measurement in progress with its
+  sums cleared and ``done`` low. Finished sums and ``done`` are kept through a
+  data-path clear, so they can be read after ``run`` is taken low. A start
+  while ``run`` is 0 or the block is not aligned clears the sums, and the
+  measurement ends in the next cycle with ``done`` low.
 
 Symbol store
   Start sets ``busy``. The store takes the 512 symbols that begin with the
@@ -462,7 +470,12 @@ reset.
        waiting when the reset came. Its handshake must then finish first,
        and the frame ends ``8'h02``. Where that ``core_clk`` edge falls
        within a flop's setup and hold time of a ring edge, either ring edge
-       can be R.
+       can be R. An access is waiting from the ring edge after its byte 6,
+       when the node raises its request. The node sees the reset only at the
+       second ring edge after ``core_rst_n`` falls and raises requests until
+       then, so a frame whose byte 6 is sampled at the first ring edge after
+       the fall still counts as waiting, and one whose byte 6 comes later
+       does not.
    * - Ring alone
      - The frame in flight is dropped and ``ring_out_valid`` is low. Core
        registers keep their values. The core drops its acknowledge and any

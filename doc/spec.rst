@@ -367,12 +367,8 @@ A pair enters the sums once the decision three pairs after it has arrived.
 Each sum is held in 18 to 48 bits, which is enough for 65,535 symbols, and is
 read sign-extended to 64 bits.
 
-The data path clear reaches the measurement unit only while its clock runs,
-which is during a start, a measurement and any readout. Note that a clear
-then ends a running measurement without ``done`` and sets every sum to 0, so
-the host reads the sums record while ``run`` is 1 and the block is aligned.
-Once the unit is idle its ``done`` is held only by the closed clock gate, so
-the next readout of any record clears it.
+A data path clear ends only a measurement in progress, with its sums at 0,
+and keeps the sums and ``done`` of a finished measurement.
 
 The host solves each rail X from its own bank, with N the number of symbols
 (half of sum 0) and T the rail symbol period.
@@ -422,9 +418,10 @@ CIC shift                4 log2 D, rounded up where D is not a power of two, so
                          that the CIC gain D^4 / 2^shift is at most 1
 TIMING step              16384 at 10 Msym/s with the CIC bypassed, 8192 for
                          802.15.4 at D = 5
-TIMING kp, ki            6, 12 at 10 Msym/s
+TIMING kp, ki            6, 12 at 10 Msym/s and for 802.15.4
 CARRIER kp, ki           5, 4 to acquire, then 9, 12 to track. 4, 2 for carrier
-                         offsets of 200 to 400 kHz at 10 Msym/s
+                         offsets of 200 to 400 kHz at 10 Msym/s. 802.15.4 keeps
+                         5, 4 throughout
 MEASURE symbols          20,000 or more
 Reference taps           as in the table above
 =======================  ========================================================
@@ -466,9 +463,10 @@ pins, so a read issued at edge k is usable after edge k+1. The path has about
 6.25 - 0.53 - 0.375 = 5.3 ns, less the sign-off derate for a typical-only
 view. Every figure that rests on these views is an estimate.
 
-The macro view also limits the transition at the address and data inputs to
-0.04 ns. The flow drives those pins from strong buffers placed beside the
-macro, and the slew check reports any pin that misses it.
+The kit's view limits the transition at the address and mask inputs to
+0.04 ns, which no cell of the kit meets. The layout and the sign-off read a
+copy of the view that holds those pins to 0.75 ns instead (integration notes,
+section SRAM models).
 
 Pin sides, read from the kit LEFs, are as follows before the flip.
 
@@ -791,8 +789,10 @@ The search starts once all four buffers run. It takes the first lane whose
 marker arrives and opens a window of that slot and the 12 after it, the 13
 positions of delays 0 to 12. Each lane's delay is set from its marker's
 position once all four have shown one inside the window. A lane whose marker
-falls outside it sends the search back to the start. In unit simulation of the
-deskew, 12 words of skew at its input aligned and 13 never did.
+comes last gets delay 0, and any other lane the number of words by which its
+marker came earlier. A lane whose marker falls outside the window sends the
+search back to the start. In unit simulation of the deskew, 12 words of skew
+at its input aligned and 13 never did.
 
 The window never pairs markers of different multiframes. The four markers
 of one multiframe arrive within 12 words of each other, and each lane's next
@@ -960,7 +960,7 @@ arrival.
   builds one tree below each tap. Each tap is then brought to a common target
   with the size of its trunk driver and up to three ``clkbuf`` cells of size 4
   and up, with the edges on the tap's own nets within 0.35 ns on the placement
-  estimates, for the 0.75 ns slew limit.
+  estimates.
 * The SRAMs and the clock muxes hang on the trunk through chains of
   ``clkbuf_16``. Each is tried on its three nearest trunk nets (an inverted
   net takes a ``clkinv_4`` first) and on the pin's net, with a range of chain
