@@ -256,7 +256,7 @@ puts [format "balance: floor %.3f ns" $floor]
 # the edge behind the cell stays within 0.5 ns.
 set tap_goal 0.45
 set tap_floor [expr {$latest - $tap_goal}]
-set tap_slew 0.50                       ;# ns at the slow corner, for 0.75 ns at sign-off
+set tap_slew 0.50                       ;# ns at the slow corner
 
 # Slowest edge on the net that a cell drives.
 proc driven_edge {inst} {

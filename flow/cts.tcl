@@ -542,8 +542,8 @@ foreach net $tap_nets {
 # Every tap is brought to the target by the size of its trunk driver and up to three buffers either
 # ahead of that driver or between the driver and its tree, whichever comes nearest. This is done again
 # once the branches hang on the trunk, since their inputs load it. A clkinv_4 left to drive a large
-# tap alone gave 0.88 ns edges at sign-off, over the 0.75 ns limit, so every choice keeps the edges
-# on the tap's own nets within 0.35 ns on the estimates.
+# tap alone gave 0.88 ns edges at sign-off, so every choice keeps the edges on the tap's own nets
+# within 0.35 ns on the estimates.
 set tap_drivers {}
 set gate_tap_drivers {}
 foreach size {16 8 4} {
@@ -559,7 +559,7 @@ foreach size {2 4 8 16} {
   lappend pad_cells sky130_fd_sc_hd__clkbuf_$size
 }
 set pad_tolerance 0.01
-set tap_slew 0.35                       ;# ns on placement estimates, for 0.75 ns on extracted wires
+set tap_slew 0.35                       ;# ns on placement estimates
 set tap_pads [dict create]              ;# tap net to its buffers behind the trunk driver
 set tap_leads [dict create]             ;# tap net to its buffers ahead of the trunk driver
 
