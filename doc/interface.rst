@@ -279,10 +279,11 @@ Capture
   soft trigger or a rising edge on ``trigger``. An edge in the arm cycle is
   ignored, so a level already high at arm does not count. A trigger that
   comes before P samples have been written is held until they have, and so is
-  a soft trigger written together with arm. The trigger sample is the first
-  sample presented in or after the cycle in which the trigger is accepted. It
-  sits at word P of the record, which is complete after 2,048 - P more
-  writes, and then ``busy`` falls and ``done`` rises. ``trigger`` must stay
+  a soft trigger written together with arm. With P = 0 that soft trigger is
+  accepted in the arm cycle. The trigger sample is the first sample presented
+  in or after the cycle in which the trigger is accepted. It sits at word P
+  of the record, which is complete after 2,048 - P more writes, and then
+  ``busy`` falls and ``done`` rises. ``trigger`` must stay
   low for at least one core cycle and then high for at least one to make an
   edge.
 
@@ -358,8 +359,9 @@ symbol after I's on-time sample).
 
 If the unit that produces a record is started again while the record is
 being sent, the record keeps its length and ``result_last``. The SRAM records
-then send 0 for the words that follow, and the sums record sends the sums as
-the new measurement leaves them.
+then send 0 up to ``result_last``, also once the unit is done again, apart
+from at most four words that were read before the start and follow it. The
+sums record sends the sums as the new measurement leaves them.
 
 =============  =======  ======================================================
 Byte           Bits     Decisions memory, for symbol k from 0 to 511
@@ -506,7 +508,8 @@ Requests that meet
    * - Arm while capture is busy
      - the capture restarts with the new pre-trigger count
    * - Arm while the readout sends the capture record
-     - the capture restarts, and the rest of the record is 0
+     - the capture restarts, and the rest of the record is 0 as given under
+       Result stream
    * - Trigger or soft trigger while not armed
      - ignored
    * - Trigger or soft trigger before the pre-trigger count is written
@@ -524,7 +527,8 @@ Requests that meet
    * - Store start while busy
      - the store restarts
    * - Store start while the readout sends symbols or decisions
-     - the store restarts, and the rest of the record is 0
+     - the store restarts, and the rest of the record is 0 as given under
+       Result stream
    * - Readout request while the readout is busy
      - dropped, EVENTS[9] set, nothing sent
    * - Readout request for a record whose unit is busy (measurement for the

@@ -46,10 +46,15 @@ module capture (
   logic        write_now;
   logic        trigger_event;
   logic        trigger_accept;
+  logic        arm_trigger;
 
   assign write_now = busy & sample_valid_q;
   assign trigger_event = soft_trigger | (trigger_in & ~trigger_last);
   assign trigger_accept = ~triggered & (samples_left == 12'd0) & (trigger_pending | trigger_event);
+
+  // With no pre-trigger samples a soft trigger written with arm is accepted in the arm
+  // cycle itself, so that the write of the arm cycle's sample is counted as word 0.
+  assign arm_trigger = soft_trigger & (pretrigger == 11'd0);
 
   // The clock may have been gated before arm, so trigger_last is stale in
   // the arm cycle and an edge of trigger_in there is ignored.
@@ -65,10 +70,10 @@ module capture (
     end else if (arm) begin
       busy <= 1'b1;
       done <= 1'b0;
-      triggered <= 1'b0;
+      triggered <= arm_trigger;
       trigger_pending <= soft_trigger;
       held_pretrigger <= pretrigger;
-      samples_left <= {1'b0, pretrigger};
+      samples_left <= arm_trigger ? WINDOW : {1'b0, pretrigger};
       write_addr <= 11'd0;
     end else if (busy) begin
       if (write_now)

@@ -229,10 +229,34 @@ module readout (
     end
   end
 
+  // SOURCE RESTART
+  // A unit that is busy during its own record was started after the request. Its reads stay
+  // off to the end of the record, since once done again the unit would serve its new contents.
+  logic record_source_busy;
+  logic restarted;
+
+  always_comb begin
+    case (record_q)
+      RECORD_CAPTURE:   record_source_busy = cap_busy;
+      RECORD_SYMBOLS:   record_source_busy = sym_busy;
+      RECORD_DECISIONS: record_source_busy = sym_busy;
+      default:          record_source_busy = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      restarted <= 1'b0;
+    else if (accept)
+      restarted <= 1'b0;
+    else if (busy && record_source_busy)
+      restarted <= 1'b1;
+  end
+
   // SOURCE READS
-  assign cap_rd_req = issue_payload & (record_q == RECORD_CAPTURE);
+  assign cap_rd_req = issue_payload & (record_q == RECORD_CAPTURE) & ~restarted;
   assign cap_rd_addr = address;
-  assign sym_rd_req = issue_payload & ((record_q == RECORD_SYMBOLS) | (record_q == RECORD_DECISIONS));
+  assign sym_rd_req = issue_payload & ((record_q == RECORD_SYMBOLS) | (record_q == RECORD_DECISIONS)) & ~restarted;
   assign sym_rd_mem = (record_q == RECORD_DECISIONS) ? 2'd2 : {1'b0, phase};
   assign sym_rd_addr = address[9:0];
 
@@ -261,8 +285,8 @@ module readout (
     end
   end
 
-  // A read that its source refused, because the unit was started during the
-  // record, returns zero.
+  // A read that was refused or not made, because the unit was started during
+  // the record, returns zero.
   logic [31:0] capture_word;
   logic [31:0] symbol_word;
   logic [23:0] assembly;

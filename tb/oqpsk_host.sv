@@ -83,6 +83,7 @@ package oqpsk_host;
       own_delay_min = 99;
       capture_latency_known = 1'b0;
       ready_mode = 0;
+      ready_spacing = 10;
       records_requested = 0;
       records_received = 0;
       stall_left = 0;
@@ -213,7 +214,8 @@ package oqpsk_host;
     // Once valid is up it must hold with the same word until taken. A word outside a
     // requested record, or any valid during core reset, is an error. Returns the next
     // result_ready.
-    int          ready_mode;          // 0 always ready, 1 random, 2 long stalls
+    int          ready_mode;          // 0 always ready, 1 random, 2 long stalls, 3 sparse
+    int          ready_spacing;       // mean cycles per ready cycle in mode 3
     prng         ready_rng;
     int          records_requested;
     int          records_received;
@@ -245,6 +247,7 @@ package oqpsk_host;
               stall_left = 1 + ready_rng.below(60);
           end
         end
+        3: ready = (ready_rng.below(ready_spacing) == 0);
         default: ready = 1'b1;
       endcase
 
@@ -2668,10 +2671,140 @@ package oqpsk_host;
       end
     endtask
 
+    // UNITS RESTARTED DURING THEIR RECORDS
+    // A capture armed together with a soft trigger puts at word 0 the sample presented in
+    // the arm cycle, or the next one, whatever P is. Its place is compared in core cycles:
+    // twice the record's first source sample less the core cycle of the write's first ring
+    // byte, which is fixed while the lanes run at exactly two core cycles a word.
+    task capture_soft_arm(input int pretrigger, output longint write_cycle);
+      shadow_capture = 32'(pretrigger);
+      reg_write(REG_CAPTURE, {14'h0, 1'b1, 1'b1, 5'h0, 11'(pretrigger)});
+      write_cycle = frame_start_cycle;
+    endtask
+
+    // The record is requested with result_ready high about one cycle in spacing, and its unit
+    // is started again once words_in payload words have moved (a soft-triggered arm with P 0
+    // for the capture). The unit must be done again before payload word done_by has moved,
+    // so that the rest of the record would carry its new contents. Words read before the
+    // start may still follow it, at most four, and every later payload word up to
+    // result_last must be 0. Returns the payload words that moved before the start was
+    // written and the core cycle of its write.
+    task restarted_record(input int record, input int words_in, input int spacing, input int done_by,
+                          input string what, output int words_before, output longint write_cycle);
+      int received = records_received;
+      int words_after;
+      int length = (record == RECORD_CAPTURE) ? CAPTURE_WORDS
+                 : (record == RECORD_SYMBOLS) ? 2 * STORE_SYMBOLS : STORE_SYMBOLS / 2;
+      int mode = ready_mode;
+      logic [31:0] status;
+      ready_spacing = spacing;
+      ready_mode = 3;
+      records_requested++;
+      shadow_readout = 32'(record);
+      reg_write(REG_READOUT, {15'h0, 1'b1, 14'h0, 2'(record)});
+      while (record_words.size() < words_in + 1 && records_received == received)
+        #(core_period);
+      words_before = record_words.size() - 1;
+      if (record == RECORD_CAPTURE) begin
+        capture_soft_arm(0, write_cycle);
+        words_after = record_words.size() - 1;
+        wait_capture_done(80.0, what);
+      end else begin
+        store_start();
+        write_cycle = frame_start_cycle;
+        words_after = record_words.size() - 1;
+        wait_status((32'h1 << ST_STORE_BUSY) | (32'h1 << ST_STORE_DONE), 32'h1 << ST_STORE_DONE,
+                    STORE_SYMBOLS * source.period_ns() / 1000.0 + 30.0, {what, ": store done"}, status);
+      end
+      if (records_received != received || record_words.size() > done_by)
+        fail($sformatf("%s: the restarted unit was done only after %0d words", what, record_words.size() - 1));
+      ready_mode = 0;
+      while (records_received == received)
+        #(8.0 * core_period);
+      ready_mode = mode;
+      if (!check_header(record, length))
+        return;
+      for (int n = words_after + 4; n < length; n++)
+        if (last_record[n + 1] !== 32'h0) begin
+          fail($sformatf("%s: payload word %0d is %h, %0d words after the start was written (words %0d to %0d before it)",
+                         what, n, last_record[n + 1], n - words_after, words_before, words_after));
+          return;
+        end
+    endtask
+
+    // Capture at one phase of the ring clock against the sample strobe: a capture with P 1 is
+    // read with the arm of one with P 0 inside its record, and then the second is read.
+    // Returns the place of word 0 with P 1.
+    task capture_restart(input string what, output longint first_place);
+      longint first_cycle;
+      longint second_cycle;
+      int words_before;
+      int mode = ready_mode;
+      bit ok;
+      capture_soft_arm(1, first_cycle);
+      wait_capture_done(80.0, {what, ": P 1"});
+      restarted_record(RECORD_CAPTURE, 100, 10, CAPTURE_WORDS - 16, {what, ": arm during the capture record"},
+                       words_before, second_cycle);
+      if (words_before < 16) begin
+        fail($sformatf("%s: %0d words before the arm", what, words_before));
+        return;
+      end
+      // the words before the arm are P 1's first samples
+      for (int n = words_before + 1; n <= CAPTURE_WORDS; n++)
+        last_record[n] = 32'h0;
+      check_capture_words(1, -1, {what, ": P 1"}, 1'b1);
+      first_place = 2 * longint'(capture_start) - first_cycle;
+      ready_mode = 0;
+      request_record(RECORD_CAPTURE, ok);
+      ready_mode = mode;
+      if (!ok)
+        return;
+      check_capture_words(0, -1, {what, ": P 0"}, 1'b0);
+      note($sformatf("%s: word 0 at place %0d with P 1 and %0d with P 0", what, first_place,
+                     2 * longint'(capture_start) - second_cycle));
+      if (2 * longint'(capture_start) - second_cycle != first_place)
+        fail($sformatf("%s: word 0 with P 0 sits %0d core cycles later than with P 1", what,
+                       2 * longint'(capture_start) - second_cycle - first_place));
+    endtask
+
+    // Both record kinds of the store, each restarted by a store start during it. The symbol
+    // words before the start are those of the block read last. In telemetry the despread half
+    // of the decisions record is 0, so the store must be done again within its first half.
+    task store_restart();
+      int words_before;
+      longint write_cycle;
+      logic [31:0] expected [$];
+      for (int k = 0; k < STORE_SYMBOLS; k++) begin
+        expected.push_back({block.i_on[k], block.i_mid[k]});
+        expected.push_back({block.q_on[k], block.q_mid[k]});
+      end
+      restarted_record(RECORD_SYMBOLS, 50, 10, 2 * STORE_SYMBOLS - 16, "store start during the symbols record",
+                       words_before, write_cycle);
+      for (int n = 0; n < words_before; n++)
+        if (last_record[n + 1] !== expected[n]) begin
+          fail($sformatf("store start during the symbols record: word %0d before the start is %h, stored %h",
+                         n, last_record[n + 1], expected[n]));
+          break;
+        end
+      restarted_record(RECORD_DECISIONS, 8, 64, STORE_SYMBOLS / 4 - 16, "store start during the decisions record",
+                       words_before, write_cycle);
+      begin
+        int stored = 0;
+        for (int n = 1; n <= words_before; n++)
+          if (last_record[n] != 32'h0)
+            stored++;
+        if (stored == 0)
+          fail($sformatf("store start during the decisions record: the %0d words before the start are 0",
+                         words_before));
+      end
+    endtask
+
     // RESULT STREAM, CAPTURE AND HOST REQUESTS
     task test_stream();
       longint sums [SUM_COUNT];
       longint trigger_sample;
+      longint first_place;
+      longint second_place;
       longint arm_sample;
       logic [31:0] status;
       logic [31:0] events;
@@ -2743,6 +2876,16 @@ package oqpsk_host;
       capture_read_check(10, -1, "soft trigger");
       note($sformatf("%0d cycles of back-pressure so far", stalled_cycles));
 
+      // at both phases of the sample strobe against the ring clock, an arm during the capture
+      // record zeros its rest, and a soft-triggered arm puts the arm cycle's sample at word 0
+      capture_restart("first ring phase", first_place);
+      slip_ring_clock();
+      capture_restart("second ring phase", second_place);
+      slip_ring_clock();
+      if (second_place - first_place != 1 && second_place - first_place != -1)
+        fail($sformatf("the ring slip moved word 0 by %0d core cycles, not to the other sample phase",
+                       second_place - first_place));
+
       // a measurement start while busy restarts it, a count of 0 ends at once, and a start
       // with run low does nothing
       measure_start(3000);
@@ -2793,6 +2936,8 @@ package oqpsk_host;
       ready_mode = 2;
       block_and_sums(300, 1'b1, MODEL_LIMIT, "store restarted, new reference taps", sums, ok);
       ready_mode = 1;
+      if (ok)
+        store_restart();
 
       // a lane word with valid low (and ctrl high) is data: kept, flagged, alignment held
       clear_events(32'h0000_03F1, 32'h0, "before valid low");
