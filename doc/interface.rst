@@ -359,8 +359,8 @@ symbol after I's on-time sample).
 
 If the unit that produces a record is started again while the record is
 being sent, the record keeps its length and ``result_last``. The SRAM records
-then send 0 up to ``result_last``, also once the unit is done again, apart
-from at most four words that were read before the start and follow it. The
+then send 0 in every payload word that leaves after the core edge on which
+the unit starts, up to ``result_last``, also once the unit is done again. The
 sums record sends the sums as the new measurement leaves them.
 
 =============  =======  ======================================================

@@ -290,7 +290,7 @@ module readout (
   logic [31:0] capture_word;
   logic [31:0] symbol_word;
   logic [23:0] assembly;
-  logic [32:0] return_word;
+  logic [33:0] return_word;
 
   assign capture_word = cap_rd_valid ? cap_rd_data : 32'd0;
   assign symbol_word = sym_rd_valid ? sym_rd_data : 32'd0;
@@ -305,6 +305,7 @@ module readout (
       default:       return_word[31:0] = sum_data[31:0];
     endcase
     return_word[32] = stage2_last;
+    return_word[33] = (stage2_kind == KIND_CAPTURE) | (stage2_kind == KIND_SYMBOL) | (stage2_kind == KIND_DECISION);
   end
 
   logic assembly_clock;
@@ -322,7 +323,7 @@ module readout (
   end
 
   // OUTPUT REGISTER AND FIFO
-  logic [2:0][32:0] fifo;
+  logic [2:0][33:0] fifo;
   logic [1:0]       fifo_head;
   logic [1:0]       fifo_tail;
   logic [32:0]      out_word;
@@ -331,6 +332,16 @@ module readout (
   logic             out_free;
   logic             fifo_read;
   logic             fifo_write;
+
+  // SRAM words read before their unit started again enter the output register as 0. The word
+  // that it already presents stays as it is until taken, as the stream requires.
+  logic        blank;
+  logic [32:0] fifo_out;
+  logic [32:0] return_out;
+
+  assign blank = restarted | record_source_busy;
+  assign fifo_out = {fifo[fifo_head][32], (fifo[fifo_head][33] & blank) ? 32'd0 : fifo[fifo_head][31:0]};
+  assign return_out = {return_word[32], (return_word[33] & blank) ? 32'd0 : return_word[31:0]};
 
   assign push = stage2_valid & stage2_push;
   assign pop = out_valid & result_ready;
@@ -348,12 +359,12 @@ module readout (
     end else begin
       if (fifo_read) begin
         out_valid <= 1'b1;
-        out_word <= fifo[fifo_head];
+        out_word <= fifo_out;
         fifo_head <= (fifo_head == 2'd2) ? 2'd0 : fifo_head + 2'd1;
       end else if (out_free) begin
         out_valid <= push;
         if (push)
-          out_word <= return_word;
+          out_word <= return_out;
       end
 
       if (fifo_write)

@@ -221,6 +221,9 @@ package oqpsk_host;
     int          records_received;
     logic [31:0] record_words [$];
     logic [31:0] last_record [$];
+    longint      presented_cycle;     // core cycle in which the word on the pins first showed
+    longint      record_word_cycles [$];
+    longint      last_record_cycles [$];
     bit          stream_checks;
     bit          held;
     logic [31:0] held_data;
@@ -257,6 +260,7 @@ package oqpsk_host;
             fail("result_valid not low during core reset");
           held = 1'b0;
           record_words.delete();
+          record_word_cycles.delete();
           records_requested = records_received;
         end else begin
           if (pins.result_valid !== 1'b0 && pins.result_valid !== 1'b1)
@@ -268,14 +272,19 @@ package oqpsk_host;
             fail($sformatf("result word %h with no record requested", pins.result_data));
           if (pins.result_valid === 1'b1 && !ready)
             stalled_cycles++;
+          if (pins.result_valid === 1'b1 && !held)
+            presented_cycle = core_cycle;
           if (pins.result_valid === 1'b1 && ready) begin
             if (record_words.size() == 0)
               record_first_cycle = core_cycle;
             record_words.push_back(pins.result_data);
+            record_word_cycles.push_back(presented_cycle);
             if (pins.result_last === 1'b1) begin
               last_record = record_words;
+              last_record_cycles = record_word_cycles;
               record_cycles = core_cycle - record_first_cycle + 1;
               record_words.delete();
+              record_word_cycles.delete();
               records_received++;
             end
           end
@@ -2685,14 +2694,15 @@ package oqpsk_host;
     // The record is requested with result_ready high about one cycle in spacing, and its unit
     // is started again once words_in payload words have moved (a soft-triggered arm with P 0
     // for the capture). The unit must be done again before payload word done_by has moved,
-    // so that the rest of the record would carry its new contents. Words read before the
-    // start may still follow it, at most four, and every later payload word up to
-    // result_last must be 0. Returns the payload words that moved before the start was
-    // written and the core cycle of its write.
+    // so that the rest of the record would carry its new contents. Every payload word first
+    // presented after the write's answer, up to result_last, must be 0. Returns the payload
+    // words that moved before the start was written and the core cycle of its write.
     task restarted_record(input int record, input int words_in, input int spacing, input int done_by,
                           input string what, output int words_before, output longint write_cycle);
       int received = records_received;
       int words_after;
+      int checked = 0;
+      longint answer_cycle;
       int length = (record == RECORD_CAPTURE) ? CAPTURE_WORDS
                  : (record == RECORD_SYMBOLS) ? 2 * STORE_SYMBOLS : STORE_SYMBOLS / 2;
       int mode = ready_mode;
@@ -2707,10 +2717,12 @@ package oqpsk_host;
       words_before = record_words.size() - 1;
       if (record == RECORD_CAPTURE) begin
         capture_soft_arm(0, write_cycle);
+        answer_cycle = core_cycle;
         words_after = record_words.size() - 1;
         wait_capture_done(80.0, what);
       end else begin
         store_start();
+        answer_cycle = core_cycle;
         write_cycle = frame_start_cycle;
         words_after = record_words.size() - 1;
         wait_status((32'h1 << ST_STORE_BUSY) | (32'h1 << ST_STORE_DONE), 32'h1 << ST_STORE_DONE,
@@ -2724,12 +2736,18 @@ package oqpsk_host;
       ready_mode = mode;
       if (!check_header(record, length))
         return;
-      for (int n = words_after + 4; n < length; n++)
+      for (int n = words_before; n < length; n++) begin
+        if (last_record_cycles[n + 1] <= answer_cycle)
+          continue;
+        checked++;
         if (last_record[n + 1] !== 32'h0) begin
           fail($sformatf("%s: payload word %0d is %h, %0d words after the start was written (words %0d to %0d before it)",
                          what, n, last_record[n + 1], n - words_after, words_before, words_after));
           return;
         end
+      end
+      if (checked < length - words_after - 1)
+        fail($sformatf("%s: only %0d payload words were presented after the start's answer", what, checked));
     endtask
 
     // Capture at one phase of the ring clock against the sample strobe: a capture with P 1 is
