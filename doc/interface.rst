@@ -517,7 +517,8 @@ Requests that meet
        start
      - the running unit keeps the count it took at its start
    * - Measurement start while busy
-     - the measurement restarts with cleared sums
+     - the measurement restarts with cleared sums, and no pair taken before
+       the start reaches them
    * - Measurement start while the readout sends the sums
      - the measurement restarts, and the rest of the record carries the new
        sums

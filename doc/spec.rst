@@ -364,6 +364,8 @@ their indices and the pairs they cover are given in the interface
 specification (section Sums).
 
 A pair enters the sums once the decision three pairs after it has arrived.
+The product sums take it up to five cycles after that, so a start drops the
+pairs still in the pipeline together with the sums.
 Each sum is held in 18 to 48 bits, which is enough for 65,535 symbols, and is
 read sign-extended to 64 bits.
 

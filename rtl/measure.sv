@@ -91,6 +91,12 @@ module measure (
   assign abort = clear && (state != IDLE);
   assign sums_clear = abort || start;
 
+  // A start also drops the pairs still in the pipeline, because a pair taken in the
+  // last cycles before it, or in the drain, would otherwise reach the cleared sums.
+  logic flush;
+
+  assign flush = clear || start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -175,7 +181,7 @@ module measure (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage0_take <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       stage0_take <= 1'b0;
     end else begin
       stage0_take <= take;
@@ -223,7 +229,7 @@ module measure (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_take <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       stage1_take <= 1'b0;
     end else begin
       stage1_take <= stage0_take;
@@ -292,7 +298,7 @@ module measure (
       stage2_take <= 1'b0;
       stage3_take <= 1'b0;
       stage4_take <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       square_slot <= 1'b0;
       stage2_take <= 1'b0;
       stage3_take <= 1'b0;

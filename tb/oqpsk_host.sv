@@ -2668,6 +2668,136 @@ package oqpsk_host;
       end
     endtask
 
+    // MEASUREMENT RESTART
+    // At 10 Msym/s a pair is taken every 4 cycles and a ring tick is one symbol, so an
+    // access placed by whole ticks and slips lands on an exact cycle after a start, and the
+    // pairs keep their cycles from trial to trial. Done of the measurement that is cut is
+    // first read at offset D. It rises 10 cycles after the last pair is taken and a command
+    // acts one cycle after its write, so a restart written k cycles before D acts 11 - k
+    // cycles after that pair. 9 to 7 cycles before D is in the drain with the pair in the
+    // product stages, and 34 and 30 cycles before D is one cycle after a pair of each label.
+    localparam int RESTART_FIRST = 28;           // symbols of the measurement that is cut
+    localparam int RESTART_DONE_LOW = 256;       // D lies between these offsets
+    localparam int RESTART_DONE_HIGH = 288;
+    localparam int RESTART_TRIALS = 5;
+    localparam int RESTART_BEFORE_DONE [RESTART_TRIALS] = '{34, 30, 9, 8, 7};
+    localparam int RESTART_SYMBOLS [RESTART_TRIALS] = '{20, 23, 20, 21, 22};
+
+    // An access performed the given number of core cycles after the last start's write,
+    // after which the ring slips back to its phase modulo 8 cycles.
+    task access_after_start(input int offset, input logic [3:0] command, input logic [7:0] address,
+                            input logic [31:0] wdata, output logic [31:0] rdata);
+      longint tick = master_first_in + offset / 8;
+      longint start_cycle = frame_start_cycle;
+      logic [7:0] status;
+      bit hung;
+      bit aborted;
+      repeat (offset % 8)
+        slip_ring_clock();
+      while (ring_cycle < tick - 1)
+        @(posedge pins.ring_clk);
+      ring_access(command, address, wdata, rdata, status, hung, aborted);
+      register_accesses++;
+      if (hung || aborted || status !== RING_DONE)
+        fail($sformatf("measurement restart: access to %h at offset %0d ended %h", address, offset, status));
+      if (frame_start_cycle - start_cycle != offset)
+        fail($sformatf("measurement restart: access placed %0d cycles after the start, not %0d",
+                       frame_start_cycle - start_cycle, offset));
+      repeat ((8 - offset % 8) % 8)
+        slip_ring_clock();
+    endtask
+
+    // Starts the measurement that is cut and reads STATUS at the offset.
+    task cut_done_at(input int offset, output bit done_seen);
+      logic [31:0] status;
+      measure_start(RESTART_FIRST);
+      access_after_start(offset, CMD_READ, REG_STATUS, 32'h0, status);
+      if (status[ST_MEASURE_DONE] === status[ST_MEASURE_BUSY])
+        fail($sformatf("measurement restart: STATUS %h %0d cycles after a start of %0d symbols", status, offset,
+                       RESTART_FIRST));
+      done_seen = (status[ST_MEASURE_DONE] === 1'b1);
+    endtask
+
+    task measure_restarts();
+      longint sums [RESTART_TRIALS][SUM_COUNT];
+      bit     sums_ok [RESTART_TRIALS];
+      longint restart_cycle [RESTART_TRIALS];
+      longint store_cycle;
+      logic [31:0] echo;
+      int ready_saved = ready_mode;
+      int low = RESTART_DONE_LOW;
+      int high = RESTART_DONE_HIGH;
+      int done_offset;
+      bit done_seen;
+      bit ok;
+      ready_mode = 0;
+
+      // done instant D
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        cut_done_at(middle, done_seen);
+        if (done_seen)
+          high = middle;
+        else
+          low = middle;
+      end
+      done_offset = high;
+      if (done_offset == RESTART_DONE_LOW + 1 || done_offset == RESTART_DONE_HIGH) begin
+        fail($sformatf("measurement restart: done of %0d symbols first read at offset %0d, outside %0d to %0d",
+                       RESTART_FIRST, done_offset, RESTART_DONE_LOW + 1, RESTART_DONE_HIGH - 1));
+        return;
+      end
+      note($sformatf("measurement restart: done of %0d symbols first read %0d cycles after the start", RESTART_FIRST,
+                     done_offset));
+
+      // restarts inside one stored block
+      store_start();
+      store_cycle = frame_start_cycle;
+      for (int trial = 0; trial < RESTART_TRIALS; trial++) begin
+        measure_start(RESTART_FIRST);
+        shadow_measure = 32'(RESTART_SYMBOLS[trial]);
+        access_after_start(done_offset - RESTART_BEFORE_DONE[trial], CMD_WRITE, REG_MEASURE,
+                           {15'h0, 1'b1, 16'(RESTART_SYMBOLS[trial])}, echo);
+        restart_cycle[trial] = frame_start_cycle;
+        measure_wait(20.0, "measurement restart");
+        read_sums(sums[trial], sums_ok[trial]);
+      end
+
+      // the done instant again, so the pairs kept their cycles through the trials
+      cut_done_at(done_offset - 1, done_seen);
+      if (done_seen)
+        fail($sformatf("measurement restart: done read %0d cycles after the start, first read at %0d before",
+                       done_offset - 1, done_offset));
+      cut_done_at(done_offset, done_seen);
+      if (!done_seen)
+        fail($sformatf("measurement restart: done not read %0d cycles after the start, as before", done_offset));
+
+      store_read(ok, "measurement restart");
+      ready_mode = ready_saved;
+      if (!ok || !align_block(0, 1'b1, "measurement restart"))
+        return;
+
+      // The first pair after the fill arrives 15 to 23 cycles after the restart, and the
+      // window's first symbol counts the label 0 samples from the store start up to it, so
+      // it lies 1 to 3 symbols after the restart's place in the block.
+      for (int trial = 0; trial < RESTART_TRIALS; trial++) begin
+        string what = $sformatf("measurement restarted %0d cycles before done of a start of %0d symbols",
+                                RESTART_BEFORE_DONE[trial], RESTART_FIRST);
+        int count = RESTART_SYMBOLS[trial];
+        real lag;
+        if (!sums_ok[trial])
+          continue;
+        if (sums[trial][0] != 2 * count)
+          fail($sformatf("%s: sum 0 is %0d, restarted with %0d symbols", what, sums[trial][0], count));
+        if (!check_sums_exact(sums[trial], count, what))
+          continue;
+        lag = real'(sums_first) - real'(restart_cycle[trial] - store_cycle) / 8.0;
+        if (lag < 1.0 || lag >= 3.0)
+          fail($sformatf("%s: sums from symbol %0d of the block, %0.3f symbols after the restart", what,
+                         sums_first, lag));
+      end
+    endtask
+
     // RESULT STREAM, CAPTURE AND HOST REQUESTS
     task test_stream();
       longint sums [SUM_COUNT];
@@ -2752,6 +2882,7 @@ package oqpsk_host;
       read_sums(sums, ok);
       if (ok && sums[0] != 10)
         fail($sformatf("measurement restarted with 5 symbols counts %0d pairs", sums[0]));
+      measure_restarts();
       measure_start(0);
       measure_wait(10.0, "measurement of 0");
       read_sums(sums, ok);
