@@ -149,10 +149,13 @@ if {$overflow > 0} {
 # (run 36: the CIC at (962, 852) um and a capture bank's read data at (2411, 500) um). The cells
 # within spread_reach of each such gcell take spread_padding free sites on each side, are legalized
 # again, and their nets are routed again. An incremental route keeps the overflow already in its
-# routes, so every net is routed again where any is left.
-set spread_reach [dbu 10.0]
+# routes, so every net is routed again where any is left. In the matched filter's coefficient
+# crossing near (1580, 760) um the gcells around an overflowing one stand at 94 to 102%, so spreading
+# 10 um around it only moved the overflow next door (run 83: 4, 2, 3 tracks after three rounds).
+# Spreading 30 um around it cleared it in the fourth round (run 85).
+set spread_reach [dbu 30.0]
 set spread_padding [expr {$cell_padding + 2}]
-for {set round 1} {$round <= 3 && $overflow > 0} {incr round} {
+for {set round 1} {$round <= 5 && $overflow > 0} {incr round} {
   set report [open $::env(STAGE_DIR)/congestion.rpt]
   set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
   close $report
