@@ -248,8 +248,9 @@ Fields
   sample per error LSB. A CARRIER kp shift gives a proportional gain of
   A 2 pi 2^-(16 + kp) and a ki shift an integral gain of
   A 2 pi 2^-(24 + ki) per sample, for an on-time amplitude A. The TIMING step
-  is held to 0.5 to 2.0 (``0x2000`` to ``0x8000``), and a new step takes
-  effect after a 44-cycle division.
+  is held to 0.5 to 1.0 (``0x2000`` to ``0x4000``), the steps of the supported
+  rates. A step outside that range acts as the nearer limit and reads back as
+  written. A new step takes effect after a 44-cycle division.
 * COEF_ADDR increments by one, modulo 32, after each write to COEF_DATA. A
   write to a tap index at or above 4 x ``MF_MACS`` is not stored, and the
   index still advances. Tap 0 weights the newest input sample. The bank

@@ -192,12 +192,14 @@ The NCO step is the nominal number of interpolants per filter output, in
 Q2.14, which is 4 D divided by the ADC samples per symbol. At 10 Msym/s the
 filter gives 20 Msps and we need 20 M interpolants per second, a step of 1.0
 (``0x4000``). For 802.15.4 with D = 5 the filter gives 4 Msps and we need 2 M
-per second, a step of 0.5 (``0x2000``). The step is held to 0.5 to 2.0. The
-NCO counts in filter samples per interpolant, the reciprocal of the step,
-which a 44-cycle divider forms after reset, after a clear and whenever the
-step changes. The NCO keeps the previous spacing while the divider runs. At a
-step of exactly 1.0 and with every timing error 0, each filter output gets one
-request, so with the CIC in bypass a pair leaves the derotator every 4 cycles.
+per second, a step of 0.5 (``0x2000``). The 4 to 8 filter input samples per
+symbol of the Rates section give steps of 0.5 to 1.0, and the step is held to
+that range. The NCO counts in filter samples per interpolant, the reciprocal
+of the step, which a 44-cycle divider forms after reset, after a clear and
+whenever the step changes. The NCO keeps the previous spacing while the
+divider runs. At a step of exactly 1.0 and with every timing error 0, each
+filter output gets one request, so with the CIC in bypass a pair leaves the
+derotator every 4 cycles.
 
 * The timing control averages an I error with the Q error that follows it. A
   second I error with no Q error between them is used alone.
@@ -207,6 +209,20 @@ request, so with the CIC in bypass a pair leaves the derotator every 4 cycles.
   weight 1/16. It is set after 256 updates in a row below 512 and cleared at
   the first update at or above 1,024. These limits suit on-time amplitudes of
   about 5,000 to 10,000 at the filter output.
+
+The loop adds its control to the nominal spacing, and the sum is held to 0.5
+to 2.5 filter samples. The lower limit is set by the request schedule. A
+filter output gets at most two requests, and with the CIC in bypass the
+outputs come every 4 core cycles, so a shorter spacing would need more than
+the one request per two core cycles that the units after the filter accept.
+The loop needs room on both sides of the nominal spacing, or its integrator
+winds up against a limit and the strobes settle off the pulse centre. The
+integrator reaches 0.25 filter sample either way, and at kp 6 the
+proportional term adds about 0.05 for on-time amplitudes up to 10,000. The
+limits leave half a filter sample on each side at every step from 0.5 to 1.0,
+and a step above 1.0 would leave less than that below. The 32 bits of the NCO
+hold the range, because an offset below 1.0 plus a spacing of at most 2.5
+stays below 3.5 in Q2.30, and the quotient 2^44 / step is at most 2^31.
 
 In unit simulation of the timing loop, with the derotator passing samples
 unchanged, the loop locked between symbols 260 and 376 at 0, +200 and
@@ -420,8 +436,9 @@ Setting                  Value
 CIC decimation D         1 (bypass) at 10 Msym/s, 5 for 802.15.4
 CIC shift                4 log2 D, rounded up where D is not a power of two, so
                          that the CIC gain D^4 / 2^shift is at most 1
-TIMING step              16384 at 10 Msym/s with the CIC bypassed, 8192 for
-                         802.15.4 at D = 5
+TIMING step              65536 divided by the filter input samples per symbol,
+                         within 8192 to 16384. That is 16384 at 10 Msym/s with
+                         the CIC bypassed and 8192 for 802.15.4 at D = 5
 TIMING kp, ki            6, 12 at 10 Msym/s
 CARRIER kp, ki           5, 4 to acquire, then 9, 12 to track. 4, 2 for carrier
                          offsets of 200 to 400 kHz at 10 Msym/s

@@ -4,7 +4,7 @@ module timing_control (
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               clear,
-  input  logic [15:0]        step,          // interpolants per MF sample, Q2.14, held to 0.5 .. 2.0
+  input  logic [15:0]        step,          // interpolants per MF sample, Q2.14, held to 0.5 .. 1.0
   input  logic [3:0]         kp_shift,      // 0 is the largest proportional gain
   input  logic [3:0]         ki_shift,      // 0 is the largest integral gain
   input  logic               mf_valid,
@@ -21,14 +21,17 @@ module timing_control (
 
   // The NCO counts in MF samples per interpolant (Q2.30), the reciprocal of
   // step, so that mu is the fraction of the offset without a division per
-  // interpolant.
+  // interpolant. The spacing limits leave the loop half an MF sample on
+  // either side of the nominal spacing at every step from 0.5 to 1.0. An
+  // offset below one at an emit keeps offset plus spacing below 3.5, inside
+  // Q2.30.
   localparam logic [31:0]        ONE = 32'h4000_0000;
   localparam logic [31:0]        SPACING_MIN = 32'h2000_0000;
-  localparam logic [31:0]        SPACING_MAX = 32'h8000_0000;
+  localparam logic [31:0]        SPACING_MAX = 32'hA000_0000;
   localparam logic signed [29:0] INTEG_MAX = 30'sh1000_0000;
   localparam logic signed [29:0] INTEG_MIN = -30'sh1000_0000;
   localparam logic [15:0]        STEP_MIN = 16'h2000;
-  localparam logic [15:0]        STEP_MAX = 16'h8000;
+  localparam logic [15:0]        STEP_MAX = 16'h4000;
   localparam logic [14:0]        LOCK_LIMIT = 15'd512;
   localparam logic [14:0]        UNLOCK_LIMIT = 15'd1024;
 

@@ -22,7 +22,7 @@ package oqpsk_host;
   localparam int          COEF_INDICES  = 32;
   // Rms distance of a stored block from the model, over the peak; the worst sample may be
   // four times as far. With the bank modelled exactly, telemetry blocks measure 0.5 to 2.4%
-  // and 802.15.4 blocks, tracked with the acquisition gains, 1.4 to 5.9%.
+  // and 802.15.4 blocks, tracked with the acquisition gains, 0.3 to 0.6%.
   localparam real         MODEL_LIMIT        = 0.06;
   localparam real         MODEL_LIMIT_ZIGBEE = 0.12;
 
@@ -1159,9 +1159,10 @@ package oqpsk_host;
     real model_residual;           // worst residual over the peak
     real model_rms;
     real model_offset;             // complex offset of the block, LSBs
+    real model_shift;              // timing offset of the block, filter input samples
     real segment_rms;              // worst rms residual of the eighths of the block, over the peak
     // Limits on the worst eighth and on the offset, over the peak. The loops' own jitter sets
-    // them: 0.5 to 2.3% and up to 0.11% in telemetry, up to 6.4% and 0.22% in 802.15.4 with
+    // them: 0.5 to 2.3% and up to 0.11% in telemetry, up to 0.6% and 0.03% in 802.15.4 with
     // its acquisition gains. The weak-signal block tightens them.
     real eighth_limit = 0.09;
     real offset_limit = 0.005;
@@ -1444,6 +1445,7 @@ package oqpsk_host;
       model_rms = best.rms / scale;
       offset = $sqrt(best.dc_re * best.dc_re + best.dc_im * best.dc_im);
       model_offset = offset;
+      model_shift = best.shift;
       note($sformatf("%s: samples against the model: gain %0.4f, residual %0.3f%% rms, worst %0.2f%% of the peak at symbol %0d, offset %0.2f LSB = %0.3f%%, eighths at most %0.3f%% rms (phases %0d/%0d, shift %0.3f)",
                      what, best.gain, 100.0 * model_rms, 100.0 * model_residual, 1 + best.worst_index / 2, offset,
                      100.0 * offset / scale, 100.0 * segment_rms, best.cic, best.mf, best.shift));
@@ -1904,8 +1906,19 @@ package oqpsk_host;
       reg_read(REG_STATUS, status);
       note($sformatf("%s: rotation found %0d", what, status[5:4]));
       block_and_sums(200, 1'b0, MODEL_LIMIT_ZIGBEE, what, sums, ok);
-      if (ok)
+      if (ok) begin
         check_despread(what);
+        check_strobe_centre(what);
+      end
+    endtask
+
+    // At the step of 0.5 the nominal spacing is two filter samples, and the loop must be
+    // free to lengthen it as well as shorten it. The model fit of the block gives the
+    // on-time strobes' offset from the pulse centre, which must stay within a quarter of a
+    // filter input sample (1/32 of a rail symbol at D = 5).
+    task check_strobe_centre(input string what);
+      if (magnitude(model_shift) > 0.25)
+        fail($sformatf("%s: on-time strobes %0.3f filter input samples off the pulse centre", what, model_shift));
     endtask
 
     task test_zigbee(input real first_phase, input real second_phase, input int second_rotation);
@@ -2911,11 +2924,11 @@ package oqpsk_host;
 
     // EXACT DATA PATH
     // Equal rails pass the same units with the same requests, so the derotator must see equal
-    // samples. The NCO step is 0.8% fast, so the interval mu sweeps its whole range.
+    // samples. The NCO step is 0.8% slow, so the interval mu sweeps its whole range.
     task equal_rails();
       string what = "equal rails";
       bit ok;
-      shadow_timing = {8'h0, 4'(timing_ki_shift), 4'(timing_kp_shift), timing_step() + 16'h0080};
+      shadow_timing = {8'h0, 4'(timing_ki_shift), 4'(timing_kp_shift), timing_step() - 16'h0080};
       reg_check_write(REG_TIMING, shadow_timing, MASK_TIMING);
       #(20000.0);
       store_start();
