@@ -1954,6 +1954,7 @@ package oqpsk_host;
           fail($sformatf("2.5 Msym/s: EVM %0.2f%%", 100.0 * fit.evm));
       end
       weak_signal();
+      slow_transmitter();
     endtask
 
     // WEAK SIGNAL
@@ -1978,6 +1979,24 @@ package oqpsk_host;
       block_only(1'b1, MODEL_LIMIT, what, ok);
       eighth_limit = 0.09;
       offset_limit = 0.005;
+    endtask
+
+    // STEP 0.5 WITH A SLOW TRANSMITTER
+    // At 5 Msym/s with the CIC bypassed the filter sees 8 samples a symbol, so the step is 0.5
+    // and the nominal spacing is exactly 2.0 filter samples. A transmitter 500 ppm slow needs a
+    // longer spacing for as long as it runs, which the loop must give it.
+    task slow_transmitter();
+      string what = "5 Msym/s, 500 ppm slow, step 0.5";
+      bit ok;
+      set_control(1'b0);
+      source.symbol_rate = 5.0e6;
+      source.amplitude = 8000.0;
+      plan_rates(1);
+      source.symbol_rate = 5.0e6 * (1.0 - 500.0e-6);
+      configure(1'b1);
+      wait_locked(200.0, what);
+      track(what);
+      block_only(1'b1, MODEL_LIMIT, what, ok);
     endtask
 
     // SYMBOL RATE ERROR
