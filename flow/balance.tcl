@@ -416,16 +416,27 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         puts [format "balance: %s stays at %.3f ns, %s has no clock input" $driver $group_early [[$target getMaster] getName]]
         break
       }
-      set parent [$input getNet]
+      # A held trunk cell that drives sinks of its own (a tap whose few sinks the tree left on the
+      # tap net) takes the buffer behind it, between the cell and those sinks, placed at a sink.
+      if {[$target isDoNotTouch]} {
+        set moved [lmap sink $names { sta::sta_to_db_pin [get_pins $sink] }]
+        set parent [[lindex $moved 0] getNet]
+        set box [[[lindex $moved 0] getInst] getBBox]
+      } else {
+        set moved [list $input]
+        set parent [$input getNet]
+        set box [$target getBBox]
+      }
       set name clock_balance_[llength $added]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $name]
       set way [odb::dbNet_create $block ${name}_clock]
       $way setSigType CLOCK
-      $input disconnect
-      $input connect $way
+      foreach term $moved {
+        $term disconnect
+        $term connect $way
+      }
       [$buffer findITerm X] connect $way
       [$buffer findITerm A] connect $parent
-      set box [$target getBBox]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
       set best {}
@@ -440,8 +451,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$shortfall == 0.0} break
       }
       if {$best eq {}} {
-        $input disconnect
-        $input connect $parent
+        foreach term $moved {
+          $term disconnect
+          $term connect $parent
+        }
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $way
         puts [format "balance: %s stays at %.3f ns, no buffer keeps it under the latest sink" $driver $group_early]
@@ -491,6 +504,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$group_early >= $floor && !$over} continue
     set best {}
     foreach inst [chain_of [$block findInst $driver]] {
+      if {[$inst isDoNotTouch]} continue
       set original [[$inst getMaster] getName]
       foreach cell [candidates $inst] {
         replace_cell [$inst getName] $cell
