@@ -18,6 +18,7 @@ include tools/checks-tools.mk
 .PHONY: equivalence-release equivalence-release-fault
 .PHONY: own-checks check-scan check-scan-fault check-fourstate check-fourstate-fault check-clocks check-clocks-fault reset-paths reset-paths-fault
 .PHONY: check-gray check-gray-fault check-deskew check-deskew-fault check-carrier check-carrier-fault own-check-faults cell-classes compare-views
+.PHONY: carrier-acquisition
 .PHONY: power-groups power-groups-fault repair-causes repair-causes-fault check-spares check-spares-fault
 
 # CI
@@ -503,6 +504,38 @@ check-carrier-fault:
 	sed 's/^  assign phase_used = /  always_ff @(posedge clk) phase_used <= /' rtl/carrier_loop.sv > $(CHECK_DIR)/faults/carrier_loop.sv
 	@! cmp -s rtl/carrier_loop.sv $(CHECK_DIR)/faults/carrier_loop.sv || { echo "FAIL carrier fault: the phase used assignment was not found"; exit 1; }
 	$(call expect_failure,check-carrier CARRIER_RTL="$(filter-out rtl/carrier_loop.sv,$(RTL)) $(CHECK_DIR)/faults/carrier_loop.sv" CARRIER_LOG=$(CHECK_DIR)/faults/carrier.log,$(CHECK_DIR)/faults/carrier.out,^FAIL carrier latency: 10 cycles,carrier fault with a register before the lookup)
+
+# CARRIER ACQUISITION
+# The testbench's acquisition run on the RTL, one simulation per case of offset (kHz), rms noise
+# (LSB) and seed, with CARRIER 4, 2 and then 9, 12 for a stored block and its sums. A case that
+# finds no lock within ACQUISITION_US is cleared and started once more. ACQUISITION_PLUSARGS go to
+# every case, for example other gains. The table reports what the cases gave, and the target fails
+# only for a run that ended without its result or with a failed check.
+ACQUISITION_DIR := $(CHECK_DIR)/acquisition
+ACQUISITION_OFFSETS := 200 250 300 350 400 -250 -400
+ACQUISITION_NOISE := 0 30
+ACQUISITION_SEEDS := 1 2
+ACQUISITION_US := 3000
+ACQUISITION_JOBS := 4
+ACQUISITION_PLUSARGS :=
+ACQUISITION_CASES := $(foreach offset,$(ACQUISITION_OFFSETS),$(foreach noise,$(ACQUISITION_NOISE),\
+  $(foreach seed,$(ACQUISITION_SEEDS),$(offset)_$(noise)_$(seed))))
+ACQUISITION_LOGS := $(ACQUISITION_CASES:%=$(ACQUISITION_DIR)/case_%.log)
+acquisition_case = +offset_khz=$(word 1,$(subst _, ,$(1))) +noise=$(word 2,$(subst _, ,$(1))) +seed=$(word 3,$(subst _, ,$(1)))
+
+carrier-acquisition:
+	@rm -rf $(ACQUISITION_DIR)
+	@mkdir -p $(ACQUISITION_DIR)
+	@$(MAKE) --no-print-directory -j $(ACQUISITION_JOBS) $(ACQUISITION_LOGS)
+	@python3 scripts/acquisition_table.py $(ACQUISITION_US) $(ACQUISITION_LOGS) > $(ACQUISITION_DIR)/table.txt; \
+	  status=$$?; cat $(ACQUISITION_DIR)/table.txt; exit $$status
+
+# The log is kept whatever the simulator returns, and the table judges it.
+$(ACQUISITION_DIR)/case_%.log:
+	@$(call run_check_sim,$(RTL) $(BENCH_FILES),oqpsk_analyzer_tb,+test=acquisition $(call acquisition_case,$*) \
+	  +lock_us=$(ACQUISITION_US) +limit_us=$$((2 * $(ACQUISITION_US) + 1500)) $(ACQUISITION_PLUSARGS),$@.part); \
+	  mv $@.part $@
+
 # TIMING MODEL AGAINST THE BLOCK
 # Port slack and clock latency of the timing model, with the hand-off constraints, beside those of
 # the finished database with its own constraints, at each corner. The table is a record for the run

@@ -2233,6 +2233,89 @@ package oqpsk_host;
       lock_lost_reset("20 kHz, 30 degree step");
     endtask
 
+    // CARRIER ACQUISITION
+    // One telemetry signal at 10 Msym/s with a carrier offset, acquired with CARRIER 4, 2 unless
+    // the plusargs give other shifts. A try is timed from the start of the CONTROL write that
+    // sets run to the end of the first STATUS read with aligned, timing lock and carrier lock.
+    // A try that runs out of time is followed by a clear and one more try, as the host would do.
+    // The run is a measurement, so a try without lock is reported and is not a failure.
+    real acquisition_offset_khz = 300.0;
+    real acquisition_noise = 0.0;           // rms LSB on each rail
+    real acquisition_time_us = 3000.0;      // per try
+
+    task acquisition_try(output bit locked, output real lock_us, output logic [31:0] seen);
+      logic [31:0] status;
+      logic [31:0] mask = (32'h1 << ST_ALIGNED) | (32'h1 << ST_TIMING_LOCKED) | (32'h1 << ST_CARRIER_LOCKED);
+      realtime started;
+      set_control(1'b0);
+      started = $realtime;
+      set_control(1'b1);
+      seen = '0;
+      do begin
+        reg_read(REG_STATUS, status);
+        seen |= status;
+        locked = ((status & mask) == mask);
+      end while (!locked && $realtime < started + acquisition_time_us * 1000.0);
+      lock_us = ($realtime - started) / 1000.0;
+    endtask
+
+    function string lock_seen(logic [31:0] seen);
+      return $sformatf("timing lock %0s, carrier lock %0s", seen[ST_TIMING_LOCKED] ? "seen" : "never seen",
+                       seen[ST_CARRIER_LOCKED] ? "seen" : "never seen");
+    endfunction
+
+    task test_acquisition();
+      string what;
+      string outcome;
+      bit locked;
+      real lock_us;
+      logic [31:0] seen;
+      longint sums [SUM_COUNT];
+      bit ok;
+      solution_t fit;
+      void'($value$plusargs("offset_khz=%f", acquisition_offset_khz));
+      void'($value$plusargs("noise=%f", acquisition_noise));
+      void'($value$plusargs("lock_us=%f", acquisition_time_us));
+      if (!$test$plusargs("carrier_kp="))
+        carrier_kp_shift = 4;
+      if (!$test$plusargs("carrier_ki="))
+        carrier_ki_shift = 2;
+      what = $sformatf("offset %0.1f kHz, noise %0.1f LSB, seed %0d", acquisition_offset_khz, acquisition_noise, seed);
+      make_source(0, 10.0e6, seed);
+      source.freq_hz = acquisition_offset_khz * 1000.0;
+      source.noise_rms = acquisition_noise;
+      plan_rates(1);
+      link_up(what);
+      configure(1'b0);
+      wait_aligned(40.0, what);
+
+      // first try, then one more after a clear
+      acquisition_try(locked, lock_us, seen);
+      if (locked) begin
+        outcome = $sformatf("lock after %0.1f us", lock_us);
+      end else begin
+        outcome = $sformatf("no lock within %0.1f us (%s)", acquisition_time_us, lock_seen(seen));
+        acquisition_try(locked, lock_us, seen);
+        if (locked)
+          outcome = $sformatf("%s, lock %0.1f us after a clear and a new start", outcome, lock_us);
+        else
+          outcome = $sformatf("%s, none in %0.1f us after a clear and a new start (%s)", outcome, acquisition_time_us,
+                              lock_seen(seen));
+      end
+      $display("ACQUISITION %s, CARRIER %0d, %0d: %s", what, carrier_kp_shift, carrier_ki_shift, outcome);
+      if (!locked)
+        return;
+
+      // tracking gains and one solved block
+      track(what);
+      block_and_sums(400, 1'b1, 0.0, what, sums, ok);
+      if (ok) begin
+        fit = host_solve(sums, what);
+        $display("ACQUISITION EVM %0.2f%% over 400 symbols after lock, CARRIER %0d, %0d", 100.0 * fit.evm,
+                 track_kp_shift, track_ki_shift);
+      end
+    endtask
+
     // OFFSET SKEW
     // Q is sent 5 ns late with gain and quadrature errors. From the sums of 8,000 symbols
     // the host solve must return the skew within 0.5 ns, the gain imbalance within 0.1 dB
@@ -3795,6 +3878,7 @@ package oqpsk_host;
         "skew":           test_skew();
         "deskew":         test_deskew();
         "exact":          test_exact();
+        "acquisition":    test_acquisition();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       note($sformatf("%0d register accesses, %0d records", register_accesses, records_received));

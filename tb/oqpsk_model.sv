@@ -263,9 +263,11 @@ package oqpsk_model;
     logic signed [15:0] held_q;
     int  held_period;              // if not 0, two held samples in each period and zeros between
     int  held_phase;               // sample count of a period's first held sample
+    real noise_rms     = 0.0;      // Gaussian noise on each rail at the ADC, in LSB
 
     pulse_shape shape;
     prng        rng;
+    prng        noise_rng;
     bit         i_bits[$];
     bit         q_bits[$];
     int         packet_symbols[$]; // 802.15.4 data symbols in order, as the despreader must decide them
@@ -279,6 +281,7 @@ package oqpsk_model;
       zigbee = zigbee_mode;
       shape = new(zigbee_mode, rolloff);
       rng = new(seed);
+      noise_rng = new(seed ^ 32'h4E01_5E00);
       tie_symbols = 1'b0;
       same_rails = 1'b0;
       held = 1'b0;
@@ -408,6 +411,14 @@ package oqpsk_model;
       return sum;
     endfunction
 
+    // Box-Muller pair from its own generator, so the data bits do not depend on the noise.
+    function void noise_pair(output real noise_i, output real noise_q);
+      real radius = noise_rms * $sqrt(-2.0 * $ln((real'(longint'(noise_rng.next())) + 1.0) / 4294967296.0));
+      real angle = 2.0 * 3.14159265358979 * real'(longint'(noise_rng.next())) / 4294967296.0;
+      noise_i = radius * $cos(angle);
+      noise_q = radius * $sin(angle);
+    endfunction
+
     function void next(output logic signed [15:0] out_i, output logic signed [15:0] out_q);
       real t_ns = count * 1.0e9 / sample_rate - start_ns;
       real period = period_ns();
@@ -416,12 +427,16 @@ package oqpsk_model;
       real psi = quadrature_deg * 3.14159265358979 / 180.0;
       real ti;
       real tq;
+      real noise_i = 0.0;
+      real noise_q = 0.0;
       si = amplitude * rail(0, t_ns / period);
       sq = amplitude * rail(1, (t_ns - q_delay_ns) / period - 0.5);
       ti = gain_i * si;
       tq = gain_q * (sq * $cos(psi) + si * $sin(psi));
-      out_i = saturate16(round_real(ti * $cos(carrier) - tq * $sin(carrier)));
-      out_q = saturate16(round_real(ti * $sin(carrier) + tq * $cos(carrier)));
+      if (noise_rms > 0.0)
+        noise_pair(noise_i, noise_q);
+      out_i = saturate16(round_real(ti * $cos(carrier) - tq * $sin(carrier) + noise_i));
+      out_q = saturate16(round_real(ti * $sin(carrier) + tq * $cos(carrier) + noise_q));
       if (same_rails)
         out_q = out_i;
       if (held) begin
