@@ -421,6 +421,13 @@ saturates. We recommend 20,000 symbols or more per measurement. At 10 Msym/s
 the skew errors seen in unit simulation were -0.04 to +0.03 ns, and the
 standard deviation at 20,000 symbols is expected to be about 0.05 ns.
 
+The block's own filter, interpolators and loops leave a residual EVM. A clean
+10 Msym/s signal reads 6.0 to 6.5% in the workload runs of run 86 with seeds 1
+to 8, each over 400 symbols: root-raised-cosine pulses with roll-off 0.35, the
+12-tap bank, the CIC bypassed, no noise, no carrier offset, and CARRIER 5, 4
+then 9, 12. A carrier offset raises the figure. With CARRIER 4, 2 held after
+lock, offsets of 200 to 400 kHz read 8 to 11% in the same run.
+
 Settings
 --------
 
@@ -444,6 +451,20 @@ CARRIER kp, ki           5, 4 to acquire, then 9, 12 to track. 4, 2 for carrier
 MEASURE symbols          20,000 or more
 Reference taps           as in the table above
 =======================  ========================================================
+
+In run 86, CARRIER 4, 2 was tried on 10 Msym/s signals with carrier offsets
+of +200 to +400 kHz and of -250 and -400 kHz, without noise and with Gaussian
+noise of 30 LSB rms on each rail (pulses of 8,000 LSB peak), two seeds each.
+Timed from the write that sets ``run``, 26 of the 28 tries locked within 3 ms,
+22 of them within 0.5 ms (median 241 us, slowest 2.3 ms). These are the
+figures of those runs, and no lock time is guaranteed. In the other two tries,
+both at 400 kHz with noise, neither timing lock nor carrier lock came. When no
+lock comes within about 3 ms, the host clears the data path (``run`` 0) and
+starts again, and both of those tries then locked within 0.9 ms.
+
+The change to 9, 12 after a lock with 4, 2 left decision errors in the next
+stored block in two tries of run 86 (+100 kHz and -400 kHz, no noise). With
+4, 2 held through the block, the same tries had none.
 
 For root-raised-cosine signals at 4 samples per symbol with roll-off 0.35,
 the 16 taps of the bank at ``MF_MACS`` = 4 are, tap 0 first: 211, -653,

@@ -934,3 +934,14 @@ layout of release 1.2 changed in metal alone, against a copy of the RTL with
      - n/a
      - n/a
      - r075_release_1_2_1.rst
+   * - 86
+     - a429dce
+     - carrier acquisition in simulation of the RTL (``make carrier-acquisition``), and the bench's EVM
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r086_carrier_acquisition.rst
