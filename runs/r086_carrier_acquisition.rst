@@ -119,6 +119,15 @@ specification (section Measurement) gives 6.0 to 6.5%. With the acquisition run 
 noise in the testbench, seed 1 still reads 6.21%, as in the sign-off bench on 9f353e0. A carrier
 offset raises the EVM, to 8 to 11% at 200 to 400 kHz with 4, 2 held.
 
+Sign-off bench
+--------------
+
+The acquisition run is not among the twelve sign-off runs, and the model's noise is off unless a
+run sets it. ``signoff run signoff/oqpsk_analyzer.toml --only design,bench -j 2 --out
+build/signoff/bench_final`` on 4b09363 passed design (14 of 14) and bench (20 of 20). Its twelve
+logs equal those of 9f353e0 line for line apart from the simulator's own timing lines, and the
+runs took 33.8 s of simulation (46.8 s on 9f353e0, on a machine running other jobs).
+
 Not covered
 -----------
 
