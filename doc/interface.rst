@@ -281,17 +281,16 @@ Units started by the host
 Capture
   Arm clears ``done``, sets ``busy``, takes the pre-trigger count P and writes
   every sample from the deskew into the banks in a circle from address 0. The
-  first sample written is the one presented in the arm cycle. A trigger is a
-  soft trigger or a rising edge on ``trigger``. An edge in the arm cycle is
-  ignored, so a level already high at arm does not count. A trigger that
-  comes before P samples have been written is held until they have, and so is
-  a soft trigger written together with arm. With P = 0 that soft trigger is
-  accepted in the arm cycle. The trigger sample is the first sample presented
-  in or after the cycle in which the trigger is accepted. It sits at word P
-  of the record, which is complete after 2,048 - P more writes, and then
-  ``busy`` falls and ``done`` rises. ``trigger`` must stay
-  low for at least one core cycle and then high for at least one to make an
-  edge.
+  first sample written is the first one presented in or after the arm cycle. A
+  trigger is a soft trigger or a rising edge on ``trigger``. An edge in the
+  arm cycle is ignored, so a level already high at arm does not count. A
+  trigger that comes before P samples have been written is held until they
+  have, and so is a soft trigger written together with arm. With P = 0 that
+  soft trigger is accepted in the arm cycle. The trigger sample is the first
+  sample presented in or after the cycle in which the trigger is accepted. It
+  sits at word P of the record, which is complete after 2,048 - P more writes,
+  and then ``busy`` falls and ``done`` rises. ``trigger`` must stay low for at
+  least one core cycle and then high for at least one to make an edge.
 
 Measurement
   Start clears the sums, takes the symbol count and sets ``busy``. The sums
@@ -366,10 +365,15 @@ mid sample that follows it. The Q rail entry holds the label-1 on-time sample
 symbol after I's on-time sample).
 
 If the unit that produces a record is started again while the record is
-being sent, the record keeps its length and ``result_last``. The SRAM records
-then send 0 in every payload word that leaves after the core edge on which
-the unit starts, up to ``result_last``, also once the unit is done again. The
-sums record sends the sums as the new measurement leaves them.
+being sent, the record keeps its length and ``result_last``. The word that
+``result_data`` shows on the core edge on which the unit starts leaves as it
+stands, since a presented word is held until it is taken. In the SRAM
+records every later payload word is 0, up to ``result_last``, also once the
+unit is done again. In the sums record the later words carry the sums as the
+new measurement leaves them, except that the first three of them may still
+carry the old sums, so one sum can leave with its two halves from different
+measurements. The host reads the sums again after the new measurement is
+done.
 
 =============  =======  ======================================================
 Byte           Bits     Decisions memory, for symbol k from 0 to 511
@@ -537,7 +541,7 @@ Requests that meet
        the start reaches them
    * - Measurement start while the readout sends the sums
      - the measurement restarts, and the rest of the record carries the new
-       sums
+       sums as given under Result stream
    * - Store start while busy
      - the store restarts
    * - Store start while the readout sends symbols or decisions

@@ -196,8 +196,8 @@ per second, a step of 0.5 (``0x2000``). The 4 to 8 filter input samples per
 symbol of the Rates section give steps of 0.5 to 1.0, and the step is held to
 that range. The NCO counts in filter samples per interpolant, the reciprocal
 of the step, which a 44-cycle divider forms after reset, after a clear and
-whenever the step changes. The NCO keeps the previous spacing while the
-divider runs. At a step of exactly 1.0 and with every timing error 0, each
+whenever the step changes. While the divider runs, the NCO keeps the
+previous spacing, or 1.0 after a reset or a clear. At a step of exactly 1.0 and with every timing error 0, each
 filter output gets one request, so with the CIC in bypass a pair leaves the
 derotator every 4 cycles.
 
