@@ -463,20 +463,20 @@ reset.
        SRAM contents are kept, and the capture record starts from address 0
        until the next capture. The lane fault bits in EVENTS may be set by
        the buffers' restart.
-     - Core ready rises at the fifth ``core_clk`` edge after ``core_rst_n``
-       rises, and R is the first ring edge after that (edge 1 or 2 after the
+     - Core ready rises at the 34th ``core_clk`` edge after ``core_rst_n``
+       rises, and R is the first ring edge after that (edge 5 or 6 after the
        release). A frame whose byte 0 is sampled before edge R + 4 ends
        ``8'h02``, and one from edge R + 5 on is performed and sees reset
        values. At edge R + 4 the frame is performed, unless an access was
-       waiting when the reset came. Its handshake must then finish first,
-       and the frame ends ``8'h02``. Where that ``core_clk`` edge falls
-       within a flop's setup and hold time of a ring edge, either ring edge
-       can be R. An access is waiting from the ring edge after its byte 6,
-       when the node raises its request. The node sees the reset only at the
-       second ring edge after ``core_rst_n`` falls and raises requests until
-       then, so a frame whose byte 6 is sampled at the first ring edge after
-       the fall still counts as waiting, and one whose byte 6 comes later
-       does not.
+       waiting when the reset came and ended ``8'h02``. Its handshake must
+       then finish first, and the frame ends ``8'h02``. Where that
+       ``core_clk`` edge falls within a flop's setup and hold time of a ring
+       edge, either ring edge can be R. An access is waiting from the ring
+       edge after its byte 6, when the node raises its request. The node sees
+       the reset only at the second ring edge after ``core_rst_n`` falls and
+       raises requests until then, so a frame whose byte 6 is sampled at the
+       first ring edge after the fall still counts as waiting, and one whose
+       byte 6 comes later does not.
    * - Ring alone
      - The frame in flight is dropped and ``ring_out_valid`` is low. Core
        registers keep their values. The core drops its acknowledge and any

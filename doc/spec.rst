@@ -655,9 +655,9 @@ and every crossing has a ``set_max_delay`` of 8.0 ns with
 * Ring to core: the request level of the four-phase handshake. Direction,
   address and data stand still from before it rises until it falls.
 * Core to ring: the acknowledge level, with status and read data, which change
-  on the same edge and then stand still until the request falls, and the core
-  ready level. The ring node takes them only once the synchronized acknowledge
-  is high.
+  on the same edge and then stand still until the request falls, through a
+  core reset too (see Resets), and the core ready level. The ring node takes
+  them only once the synchronized acknowledge is high.
 * Resets: each pin through its own ``reset_sync``, and each neighbour's reset
   as a level through ``sync_bits``. The core reset pin also sets the ring
   node's core-reset event flop asynchronously, and that flop feeds only its
@@ -700,10 +700,11 @@ logic behind them would see a false change.
 * The ring handshake is a four-phase level handshake (``req``, ``ack``) whose
   reset value is idle on both sides, so a reset of either side alone leaves no
   half-finished cycle to replay.
-* The core registers the request fields before decoding them. For two cycles
-  after its reset it refills the request synchronizer and does not trust it.
-  Any request it then finds raised is answered "not accepted" and never
-  performed, because it may be a request from before the reset.
+* The core registers the request fields before decoding them. For 32 cycles
+  after its reset is released it holds core ready low and does not trust the
+  request synchronizer (a five-bit count). Any request it then finds raised is
+  answered "not accepted" and never performed, because it may be a request
+  from before the reset.
 * If the ring node sees core ready low two or more ring cycles after it raised
   ``req``, that level was sampled after the request reached the core, so the
   node answers "not accepted" at once. It keeps ``req`` high until the core's
@@ -715,6 +716,21 @@ logic behind them would see a false change.
   their flops at different times while the node takes them would hand it a
   done status with part of the data cleared. ``ack`` keeps its reset, and the
   node reads the fields only behind it.
+* The count of 32 keeps the core's refusal after a reset clear of an answer
+  raised before it. When the core reset clears ``ack``, the node's
+  synchronizer may already hold it in its first flop, taken at a ring edge no
+  later than the clear. The node then takes the answer and drops ``req`` two
+  ring edges later, at most 200 ns after ``core_rst_n`` falls plus the clear
+  delay of a few ns. The core's reset ends after the second ``core_clk`` edge
+  after ``core_rst_n`` rises, and the refusal acts on ``req`` as sampled at
+  the 32nd edge after the rise, at least 31 x 12.5 = 387.5 ns after the fall
+  for any pulse that clears the reset synchronizer. It finds ``req`` low, and
+  ``ack_status`` keeps the answer that the node takes. That leaves 187.5 ns
+  less the clear delay, almost two ring periods. A four-bit count could sample
+  ``req`` as early as 187.5 ns after the fall, before the node's latest take.
+  The node's early refusal cannot answer such an access first, because the
+  synchronized ready level falls no earlier than the synchronized acknowledge
+  rises.
 * A ring-domain flop (``u_ring.core_reset_event``) is set asynchronously by
   ``core_rst_n`` low, so a reset shorter than a ring cycle is still seen. It
   is cleared only when its own synchronized copy and the synchronized core

@@ -48,11 +48,15 @@ module reg_file #(
   assign ring_in_reset = ~ring_out_of_reset & ~test_mode;
 
   // HANDSHAKE
-  // After a core reset the request synchronizer is refilled for two cycles
-  // before it is trusted. A request already raised then is answered "not
-  // accepted" and never performed, because it may be a request from before
-  // the reset.
-  logic [1:0]  settle;
+  // After a core reset the core waits 32 cycles before it trusts the request
+  // synchronizer and raises core_ready. A request still raised then is answered
+  // "not accepted" and never performed, because it may be a request from before
+  // the reset. The ring node takes an answer raised before the reset, and drops
+  // req, within two ring periods of the reset's fall, and the refusal samples req
+  // no earlier than 387.5 ns after it, so it never rewrites ack_status while the
+  // node takes that answer.
+  logic [4:0]  settle_count;
+  logic        settled;
   logic        access_pending;
   logic        access_write;
   logic [7:0]  access_addr;
@@ -64,14 +68,15 @@ module reg_file #(
   logic        known;
 
   assign take = core_ready & req_seen & ~ack & ~access_pending & ~ring_in_reset;
-  assign refuse = ~core_ready & settle[1] & req_seen & ~ring_in_reset;
+  assign refuse = ~core_ready & settled & req_seen & ~ring_in_reset;
   assign perform = access_pending & ~ring_in_reset;
+  assign settled = &settle_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      settle <= 2'b00;
-    else
-      settle <= {settle[0], 1'b1};
+      settle_count <= 5'd0;
+    else if (!settled)
+      settle_count <= settle_count + 5'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,7 +88,7 @@ module reg_file #(
       access_addr <= 8'd0;
       access_wdata <= 32'd0;
     end else begin
-      if (settle[1])
+      if (settled)
         core_ready <= 1'b1;
 
       if (ring_in_reset) begin

@@ -14,6 +14,7 @@ package oqpsk_host;
   localparam logic [31:0] MASK_TAPS1    = 32'h0000_FFFF;
   localparam logic [31:0] MASK_READOUT  = 32'h0000_0003;
   localparam int          RING_WAIT     = 60;
+  localparam int          READY_EDGES   = 34;     // core_clk edges from the core reset's rise to core ready
   localparam real         EVM_LIMIT     = 0.12;   // clean signals measure 6 to 8% in the telemetry runs
   // The bank has 4 x MF_MACS taps, 12 to 24 over the parameter's range, and a write at or
   // above that index is not stored. The bench designs 12 taps and writes 0 to the other 20
@@ -644,10 +645,10 @@ package oqpsk_host;
       core_rst_level = 1'b1;
       clear_shadow();
       restart_wander(wander_span);
-      repeat (6) @(posedge pins.ring_clk);
+      repeat (10) @(posedge pins.ring_clk);
     endtask
 
-    // The node serves frames from the sixth ring edge after the releases; the transmitter
+    // The node serves frames from the tenth ring edge after the releases; the transmitter
     // sends its alignment sequence only after the reset values have been read.
     task link_up(input string what);
       link_start();
@@ -2177,7 +2178,7 @@ package oqpsk_host;
       #(200.0);
       @(posedge pins.core_clk);
       core_rst_level = 1'b1;
-      repeat (6) @(posedge pins.ring_clk);
+      repeat (10) @(posedge pins.ring_clk);
       reg_expect(REG_EVENTS, EVENTS_LISTED, 32'h0, {what, ": after the core reset"});
     endtask
 
@@ -2638,7 +2639,7 @@ package oqpsk_host;
     // A core reset in the middle of a record and of a ring access. Accesses end "not
     // accepted" while it lasts, and frames for other nodes pass. The release comes release_ns
     // after a rising ring edge, and the access after it is judged by the ring edge R that
-    // first samples core ready, which rises at the fifth core_clk edge after core_rst_n.
+    // first samples core ready, which rises at the 34th core_clk edge after core_rst_n.
     // Frames before edge R + 4 end "not accepted", one at R + 4 is performed only when no
     // access was waiting through the reset, and every one from R + 5 on is performed with
     // reset values.
@@ -2697,7 +2698,7 @@ package oqpsk_host;
         end
         begin
           @(posedge pins.core_rst_n);
-          repeat (5) @(posedge pins.core_clk);
+          repeat (READY_EDGES) @(posedge pins.core_clk);
           @(posedge pins.ring_clk);
           #0.1;
           ready_edge = ring_edges;
@@ -2724,6 +2725,42 @@ package oqpsk_host;
       alignment_after_core_release();
     endtask
 
+    // A read that the core has performed and whose acknowledge the node's synchronizer has
+    // taken, cut by a core reset of one core period before the node takes the answer. It
+    // ends done with the register's value or "not accepted" with the bytes as sent, and the
+    // register reads its reset value afterwards. Byte 6 is sampled at ring edge 7 after the
+    // start, the core performs about 41 ns after edge 8, edge 9 takes ack into the node's
+    // synchronizer, and the reset falls 23 ns after edge 9.
+    task performed_read_meets_reset();
+      string what = "ring read performed before a short core reset";
+      logic [31:0] data;
+      logic [7:0] status;
+      bit hung;
+      bit aborted;
+      reg_write(REG_REF_TAPS1, 32'h0000_5A3C);
+      @(posedge pins.ring_clk);
+      #1.0;
+      fork
+        ring_access(CMD_READ, REG_REF_TAPS1, 32'h0, data, status, hung, aborted);
+        begin
+          #(915.0);
+          core_rst_level = 1'b0;
+          @(negedge pins.core_clk);
+          #2.0;
+          core_rst_level = 1'b1;
+          repeat (10) @(posedge pins.ring_clk);
+        end
+      join
+      if (hung || aborted)
+        fail($sformatf("%s: hung %0b, cut %0b", what, hung, aborted));
+      else if (!(status === RING_DONE && data === 32'h0000_5A3C) && !(status === RING_NOT_ACCEPTED && data === 32'h0))
+        fail($sformatf("%s: ended %h with data %h", what, status, data));
+      if (verbose)
+        note($sformatf("%s: ended %h", what, status));
+      clear_shadow();
+      reg_expect(REG_REF_TAPS1, 32'hFFFF_FFFF, 32'h0, {what, ": after the reset"});
+    endtask
+
     // Test mode alone for a while, with the lane resets held, then functional again.
     task test_mode_pass();
       wait_aligned(20.0, "before test mode");
@@ -2737,7 +2774,7 @@ package oqpsk_host;
       #(200.0);
       @(posedge pins.core_clk);
       core_rst_level = 1'b1;
-      repeat (6) @(posedge pins.ring_clk);
+      repeat (10) @(posedge pins.ring_clk);
       check_reset_values("after test mode");
       alignment_after_core_release();
     endtask
@@ -2756,9 +2793,10 @@ package oqpsk_host;
       capture_check(100, 1'b1, "after lane resets");
       ring_reset_alone();
       core_reset_alone(1, 10.0, 1'b1);
-      core_reset_alone(5, 10.0, 1'b1);
-      core_reset_alone(5, 10.0, 1'b0);
-      core_reset_alone(7, 60.0, 1'b1);
+      performed_read_meets_reset();
+      core_reset_alone(9, 10.0, 1'b1);
+      core_reset_alone(9, 10.0, 1'b0);
+      core_reset_alone(11, 80.0, 1'b1);
       test_mode_pass();
       configure(1'b1);
       wait_aligned(40.0, "after core resets");
@@ -3747,7 +3785,7 @@ package oqpsk_host;
       #10.0;
       core_rst_level = 1'b1;
       clear_shadow();
-      repeat (8) @(posedge pins.ring_clk);
+      repeat (12) @(posedge pins.ring_clk);
     endtask
 
     // Index of the last word of one rail that holds the trial's value, with every word from
