@@ -2073,7 +2073,10 @@ package oqpsk_host;
     // between its start and its end, so the bit was set after the start of the last read of
     // 0 and by the end of the first read of 1, and that later bound must be within the
     // host's wait.
-    task carrier_step(input real step, input string what);
+    // With bounded 1 the loss must be declared within the host's wait. Otherwise the step may
+    // leave the lock held, which the specification allows, and the step is then repeated once
+    // so that a loss follows for the checks after it, with its lag noted but not bounded.
+    task carrier_step(input real step, input bit bounded, input string what);
       logic [31:0] status;
       logic [31:0] events;
       realtime stepped;
@@ -2096,8 +2099,21 @@ package oqpsk_host;
         if (!events[EV_CARRIER_LOST])
           clear_seen = started;
       end
+      if (!events[EV_CARRIER_LOST] && !bounded) begin
+        reg_expect(REG_STATUS, 32'h7, 32'h7, {what, ": lock held with no loss declared"});
+        note($sformatf("%s: no lock loss %0d pairs after the step, stepped again", what, 2 * LOSS_WAIT_PAIRS));
+        source.set_phase(source.carrier * 180.0 / 3.14159265358979 + step);
+        stepped = $realtime;
+        clear_seen = stepped;
+        while (!events[EV_CARRIER_LOST] && $realtime < stepped + 4.0 * LOSS_WAIT_PAIRS * pair_ns()) begin
+          started = $realtime;
+          reg_read(REG_EVENTS, events);
+          if (!events[EV_CARRIER_LOST])
+            clear_seen = started;
+        end
+      end
       if (!events[EV_CARRIER_LOST]) begin
-        fail($sformatf("%s: no lock loss declared %0d pairs after the step", what, 2 * LOSS_WAIT_PAIRS));
+        fail($sformatf("%s: no lock loss declared after the step", what));
         return;
       end
       early = (clear_seen - stepped) / pair_ns();
@@ -2105,7 +2121,7 @@ package oqpsk_host;
       note($sformatf("%s: lock loss declared %0d to %0d pairs (%0.2f to %0.2f us) after the step",
                      what, int'($floor(early)), int'($ceil(late)), (clear_seen - stepped) / 1000.0,
                      ($realtime - stepped) / 1000.0));
-      if (late > LOSS_WAIT_PAIRS)
+      if (bounded && late > LOSS_WAIT_PAIRS)
         fail($sformatf("%s: lock loss declared up to %0d pairs after the step, more than the %0d pairs of the host's wait",
                        what, int'($ceil(late)), LOSS_WAIT_PAIRS));
 
@@ -2207,7 +2223,7 @@ package oqpsk_host;
       lock_lost_expect(1'b0, "45 degrees: after lock");
       capture_check(12'h0F0, 1'b1, "45 degrees capture");
       block_and_sums(400, 1'b1, MODEL_LIMIT, "45 degrees", sums, ok);
-      carrier_step(30.0, "45 degrees, step to 75");
+      carrier_step(30.0, 1'b1, "45 degrees, step to 75");
       lock_lost_clear("45 degrees, step to 75");
 
       carrier_restart(90.0, 0.0, 1, "90 degrees, host rotation 1");
@@ -2230,7 +2246,7 @@ package oqpsk_host;
 
       carrier_restart(20.0, 20000.0, 0, "20 kHz");
       block_only(1'b1, MODEL_LIMIT, "20 kHz", ok);
-      carrier_step(30.0, "20 kHz, 30 degree step");
+      carrier_step(30.0, 1'b0, "20 kHz, 30 degree step");
       lock_lost_reset("20 kHz, 30 degree step");
     endtask
 
