@@ -235,6 +235,10 @@ Fields
   also sets the bit, so a good block may be discarded. A disturbance that
   only just leaves the window can take longer than 512 pairs to be
   declared, and is then missed.
+* ``despreader synced`` follows the sync rule of the specification (section
+  Carrier loop). It rises once the SFD of a packet is found, and despread
+  symbols begin with the symbol after that SFD. A header found while it is
+  set moves the symbol boundary without a fall.
 * ``rotation`` adds r quarter turns to the carrier phase theta, where the
   derotator gives (I + jQ) exp(-j theta). The despreader's correction, read in
   STATUS[5:4], adds to it and is cleared with the data path. An odd change of

@@ -313,22 +313,44 @@ A decision-directed loop locks at any of four phases. At 180 degrees every
 chip is inverted. At 90 degrees, together with a timing shift of half a rail
 period, the rails swap and 802.15.4 symbol k is read as symbol k + 8 (whose
 sequence is that of k with its odd chips inverted). For 802.15.4 the
-despreader resolves the rotation from the preamble, eight repeats of symbol 0.
+despreader resolves the rotation and the symbol boundary from the packet
+header, eight repeats of symbol 0 followed by the SFD, symbols 7 and A.
 
-* On every chip the last 32 chips are scored against sequences 0 and 8, one
+* On every chip the last 32 chips are scored against the 16 sequences, one
   point per agreeing chip.
 * A score of 28 or more is a hit at 0 degrees for sequence 0 and at 90 degrees
   for sequence 8. A score of 4 or less is a hit at 180 degrees for sequence 0
   and at 270 degrees for sequence 8. The 0 and 180 degree hits need chip c0 on
   rail 0 (I), the 90 and 270 degree hits need it on rail 1.
-* The same class must hit again 32 and 64 chips later, three preamble symbols
-  in all. A miss returns to the search.
-* On the third hit the despreader adds its quarter turns to the rotation that
-  the carrier loop uses, flips the timing labels for 90 and 270 degrees and
-  sets ``synced``.
-* From then on it emits one symbol every 32 chips, the best of the 16 scores,
-  with ties going to the lower number. Sync drops after two symbols in a row
-  that score below 24.
+* The search takes the first hit as a candidate boundary. The same class must
+  hit again 32 and 64 chips later and may go on hitting every 32 chips. A miss
+  before the third hit returns to the search.
+* After three or more hits, the first window on the boundary that misses must
+  be symbol 7 and the next one symbol A, both as the class shows them. At 90
+  and 270 degrees these are sequences 15 and 2, and at 180 and 270 degrees
+  their chips are inverted. The last hit and the two SFD windows together
+  may hold at most two chips that disagree with their sequences. Otherwise
+  the search starts again.
+* When the SFD is found, the despreader takes its boundary as the symbol
+  boundary, adds the class's quarter turns to the rotation that the carrier
+  loop uses, flips the timing labels for 90 and 270 degrees and sets
+  ``synced``.
+* While synced it emits one symbol every 32 chips, from the symbol after the
+  SFD on. Each is the best of the 16 scores, with ties going to the lower
+  number. Sync drops after two symbols in a row that score below 24.
+* The search goes on while synced, so every header found sets the boundary
+  again. A header on the current boundary at 0 degrees changes nothing.
+
+A preamble alone does not fix the boundary, because symbols 1 to 7 are
+symbol 0 turned by 4 to 28 chips, and three equal payload symbols k in a row
+hit 4k chips off the boundary. The payload symbols 1 1 1 0 B A and 7 7 7 6 9
+come closest to a header. Read four chips after or before the boundary,
+they differ from it in four chips across the last hit and the SFD, so the
+bound of two errors keeps the search off every payload without chip errors.
+A candidate that began in the payload fails within the first three symbols
+of the next preamble, whose other offsets score at most 20, and the next
+header then sets the boundary. A header with three or more chip errors in
+its last preamble symbol and SFD is missed, and sync stays where it was.
 
 The rotation found is kept until the data path is cleared. For telemetry the
 host sets the quarter turns in CONTROL and resolves the remaining ambiguity

@@ -1,4 +1,4 @@
-// 802.15.4 chip despreader with preamble search and lock-phase resolution.
+// 802.15.4 chip despreader with packet header search and lock-phase resolution.
 module chip_despreader (
   input  logic       clk,
   input  logic       rst_n,
@@ -182,71 +182,94 @@ module chip_despreader (
     end
   end
 
-  // SYMBOL FRAMING
-  // Three hits of one class at 32-chip spacing resolve the lock phase and fix the symbol
-  // boundary. A miss at the second or third hit returns to the search.
-  typedef enum logic [1:0] {SEARCH, CONFIRM, SYNCED} frame_state_t;
+  // HEADER SEARCH
+  // Three hits of one class at 32-chip spacing resolve the lock phase and a candidate symbol
+  // boundary. More hits may follow, and the first window on that boundary that misses must be
+  // the SFD (symbol 7, then symbol A, as the class shows them). The search runs in sync too,
+  // so that the next header moves the boundary.
+  typedef enum logic [1:0] {SEARCH, PREAMBLE, DELIMITER} header_state_t;
 
   localparam logic [1:0] HITS_TO_RESOLVE = 2'd3;
 
-  frame_state_t state;
-  logic [1:0]   found_class;
-  logic [1:0]   hit_count;
-  logic [4:0]   chip_count;
-  logic         boundary;
-  logic         lose_sync;
+  header_state_t state;
+  logic [1:0]    found_class;
+  logic [1:0]    hit_count;
+  logic [2:0]    header_errors;   // chips in error from the last hit on
+  logic [4:0]    frame_count;
+  logic          frame_boundary;
+  logic          header_found;
 
-  assign boundary = score_valid && (chip_count == 5'd31);
+  // HEADER ERRORS
+  // The last preamble symbol and the SFD together may hold two chips in error. Runs of the
+  // payload symbols 1 or 7 followed by the right symbols differ from a header four chips off
+  // the boundary in only four chips, so a looser bound would sync on payload.
+  localparam logic [5:0] HEADER_ERRORS = 6'd2;
+
+  logic [5:0] preamble_score;
+  logic [5:0] first_sfd_score;
+  logic [5:0] second_sfd_score;
+  logic [5:0] preamble_errors;
+  logic [5:0] first_sfd_errors;
+  logic [5:0] second_sfd_errors;
+  logic [5:0] first_sfd_total;
+  logic [5:0] second_sfd_total;
+
+  assign preamble_score = found_class[0] ? score[8] : score[0];
+  assign first_sfd_score = found_class[0] ? score[15] : score[7];
+  assign second_sfd_score = found_class[0] ? score[2] : score[10];
+  assign preamble_errors = found_class[1] ? preamble_score : 6'd32 - preamble_score;
+  assign first_sfd_errors = found_class[1] ? first_sfd_score : 6'd32 - first_sfd_score;
+  assign second_sfd_errors = found_class[1] ? second_sfd_score : 6'd32 - second_sfd_score;
+  assign first_sfd_total = first_sfd_errors + 6'(header_errors);
+  assign second_sfd_total = second_sfd_errors + 6'(header_errors);
+
+  // HEADER STATE
+  assign frame_boundary = score_valid && (frame_count == 5'd31);
+  assign header_found = frame_boundary && (state == DELIMITER) && (second_sfd_total <= HEADER_ERRORS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
       found_class <= 2'd0;
       hit_count <= 2'd0;
-      chip_count <= 5'd0;
-      rotation_fix <= 2'd0;
-      rotation_valid <= 1'b0;
-      label_flip <= 1'b0;
+      header_errors <= 3'd0;
+      frame_count <= 5'd0;
     end else if (clear || !enable) begin
       state <= SEARCH;
       found_class <= 2'd0;
       hit_count <= 2'd0;
-      chip_count <= 5'd0;
-      rotation_fix <= 2'd0;
-      rotation_valid <= 1'b0;
-      label_flip <= 1'b0;
+      header_errors <= 3'd0;
+      frame_count <= 5'd0;
     end else begin
-      rotation_valid <= 1'b0;
-      label_flip <= 1'b0;
       if (score_valid) begin
-        chip_count <= chip_count + 5'd1;
+        frame_count <= frame_count + 5'd1;
       end
       case (state)
         SEARCH: begin
           if (score_valid && any_hit) begin
-            state <= CONFIRM;
+            state <= PREAMBLE;
             found_class <= hit_class;
             hit_count <= 2'd1;
-            chip_count <= 5'd0;
+            frame_count <= 5'd0;
           end
         end
-        CONFIRM: begin
-          if (boundary) begin
+        PREAMBLE: begin
+          if (frame_boundary) begin
             if (class_hit[found_class]) begin
-              hit_count <= hit_count + 2'd1;
-              if (hit_count + 2'd1 == HITS_TO_RESOLVE) begin
-                state <= SYNCED;
-                rotation_fix <= found_class;
-                rotation_valid <= 1'b1;
-                label_flip <= found_class[0];
+              header_errors <= 3'(preamble_errors);
+              if (hit_count != HITS_TO_RESOLVE) begin
+                hit_count <= hit_count + 2'd1;
               end
+            end else if (hit_count == HITS_TO_RESOLVE && first_sfd_total <= HEADER_ERRORS) begin
+              state <= DELIMITER;
+              header_errors <= 3'(first_sfd_total);
             end else begin
               state <= SEARCH;
             end
           end
         end
         default: begin
-          if (lose_sync) begin
+          if (frame_boundary) begin
             state <= SEARCH;
           end
         end
@@ -254,7 +277,45 @@ module chip_despreader (
     end
   end
 
-  assign synced = (state == SYNCED);
+  // SYMBOL FRAMING
+  // A header found sets the symbol boundary and sync, and adds the found class to the
+  // rotation. A header on the current boundary at 0 degrees changes nothing.
+  logic [4:0] symbol_count;
+  logic       boundary;
+  logic       lose_sync;
+
+  assign boundary = score_valid && (symbol_count == 5'd31);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+      symbol_count <= 5'd0;
+      rotation_fix <= 2'd0;
+      rotation_valid <= 1'b0;
+      label_flip <= 1'b0;
+    end else if (clear || !enable) begin
+      synced <= 1'b0;
+      symbol_count <= 5'd0;
+      rotation_fix <= 2'd0;
+      rotation_valid <= 1'b0;
+      label_flip <= 1'b0;
+    end else begin
+      rotation_valid <= 1'b0;
+      label_flip <= 1'b0;
+      if (score_valid) begin
+        symbol_count <= symbol_count + 5'd1;
+      end
+      if (header_found) begin
+        synced <= 1'b1;
+        symbol_count <= 5'd0;
+        rotation_fix <= found_class;
+        rotation_valid <= 1'b1;
+        label_flip <= found_class[0];
+      end else if (lose_sync) begin
+        synced <= 1'b0;
+      end
+    end
+  end
 
   // SYMBOL DECISION STAGE 1: BEST OF FOUR, FOUR TIMES
   // Ties go to the lower symbol number.
@@ -268,7 +329,7 @@ module chip_despreader (
     end else if (clear || !enable) begin
       quarter_valid <= 1'b0;
     end else begin
-      quarter_valid <= boundary && (state == SYNCED);
+      quarter_valid <= boundary && synced;
     end
   end
 
@@ -348,7 +409,7 @@ module chip_despreader (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weak_symbol <= 1'b0;
-    end else if (clear || !enable || state != SYNCED) begin
+    end else if (clear || !enable || !synced) begin
       weak_symbol <= 1'b0;
     end else if (sym_valid) begin
       weak_symbol <= sym_score < KEEP_SCORE;

@@ -1875,7 +1875,42 @@ package oqpsk_host;
       note($sformatf("%s: %0d despread symbols checked, filed %0d rail symbols after their last chip", what, flags, lag));
     endtask
 
-    task zigbee_phase(input real phase, input int rotation, input bit first, input string what);
+    // A run of payload symbol k (1 to 7) mimics a preamble 4k chips off the symbol boundary.
+    // Sync drops in a quiet gap that ends where such a payload begins, so the search meets
+    // the payload before the next header. Sync must wait for that header's SFD, and the block
+    // that follows checks the symbols of the next packet. Its payload begins the same way and
+    // goes on with symbols that come within four chips of a header off the boundary.
+    task payload_after_gap(input int head [$], input int close [$], input string what);
+      localparam real GAP_US = 40.0;
+      logic [31:0] status;
+      real rail_samples = source.period_ns() * source.sample_rate / 1.0e9;
+      int payload;
+      int header;
+      // The gap starts within three random symbols after the cut, so after every sample made.
+      payload = source.cut() + 3;
+      for (int n = 0; n < 3; n++)
+        source.add_symbol(source.rng.below(16));
+      foreach (head[n])
+        source.add_symbol(head[n]);
+      header = payload + head.size();
+      source.payload_head = {head, close};
+      source.add_packet();
+      source.payload_head.delete();
+      source.noise_lsb = 20.0;
+      source.quiet_end = longint'(source.symbol_sample(16 * payload) - rail_samples / 2.0);
+      source.quiet_first = source.quiet_end - longint'(GAP_US * source.sample_rate / 1.0e6);
+      while (source.count < longint'(source.symbol_sample(16 * (header + 5))))
+        #(8.0 * core_period);
+      reg_read(REG_STATUS, status);
+      if (status[ST_SYNCED])
+        fail($sformatf("%s: despreader synced after a gap, before the SFD that follows payload %p", what, head));
+      while (source.count < longint'(source.symbol_sample(16 * (header + 10))))
+        #(8.0 * core_period);
+      wait_status(32'h1 << ST_SYNCED, 32'h1 << ST_SYNCED, 20.0, {what, ": despreader sync after the SFD"}, status);
+    endtask
+
+    task zigbee_phase(input real phase, input int rotation, input bit first, input int head [$], input int close [$],
+                      input string what);
       logic [31:0] status;
       longint sums [SUM_COUNT];
       bit ok;
@@ -1899,6 +1934,8 @@ package oqpsk_host;
       // The loop may lock at any quarter turn, so the rotation found is not known beforehand;
       // the chips must come out true after it, which the block checks.
       wait_status(32'h1 << ST_SYNCED, 32'h1 << ST_SYNCED, 800.0, {what, ": despreader sync"}, status);
+      if (head.size() > 0)
+        payload_after_gap(head, close, what);
       wait_locked(400.0, what);
       #(50.0 * source.period_ns());
       reg_read(REG_STATUS, status);
@@ -1908,9 +1945,11 @@ package oqpsk_host;
         check_despread(what);
     endtask
 
-    task test_zigbee(input real first_phase, input real second_phase, input int second_rotation);
-      zigbee_phase(first_phase, 0, 1'b1, $sformatf("802.15.4 at %0.0f degrees", first_phase));
-      zigbee_phase(second_phase, second_rotation, 1'b0,
+    task test_zigbee(input real first_phase, input real second_phase, input int second_rotation, input int head [$],
+                     input int close [$]);
+      int none [$];
+      zigbee_phase(first_phase, 0, 1'b1, none, none, $sformatf("802.15.4 at %0.0f degrees", first_phase));
+      zigbee_phase(second_phase, second_rotation, 1'b0, head, close,
                    $sformatf("802.15.4 at %0.0f degrees, host rotation %0d", second_phase, second_rotation));
     endtask
 
@@ -3451,8 +3490,8 @@ package oqpsk_host;
       case (test_name)
         "registers":      test_registers();
         "workload":       test_workload();
-        "zigbee":         test_zigbee(0.0, 180.0, 0);
-        "zigbee_quarter": test_zigbee(90.0, 270.0, 1);
+        "zigbee":         test_zigbee(0.0, 180.0, 0, '{1, 1, 1, 1, 1, 3, 5, 12, 2, 6}, '{1, 1, 1, 0, 11, 10});
+        "zigbee_quarter": test_zigbee(90.0, 270.0, 1, '{3, 3, 3, 3, 3, 1, 5, 12, 2, 6}, '{7, 7, 7, 7, 6, 9});
         "resets":         test_resets();
         "stream":         test_stream();
         "lowrate":        test_lowrate();

@@ -257,6 +257,10 @@ package oqpsk_model;
     real start_ns      = 400.0;    // first symbol's centre after the first sample
     real sample_rate   = 40.0e6;
     int  payload_symbols = 40;     // 802.15.4 payload per packet
+    int  payload_head[$];          // first payload symbols of each packet, the rest as before
+    real noise_lsb     = 0.0;      // rms of the Gaussian noise added to each rail
+    longint quiet_first = -1;      // samples quiet_first to quiet_end - 1 are 0
+    longint quiet_end   = -1;
     bit  same_rails;               // Q carries the I rail's samples
     bit  held;                     // every sample is held_i, held_q
     logic signed [15:0] held_i;
@@ -266,6 +270,7 @@ package oqpsk_model;
 
     pulse_shape shape;
     prng        rng;
+    prng        noise_rng;
     bit         i_bits[$];
     bit         q_bits[$];
     int         packet_symbols[$]; // 802.15.4 data symbols in order, as the despreader must decide them
@@ -279,6 +284,7 @@ package oqpsk_model;
       zigbee = zigbee_mode;
       shape = new(zigbee_mode, rolloff);
       rng = new(seed);
+      noise_rng = new(~seed);
       tie_symbols = 1'b0;
       same_rails = 1'b0;
       held = 1'b0;
@@ -367,11 +373,31 @@ package oqpsk_model;
       add_symbol(SFD[3:0]);
       add_symbol(SFD[7:4]);
       for (int n = 0; n < payload_symbols; n++) begin
-        if (tie_symbols && n % 4 != 0)
+        if (n < payload_head.size())
+          add_symbol(payload_head[n]);
+        else if (tie_symbols && n % 4 != 0)
           add_tie();
         else
           add_symbol(rng.below(16));
       end
+    endfunction
+
+    // Drops the planned symbols that have not begun and returns the index of the next one.
+    function int cut();
+      int next_symbol = i_bits.size() / 16;
+      while (packet_symbols.size() > next_symbol) begin
+        void'(packet_symbols.pop_back());
+        void'(packet_chips.pop_back());
+      end
+      while (packet_starts.size() > 0 && packet_starts[$] >= next_symbol)
+        void'(packet_starts.pop_back());
+      return next_symbol;
+    endfunction
+
+    function real gaussian();
+      real u1 = (real'(noise_rng.next()) + 1.0) / 4294967296.0;
+      real u2 = real'(noise_rng.next()) / 4294967296.0;
+      return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * 3.14159265358979 * u2);
     endfunction
 
     function void extend(int symbols);
@@ -420,10 +446,18 @@ package oqpsk_model;
       sq = amplitude * rail(1, (t_ns - q_delay_ns) / period - 0.5);
       ti = gain_i * si;
       tq = gain_q * (sq * $cos(psi) + si * $sin(psi));
+      if (noise_lsb > 0.0) begin
+        ti += noise_lsb * gaussian();
+        tq += noise_lsb * gaussian();
+      end
       out_i = saturate16(round_real(ti * $cos(carrier) - tq * $sin(carrier)));
       out_q = saturate16(round_real(ti * $sin(carrier) + tq * $cos(carrier)));
       if (same_rails)
         out_q = out_i;
+      if (count >= quiet_first && count < quiet_end) begin
+        out_i = 16'sd0;
+        out_q = 16'sd0;
+      end
       if (held) begin
         out_i = held_i;
         out_q = held_q;
