@@ -339,9 +339,9 @@ header, eight repeats of symbol 0 followed by the SFD, symbols 7 and A.
   and at 270 degrees for sequence 8. The 0 and 180 degree hits need chip c0 on
   rail 0 (I), the 90 and 270 degree hits need it on rail 1.
 * The search takes the first hit as a candidate boundary. The same class must
-  hit again 32 and 64 chips later and may go on hitting every 32 chips. A miss
-  before the third hit returns to the search.
-* After three or more hits, the first window on the boundary that misses must
+  hit again every 32 chips, five times in all, and may go on hitting after
+  that. A miss before the fifth hit returns to the search.
+* After five or more hits, the first window on the boundary that misses must
   be symbol 7 and the next one symbol A, both as the class shows them. At 90
   and 270 degrees these are sequences 15 and 2, and at 180 and 270 degrees
   their chips are inverted. The last hit and the two SFD windows together
@@ -358,15 +358,19 @@ header, eight repeats of symbol 0 followed by the SFD, symbols 7 and A.
   again. A header on the current boundary at 0 degrees changes nothing.
 
 A preamble alone does not fix the boundary, because symbols 1 to 7 are
-symbol 0 turned by 4 to 28 chips, and three equal payload symbols k in a row
-hit 4k chips off the boundary. The payload symbols 1 1 1 0 B A and 7 7 7 6 9
-come closest to a header. Read four chips after or before the boundary,
-they differ from it in four chips across the last hit and the SFD, so the
-bound of two errors keeps the search off every payload without chip errors.
-A candidate that began in the payload fails within the first three symbols
-of the next preamble, whose other offsets score at most 20, and the next
-header then sets the boundary. A header with three or more chip errors in
-its last preamble symbol and SFD is missed, and sync stays where it was.
+symbol 0 turned by 4 to 28 chips, and a run of equal payload symbols k hits
+4k chips off the boundary. The payload symbols 1 1 1 0 B A, 1 1 1 0 B B and
+7 7 7 6 9 come closest to a header. Read four chips after or before the
+boundary, they differ from it in four chips across the last hit and the SFD,
+so the bound of two errors keeps the search off every payload without chip
+errors. Two chip errors in those four would pass the bound, so five hits are
+needed, and a lookalike then needs a run of at least five equal symbols as
+well. A candidate that began in the payload fails within the first three
+symbols of the next preamble, whose other offsets score at most 20, and the
+five symbols left of that preamble and its SFD then set the boundary. A
+header with three or more chip errors in its last preamble symbol and SFD,
+or with fewer than five of its preamble symbols received, is missed, and
+sync stays where it was.
 
 The rotation found is kept until the data path is cleared. For telemetry the
 host sets the quarter turns in CONTROL and resolves the remaining ambiguity

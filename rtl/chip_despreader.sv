@@ -183,17 +183,18 @@ module chip_despreader (
   end
 
   // HEADER SEARCH
-  // Three hits of one class at 32-chip spacing resolve the lock phase and a candidate symbol
+  // Five hits of one class at 32-chip spacing resolve the lock phase and a candidate symbol
   // boundary. More hits may follow, and the first window on that boundary that misses must be
   // the SFD (symbol 7, then symbol A, as the class shows them). The search runs in sync too,
-  // so that the next header moves the boundary.
+  // so that the next header moves the boundary. A candidate left over from the payload fails
+  // within three symbols of the next preamble, so five of its eight symbols remain.
   typedef enum logic [1:0] {SEARCH, PREAMBLE, DELIMITER} header_state_t;
 
-  localparam logic [1:0] HITS_TO_RESOLVE = 2'd3;
+  localparam logic [2:0] HITS_TO_RESOLVE = 3'd5;
 
   header_state_t state;
   logic [1:0]    found_class;
-  logic [1:0]    hit_count;
+  logic [2:0]    hit_count;
   logic [2:0]    header_errors;   // chips in error from the last hit on
   logic [4:0]    frame_count;
   logic          frame_boundary;
@@ -202,7 +203,8 @@ module chip_despreader (
   // HEADER ERRORS
   // The last preamble symbol and the SFD together may hold two chips in error. Runs of the
   // payload symbols 1 or 7 followed by the right symbols differ from a header four chips off
-  // the boundary in only four chips, so a looser bound would sync on payload.
+  // the boundary in only four chips, so a looser bound would sync on payload, and two errors
+  // in those chips pass it, which the five hits keep out.
   localparam logic [5:0] HEADER_ERRORS = 6'd2;
 
   logic [5:0] preamble_score;
@@ -231,13 +233,13 @@ module chip_despreader (
     if (!rst_n) begin
       state <= SEARCH;
       found_class <= 2'd0;
-      hit_count <= 2'd0;
+      hit_count <= 3'd0;
       header_errors <= 3'd0;
       frame_count <= 5'd0;
     end else if (clear || !enable) begin
       state <= SEARCH;
       found_class <= 2'd0;
-      hit_count <= 2'd0;
+      hit_count <= 3'd0;
       header_errors <= 3'd0;
       frame_count <= 5'd0;
     end else begin
@@ -249,7 +251,7 @@ module chip_despreader (
           if (score_valid && any_hit) begin
             state <= PREAMBLE;
             found_class <= hit_class;
-            hit_count <= 2'd1;
+            hit_count <= 3'd1;
             frame_count <= 5'd0;
           end
         end
@@ -258,7 +260,7 @@ module chip_despreader (
             if (class_hit[found_class]) begin
               header_errors <= 3'(preamble_errors);
               if (hit_count != HITS_TO_RESOLVE) begin
-                hit_count <= hit_count + 2'd1;
+                hit_count <= hit_count + 3'd1;
               end
             end else if (hit_count == HITS_TO_RESOLVE && first_sfd_total <= HEADER_ERRORS) begin
               state <= DELIMITER;
