@@ -16,7 +16,10 @@ release 1.2 as a whole (spare cells, the revision field of ID, the
 metal-only ECO and the reset and test mode trees). R57 is the change of release
 1.2.1 itself, and R58 to R60 were found in its plan, the carrier lock lost
 event made by metal alone on release 1.2's layout (the change, its gates on
-the spares, its clock, reset and scan hookup and its reach). Every fix is in
+the spares, its clock, reset and scan hookup and its reach). R61 to R65
+were found in the plan of release 1.3, which lays the block out again with
+the mends of its readout, measurement, capture, timing loop, despreader and
+ring answer. Every fix is in
 the specification, and no target was relaxed. Where a finding is wrong as
 stated, the row gives the reason and the check that covers the case. A unit
 test not in the repository is named as such.
@@ -660,7 +663,11 @@ test not in the repository is named as such.
        bit. A block-by-block flag with a hold-off window would need new base
        layers.
      - ``+test=carrier`` measures the lag of each lock loss and fails over
-       512 pairs (runs 79 and 80)
+       512 pairs for the step without a carrier offset (runs 79, 80 and
+       88). At 20 kHz the lag is noted only: steps of 40 and 60 degrees were
+       declared 160 to 800 pairs after the step over seeds 1 to 12 (run
+       87), so the host's 512-pair wait does not bound every loss, as the
+       interface says.
    * - R59
      - The ECO adds two flops to the core chain of ``scan_in[9]``, which
        grows from 735 to 737 flops. Patterns and a chain list made for
@@ -686,3 +693,70 @@ test not in the repository is named as such.
        scan check's trace.
      - ``new_flops.txt`` of the release 1.2.1 ECO against the scan check's
        trace
+   * - R61
+     - A unit started again on core edge E while its record is sent: the
+       output register loaded at E keeps its old word until it is taken, as
+       the stream requires, so "0 in every payload word that leaves after
+       the start edge" is false for that word. In the sums record the words
+       that reach the last read stage in the cycle after E carry the old
+       sums, so one 64-bit sum can leave with an old high half and a new
+       low half.
+     - medium
+     - The interface states it: the word presented on the start edge leaves
+       as it stands, every later SRAM payload word is 0, and in the sums
+       record at most the first three later words may carry the old sums,
+       so the host reads the sums again after the new measurement is done.
+     - ``+test=stream``: every payload word first presented after the
+       start's ring answer must be 0, in the capture, symbols and decisions
+       records. The torn sum is stated, not tested.
+   * - R62
+     - A ring read performed just before a short core reset: the node's
+       synchronizer has caught ``ack``, the reset clears it, and the core's
+       refusal, two cycles after release, rewrites ``ack_status`` from
+       ``8'h01`` to ``8'h02`` on the ring edge at which the node takes the
+       answer, so the node can take a mixed status or a done status without
+       its data.
+     - medium
+     - The core holds ``core_ready`` and its refusal for 32 cycles after
+       its reset is released. The node takes any answer from before the
+       reset and drops its request no later than 200 ns after the reset
+       began, and the 32nd cycle comes at least 387.5 ns after it, so the
+       core finds no request to refuse and the answer fields stand still
+       (specification, Resets).
+     - ``+test=resets``: a read that the core performed meets a reset of one
+       core cycle and must end ``8'h01`` with its data or ``8'h02``, and the
+       first access after each core reset. The coincidence itself is not
+       visible in a zero-delay simulation. ``make check-fourstate``.
+   * - R63
+     - With three preamble hits and two header errors allowed, the payload
+       3 5 1 1 1 0 B A 4 9 with chips 162 and 192 in error (two of the four
+       that differ from a header four chips off the boundary) is taken as a
+       header while the block is synced, and the boundary moves four chips
+       for the rest of the packet with full scores.
+     - medium
+     - Five hits are needed before the SFD, so a lookalike also needs a run
+       of five equal symbols. A candidate that began in the payload fails
+       within three symbols of the next preamble, which leaves five for the
+       header.
+     - ``+test=zigbee`` and ``+test=zigbee_quarter``: runs of payload
+       symbols and the lookalikes 1 1 1 0 B A and 7 7 7 6 9 without chip
+       errors after a gap, and the despread symbols of the next packet. The
+       lookalike with two chip errors was worked in a chip-level model of
+       the header search that is not in the repository.
+   * - R64
+     - An arm in a core cycle without a sample strobe writes the sample
+       presented in the next cycle first, so "the first sample written is
+       the one presented in the arm cycle" is false at that phase.
+     - low
+     - The interface says the first sample presented in or after the arm
+       cycle.
+     - ``+test=stream``: the capture with P = 0 and P = 1 at both phases of
+       the sample strobe puts the same sample at word 0
+   * - R65
+     - After a reset or a clear the NCO runs at a spacing of 1.0 for the 44
+       cycles of the division, not at the previous spacing, which at step
+       0x2000 is 2.0.
+     - low
+     - The specification says so. The data path has just been cleared, so
+       no sample is lost.
+     - none. The text follows ``rtl/timing_control.sv``
