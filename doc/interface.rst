@@ -228,19 +228,22 @@ Fields
   the decisions with a time constant of 256 pairs, leave the lock window.
   A disturbance therefore sets EVENTS[10] tens to hundreds of pairs after it
   begins (two pairs per symbol, 20 pairs per us at 10 Msym/s). In the
-  testbench's carrier run (run 79) a 30 degree phase step was declared
-  between 240 and 320 pairs after it, at 10 Msym/s with root-raised-cosine
+  testbench's carrier run of run 88, at 10 Msym/s with root-raised-cosine
   pulses of roll-off 0.35, the 12-tap bank matched to them, on-time
-  amplitudes of about 8,000, no added noise, TIMING kp, ki 6, 12, CARRIER
-  9, 12 and carrier offsets of 0 and 20 kHz. Another pulse, bank, noise
-  level or gain setting gives another lag. A loss
-  declared after ``run`` has gone to 0 is never flagged. To judge a
+  amplitudes of about 8,000, no added noise, TIMING kp, ki 6, 12 and CARRIER
+  9, 12, a 30 degree phase step without a carrier offset was declared 160 to
+  240 pairs after it. With a 20 kHz offset the same step left the lock held,
+  and a second 30 degree step was declared 120 to 200 pairs after it. Over
+  seeds 1 to 12, steps of 40 and 60 degrees at 20 kHz were declared 160 to
+  800 pairs after the step (run 87). Another pulse, bank, noise level or gain
+  setting gives another lag. A loss declared after ``run`` has gone to 0 is
+  never flagged. To judge a
   measurement block, the host clears EVENTS[10], starts the block only once
   STATUS[2] reads 1, and after MEASURE done keeps ``run`` at 1 for 512 more
   pairs before it reads EVENTS[10]. A loss that begins in those 512 pairs
-  also sets the bit, so a good block may be discarded. A disturbance that
-  only just leaves the window can take longer than 512 pairs to be
-  declared, and is then missed.
+  also sets the bit, so a good block may be discarded. A loss declared more
+  than 512 pairs after its disturbance is missed, as were 13 of the 24
+  steps at 20 kHz in run 87.
 * ``despreader synced`` follows the sync rule of the specification (section
   Carrier loop). It rises once the SFD of a packet is found, and despread
   symbols begin with the symbol after that SFD. A header found while it is
