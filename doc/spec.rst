@@ -655,7 +655,7 @@ Unit                 Gate                            Opens when                 
                                                      the rail block is filling
 ===================  ==============================  ==================================================  =====
 
-These gates hold 2,990 bits of 9,024. Registers that load in every cycle stay
+In release 1.2 these gates held 2,990 bits of 9,024. Registers that load in every cycle stay
 on the free clock: valid tags, counters, the pipeline of the carrier loop and
 the sine and cosine lookup. So do groups whose load condition comes late in
 the cycle: the divider of ``timing_control``, whose condition compares the
@@ -1492,7 +1492,8 @@ difference lies in the units' own logic (the per-unit figures above, which
 the architecture plan's estimates for the carrier loop, Farrow and
 measurement units did not foresee), not in padding or in the top level.
 Taps, scan, the clock trees and repair take the laid-out design to about
-60,700 cells. The 45% starting utilization and the 5:1 outline are derived
+60,700 cells. The RTL of release 1.3 synthesizes to 46,319 cells with 9,043
+registers (run 88). The 45% starting utilization and the 5:1 outline are derived
 from the measured count.
 
 Targets
