@@ -1894,7 +1894,8 @@ package oqpsk_host;
     // Sync drops in a quiet gap that ends where such a payload begins, so the search meets
     // the payload before the next header. Sync must wait for that header's SFD, and the block
     // that follows checks the symbols of the next packet. Its payload begins the same way and
-    // goes on with symbols that come within four chips of a header off the boundary.
+    // goes on with a run of six equal symbols and symbols that come within four chips of a
+    // header off the boundary, so that the lookalike reaches the SFD test with five hits.
     task payload_after_gap(input int head [$], input int close [$], input string what);
       localparam real GAP_US = 40.0;
       logic [31:0] status;
@@ -3961,8 +3962,8 @@ package oqpsk_host;
       case (test_name)
         "registers":      test_registers();
         "workload":       test_workload();
-        "zigbee":         test_zigbee(0.0, 180.0, 0, '{1, 1, 1, 1, 1, 3, 5, 12, 2, 6}, '{1, 1, 1, 0, 11, 10});
-        "zigbee_quarter": test_zigbee(90.0, 270.0, 1, '{3, 3, 3, 3, 3, 1, 5, 12, 2, 6}, '{7, 7, 7, 7, 6, 9});
+        "zigbee":         test_zigbee(0.0, 180.0, 0, '{1, 1, 1, 1, 1, 3, 5, 12, 2, 6}, '{1, 1, 1, 1, 1, 1, 0, 11, 10});
+        "zigbee_quarter": test_zigbee(90.0, 270.0, 1, '{3, 3, 3, 3, 3, 1, 5, 12, 2, 6}, '{7, 7, 7, 7, 7, 7, 6, 9});
         "resets":         test_resets();
         "stream":         test_stream();
         "lowrate":        test_lowrate();
