@@ -129,6 +129,15 @@ set_max_delay 8.0 -ignore_clock_latency -from $reset_pins
 # The reset pins have no clock, so there is no hold relation to keep.
 set_false_path -hold -from $reset_pins
 
+# CORE RESET RELEASE
+# The released core reset reaches every core register, and repair alone strings it into a chain of
+# about twenty buffers across the core (+1.708 ns of recovery slack at the deskew, run 88). The layout
+# holds it to a bound of its own, so that repair builds the net with the 2.0 ns reset aim in hand.
+# The sign-off times the recovery and removal checks themselves.
+if {[info exists ::layout_budgets] && $::layout_budgets} {
+  set_max_delay 9.5 -ignore_clock_latency -from [get_cells {u_core_reset.release_stage[1]*}]
+}
+
 # SCAN PORTS
 # The chains shift only in scan mode. Here each chain's ports are timed against the clock of its own
 # flops, with 5.0 ns on each side: chains 0 to 3 are the lanes', chain 4 the ring's, the rest the core's.
