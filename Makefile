@@ -355,14 +355,11 @@ $(VIEW_SESSION:%=$(VIEWS)/%) &: $(FINAL_DB) flow/abstract.tcl $(SCENE_FILES) $(F
 $(BUILD)/finish/$(DESIGN)_slow.spef $(BUILD)/finish/$(DESIGN)_fast.spef: $(FINAL_DB)
 
 # COMMITTED VIEWS
-# The text views that the chip team reads are kept in views/, those of the base layout of release 1.2
-# in views/release_1_2/, and each sign-off proves its own equal to a rebuild. After a new layout, make
-# views copy-views (base) or make metal-eco-copy-views (ECO) brings them up to date for a commit.
-BASE_VIEWS := views/release_1_2
-
+# The text views that the chip team reads are kept in views/, and each sign-off proves them equal to
+# a rebuild. After a new layout, make views copy-views (base) or make metal-eco-copy-views (ECO)
+# brings them up to date for a commit.
 copy-views: $(VIEW_TEXT:%=$(VIEWS)/%)
-	@mkdir -p $(BASE_VIEWS)
-	cp $^ $(BASE_VIEWS)/
+	cp $^ views/
 
 metal-eco-copy-views:
 	@for view in $(VIEW_TEXT); do test -s $(ECO_BUILD)/views/$$view || { echo "metal-eco-copy-views: no $(ECO_BUILD)/views/$$view"; exit 1; }; done

@@ -127,20 +127,19 @@ says = "FAIL macro orientation"
 needs = ["build/place/oqpsk_analyzer.def"]
 
 # HAND-OFF VIEWS
-# The base layout is release 1.2, whose text views stand in views/release_1_2/, as make views builds
-# them from the finished database. views/ holds those of the latest metal-only ECO.
+# The text views in views/, as make views builds them from the finished database.
 [[rebuilt]]
-committed = "views/release_1_2/*.lef"
+committed = "views/*.lef"
 built = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/release_1_2/*.lib"
+committed = "views/*.lib"
 built = "build/views/*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_2/*.sdc"
+committed = "views/*.sdc"
 built = "build/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_2/*.pins"
+committed = "views/*.pins"
 built = "build/views/*.pins"

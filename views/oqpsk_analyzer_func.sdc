@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 2.8172 lane0_clk 1.0884 lane1_clk 1.1873 lane2_clk 1.3452 lane3_clk 1.3772 ring_clk 1.7426}
-    array set late_arrival {core_clk 3.1138 lane0_clk 1.2030 lane1_clk 1.3123 lane2_clk 1.4868 lane3_clk 1.5221 ring_clk 1.9260}
+    array set early_arrival {core_clk 2.7373 lane0_clk 1.0534 lane1_clk 1.0980 lane2_clk 1.2315 lane3_clk 1.3934 ring_clk 1.6706}
+    array set late_arrival {core_clk 3.0254 lane0_clk 1.1643 lane1_clk 1.2136 lane2_clk 1.3611 lane3_clk 1.5401 ring_clk 1.8464}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.5571 lane0_clk 0.5818 lane1_clk 0.6331 lane2_clk 0.7166 lane3_clk 0.7319 ring_clk 0.9388}
-    array set late_arrival {core_clk 1.7210 lane0_clk 0.6430 lane1_clk 0.6997 lane2_clk 0.7920 lane3_clk 0.8089 ring_clk 1.0376}
+    array set early_arrival {core_clk 1.5175 lane0_clk 0.5669 lane1_clk 0.5853 lane2_clk 0.6496 lane3_clk 0.7424 ring_clk 0.8992}
+    array set late_arrival {core_clk 1.6773 lane0_clk 0.6266 lane1_clk 0.6470 lane2_clk 0.7180 lane3_clk 0.8206 ring_clk 0.9939}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.0476 lane0_clk 0.3934 lane1_clk 0.4207 lane2_clk 0.4734 lane3_clk 0.4853 ring_clk 0.6226}
-    array set late_arrival {core_clk 1.1578 lane0_clk 0.4348 lane1_clk 0.4650 lane2_clk 0.5232 lane3_clk 0.5364 ring_clk 0.6882}
+    array set early_arrival {core_clk 1.0207 lane0_clk 0.3833 lane1_clk 0.3946 lane2_clk 0.4295 lane3_clk 0.4928 ring_clk 0.5944}
+    array set late_arrival {core_clk 1.1281 lane0_clk 0.4236 lane1_clk 0.4362 lane2_clk 0.4747 lane3_clk 0.5447 ring_clk 0.6570}
   }
   default {
     error "no clock latency for corner $view_corner"

@@ -12,16 +12,16 @@ if {![info exists view_corner]} {
 # from, on the finished layout with the drivers below.
 switch -- $view_corner {
   ss_100C_1v60 {
-    array set early_arrival {core_clk 2.8132}
-    array set late_arrival {core_clk 3.1094}
+    array set early_arrival {core_clk 2.7328}
+    array set late_arrival {core_clk 3.0205}
   }
   tt_025C_1v80 {
-    array set early_arrival {core_clk 1.5540}
-    array set late_arrival {core_clk 1.7176}
+    array set early_arrival {core_clk 1.5138}
+    array set late_arrival {core_clk 1.6732}
   }
   ff_n40C_1v95 {
-    array set early_arrival {core_clk 1.0455}
-    array set late_arrival {core_clk 1.1555}
+    array set early_arrival {core_clk 1.0183}
+    array set late_arrival {core_clk 1.1255}
   }
   default {
     error "no clock latency for corner $view_corner"
