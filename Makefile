@@ -270,7 +270,7 @@ $(BUILD)/picture/$(DESIGN)_place.png: $(BUILD)/place/$(DESIGN).odb flow/picture.
 
 # The finished layout at README size, with the cells of each unit in a colour of their own, the SRAMs
 # named and the pins marked. readme-picture puts it where the README takes it from.
-README_PICTURE := runs/img/r057_layout_units.png
+README_PICTURE := runs/img/r089_layout_units.png
 
 $(BUILD)/picture/$(DESIGN)_units.png: $(BUILD)/finish/$(DESIGN).odb flow/unit_picture.py $(MACRO_LEFS)
 	@mkdir -p $(@D)
