@@ -6,8 +6,8 @@ Integration notes
 level in sky130hd. It sits between the PHY on its north side and the
 measurement processor on its south side, and the register ring and the test
 ports enter from the west. Every figure here comes from the finished layout
-of release 1.2 (run 57, commit 38f5a1f, built again from an empty build
-folder in run 59) and its sign-off, unless another run is named.
+of release 1.3 (run 89, from the flow and RTL of commit 8088e27) and its
+sign-off, unless another run is named.
 
 Outline
 =======
@@ -108,14 +108,14 @@ of 1.6 um at a 27.6 um pitch (13.8 um offset) and 0.48 um met1 rails carry
 the current to the cells, and the SRAM rings join the met5 straps that cross
 them on their met4 west and east edges.
 
-The sign-off drop analysis of run 59 places ideal sources at both ends of
+The sign-off drop analysis of run 89 places ideal sources at both ends of
 every strap and takes 6 mW in each SRAM.
 
 =======  ==============  ==================  ======================
 Rail     Limit, chip     Block, strap ends   Left for the chip grid
-         and block       to cells (run 59)   up to the strap ends
+         and block       to cells (run 89)   up to the strap ends
 =======  ==============  ==================  ======================
-VPWR     2%              0.65%               1.35%
+VPWR     2%              0.64%               1.36%
 VGND     2%              0.45%               1.55%
 =======  ==============  ==================  ======================
 
@@ -127,32 +127,35 @@ is an estimate.
 Power budget
 ============
 
-The sign-off's power of run 57 is 104.03 mW at tt_025C_1v80 on the bench's
-workload run, against 104.56 mW in release 1.1 and 117.74 mW in release 1.0.
-The chip's budget can take the block at that figure, with the SRAM share as
-an estimate.
+The sign-off's power of run 89 is 103.76 mW at tt_025C_1v80 on the bench's
+workload run, against 104.04 mW in release 1.2.1 (run 79) and 104.03 mW in
+release 1.2 (run 57). The chip's budget can take the block at that figure,
+with the SRAM share as an estimate.
 
-=====================================  ==========  ===========  ===========
-Group                                  Power (mW)  Release 1.1  Release 1.0
-=====================================  ==========  ===========  ===========
-SRAMs, specification's 6 mW each       42.00       42.00        42.00
-SRAMs, Liberty                         8.86        8.86         8.86
-Registers                              23.39       23.55        30.68
-Clock network                          19.59       19.85        21.94
-Logic, repair and test cells           10.19       10.31        14.26
-Spare cells                            0.00        none         none
-Total                                  104.03      104.56       117.74
-=====================================  ==========  ===========  ===========
+=====================================  ===========  ===========
+Group (mW)                             Release 1.3  Release 1.2
+                                       (run 89)     (run 57)
+=====================================  ===========  ===========
+SRAMs, specification's 6 mW each       42.00        42.00
+SRAMs, Liberty                         8.86         8.86
+Registers                              23.29        23.39
+Clock network                          19.23        19.59
+Logic, repair and test cells           10.38        10.19
+Spare cells                            0.00         0.00
+Total                                  103.76       104.03
+=====================================  ===========  ===========
 
 The groups are those of ``make power-groups`` on the sign-off's own table of
-run 57. The 1,242 spare cells hold their inputs at their tie levels and
+each run. The 1,242 spare cells hold their inputs at their tie levels and
 switch nothing, and their leakage in that table is 5.4 nW in all, so they
 read 0.00 mW.
-About a quarter of the workload run is measurement and read-out, and the rest
-is link-up, configuration over the ring and loop acquisition, so it does not
-stand for the block's measuring mode (run 27). Registers behind a clock gate
-draw less while their unit idles, so a block left measuring, with the
-measurement clock open nearly all the time, draws more than this figure.
+
+The workload run links up, configures the block over the ring and acquires
+the loop before it runs the symbol store, a measurement and a capture
+together and reads them out, so it does not stand for the block's measuring
+mode. Registers behind a clock gate draw less while their unit idles, so a
+block left measuring, with the measurement clock open nearly all the time,
+draws more than this figure.
 
 Clocks
 ======
@@ -172,8 +175,8 @@ Clock          Period              Setup uncertainty        Target
 =============  ==================  =======================  ===============
 
 Hold uncertainty is 50 ps on every clock. Latencies run from the clock pin to
-the clock pins of the registers and SRAMs, on the extracted layout of run
-57. The slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
+the clock pins of the registers and SRAMs, on the extracted layout. The
+slow corner (ss_100C_1v60) uses the kit's maximum RC rules and the
 fast corner (ff_n40C_1v95) its minimum rules. Derated figures carry the 5%
 early and late derates, so their skew includes the derates' difference, and
 underated figures leave them out. In ``shift`` the lane and ring registers
@@ -183,29 +186,27 @@ are ``core_clk`` sinks through the clock muxes.
 Clock          Mode   Corner  Latency, derated  Skew   Latency,          Skew
                               (ns)                     underated (ns)
 =============  =====  ======  ================  =====  ================  =====
-``core_clk``   func   slow    2.724 to 3.223    0.499  2.867 to 3.069    0.202
-``core_clk``   func   fast    0.987 to 1.221    0.234  1.039 to 1.163    0.124
-``core_clk``   shift  slow    2.724 to 3.223    0.499  2.867 to 3.069    0.202
-``core_clk``   shift  fast    0.987 to 1.221    0.234  1.039 to 1.163    0.124
-``lane0_clk``  func   slow    1.084 to 1.209    0.125  1.141 to 1.152    0.010
-``lane0_clk``  func   fast    0.391 to 0.437    0.046  0.412 to 0.416    0.004
-``lane1_clk``  func   slow    1.136 to 1.406    0.270  1.196 to 1.339    0.143
-``lane1_clk``  func   fast    0.399 to 0.489    0.090  0.420 to 0.466    0.046
-``lane2_clk``  func   slow    1.329 to 1.625    0.296  1.399 to 1.547    0.149
-``lane2_clk``  func   fast    0.469 to 0.572    0.103  0.493 to 0.545    0.051
-``lane3_clk``  func   slow    1.364 to 1.538    0.174  1.436 to 1.465    0.029
-``lane3_clk``  func   fast    0.481 to 0.540    0.060  0.506 to 0.515    0.009
-``ring_clk``   func   slow    1.738 to 1.933    0.195  1.829 to 1.841    0.012
-``ring_clk``   func   fast    0.620 to 0.693    0.072  0.653 to 0.660    0.007
+``core_clk``   func   slow    2.626 to 3.185    0.559  2.764 to 3.033    0.269
+``core_clk``   func   fast    0.953 to 1.207    0.253  1.004 to 1.149    0.146
+``core_clk``   shift  slow    2.626 to 3.185    0.559  2.764 to 3.033    0.269
+``core_clk``   shift  fast    0.953 to 1.207    0.253  1.004 to 1.149    0.146
+``lane0_clk``  func   slow    1.046 to 1.170    0.123  1.101 to 1.114    0.013
+``lane0_clk``  func   fast    0.381 to 0.426    0.045  0.401 to 0.406    0.005
+``lane1_clk``  func   slow    1.092 to 1.218    0.126  1.149 to 1.160    0.011
+``lane1_clk``  func   fast    0.391 to 0.439    0.048  0.412 to 0.418    0.006
+``lane2_clk``  func   slow    1.209 to 1.440    0.232  1.272 to 1.372    0.099
+``lane2_clk``  func   fast    0.421 to 0.507    0.086  0.443 to 0.483    0.039
+``lane3_clk``  func   slow    1.379 to 1.561    0.182  1.452 to 1.487    0.035
+``lane3_clk``  func   fast    0.488 to 0.551    0.063  0.513 to 0.525    0.011
+``ring_clk``   func   slow    1.668 to 1.850    0.181  1.756 to 1.762    0.005
+``ring_clk``   func   fast    0.593 to 0.659    0.066  0.624 to 0.627    0.003
 =============  =====  ======  ================  =====  ================  =====
 
 These are the ``finish: extracted clock`` and ``finish: underated clock``
-lines of the finish stage's log of run 57. The project's clock report reads
+lines of the finish stage's log of run 89. The project's clock report reads
 the same parasitics and counts each SRAM clock pin at both edges, which gives
-``core_clk`` 2.724 to 3.223 ns (skew 0.499 ns) in both ``func`` and
-``shift``, within the 3.5 ns and 0.6 ns targets. Release 1.1 (run 50) read
-2.931 to 3.459 ns (0.528 ns), so the block's clock arrives about 0.24 ns
-earlier than in 1.1 and about 0.06 ns earlier than in 1.0.
+``core_clk`` 2.626 to 3.185 ns (skew 0.559 ns) in both ``func`` and
+``shift``, within the 3.5 ns and 0.6 ns targets.
 
 Port budgets
 ============
@@ -213,8 +214,8 @@ Port budgets
 External delays count from the clock edge at the port's registers, taken at
 the register nearest the mean arrival. On the chip side a budget therefore
 starts at the pin's clock edge plus the block's mean latency from the table
-above (about 2.97 ns for ``core_clk`` and 1.15 to 1.48 ns for the lane clocks
-at the slow corner in run 57). Every minimum delay is 0. Inputs are driven by
+above (about 2.91 ns for ``core_clk`` and 1.11 to 1.47 ns for the lane clocks
+at the slow corner in run 89). Every minimum delay is 0. Inputs are driven by
 sky130_fd_sc_hd__buf_4 and outputs load 10 fF. The constraints of both modes
 and the kit's cells hold every transition to 1.5 ns, and the SRAM address and
 mask pins are held to 0.75 ns (see SRAM models).
@@ -249,6 +250,12 @@ reset synchronizer after two edges of its own domain's clock, so the chip may
 drive them from any clock. The interface specification gives what a reset of
 each domain alone does at the ports.
 
+Core ready rises 32 ``core_clk`` cycles after a core reset is released (the
+34th edge after ``core_rst_n`` rises), and frames for the block end with
+status ``8'h02`` until a few ring edges after that. The interface
+specification (section Resets) gives the first ring edge at which a frame is
+served.
+
 The specification sets no order between the reset pins. A lane buffer
 restarts only once both of its sides are out of reset, so the order that
 matters is that of the resets and the alignment sequence.
@@ -280,29 +287,23 @@ Test mode and scan
 ``reset_sync`` passes ``core_rst_n`` straight through, and the lane reset pins
 have no effect. ``scan_en`` opens every clock gate.
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths of release
-1.2 are the stitch lines of its placement log. Release 1.2.1 adds its two new
-flops to chain 9 by metal alone, and its scan check traces them there.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are
+the stitch lines of the placement log, and the floorplan check traces the
+same chains on the finished layout.
 
-=========  ===============  ===============  =================
-Chains     Domain           Flops each, 1.2  Flops each, 1.2.1
-=========  ===============  ===============  =================
-0 to 3     lanes 0 to 3     212              212
-4          ring             93               93
-5 to 8     core             735              735
-9          core             735              737
-10 to 14   core             735              735
-15         core             733              733
-=========  ===============  ===============  =================
+=========  ============  ==========
+Chains     Domain        Flops each
+=========  ============  ==========
+0 to 3     lanes 0 to 3  212
+4          ring          93
+5 to 14    core          737
+15         core          732
+=========  ============  ==========
 
-In release 1.2.1, ``spare_c23_flop_0`` (``carrier_lock_lost``) is at index
-424 of chain 9, counted from 0 at ``scan_in[9]``, after
-``u_regs.access_addr[7]``, and ``spare_c23_flop_1``
-(``carrier_locked_last``) at index 425, before ``u_regs.access_wdata[14]``.
-The chains hold all 9,026 flops, so a full load takes 737 shifts, 36.85 us at
-50 ns (release 1.2: 9,024 flops and 735 shifts). Patterns and the chain
-list made for release 1.2 do not fit release 1.2.1 and must be made again.
-The RTL ties ``scan_out`` low and the layout stitches the chains.
+The chains hold all 9,043 flops, so a full load takes 737 shifts, 36.85 us
+at 50 ns. Patterns and the chain list made for an earlier release do not fit
+release 1.3 and must be made again. The RTL ties ``scan_out`` low and the
+layout stitches the chains.
 
 SRAM models
 ===========
@@ -409,7 +410,7 @@ views only, so every path through an SRAM in these models is an estimate.
 Metal-only ECO
 ==============
 
-From release 1.2 the layout carries clusters of spare cells, and a fix that
+The layout carries clusters of spare cells (see Spare cells), and a fix that
 fits on them changes metal and vias only. Every cell keeps its master, place
 and orientation (fill, taps, decap and unused spares too), so the base masks
 of the released block stay valid, and the pins and outline stay as they are.
@@ -424,8 +425,8 @@ Variable         Content                                      Default
 ===============  ===========================================  ===================================
 ``ECO_BASE``     finished database of the released layout,    ``build/finish/oqpsk_analyzer.odb``
                  with its DEF beside it
-``ECO_CHANGE``   change script                                ``eco/carrier_lock_lost.tcl``
-``ECO_PATCHES``  RTL, bench and model changes, applied to a   ``eco/carrier_lock_lost.diff``
+``ECO_CHANGE``   change script                                none
+``ECO_PATCHES``  RTL, bench and model changes, applied to a   none
                  copy of the sources in ``ECO_BUILD/source``
 ``ECO_BUILD``    build folder of the ECO                      ``build/metal_eco``
 ``ECO_SYNTH``    netlist that synthesis makes of the changed  ``ECO_BUILD/resynth/synth/``
@@ -433,8 +434,12 @@ Variable         Content                                      Default
 ``ECO_CHECKS``   sign-off checks to run, all when empty       empty
 ===============  ===========================================  ===================================
 
-The defaults give release 1.2.1. The change script is Tcl and uses these
-commands. A function is the cell's
+``make metal-eco`` stops without a change script. The scripts and patches
+in ``eco/`` (release 1.2.1's change and the revision and spare trials) name
+cells and nets of release 1.2's netlist, so they apply to release 1.2's
+layout only and run at commit e43eec1.
+
+The change script is Tcl and uses these commands. A function is the cell's
 name without the kit prefix and drive strength (``nand2``, ``a21oi``, and
 ``sdfrtp`` for the spare flops), and a spare is free while all of its outputs
 are open.
@@ -474,8 +479,7 @@ Procedure
 ---------
 
 ``make metal-eco-release`` runs the whole ECO from the base's finished
-layout, which make builds first when it is missing, and ``make signoff``
-calls it after the base's own sign-off::
+layout, which make builds first when it is missing::
 
     make metal-eco-source     # ECO_BUILD/source: rtl, tb, spec, design.json, patched
     make metal-eco-synth      # ECO_SYNTH from the patched RTL
@@ -523,9 +527,7 @@ main configuration does, and reads the ECO build's DEF and GDS.
 - Every other check is that of the release, on the ECO's layout.
 
 A released ECO brings the text views of ``ECO_BUILD/views`` into ``views/``,
-as any new layout does. Those of the base layout, release 1.2, stay in
-``views/release_1_2/``, where the base's own sign-off compares them with a
-rebuild.
+as any new layout does.
 
 Spare map and the project's checks
 ----------------------------------
@@ -630,127 +632,125 @@ tie, conb_1        138    2
 By quarter of the core's width from the west edge, the clusters hold 198,
 396, 414 and 234 cells (x = 10 to 1,328, 1,328 to 2,645, 2,645 to 3,962 and
 3,962 to 5,280 um), which follows the registers. Every register lies within
-250 um of a cluster with a flop and eight gates (227.5 um at worst, in
-``u_farrow_q``, ``make check-spares`` on run 59).
+250 um of a cluster with a flop and eight gates (234.0 um at worst, from
+``u_farrow_q.window[0][15]`` to cluster 26, ``make check-spares`` on run
+89). Release 1.3 has no metal-only change, so all 1,242 spare cells are
+free.
 
 Revision field
 ==============
 
-ID reads 0x0A5B0100 in releases 1.1 and 1.2, and 0x0A5B0101 in release
-1.2.1, metal revision 1. Its bits [7:0], the
-metal revision, come from the cells ``u_regs.g_revision[0].u_tie`` to
+ID reads 0x0A5B0200 in release 1.3, base release 2 at metal revision 0.
+Releases 1.1 and 1.2 read 0x0A5B0100, and release 1.2.1, metal revision 1
+on the base layers of release 1.2, read 0x0A5B0101. Bits [7:0], the metal
+revision, come from the cells ``u_regs.g_revision[0].u_tie`` to
 ``u_regs.g_revision[7].u_tie``, one ``conb_1`` a bit, whose ``LO`` or ``HI``
 output drives the bit. A metal revision moves a bit's net from one output to
 the other and changes only bits [7:0]. Bits [31:16] (device) and [15:8]
 (base release) change only with the base layers. The interface specification
 gives the fields.
 
-A metal revision is an ECO like any other: change ``ID_VALUE`` in the RTL
-package, synthesize the changed RTL, and give ``make metal-eco`` a change
-script that moves the bit's loads from one output of its tie cell to the
-other (``eco/revision_flip.tcl`` does so for bit 0, from LO to HI); then
-``make metal-eco-signoff`` with the changed netlist, from a tree with the
-changed RTL. On release 1.2's layout that trial (run 64) moved one load,
-routed two nets again, used no spare, and passed frozen, equiv, rtl, slack,
-clocks, electrical, drc, lvs and antenna with the base's setup and hold.
+A metal revision is an ECO like any other. ``ID_VALUE`` in the RTL package
+is changed and synthesized, ``make metal-eco`` takes a change script that
+moves the bit's loads from one output of its tie cell to the other, and
+``make metal-eco-signoff`` runs with the changed netlist from a tree with the
+changed RTL. On release 1.2's layout the trial of ``eco/revision_flip.tcl``
+(run 64), which moves bit 0 from LO to HI, moved one load, routed two nets
+again, used no spare, and passed frozen, equiv, rtl, slack, clocks,
+electrical, drc, lvs and antenna with the base's setup and hold.
 Judged against the unchanged RTL, the same layout fails equiv and rtl (run
 65).
 
-Changes in release 1.2.1, against release 1.2
+Changes in release 1.3, against release 1.2.1
 =============================================
 
-Release 1.2.1 is release 1.2's layout changed in metal alone by ``make
-metal-eco-release`` (``eco/carrier_lock_lost.tcl`` on the layout that make
-builds from ``rtl/`` and the flow). The specification's section on release
-1.2.1 gives the function and the gates.
+Release 1.3 is a new layout on base layers of its own. Its RTL holds release
+1.2.1's carrier lock lost event and the fixes below. The outline, the pins
+(position, layer, shape and order), the SRAM placement, the supply straps and
+the spare cluster plan are release 1.2's, as in release 1.2.1.
 
-* EVENTS[10] is new: carrier lock lost, write 1 to clear (interface
-  specification). ID reads ``0x0A5B0101``: revision bit 0 moved from its tie
-  cell's ``LO`` output to ``HI``. No other register or port changes.
-* Every cell keeps its master, place and orientation, and the pins and the
-  outline are release 1.2's (the sign-off's frozen check: 0 cells added,
-  removed, resized or moved, 22 nets routed again). The changed wiring lies
-  on li1 and met1 to met4 with their contacts and vias. met5, via4 and every
-  base layer are unchanged.
-* The LEF and the pin order equal release 1.2's byte for byte. The timing
-  models and the constraints differ only in the clock arrivals: ``ring_clk``
-  is 0.4 ps later and ``core_clk`` 0.1 ps, from wires routed again beside the
-  register file. The clock latencies in the table above stand, with
-  ``ring_clk`` at 1.738 to 1.934 ns (skew 0.196 ns) at the slow corner and
-  0.620 to 0.693 ns (0.073 ns) at the fast one.
-* Power on the workload is 104.04 mW (run 79; release 1.2: 104.03 mW), and the drop is
-  0.65% on VPWR and 0.45% on VGND, as in release 1.2.
-* Scan chain 9 holds 737 flops (Test mode and scan), so patterns must be made
-  again.
+* ID reads ``0x0A5B0200``. EVENTS[10], carrier lock lost, is now in the RTL
+  and keeps release 1.2.1's rules.
+* The behaviour at the ports changes as follows, each as the interface
+  specification gives it.
 
-Spares used and left
---------------------
+  - Readout: when a unit starts again while its record is sent, the word on
+    ``result_data`` at the start edge leaves as it stands, and every later
+    payload word of an SRAM record is 0 up to ``result_last``, also once the
+    unit is done again. The interface specification now states that the
+    first three later words of the sums record may still carry old sums
+    (section Result stream).
+  - Measurement: a start drops the pairs still in the pipeline, and the sums
+    begin with the first label-0 pair among the fifth and sixth pairs after
+    the start. A count of 0 sets ``done`` in the tenth core cycle, and
+    ``done`` stays set through readouts until the next start (sections
+    Fields and Units started by the host).
+  - Capture: the first sample written is the first presented in or after the
+    arm cycle, and with P = 0 a soft trigger written with arm is accepted in
+    the arm cycle (section Units started by the host).
+  - Timing loop: the TIMING step is held to 0.5 to 1.0 (``0x2000`` to
+    ``0x4000``) in place of 0.5 to 2.0. TIMING reads back as written, and a
+    step outside that range acts as the nearer limit (section Fields).
+  - Despreader: it syncs on a packet's preamble and SFD and never on
+    payload, and despread symbols begin with the symbol after the SFD
+    (section Fields).
+  - Ring answer: core ready rises at the 34th ``core_clk`` edge after
+    ``core_rst_n`` rises in place of the fifth, so the first frame served
+    after a core reset comes four ring edges later. An access that the core
+    performed before a core reset may end with its own answer (sections
+    Resets and Requests that meet).
 
-The change took eight cells of cluster 23, at (2063, 813) um beside the
-register file: both flops, both inverters, one ``nand2``, one ``nor2``, the
-``a22oi`` and the ``a21oi``. Its ``fa``, ``mux2``, ``xor2``, ``xnor2``,
-``o21ai``, ``buf``, second ``nand2`` and second ``nor2`` are free. Every
-register is still within 250 um of a cluster with a free flop and eight free
-gates (226.4 um at worst, ``u_regs.cfg[122]`` to cluster 25). These are the
-``make check-spares`` figures on the ECO build.
+* The LEF differs from release 1.2.1's only in the pins' antenna figures, and
+  the pin order view is unchanged. The timing models keep their pins and
+  arcs with the new layout's delays. The constraints differ only in the clock
+  arrivals, which at ss_100C_1v60 are as follows (early to late, in ns).
 
-=========  ========  =====  ====
-Function   Cell      Total  Free
-=========  ========  =====  ====
-flop       sdfrtp_1  138    136
-fa         fa_1      69     69
-mux2       mux2_1    69     69
-xor2       xor2_1    69     69
-xnor2      xnor2_1   69     69
-a22oi      a22oi_1   69     68
-a21oi      a21oi_1   69     68
-o21ai      o21ai_1   69     69
-buf        buf_2     69     69
-nand2      nand2_1   138    137
-nor2       nor2_1    138    137
-inv        inv_2     138    136
-=========  ========  =====  ====
+  =============  ==============  ==============
+  Clock          Release 1.3     Release 1.2.1
+  =============  ==============  ==============
+  ``core_clk``   2.737 to 3.025  2.817 to 3.114
+  ``lane0_clk``  1.053 to 1.164  1.088 to 1.203
+  ``lane1_clk``  1.098 to 1.214  1.187 to 1.312
+  ``lane2_clk``  1.232 to 1.361  1.345 to 1.487
+  ``lane3_clk``  1.393 to 1.540  1.377 to 1.522
+  ``ring_clk``   1.671 to 1.846  1.743 to 1.926
+  =============  ==============  ==============
 
-By quarter of the core's width from the west edge, 176, 344, 368 and 208
-spares besides the ties are free (x = 10 to 1,328, 1,328 to 2,645, 2,645 to
-3,962 and 3,962 to 5,280 um). Cluster 23 lies in the second quarter.
+* The scan chains are stitched afresh (see Test mode and scan), so patterns
+  must be made again.
+* Every spare cell is free.
 
-Changes in release 1.2, against release 1.1
-===========================================
+The figures of release 1.3 against those of release 1.2.1, which come from
+its ECO build (runs 77 to 79):
 
-* The outline, the pins, the SRAM placement and the supply straps are
-  release 1.1's. The LEF differs from release 1.1's only in its obstructions
-  and in the pins' antenna figures, and the pin order is unchanged.
-* The function at the ports is unchanged, and ID reads the same value.
-* ``core_clk`` arrives about 0.24 ns earlier at the slow corner (table
-  above), and the port constraints in ``views/`` carry the new arrivals.
-* Power is 104.03 mW against 104.56 mW, and the layout has 54,626 cells
-  against 54,085, the spares among them.
-* ``core_rst_n``, ``test_mode`` and ``scan_en`` run on planned trunks, and
-  the worst reset path has +3.125 ns against +0.513 ns.
+====================================  ==================  ==================
+Figure                                Release 1.3         Release 1.2.1
+                                      (run 89)
+====================================  ==================  ==================
+Setup, both modes                     +0.740 ns           +0.718 ns
+Hold, both modes                      +0.155 ns           +0.142 ns
+Worst reset path (own check)          +3.062 ns           +3.124 ns
+``core_clk`` latency, slow corner     2.626 to 3.185 ns   2.724 to 3.223 ns
+``core_clk`` skew, slow corner        0.559 ns            0.499 ns
+Power                                 103.76 mW           104.04 mW
+IR drop, VPWR / VGND                  0.64% / 0.45%       0.65% / 0.45%
+Cells after layout                    54,989              54,626
+====================================  ==================  ==================
 
-Changes in release 1.1, against release 1.0
-===========================================
-
-* The outline, the pins (position, layer, shape and order), the SRAM
-  placement and the supply straps are release 1.0's. The LEF differs from
-  release 1.0's only in its obstructions and in the pins' antenna figures.
-* The registers of the data path, the register file, the readout and the
-  symbol store run behind clock gates inside the units. The function at the
-  ports is unchanged.
-* ``core_clk`` arrives about 0.17 ns later at the slow corner (table above),
-  and the port constraints in ``views/`` carry the new arrivals.
-* Power is 104.56 mW against 117.74 mW, and the layout has 54,085 cells
-  against 63,157.
+The changes of releases 1.1 to 1.2.1, each against the release before,
+stand in these notes at release 1.2.1's commit d8dfaa8.
 
 Open items
 ==========
 
-Release 1.0's sign-off of run 25 gave SIGNOFF PASS, and so did release
-1.1's of run 51, release 1.2's of run 63 (``make signoff`` from a clean
-checkout of 7aa32da) and release 1.2.1's of run 80 (``make signoff`` from a
-clean checkout of d8dfaa8, the base and the ECO), each with the release bars
-as well. These items stand.
+Release 1.3's sign-off of run 89 gave SIGNOFF PASS with 31 checks (frozen,
+levels and record not applicable), and the project's own checks (8 of 8) and
+the floorplan check (18 of 18) passed after it. That sign-off ran on the
+layout's own build folder, not from a clean checkout, and without the release
+bars. Release 1.0's sign-off of run
+25 gave SIGNOFF PASS, and so did release 1.1's of run 51, release 1.2's of
+run 63 and release 1.2.1's of run 80, each with the release bars as well.
+These items stand.
 
 * A metal-only fix is judged by the ECO's own sign-off and by ``make
   metal-eco-checks``. A synchronizer's first stage moved onto a spare is not
@@ -763,8 +763,9 @@ as well. These items stand.
 * Every figure that rests on an SRAM view (timing through the SRAMs, SRAM
   power in the drop and power figures) is an estimate, because the kit has
   typical SRAM views only.
-* The thinnest hold margin is 142 ps at ff_n40C_1v95 in ``shift``, from a
-  Gray bit into lane 1's synchronizer.
-* The models and constraints in ``views/`` were checked against the block's
-  own timing (run 23, for release 1.0), but no chip-level tool has read the
-  LEF or the constraints.
+* The thinnest hold margin is 155 ps at ff_n40C_1v95 in ``shift``, from a
+  Gray bit (``u_lane3.write_gray[4]``) into lane 3's write pointer
+  synchronizer.
+* ``make compare-views`` checked the timing models against the block's own
+  timing for releases 1.0 and 1.1 (runs 23 and 47), not for release 1.3's
+  models. No chip-level tool has read the LEF or the constraints.
