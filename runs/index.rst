@@ -16,7 +16,8 @@ build this RTL, and so do the later runs up to 27. From run 29 on the RTL has th
 release 1.1, whose reason is the power report of run 27 and which ``make equivalence-release``
 proves equal to the frozen RTL register by register. Runs 75 to 81 judge release 1.2.1, the
 layout of release 1.2 changed in metal alone, against a copy of the RTL with
-``eco/carrier_lock_lost.diff`` applied.
+``eco/carrier_lock_lost.diff`` applied. From run 83 on, the layouts are of
+the RTL of release 1.3, which holds that change and the release's mends.
 
 .. list-table::
    :header-rows: 1
@@ -945,3 +946,102 @@ layout of release 1.2 changed in metal alone, against a copy of the RTL with
      - n/a
      - n/a
      - r086_carrier_acquisition.rst
+   * - 83
+     - d5aa4b2
+     - global route on the RTL with release 1.2.1 merged: stopped, 3 tracks over after three hot spot rounds
+     - +0.490 (global route)
+     - 0
+     - +0.099
+     - 3
+     - n/a
+     - 53,663
+     - 0.616
+     - r083_release_1_3.rst
+   * - 84
+     - d5aa4b2
+     - as run 83 with routability-driven placement: stopped, 3 tracks over
+     - n/a
+     - n/a
+     - n/a
+     - 3
+     - n/a
+     - 53,522
+     - 0.613
+     - r083_release_1_3.rst
+   * - 85
+     - d5aa4b2
+     - as run 83 with hot spots spread 30 um around, then GDS with the balance mended around held trunk cells
+     - +0.234 (Gray bit at the layout's 2.0 ns)
+     - 0
+     - +0.152
+     - 0
+     - 0
+     - 54,975
+     - 0.621
+     - r083_release_1_3.rst
+   * - 87
+     - 31e1ec7
+     - carrier run with 40 and 60 degree steps at 20 kHz, seeds 1 to 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r083_release_1_3.rst
+   * - 88
+     - 7b7d174
+     - make signoff on the whole release (30 passed; rebuilt and record failed as expected, reset aim missed)
+     - -0.003 (Gray bit at the layout's 2.0 ns)
+     - -0.003
+     - +0.152
+     - 0
+     - 0
+     - 55,079
+     - 0.622
+     - r083_release_1_3.rst
+   * - 89
+     - 8088e27
+     - layout with the core reset release bounded, views, sign-off with --record and the own checks
+     - -0.020 (Gray bit at the layout's 2.0 ns)
+     - -0.020
+     - +0.153
+     - 0
+     - 0
+     - 54,989
+     - 0.623
+     - r083_release_1_3.rst
+   * - 90
+     - 2bd29ef
+     - make signoff from a clean checkout (SIGNOFF PASS, 32 passed; own checks 8 of 8, floorplan 18 of 18)
+     - -0.020 (Gray bit at the layout's 2.0 ns)
+     - -0.020
+     - +0.153
+     - 0
+     - 0
+     - 54,989
+     - 0.623
+     - r083_release_1_3.rst
+   * - 91
+     - 2bd29ef
+     - signoff run --release on run 89's build (SIGNOFF PASS, 32 passed)
+     - +0.740 (sign-off)
+     - n/a
+     - +0.155 (sign-off)
+     - n/a
+     - 0
+     - 54,989
+     - 0.623
+     - r083_release_1_3.rst
+   * - 92
+     - 0792ac7
+     - CI from a clean clone with an empty HOME (7 of 7)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r083_release_1_3.rst
