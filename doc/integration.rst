@@ -743,13 +743,12 @@ stand in these notes at release 1.2.1's commit d8dfaa8.
 Open items
 ==========
 
-Release 1.3's sign-off of run 89 gave SIGNOFF PASS with 31 checks (frozen,
-levels and record not applicable), and the project's own checks (8 of 8) and
-the floorplan check (18 of 18) passed after it. That sign-off ran on the
-layout's own build folder, not from a clean checkout, and without the release
-bars. Release 1.0's sign-off of run
-25 gave SIGNOFF PASS, and so did release 1.1's of run 51, release 1.2's of
-run 63 and release 1.2.1's of run 80, each with the release bars as well.
+Release 1.3's ``make signoff`` from a clean checkout of 2bd29ef gave
+SIGNOFF PASS with 32 checks, with the project's own checks at 8 of 8 and the
+floorplan check at 18 of 18 (run 90), and the release bars on the same
+layout gave SIGNOFF PASS with 32 checks (run 91). Release 1.0's sign-off of
+run 25 gave SIGNOFF PASS, and so did release 1.1's of run 51, release 1.2's
+of run 63 and release 1.2.1's of run 80, each with the release bars as well.
 These items stand.
 
 * A metal-only fix is judged by the ECO's own sign-off and by ``make
