@@ -301,8 +301,9 @@ Run 92: CI
 shared the machine: ``ci: 7 passed, 0 failed`` in 1,275 s. The function
 checks (lock, design, bench, coverage, mutants), the flow through
 placement, equivalence of the placed netlist, the early sign-off and the
-floorplan check with its faults all passed. The commits after it change
-documents and run records only.
+floorplan check with its faults all passed. The same run on a clean clone
+of 9dca77e, which adds the documents and this record, gave ``ci: 7 passed,
+0 failed`` in 1,012 s.
 
 Not done
 --------
